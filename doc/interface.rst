@@ -1,0 +1,143 @@
+Quanzhou-FEQ interface
+======================
+
+This page gives what is seen at the ports and registers of ``feq``: enough to
+verify the block from its pins. The arithmetic behind the data is in
+:doc:`specification`.
+
+Ports
+-----
+
+================ ===== ========= ========= =====================================================
+Port             Dir   Width     Clock     Function
+================ ===== ========= ========= =====================================================
+clk_dsp          in    1                   sample clock, 1.125 GHz, west edge
+rst_dsp_n        in    1         async     reset of clk_dsp and clk_est, active low
+conv_a_data      in    40        clk_dsp   four 10-bit samples of input A, sample 0 in bits 9:0
+conv_b_data      in    40        clk_dsp   four 10-bit samples of input B
+chan_a_data      out   48        clk_dsp   four 12-bit samples of input A, sample 0 in bits 11:0
+chan_b_data      out   48        clk_dsp   four 12-bit samples of input B
+chan_a_swap      out   1         clk_dsp   first cycle of a changed response on A
+chan_b_swap      out   1         clk_dsp   first cycle of a changed response on B
+pclk             in    1                   APB clock, 100 MHz
+presetn          in    1         async     APB reset, active low
+apb_psel         in    1         pclk      APB select
+apb_penable      in    1         pclk      APB enable
+apb_pwrite       in    1         pclk      APB write
+apb_paddr        in    12        pclk      APB byte address, bits 1:0 ignored
+apb_pwdata       in    32        pclk      APB write data
+apb_prdata       out   32        pclk      APB read data, from a register
+apb_pready       out   1         pclk      APB ready, from a register
+apb_pslverr      out   1         pclk      APB error, from a register
+scan_clk         in    1                   scan shift clock, 100 MHz
+scan_mode        in    1         static    1 in scan shift
+scan_en          in    1         scan_clk  shift enable
+scan_in          in    16        scan_clk  chain inputs
+scan_out         out   16        scan_clk  chain outputs, 0 until the chains are stitched
+================ ===== ========= ========= =====================================================
+
+Every output is driven from a register. While the clk_dsp reset is held,
+``chan_a_data``, ``chan_b_data``, ``chan_a_swap`` and ``chan_b_swap`` are 0 and
+the converter inputs are ignored. The output cycle in which a converter sample
+appears, and the marker, are given in :doc:`specification`.
+
+APB transfers
+-------------
+
+The slave follows APB with wait states. An access starts with ``apb_psel``
+high and ``apb_penable`` low, and completes in the first cycle in which
+``apb_penable`` and ``apb_pready`` are both high. ``apb_pready`` is high for
+exactly that one cycle. Every access crosses to clk_est through a four-phase
+handshake, so a register access takes about 4 to 6 pclk cycles and a bin read
+can wait up to about 600 clk_est cycles for its macro. ``apb_pslverr`` is high
+with ``apb_pready`` when the access was refused, and a refused access has no
+effect. A refused read returns 0.
+
+An access is refused when:
+
+- its address is not in the map, or it writes a read-only register or window;
+- the clk_est domain is in reset when the access is made, or enters reset
+  before the access completes;
+- it writes a tap of an input whose ADAPT bit is set or whose swap is pending;
+- it writes SWAP with a bit set for an input whose ADAPT bit is set or whose
+  swap is pending (no bit of that write takes effect).
+
+Register map
+------------
+
+All registers are 32 bits. Fields not listed read 0 and ignore writes.
+
+======= ============ ===== ============ ===========================================================
+Address Name         Type  Reset        Fields
+======= ============ ===== ============ ===========================================================
+0x000   ID           R     0x46455131   block identifier
+0x004   CTRL         RW    0x00030420   [0] ADAPT_A, [1] ADAPT_B, [2] BYPASS_A, [3] BYPASS_B,
+                                        [6:4] AVG_SHIFT, [15:8] SPECTRA, [18:16] DEADBAND
+0x008   STATUS       R     0x00000001   [0] CLEARING, [1] SWAP_PENDING_A, [2] SWAP_PENDING_B,
+                                        [3] FFT_BUSY, [4] ADAPT_BUSY
+0x00C   TARGET       RW    0x00010000   target power per bin
+0x010   BAND_MASK    RW    0x0000FFFF   [15:0] one bit per band
+0x014   SWAP         W                  [0] swap A, [1] swap B
+0x018   SPECTRA_CNT  R     0            [15:0] spectra of A, [31:16] spectra of B, wrapping
+0x01C   SWAP_CNT     R     0            [15:0] swaps of A, [31:16] swaps of B, wrapping
+0x020   INTERVAL     RW    0            [15:0] longest spectrum interval in clk_est cycles;
+                                        a write of any value clears it
+0x040   TAP_A        RW    identity     0x040 + 4d holds c[d] of input A, d = 0..HALF-1
+0x080   TAP_B        RW    identity     0x080 + 4d holds c[d] of input B
+0x400   GAIN         R                  0x400 + 4k: [15:0] gain of bin k of A, [31:16] of B
+0x800   AVG_A        R                  0x800 + 4k: average power of bin k of A
+0xC00   AVG_B        R                  0xC00 + 4k: average power of bin k of B
+======= ============ ===== ============ ===========================================================
+
+CTRL. ADAPT_x runs the loop of input x. BYPASS_x passes input x as
+2 * ``x[n-D]``. AVG_SHIFT is the averaging shift (0 loads each spectrum). SPECTRA
+is the number of spectra averaged per step, where 0 counts as 1. DEADBAND sets
+the band margin T >> DEADBAND. AVG_SHIFT applies from the next bin update,
+SPECTRA from the next count, and TARGET, BAND_MASK and DEADBAND are sampled
+when a step starts. BYPASS takes effect in the filter within three clk_dsp
+cycles and ADAPT before the next snapshot.
+
+TAP registers. Reads return the shadow coefficient, sign-extended from 12 bits.
+Writes take bits 11:0. Addresses beyond HALF coefficients are not mapped. With
+the loop off, software writes the shadow bank and then SWAP.
+
+SWAP. A bit set requests a swap of that input. The swap is pending until the
+new bank is in use at the channelizer pins (SWAP_PENDING_x in STATUS).
+
+SPECTRA_CNT counts spectra that were averaged. SWAP_CNT counts swaps that took
+effect, by software or by the loop.
+
+INTERVAL counts from the completion of one spectrum to the completion of the
+next, and keeps the longest such count since reset or its last write. It
+saturates at 0xFFFF.
+
+Colliding requests
+------------------
+
+================================================ ==============================================
+Case                                             Outcome
+================================================ ==============================================
+APB read of a bin while the loop updates it      Returns the word either before or after that
+                                                 update; the order is free. The update is never
+                                                 lost or delayed.
+APB read of a bin while the macro is busy        Waits until the macro is free for a cycle. The
+                                                 loop has priority, and the FFT passes leave
+                                                 the average macros free.
+APB read of a bin during the clear after reset   Waits until the clear ends (256 clk_est
+                                                 cycles) and returns the cleared word.
+APB write of a tap while the loop owns it        Refused with ``apb_pslverr``.
+APB write of a tap while a swap is pending       Refused with ``apb_pslverr``.
+SWAP while a swap of that input is pending       Refused with ``apb_pslverr``; the pending swap
+                                                 completes.
+Snapshot read while it is written                Cannot happen: the FFT reads a snapshot only
+                                                 after its capture is complete, and a new
+                                                 capture starts only after the FFT has read it.
+APB access while the clk_est domain is in reset  Completes at once with ``apb_pslverr``.
+``presetn`` during an access waiting on clk_est  The access is cancelled on the clk_est side
+                                                 without acknowledge, and the next access after
+                                                 reset is served normally.
+``rst_dsp_n`` during an access                   The access ends with ``apb_pslverr``. The
+                                                 clk_est side accepts nothing after reset until
+                                                 it has seen the request low.
+BYPASS change during a snapshot                  The snapshot sees the marker and is discarded.
+================================================ ==============================================

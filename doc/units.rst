@@ -1,0 +1,146 @@
+Unit interfaces
+===============
+
+The units of ``feq`` meet at the signals below, all instantiated in
+``rtl/feq.sv``. A pulse is high for exactly one cycle of the named clock. A
+level holds until the event named. Resets are active high and synchronous in
+every unit (``dsp_rst`` on clk_dsp, ``est_rst`` on clk_est and its gated
+clocks, ``p_rst`` on pclk).
+
+Signals that cross between clk_dsp and clk_est are levels or toggles, never
+one-cycle pulses, and each side turns them into pulses locally. Every crossing
+between the two is a timed synchronous path of one clk_dsp period, so it
+needs no synchronizer.
+
+Taps and filter
+---------------
+
+==================== ============ =========================================================
+Signal               Clock        Meaning
+==================== ============ =========================================================
+shadow_we_x          clk_est      pulse: write ``shadow_data`` into shadow coefficient
+                                  ``shadow_index`` of input x. Ignored while a swap of x is
+                                  pending (the RTL asserts that it never comes then).
+shadow_taps_x        clk_est      the shadow bank, coefficient d in bits 12d+11:12d
+swap_request_x       clk_est      pulse: load the active bank from the shadow bank
+swap_pending_x       clk_est      level: from the cycle after ``swap_request_x`` until
+                                  ``swap_done_x``
+swap_done_x          clk_est      pulse: the first output cycle with the new bank has left
+                                  the output register (or would have, when bypassed)
+active_booth_x       clk_dsp      active bank, Booth-recoded, coefficient d in bits
+                                  18d+17:18d, digit j in bits 3j+2:3j as {neg, two, one}
+active_mark_x        clk_dsp      high in the first cycle in which ``active_booth_x`` holds
+                                  a newly loaded bank
+bypass_x             clk_est      level from the CTRL register, sampled by the filter on
+                                  clk_dsp
+==================== ============ =========================================================
+
+Booth digit ``j`` (0 to 5) of a 12-bit coefficient ``c`` has the value
+``-2 c[2j+1] + c[2j] + c[2j-1]`` with ``c[-1]`` = 0. It is stored as
+``one`` = c[2j] xor c[2j-1], ``two`` = (c[2j+1] and not c[2j] and not c[2j-1]) or
+(not c[2j+1] and c[2j] and c[2j-1]), ``neg`` = c[2j+1] and not (c[2j] and c[2j-1]).
+The value is then (1 - 2 neg) (one + 2 two), and a zero digit has neg = 0.
+
+The filter registers the samples in its pre-add stage with the bypass level of
+their cycle. The samples in the pre-add register while ``active_mark_x`` is high
+are the first computed with the new bank. The marker of a cycle is
+``(active_mark and not bypass) or (bypass differs from the previous cycle's)``,
+carried with the samples to ``chan_x_swap``.
+
+Snapshot
+--------
+
+==================== ============ =========================================================
+Signal               Clock        Meaning
+==================== ============ =========================================================
+snap_request[x]      clk_est      pulse: capture input x (0 is A, 1 is B)
+snap_done[x]         clk_est      pulse: the capture of x is complete
+snap_valid[x]        clk_est      level, valid with ``snap_done[x]``: no marker in output
+                                  cycles 1 to 127 of the capture
+snap_x0_we ...       clk_dsp      write ports of the four snapshot macros
+snap_re, snap_raddr  clk_fft      read port shared by the four macros, driven by the FFT
+==================== ============ =========================================================
+
+A request is made only while no capture of that input is in progress.
+
+FFT
+---
+
+==================== ============ =========================================================
+Signal               Clock        Meaning
+==================== ============ =========================================================
+fft_start            clk_est      pulse: transform the snapshot of ``fft_input``
+fft_input            clk_est      level, valid with ``fft_start``
+fft_busy             clk_fft      level: high from the cycle after ``fft_start`` until the
+                                  last power has been sent
+power_valid          clk_fft      pulse: ``power_value`` of bin ``power_bin`` of input
+                                  ``power_input``; at most one every two cycles
+==================== ============ =========================================================
+
+``fft_clock_enable`` from the schedule is high from ``fft_start`` until the
+cycle after ``fft_busy`` falls, ORed with ``est_rst``, so the gated clock stops
+only when every FFT output is idle.
+
+Averager
+--------
+
+==================== ============ =========================================================
+Signal               Clock        Meaning
+==================== ============ =========================================================
+restart_x            clk_est      pulse: the next spectrum of x loads the power directly
+clear_start          clk_est      pulse: write every word of both macros (average 0,
+                                  gain 16384)
+clear_busy           clk_est      level: high from the cycle after ``clear_start`` until
+                                  the last word is written
+adapt_access         clk_adapt    pulse: access word ``adapt_addr`` of input
+                                  ``adapt_input``, a write when ``adapt_we`` is high
+adapt_rdata          clk_est      the word read, valid in the cycle after ``adapt_access``
+bin_request          clk_est      level: APB read of a bin, held until ``bin_done`` or
+                                  ``bin_cancel``
+bin_view             clk_est      0: GAIN window, 1: AVG_A, 2: AVG_B
+bin_done             clk_est      pulse, with ``bin_rdata``
+bin_cancel           clk_est      pulse: drop the request without ``bin_done``
+==================== ============ =========================================================
+
+The power stream has priority over every other access, then the engine's,
+then the clear, then APB. The schedule never lets the engine and the power
+stream use the same macro.
+
+Adaptation engine
+-----------------
+
+==================== ============ =========================================================
+Signal               Clock        Meaning
+==================== ============ =========================================================
+adapt_start          clk_est      pulse: run a step for ``adapt_select``
+adapt_busy           clk_adapt    level: from the cycle after ``adapt_start`` until the
+                                  last realized gain is written
+adapt_taps_we        clk_adapt    pulse: write a new coefficient into the shadow bank
+target_power,        clk_est      register values, sampled by the engine at
+band_mask,                        ``adapt_start``
+deadband_shift
+==================== ============ =========================================================
+
+``adapt_clock_enable`` follows the same rule as the FFT's.
+
+Registers and the handshake
+---------------------------
+
+==================== ============ =========================================================
+Signal               Clock        Meaning
+==================== ============ =========================================================
+reg_request          clk_est      level: an APB access, held until ``reg_done`` or
+                                  ``reg_cancel``; ``reg_write``, ``reg_addr`` and
+                                  ``reg_wdata`` are stable meanwhile
+reg_done             clk_est      pulse, with ``reg_rdata`` and ``reg_error``
+reg_cancel           clk_est      pulse: the pclk side dropped its request before the
+                                  acknowledge, so the access is abandoned
+==================== ============ =========================================================
+
+The pclk side raises its request only while its synchronized acknowledge is
+low, and holds ``apb_pready`` low meanwhile. The clk_est side captures address,
+data and direction in the first cycle it sees the request high. Each side
+clears only its own signal on its own reset. After a reset the clk_est side
+accepts nothing until it has seen the request low. The clk_est reset level is
+synchronized into pclk, and an access that meets it, or is pending when it is
+seen, ends at once with ``apb_pslverr``.
