@@ -182,7 +182,8 @@ same bank.
 the first computed with a different response from the cycle before. That
 happens when:
 
-- a swap takes effect while the input is filtered;
+- a swap takes effect while the input is filtered, even if the new set
+  equals the old;
 - bypass is switched on (the response becomes the identity);
 - bypass is switched off (the response becomes the active taps).
 
@@ -285,9 +286,11 @@ For k = 0..255, with ``m`` = (256-k) mod 256:
    r.re = (o.re*w.re - o.im*w.im + 2^14) >>> 15
    r.im = (o.re*w.im + o.im*w.re + 2^14) >>> 15
    X    = e + r
-   P[k] = min(X.re^2 + X.im^2, 2^32 - 1)
+   P[k] = X.re^2 + X.im^2
 
-The intermediate values are kept wide enough to be exact. The split pass
+The intermediate values are kept wide enough to be exact. No working word
+exceeds the largest magnitude of the input, about 2^14.5, so ``|X|`` stays
+below 2^15.5 and ``P[k]`` below 2^31. The split pass
 reads two words of the working store per bin, so it takes two clk_est cycles a
 bin.
 
@@ -340,12 +343,17 @@ are the cosine sums
 
 .. code-block:: text
 
-   acc[d] = sum over k=0..255 of g'[k] * C[(d*k) mod 512],  d = 0..HALF-1
-   c[d]   = saturate12((acc[d] + 2^26) >>> 27)
+   acc[d] = g'[0] * C[0]
+          + 2 * sum over k=1..255 of g'[k] * C[(d*k) mod 512]
+          + g'[255] * C[(256*d) mod 512]
+   c[d]   = saturate12((acc[d] + 2^27) >>> 28),      d = 0..HALF-1
 
 which is the least-squares fit of a zero-phase response
 ``c[0] + 2 * sum c[d] cos(d*w)`` to the gains at the bin frequencies
-``w = pi*k/256``. The new coefficients are written into the shadow bank.
+``w = pi*k/256``. The sum is the trapezoid rule over 0 to pi, with the gain at
+pi taken equal to that of bin 255. Bin 0 and that end point count half, so the
+cosines are exactly orthogonal and flat gains of 1.0 give the identity set. The
+new coefficients are written into the shadow bank.
 
 Realized gains. The filter cannot follow band errors finer than its taps allow,
 so the gains are not kept as stepped. Each bin's word is rewritten with

@@ -274,8 +274,7 @@ def split_power(spectrum):
         r = rotate(o, k)
         x = (e[0] + r[0], e[1] + r[1])
         spectra_x.append(x)
-        # The clamp is kept as written, although 16-bit words never reach it.
-        powers.append(min(x[0] * x[0] + x[1] * x[1], (1 << 32) - 1))
+        powers.append(x[0] * x[0] + x[1] * x[1])
     return powers, spectra_x
 
 
@@ -349,13 +348,14 @@ def step_gains(gains, decisions):
 
 
 def synthesize_taps(gains, half):
-    # The sum runs over bins 0..255 with equal weights, as written. Bin 0
-    # is not halved and no bin 256 enters, so flat gains of 1.0 give 4 on
-    # every odd coefficient rather than the identity set.
+    # Trapezoid weights over 0..pi: bin 0 and a bin 256 (taken equal to
+    # bin 255) count half, so flat gains give exactly the identity set.
     coeffs = []
     for d in range(half):
-        acc = sum(gains[k] * COS[(d * k) % 512] for k in range(BINS))
-        coeffs.append(saturate((acc + (1 << 26)) >> 27, COEFF_BITS))
+        acc = gains[0] * COS[0]
+        acc += 2 * sum(gains[k] * COS[(d * k) % 512] for k in range(1, BINS))
+        acc += gains[BINS - 1] * COS[(d * BINS) % 512]
+        coeffs.append(saturate((acc + (1 << 27)) >> 28, COEFF_BITS))
     return coeffs
 
 

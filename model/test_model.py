@@ -234,9 +234,7 @@ def test_flat_at_target_holds():
         averages, [model.GAIN_ONE] * 256, settings, 4)
     assert decisions == [0] * 16
     assert stepped == [model.GAIN_ONE] * 256
-    # The cosine sum over bins 0..255 counts bin 0 fully and omits bin 256, so
-    # flat gains give a small odd-tap term rather than the identity set.
-    assert coeffs == [1024, 4, 0, 4]
+    assert coeffs == [1024, 0, 0, 0]
 
 
 def test_band_decisions():
@@ -269,7 +267,9 @@ def test_synthesis_against_float():
             gains = [int(v) for v in generator.integers(8192, 32768, 256)]
             coeffs = model.synthesize_taps(gains, half)
             for d in range(half):
-                exact = sum(g * model.COS[(d * k) % 512] for k, g in enumerate(gains)) / 2 ** 27
+                weighted = [g * model.COS[(d * k) % 512] for k, g in enumerate(gains)]
+                edge = gains[255] * model.COS[(d * 256) % 512]
+                exact = (2 * sum(weighted) - weighted[0] + edge) / 2 ** 28
                 assert coeffs[d] == max(min(math.floor(exact + 0.5), 2047), -2048)
 
 
