@@ -1,0 +1,102 @@
+# Quanzhou-FEQ build
+
+BUILD := build/feq
+SYNTH := $(BUILD)/synth
+FLOW := $(BUILD)/flow
+RESULTS := $(FLOW)/results
+REPORTS := $(FLOW)/reports
+STAMPS := $(BUILD)/stamps
+EQUIVALENCE := $(BUILD)/eqcheck
+EARLY := $(BUILD)/signoff-early
+
+include tools/flow.mk
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := constraints/feq_func.sdc constraints/feq_shift.sdc constraints/feq_flow.sdc
+FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/grid.tcl \
+  flow/reserved_tracks.tcl
+PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/report_place.tcl
+
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad ci clean FORCE
+all: place
+
+# Record the content of each stage's inputs
+# A stamp is rewritten only when the content changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "TAPS=$(TAPS)"; echo "$(TOOL_VERSIONS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,design.json $(RTL) tools/synth.tcl tools/flow.mk constraints/feq_flow.sdc)
+
+$(STAMPS)/floorplan: $(SYNTH)/feq.v FORCE
+	$(call stamp,$(SYNTH)/feq.v $(FLOORPLAN_SCRIPTS) flow/write_views.tcl constraints/feq_flow.sdc)
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.def FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS))
+
+# Synthesis
+synth: $(SYNTH)/feq.v
+
+$(SYNTH)/feq.v: $(STAMPS)/synth
+	@mkdir -p $(SYNTH)
+	@echo "Synthesis at TAPS=$(TAPS), log in $(SYNTH)/synth.log"
+	$(call synthesize,$(SYNTH))
+	@grep -h "FLOW-040" $(SYNTH)/synth.log
+
+# Floorplan, macros, taps, grid and scan swap
+floorplan: $(RESULTS)/2_floorplan.def
+
+$(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH)/feq.v $(RESULTS)/1_2_yosys.v
+	cp constraints/feq_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call run_flow,$(FLOW),do-1_synth do-floorplan)
+	FEQ_ODB=$(RESULTS)/2_floorplan.odb FEQ_DEF=$@ $(call run_layout,flow/write_views.tcl)
+
+# Placement with timing repair
+place: $(RESULTS)/3_place.def
+
+$(RESULTS)/3_place.def: $(STAMPS)/place
+	$(call run_flow,$(FLOW),do-place do-3_6_place_repair_timing)
+	FEQ_ODB=$(RESULTS)/3_6_place_repair_timing.odb FEQ_DEF=$@ FEQ_NETLIST=$(RESULTS)/3_place.v \
+	  $(call run_layout,flow/write_views.tcl)
+	@cat $(REPORTS)/place_timing.txt
+
+# Equivalence of the placed netlist with the RTL, scan held off
+eqcheck: $(EQUIVALENCE)/check.log
+
+$(EQUIVALENCE)/check.log: $(RESULTS)/3_place.def $(SYNTH)/feq.v
+	@rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/ref $(EQUIVALENCE)/net
+	$(call equivalence_reference,$(EQUIVALENCE)/ref)
+	python3 scripts/strip_ports.py scan_out $(RESULTS)/3_place.v $(EQUIVALENCE)/net/feq.v
+	cp -r $(SYNTH)/stages $(EQUIVALENCE)/stages
+	python3 tools/equivalence_job.py $(EQUIVALENCE) $(THREADS) $(EQUIVALENCE_LIBS)
+	$(call equivalence_check,$(EQUIVALENCE))
+	@tail -5 $@
+
+# Constraints and taps on the placed layout
+early: $(RESULTS)/3_place.def
+	signoff run signoff/feq.toml --early $(RESULTS)/3_place.def --out $(EARLY)
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(RESULTS)/3_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(RESULTS)/3_place.def FEQ_SYNTH_AREA=$(SYNTH)/cells.txt \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The same check on a floorplan that breaks every rule, which it must fail
+check-floorplan-bad:
+	@if PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=tests/cases/bad_floorplan.def \
+	  FEQ_SYNTH_AREA=tests/cases/bad_floorplan_cells.txt FEQ_CONFIG=tests/cases/bad_floorplan_config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan failed the bad floorplan, as it must"; fi
+
+ci: place eqcheck early check-floorplan check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

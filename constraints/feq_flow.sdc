@@ -1,0 +1,97 @@
+# Quanzhou-FEQ layout constraints, both modes merged
+
+set dsp_period 889
+set est_period [expr {2 * $dsp_period}]
+set apb_period 10000
+set scan_period 10000
+
+# Clocks
+create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+# clk_est is made on the block by the divider gate, which passes every second clk_dsp pulse
+set est_gate_out [get_pins -hierarchical *u_est_cg*/GCLK]
+set est_gate_in [get_pins -hierarchical *u_est_cg*/CLK]
+create_generated_clock -name clk_est -source $est_gate_in -master_clock clk_dsp \
+  -edges {1 2 5} $est_gate_out
+
+set_clock_uncertainty -setup 25 [get_clocks clk_dsp]
+set_clock_uncertainty -setup 50 [get_clocks clk_est]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# scan_clk shares the clock mux outputs with the functional clocks but never runs with them, and scan_mode and scan_en stay free so shift paths are repaired too
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+  -group [get_clocks {clk_dsp clk_est pclk}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+source /opt/signoff/sdc.tcl
+set dsp_mean [at_mean_arrival clk_dsp]
+set apb_mean [at_mean_arrival pclk]
+set scan_mean [at_mean_arrival scan_clk]
+
+# Converter inputs, timed at the pin
+set conv_inputs [get_ports {conv_a_data[*] conv_b_data[*]}]
+set_input_delay -clock clk_dsp -min 50 $conv_inputs
+set_input_delay -clock clk_dsp -max 420 $conv_inputs
+
+# Channelizer outputs
+set chan_outputs [get_ports {chan_a_data[*] chan_b_data[*] chan_a_swap chan_b_swap}]
+set_output_delay {*}$dsp_mean -min -40 $chan_outputs
+set_output_delay {*}$dsp_mean -max 380 $chan_outputs
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_mean -min 0 $apb_inputs
+set_input_delay {*}$apb_mean -max 5000 $apb_inputs
+set_output_delay {*}$apb_mean -min 0 $apb_outputs
+set_output_delay {*}$apb_mean -max 4500 $apb_outputs
+
+# Test ports, with the shift budget
+set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$scan_mean -min 0 $test_inputs
+set_input_delay {*}$scan_mean -max 3000 $test_inputs
+set_output_delay {*}$scan_mean -min 0 $test_outputs
+set_output_delay {*}$scan_mean -max 3000 $test_outputs
+
+# scan_mode changes only while every clock is stopped, so the clock muxes that it selects need no hold check on it
+set_false_path -hold -from [get_ports scan_mode]
+
+# Resets
+set_input_delay {*}$dsp_mean -min 0 [get_ports rst_dsp_n]
+set_input_delay {*}$dsp_mean -max [expr {0.3 * $dsp_period}] [get_ports rst_dsp_n]
+set_input_delay {*}$apb_mean -min 0 [get_ports presetn]
+set_input_delay {*}$apb_mean -max [expr {0.3 * $apb_period}] [get_ports presetn]
+
+# rst_dsp_n is asynchronous and reaches only its two-flop synchronizer, so it is bounded to one clk_dsp period
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n]
+# The synchronizer takes care of hold on the asynchronous rst_dsp_n
+set_false_path -hold -from [get_ports rst_dsp_n]
+
+# presetn is asynchronous and reaches only its two-flop synchronizer, so it is bounded to one pclk period
+set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
+# The synchronizer takes care of hold on the asynchronous presetn
+set_false_path -hold -from [get_ports presetn]
+
+# APB crossing
+# pclk and clk_est meet only in the four-phase handshake, whose data are held until the synchronized request is seen, so each way is bounded to one clk_est period
+set_max_delay $est_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_est]
+set_max_delay $est_period -ignore_clock_latency -from [get_clocks clk_est] -to [get_clocks pclk]
+# Hold across the asynchronous handshake is left to its synchronizers
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_est]
+set_false_path -hold -from [get_clocks clk_est] -to [get_clocks pclk]

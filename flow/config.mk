@@ -1,0 +1,58 @@
+# Quanzhou-FEQ layout settings
+
+export DESIGN_NAME = feq
+export DESIGN_NICKNAME = feq
+export PLATFORM = asap7
+
+FEQ_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+export FEQ_ROOT := $(patsubst %/,%,$(dir $(FEQ_FLOW_DIR)))
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(FEQ_ROOT)/build/feq/synth/feq.v
+export SDC_FILE = $(FEQ_ROOT)/constraints/feq_flow.sdc
+
+# Libraries
+# Flops and clock buffers are LVT, which must be named first, and logic is RVT with SLVT where timing needs it.
+export ASAP7_USE_VT = LVT RVT SLVT
+FEQ_MACROS = fakeregfile_64x64 fakeram7_256x32 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(FEQ_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(FEQ_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells kept out of every step
+# The HB delay cells wait for hold repair, DFFHQx4 has no scan twin, and LVT logic is left to the clock tree.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4_ASAP7* *_ASAP7_75t_L *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_R A Y
+
+# Outline
+# The core is 162.0 x 101.25 um (3000 sites by 375 rows), 1.6:1 with the long side east-west, for 54% utilization of the first synthesized area (see the first synthesis run record).
+export DIE_AREA = 0 0 164.16 103.41
+export CORE_AREA = 1.08 1.08 163.08 102.33
+
+# Floorplan hooks
+export PRE_FLOORPLAN_TCL = $(FEQ_FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(FEQ_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FEQ_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FEQ_FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FEQ_FLOW_DIR)/grid.tcl
+export POST_PDN_TCL = $(FEQ_FLOW_DIR)/reserved_tracks.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FEQ_FLOW_DIR)/pins.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/report_place.tcl
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

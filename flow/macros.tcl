@@ -1,0 +1,66 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+
+# Pin channel beside each macro, wide enough for its hold buffers
+set channel 5.0
+
+proc find_macro {unit} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "${unit}.*" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro in $unit"
+}
+
+proc on_site {x} {
+  global core_left site_width
+  expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}
+}
+
+# Place one macro flush with its edge and keep its pin channel free of other logic
+# The pins lie on the west side of the master, so R0 faces them west and MY east.
+proc place_on_edge {unit edge x orient} {
+  global block dbu core_bottom core_top channel
+  set inst [find_macro $unit]
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set x [on_site $x]
+  set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+
+  set channel_left [expr {$orient eq "R0" ? $x - $channel : $x + $width}]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($channel_left * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round(($channel_left + $channel) * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
+  $blockage setSoft
+  return [expr {$x + $width}]
+}
+
+# Snapshot macros back to back, just east of their filter quarter
+set quarter [expr {($core_left + $core_right) / 2}]
+set pair_left [expr {$quarter + $channel}]
+set pair_middle [place_on_edge u_snap_a0 north $pair_left R0]
+set pair_right [place_on_edge u_snap_a1 north $pair_middle MY]
+place_on_edge u_snap_b0 south $pair_left R0
+place_on_edge u_snap_b1 south $pair_middle MY
+
+# Average and FFT macros on alternate edges, so that no column holds two of them
+set column [expr {$pair_right + $channel}]
+set column [place_on_edge u_avg_b south $column MY]
+set column [place_on_edge u_avg_a north $column R0]
+set column [place_on_edge u_fft_ram1 south $column R0]
+set column [place_on_edge u_fft_ram0 north $column R0]
+if {$column > $core_right} {
+  error "macros overrun the core by [expr {$column - $core_right}] um"
+}

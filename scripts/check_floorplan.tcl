@@ -1,0 +1,279 @@
+# Floorplan and scan check
+
+set platform $::env(PLATFORM_DIR)
+set config_file [expr {[info exists ::env(FEQ_CONFIG)] ? $::env(FEQ_CONFIG) : "flow/config.mk"}]
+puts "Checking $::env(FEQ_DEF) against $config_file"
+
+# Read the kit, the macros and the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_64x64 fakeram7_256x32 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(FEQ_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc result {item passed text} {
+  global failures
+  puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $text]
+  if {!$passed} {
+    incr failures
+  }
+}
+
+proc microns {value} {
+  global dbu
+  format %.2f [expr {double($value) / $dbu}]
+}
+
+# Read the flow's settings
+set settings {}
+set config [open $config_file]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+
+# Utilization at the start and after placement
+set target_pct 54.0
+set synth_area ""
+set cells_report [open $::env(FEQ_SYNTH_AREA)]
+foreach line [split [read $cells_report] "\n"] {
+  regexp {Chip area for module .*: ([0-9.]+)} $line -> synth_area
+}
+close $cells_report
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+if {$synth_area eq ""} {
+  result utilization 0 "no synthesized area in $::env(FEQ_SYNTH_AREA)"
+} else {
+  set start_pct [expr {100 * $synth_area / $core_area}]
+  result utilization [expr {abs($start_pct - $target_pct) <= 1.0}] \
+    [format "starting %.1f%% (synthesized %.0f um2 over a core of %.0f um2), target %.0f%%" $start_pct $synth_area $core_area $target_pct]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set placed_pct [expr {100 * $placed_area / $core_area}]
+result utilization [expr {$placed_pct <= 68.0}] [format "placed %.1f%%, at most 68%% to leave room for the clock tree and hold repair" $placed_pct]
+
+# Macros flush with the north or south core edge, pins facing a kept-out channel
+set channel_width 5.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+result macros [expr {[llength $macros] == 8}] "[llength $macros] macros, 8 planned"
+set blockages [$block getBlockages]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set flush [expr {[$box yMax] == [$core yMax] || [$box yMin] == [$core yMin]}]
+  result "macro edge" $flush "$name spans y [microns [$box yMin]] to [microns [$box yMax]], flush with the core edge"
+
+  # The masters' pins lie on their west side, so MY and R180 turn them east
+  set orient [$inst getOrient]
+  set facing [expr {$orient in {MY R180} ? "east" : "west"}]
+  if {$facing eq "west"} {
+    set channel_low [expr {[$box xMin] - round($channel_width * $dbu)}]
+    set channel_high [$box xMin]
+  } else {
+    set channel_low [$box xMax]
+    set channel_high [expr {[$box xMax] + round($channel_width * $dbu)}]
+  }
+  set inside [expr {$channel_low >= [$core xMin] && $channel_high <= [$core xMax]}]
+  result "macro orientation" [expr {$inside && $orient in {R0 MY MX R180}}] \
+    "$name $orient, pins face $facing into the core"
+
+  set kept_out 0
+  foreach blockage $blockages {
+    set area [$blockage getBBox]
+    if {[$blockage isSoft] && [$area xMin] <= $channel_low && [$area xMax] >= $channel_high
+        && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+      set kept_out 1
+    }
+  }
+  result "pin channel" $kept_out "$name has a soft blockage of $channel_width um on its pin side"
+}
+set row_overlaps 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]
+        && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      incr row_overlaps
+    }
+  }
+}
+result "macro keep-out" [expr {$row_overlaps == 0}] "$row_overlaps rows run under a macro"
+
+# Pin sides
+set sides {
+  west {conv_a_data* conv_b_data* clk_dsp rst_dsp_n}
+  east {chan_a_data* chan_b_data* chan_a_swap chan_b_swap}
+  south {apb_* pclk presetn scan_*}
+}
+dict for {side patterns} $sides {
+  set wrong {}
+  set count 0
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      incr count
+      set box [$bterm getBBox]
+      set on_side [dict get {west 0 east 0 south 0} $side]
+      switch $side {
+        west {set on_side [expr {[$box xMin] == [$die xMin]}]}
+        east {set on_side [expr {[$box xMax] == [$die xMax]}]}
+        south {set on_side [expr {[$box yMin] == [$die yMin]}]}
+      }
+      if {!$on_side} {
+        lappend wrong [$bterm getName]
+      }
+    }
+  }
+  result "pin side" [expr {$count > 0 && [llength $wrong] == 0}] \
+    "$side: $count pins, [llength $wrong] elsewhere [lrange $wrong 0 3]"
+}
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach name {clk_dsp rst_dsp_n} {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  result "pin side" [expr {abs($centre - $middle) <= [$die dy] / 6}] \
+    "$name at y [microns $centre], in the middle third of the west edge"
+}
+
+# Scan chains, traced from each scan input through the scan flops
+set chains {}
+set self_held 0
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"
+      && [$scan_in getNet] eq [[$inst findITerm QN] getNet]} {
+    incr self_held
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set visited {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {SI D} && [$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        if {[dict exists $visited [$inst getName]]} {
+          break
+        }
+        dict set visited [$inst getName] 1
+        incr length
+        set output [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]
+        set next [[$inst findITerm $output] getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  lappend chains $length
+}
+set stitched [expr {$self_held == 0 && [llength $chains] > 0 && [tcl::mathfunc::max {*}$chains] > 0}]
+if {!$stitched} {
+  result chains 0 "chains not stitched: $self_held scan flops hold their own output"
+} else {
+  set longest [tcl::mathfunc::max {*}$chains]
+  result chains [expr {[llength $chains] == 16 && $longest <= 700}] \
+    "[llength $chains] chains, the longest [set longest] flops; 16 of at most 700 planned"
+}
+
+# Routing layers
+set top_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
+result "routing layers" [expr {$top_layer eq "M7"}] "top routing layer $top_layer, M7 planned"
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach layer {M8 M9 Pad} {
+    if {[string first " $layer " " [$wire getRawWireData] "] >= 0} {
+      incr high_wires
+    }
+  }
+}
+result "routing layers" [expr {$high_wires == 0}] "$high_wires signal nets wired above M7"
+
+# Reserved M7 tracks
+set m7 [$tech findLayer M7]
+set m7_grid [$block findTrackGrid $m7]
+if {$m7_grid eq "NULL"} {
+  result "reserved tracks" 0 "no M7 tracks in the layout"
+} else {
+  lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} {
+      continue
+    }
+    for {set track 0} {$track < $track_count} {incr track 3} {
+      set centre [expr {$track_origin + $track * $track_step}]
+      if {[$box xMin] <= $centre && [$box xMax] >= $centre} {
+        dict set covered $track 1
+      }
+    }
+  }
+  set reserved [expr {($track_count + 2) / 3}]
+  result "reserved tracks" [expr {[dict size $covered] == $reserved}] \
+    "[dict size $covered] of $reserved reserved M7 tracks obstructed over the whole die"
+  set misplaced 0
+  set straps 0
+  foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} {
+      continue
+    }
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $m7} {
+          continue
+        }
+        incr straps
+        set offset [expr {([$box xMin] + [$box xMax]) / 2 - $track_origin}]
+        if {$offset % $track_step != 0 || ($offset / $track_step) % 3 == 0} {
+          incr misplaced
+        }
+      }
+    }
+  }
+  result "supply pins" [expr {$straps > 0 && $misplaced == 0}] \
+    "$straps M7 supply straps, $misplaced off the block's own tracks"
+}
+
+puts "check_floorplan: [expr {$failures ? "$failures items failed" : "every item passed"}]"
+exit [expr {$failures ? 1 : 0}]
