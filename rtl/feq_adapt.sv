@@ -1,0 +1,386 @@
+// Adaptation engine
+
+module feq_adapt #(
+  parameter int TAPS = 7
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic        input_select,
+  output logic        busy,
+  input  logic [31:0] target_power,
+  input  logic [15:0] band_mask,
+  input  logic [2:0]  deadband_shift,
+  output logic        avg_access,
+  output logic        avg_we,
+  output logic        avg_input,
+  output logic [7:0]  avg_addr,
+  output logic [63:0] avg_wdata,
+  input  logic [63:0] avg_rdata,
+  output logic        taps_we,
+  output logic [3:0]  taps_index,
+  output logic [11:0] taps_data
+);
+
+  localparam int HALF = (TAPS + 1) / 2;
+
+  // Sample the step settings, then widen the target by the margin
+  logic [35:0] margin;
+  logic [36:0] upper_limit;
+  logic [35:0] lower_limit;
+  logic [2:0]  deadband;
+  logic [15:0] mask;
+  logic        limit_step;
+
+  assign margin = lower_limit >> deadband;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      limit_step <= 1'b0;
+    end else begin
+      limit_step <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      upper_limit <= {1'b0, target_power, 4'd0};
+      lower_limit <= {target_power, 4'd0};
+      deadband <= deadband_shift;
+      mask <= band_mask;
+    end else if (limit_step) begin
+      upper_limit <= upper_limit + {1'b0, margin};
+      lower_limit <= lower_limit - margin;
+    end
+  end
+
+  // Read every word twice, averages then gains
+  // Slot 512 reads nothing and stands for the end point of the trapezoid
+  // sum, which repeats the stepped gain of bin 255.
+  logic       read_active;
+  logic [9:0] read_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_count <= 10'd0;
+      avg_input <= 1'b0;
+    end else if (start) begin
+      read_active <= 1'b1;
+      read_count <= 10'd0;
+      avg_input <= input_select;
+    end else if (read_active) begin
+      read_count <= read_count + 10'd1;
+      if (read_count[9]) begin
+        read_active <= 1'b0;
+      end
+    end
+  end
+
+  // Stage tags
+  logic       s1_decide;
+  logic       s1_synth;
+  logic [8:0] s1_bin;
+  logic       s2_decide;
+  logic       s2_synth;
+  logic       s2_realize;
+  logic [8:0] s2_bin;
+  logic       s3_decide;
+  logic       s3_synth;
+  logic       s3_realize;
+  logic [8:0] s3_bin;
+  logic       s4_synth;
+  logic       s4_realize;
+  logic [8:0] s4_bin;
+  logic       s5_realize;
+  logic       s6_realize;
+  logic       synth_last;
+
+  assign synth_last = s4_synth & s4_bin[8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_decide <= 1'b0;
+      s1_synth <= 1'b0;
+      s2_decide <= 1'b0;
+      s2_synth <= 1'b0;
+      s2_realize <= 1'b0;
+      s3_decide <= 1'b0;
+      s3_synth <= 1'b0;
+      s3_realize <= 1'b0;
+      s4_synth <= 1'b0;
+      s4_realize <= 1'b0;
+      s5_realize <= 1'b0;
+      s6_realize <= 1'b0;
+    end else begin
+      s1_decide <= read_active & ~read_count[9] & ~read_count[8];
+      s1_synth <= read_active & (read_count[9] | read_count[8]);
+      s2_decide <= s1_decide;
+      s2_synth <= s1_synth;
+      s2_realize <= synth_last | (s2_realize & (s2_bin[7:0] != 8'd255));
+      s3_decide <= s2_decide;
+      s3_synth <= s2_synth;
+      s3_realize <= s2_realize;
+      s4_synth <= s3_synth;
+      s4_realize <= s3_realize;
+      s5_realize <= s4_realize;
+      s6_realize <= s5_realize;
+    end
+  end
+
+  // Count realized bins from the end of synthesis
+  always_ff @(posedge clk) begin
+    s1_bin <= {read_count[9], read_count[7:0]};
+    if (synth_last) begin
+      s2_bin <= 9'd0;
+    end else if (s2_realize) begin
+      s2_bin <= s2_bin + 9'd1;
+    end else begin
+      s2_bin <= s1_bin;
+    end
+    s3_bin <= s2_bin;
+    s4_bin <= s3_bin;
+  end
+
+  // Take the average or the gain from the word
+  logic [31:0] field;
+
+  always_ff @(posedge clk) begin
+    field <= s1_synth ? {16'd0, avg_rdata[47:32]} : avg_rdata[31:0];
+  end
+
+  // Sum the band
+  logic [35:0] band_sum;
+
+  always_ff @(posedge clk) begin
+    if (s2_decide) begin
+      band_sum <= (s2_bin[3:0] == 4'd0 ? 36'd0 : band_sum) + {4'd0, field};
+    end
+  end
+
+  // Decide each band
+  logic [1:0] decision [16];
+  logic [3:0] decide_band;
+
+  assign decide_band = s3_bin[7:4];
+
+  always_ff @(posedge clk) begin
+    if (s3_decide && s3_bin[3:0] == 4'd15) begin
+      decision[decide_band][0] <= mask[decide_band] & ({1'b0, band_sum} > upper_limit);
+      decision[decide_band][1] <= mask[decide_band] & (band_sum < lower_limit);
+    end
+  end
+
+  // Step and clamp the gain
+  logic [15:0] gain;
+  logic [1:0]  gain_decision;
+  logic [16:0] gain_stepped;
+  logic [14:0] gain_clamped;
+  logic [14:0] stepped_gain;
+
+  assign gain = field[15:0];
+  assign gain_decision = decision[s2_bin[7:4]];
+
+  always_comb begin
+    if (gain_decision[0]) begin
+      gain_stepped = {1'b0, gain} - {6'd0, gain[15:5]};
+    end else if (gain_decision[1]) begin
+      gain_stepped = {1'b0, gain} + {6'd0, gain[15:5]};
+    end else begin
+      gain_stepped = {1'b0, gain};
+    end
+    if (gain_stepped < 17'd8192) begin
+      gain_clamped = 15'd8192;
+    end else if (gain_stepped > 17'd32767) begin
+      gain_clamped = 15'd32767;
+    end else begin
+      gain_clamped = gain_stepped[14:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!s2_bin[8]) begin
+      stepped_gain <= gain_clamped;
+    end
+  end
+
+  // Trapezoid weights, half at both ends
+  logic sum_keep;
+  logic sum_double;
+
+  assign sum_keep = s4_synth & (s4_bin != 9'd0);
+  assign sum_double = s4_synth & ~s4_bin[8] & (s4_bin[7:0] != 8'd0);
+
+  // Cosine sums, one multiplier per coefficient
+  logic signed [39:0] sum [HALF];
+  logic signed [11:0] coefficient [HALF];
+  logic               coefficient_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coefficient_load <= 1'b0;
+    end else begin
+      coefficient_load <= synth_last;
+    end
+  end
+
+  for (genvar d = 0; d < HALF; d++) begin : g_term
+    logic signed [15:0] cosine;
+    logic signed [15:0] operand;
+    logic signed [15:0] multiplicand;
+    logic signed [23:0] high_product;
+    logic signed [23:0] low_product;
+    logic signed [39:0] high_term;
+    logic signed [39:0] low_term;
+    logic signed [40:0] rounded;
+
+    // Look up C[(d*k) mod 512]
+    if (d == 0) begin : g_centre
+      assign cosine = 16'sd32767;
+    end else begin : g_rom
+      logic [8:0]         index;
+      logic signed [15:0] value;
+
+      assign index = 9'(d * s2_bin);
+
+      feq_cos_rom u_rom (
+        .index (index),
+        .value (value)
+      );
+
+      always_ff @(posedge clk) begin
+        cosine <= value;
+      end
+    end
+
+    // Multiply by the stepped gain or by the coefficient
+    if (d == 0) begin : g_centre_operand
+      assign operand = {{4{coefficient[d][11]}}, coefficient[d]};
+    end else begin : g_pair_operand
+      assign operand = {{3{coefficient[d][11]}}, coefficient[d], 1'b0};
+    end
+
+    assign multiplicand = s3_realize ? operand : $signed({1'b0, stepped_gain});
+
+    always_ff @(posedge clk) begin
+      high_product <= multiplicand * $signed(cosine[15:8]);
+      low_product <= multiplicand * $signed({1'b0, cosine[7:0]});
+    end
+
+    // Accumulate over the bins, or hold one product per bin
+    always_comb begin
+      if (sum_double) begin
+        high_term = {{7{high_product[23]}}, high_product, 9'd0};
+        low_term = {{15{low_product[23]}}, low_product, 1'b0};
+      end else begin
+        high_term = {{8{high_product[23]}}, high_product, 8'd0};
+        low_term = {{16{low_product[23]}}, low_product};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (s4_synth || s4_realize) begin
+        sum[d] <= (sum_keep ? sum[d] : 40'sd0) + high_term + low_term;
+      end
+    end
+
+    // Round and saturate the coefficient
+    // The rounding add is one bit wider, because a gain of 2.0 at every bin
+    // gives a sum just below 2^39.
+    assign rounded = ($signed({sum[d][39], sum[d]}) + 41'sd134217728) >>> 28;
+
+    always_ff @(posedge clk) begin
+      if (coefficient_load) begin
+        if (rounded > 41'sd2047) begin
+          coefficient[d] <= 12'sd2047;
+        end else if (rounded < -41'sd2048) begin
+          coefficient[d] <= -12'sd2048;
+        end else begin
+          coefficient[d] <= rounded[11:0];
+        end
+      end
+    end
+  end
+
+  // Write the new coefficients
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taps_we <= 1'b0;
+      taps_index <= 4'd0;
+    end else if (coefficient_load) begin
+      taps_we <= 1'b1;
+      taps_index <= 4'd0;
+    end else if (taps_we) begin
+      if (taps_index == 4'(HALF - 1)) begin
+        taps_we <= 1'b0;
+      end else begin
+        taps_index <= taps_index + 4'd1;
+      end
+    end
+  end
+
+  assign taps_data = coefficient[taps_index[$clog2(HALF)-1:0]];
+
+  // Realized gain of each bin
+  logic signed [31:0] response;
+  logic signed [31:0] response_sum;
+  logic signed [20:0] response_rounded;
+  logic [14:0]        realized_gain;
+
+  always_comb begin
+    response_sum = 32'sd0;
+    for (int d = 0; d < HALF; d++) begin
+      response_sum = response_sum + 32'(sum[d]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response <= response_sum;
+  end
+
+  assign response_rounded = 21'((response + 32'sd1024) >>> 11);
+
+  always_ff @(posedge clk) begin
+    if (response_rounded < 21'sd8192) begin
+      realized_gain <= 15'd8192;
+    end else if (response_rounded > 21'sd32767) begin
+      realized_gain <= 15'd32767;
+    end else begin
+      realized_gain <= response_rounded[14:0];
+    end
+  end
+
+  // Write the realized gains with average 0
+  logic       write_active;
+  logic [7:0] write_bin;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_active <= 1'b0;
+      write_bin <= 8'd0;
+    end else begin
+      write_active <= s6_realize;
+      write_bin <= write_active ? write_bin + 8'd1 : 8'd0;
+    end
+  end
+
+  assign avg_access = (read_active & ~read_count[9]) | write_active;
+  assign avg_we = write_active;
+  assign avg_addr = write_active ? write_bin : read_count[7:0];
+  assign avg_wdata = {16'd0, 1'b0, realized_gain, 32'd0};
+
+  // Busy until the last realized gain is written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (write_active && write_bin == 8'd255) begin
+      busy <= 1'b0;
+    end
+  end
+
+  start_when_idle : assert property (@(posedge clk) disable iff (rst)
+    start |-> !busy);
+
+endmodule
