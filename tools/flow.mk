@@ -33,3 +33,6 @@ equivalence_check = cd $(realpath $(1)) && $(EQCHECK) --config job.yaml > check.
 
 EQUIVALENCE_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Lines where synthesis or the router found nothing that a constraint names
+unmatched_constraints = grep -hE "SDC-002|STA-036[3-7]|STA-0138" $(1)
