@@ -15,9 +15,9 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := constraints/feq_func.sdc constraints/feq_shift.sdc constraints/feq_flow.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/grid.tcl \
   flow/reserved_tracks.tcl
-PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/report_place.tcl
+PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/report_place.tcl flow/check_place.tcl
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad picture ci clean FORCE
 all: place
 
 # Record the content of each stage's inputs
@@ -53,7 +53,10 @@ $(RESULTS)/2_floorplan.def: $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH)/feq.v $(RESULTS)/1_2_yosys.v
 	cp constraints/feq_flow.sdc $(RESULTS)/1_2_yosys.sdc
-	$(call run_flow,$(FLOW),do-1_synth do-floorplan)
+	$(call run_flow,$(FLOW),do-1_synth)
+	@if $(call unmatched_constraints,$(SYNTH)/synth.log $(FLOW)/logs/1_synth.log); then \
+	  echo "A constraint matches nothing"; exit 1; fi
+	$(call run_flow,$(FLOW),do-floorplan)
 	FEQ_ODB=$(RESULTS)/2_floorplan.odb FEQ_DEF=$@ $(call run_layout,flow/write_views.tcl)
 
 # Placement with timing repair
@@ -93,6 +96,13 @@ check-floorplan-bad:
 	  openroad -no_splash -exit scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed the bad floorplan, as it must"; fi
+
+# Picture of the placed layout
+picture: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$< FEQ_PICTURE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl
 
 ci: place eqcheck early check-floorplan check-floorplan-bad
 

@@ -48,8 +48,9 @@ proc place_on_edge {unit edge x orient} {
 }
 
 # Snapshot macros back to back, just east of their filter quarter
+# The channel of the west macro of each pair lies along the east edge of the quarter, where its write data come from.
 set quarter [expr {($core_left + $core_right) / 2}]
-set pair_left [expr {$quarter + $channel}]
+set pair_left $quarter
 set pair_middle [place_on_edge u_snap_a0 north $pair_left R0]
 set pair_right [place_on_edge u_snap_a1 north $pair_middle MY]
 place_on_edge u_snap_b0 south $pair_left R0

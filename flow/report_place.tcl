@@ -99,3 +99,5 @@ foreach clock {clk_dsp clk_est pclk scan_clk} {
   note $path_text
 }
 close $::place_report
+
+source [file join [file dirname [info script]] check_place.tcl]

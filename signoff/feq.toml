@@ -25,3 +25,33 @@ sdc = ["constraints/feq_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/feq_shift.sdc"]
+
+# Scan is swapped in and stitched in the layout; the RTL ties scan_out low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement, so scan_in and scan_out are wired only in the layout"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop reset synchronizer (u_clocks.u_dsp_rst_sync, u_clocks.u_p_rst_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "presetn"]
+modes = ["shift"]
+reason = "the same reset synchronizers, clocked by scan_clk in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_cdc.request$*", "u_apb.u_cdc.acknowledge$*", "u_apb.u_cdc.est_closed$*"]
+reason = "levels of the four-phase APB handshake between pclk and clk_est, each into a two-flop feq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_cdc.held_write$*", "u_apb.u_cdc.held_addr*", "u_apb.u_cdc.held_wdata*", "u_apb.u_cdc.answer_error$*", "u_apb.u_cdc.answer_rdata*"]
+reason = "access fields held while the request is high, taken on clk_est only after the synchronized request; the answer held with the acknowledge, taken on pclk only after the synchronized acknowledge"
