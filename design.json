@@ -32,11 +32,12 @@
   "bench": {
     "top": "feq_tb",
     "files": ["tb/feq_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bypass", "+test=resets", "+test=reset_gated", "+test=reset_taps",
+                 "+test=swap_order", "+test=clamp", "+test=registers", "+test=loop_hold"]
   },
   "spec": "doc/specification.rst",
   "model": "model/feq_model.py",

@@ -100,10 +100,11 @@ def check_workload(records):
 
 
 def check_clamp(records):
-    # Require both clamp limits among the kept gains
+    # Require both clamp limits among the kept gains of the last two steps, where the bench stops
     for per_input, limit in zip(records, (model.GAIN_MAX, model.GAIN_MIN)):
-        if limit not in per_input[-1]["gains"]:
-            raise SystemExit("clamp: gain limit %d not reached" % limit)
+        for record in per_input[-2:]:
+            if limit not in record["gains"]:
+                raise SystemExit("clamp: gain limit %d not reached at step %d" % (limit, record["step"]))
 
 
 def fir_case(seed, count):
@@ -138,8 +139,8 @@ def write_case(directory, name, words):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--out", default=os.path.join(
-        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--out", default=os.path.normpath(os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -162,7 +163,7 @@ def main():
         "clamp",
         tone_pattern(2, 6.0, 240, notch=(96, 112, 12.0)),
         tone_pattern(3, 12.0, 480, notch=(96, 112, -20.0)),
-        clamp, 16, check_clamp))
+        clamp, 22, check_clamp))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,322 @@
+// Quanzhou-FEQ testbench
+
+`timescale 1ns/1ps
+
+module feq_tb;
+
+  localparam int TAPS = 7;
+  localparam int HALF = (TAPS + 1) / 2;
+  localparam int DEPTH = HALF - 1;
+  localparam int LATENCY = 7;
+  localparam int BINS = 256;
+  localparam int BYPASS_DELAY = 3;
+
+  typedef logic [HALF*12-1:0] bank_t;
+  typedef logic [(2*DEPTH+1)*10-1:0] window_t;
+
+  localparam bank_t IDENTITY_BANK = bank_t'(1024);
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_TARGET = 12'h00C;
+  localparam logic [11:0] ADDR_BAND_MASK = 12'h010;
+  localparam logic [11:0] ADDR_SWAP = 12'h014;
+  localparam logic [11:0] ADDR_SPECTRA_CNT = 12'h018;
+  localparam logic [11:0] ADDR_SWAP_CNT = 12'h01C;
+  localparam logic [11:0] ADDR_INTERVAL = 12'h020;
+  localparam logic [11:0] ADDR_TAP_A = 12'h040;
+  localparam logic [11:0] ADDR_TAP_B = 12'h080;
+  localparam logic [11:0] ADDR_GAIN = 12'h400;
+  localparam logic [11:0] ADDR_AVG_A = 12'h800;
+  localparam logic [11:0] ADDR_AVG_B = 12'hC00;
+
+  localparam logic [31:0] ID_VALUE = 32'h4645_5131;
+  localparam logic [31:0] CTRL_RESET = 32'h0003_0420;
+  localparam logic [31:0] CTRL_FIELDS = 32'h0007_FF7F;
+  localparam logic [31:0] TARGET_RESET = 32'h0001_0000;
+  localparam logic [31:0] BAND_MASK_RESET = 32'h0000_FFFF;
+  localparam logic [31:0] CLEARED_GAINS = 32'h4000_4000;
+  localparam logic [31:0] STATUS_CLEARING = 32'h1;
+  localparam logic [31:0] STATUS_SWAP_A = 32'h2;
+  localparam logic [31:0] STATUS_SWAP_B = 32'h4;
+  localparam logic [31:0] STATUS_FFT = 32'h8;
+  localparam logic [31:0] STATUS_ADAPT = 32'h10;
+  localparam logic [31:0] CTRL_ADAPT_A = 32'h1;
+  localparam logic [31:0] CTRL_ADAPT_B = 32'h2;
+  localparam logic [31:0] CTRL_BYPASS_A = 32'h4;
+  localparam logic [31:0] CTRL_BYPASS_B = 32'h8;
+
+  // Ports
+  logic        clk_dsp = 1'b0;
+  logic        rst_dsp_n = 1'b0;
+  logic [39:0] conv_a_data = '0;
+  logic [39:0] conv_b_data = '0;
+  logic [47:0] chan_a_data;
+  logic [47:0] chan_b_data;
+  logic        chan_a_swap;
+  logic        chan_b_swap;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_clk = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  feq dut (
+    .clk_dsp     (clk_dsp),
+    .rst_dsp_n   (rst_dsp_n),
+    .conv_a_data (conv_a_data),
+    .conv_b_data (conv_b_data),
+    .chan_a_data (chan_a_data),
+    .chan_b_data (chan_b_data),
+    .chan_a_swap (chan_a_swap),
+    .chan_b_swap (chan_b_swap),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run bookkeeping
+  string  run_name = "workload";
+  int     fail_count = 0;
+  longint dsp_edge = 0;
+  longint pclk_edge = 0;
+  real    watchdog_ns = 0.0;
+  string  waiting_for = "start";
+  int     apb_accesses = 0;
+  logic [31:0] reg_ctrl = CTRL_RESET;
+  bank_t  shadow_bank [2] = '{IDENTITY_BANK, IDENTITY_BANK};
+  event   dsp_reset_released;
+  event   apb_setup_started;
+
+  function automatic string input_name(int x);
+    return x ? "B" : "A";
+  endfunction
+
+  function automatic void fail(input string message);
+    fail_count++;
+    if (fail_count <= 60) begin
+      $display("BENCH FAIL [%s] %0.3f ns, clk_dsp edge %0d, pclk edge %0d: %s",
+               run_name, $realtime, dsp_edge, pclk_edge, message);
+    end
+  endfunction
+
+  // Loop case data from the model
+  localparam int CASE_WORDS = 32768;
+  localparam int CASE_PATTERNS = 16;
+  localparam int CASE_RECORDS = 1040;
+  localparam int RECORD_WORDS = HALF + 2 * BINS;
+
+  logic [31:0] case_data [0:CASE_WORDS-1];
+  int          case_steps = 0;
+
+  function automatic int record_base(int x, int step);
+    return CASE_RECORDS + (x * (case_steps + 1) + step) * RECORD_WORDS;
+  endfunction
+
+  function automatic bank_t case_bank(int x, int step);
+    bank_t bank;
+    for (int d = 0; d < HALF; d++) begin
+      bank[12*d +: 12] = case_data[record_base(x, step) + d][11:0];
+    end
+    return bank;
+  endfunction
+
+  function automatic logic [31:0] case_gain(int x, int step, int bin);
+    return case_data[record_base(x, step) + HALF + bin];
+  endfunction
+
+  function automatic logic [31:0] case_power(int x, int step, int bin);
+    return case_data[record_base(x, step) + HALF + BINS + bin];
+  endfunction
+
+
+  `include "feq_tb_outputs.svh"
+
+  task automatic load_case(input string name);
+    string path;
+    int    last;
+    path = {"tests/cases/tb_", name, ".hex"};
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      case_data[i] = '0;
+    end
+    $readmemh(path, case_data);
+    if (case_data[0] !== 32'h4645_5154 || case_data[1] !== TAPS) begin
+      fail({path, " is missing or was made for another tap count"});
+      finish_run();
+    end
+    case_steps = int'(case_data[2]);
+    last = record_base(1, case_steps) + RECORD_WORDS;
+    if (case_data[last] !== 32'h454E_4421) begin
+      fail({path, " is cut short"});
+      finish_run();
+    end
+    for (int x = 0; x < 2; x++) begin
+      for (int i = 0; i < 512; i++) begin
+        pattern[x][i] = int'($signed(case_data[CASE_PATTERNS + 512 * x + i]));
+      end
+    end
+    $display("[%s] loaded %s: %0d steps per input", run_name, path, case_steps);
+  endtask
+
+  task automatic finish_run();
+    if (scan_out !== 16'h0) begin
+      fail($sformatf("scan_out is 0x%04h in functional mode, expected 0", scan_out));
+    end
+    $display("[%s] %0d output cycles checked, %0d APB accesses, %0.1f ns simulated",
+             run_name, outputs_checked, apb_accesses, $realtime);
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed in run %s", fail_count, run_name);
+    end
+    $finish;
+  endtask
+
+  `include "feq_tb_apb.svh"
+
+  // Clocks
+  real period_ns = 0.889;
+  real high_ns;
+  real low_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.889;
+    end
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk_dsp = 1'b1;
+      #(high_ns) clk_dsp = 1'b0;
+    end
+  end
+
+  // pclk is asynchronous to clk_dsp, so its phase drifts through every offset
+  initial begin
+    #3.3;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  always @(posedge clk_dsp) begin
+    dsp_edge <= dsp_edge + 1;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edge <= pclk_edge + 1;
+  end
+
+  // Watchdog
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run not finished after %0.0f ns, waiting for %s", watchdog_ns, waiting_for));
+    finish_run();
+  end
+
+  // Resets. The pin follows its request at the next clk_dsp falling edge, so a
+  // request made on a rising edge gives exactly the number of low edges counted.
+  logic rst_request = 1'b0;
+
+  always @(negedge clk_dsp) begin
+    rst_dsp_n <= rst_request;
+  end
+
+  task automatic assert_dsp_reset();
+    @(posedge clk_dsp);
+    rst_request = 1'b0;
+    wait (rst_dsp_n === 1'b0);
+  endtask
+
+  task automatic release_dsp_reset();
+    @(posedge clk_dsp);
+    rst_request = 1'b1;
+    wait (rst_dsp_n === 1'b1);
+  endtask
+
+  task automatic pulse_dsp_reset(input int cycles);
+    assert_dsp_reset();
+    repeat (cycles - 1) begin
+      @(posedge clk_dsp);
+    end
+    release_dsp_reset();
+  endtask
+
+  task automatic assert_apb_reset();
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+  endtask
+
+  task automatic release_apb_reset();
+    @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+  endtask
+
+  `include "feq_tb_control.svh"
+  `include "feq_tb_runs.svh"
+
+  // Start
+  initial begin
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    $display("[%s] clk_dsp period %0.3f ns, pclk period 10 ns", run_name, period_ns);
+    check_reference();
+    prepare_run();
+
+    // Power-up reset of both domains
+    repeat (24) begin
+      @(negedge clk_dsp);
+    end
+    release_apb_reset();
+    release_dsp_reset();
+    wait_served();
+
+    case (run_name)
+      "workload":     run_workload();
+      "bypass":       run_bypass();
+      "resets":       run_resets();
+      "reset_gated":  run_reset_gated();
+      "reset_taps":   run_reset_taps();
+      "swap_order":   run_swap_order();
+      "clamp":        run_clamp();
+      "registers":    run_registers();
+      "loop_hold":    run_loop_hold();
+      default: begin
+        fail({"unknown run ", run_name});
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule

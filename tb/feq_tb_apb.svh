@@ -1,0 +1,193 @@
+// APB master and interface rules
+
+  localparam int APB_WAIT_LIMIT = 400;
+
+  longint apb_done_edge = 0;
+  string  apb_last_text = "";
+
+  // Interface rules, judged once presetn has been high for three pclk edges
+  logic [2:0] presetn_seen = 3'b111;
+
+  always @(posedge pclk) begin
+    presetn_seen <= {presetn_seen[1:0], presetn};
+  end
+
+  wire apb_live = (presetn_seen == 3'b111) && presetn;
+
+  pready_in_access: assert property (@(posedge pclk) disable iff (!apb_live)
+    apb_pready |-> (apb_psel && apb_penable))
+    else fail("apb_pready high outside the access phase");
+
+  pready_one_cycle: assert property (@(posedge pclk) disable iff (!apb_live)
+    apb_pready |=> !apb_pready)
+    else fail("apb_pready high for more than one cycle");
+
+  pslverr_with_pready: assert property (@(posedge pclk) disable iff (!apb_live)
+    apb_pslverr |-> apb_pready)
+    else fail("apb_pslverr high without apb_pready");
+
+  pready_low_in_reset: assert property (@(posedge pclk)
+    (presetn_seen == 3'b000 && !presetn) |-> !apb_pready)
+    else fail("apb_pready high while presetn is held");
+
+  always @(posedge pclk) begin
+    if (apb_live && $isunknown({apb_pready, apb_pslverr})) begin
+      fail("apb_pready or apb_pslverr unknown after reset");
+    end
+  end
+
+  // One transfer: setup in the next pclk cycle, or at once, then wait for apb_pready.
+  // The master drops the transfer when presetn falls, as a bus reset does.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error, output bit aborted,
+                              input bit immediate = 1'b0);
+    int waited;
+    rdata = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+
+    // Setup phase, from now or from the next pclk cycle
+    if (!immediate) begin
+      @(posedge pclk);
+      #1;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : 32'h0;
+    -> apb_setup_started;
+
+    // Access phase
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        aborted = 1'b1;
+        return;
+      end
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > APB_WAIT_LIMIT) begin
+        fail($sformatf("no apb_pready %0d pclk cycles into a %s of 0x%03h", APB_WAIT_LIMIT,
+                       write ? "write" : "read", address));
+        finish_run();
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if ($isunknown(error) || (!write && $isunknown(rdata))) begin
+      fail($sformatf("unknown apb_prdata or apb_pslverr completing a %s of 0x%03h", write ? "write" : "read", address));
+    end
+    if (error === 1'b1 && !write && rdata !== 32'h0) begin
+      fail($sformatf("refused read of 0x%03h returned 0x%08h, not 0", address, rdata));
+    end
+
+    // Completion edge
+    @(posedge pclk);
+    apb_done_edge = dsp_edge;
+    apb_accesses++;
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, output logic error);
+    bit aborted;
+    apb_transfer(1'b0, address, 32'h0, rdata, error, aborted);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, output logic error);
+    logic [31:0] rdata;
+    bit aborted;
+    apb_transfer(1'b1, address, wdata, rdata, error, aborted);
+  endtask
+
+  // Read and compare, with the name of what is read
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    logic error;
+    apb_read(address, rdata, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of %s (0x%03h) refused", what, address));
+    end else if (rdata !== expected) begin
+      fail($sformatf("%s (0x%03h): expected 0x%08h, read 0x%08h", what, address, expected, rdata));
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] wdata, input string what);
+    logic error;
+    apb_write(address, wdata, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of 0x%08h to %s (0x%03h) refused", wdata, what, address));
+    end
+  endtask
+
+  task automatic expect_refused(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                input string what);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    apb_transfer(write, address, wdata, rdata, error, aborted);
+    if (error !== 1'b1) begin
+      fail($sformatf("%s of %s (0x%03h) accepted, expected apb_pslverr", write ? "write" : "read", what, address));
+    end
+  endtask
+
+  // Read a register that must be served, and return it
+  task automatic read_served(input logic [11:0] address, output logic [31:0] rdata, input string what);
+    logic error;
+    apb_read(address, rdata, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of %s (0x%03h) refused", what, address));
+    end
+  endtask
+
+  // Wait until the clk_est domain serves accesses after a reset
+  task automatic wait_served();
+    logic [31:0] rdata;
+    logic error;
+    for (int tries = 0; tries < 60; tries++) begin
+      apb_read(ADDR_ID, rdata, error);
+      if (error === 1'b0) begin
+        if (rdata !== ID_VALUE) begin
+          fail($sformatf("ID: expected 0x%08h, read 0x%08h", ID_VALUE, rdata));
+        end
+        return;
+      end
+    end
+    fail("the clk_est domain refused 60 reads of ID after reset");
+  endtask
+
+  // Wait until STATUS shows none of the given bits
+  task automatic wait_status_clear(input logic [31:0] bits, input int limit, input string what);
+    logic [31:0] status;
+    for (int tries = 0; tries < limit; tries++) begin
+      read_served(ADDR_STATUS, status, "STATUS");
+      if ((status & bits) == 0) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS still shows 0x%08h after %0d reads, waiting for %s", status & bits, limit, what));
+  endtask
+
+  // Wait until the loops are idle, seen in three reads in a row
+  task automatic wait_loop_idle();
+    logic [31:0] status;
+    int quiet;
+    quiet = 0;
+    for (int tries = 0; tries < 2000 && quiet < 3; tries++) begin
+      read_served(ADDR_STATUS, status, "STATUS");
+      quiet = (status & (STATUS_SWAP_A | STATUS_SWAP_B | STATUS_FFT | STATUS_ADAPT)) == 0 ? quiet + 1 : 0;
+    end
+    if (quiet < 3) begin
+      fail($sformatf("the loops did not become idle, STATUS 0x%08h", status));
+    end
+  endtask

@@ -1,0 +1,309 @@
+// Register-level steps shared by the runs
+
+  int spectra_offset [2] = '{0, 0};
+
+  // Write CTRL and tell the output checker which bypass changes to expect
+  task automatic set_ctrl(input logic [31:0] value);
+    logic error;
+    bit   changes [2];
+    for (int x = 0; x < 2; x++) begin
+      changes[x] = reg_ctrl[2+x] != value[2+x];
+      if (changes[x]) begin
+        pend_bypass[x] = 1'b1;
+        pend_bypass_value[x] = value[2+x];
+        pend_bypass_deadline[x] = 0;
+      end
+    end
+    apb_write(ADDR_CTRL, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of 0x%08h to CTRL refused", value));
+      for (int x = 0; x < 2; x++) begin
+        if (changes[x]) begin
+          pend_bypass[x] = 1'b0;
+        end
+      end
+      return;
+    end
+    reg_ctrl = value & CTRL_FIELDS;
+    for (int x = 0; x < 2; x++) begin
+      if (changes[x] && pend_bypass[x]) begin
+        pend_bypass_deadline[x] = apb_done_edge + BYPASS_DELAY + LATENCY;
+      end
+    end
+  endtask
+
+  // Write a shadow bank and read it back
+  task automatic write_taps(input int x, input bank_t bank);
+    logic [11:0] base;
+    logic [31:0] value;
+    base = x ? ADDR_TAP_B : ADDR_TAP_A;
+    for (int d = 0; d < HALF; d++) begin
+      expect_write(base + 12'(4 * d), {20'h0, bank[12*d +: 12]}, $sformatf("TAP_%s[%0d]", input_name(x), d));
+    end
+    shadow_bank[x] = bank;
+    check_taps(x, bank, "shadow bank");
+  endtask
+
+  task automatic check_taps(input int x, input bank_t bank, input string what);
+    logic [11:0] base;
+    logic [31:0] expected;
+    base = x ? ADDR_TAP_B : ADDR_TAP_A;
+    for (int d = 0; d < HALF; d++) begin
+      expected = 32'(sign12(bank[12*d +: 12]));
+      expect_read(base + 12'(4 * d), expected, $sformatf("TAP_%s[%0d], %s", input_name(x), d, what));
+    end
+  endtask
+
+  // Compare SWAP_CNT with the swaps seen at the pins
+  task automatic check_swap_count(input string when);
+    logic [31:0] count;
+    logic [31:0] expected;
+    read_served(ADDR_SWAP_CNT, count, "SWAP_CNT");
+    expected = {16'(swaps_seen[1]), 16'(swaps_seen[0])};
+    if (count !== expected) begin
+      fail($sformatf("SWAP_CNT %s: expected 0x%08h from the markers seen, read 0x%08h", when, expected, count));
+    end
+  endtask
+
+  // Software swap of the inputs in mask
+  task automatic software_swap(input logic [1:0] mask, input bit accept);
+    logic error;
+    for (int x = 0; x < 2; x++) begin
+      if (mask[x]) begin
+        pend_swap[x] = 1'b1;
+        pend_swap_loop[x] = 1'b0;
+        pend_bank[x] = shadow_bank[x];
+      end
+    end
+    apb_write(ADDR_SWAP, {30'h0, mask}, error);
+    if (error !== 1'b0) begin
+      if (accept) begin
+        fail($sformatf("write of 0x%0h to SWAP refused", mask));
+      end
+      for (int x = 0; x < 2; x++) begin
+        if (mask[x]) begin
+          if (!pend_swap[x]) begin
+            fail($sformatf("refused SWAP still swapped input %s", input_name(x)));
+          end
+          pend_swap[x] = 1'b0;
+        end
+      end
+      return;
+    end
+    if (!accept) begin
+      fail($sformatf("write of 0x%0h to SWAP accepted, expected apb_pslverr", mask));
+    end
+    wait_status_clear({29'h0, mask, 1'b0}, 50, "the swap to complete");
+    settle_swaps(mask);
+  endtask
+
+  // Resolve swaps that completed, by STATUS, without a marker at the pins
+  task automatic settle_swaps(input logic [1:0] mask);
+    for (int x = 0; x < 2; x++) begin
+      if (mask[x] && pend_swap[x]) begin
+        if (cur_bypass[x] && !pend_bypass[x]) begin
+          take_silent_swap(x);
+        end else begin
+          fail($sformatf("SWAP_PENDING_%s cleared but the new bank never reached chan_%s_data",
+                         input_name(x), x ? "b" : "a"));
+          pend_swap[x] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // Let the loop of one input run from the record that matches its swaps
+  function automatic void arm_loop(int x);
+    loop_armed[x] = 1'b1;
+    if (loop_step[x] < case_steps) begin
+      pend_swap[x] = 1'b1;
+      pend_swap_loop[x] = 1'b1;
+      pend_bank[x] = case_bank(x, loop_step[x] + 1);
+    end
+  endfunction
+
+  // Stop expecting further loop swaps once the loop is idle
+  function automatic void disarm_loop(int x);
+    loop_armed[x] = 1'b0;
+    if (pend_swap_loop[x]) begin
+      pend_swap[x] = 1'b0;
+      pend_swap_loop[x] = 1'b0;
+    end
+  endfunction
+
+  // Start the loops in mask from their reset state
+  task automatic start_loops(input logic [1:0] mask, input logic [31:0] ctrl_fields);
+    for (int x = 0; x < 2; x++) begin
+      if (mask[x]) begin
+        arm_loop(x);
+      end
+    end
+    set_ctrl((ctrl_fields & ~32'h3) | {30'h0, mask});
+  endtask
+
+  // Hold both loops and wait until they are idle
+  task automatic hold_loops();
+    set_ctrl(reg_ctrl & ~32'h3);
+    for (int x = 0; x < 2; x++) begin
+      loop_armed[x] = 1'b0;
+    end
+    wait_loop_idle();
+    for (int x = 0; x < 2; x++) begin
+      disarm_loop(x);
+    end
+  endtask
+
+  task automatic wait_swaps(input int x, input int count);
+    waiting_for = $sformatf("swap %0d of input %s", count, input_name(x));
+    wait (swaps_seen[x] >= count);
+    waiting_for = "";
+  endtask
+
+  // Bins of one window, either exactly or as one of the values the loop passes through
+  task automatic check_gain_bins(input int step_a, input int step_b, input int first, input int stride, input string when);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    int          misses;
+    misses = 0;
+    for (int k = first; k < BINS; k += stride) begin
+      expected = {case_gain(1, step_b, k)[15:0], case_gain(0, step_a, k)[15:0]};
+      read_served(ADDR_GAIN + 12'(4 * k), rdata, "GAIN");
+      if (rdata !== expected) begin
+        misses++;
+        if (misses <= 4) begin
+          fail($sformatf("GAIN bin %0d %s: expected 0x%08h (step %0d of A, %0d of B), read 0x%08h",
+                         k, when, expected, step_a, step_b, rdata));
+        end
+      end
+    end
+    if (misses > 4) begin
+      fail($sformatf("GAIN %s: %0d bins differ in all", when, misses));
+    end
+  endtask
+
+  task automatic check_average_bins(input int x, input int step, input bit cleared, input int first,
+                                    input int stride, input string when);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    int          misses;
+    misses = 0;
+    for (int k = first; k < BINS; k += stride) begin
+      expected = cleared ? 32'h0 : case_power(x, step, k);
+      read_served((x ? ADDR_AVG_B : ADDR_AVG_A) + 12'(4 * k), rdata, $sformatf("AVG_%s", input_name(x)));
+      if (rdata !== expected) begin
+        misses++;
+        if (misses <= 4) begin
+          fail($sformatf("AVG_%s bin %0d %s: expected 0x%08h (%s), read 0x%08h", input_name(x), k, when,
+                         expected, cleared ? "cleared" : $sformatf("power of step %0d", step), rdata));
+        end
+      end
+    end
+    if (misses > 4) begin
+      fail($sformatf("AVG_%s %s: %0d bins differ in all", input_name(x), when, misses));
+    end
+  endtask
+
+  // Read bins while the loop runs: each word must be one the loop can hold at that time
+  task automatic sample_running_bins(input int x, input int first, input int stride);
+    logic [31:0] rdata;
+    logic [15:0] gain;
+    int          low;
+    int          high;
+    bit          found;
+    for (int k = first; k < BINS; k += stride) begin
+      low = loop_step[x];
+      read_served(ADDR_GAIN + 12'(4 * k), rdata, "GAIN");
+      high = loop_step[x] + 1 > case_steps ? case_steps : loop_step[x] + 1;
+      gain = x ? rdata[31:16] : rdata[15:0];
+      found = 1'b0;
+      for (int s = low; s <= high; s++) begin
+        found |= gain == case_gain(x, s, k)[15:0];
+      end
+      if (!found) begin
+        fail($sformatf("GAIN bin %0d of %s while the loop runs: 0x%04h is not a gain of steps %0d to %0d",
+                       k, input_name(x), gain, low, high));
+      end
+      low = loop_step[x];
+      read_served((x ? ADDR_AVG_B : ADDR_AVG_A) + 12'(4 * k), rdata, "AVG");
+      high = loop_step[x];
+      found = rdata == 32'h0;
+      for (int s = low; s <= high; s++) begin
+        found |= rdata == case_power(x, s, k);
+      end
+      if (!found) begin
+        fail($sformatf("AVG_%s bin %0d while the loop runs: 0x%08h is neither 0 nor the power of steps %0d to %0d",
+                       input_name(x), k, rdata, low, high));
+      end
+    end
+  endtask
+
+  // Exact check of a held loop: taps, gains, averages and counters
+  task automatic check_held_loops(input int spectra_setting, input string when);
+    logic [31:0] spectra;
+    int          count;
+    int          since_swap;
+    check_swap_count(when);
+    read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+    for (int x = 0; x < 2; x++) begin
+      check_taps(x, case_bank(x, loop_step[x]), $sformatf("%s, step %0d", when, loop_step[x]));
+    end
+    check_gain_bins(loop_step[0], loop_step[1], 0, 1, when);
+    for (int x = 0; x < 2; x++) begin
+      count = int'(x ? spectra[31:16] : spectra[15:0]);
+      since_swap = count - spectra_offset[x] - loop_step[x] * spectra_setting;
+      if (since_swap < 0 || since_swap > spectra_setting) begin
+        fail($sformatf("SPECTRA_CNT of %s %s: %0d spectra for %0d steps of %0d, %0d discarded by a hold",
+                       input_name(x), when, count, loop_step[x], spectra_setting, spectra_offset[x]));
+      end else begin
+        check_average_bins(x, loop_step[x], since_swap == 0, 0, 1, when);
+      end
+    end
+  endtask
+
+  // Check every register against its reset value
+  task automatic check_reset_values(input string when);
+    logic [31:0] status;
+    expect_read(ADDR_ID, ID_VALUE, {"ID ", when});
+    expect_read(ADDR_CTRL, CTRL_RESET, {"CTRL ", when});
+    read_served(ADDR_STATUS, status, "STATUS");
+    if ((status & ~STATUS_CLEARING) !== 32'h0) begin
+      fail($sformatf("STATUS %s: expected 0x00000001 or 0, read 0x%08h", when, status));
+    end
+    expect_read(ADDR_TARGET, TARGET_RESET, {"TARGET ", when});
+    expect_read(ADDR_BAND_MASK, BAND_MASK_RESET, {"BAND_MASK ", when});
+    expect_read(ADDR_SPECTRA_CNT, 32'h0, {"SPECTRA_CNT ", when});
+    expect_read(ADDR_SWAP_CNT, 32'h0, {"SWAP_CNT ", when});
+    expect_read(ADDR_INTERVAL, 32'h0, {"INTERVAL ", when});
+    check_taps(0, IDENTITY_BANK, when);
+    check_taps(1, IDENTITY_BANK, when);
+  endtask
+
+  // A tap set from the bench's own generator
+  function automatic bank_t random_bank(int x, bit extreme);
+    bank_t bank;
+    int    value;
+    if (extreme) begin
+      bank[11:0] = 12'h7FF;
+      for (int d = 1; d < HALF; d++) begin
+        bank[12*d +: 12] = d % 2 ? 12'h7FF : 12'h800;
+      end
+      return bank;
+    end
+    value = 512 + (next_random(x) & 1023);
+    bank[11:0] = 12'(value);
+    for (int d = 1; d < HALF; d++) begin
+      value = next_random(x) % 400;
+      bank[12*d +: 12] = 12'(value);
+    end
+    return bank;
+  endfunction
+
+  // Wait for the loop to swap, then read the shadow bank it wrote
+  task automatic follow_loop_swap(input int x, input int count, input int stride);
+    wait_swaps(x, count);
+    $display("[%s] %0.0f ns: swap %0d of input %s at the pins", run_name, $realtime, count, input_name(x));
+    check_taps(x, case_bank(x, count), $sformatf("after loop swap %0d", count));
+    if (stride > 0) begin
+      sample_running_bins(x, count % stride, stride);
+    end
+  endtask

@@ -1,0 +1,605 @@
+// Runs
+
+  int accesses_at_reset = 0;
+
+  // Choose stimulus and case data before the power-up reset ends
+  task automatic prepare_run();
+    case (run_name)
+      "clamp": begin
+        load_case("clamp");
+        stim_mode = STIM_PERIODIC;
+        watchdog_ns = 400000.0;
+      end
+      "bypass", "resets": begin
+        stim_mode = STIM_RANDOM;
+        watchdog_ns = 100000.0;
+      end
+      default: begin
+        load_case("workload");
+        stim_mode = STIM_PERIODIC;
+        watchdog_ns = 300000.0;
+      end
+    endcase
+  endtask
+
+  task automatic note(input string text);
+    $display("[%s] %0.0f ns: %s", run_name, $realtime, text);
+  endtask
+
+  task automatic wait_dsp(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk_dsp);
+    end
+  endtask
+
+  task automatic write_case_settings();
+    expect_write(ADDR_TARGET, case_data[4], "TARGET");
+    expect_write(ADDR_BAND_MASK, case_data[5], "BAND_MASK");
+  endtask
+
+  function automatic logic [31:0] case_ctrl_with_spectra(int spectra);
+    return (case_data[3] & ~32'h0000_FF03) | (32'(spectra) << 8);
+  endfunction
+
+  // Poll STATUS until one of the bits shows
+  task automatic wait_status_set(input logic [31:0] bits, input int limit, input string what);
+    logic [31:0] status;
+    for (int tries = 0; tries < limit; tries++) begin
+      read_served(ADDR_STATUS, status, "STATUS");
+      if ((status & bits) != 0) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS never showed 0x%08h in %0d reads, waiting for %s", bits, limit, what));
+  endtask
+
+  task automatic wait_spectra(input int x, input int count);
+    logic [31:0] spectra;
+    for (int tries = 0; tries < 3000; tries++) begin
+      read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+      if (int'(x ? spectra[31:16] : spectra[15:0]) >= count) begin
+        return;
+      end
+    end
+    fail($sformatf("SPECTRA_CNT of %s never reached %0d", input_name(x), count));
+  endtask
+
+  // Follow both loops until each has made the given number of swaps
+  task automatic follow_loops(input int steps_a, input int steps_b, input int stride);
+    int handled [2];
+    int goal [2];
+    goal[0] = steps_a;
+    goal[1] = steps_b;
+    handled[0] = swaps_seen[0];
+    handled[1] = swaps_seen[1];
+    while (handled[0] < goal[0] || handled[1] < goal[1]) begin
+      waiting_for = "a loop swap";
+      wait ((swaps_seen[0] > handled[0] && handled[0] < goal[0]) || (swaps_seen[1] > handled[1] && handled[1] < goal[1]));
+      for (int x = 0; x < 2; x++) begin
+        if (swaps_seen[x] > handled[x] && handled[x] < goal[x]) begin
+          handled[x]++;
+          follow_loop_swap(x, handled[x], stride);
+        end
+      end
+    end
+  endtask
+
+  // 1. Both loops on the periodic workload
+  task automatic run_workload();
+    logic [31:0] interval;
+    int          spectra;
+    note("reset values");
+    check_reset_values("after reset");
+    write_case_settings();
+    spectra = int'(case_data[3][15:8]) == 0 ? 1 : int'(case_data[3][15:8]);
+    note("both loops adapting");
+    start_loops(2'b11, case_data[3]);
+    follow_loops(4, 4, 32);
+    read_served(ADDR_INTERVAL, interval, "INTERVAL");
+    if (interval[15:0] == 16'h0 || interval[31:16] != 16'h0) begin
+      fail($sformatf("INTERVAL after four steps of each loop reads 0x%08h", interval));
+    end
+    $display("FIGURE spectrum_cycles %0d", interval[15:0]);
+    note("holding the loops, then reading taps, gains and averages");
+    hold_loops();
+    check_held_loops(spectra, "after the workload");
+  endtask
+
+  // 2. Bypass changes in mid-stream on both inputs
+  task automatic run_bypass();
+    logic [31:0] sequence_values [8];
+    note("loading tap sets on both inputs");
+    write_taps(0, random_bank(0, 1'b0));
+    write_taps(1, random_bank(1, 1'b0));
+    software_swap(2'b11, 1'b1);
+    sequence_values = '{CTRL_BYPASS_A, CTRL_BYPASS_A | CTRL_BYPASS_B, CTRL_BYPASS_B, 32'h0,
+                        CTRL_BYPASS_A | CTRL_BYPASS_B, CTRL_BYPASS_A, CTRL_BYPASS_B, 32'h0};
+    for (int i = 0; i < 8; i++) begin
+      note($sformatf("CTRL bypass bits %02b", sequence_values[i][3:2]));
+      set_ctrl((CTRL_RESET & ~32'hC) | sequence_values[i]);
+      wait_dsp(BYPASS_DELAY + LATENCY + 3 + 17 * i);
+    end
+
+    note("swap on A while A is bypassed");
+    set_ctrl((CTRL_RESET & ~32'hC) | CTRL_BYPASS_A);
+    write_taps(0, random_bank(0, 1'b0));
+    software_swap(2'b01, 1'b1);
+    wait_dsp(40);
+    set_ctrl(CTRL_RESET & ~32'hC);
+    wait_dsp(40);
+
+    note("swap on both inputs with B bypassed");
+    set_ctrl((CTRL_RESET & ~32'hC) | CTRL_BYPASS_B);
+    write_taps(0, random_bank(0, 1'b0));
+    write_taps(1, random_bank(1, 1'b0));
+    software_swap(2'b11, 1'b1);
+    wait_dsp(30);
+    set_ctrl(CTRL_RESET & ~32'hC);
+    wait_dsp(30);
+
+    note("saturating tap set on A, bypass around it");
+    write_taps(0, random_bank(0, 1'b1));
+    software_swap(2'b01, 1'b1);
+    wait_dsp(100);
+    set_ctrl((CTRL_RESET & ~32'hC) | CTRL_BYPASS_A);
+    wait_dsp(50);
+    set_ctrl(CTRL_RESET & ~32'hC);
+    wait_dsp(50);
+    check_swap_count("after the bypass run");
+  endtask
+
+  // Keep both filters busy with non-trivial responses
+  task automatic load_traffic();
+    write_taps(0, random_bank(0, 1'b0));
+    write_taps(1, random_bank(1, 1'b0));
+    software_swap(2'b11, 1'b1);
+    set_ctrl(CTRL_RESET | CTRL_BYPASS_B);
+  endtask
+
+  task automatic make_parity(input int parity);
+    logic [31:0] rdata;
+    if ((apb_accesses - accesses_at_reset) % 2 != parity) begin
+      read_served(ADDR_ID, rdata, "ID");
+    end
+  endtask
+
+  // rst_dsp_n during an access, then an access in the first pclk cycle after release
+  task automatic dsp_reset_case(input bit write, input real delay_ns, input int hold_cycles, input bit must_refuse,
+                                input int parity, input string label);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    longint      asserted_edge;
+    longint      finished_edge;
+    logic [31:0] target_before;
+    logic [31:0] first_data;
+    logic        first_error;
+
+    note(label);
+    value = 32'h00A0_0000 | 32'(apb_accesses);
+    read_served(ADDR_TARGET, target_before, "TARGET");
+    make_parity(parity);
+
+    // Access in flight when the reset arrives
+    fork
+      begin
+        apb_transfer(write, ADDR_TARGET, value, rdata, error, aborted);
+        finished_edge = dsp_edge;
+      end
+      begin
+        @(apb_setup_started);
+        #(delay_ns);
+        assert_dsp_reset();
+        asserted_edge = dsp_edge;
+      end
+    join
+    if (finished_edge <= asserted_edge) begin
+      fail($sformatf("%s: the access ended before the reset was applied", label));
+    end
+    if (must_refuse && error !== 1'b1) begin
+      fail($sformatf("%s: access completed without apb_pslverr although it met the clk_dsp reset", label));
+    end
+    if (!write && error === 1'b0 && rdata !== target_before) begin
+      fail($sformatf("%s: read served across the reset returned 0x%08h, expected 0x%08h", label, rdata, target_before));
+    end
+    note($sformatf("the access ended with apb_pslverr %b", error));
+
+    // Hold the reset for its width, then release with the next access already in its setup phase
+    while (dsp_edge < asserted_edge + hold_cycles - 1) begin
+      @(negedge clk_dsp);
+    end
+    release_dsp_reset();
+    accesses_at_reset = apb_accesses;
+    apb_transfer(!write, ADDR_TARGET, value ^ 32'h0005_0000, first_data, first_error, aborted, 1'b1);
+    if (write && first_error === 1'b0 && first_data !== TARGET_RESET) begin
+      fail($sformatf("%s: first read after release returned 0x%08h, expected the reset value 0x%08h or apb_pslverr",
+                     label, first_data, TARGET_RESET));
+    end
+    note($sformatf("the first access after release ended with apb_pslverr %b", first_error));
+    wait_served();
+
+    // No replay of the access that met the reset
+    if (!write && first_error === 1'b0) begin
+      expect_read(ADDR_TARGET, value ^ 32'h0005_0000, {"TARGET written in the first cycle after ", label});
+    end else begin
+      expect_read(ADDR_TARGET, TARGET_RESET, {"TARGET after ", label});
+    end
+    wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+    if (!write && first_error === 1'b0) begin
+      expect_read(ADDR_TARGET, value ^ 32'h0005_0000, {"TARGET later after ", label});
+    end else begin
+      expect_read(ADDR_TARGET, TARGET_RESET, {"TARGET later after ", label});
+    end
+    expect_read(ADDR_CTRL, CTRL_RESET, {"CTRL after ", label});
+    check_taps(0, IDENTITY_BANK, {"after ", label});
+    check_swap_count({"after ", label});
+    expect_write(ADDR_TARGET, TARGET_RESET, "TARGET");
+    load_traffic();
+  endtask
+
+  // Release presetn with a read of CTRL already in its setup phase
+  task automatic release_apb_with_read(input string label);
+    logic [31:0] first_data;
+    logic        first_error;
+    bit          aborted;
+    repeat (5) begin
+      @(posedge pclk);
+    end
+    #1;
+    presetn = 1'b1;
+    accesses_at_reset = apb_accesses;
+    apb_transfer(1'b0, ADDR_CTRL, 32'h0, first_data, first_error, aborted, 1'b1);
+    if (first_error !== 1'b0 || first_data !== reg_ctrl) begin
+      fail($sformatf("%s: first read after release of CTRL returned 0x%08h with apb_pslverr %b, expected 0x%08h",
+                     label, first_data, first_error, reg_ctrl));
+    end
+  endtask
+
+  // presetn during an access; the filters keep running and no register changes
+  task automatic apb_reset_case(input bit write, input real delay_ns, input int parity, input string label);
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int          swaps_before;
+
+    note(label);
+    read_served(ADDR_SWAP_CNT, count_before, "SWAP_CNT");
+    swaps_before = swaps_seen[0];
+    make_parity(parity);
+    if (write) begin
+      write_taps(0, random_bank(0, 1'b0));
+      make_parity(parity);
+      pend_swap[0] = 1'b1;
+      pend_swap_loop[0] = 1'b0;
+      pend_bank[0] = shadow_bank[0];
+    end
+
+    // Access in flight when presetn falls
+    fork
+      apb_transfer(write, write ? ADDR_SWAP : ADDR_ID, 32'h1, rdata, error, aborted);
+      begin
+        @(apb_setup_started);
+        #(delay_ns);
+        presetn = 1'b0;
+      end
+    join
+    if (!aborted) begin
+      note("the access completed before presetn fell");
+    end
+    release_apb_with_read(label);
+
+    // The swap, if written, happened at most once
+    if (write) begin
+      wait_status_clear(STATUS_SWAP_A, 50, "the swap to complete");
+      read_served(ADDR_SWAP_CNT, count_after, "SWAP_CNT");
+      if (count_after[15:0] - count_before[15:0] > 1) begin
+        fail($sformatf("%s: SWAP_CNT of A went from %0d to %0d", label, count_before[15:0], count_after[15:0]));
+      end
+      if (count_after[15:0] == count_before[15:0] && pend_swap[0]) begin
+        pend_swap[0] = 1'b0;
+      end
+      settle_swaps(2'b01);
+      wait_dsp(600);
+      check_swap_count({"long after ", label});
+    end
+    expect_read(ADDR_CTRL, reg_ctrl, {"CTRL after ", label});
+    check_taps(1, shadow_bank[1], {"after ", label});
+  endtask
+
+  // 3. Each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+
+    note("traffic on both inputs");
+    load_traffic();
+    accesses_at_reset = apb_accesses;
+
+    dsp_reset_case(1'b1, 0.5, 60, 1'b1, 1, "rst_dsp_n at the start of a write after an odd count");
+    dsp_reset_case(1'b0, 0.5, 60, 1'b1, 0, "rst_dsp_n at the start of a read after an even count");
+    dsp_reset_case(1'b1, 14.0, 60, 1'b0, 0, "rst_dsp_n in the middle of a write after an even count");
+    dsp_reset_case(1'b0, 23.0, 60, 1'b0, 1, "rst_dsp_n late in a read after an odd count");
+    dsp_reset_case(1'b1, 0.5, 16, 1'b1, 1, "rst_dsp_n pulse of 16 cycles during a write");
+    dsp_reset_case(1'b0, 31.0, 16, 1'b0, 0, "rst_dsp_n pulse of 16 cycles late in a read");
+
+    apb_reset_case(1'b1, 3.0, 1, "presetn at the start of a SWAP write after an odd count");
+    apb_reset_case(1'b1, 16.0, 0, "presetn in the middle of a SWAP write after an even count");
+    apb_reset_case(1'b1, 27.0, 1, "presetn late in a SWAP write after an odd count");
+    apb_reset_case(1'b0, 3.0, 0, "presetn at the start of a read after an even count");
+    apb_reset_case(1'b0, 21.0, 1, "presetn in the middle of a read after an odd count");
+
+    // presetn while a bin read waits for the clear after a clk_est reset
+    note("presetn during a bin read that waits for the clear");
+    pulse_dsp_reset(20);
+    accesses_at_reset = apb_accesses;
+    wait_served();
+    fork
+      apb_transfer(1'b0, ADDR_GAIN + 12'h014, 32'h0, rdata, error, aborted);
+      begin
+        @(apb_setup_started);
+        #(45.0);
+        presetn = 1'b0;
+      end
+    join
+    if (!aborted) begin
+      fail("the bin read completed before presetn although the clear should still run");
+    end
+    release_apb_with_read("presetn during a bin read waiting for the clear");
+    expect_read(ADDR_TARGET, TARGET_RESET, "TARGET after the cancelled bin read");
+    expect_read(ADDR_GAIN + 12'h014, CLEARED_GAINS, "GAIN bin 5 after the clear");
+    expect_read(ADDR_AVG_B + 12'h3FC, 32'h0, "AVG_B bin 255 after the clear");
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    check_swap_count("at the end of the reset run");
+  endtask
+
+  // Reset, then check that the loop control came back to idle
+  task automatic reset_and_check(input string label);
+    note(label);
+    pulse_dsp_reset(16);
+    wait_served();
+    wait_status_clear(STATUS_CLEARING | STATUS_FFT | STATUS_ADAPT | STATUS_SWAP_A | STATUS_SWAP_B, 200,
+                      {"idle after ", label});
+    check_reset_values({"after ", label});
+    check_gain_bins(0, 0, 3, 37, {"after ", label});
+    check_average_bins(0, 0, 1'b1, 5, 41, {"after ", label});
+    check_average_bins(1, 0, 1'b1, 7, 43, {"after ", label});
+  endtask
+
+  // 4. Reset with the FFT running, with a step running, and with both gated off
+  task automatic run_reset_gated();
+    write_case_settings();
+    start_loops(2'b01, case_data[3]);
+    wait_status_set(STATUS_FFT, 400, "a transform");
+    reset_and_check("rst_dsp_n during a transform");
+
+    write_case_settings();
+    start_loops(2'b01, case_data[3]);
+    wait_status_set(STATUS_ADAPT, 2000, "a step");
+    reset_and_check("rst_dsp_n during a step");
+
+    reset_and_check("rst_dsp_n with the FFT and adaptation clocks gated off");
+
+    note("both loops from reset");
+    write_case_settings();
+    start_loops(2'b11, case_data[3]);
+    follow_loops(2, 2, 64);
+    hold_loops();
+    check_held_loops(1, "after the loops restarted");
+  endtask
+
+  // 5. First taps after a reset in mid-traffic
+  task automatic run_reset_taps();
+    write_case_settings();
+    note("both loops adapting before the reset");
+    start_loops(2'b11, case_data[3]);
+    follow_loops(2, 2, 0);
+    wait_status_set(STATUS_FFT, 400, "a transform");
+    note("rst_dsp_n in mid-traffic");
+    pulse_dsp_reset(20);
+    wait_served();
+    check_gain_bins(0, 0, 0, 4, "after the reset");
+    check_average_bins(0, 0, 1'b1, 1, 8, "after the reset");
+    check_average_bins(1, 0, 1'b1, 2, 8, "after the reset");
+    check_reset_values("after the reset");
+    write_case_settings();
+    note("both loops again from the cleared gains");
+    start_loops(2'b11, case_data[3]);
+    follow_loops(1, 1, 16);
+    hold_loops();
+    check_held_loops(1, "after the first steps following the reset");
+  endtask
+
+  // 6. Spectra after a swap come from the new taps
+  task automatic run_swap_order();
+    int spectra_setting;
+    spectra_setting = 4;
+    write_case_settings();
+    note("loop A with four spectra a step");
+    start_loops(2'b01, case_ctrl_with_spectra(spectra_setting));
+    for (int step = 0; step <= 2; step++) begin
+      if (step > 0) begin
+        follow_loop_swap(0, step, 0);
+      end
+      wait_spectra(0, step * spectra_setting + 2);
+      check_average_bins(0, step, 1'b0, step, 4, $sformatf("after two spectra of step %0d", step));
+    end
+    hold_loops();
+    check_held_loops(spectra_setting, "after the swap-order run");
+  endtask
+
+  // 7. Gains driven to both clamp limits
+  task automatic run_clamp();
+    bit high_seen;
+    bit low_seen;
+    write_case_settings();
+    note("both loops driven toward the gain limits");
+    start_loops(2'b11, case_data[3]);
+    follow_loops(case_steps - 1, case_steps - 1, 0);
+    hold_loops();
+    high_seen = 1'b0;
+    low_seen = 1'b0;
+    for (int k = 0; k < BINS; k++) begin
+      high_seen |= case_gain(0, loop_step[0], k) == 32767;
+      low_seen |= case_gain(1, loop_step[1], k) == 8192;
+    end
+    if (!high_seen || !low_seen) begin
+      fail("the clamp case does not reach both gain limits at the steps run");
+    end
+    check_held_loops(1, "at the clamp");
+  endtask
+
+  // 8. Register map, refused accesses and swaps
+  task automatic run_registers();
+    logic [31:0] rdata;
+    logic [11:0] unmapped [12];
+
+    note("reset values and read-write fields");
+    check_reset_values("after reset");
+    expect_write(ADDR_TARGET, 32'hFFFF_FFFF, "TARGET");
+    expect_read(ADDR_TARGET, 32'hFFFF_FFFF, "TARGET");
+    expect_write(ADDR_TARGET, 32'h5A5A_A5A5, "TARGET");
+    expect_read(ADDR_TARGET, 32'h5A5A_A5A5, "TARGET");
+    expect_write(ADDR_BAND_MASK, 32'hFFFF_FFFF, "BAND_MASK");
+    expect_read(ADDR_BAND_MASK, 32'h0000_FFFF, "BAND_MASK");
+    expect_write(ADDR_BAND_MASK, 32'h1234_8421, "BAND_MASK");
+    expect_read(ADDR_BAND_MASK, 32'h0000_8421, "BAND_MASK");
+    expect_write(ADDR_INTERVAL, 32'h0000_1234, "INTERVAL");
+    expect_read(ADDR_INTERVAL, 32'h0, "INTERVAL after a write");
+    expect_read(ADDR_CTRL | 12'h3, CTRL_RESET, "CTRL at a byte offset");
+    expect_write(ADDR_TARGET | 12'h2, 32'h0000_0777, "TARGET at a byte offset");
+    expect_read(ADDR_TARGET | 12'h1, 32'h0000_0777, "TARGET at a byte offset");
+
+    note("read-only registers and windows");
+    expect_refused(1'b1, ADDR_ID, 32'h0, "ID");
+    expect_refused(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, "STATUS");
+    expect_refused(1'b1, ADDR_SPECTRA_CNT, 32'h1111_1111, "SPECTRA_CNT");
+    expect_refused(1'b1, ADDR_SWAP_CNT, 32'h1111_1111, "SWAP_CNT");
+    expect_refused(1'b1, ADDR_GAIN, 32'h1234_5678, "GAIN");
+    expect_refused(1'b1, ADDR_GAIN + 12'h3FC, 32'h1234_5678, "GAIN");
+    expect_refused(1'b1, ADDR_AVG_A, 32'h1234_5678, "AVG_A");
+    expect_refused(1'b1, ADDR_AVG_B + 12'h3FC, 32'h1234_5678, "AVG_B");
+    expect_read(ADDR_ID, ID_VALUE, "ID after a refused write");
+    expect_read(ADDR_SWAP_CNT, 32'h0, "SWAP_CNT after a refused write");
+    expect_read(ADDR_SPECTRA_CNT, 32'h0, "SPECTRA_CNT after a refused write");
+    expect_read(ADDR_GAIN, CLEARED_GAINS, "GAIN bin 0 after a refused write");
+    expect_read(ADDR_AVG_B + 12'h3FC, 32'h0, "AVG_B bin 255 after a refused write");
+
+    note("unmapped addresses");
+    unmapped = '{12'h024, 12'h028, 12'h03C, ADDR_TAP_A + 12'(4 * HALF), 12'h07C, ADDR_TAP_B + 12'(4 * HALF),
+                 12'h0BC, 12'h0C0, 12'h100, 12'h200, 12'h3FC, 12'h030};
+    for (int i = 0; i < 12; i++) begin
+      expect_refused(1'b0, unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
+      expect_refused(1'b1, unmapped[i], 32'hFFFF_FFFF, $sformatf("unmapped 0x%03h", unmapped[i]));
+    end
+
+    note("tap fields");
+    expect_write(ADDR_TAP_A + 12'h4, 32'h0000_0800, "TAP_A[1]");
+    expect_read(ADDR_TAP_A + 12'h4, 32'hFFFF_F800, "TAP_A[1], sign-extended");
+    expect_write(ADDR_TAP_A + 12'h4, 32'hFFFF_F7FF, "TAP_A[1]");
+    expect_read(ADDR_TAP_A + 12'h4, 32'h0000_07FF, "TAP_A[1], bits 11:0 only");
+    expect_write(ADDR_TAP_A + 12'h4, 32'h0001_2345, "TAP_A[1]");
+    expect_read(ADDR_TAP_A + 12'h4, 32'h0000_0345, "TAP_A[1], bits 11:0 only");
+    write_taps(0, IDENTITY_BANK);
+    expect_write(ADDR_SWAP, 32'h0, "SWAP with no bit set");
+    wait_dsp(40);
+    check_swap_count("after a SWAP write with no bit set");
+    expect_write(ADDR_TARGET, TARGET_RESET, "TARGET");
+    expect_write(ADDR_BAND_MASK, BAND_MASK_RESET, "BAND_MASK");
+
+    note("loop A owns its taps");
+    write_case_settings();
+    start_loops(2'b01, case_data[3]);
+    follow_loop_swap(0, 1, 0);
+    expect_refused(1'b1, ADDR_TAP_A, 32'h0000_0200, "TAP_A[0] while the loop owns it");
+    software_swap(2'b01, 1'b0);
+    write_taps(1, random_bank(1, 1'b0));
+    software_swap(2'b11, 1'b0);
+    check_taps(0, case_bank(0, 1), "after refused writes");
+    software_swap(2'b10, 1'b1);
+
+    // Refused requests around a loop swap; the pending swap still completes
+    note("SWAP and tap writes around the next loop swap");
+    while (swaps_seen[0] < 2) begin
+      expect_refused(1'b1, ADDR_SWAP, 32'h1, "SWAP of A while its loop runs");
+      expect_refused(1'b1, ADDR_TAP_A + 12'h8, 32'h0000_0100, "TAP_A[2] while its loop runs");
+    end
+    check_taps(0, case_bank(0, 2), "after loop swap 2");
+    hold_loops();
+    check_swap_count("after the loop was held");
+
+    note("software swaps with the loop held");
+    write_taps(0, random_bank(0, 1'b0));
+    software_swap(2'b01, 1'b1);
+    software_swap(2'b01, 1'b1);
+    write_taps(0, random_bank(0, 1'b0));
+    software_swap(2'b01, 1'b1);
+    check_swap_count("after software swaps");
+    read_served(ADDR_SPECTRA_CNT, rdata, "SPECTRA_CNT");
+    if (rdata[15:0] < 2 || rdata[31:16] != 0) begin
+      fail($sformatf("SPECTRA_CNT after two steps of A alone: 0x%08h", rdata));
+    end
+  endtask
+
+  // 9. Loop held while its input is bypassed
+  task automatic run_loop_hold();
+    int          spectra_setting;
+    logic [31:0] spectra;
+    logic [31:0] swaps;
+    int          held_spectra;
+    int          held_step;
+    spectra_setting = 2;
+    write_case_settings();
+    note("both loops with two spectra a step");
+    start_loops(2'b11, case_ctrl_with_spectra(spectra_setting));
+    follow_loops(1, 1, 0);
+
+    // Bypass A one spectrum into its next group
+    wait_spectra(0, spectra_setting + 1);
+    note("bypass A");
+    set_ctrl(reg_ctrl | CTRL_BYPASS_A);
+    wait_dsp(4000);
+
+    // A step already started completes with its swap, without a marker
+    read_served(ADDR_SWAP_CNT, swaps, "SWAP_CNT");
+    if (int'(swaps[15:0]) == swaps_seen[0] + 1 && pend_swap[0]) begin
+      note("a step of A that had started completed while bypassed");
+      take_silent_swap(0);
+    end
+    read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+    held_spectra = int'(spectra[15:0]);
+    held_step = swaps_seen[0];
+    spectra_offset[0] = held_spectra - held_step * spectra_setting;
+    check_swap_count("after A was bypassed");
+    check_taps(0, case_bank(0, held_step), "while A is bypassed");
+    check_gain_bins(held_step, loop_step[1], 9, 61, "while A is bypassed");
+
+    // B keeps adapting meanwhile
+    follow_loops(held_step, 3, 0);
+    read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+    if (int'(spectra[15:0]) != held_spectra) begin
+      fail($sformatf("SPECTRA_CNT of A moved from %0d to %0d while A was bypassed", held_spectra, spectra[15:0]));
+    end
+    read_served(ADDR_SWAP_CNT, swaps, "SWAP_CNT");
+    if (int'(swaps[15:0]) != held_step) begin
+      fail($sformatf("SWAP_CNT of A moved from %0d to %0d while A was bypassed", held_step, swaps[15:0]));
+    end
+    check_taps(0, case_bank(0, held_step), "at the end of the bypass");
+    check_gain_bins(held_step, loop_step[1], 9, 61, "at the end of the bypass");
+
+    // End of bypass restarts the average and the spectrum count
+    note("bypass of A ends");
+    set_ctrl(reg_ctrl & ~CTRL_BYPASS_A);
+    wait_spectra(0, held_spectra + 1);
+    check_average_bins(0, held_step, 1'b0, 0, 8, "after the first spectrum once bypass ended");
+    wait_spectra(0, held_spectra + spectra_setting);
+    if (swaps_seen[0] != held_step) begin
+      fail("loop A stepped before two new spectra once bypass ended");
+    end
+    follow_loop_swap(0, held_step + 1, 0);
+    hold_loops();
+    check_held_loops(spectra_setting, "after the bypass hold");
+  endtask
