@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Testbench runs in the four-state simulator
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/bench/poppy
+threads=${BENCH_THREADS:-3}
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+only=${1:-}
+mkdir -p "$build/cells"
+
+# Copy the kit's RVT cell models under the _L names that the clock head uses
+for model in asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101; do
+  if [ ! -f "$kit/$model.v" ]; then
+    echo "bench: cell model $kit/$model.v not found" >&2
+    exit 1
+  fi
+  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$kit/$model.v" > "$build/cells/${model}_L.v"
+done
+
+# Collect sources, runs and the clk_dsp period from design.json
+python3 - "$build" <<'EOF'
+import json
+import sys
+
+build = sys.argv[1]
+design = json.load(open("design.json"))
+bench = design["bench"]
+lines = ["-nospecify"]
+lines += ["+incdir+" + path for path in design["inc"] + bench["inc"]]
+lines += ["%s/cells/%s" % (build, name) for name in (
+    "asap7sc7p5t_AO_RVT_TT_201020_L.v",
+    "asap7sc7p5t_INVBUF_RVT_TT_201020_L.v",
+    "asap7sc7p5t_SEQ_RVT_TT_220101_L.v")]
+lines += ["rtl/macros/%s.sv" % name for name in design["macros"]]
+lines += design["files"] + bench["files"]
+open(build + "/files.f", "w").write("\n".join(lines) + "\n")
+open(build + "/runs.txt", "w").write("\n".join(bench["plusargs"]) + "\n")
+open(build + "/period.txt", "w").write("%g\n" % design["clocks"][0]["period_ns"])
+EOF
+period=$(cat "$build/period.txt")
+
+# Run each bench run and judge its last line
+passed=0
+failed=0
+while read -r plusargs; do
+  [ -z "$plusargs" ] && continue
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  if [ -n "$only" ] && [ "$name" != "test=$only" ]; then
+    continue
+  fi
+  log="$build/${name//[=,]/_}.log"
+  echo "bench: $name started"
+  start=$(date +%s)
+  # shellcheck disable=SC2086
+  poppy sim -f "$build/files.f" --top "$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')" \
+    --threads "$threads" --timescale 1ns/1ps $plusargs "+period_ns=$period" 2>&1 | tee "$log" | grep --line-buffered '^\[' || true
+  seconds=$(( $(date +%s) - start ))
+  last=$(grep -v '^\s*$' "$log" | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ERROR' "$log"; then
+    echo "bench: $name passed in ${seconds} s"
+    passed=$((passed + 1))
+  else
+    echo "bench: $name FAILED in ${seconds} s, see $log"
+    grep 'BENCH FAIL\|ERROR' "$log" | head -n 5 || true
+    failed=$((failed + 1))
+  fi
+done < "$build/runs.txt"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
