@@ -49,18 +49,20 @@ high and ``apb_penable`` low, and completes in the first cycle in which
 ``apb_penable`` and ``apb_pready`` are both high. ``apb_pready`` is high for
 exactly that one cycle. Every access crosses to clk_est through a four-phase
 handshake, so a register access takes about 4 to 6 pclk cycles and a bin read
-can wait up to about 600 clk_est cycles for its macro. ``apb_pslverr`` is high
+can wait up to about 800 clk_est cycles for its macro. ``apb_pslverr`` is high
 with ``apb_pready`` when the access was refused, and a refused access has no
 effect. A refused read returns 0.
 
 An access is refused when:
 
 - its address is not in the map, or it writes a read-only register or window;
-- the clk_est domain is in reset when the access is made, or enters reset
-  before the access completes;
-- it writes a tap of an input whose ADAPT bit is set or whose swap is pending;
-- it writes SWAP with a bit set for an input whose ADAPT bit is set or whose
-  swap is pending (no bit of that write takes effect).
+- the clk_est domain is in reset when the access is made, or its reset is
+  seen on the pclk side while the access waits for its acknowledge;
+- it writes a tap of an input whose taps the loop owns (its ADAPT bit is set,
+  or a step or the loop's swap of that input is still in flight) or whose swap
+  is pending;
+- it writes SWAP with a bit set for such an input (no bit of that write takes
+  effect).
 
 Register map
 ------------
@@ -104,12 +106,14 @@ the loop off, software writes the shadow bank and then SWAP.
 SWAP. A bit set requests a swap of that input. The swap is pending until the
 new bank is in use at the channelizer pins (SWAP_PENDING_x in STATUS).
 
-SPECTRA_CNT counts spectra that were averaged. SWAP_CNT counts swaps that took
+SPECTRA_CNT counts spectra that were averaged, including those that a restart
+later discards. SWAP_CNT counts swaps that took
 effect, by software or by the loop.
 
 INTERVAL counts from the completion of one spectrum to the completion of the
 next, and keeps the longest such count since reset or its last write. It
-saturates at 0xFFFF.
+saturates at 0xFFFF. A write clears the longest count, not the interval in
+progress. Intervals in which a loop was stopped count too.
 
 Colliding requests
 ------------------

@@ -384,7 +384,9 @@ transform in flight completes and is discarded. When the loop starts again,
 the average restarts and the spectrum count starts from 0. A snapshot that
 reports a marker inside its window is discarded and taken again. While an
 input is bypassed its gains and taps are held, no swap is requested by the
-loop, and ``chan_x_swap`` pulses only at the two bypass transitions.
+loop for a new step, and ``chan_x_swap`` pulses only at the two bypass
+transitions. A step that had started before bypass was set still completes
+with its swap, which gives no marker.
 
 The FFT alternates between the inputs when both have a snapshot ready. The
 step of one input runs on the adaptation engine during the transform of the
