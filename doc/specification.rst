@@ -157,11 +157,12 @@ Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 The filter has eight register stages from pin to pin: the input register at
-the west edge, history and pre-add, two multiplier stages, two adder stages
-with the rounding constant folded in and saturation after the last, one stage
-to carry the 96-bit output bus east, and the output register at the east edge.
-The four samples captured by the input register at edge ``E`` leave the output
-register at edge ``E+7`` as ``y[n]`` of the same indices ``n``. Counted to the
+the west edge, history and pre-add, two multiplier stages that reduce the
+partial products of every tap of a sample together in carry-save form, one
+carry-propagate adder stage with the rounding constant folded in, saturation
+with the bypass select, one stage to carry the 96-bit output bus east, and the
+output register at the east edge. The four samples captured by the input
+register at edge ``E`` leave the output register at edge ``E+7`` as ``y[n]`` of the same indices ``n``. Counted to the
 centre tap, the latency from the converter pins to the channelizer pins is
 32 + D samples: 8.75 clk_dsp cycles at seven taps and 9.25 at eleven, within
 the limit of 10.
