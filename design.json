@@ -76,7 +76,8 @@
       "+test=swap_order",
       "+test=clamp",
       "+test=registers",
-      "+test=loop_hold"
+      "+test=loop_hold",
+      "+test=averaging"
     ]
   },
   "spec": "doc/specification.rst",

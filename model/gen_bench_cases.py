@@ -13,10 +13,19 @@ in two's complement. A loop case has this layout:
   word 3       CTRL value that starts both loops
   word 4       TARGET
   word 5       BAND_MASK
+  word 6       1 when an alternate stimulus of A follows the records
   words 16+    periodic stimulus of input A (512 samples), then of input B
   words 1040+  for input A, then input B, records s = 0..K of HALF
                coefficients, 256 gains and 256 bin powers each
+  then         the alternate stimulus of A (512 samples), and for each
+               record s of A: the bin powers that the alternate stimulus
+               gives with the taps of s, then the step made from those
+               powers (HALF coefficients and 256 gains), and the bin powers
+               with the taps of that step
   last word    end marker 0x454E4421
+
+The alternate stimulus repeats the last six samples before sample 480 of the
+first, so a switch at sample 480 leaves every snapshot wholly of one stimulus.
 
 The filter case holds random samples and, for a few tap sets, the outputs
 that the model gives from zero history:
@@ -67,7 +76,20 @@ def tone_pattern(seed, tilt_db, amplitude, notch=None):
             for value in total]
 
 
-def loop_case(name, pattern_a, pattern_b, settings, steps, check):
+def alternate_pattern(pattern, seed, tilt_db, amplitude):
+    """Another stimulus whose samples just ahead of a snapshot window match the first."""
+    other = tone_pattern(seed, tilt_db, amplitude)
+    depth = 2 * (model.half_taps(TAPS) - 1)
+    start = model.SNAPSHOT_START - depth
+    other[start:model.SNAPSHOT_START] = pattern[start:model.SNAPSHOT_START]
+    return other
+
+
+def spectrum_of(pattern, coeffs):
+    return model.power_spectrum(model.snapshot_window(model.fir_periodic(pattern, coeffs)))
+
+
+def loop_case(name, pattern_a, pattern_b, settings, steps, check, alternate=None):
     half = model.half_taps(TAPS)
     records = [model.run_loop(pattern, TAPS, settings, steps)
                for pattern in (pattern_a, pattern_b)]
@@ -75,7 +97,7 @@ def loop_case(name, pattern_a, pattern_b, settings, steps, check):
 
     # Header
     words = [LOOP_MAGIC, TAPS, steps, settings.ctrl_word(), settings.target,
-             settings.band_mask]
+             settings.band_mask, int(alternate is not None)]
     words += [0] * (HEADER_WORDS - len(words))
 
     # Stimulus and records
@@ -84,6 +106,15 @@ def loop_case(name, pattern_a, pattern_b, settings, steps, check):
         for record in per_input:
             assert len(record["coeffs"]) == half
             words += record["coeffs"] + record["gains"] + record["powers"]
+
+    # Alternate stimulus of A and the step it leads to from each record
+    if alternate is not None:
+        words += alternate
+        for record in records[0]:
+            powers = spectrum_of(alternate, record["coeffs"])
+            averages = model.average_spectra(powers, settings)
+            _, _, coeffs, gains = model.adaptation_step(averages, record["gains"], settings, half)
+            words += powers + coeffs + gains + spectrum_of(alternate, coeffs)
     words.append(END_MARKER)
 
     print("%s: %d steps, taps of A %s, of B %s" % (
@@ -150,11 +181,13 @@ def main():
     # Workload: rising tilt on A, falling tilt with a weak transponder group on B
     workload = model.Settings(target=0x10000, band_mask=0xFFFF, deadband=3,
                               avg_shift=2, spectra=1)
+    workload_a = tone_pattern(1, 6.0, 480)
     write_case(args.out, "workload", loop_case(
         "workload",
-        tone_pattern(1, 6.0, 480),
+        workload_a,
         tone_pattern(4, -8.0, 480, notch=(160, 176, -6.0)),
-        workload, 8, check_workload))
+        workload, 8, check_workload,
+        alternate=alternate_pattern(workload_a, 5, -4.0, 420)))
 
     # Clamp: A far below the target with a strong narrow group, B far above with a deep one
     clamp = model.Settings(target=0x4000, band_mask=0xFFFF, deadband=7,

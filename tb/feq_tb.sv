@@ -153,6 +153,37 @@ module feq_tb;
     return case_data[record_base(x, step) + HALF + BINS + bin];
   endfunction
 
+  // Alternate stimulus of A: powers with the taps of record s, and the step made from them
+  localparam int ALT_WORDS = 3 * BINS + HALF;
+
+  function automatic int alt_base();
+    return record_base(2, 0);
+  endfunction
+
+  function automatic int alt_record_base(int step);
+    return alt_base() + 512 + step * ALT_WORDS;
+  endfunction
+
+  function automatic logic [31:0] alt_power(int step, int bin);
+    return case_data[alt_record_base(step) + bin];
+  endfunction
+
+  function automatic bank_t alt_bank(int step);
+    bank_t bank;
+    for (int d = 0; d < HALF; d++) begin
+      bank[12*d +: 12] = case_data[alt_record_base(step) + BINS + d][11:0];
+    end
+    return bank;
+  endfunction
+
+  function automatic logic [31:0] alt_gain(int step, int bin);
+    return case_data[alt_record_base(step) + BINS + HALF + bin];
+  endfunction
+
+  function automatic logic [31:0] alt_power_after(int step, int bin);
+    return case_data[alt_record_base(step) + 2 * BINS + HALF + bin];
+  endfunction
+
 
   `include "feq_tb_outputs.svh"
 
@@ -169,7 +200,7 @@ module feq_tb;
       finish_run();
     end
     case_steps = int'(case_data[2]);
-    last = record_base(1, case_steps) + RECORD_WORDS;
+    last = case_data[6] == 32'h1 ? alt_record_base(case_steps + 1) : alt_base();
     if (case_data[last] !== 32'h454E_4421) begin
       fail({path, " is cut short"});
       finish_run();
@@ -177,6 +208,11 @@ module feq_tb;
     for (int x = 0; x < 2; x++) begin
       for (int i = 0; i < 512; i++) begin
         pattern[x][i] = int'($signed(case_data[CASE_PATTERNS + 512 * x + i]));
+      end
+    end
+    if (case_data[6] == 32'h1) begin
+      for (int i = 0; i < 512; i++) begin
+        alt_pattern[i] = int'($signed(case_data[alt_base() + i]));
       end
     end
     $display("[%s] loaded %s: %0d steps per input", run_name, path, case_steps);
@@ -312,6 +348,7 @@ module feq_tb;
       "clamp":        run_clamp();
       "registers":    run_registers();
       "loop_hold":    run_loop_hold();
+      "averaging":    run_averaging();
       default: begin
         fail({"unknown run ", run_name});
       end

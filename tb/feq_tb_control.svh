@@ -1,6 +1,32 @@
 // Register-level steps shared by the runs
 
   int spectra_offset [2] = '{0, 0};
+  int alt_from = -1;
+
+  // Expected loop results, following A onto the alternate stimulus after record alt_from
+  function automatic bank_t expected_bank(int x, int step);
+    if (x == 0 && alt_from >= 0 && step == alt_from + 1) begin
+      return alt_bank(alt_from);
+    end
+    return case_bank(x, step);
+  endfunction
+
+  function automatic logic [31:0] expected_gain(int x, int step, int bin);
+    if (x == 0 && alt_from >= 0 && step == alt_from + 1) begin
+      return alt_gain(alt_from, bin);
+    end
+    return case_gain(x, step, bin);
+  endfunction
+
+  function automatic logic [31:0] expected_power(int x, int step, int bin);
+    if (x == 0 && alt_from >= 0 && step == alt_from) begin
+      return alt_power(alt_from, bin);
+    end
+    if (x == 0 && alt_from >= 0 && step == alt_from + 1) begin
+      return alt_power_after(alt_from, bin);
+    end
+    return case_power(x, step, bin);
+  endfunction
 
   // Write CTRL and tell the output checker which bypass changes to expect
   task automatic set_ctrl(input logic [31:0] value);
@@ -65,11 +91,13 @@
     end
   endtask
 
-  // Software swap of the inputs in mask
+  // Software swap of the inputs in mask. A loop swap already expected stays expected.
   task automatic software_swap(input logic [1:0] mask, input bit accept);
     logic error;
+    bit   loop_owned [2];
     for (int x = 0; x < 2; x++) begin
-      if (mask[x]) begin
+      loop_owned[x] = pend_swap[x] && pend_swap_loop[x];
+      if (mask[x] && !loop_owned[x]) begin
         pend_swap[x] = 1'b1;
         pend_swap_loop[x] = 1'b0;
         pend_bank[x] = shadow_bank[x];
@@ -81,7 +109,7 @@
         fail($sformatf("write of 0x%0h to SWAP refused", mask));
       end
       for (int x = 0; x < 2; x++) begin
-        if (mask[x]) begin
+        if (mask[x] && !loop_owned[x]) begin
           if (!pend_swap[x]) begin
             fail($sformatf("refused SWAP still swapped input %s", input_name(x)));
           end
@@ -166,7 +194,7 @@
     int          misses;
     misses = 0;
     for (int k = first; k < BINS; k += stride) begin
-      expected = {case_gain(1, step_b, k)[15:0], case_gain(0, step_a, k)[15:0]};
+      expected = {expected_gain(1, step_b, k)[15:0], expected_gain(0, step_a, k)[15:0]};
       read_served(ADDR_GAIN + 12'(4 * k), rdata, "GAIN");
       if (rdata !== expected) begin
         misses++;
@@ -188,7 +216,7 @@
     int          misses;
     misses = 0;
     for (int k = first; k < BINS; k += stride) begin
-      expected = cleared ? 32'h0 : case_power(x, step, k);
+      expected = cleared ? 32'h0 : expected_power(x, step, k);
       read_served((x ? ADDR_AVG_B : ADDR_AVG_A) + 12'(4 * k), rdata, $sformatf("AVG_%s", input_name(x)));
       if (rdata !== expected) begin
         misses++;
@@ -203,37 +231,35 @@
     end
   endtask
 
-  // Read bins while the loop runs: each word must be one the loop can hold at that time
-  task automatic sample_running_bins(input int x, input int first, input int stride);
+  // Read one bin while the loop runs: each word must be one the loop can hold at that time
+  task automatic sample_running_bin(input int x, input int k);
     logic [31:0] rdata;
     logic [15:0] gain;
     int          low;
     int          high;
     bit          found;
-    for (int k = first; k < BINS; k += stride) begin
-      low = loop_step[x];
-      read_served(ADDR_GAIN + 12'(4 * k), rdata, "GAIN");
-      high = loop_step[x] + 1 > case_steps ? case_steps : loop_step[x] + 1;
-      gain = x ? rdata[31:16] : rdata[15:0];
-      found = 1'b0;
-      for (int s = low; s <= high; s++) begin
-        found |= gain == case_gain(x, s, k)[15:0];
-      end
-      if (!found) begin
-        fail($sformatf("GAIN bin %0d of %s while the loop runs: 0x%04h is not a gain of steps %0d to %0d",
-                       k, input_name(x), gain, low, high));
-      end
-      low = loop_step[x];
-      read_served((x ? ADDR_AVG_B : ADDR_AVG_A) + 12'(4 * k), rdata, "AVG");
-      high = loop_step[x];
-      found = rdata == 32'h0;
-      for (int s = low; s <= high; s++) begin
-        found |= rdata == case_power(x, s, k);
-      end
-      if (!found) begin
-        fail($sformatf("AVG_%s bin %0d while the loop runs: 0x%08h is neither 0 nor the power of steps %0d to %0d",
-                       input_name(x), k, rdata, low, high));
-      end
+    low = loop_step[x];
+    read_served((x ? ADDR_AVG_B : ADDR_AVG_A) + 12'(4 * k), rdata, "AVG");
+    high = loop_step[x];
+    found = rdata == 32'h0;
+    for (int s = low; s <= high; s++) begin
+      found |= rdata == case_power(x, s, k);
+    end
+    if (!found) begin
+      fail($sformatf("AVG_%s bin %0d while the loop runs: 0x%08h is neither 0 nor the power of steps %0d to %0d",
+                     input_name(x), k, rdata, low, high));
+    end
+    low = loop_step[x];
+    read_served(ADDR_GAIN + 12'(4 * k), rdata, "GAIN");
+    high = loop_step[x] + 1 > case_steps ? case_steps : loop_step[x] + 1;
+    gain = x ? rdata[31:16] : rdata[15:0];
+    found = 1'b0;
+    for (int s = low; s <= high; s++) begin
+      found |= gain == case_gain(x, s, k)[15:0];
+    end
+    if (!found) begin
+      fail($sformatf("GAIN bin %0d of %s while the loop runs: 0x%04h is not a gain of steps %0d to %0d",
+                     k, input_name(x), gain, low, high));
     end
   endtask
 
@@ -245,7 +271,7 @@
     check_swap_count(when);
     read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
     for (int x = 0; x < 2; x++) begin
-      check_taps(x, case_bank(x, loop_step[x]), $sformatf("%s, step %0d", when, loop_step[x]));
+      check_taps(x, expected_bank(x, loop_step[x]), $sformatf("%s, step %0d", when, loop_step[x]));
     end
     check_gain_bins(loop_step[0], loop_step[1], 0, 1, when);
     for (int x = 0; x < 2; x++) begin
@@ -298,12 +324,14 @@
     return bank;
   endfunction
 
-  // Wait for the loop to swap, then read the shadow bank it wrote
+  // Wait for the loop to swap, then read the shadow bank it wrote before the next step rewrites it
   task automatic follow_loop_swap(input int x, input int count, input int stride);
+    int latest;
     wait_swaps(x, count);
-    $display("[%s] %0.0f ns: swap %0d of input %s at the pins", run_name, $realtime, count, input_name(x));
-    check_taps(x, case_bank(x, count), $sformatf("after loop swap %0d", count));
+    latest = swaps_seen[x];
+    $display("[%s] %0.0f ns: swap %0d of input %s at the pins", run_name, $realtime, latest, input_name(x));
+    check_taps(x, expected_bank(x, latest), $sformatf("after loop swap %0d", latest));
     if (stride > 0) begin
-      sample_running_bins(x, count % stride, stride);
+      sample_running_bin(x, (latest * stride) % BINS);
     end
   endtask

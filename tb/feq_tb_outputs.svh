@@ -7,6 +7,9 @@
   int          stim_mode = STIM_RANDOM;
   logic [31:0] stim_seed [2] = '{32'h1234_5679, 32'h0bad_f00d};
   int          pattern [2][512];
+  int          alt_pattern [512];
+  bit          alt_request = 1'b0;
+  bit          alt_active = 1'b0;
   int          driven [2][4];
   int          history [2][64];
 
@@ -126,6 +129,7 @@
       end
       for (int i = 0; i < 512; i++) begin
         pattern[x][i] = 0;
+        alt_pattern[i] = 0;
       end
     end
   end
@@ -139,7 +143,7 @@
       loop_step[x]++;
       pend_swap_loop[x] = 1'b0;
       if (loop_armed[x] && loop_step[x] < case_steps) begin
-        pend_bank[x] = case_bank(x, loop_step[x] + 1);
+        pend_bank[x] = expected_bank(x, loop_step[x] + 1);
         pend_swap[x] = 1'b1;
         pend_swap_loop[x] = 1'b1;
       end
@@ -297,6 +301,8 @@
         shadow_bank[x] = IDENTITY_BANK;
       end
       reg_ctrl = CTRL_RESET;
+      alt_request = 1'b0;
+      alt_active = 1'b0;
       -> dsp_reset_released;
     end
 
@@ -318,7 +324,12 @@
       for (int j = 0; j < 4; j++) begin
         if (stim_mode == STIM_PERIODIC && !in_reset && edge_now + 1 >= rise_edge + 2) begin
           index = int'((4 * (edge_now + 1 - (rise_edge + 2)) + j) % 512);
-          driven[x][j] = pattern[x][index];
+
+          // Switch A to the alternate stimulus where a snapshot window starts
+          if (x == 0 && alt_request && index == 480) begin
+            alt_active = 1'b1;
+          end
+          driven[x][j] = (x == 0 && alt_active) ? alt_pattern[index] : pattern[x][index];
         end else begin
           driven[x][j] = next_random(x);
         end

@@ -77,8 +77,8 @@
       wait ((swaps_seen[0] > handled[0] && handled[0] < goal[0]) || (swaps_seen[1] > handled[1] && handled[1] < goal[1]));
       for (int x = 0; x < 2; x++) begin
         if (swaps_seen[x] > handled[x] && handled[x] < goal[x]) begin
-          handled[x]++;
-          follow_loop_swap(x, handled[x], stride);
+          follow_loop_swap(x, handled[x] + 1, stride);
+          handled[x] = swaps_seen[x];
         end
       end
     end
@@ -94,7 +94,7 @@
     spectra = int'(case_data[3][15:8]) == 0 ? 1 : int'(case_data[3][15:8]);
     note("both loops adapting");
     start_loops(2'b11, case_data[3]);
-    follow_loops(4, 4, 32);
+    follow_loops(4, 4, 37);
     read_served(ADDR_INTERVAL, interval, "INTERVAL");
     if (interval[15:0] == 16'h0 || interval[31:16] != 16'h0) begin
       fail($sformatf("INTERVAL after four steps of each loop reads 0x%08h", interval));
@@ -386,7 +386,7 @@
     note("both loops from reset");
     write_case_settings();
     start_loops(2'b11, case_data[3]);
-    follow_loops(2, 2, 64);
+    follow_loops(2, 2, 53);
     hold_loops();
     check_held_loops(1, "after the loops restarted");
   endtask
@@ -408,7 +408,7 @@
     write_case_settings();
     note("both loops again from the cleared gains");
     start_loops(2'b11, case_data[3]);
-    follow_loops(1, 1, 16);
+    follow_loops(1, 1, 29);
     hold_loops();
     check_held_loops(1, "after the first steps following the reset");
   endtask
@@ -528,6 +528,16 @@
       expect_refused(1'b1, ADDR_TAP_A + 12'h8, 32'h0000_0100, "TAP_A[2] while its loop runs");
     end
     check_taps(0, case_bank(0, 2), "after loop swap 2");
+
+    // A step that started before ADAPT was cleared still owns the taps
+    note("tap writes and SWAP while a held step completes");
+    wait_status_set(STATUS_ADAPT, 2000, "step 3 of A");
+    loop_armed[0] = 1'b0;
+    set_ctrl(reg_ctrl & ~CTRL_ADAPT_A);
+    expect_refused(1'b1, ADDR_TAP_A, 32'h0000_0300, "TAP_A[0] while a held step completes");
+    software_swap(2'b01, 1'b0);
+    wait_swaps(0, 3);
+    check_taps(0, case_bank(0, 3), "after the held step");
     hold_loops();
     check_swap_count("after the loop was held");
 
@@ -574,7 +584,7 @@
     held_step = swaps_seen[0];
     spectra_offset[0] = held_spectra - held_step * spectra_setting;
     check_swap_count("after A was bypassed");
-    check_taps(0, case_bank(0, held_step), "while A is bypassed");
+    check_taps(0, expected_bank(0, held_step), "while A is bypassed");
     check_gain_bins(held_step, loop_step[1], 9, 61, "while A is bypassed");
 
     // B keeps adapting meanwhile
@@ -587,8 +597,16 @@
     if (int'(swaps[15:0]) != held_step) begin
       fail($sformatf("SWAP_CNT of A moved from %0d to %0d while A was bypassed", held_step, swaps[15:0]));
     end
-    check_taps(0, case_bank(0, held_step), "at the end of the bypass");
+    check_taps(0, expected_bank(0, held_step), "at the end of the bypass");
     check_gain_bins(held_step, loop_step[1], 9, 61, "at the end of the bypass");
+
+    // Change the stimulus of A while bypassed, so a restart shows in the first average
+    note("stimulus of A switched while bypassed");
+    alt_request = 1'b1;
+    wait (alt_active);
+    alt_from = held_step;
+    loop_armed[0] = 1'b0;
+    pend_bank[0] = expected_bank(0, held_step + 1);
 
     // End of bypass restarts the average and the spectrum count
     note("bypass of A ends");
@@ -602,4 +620,92 @@
     follow_loop_swap(0, held_step + 1, 0);
     hold_loops();
     check_held_loops(spectra_setting, "after the bypass hold");
+  endtask
+
+  // Average of one bin after k spectra of the first stimulus and j of the alternate one
+  function automatic logic [31:0] average_after(int bin, int first_spectra, int later_spectra, int shift);
+    longint average;
+    longint power;
+    average = longint'(case_power(0, 0, bin));
+    power = longint'(alt_power(0, bin));
+    for (int i = 0; i < later_spectra; i++) begin
+      average = average + ((power - average) >>> shift);
+    end
+    return first_spectra > 0 ? 32'(average) : 32'(power);
+  endfunction
+
+  // 10. Averaging of unequal spectra
+  task automatic run_averaging();
+    int          shift;
+    int          before_switch;
+    int          after_switch;
+    int          count_before;
+    int          count_after;
+    int          agreeing [5];
+    logic [31:0] spectra;
+    logic [31:0] rdata;
+    bit          found;
+    shift = 3;
+    write_case_settings();
+    note("loop A with sixteen spectra a step and averaging shift 3");
+    start_loops(2'b01, (case_ctrl_with_spectra(16) & ~32'h70) | 32'(shift << 4));
+    wait_spectra(0, 2);
+    read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+    before_switch = int'(spectra[15:0]);
+    note("stimulus of A switched at a snapshot boundary");
+    alt_request = 1'b1;
+    wait (alt_active);
+    read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+    after_switch = int'(spectra[15:0]);
+
+    // Each read must match the recursion for some split of the spectra counted around it
+    for (int round = 0; round < 4; round++) begin
+      wait_spectra(0, after_switch + 3 + round);
+      read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+      count_before = int'(spectra[15:0]);
+      for (int k = round; k < BINS; k += 16) begin
+        read_served(ADDR_AVG_A + 12'(4 * k), rdata, "AVG_A");
+        read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+        count_after = int'(spectra[15:0]);
+        found = 1'b0;
+        for (int first = before_switch; first <= after_switch + 2; first++) begin
+          for (int total = count_before; total <= count_after; total++) begin
+            if (total >= first) begin
+              found |= rdata == average_after(k, first, total - first, shift);
+            end
+          end
+        end
+        if (!found) begin
+          fail($sformatf("AVG_A bin %0d: 0x%08h matches no average of %0d to %0d spectra of the first stimulus among %0d to %0d",
+                         k, rdata, before_switch, after_switch + 2, count_before, count_after));
+        end
+        count_before = count_after;
+      end
+    end
+
+    // Held: every bin from the same split
+    hold_loops();
+    read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+    count_after = int'(spectra[15:0]);
+    for (int i = 0; i < 5; i++) begin
+      agreeing[i] = 0;
+    end
+    for (int k = 0; k < BINS; k++) begin
+      read_served(ADDR_AVG_A + 12'(4 * k), rdata, "AVG_A");
+      for (int i = 0; i < 5; i++) begin
+        if (before_switch + i <= count_after && rdata == average_after(k, before_switch + i, count_after - before_switch - i, shift)) begin
+          agreeing[i]++;
+        end
+      end
+    end
+    found = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      found |= agreeing[i] == BINS && before_switch + i <= after_switch + 2;
+    end
+    if (!found) begin
+      fail($sformatf("held AVG_A matches no single split of %0d spectra: %0d %0d %0d %0d %0d bins for %0d to %0d of the first stimulus",
+                     count_after, agreeing[0], agreeing[1], agreeing[2], agreeing[3], agreeing[4], before_switch, before_switch + 4));
+    end
+    check_taps(0, IDENTITY_BANK, "after the averaging run");
+    check_gain_bins(0, 0, 0, 5, "after the averaging run");
   endtask
