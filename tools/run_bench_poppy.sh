@@ -63,7 +63,7 @@ while read -r plusargs; do
     passed=$((passed + 1))
   else
     echo "bench: $name FAILED in ${seconds} s, see $log"
-    grep 'BENCH FAIL\|ERROR' "$log" | head -n 5 || true
+    grep -i 'BENCH FAIL\|error' "$log" | head -n 5 || true
     failed=$((failed + 1))
   fi
 done < "$build/runs.txt"
