@@ -29,7 +29,7 @@ equivalence_reference = $(GATESYN) ref --top feq -G TAPS=$(TAPS) --threads $(THR
   --findings $(1)/ref.findings -o $(1)/ref.v $(RTL) > $(1)/ref.log 2>&1
 
 # Equivalence check in folder $(1), which holds job.yaml and the inputs one folder below
-equivalence_check = cd $(realpath $(1)) && $(EQCHECK) --config job.yaml > check.log 2>&1
+equivalence_check = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > check.log 2>&1
 
 EQUIVALENCE_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
