@@ -31,9 +31,11 @@ export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
 export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_R A Y
 
 # Outline
-# The core is 162.0 x 101.25 um (3000 sites by 375 rows), 1.6:1 with the long side east-west, for 54% utilization of the first synthesized area (see the first synthesis run record).
-export DIE_AREA = 0 0 164.16 103.41
-export CORE_AREA = 1.08 1.08 163.08 102.33
+# The first synthesis at TAPS=7 (run synth-01) gave 7,632.6 um2 of cells and macros, which at 54% need
+# 14,134 um2. The nearest 1.6:1 core on the site grid is 2784 sites by 348 rows, 150.336 x 93.96 um
+# (14,125.6 um2, 54.0% full), with 1.08 um to the die edge for the pins.
+export DIE_AREA = 0 0 152.496 96.12
+export CORE_AREA = 1.08 1.08 151.416 95.04
 
 # Floorplan hooks
 export PRE_FLOORPLAN_TCL = $(FEQ_FLOW_DIR)/dont_use.tcl

@@ -12,19 +12,19 @@ proc span {low high} {
 
 # Converter inputs on the west edge, each beside its filter quarter
 set middle [expr {$height / 2}]
-set_io_pin_constraint -group -order -pin_names [get_ports conv_a_data*] \
+set_io_pin_constraint -pin_names [get_ports conv_a_data*] \
   -region left:[span [expr {$middle + 4}] [expr {$height - 4}]]
-set_io_pin_constraint -group -order -pin_names [get_ports conv_b_data*] \
+set_io_pin_constraint -pin_names [get_ports conv_b_data*] \
   -region left:[span 4 [expr {$middle - 4}]]
 
 # Clock and reset in the middle of the west edge
-set_io_pin_constraint -group -pin_names [get_ports {clk_dsp rst_dsp_n}] \
+set_io_pin_constraint -pin_names [get_ports {clk_dsp rst_dsp_n}] \
   -region left:[span [expr {$middle - 3}] [expr {$middle + 3}]]
 
 # Channelizer outputs in the middle band of the east edge
-set_io_pin_constraint -group -order -pin_names [get_ports {chan_a_data* chan_a_swap}] \
+set_io_pin_constraint -pin_names [get_ports {chan_a_data* chan_a_swap}] \
   -region right:[span [expr {$middle + 1}] [expr {$middle + 0.3 * $height}]]
-set_io_pin_constraint -group -order -pin_names [get_ports {chan_b_data* chan_b_swap}] \
+set_io_pin_constraint -pin_names [get_ports {chan_b_data* chan_b_swap}] \
   -region right:[span [expr {$middle - 0.3 * $height}] [expr {$middle - 1}]]
 
 # Test and APB on the south edge, west of the snapshot macros of input B

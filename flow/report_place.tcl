@@ -34,23 +34,28 @@ foreach clock {clk_dsp clk_est pclk scan_clk} {
   foreach {endpoint slack} [endpoint_slacks $clock] {
     incr count
     set wns [expr {$wns eq "" ? $slack : min($wns, $slack)}]
-    if {$slack >= 0} {
-      continue
-    }
-    set tns [expr {$tns + $slack}]
-    incr failing
-    set key [list $clock [lindex [split $endpoint "."] 0]]
+    set unit [expr {[string first "." $endpoint] < 0 ? "(ports)" : [lindex [split $endpoint "."] 0]}]
+    set key [list $clock $unit]
     if {![dict exists $unit_worst $key] || $slack < [dict get $unit_worst $key]} {
       dict set unit_worst $key $slack
     }
-    dict incr unit_count $key
+    dict incr unit_count $key 0
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr failing
+      dict incr unit_count $key
+    }
   }
   note [format "%-10s %9s %11.1f %9d %9d" $clock [expr {$wns eq "" ? "none" : $wns}] $tns $failing $count]
 }
 
-note "\nFailing endpoints by unit (worst slack, count)"
+note "\nWorst endpoint slack by clock and unit, with the failing endpoints"
+set ranked {}
 dict for {key slack} $unit_worst {
-  note [format "  %-10s %-18s %9.1f %6d" {*}$key $slack [dict get $unit_count $key]]
+  lappend ranked [list {*}$key $slack [dict get $unit_count $key]]
+}
+foreach row [lsort -index 0 [lsort -real -index 2 $ranked]] {
+  note [format "  %-10s %-18s %9.1f %6d" {*}$row]
 }
 
 note "\nHold at both corners, ideal clocks (ps)"

@@ -165,11 +165,15 @@ foreach name {clk_dsp rst_dsp_n} {
 
 # Scan chains, traced from each scan input through the scan flops
 set chains {}
+set scan_flops 0
 set self_held 0
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SI]
-  if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"
-      && [$scan_in getNet] eq [[$inst findITerm QN] getNet]} {
+  if {$scan_in eq "NULL"} {
+    continue
+  }
+  incr scan_flops
+  if {[$scan_in getNet] ne "NULL" && [$scan_in getNet] eq [[$inst findITerm QN] getNet]} {
     incr self_held
   }
 }
@@ -201,7 +205,7 @@ foreach bterm [$block getBTerms] {
 }
 set stitched [expr {$self_held == 0 && [llength $chains] > 0 && [tcl::mathfunc::max {*}$chains] > 0}]
 if {!$stitched} {
-  result chains 0 "chains not stitched: $self_held scan flops hold their own output"
+  result chains 0 "chains not stitched: the longest chain from a scan input holds [tcl::mathfunc::max 0 {*}$chains] flops, and $self_held of $scan_flops scan flops hold their own output"
 } else {
   set longest [tcl::mathfunc::max {*}$chains]
   result chains [expr {[llength $chains] == 16 && $longest <= 700}] \
