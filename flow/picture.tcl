@@ -15,4 +15,4 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/V5 Layers/V6} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$hidden [file normalize $::env(FEQ_PICTURE)]
+save_image -width 1200 {*}$hidden [file normalize $::env(FEQ_PICTURE)]
