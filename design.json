@@ -16,6 +16,8 @@
     "rtl/feq_taps.sv",
     "rtl/feq_fir.sv",
     "rtl/feq_snapshot.sv",
+    "rtl/feq_fft_butterfly.sv",
+    "rtl/feq_fft_power.sv",
     "rtl/feq_fft.sv",
     "rtl/feq_avg.sv",
     "rtl/feq_adapt.sv",
