@@ -261,9 +261,13 @@ butterfly on ``p`` = b+i and ``q`` = p+h is
    v.re = (t.re*w.re - t.im*w.im + 2^14) >>> 15
    v.im = (t.re*w.im + t.im*w.re + 2^14) >>> 15
    Z[p] = u
-   Z[q] = saturate16(v)
+   Z[q] = v
 
-The result is in bit-reversed order: ``F[k]`` = ``Z[bitreverse8(k)]``. The
+No part ever exceeds 16 bits. The input parts are at most 16,376 in
+magnitude, so a complex word is at most about 23,160, and each rank adds at
+most about 1.5 through rounding, so every value stays below 23,200. The FFT
+reads bits 11:0 of each snapshot sample, sign-extended, which keeps this bound
+whatever the memory holds. The result is in bit-reversed order: ``F[k]`` = ``Z[bitreverse8(k)]``. The
 hardware carries two ranks in each memory pass, so four passes of about 260
 clk_est cycles finish the transform. The first pass reads the snapshot macros
 directly. The two 256 x 32 macros are a ping-pong working store of 16-bit
