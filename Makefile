@@ -17,7 +17,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/ma
   flow/reserved_tracks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/report_place.tcl flow/check_place.tcl
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad picture ci clean FORCE
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad check-gate-bad picture ci clean FORCE
 all: place
 
 # Record the content of each stage's inputs
@@ -82,7 +82,7 @@ $(EQUIVALENCE)/check.log: $(RESULTS)/3_place.def $(SYNTH)/feq.v
 
 # Constraints and taps on the placed layout
 early: $(RESULTS)/3_place.def
-	signoff run signoff/feq.toml --early $(RESULTS)/3_place.def --out $(EARLY)
+	signoff run signoff/feq.toml --early $(RESULTS)/3_place.def --out $(EARLY) -j $(THREADS)
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(RESULTS)/3_place.def
@@ -97,6 +97,17 @@ check-floorplan-bad:
 	  echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed the bad floorplan, as it must"; fi
 
+# The placement gate on a layout broken in each way it guards, which it must fail
+check-gate-bad: $(RESULTS)/3_place.def
+	@rm -f $(BUILD)/gate_bad.log
+	@if FEQ_ODB=$(RESULTS)/3_6_place_repair_timing.odb FEQ_LIBS="$(EQUIVALENCE_LIBS)" \
+	  $(call run_layout,tests/cases/place_gate_bad.tcl) > $(BUILD)/gate_bad.log 2>&1; then \
+	  echo "the placement gate passed a broken layout"; exit 1; fi
+	@grep "Placement gate" $(BUILD)/gate_bad.log
+	@if ! $(call unmatched_constraints,$(BUILD)/gate_bad.log); then \
+	  echo "no constraint was reported as matching nothing"; exit 1; fi
+	@echo "The placement gate failed the broken layout, as it must"
+
 # Picture of the placed layout
 picture: $(BUILD)/place.png
 
@@ -104,7 +115,7 @@ $(BUILD)/place.png: $(RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$< FEQ_PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl
 
-ci: place eqcheck early check-floorplan check-floorplan-bad
+ci: place eqcheck early check-gate-bad check-floorplan-bad check-floorplan
 
 clean:
 	rm -rf $(BUILD)
