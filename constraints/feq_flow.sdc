@@ -10,9 +10,9 @@ create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
 create_clock -name pclk -period $apb_period [get_ports pclk]
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
-# clk_est is made on the block by the divider gate, which passes every second clk_dsp pulse
 set est_gate_out [get_pins -hierarchical *u_est_cg*/GCLK]
 set est_gate_in [get_pins -hierarchical *u_est_cg*/CLK]
+# clk_est is made on the block by the divider gate, which passes every second clk_dsp pulse
 create_generated_clock -name clk_est -source $est_gate_in -master_clock clk_dsp \
   -edges {1 2 5} $est_gate_out
 

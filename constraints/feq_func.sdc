@@ -8,9 +8,9 @@ set apb_period 10000
 create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
 create_clock -name pclk -period $apb_period [get_ports pclk]
 
-# clk_est is made on the block by the divider gate, which passes every second clk_dsp pulse
 set est_gate_out [get_pins -hierarchical *u_est_cg*/GCLK]
 set est_gate_in [get_pins -hierarchical *u_est_cg*/CLK]
+# clk_est is made on the block by the divider gate, which passes every second clk_dsp pulse
 create_generated_clock -name clk_est -source $est_gate_in -master_clock clk_dsp \
   -edges {1 2 5} $est_gate_out
 
@@ -20,8 +20,9 @@ set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Mode
-# Functional mode holds the scan clock muxes and the shift path off.
+# The clock muxes pass the functional clocks and the divider gate runs
 set_case_analysis 0 [get_ports scan_mode]
+# Every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

@@ -8,7 +8,7 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # Mode
-# Shift mode selects scan_clk at both clock muxes and holds the divider gate open.
+# The clock muxes pass scan_clk and the divider gate stays open
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
