@@ -111,6 +111,20 @@ foreach inst $macros {
   }
   result "pin channel" $kept_out "$name has a soft blockage of $channel_width um on its pin side"
 }
+set shared_columns {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[string compare [$inst getName] [$other getName]] < 0
+        && [$box getDY] >= 40 * $dbu && [$other_box getDY] >= 40 * $dbu
+        && [$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]} {
+      lappend shared_columns "[$inst getName]/[$other getName]"
+    }
+  }
+}
+result "macro columns" [expr {[llength $shared_columns] == 0}] \
+  "[llength $shared_columns] columns hold two 42 um macros [lrange $shared_columns 0 3]"
 set row_overlaps 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
