@@ -66,19 +66,20 @@ $(RESULTS)/3_place.def: $(STAMPS)/place
 	$(call run_flow,$(FLOW),do-place do-3_6_place_repair_timing)
 	FEQ_ODB=$(RESULTS)/3_6_place_repair_timing.odb FEQ_DEF=$@ FEQ_NETLIST=$(RESULTS)/3_place.v \
 	  $(call run_layout,flow/write_views.tcl)
-	@cat $(REPORTS)/place_timing.txt
+	@sed '/^Worst paths/q' $(REPORTS)/place_timing.txt
 
 # Equivalence of the placed netlist with the RTL, scan held off
-eqcheck: $(EQUIVALENCE)/check.log
+eqcheck: $(EQUIVALENCE)/equivalent
 
-$(EQUIVALENCE)/check.log: $(RESULTS)/3_place.def $(SYNTH)/feq.v
+$(EQUIVALENCE)/equivalent: $(RESULTS)/3_place.def $(SYNTH)/feq.v
 	@rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/ref $(EQUIVALENCE)/net
 	$(call equivalence_reference,$(EQUIVALENCE)/ref)
 	python3 scripts/strip_ports.py scan_out $(RESULTS)/3_place.v $(EQUIVALENCE)/net/feq.v
 	cp -r $(SYNTH)/stages $(EQUIVALENCE)/stages
 	python3 tools/equivalence_job.py $(EQUIVALENCE) $(THREADS) $(EQUIVALENCE_LIBS)
-	$(call equivalence_check,$(EQUIVALENCE))
-	@tail -5 $@
+	$(call equivalence_check,$(EQUIVALENCE)) || { tail -5 $(EQUIVALENCE)/check.log; exit 1; }
+	@tail -1 $(EQUIVALENCE)/check.log
+	@touch $@
 
 # Constraints and taps on the placed layout
 early: $(RESULTS)/3_place.def
