@@ -222,8 +222,8 @@ module feq_tb;
     if (scan_out !== 16'h0) begin
       fail($sformatf("scan_out is 0x%04h in functional mode, expected 0", scan_out));
     end
-    $display("[%s] %0d output cycles checked, %0d APB accesses, %0.1f ns simulated",
-             run_name, outputs_checked, apb_accesses, $realtime);
+    $display("[%s] %0d output cycles checked, %0d and %0d markers on A and B since the last reset, %0d APB accesses, %0.1f ns simulated",
+             run_name, outputs_checked, markers_seen[0], markers_seen[1], apb_accesses, $realtime);
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin

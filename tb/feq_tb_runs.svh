@@ -100,6 +100,7 @@
       fail($sformatf("INTERVAL after four steps of each loop reads 0x%08h", interval));
     end
     $display("FIGURE spectrum_cycles %0d", interval[15:0]);
+    $display("FIGURE workload_hold_ns %0d", longint'($realtime));
     note("holding the loops, then reading taps, gains and averages");
     hold_loops();
     check_held_loops(spectra, "after the workload");
