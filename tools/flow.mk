@@ -7,7 +7,7 @@ EQCHECK ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 6
-TAPS ?= 7
+TAPS ?= 11
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
 
 # Synthesis into folder $(1)
