@@ -31,11 +31,11 @@ export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
 export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_R A Y
 
 # Outline
-# The first synthesis at TAPS=7 (run synth-01) gave 7,632.6 um2 of cells and macros, which at 54% need
-# 14,134 um2. The nearest 1.6:1 core on the site grid is 2784 sites by 348 rows, 150.336 x 93.96 um
-# (14,125.6 um2, 54.0% full), with 1.08 um to the die edge for the pins.
-export DIE_AREA = 0 0 152.496 96.12
-export CORE_AREA = 1.08 1.08 151.416 95.04
+# Synthesis at TAPS=11 (run synth-02) gave 8,965.7 um2 of cells and macros, which at 54% need 16,603 um2.
+# The nearest 1.6:1 core on the site grid is 3016 sites by 377 rows, 162.864 x 101.79 um
+# (16,577.9 um2, 54.1% full), with 1.08 um to the die edge for the pins.
+export DIE_AREA = 0 0 165.024 103.95
+export CORE_AREA = 1.08 1.08 163.944 102.87
 
 # Floorplan hooks
 export PRE_FLOORPLAN_TCL = $(FEQ_FLOW_DIR)/dont_use.tcl
