@@ -138,6 +138,20 @@
     set_ctrl(CTRL_RESET & ~32'hC);
     wait_dsp(30);
 
+    // Every Booth digit of every coefficient takes each of its bit patterns
+    note("tap sets covering every Booth digit pattern on both inputs");
+    for (int set = 0; set < 16; set++) begin
+      write_taps(0, digit_bank(set, 0));
+      write_taps(1, digit_bank(set, 3));
+      software_swap(2'b11, 1'b1);
+      wait_dsp(12);
+    end
+
+    note("saturating tap set on B");
+    write_taps(1, random_bank(1, 1'b1));
+    software_swap(2'b10, 1'b1);
+    wait_dsp(60);
+
     note("saturating tap set on A, bypass around it");
     write_taps(0, random_bank(0, 1'b1));
     software_swap(2'b01, 1'b1);
@@ -148,6 +162,18 @@
     wait_dsp(50);
     check_swap_count("after the bypass run");
   endtask
+
+  // Coefficient d of set s takes pattern s + 5d + offset of a list that gives every digit each bit pattern
+  function automatic bank_t digit_bank(int set, int offset);
+    logic [11:0] patterns [16];
+    bank_t       bank;
+    patterns = '{12'h000, 12'hFFF, 12'h555, 12'hAAA, 12'h333, 12'hCCC, 12'h666, 12'h999,
+                 12'h7FF, 12'h800, 12'h1C7, 12'hE38, 12'h38E, 12'hC71, 12'h71C, 12'h8E3};
+    for (int d = 0; d < HALF; d++) begin
+      bank[12*d +: 12] = patterns[(set + 5 * d + offset) % 16];
+    end
+    return bank;
+  endfunction
 
   // Keep both filters busy with non-trivial responses
   task automatic load_traffic();
@@ -471,6 +497,7 @@
     expect_write(ADDR_INTERVAL, 32'h0000_1234, "INTERVAL");
     expect_read(ADDR_INTERVAL, 32'h0, "INTERVAL after a write");
     expect_read(ADDR_CTRL | 12'h3, CTRL_RESET, "CTRL at a byte offset");
+    expect_read(ADDR_SWAP, 32'h0, "SWAP, which has no readable field");
     expect_write(ADDR_TARGET | 12'h2, 32'h0000_0777, "TARGET at a byte offset");
     expect_read(ADDR_TARGET | 12'h1, 32'h0000_0777, "TARGET at a byte offset");
 
@@ -516,6 +543,8 @@
     start_loops(2'b01, case_data[3]);
     follow_loop_swap(0, 1, 0);
     expect_refused(1'b1, ADDR_TAP_A, 32'h0000_0200, "TAP_A[0] while the loop owns it");
+    expect_read(ADDR_SWAP, 32'h0, "SWAP while loop A runs");
+    expect_read(ADDR_TAP_A + 12'h4, 32'(sign12(case_bank(0, 1)[23:12])), "TAP_A[1] while the loop owns it");
     software_swap(2'b01, 1'b0);
     write_taps(1, random_bank(1, 1'b0));
     software_swap(2'b11, 1'b0);
@@ -541,6 +570,25 @@
     check_taps(0, case_bank(0, 3), "after the held step");
     hold_loops();
     check_swap_count("after the loop was held");
+
+    // The interval across a long stop saturates, and a write clears only the longest count
+    note("INTERVAL across a stop of more than 65,535 clk_est cycles");
+    expect_write(ADDR_INTERVAL, 32'h0, "INTERVAL");
+    expect_read(ADDR_INTERVAL, 32'h0, "INTERVAL after a write");
+    read_served(ADDR_SPECTRA_CNT, rdata, "SPECTRA_CNT");
+    wait_dsp(2 * 65536 + 200);
+    start_loops(2'b01, case_data[3]);
+    wait_spectra(0, int'(rdata[15:0]) + 1);
+    expect_read(ADDR_INTERVAL, 32'h0000_FFFF, "INTERVAL after the stop");
+    expect_write(ADDR_INTERVAL, 32'hFFFF_FFFF, "INTERVAL");
+    expect_read(ADDR_INTERVAL, 32'h0, "INTERVAL after a write");
+    read_served(ADDR_SPECTRA_CNT, rdata, "SPECTRA_CNT");
+    wait_spectra(0, int'(rdata[15:0]) + 1);
+    read_served(ADDR_INTERVAL, rdata, "INTERVAL");
+    if (rdata == 32'h0 || rdata >= 32'h0000_FFFF) begin
+      fail($sformatf("INTERVAL between two spectra of A alone reads 0x%08h", rdata));
+    end
+    hold_loops();
 
     note("software swaps with the loop held");
     write_taps(0, random_bank(0, 1'b0));
