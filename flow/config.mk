@@ -51,6 +51,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FEQ_FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FEQ_FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/report_place.tcl
 export PLACE_DENSITY = 0.65
