@@ -177,54 +177,205 @@ foreach name {clk_dsp rst_dsp_n} {
     "$name at y [microns $centre], in the middle third of the west edge"
 }
 
-# Scan chains, traced from each scan input through the scan flops
-set chains {}
-set scan_flops 0
-set self_held 0
-foreach inst [$block getInsts] {
-  set scan_in [$inst findITerm SI]
-  if {$scan_in eq "NULL"} {
-    continue
-  }
-  incr scan_flops
-  if {[$scan_in getNet] ne "NULL" && [$scan_in getNet] eq [[$inst findITerm QN] getNet]} {
-    incr self_held
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set length 0
-  set visited {}
+# Scan chains, traced from each scan input through buffers, scan flops and lockup latches
+set chain_count 16
+set chain_limit 700
+set first_stage_pattern *_sync.stage1*
+
+# Find the domain of a clock pin: the clk_est divider gate, or the port behind the clock muxes
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] in {SI D} && [$iterm isInputSignal]} {
-        set inst [$iterm getInst]
-        if {[dict exists $visited [$inst getName]]} {
-          break
-        }
-        dict set visited [$inst getName] 1
-        incr length
-        set output [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]
-        set next [[$inst findITerm $output] getNet]
-        break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[$net get1stBTerm] eq "NULL" ? "none" : [[$net get1stBTerm] getName]}]
+    }
+    set cell [$driver getInst]
+    if {[string match u_clocks.u_est_cg.* [$cell getName]]} {
+      return clk_est
+    }
+    switch -glob [[$cell getMaster] getName] {
+      ICG* {set net [[$cell findITerm CLK] getNet]}
+      AO22* {set net [[$cell findITerm A1] getNet]}
+      BUF* - INV* - HB* {set net [[$cell findITerm A] getNet]}
+      default {return "none"}
+    }
+  }
+  return "none"
+}
+
+proc is_latch {inst} {
+  expr {[string match DLL* [[$inst getMaster] getName]] || [string match DHL* [[$inst getMaster] getName]]}
+}
+
+# Find the next chain element on a net, through buffers and inverter pairs
+proc chain_next {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list port [$bterm getName]]
       }
     }
-    set net $next
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return [list flop $inst]
+      }
+      if {$pin eq "D" && [is_latch $inst]} {
+        return [list latch $inst]
+      }
+      if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
   }
-  lappend chains $length
+  return {}
 }
-set stitched [expr {$self_held == 0 && [llength $chains] > 0 && [tcl::mathfunc::max {*}$chains] > 0}]
-if {!$stitched} {
-  result chains 0 "chains not stitched: the longest chain from a scan input holds [tcl::mathfunc::max 0 {*}$chains] flops, and $self_held of $scan_flops scan flops hold their own output"
-} else {
-  set longest [tcl::mathfunc::max {*}$chains]
-  result chains [expr {[llength $chains] == 16 && $longest <= 700}] \
-    "[llength $chains] chains, the longest [set longest] flops; 16 of at most 700 planned"
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL"} {
+    dict set scan_flops $inst [clock_root $inst]
+  }
 }
+set total [dict size $scan_flops]
+set chains {}
+set on_chain {}
+set wrong_ends {}
+set loops 0
+foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  if {![string match scan_in* $bterm]} {
+    continue
+  }
+  set chain {}
+  set element [chain_next [[$block findBTerm $bterm] getNet]]
+  while {[llength $element] > 0 && [lindex $element 0] ne "port"} {
+    lassign $element kind inst
+    if {[dict exists $on_chain $inst]} {
+      incr loops
+      break
+    }
+    dict set on_chain $inst 1
+    lappend chain $element
+    set element [chain_next [[$inst findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]]
+  }
+  if {[lindex $element 1] ne [string map {scan_in scan_out} $bterm]} {
+    lappend wrong_ends "$bterm to [expr {[llength $element] ? [lindex $element 1] : "nothing"}]"
+  }
+  lappend chains $chain
+}
+
+# Count, length and coverage
+set lengths [lmap chain $chains {llength [lsearch -all -index 0 $chain flop]}]
+set flops_on_chains [tcl::mathop::+ 0 {*}$lengths]
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+set shortest [tcl::mathfunc::min $longest {*}$lengths]
+result "scan chains" [expr {[llength $chains] == $chain_count && $longest > 0 && $longest <= $chain_limit}] \
+  "[llength $chains] chains of $shortest to $longest flops; $chain_count of at most $chain_limit planned"
+result "scan coverage" [expr {$total > 0 && $flops_on_chains == $total && $loops == 0 && [llength $wrong_ends] == 0}] \
+  "$flops_on_chains of $total scan flops on a chain, $loops loops, [llength $wrong_ends] chains not ending on their own scan_out [lrange $wrong_ends 0 3]"
+
+# One domain a chain, but for domains too small for a chain of their own, and chains shared by flop count
+set domain_flops {}
+dict for {inst domain} $scan_flops {
+  dict incr domain_flops $domain
+}
+set owned {}
+set hosting 0
+set shared {}
+foreach chain $chains {
+  set domains [lsort -unique [lmap element [lsearch -all -inline -index 0 $chain flop] {dict get $scan_flops [lindex $element 1]}]]
+  set large [lmap domain $domains {expr {[dict get $domain_flops $domain] * 2 * $chain_count >= $total ? $domain : [continue]}}]
+  if {[llength $large] == 1} {
+    dict incr owned $large
+  }
+  if {[llength $large] > 1} {
+    lappend shared [join $large +]
+  } elseif {[llength $domains] > 1} {
+    incr hosting
+  }
+}
+set off_share {}
+set summary {}
+dict for {domain count} $domain_flops {
+  set share [expr {double($chain_count) * $count / max($total, 1)}]
+  set own [expr {[dict exists $owned $domain] ? [dict get $owned $domain] : 0}]
+  lappend summary "$domain $count flops in $own chains"
+  if {$domain eq "none" || ($share >= 0.5 && abs($own - $share) >= 1.0)} {
+    lappend off_share $domain
+  }
+}
+result "scan domains" [expr {[llength $shared] == 0 && [llength $off_share] == 0}] \
+  "[join $summary {, }]; $hosting chains hold a domain too small for its own, [llength $shared] mix larger domains, [llength $off_share] domains off their share [lrange [concat $shared $off_share] 0 3]"
+
+# A lockup latch on the source clock at every hop between domains, and no latch elsewhere
+set hops 0
+set latches 0
+set latch_faults {}
+set end_faults {}
+foreach chain $chains {
+  set previous ""
+  set pending ""
+  foreach element $chain {
+    lassign $element kind inst
+    if {$kind eq "latch"} {
+      incr latches
+      if {$pending ne "" || $previous eq "" || ![string match DLL* [[$inst getMaster] getName]]
+          || [clock_root $inst] ne [dict get $scan_flops $previous]} {
+        lappend latch_faults [$inst getName]
+      }
+      set pending $inst
+      continue
+    }
+    if {$previous ne "" && [dict get $scan_flops $previous] ne [dict get $scan_flops $inst]} {
+      incr hops
+      if {$pending eq ""} {
+        lappend latch_faults "[$previous getName]>[$inst getName]"
+      }
+    } elseif {$pending ne ""} {
+      lappend latch_faults [$pending getName]
+    }
+    if {$pending ne "" && [string match $first_stage_pattern [$previous getName]]} {
+      lappend end_faults [$previous getName]
+    }
+    set previous $inst
+    set pending ""
+  }
+  if {$previous ne "" && [string match $first_stage_pattern [$previous getName]]} {
+    lappend end_faults [$previous getName]
+  }
+}
+result "lockup latches" [expr {[llength $latch_faults] == 0}] \
+  "$hops hops between domains, $latches lockup latches, [llength $latch_faults] faults [lrange $latch_faults 0 3]"
+result "chain ends" [expr {[llength $end_faults] == 0}] \
+  "[llength $end_faults] chains or latches fed by a synchronizer first stage [lrange $end_faults 0 3]"
+
+# scan_en at every scan flop through its buffer tree, in its own polarity
+set enable_net [expr {[$block findBTerm scan_en] eq "NULL" ? "NULL" : [[$block findBTerm scan_en] getNet]}]
+set reached 0
+set inverted 0
+set tree_cells 0
+set queue [expr {$enable_net eq "NULL" ? {} : [list [list $enable_net 0]]}]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry net inversions
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SE" && [dict exists $scan_flops $inst]} {
+      incr [expr {$inversions % 2 ? "inverted" : "reached"}]
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+      incr tree_cells
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
+    }
+  }
+}
+result "scan enable" [expr {$total > 0 && $reached == $total}] \
+  "scan_en reaches $reached of $total scan flops through $tree_cells buffers and inverters, $inverted inverted"
 
 # Routing layers
 set top_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
