@@ -20,6 +20,8 @@ PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/report_plac
 .PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad check-gate-bad picture ci clean FORCE
 all: place
 
+include make/scan.mk
+
 # Record the content of each stage's inputs
 # A stamp is rewritten only when the content changes, so a stage reruns on new content and never on a new date.
 define stamp
