@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement, so scan_in and scan_out are wired only in the layout"
 
+# Lockup latches where a scan chain passes from one clock domain to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch, open while its source clock is low, stands at each hop between clock domains in a scan chain, so the next domain takes the old bit whatever the skew between the trees; in func mode it feeds only scan inputs"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
