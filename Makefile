@@ -124,3 +124,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include make/layout.mk

@@ -59,3 +59,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock trees
+# The tree step repairs nothing itself: the hook times the built trees against the constraints read again.
+export PRE_CTS_TCL = $(FEQ_FLOW_DIR)/clock_head.tcl
+export POST_CTS_TCL = $(FEQ_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FEQ_FLOW_SDC = $(FEQ_ROOT)/constraints/feq_flow.sdc
+export FEQ_TREE_SKEW = 40
+export HOLD_SLACK_MARGIN = 10

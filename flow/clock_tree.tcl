@@ -1,0 +1,229 @@
+# Clock tree finish and repair
+
+source [file join [file dirname [info script]] clock_measure.tcl]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Bar the tree's cells from logic again
+set_dont_use $::feq_tree_cells
+set_dont_use *_ASAP7_75t_L
+estimate_parasitics -placement
+
+# Balance the trees at the slow corner
+# clk_est must come 0 to 40 ps after clk_dsp at every corner, and the gap narrows at the fast corner, so each
+# clk_est tree is held 10 to 35 ps behind the clk_dsp tree at the slow one. A tree that is early gets buffers
+# in front of its root cell at the head, 13 ps or more each, and clk_dsp gets one only where a clk_est tree
+# runs past the window.
+set window {10.0 35.0}
+set delay_cell BUFx12f_ASAP7_75t_L
+set delay_step 13.0
+unset_dont_use $delay_cell
+
+proc delay_tree {net count cell} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set root_cell [[[$block findNet $net] getFirstOutput] getInst]
+  set input [expr {[string match ICG* [[$root_cell getMaster] getName]] ? "CLK" : "A"}]
+  for {set index 0} {$index < $count} {incr index} {
+    unset_dont_touch [get_cells [$root_cell getName]]
+    set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins [$root_cell getName]/$input] \
+      -buffer_name clock_delay -net_name clock_delay]
+    set_dont_touch [list [get_cells [$root_cell getName]] $delay]
+    lassign [$root_cell getLocation] x y
+    place_inst -name [get_full_name $delay] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+
+set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2}]
+for {set round 0} {$round < 10} {incr round} {
+  set est_means {}
+  foreach root $::feq_tree_roots {
+    lassign $root clock net
+    if {$clock eq "clk_dsp"} {
+      set dsp_net $net
+      set dsp_mean [mean_arrival [tree_sinks $net] $clock slow]
+    } elseif {$clock eq "clk_est"} {
+      dict set est_means $net [mean_arrival [tree_sinks $net] $clock slow]
+    }
+  }
+  set changed 0
+  dict for {net mean} $est_means {
+    set gap [expr {$mean - $dsp_mean}]
+    puts [format "Tree balance round %d: %s %.1f ps after clk_dsp" $round $net $gap]
+    if {$gap < [lindex $window 0]} {
+      delay_tree $net [expr {max(1, int(($middle - $gap) / $delay_step / 1.5))}] $delay_cell
+      set changed 1
+    }
+  }
+  set late_gap [expr {[tcl::mathfunc::max {*}[dict values $est_means]] - $dsp_mean}]
+  if {!$changed && $late_gap > [lindex $window 1]} {
+    delay_tree $dsp_net 1 $delay_cell
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_delay* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+set_dont_use $delay_cell
+
+# Hang each macro clock pin on its domain's register tree
+# Macros are clocked about 40 ps ahead of their registers, to cut the hold buffering at their 50 ps hold.
+# Each pin gets a buffer of its own where it taps an early tree net, a buffered wire to the pin and delay
+# cells in front, because a macro pin wired straight to a trunk slowed every register below it by up to 40 ps.
+set macro_lead 40.0
+set macro_buffer BUFx12f_ASAP7_75t_L
+unset_dont_use $macro_buffer
+
+# List the places where a macro buffer may tap a tree net, with their arrival, before any such buffer stands
+# A tap is the input of a tree buffer on that net, since the new wire joins the net there.
+set feeds {}
+set targets {}
+foreach entry $::feq_macro_clocks {
+  lassign $entry inst_name pin_name source_net
+  lassign [tree_of_net $source_net] clock root_net
+  if {![dict exists $feeds $root_net]} {
+    set candidates {}
+    foreach driver [tree_drivers $root_net] {
+      foreach tap [[$driver getNet] getITerms] {
+        if {![$tap isInputSignal] || ![tree_cell [$tap getInst]]} {
+          continue
+        }
+        set arrival [pin_arrival [get_pins [$tap getName]] $clock slow]
+        if {$arrival ne ""} {
+          lappend candidates [list [$driver getNet] $arrival {*}[iterm_center $tap]]
+        }
+      }
+    }
+    # Offer the root net, and the net at the head ahead of a root buffer, which the same clock drives
+    set root [$block findNet $root_net]
+    foreach tap [$root getITerms] {
+      if {[$tap isInputSignal] && [tree_cell [$tap getInst]]} {
+        lappend candidates [list $root [pin_arrival [get_pins [$tap getName]] $clock slow] {*}[iterm_center $tap]]
+      }
+    }
+    set head_cell [[$root getFirstOutput] getInst]
+    set head_input ""
+    while {[tree_cell $head_cell]} {
+      set head_input [$head_cell findITerm A]
+      set head_cell [[[$head_input getNet] getFirstOutput] getInst]
+    }
+    if {$head_input ne ""} {
+      lappend candidates [list [$head_input getNet] [pin_arrival [get_pins [$head_input getName]] $clock slow] \
+        {*}[iterm_center $head_input]]
+    }
+    dict set feeds $root_net $candidates
+    dict set targets $root_net [expr {[mean_arrival [tree_sinks $root_net] $clock slow] - $macro_lead}]
+  }
+}
+
+# Tap each macro buffer early, on the nearest tree net that comes at least 60 ps before the target
+proc early_tap {candidates target pin_x pin_y} {
+  set best ""
+  set best_distance 1e9
+  foreach candidate [lsort -real -index 1 $candidates] {
+    lassign $candidate net arrival x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || ($arrival < $target - 60.0 && $distance < $best_distance)} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set macro_buffers {}
+foreach entry $::feq_macro_clocks {
+  lassign $entry inst_name pin_name source_net
+  lassign [tree_of_net $source_net] clock root_net
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [early_tap [dict get $feeds $root_net] [dict get $targets $root_net] {*}[iterm_center $iterm]] \
+    feed_net feed_arrival feed_x feed_y
+  $iterm connect $feed_net
+  set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $inst_name/$pin_name] \
+    -location [list [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]] \
+    -buffer_name macro_clock -net_name macro_clock]
+  dict set macro_buffers $inst_name/$pin_name [list [get_full_name $buffer] $clock $root_net]
+}
+
+# Buffer the wires to the macros as trees of their own
+set macro_nets {}
+foreach {pin entry} $macro_buffers {
+  lappend macro_nets [[[[$block findInst [lindex $entry 0]] findITerm Y] getNet] getName]
+}
+unset_dont_use $::feq_tree_cells
+clock_tree_synthesis -clk_nets $macro_nets -buf_list $::feq_tree_cells -apply_ndr none
+set_dont_use $::feq_tree_cells
+estimate_parasitics -placement
+
+# Bring each macro up to its target with buffers in front of its own, about 13 ps each
+proc delay_cell_before {inst_name pin count cell} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inst [$block findInst $inst_name]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    unset_dont_touch [get_cells $inst_name]
+    set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $inst_name/$pin] \
+      -buffer_name clock_delay -net_name clock_delay]
+    set_dont_touch [list [get_cells $inst_name] $delay]
+    place_inst -name [get_full_name $delay] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  foreach {pin entry} $macro_buffers {
+    lassign $entry buffer_name clock root_net
+    set target [expr {[mean_arrival [tree_sinks $root_net] $clock slow] - $macro_lead}]
+    set short [expr {$target - [pin_arrival [get_pins $pin] $clock slow]}]
+    puts [format "Macro clock round %d: %s %.1f ps ahead of its target" $round $pin $short]
+    if {$short > 7.0} {
+      delay_cell_before $buffer_name A [expr {max(1, int($short / 13.0 / 1.2))}] $macro_buffer
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set_dont_use $macro_buffer
+
+# Double width and spacing on the trunks
+create_ndr -name CLOCK_TRUNK -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunks 0
+foreach root $::feq_tree_roots {
+  foreach net [tree_trunks [lindex $root 1]] {
+    assign_ndr -ndr CLOCK_TRUNK -net $net
+    incr trunks
+  }
+}
+puts "Trunk nets with the double rule: $trunks"
+
+# Keep the tree roots and macro pins for the later stages' reports
+set roots_file [open $::env(RESULTS_DIR)/clock_trees.tcl w]
+puts $roots_file [list set ::feq_tree_roots $::feq_tree_roots]
+puts $roots_file [list set ::feq_macro_clocks $::feq_macro_clocks]
+close $roots_file
+
+# Time against the built trees
+# The port delays now count from the mean register arrival, which the constraints take once the trees stand.
+set ::clock_tree_built 1
+source $::env(FEQ_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] repair.tcl]
+detailed_placement
+check_placement
+
+source [file join [file dirname [info script]] report_stage.tcl]
+report_stage cts
