@@ -32,10 +32,12 @@ export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_R A Y
 
 # Outline
 # Synthesis at TAPS=11 (run synth-02) gave 8,965.7 um2 of cells and macros, which at 54% need 16,603 um2.
-# The nearest 1.6:1 core on the site grid is 3016 sites by 377 rows, 162.864 x 101.79 um
-# (16,577.9 um2, 54.1% full), with 1.08 um to the die edge for the pins.
-export DIE_AREA = 0 0 165.024 103.95
-export CORE_AREA = 1.08 1.08 163.944 102.87
+# The macros' M4 pins lie on tracks only where the core bottom is a multiple of 2.16 um and the row count
+# is 4 more than a multiple of 8 (the north macros flipped). The 1.6:1 core nearest 54% under that rule is
+# 3040 sites by 380 rows, 164.16 x 102.6 um (16,842.8 um2, 53.2% full), with 1.08 um to the die edge for
+# the pins and 2.16 um at the south edge.
+export DIE_AREA = 0 0 166.32 105.84
+export CORE_AREA = 1.08 2.16 165.24 104.76
 
 # Floorplan hooks
 export PRE_FLOORPLAN_TCL = $(FEQ_FLOW_DIR)/dont_use.tcl
@@ -68,3 +70,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FEQ_FLOW_SDC = $(FEQ_ROOT)/constraints/feq_flow.sdc
 export FEQ_TREE_SKEW = 40
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Global routing repairs in its own hook, so that the delay cells serve hold alone; fill takes no decap cells,
+# which can break spacing to wires placed before them.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FEQ_FLOW_DIR)/global_route.tcl
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

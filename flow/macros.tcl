@@ -27,7 +27,7 @@ proc on_site {x} {
 }
 
 # Place one macro flush with its edge and keep its pin channel free of other logic
-# The pins lie on the west side of the master, so R0 faces them west and MY east.
+# The pins lie on the west side of the master, so R0 and MX face them west, MY and R180 east.
 proc place_on_edge {unit edge x orient} {
   global block dbu core_bottom core_top channel
   set inst [find_macro $unit]
@@ -36,10 +36,15 @@ proc place_on_edge {unit edge x orient} {
   set height [expr {double([$master getHeight]) / $dbu}]
   set x [on_site $x]
   set y [expr {$edge eq "north" ? $core_top - $height : $core_bottom}]
+
+  # Flip the north macros, so that their pins fall on the M4 tracks as those of the south ones do
+  if {$edge eq "north"} {
+    set orient [dict get {R0 MX MY R180} $orient]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 
-  set channel_left [expr {$orient eq "R0" ? $x - $channel : $x + $width}]
+  set channel_left [expr {$orient in {R0 MX} ? $x - $channel : $x + $width}]
   set blockage [odb::dbBlockage_create $block \
     [expr {round($channel_left * $dbu)}] [expr {round($y * $dbu)}] \
     [expr {round(($channel_left + $channel) * $dbu)}] [expr {round(($y + $height) * $dbu)}]]
