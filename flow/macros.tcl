@@ -52,17 +52,18 @@ proc place_on_edge {unit edge x orient} {
   return [expr {$x + $width}]
 }
 
-# Snapshot macros back to back, just east of their filter quarter
-# The channel of the west macro of each pair lies along the east edge of the quarter, where its write data come from.
+# Snapshot macros of each input face each other across one channel, just east of their filter quarter
+# Both macros of a pair take the same write data and address, which then reach every pin from that channel
+# and need not cross a macro.
 set quarter [expr {($core_left + $core_right) / 2}]
 set pair_left $quarter
-set pair_middle [place_on_edge u_snap_a0 north $pair_left R0]
-set pair_right [place_on_edge u_snap_a1 north $pair_middle MY]
-place_on_edge u_snap_b0 south $pair_left R0
-place_on_edge u_snap_b1 south $pair_middle MY
+set pair_middle [place_on_edge u_snap_a0 north $pair_left MY]
+set pair_right [place_on_edge u_snap_a1 north [expr {$pair_middle + 2 * $channel}] R0]
+place_on_edge u_snap_b0 south $pair_left MY
+place_on_edge u_snap_b1 south [expr {$pair_middle + 2 * $channel}] R0
 
 # Average and FFT macros on alternate edges, so that no column holds two of them
-set column [expr {$pair_right + $channel}]
+set column $pair_right
 set column [place_on_edge u_avg_b south $column MY]
 set column [place_on_edge u_avg_a north $column R0]
 set column [place_on_edge u_fft_ram1 south $column R0]
