@@ -1,10 +1,14 @@
 include = "signoff/feq.limits.toml"
 design = "design.json"
 
+# Build folder of the flow; a run of another folder sets it with -D build=FOLDER
+[vars]
+build = "build/feq"
+
 [files]
-synth = "build/feq/synth/feq.v"
-def = "build/feq/flow/results/6_final.def"
-gds = "build/feq/flow/results/6_final.gds"
+synth = "$build/synth/feq.v"
+def = "$build/flow/results/6_final.def"
+gds = "$build/flow/results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
