@@ -1,8 +1,9 @@
 # Testbench case generator
 
-"""Writes the testbench's case files, tests/cases/tb_*.hex, from the
-reference model. Every file is generated: change this script and run it again
-rather than editing the files.
+"""Writes the testbench's case files, tests/cases/tb_*_tN.hex for each tap
+count N, from the reference model. Every file is generated: change this script
+and run it again rather than editing the files. The stimulus is the same for
+every tap count.
 
 Each file is a list of 32-bit words for $readmemh. Signed values are written
 in two's complement. A loop case has this layout:
@@ -24,8 +25,9 @@ in two's complement. A loop case has this layout:
                with the taps of that step
   last word    end marker 0x454E4421
 
-The alternate stimulus repeats the last six samples before sample 480 of the
-first, so a switch at sample 480 leaves every snapshot wholly of one stimulus.
+The alternate stimulus repeats the last ten samples before sample 480 of the
+first, so a switch at sample 480 leaves every snapshot wholly of one stimulus
+at any tap count.
 
 The filter case holds random samples and, for a few tap sets, the outputs
 that the model gives from zero history:
@@ -52,7 +54,8 @@ LOOP_MAGIC = 0x46455154
 FIR_MAGIC = 0x46495254
 END_MARKER = 0x454E4421
 HEADER_WORDS = 16
-TAPS = 7
+TAP_COUNTS = model.VALID_TAPS
+CLAMP_STEPS = {5: 27, 7: 22, 9: 22, 11: 24}
 
 
 def word(value):
@@ -79,7 +82,7 @@ def tone_pattern(seed, tilt_db, amplitude, notch=None):
 def alternate_pattern(pattern, seed, tilt_db, amplitude):
     """Another stimulus whose samples just ahead of a snapshot window match the first."""
     other = tone_pattern(seed, tilt_db, amplitude)
-    depth = 2 * (model.half_taps(TAPS) - 1)
+    depth = 2 * (model.half_taps(max(TAP_COUNTS)) - 1)
     start = model.SNAPSHOT_START - depth
     other[start:model.SNAPSHOT_START] = pattern[start:model.SNAPSHOT_START]
     return other
@@ -89,14 +92,14 @@ def spectrum_of(pattern, coeffs):
     return model.power_spectrum(model.snapshot_window(model.fir_periodic(pattern, coeffs)))
 
 
-def loop_case(name, pattern_a, pattern_b, settings, steps, check, alternate=None):
-    half = model.half_taps(TAPS)
-    records = [model.run_loop(pattern, TAPS, settings, steps)
+def loop_case(name, taps, pattern_a, pattern_b, settings, steps, check, alternate=None):
+    half = model.half_taps(taps)
+    records = [model.run_loop(pattern, taps, settings, steps)
                for pattern in (pattern_a, pattern_b)]
     check(records)
 
     # Header
-    words = [LOOP_MAGIC, TAPS, steps, settings.ctrl_word(), settings.target,
+    words = [LOOP_MAGIC, taps, steps, settings.ctrl_word(), settings.target,
              settings.band_mask, int(alternate is not None)]
     words += [0] * (HEADER_WORDS - len(words))
 
@@ -117,8 +120,8 @@ def loop_case(name, pattern_a, pattern_b, settings, steps, check, alternate=None
             words += powers + coeffs + gains + spectrum_of(alternate, coeffs)
     words.append(END_MARKER)
 
-    print("%s: %d steps, taps of A %s, of B %s" % (
-        name, steps, records[0][-1]["coeffs"], records[1][-1]["coeffs"]))
+    print("%s, %d taps: %d steps, taps of A %s, of B %s" % (
+        name, taps, steps, records[0][-1]["coeffs"], records[1][-1]["coeffs"]))
     return words
 
 
@@ -138,8 +141,8 @@ def check_clamp(records):
                 raise SystemExit("clamp: gain limit %d not reached at step %d" % (limit, record["step"]))
 
 
-def fir_case(seed, count):
-    half = model.half_taps(TAPS)
+def fir_case(taps, seed, count):
+    half = model.half_taps(taps)
     rng = random.Random(seed)
     samples = [rng.randint(-512, 511) for _ in range(count)]
 
@@ -150,7 +153,7 @@ def fir_case(seed, count):
     tap_sets.append([2047] + [2047 if d % 2 else -2048 for d in range(1, half)])
     tap_sets.append([-2048] + [-2048 if d % 2 else 2047 for d in range(1, half)])
 
-    words = [FIR_MAGIC, TAPS, len(tap_sets), count]
+    words = [FIR_MAGIC, taps, len(tap_sets), count]
     words += [0] * (HEADER_WORDS - len(words))
     words += samples
     for coeffs in tap_sets:
@@ -175,29 +178,30 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    # Filter reference check
-    write_case(args.out, "fir", fir_case(seed=7, count=256))
-
-    # Workload: rising tilt on A, falling tilt with a weak transponder group on B
     workload = model.Settings(target=0x10000, band_mask=0xFFFF, deadband=3,
                               avg_shift=2, spectra=1)
     workload_a = tone_pattern(1, 6.0, 480)
-    write_case(args.out, "workload", loop_case(
-        "workload",
-        workload_a,
-        tone_pattern(4, -8.0, 480, notch=(160, 176, -6.0)),
-        workload, 8, check_workload,
-        alternate=alternate_pattern(workload_a, 5, -4.0, 420)))
-
-    # Clamp: A far below the target with a strong narrow group, B far above with a deep one
+    workload_b = tone_pattern(4, -8.0, 480, notch=(160, 176, -6.0))
+    workload_alternate = alternate_pattern(workload_a, 5, -4.0, 420)
     clamp = model.Settings(target=0x4000, band_mask=0xFFFF, deadband=7,
                            avg_shift=1, spectra=1)
-    write_case(args.out, "clamp", loop_case(
-        "clamp",
-        tone_pattern(2, 6.0, 240, notch=(96, 112, 12.0)),
-        tone_pattern(3, 12.0, 480, notch=(96, 112, -20.0)),
-        clamp, 22, check_clamp))
+    clamp_a = tone_pattern(2, 6.0, 240, notch=(96, 112, 12.0))
+    clamp_b = tone_pattern(3, 12.0, 480, notch=(96, 112, -20.0))
 
+    for taps in TAP_COUNTS:
+        suffix = "_t%d" % taps
+
+        # Filter reference check
+        write_case(args.out, "fir" + suffix, fir_case(taps, seed=7, count=256))
+
+        # Workload: rising tilt on A, falling tilt with a weak transponder group on B
+        write_case(args.out, "workload" + suffix, loop_case(
+            "workload", taps, workload_a, workload_b, workload, 8, check_workload,
+            alternate=workload_alternate))
+
+        # Clamp: A far below the target with a strong narrow group, B far above with a deep one
+        write_case(args.out, "clamp" + suffix, loop_case(
+            "clamp", taps, clamp_a, clamp_b, clamp, CLAMP_STEPS[taps], check_clamp))
 
 if __name__ == "__main__":
     main()

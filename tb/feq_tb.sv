@@ -4,15 +4,14 @@
 
 module feq_tb;
 
-  localparam int TAPS = 7;
-  localparam int HALF = (TAPS + 1) / 2;
-  localparam int DEPTH = HALF - 1;
+  localparam int MAX_HALF = 6;
+  localparam int MAX_DEPTH = MAX_HALF - 1;
   localparam int LATENCY = 7;
   localparam int BINS = 256;
   localparam int BYPASS_DELAY = 3;
 
-  typedef logic [HALF*12-1:0] bank_t;
-  typedef logic [(2*DEPTH+1)*10-1:0] window_t;
+  typedef logic [MAX_HALF*12-1:0] bank_t;
+  typedef logic [(2*MAX_DEPTH+1)*10-1:0] window_t;
 
   localparam bank_t IDENTITY_BANK = bank_t'(1024);
 
@@ -99,6 +98,10 @@ module feq_tb;
     .scan_out    (scan_out)
   );
 
+  // Tap count of the design, found from its centre-tap delay after the first reset
+  int half = 0;
+  int depth = 0;
+
   // Run bookkeeping
   string  run_name = "workload";
   int     fail_count = 0;
@@ -128,40 +131,44 @@ module feq_tb;
   localparam int CASE_WORDS = 32768;
   localparam int CASE_PATTERNS = 16;
   localparam int CASE_RECORDS = 1040;
-  localparam int RECORD_WORDS = HALF + 2 * BINS;
 
   logic [31:0] case_data [0:CASE_WORDS-1];
   int          case_steps = 0;
+  int          case_half = 0;
+  bit          patterns_loaded = 1'b0;
+
+  function automatic int record_words();
+    return case_half + 2 * BINS;
+  endfunction
 
   function automatic int record_base(int x, int step);
-    return CASE_RECORDS + (x * (case_steps + 1) + step) * RECORD_WORDS;
+    return CASE_RECORDS + (x * (case_steps + 1) + step) * record_words();
   endfunction
 
   function automatic bank_t case_bank(int x, int step);
     bank_t bank;
-    for (int d = 0; d < HALF; d++) begin
+    bank = '0;
+    for (int d = 0; d < case_half; d++) begin
       bank[12*d +: 12] = case_data[record_base(x, step) + d][11:0];
     end
     return bank;
   endfunction
 
   function automatic logic [31:0] case_gain(int x, int step, int bin);
-    return case_data[record_base(x, step) + HALF + bin];
+    return case_data[record_base(x, step) + case_half + bin];
   endfunction
 
   function automatic logic [31:0] case_power(int x, int step, int bin);
-    return case_data[record_base(x, step) + HALF + BINS + bin];
+    return case_data[record_base(x, step) + case_half + BINS + bin];
   endfunction
 
   // Alternate stimulus of A: powers with the taps of record s, and the step made from them
-  localparam int ALT_WORDS = 3 * BINS + HALF;
-
   function automatic int alt_base();
     return record_base(2, 0);
   endfunction
 
   function automatic int alt_record_base(int step);
-    return alt_base() + 512 + step * ALT_WORDS;
+    return alt_base() + 512 + step * (3 * BINS + case_half);
   endfunction
 
   function automatic logic [31:0] alt_power(int step, int bin);
@@ -170,36 +177,39 @@ module feq_tb;
 
   function automatic bank_t alt_bank(int step);
     bank_t bank;
-    for (int d = 0; d < HALF; d++) begin
+    bank = '0;
+    for (int d = 0; d < case_half; d++) begin
       bank[12*d +: 12] = case_data[alt_record_base(step) + BINS + d][11:0];
     end
     return bank;
   endfunction
 
   function automatic logic [31:0] alt_gain(int step, int bin);
-    return case_data[alt_record_base(step) + BINS + HALF + bin];
+    return case_data[alt_record_base(step) + BINS + case_half + bin];
   endfunction
 
   function automatic logic [31:0] alt_power_after(int step, int bin);
-    return case_data[alt_record_base(step) + 2 * BINS + HALF + bin];
+    return case_data[alt_record_base(step) + 2 * BINS + case_half + bin];
   endfunction
 
 
   `include "feq_tb_outputs.svh"
 
-  task automatic load_case(input string name);
+  // Load a loop case for a tap count; the stimulus is the same at every count
+  task automatic load_case(input string name, input int taps);
     string path;
     int    last;
-    path = {"tests/cases/tb_", name, ".hex"};
+    path = $sformatf("tests/cases/tb_%s_t%0d.hex", name, taps);
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_data[i] = '0;
     end
     $readmemh(path, case_data);
-    if (case_data[0] !== 32'h4645_5154 || case_data[1] !== TAPS) begin
+    if (case_data[0] !== 32'h4645_5154 || case_data[1] !== taps) begin
       fail({path, " is missing or was made for another tap count"});
       finish_run();
     end
     case_steps = int'(case_data[2]);
+    case_half = (taps + 1) / 2;
     last = case_data[6] == 32'h1 ? alt_record_base(case_steps + 1) : alt_base();
     if (case_data[last] !== 32'h454E_4421) begin
       fail({path, " is cut short"});
@@ -207,6 +217,9 @@ module feq_tb;
     end
     for (int x = 0; x < 2; x++) begin
       for (int i = 0; i < 512; i++) begin
+        if (patterns_loaded && pattern[x][i] != int'($signed(case_data[CASE_PATTERNS + 512 * x + i]))) begin
+          fail({path, " holds another stimulus than the one driven"});
+        end
         pattern[x][i] = int'($signed(case_data[CASE_PATTERNS + 512 * x + i]));
       end
     end
@@ -215,6 +228,7 @@ module feq_tb;
         alt_pattern[i] = int'($signed(case_data[alt_base() + i]));
       end
     end
+    patterns_loaded = 1'b1;
     $display("[%s] loaded %s: %0d steps per input", run_name, path, case_steps);
   endtask
 
@@ -336,6 +350,11 @@ module feq_tb;
     end
     release_apb_reset();
     release_dsp_reset();
+    waiting_for = "the tap count";
+    wait (half != 0);
+    if (case_name != "" && 2 * half - 1 != 7) begin
+      load_case(case_name, 2 * half - 1);
+    end
     wait_served();
 
     case (run_name)

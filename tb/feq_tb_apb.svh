@@ -37,7 +37,8 @@
   end
 
   // One transfer: setup in the next pclk cycle, or at once, then wait for apb_pready.
-  // The master drops the transfer when presetn falls, as a bus reset does.
+  // The master drops the transfer when presetn falls, as a bus reset does. A read
+  // drives apb_pwdata with ones in the low bits, which the slave must ignore.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic error, output bit aborted,
                               input bit immediate = 1'b0);
@@ -55,7 +56,7 @@
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = write ? wdata : 32'h0;
+    apb_pwdata = write ? wdata : ~{20'h0, address};
     -> apb_setup_started;
 
     // Access phase

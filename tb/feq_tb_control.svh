@@ -63,7 +63,7 @@
     logic [11:0] base;
     logic [31:0] value;
     base = x ? ADDR_TAP_B : ADDR_TAP_A;
-    for (int d = 0; d < HALF; d++) begin
+    for (int d = 0; d < half; d++) begin
       expect_write(base + 12'(4 * d), {20'h0, bank[12*d +: 12]}, $sformatf("TAP_%s[%0d]", input_name(x), d));
     end
     shadow_bank[x] = bank;
@@ -74,7 +74,7 @@
     logic [11:0] base;
     logic [31:0] expected;
     base = x ? ADDR_TAP_B : ADDR_TAP_A;
-    for (int d = 0; d < HALF; d++) begin
+    for (int d = 0; d < half; d++) begin
       expected = 32'(sign12(bank[12*d +: 12]));
       expect_read(base + 12'(4 * d), expected, $sformatf("TAP_%s[%0d], %s", input_name(x), d, what));
     end
@@ -310,14 +310,14 @@
     int    value;
     if (extreme) begin
       bank[11:0] = 12'h7FF;
-      for (int d = 1; d < HALF; d++) begin
+      for (int d = 1; d < half; d++) begin
         bank[12*d +: 12] = d % 2 ? 12'h7FF : 12'h800;
       end
       return bank;
     end
     value = 512 + (next_random(x) & 1023);
     bank[11:0] = 12'(value);
-    for (int d = 1; d < HALF; d++) begin
+    for (int d = 1; d < half; d++) begin
       value = next_random(x) % 400;
       bank[12*d +: 12] = 12'(value);
     end

@@ -58,47 +58,52 @@
     return value;
   endfunction
 
-  // Output of one sample from the window x[n-2D] .. x[n], oldest first
-  function automatic int fir_point(window_t window, bank_t bank, bit bypass);
+  // Output of one sample from the window x[n-2D] .. x[n], oldest first, with D = span
+  function automatic int fir_point(window_t window, bank_t bank, bit bypass, int span);
     int centre;
     int acc;
     int left;
     int right;
-    centre = int'($signed(window[DEPTH*10 +: 10]));
+    centre = int'($signed(window[span*10 +: 10]));
     if (bypass) begin
       return 2 * centre;
     end
     acc = sign12(bank[11:0]) * centre;
-    for (int d = 1; d <= DEPTH; d++) begin
-      left = int'($signed(window[(DEPTH-d)*10 +: 10]));
-      right = int'($signed(window[(DEPTH+d)*10 +: 10]));
+    for (int d = 1; d <= span; d++) begin
+      left = int'($signed(window[(span-d)*10 +: 10]));
+      right = int'($signed(window[(span+d)*10 +: 10]));
       acc += sign12(bank[12*d +: 12]) * (left + right);
     end
     return clip12((acc + 256) >>> 9);
   endfunction
 
   // Four output samples of the input cycle captured at one edge
-  function automatic logic [47:0] expected_cycle(int x, longint input_edge, bank_t bank, bit bypass);
+  function automatic logic [47:0] expected_cycle_at(int x, longint input_edge, bank_t bank, bit bypass, int span);
     logic [47:0] result;
     window_t window;
     longint n;
     int value;
+    window = '0;
     for (int j = 0; j < 4; j++) begin
       n = 4 * input_edge + j;
-      for (int i = 0; i <= 2 * DEPTH; i++) begin
-        window[10*i +: 10] = 10'(history[x][int'((n - 2 * DEPTH + i) & 63)]);
+      for (int i = 0; i <= 2 * span; i++) begin
+        window[10*i +: 10] = 10'(history[x][int'((n - 2 * span + i) & 63)]);
       end
-      value = fir_point(window, bank, bypass);
+      value = fir_point(window, bank, bypass, span);
       result[12*j +: 12] = 12'(value);
     end
     return result;
   endfunction
 
+  function automatic logic [47:0] expected_cycle(int x, longint input_edge, bank_t bank, bit bypass);
+    return expected_cycle_at(x, input_edge, bank, bypass, depth);
+  endfunction
+
   function automatic string bank_text(bank_t bank);
     string text;
     text = "";
-    for (int d = 0; d < HALF; d++) begin
-      text = {text, $sformatf("%0d%s", sign12(bank[12*d +: 12]), d == HALF - 1 ? "" : " ")};
+    for (int d = 0; d < half; d++) begin
+      text = {text, $sformatf("%0d%s", sign12(bank[12*d +: 12]), d == half - 1 ? "" : " ")};
     end
     return {"[", text, "]"};
   endfunction
@@ -228,6 +233,34 @@
     end
   endfunction
 
+  // Keep the tap counts whose identity response matches the pins, and settle after 32 cycles of data
+  bit candidate_taps [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+  function automatic void find_tap_count(int x, longint out_edge, logic [47:0] data, logic marker);
+    int left;
+    for (int c = 0; c < 4; c++) begin
+      if (data !== expected_cycle_at(x, out_edge - LATENCY, IDENTITY_BANK, 1'b0, c + 2) || marker !== 1'b0) begin
+        candidate_taps[c] = 1'b0;
+      end
+    end
+    if (x == 1 && out_edge >= rise_edge + LATENCY + 32) begin
+      left = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (candidate_taps[c]) begin
+          left++;
+          half = c + 3;
+        end
+      end
+      if (left != 1) begin
+        fail($sformatf("the outputs after reset match the identity set of %0d of the tap counts 5, 7, 9 and 11", left));
+        half = 4;
+      end
+      depth = half - 1;
+      $display("[%s] %0.0f ns: centre tap at %0d samples, so the design has %0d taps", run_name, $realtime,
+               depth, 2 * half - 1);
+    end
+  endfunction
+
   // Check one output cycle of one input
   function automatic void check_output(int x, longint out_edge);
     logic [47:0] data;
@@ -255,6 +288,12 @@
         fail($sformatf("chan_%s at clk_dsp edge %0d during reset: expected data 0 and marker 0, got %012h and %b",
                        x ? "b" : "a", out_edge, data, marker));
       end
+      return;
+    end
+
+    // Find the tap count from the centre-tap delay of the identity set
+    if (half == 0) begin
+      find_tap_count(x, out_edge, data, marker);
       return;
     end
 
@@ -339,52 +378,61 @@
     conv_b_data <= {10'(driven[1][3]), 10'(driven[1][2]), 10'(driven[1][1]), 10'(driven[1][0])};
   end
 
-  // Check the bench's own filter arithmetic against the model
+  // Check the bench's own filter arithmetic against the model, at every tap count
   task automatic check_reference();
     logic [31:0] words [0:4095];
+    string       path;
     int          sets;
     int          count;
     int          base;
     int          failures;
+    int          span;
     bank_t       bank;
     window_t     window;
     int          sample;
     int          value;
     int          expected;
-    for (int i = 0; i < 4096; i++) begin
-      words[i] = '0;
-    end
-    $readmemh("tests/cases/tb_fir.hex", words);
-    if (words[0] !== 32'h4649_5254 || words[1] !== TAPS) begin
-      fail("tests/cases/tb_fir.hex is missing or was made for another tap count");
-      return;
-    end
-    sets = int'(words[2]);
-    count = int'(words[3]);
-    failures = 0;
-    for (int set = 0; set < sets; set++) begin
-      base = 16 + count + set * (HALF + count);
-      for (int d = 0; d < HALF; d++) begin
-        bank[12*d +: 12] = words[base + d][11:0];
+    for (int taps = 5; taps <= 11; taps += 2) begin
+      path = $sformatf("tests/cases/tb_fir_t%0d.hex", taps);
+      for (int i = 0; i < 4096; i++) begin
+        words[i] = '0;
       end
-      for (int n = 0; n < count; n++) begin
-        for (int i = 0; i <= 2 * DEPTH; i++) begin
-          sample = n - 2 * DEPTH + i;
-          window[10*i +: 10] = sample < 0 ? 10'd0 : words[16 + sample][9:0];
+      $readmemh(path, words);
+      if (words[0] !== 32'h4649_5254 || words[1] !== taps) begin
+        fail({path, " is missing or was made for another tap count"});
+        continue;
+      end
+      span = (taps - 1) / 2;
+      sets = int'(words[2]);
+      count = int'(words[3]);
+      failures = 0;
+      for (int set = 0; set < sets; set++) begin
+        base = 16 + count + set * (span + 1 + count);
+        bank = '0;
+        for (int d = 0; d <= span; d++) begin
+          bank[12*d +: 12] = words[base + d][11:0];
         end
-        value = fir_point(window, bank, 1'b0);
-        expected = int'($signed(words[base + HALF + n]));
-        if (value != expected) begin
-          failures++;
-          if (failures <= 4) begin
-            fail($sformatf("bench filter reference, set %0d sample %0d: model %0d, bench %0d", set, n, expected, value));
+        for (int n = 0; n < count; n++) begin
+          window = '0;
+          for (int i = 0; i <= 2 * span; i++) begin
+            sample = n - 2 * span + i;
+            window[10*i +: 10] = sample < 0 ? 10'd0 : words[16 + sample][9:0];
+          end
+          value = fir_point(window, bank, 1'b0, span);
+          expected = int'($signed(words[base + span + 1 + n]));
+          if (value != expected) begin
+            failures++;
+            if (failures <= 4) begin
+              fail($sformatf("bench filter reference at %0d taps, set %0d sample %0d: model %0d, bench %0d",
+                             taps, set, n, expected, value));
+            end
           end
         end
       end
+      if (words[16 + count + sets * (span + 1 + count)] !== 32'h454E_4421) begin
+        fail({path, " is cut short"});
+      end
+      $display("[%s] bench filter reference checked against the model at %0d taps: %0d sets of %0d samples, %0d differences",
+               run_name, taps, sets, count, failures);
     end
-    if (words[16 + count + sets * (HALF + count)] !== 32'h454E_4421) begin
-      fail("tests/cases/tb_fir.hex is cut short");
-    end
-    $display("[%s] bench filter reference checked against the model: %0d sets of %0d samples, %0d differences",
-             run_name, sets, count, failures);
   endtask

@@ -2,11 +2,16 @@
 
   int accesses_at_reset = 0;
 
-  // Choose stimulus and case data before the power-up reset ends
+  // Choose stimulus and case data before the power-up reset ends. The stimulus
+  // is the same at every tap count, so the case is loaded again once the tap
+  // count is known.
+  string case_name = "";
+
   task automatic prepare_run();
     case (run_name)
       "clamp": begin
-        load_case("clamp");
+        case_name = "clamp";
+        load_case(case_name, 7);
         stim_mode = STIM_PERIODIC;
         watchdog_ns = 400000.0;
       end
@@ -15,7 +20,8 @@
         watchdog_ns = 100000.0;
       end
       default: begin
-        load_case("workload");
+        case_name = "workload";
+        load_case(case_name, 7);
         stim_mode = STIM_PERIODIC;
         watchdog_ns = 300000.0;
       end
@@ -169,7 +175,7 @@
     bank_t       bank;
     patterns = '{12'h000, 12'hFFF, 12'h555, 12'hAAA, 12'h333, 12'hCCC, 12'h666, 12'h999,
                  12'h7FF, 12'h800, 12'h1C7, 12'hE38, 12'h38E, 12'hC71, 12'h71C, 12'h8E3};
-    for (int d = 0; d < HALF; d++) begin
+    for (int d = 0; d < half; d++) begin
       bank[12*d +: 12] = patterns[(set + 5 * d + offset) % 16];
     end
     return bank;
@@ -517,7 +523,7 @@
     expect_read(ADDR_AVG_B + 12'h3FC, 32'h0, "AVG_B bin 255 after a refused write");
 
     note("unmapped addresses");
-    unmapped = '{12'h024, 12'h028, 12'h03C, ADDR_TAP_A + 12'(4 * HALF), 12'h07C, ADDR_TAP_B + 12'(4 * HALF),
+    unmapped = '{12'h024, 12'h028, 12'h03C, ADDR_TAP_A + 12'(4 * half), 12'h07C, ADDR_TAP_B + 12'(4 * half),
                  12'h0BC, 12'h0C0, 12'h100, 12'h200, 12'h3FC, 12'h030};
     for (int i = 0; i < 12; i++) begin
       expect_refused(1'b0, unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
