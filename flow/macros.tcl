@@ -63,7 +63,8 @@ place_on_edge u_snap_b0 south $pair_left MY
 place_on_edge u_snap_b1 south [expr {$pair_middle + 2 * $channel}] R0
 
 # Average and FFT macros on alternate edges, so that no column holds two of them
-set column $pair_right
+# A micron stands between the snapshot pair and the next macro, whose obstructions reach their edges.
+set column [expr {$pair_right + 1.0}]
 set column [place_on_edge u_avg_b south $column MY]
 set column [place_on_edge u_avg_a north $column R0]
 set column [place_on_edge u_fft_ram1 south $column R0]
