@@ -2,13 +2,14 @@
 
 PLACE_SCRIPTS += flow/scan_stitch.tcl
 SCAN_BUILD := build/scan
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
 
 .PHONY: scan-shift check-chains-bad
 
-# Shift a pattern through every chain of the placed netlist
+# Shift a pattern through every chain of the placed netlist, or of a later one
 scan-shift: $(RESULTS)/3_place.def
 	SCAN_BUILD=$(SCAN_BUILD)/shift SCAN_THREADS=$(THREADS) \
-	  tools/run_scan_shift.sh $(RESULTS)/3_place.v $(RESULTS)/scan_chains.tsv
+	  tools/run_scan_shift.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.tsv
 
 # The chain items of the floorplan check on chains that break each rule, which they must fail
 check-chains-bad:

@@ -86,6 +86,8 @@ Check                           Result
 ``make check-chains-bad``       the six chain items failed on the bad chains, as they must
 ``make scan-shift``             16 chains shifted, 1 s a run; the wrong length and the
                                 bypassed flop both failed, as they must
+``make cts``, then the shift     16 chains shifted through the netlist with clock
+simulation                      trees, at commit ca9115b
 =============================== ========================================================
 
 ``make ci`` passed in 3 min 8 s with synthesis already built. The shift
@@ -96,8 +98,8 @@ check listed the two lockup latches as allowed.
 Open
 ----
 
-- The shift simulation ran on the placed netlist, whose clocks have no tree
-  yet. Shift hold across the lockup latches and within each domain is not
-  known until the clock trees are built.
+- The shift simulation is functional, with zero wire delay, so it says nothing
+  of shift hold. Shift hold across the lockup latches and within each domain
+  is not known until the routed database is timed.
 - The structure check on this layout failed on three unread inputs
   (``apb_paddr[0]``, ``apb_paddr[1]``, ``apb_penable``), which the scan work does not touch.
