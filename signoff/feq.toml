@@ -65,3 +65,14 @@ reason = "levels of the four-phase APB handshake between pclk and clk_est, each 
 scheme = "qualified"
 from = ["u_apb.u_cdc.held_write$*", "u_apb.u_cdc.held_addr*", "u_apb.u_cdc.held_wdata*", "u_apb.u_cdc.answer_error$*", "u_apb.u_cdc.answer_rdata*"]
 reason = "access fields held while the request is high, taken on clk_est only after the synchronized request; the answer held with the acknowledge, taken on pclk only after the synchronized acknowledge"
+
+# Inputs that the logic leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte offset of the APB address is ignored, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "every access has at least one wait state, because it crosses to clk_est, so apb_pready can only rise in the access phase and the slave needs no phase input; an assertion in feq_apb checks that apb_pready comes only with apb_psel and apb_penable"
