@@ -79,7 +79,8 @@
       "+test=clamp",
       "+test=registers",
       "+test=loop_hold",
-      "+test=averaging"
+      "+test=averaging",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

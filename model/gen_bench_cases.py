@@ -141,6 +141,13 @@ def check_clamp(records):
                 raise SystemExit("clamp: gain limit %d not reached at step %d" % (limit, record["step"]))
 
 
+def check_saturation(records):
+    # Require the saturated centre coefficient on A in the last two steps, where the bench stops
+    for record in records[0][-2:]:
+        if record["coeffs"][0] != (1 << (model.COEFF_BITS - 1)) - 1:
+            raise SystemExit("saturation: centre tap of A is %d at step %d" % (record["coeffs"][0], record["step"]))
+
+
 def fir_case(taps, seed, count):
     half = model.half_taps(taps)
     rng = random.Random(seed)
@@ -187,6 +194,7 @@ def main():
                            avg_shift=1, spectra=1)
     clamp_a = tone_pattern(2, 6.0, 240, notch=(96, 112, 12.0))
     clamp_b = tone_pattern(3, 12.0, 480, notch=(96, 112, -20.0))
+    saturation_a = tone_pattern(2, 0.0, 40)
 
     for taps in TAP_COUNTS:
         suffix = "_t%d" % taps
@@ -202,6 +210,10 @@ def main():
         # Clamp: A far below the target with a strong narrow group, B far above with a deep one
         write_case(args.out, "clamp" + suffix, loop_case(
             "clamp", taps, clamp_a, clamp_b, clamp, CLAMP_STEPS[taps], check_clamp))
+
+        # Saturation: A weak and flat, so every gain rises until the centre tap saturates
+        write_case(args.out, "saturation" + suffix, loop_case(
+            "saturation", taps, saturation_a, clamp_b, clamp, 25, check_saturation))
 
 if __name__ == "__main__":
     main()

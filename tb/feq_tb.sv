@@ -368,6 +368,7 @@ module feq_tb;
       "registers":    run_registers();
       "loop_hold":    run_loop_hold();
       "averaging":    run_averaging();
+      "saturation":   run_saturation();
       default: begin
         fail({"unknown run ", run_name});
       end

@@ -9,8 +9,8 @@
 
   task automatic prepare_run();
     case (run_name)
-      "clamp": begin
-        case_name = "clamp";
+      "clamp", "saturation": begin
+        case_name = run_name;
         load_case(case_name, 7);
         stim_mode = STIM_PERIODIC;
         watchdog_ns = 400000.0;
@@ -483,6 +483,19 @@
       fail("the clamp case does not reach both gain limits at the steps run");
     end
     check_held_loops(1, "at the clamp");
+  endtask
+
+  // 11. Every gain of A rises until the centre tap saturates
+  task automatic run_saturation();
+    write_case_settings();
+    note("both loops, A weak and flat so that every gain rises");
+    start_loops(2'b11, case_data[3]);
+    follow_loops(case_steps - 1, case_steps - 1, 0);
+    hold_loops();
+    if (sign12(expected_bank(0, loop_step[0])[11:0]) != 2047) begin
+      fail("the saturation case does not saturate the centre tap of A at the steps run");
+    end
+    check_held_loops(1, "with the centre tap saturated");
   endtask
 
   // 8. Register map, refused accesses and swaps
