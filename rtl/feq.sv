@@ -1,7 +1,7 @@
 // Quanzhou-FEQ top level
 
 module feq #(
-  parameter int TAPS = 7
+  parameter int TAPS = 11
 ) (
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,
