@@ -8,7 +8,7 @@ Channelizer timing
 ------------------
 
 Latency from the converter pins to the channelizer pins, counted to the centre
-tap, is 32 + (TAPS-1)/2 samples. At seven taps that is 35 samples, or 8.75
+tap, is 32 + (TAPS-1)/2 samples. At eleven taps that is 37 samples, or 9.25
 clk_dsp cycles. Bypass has exactly the same delay. The channelizer can step its
 gains on the output cycle in which ``chan_x_swap`` is high, because every
 sample of that cycle, and none before it, was filtered with the new response.

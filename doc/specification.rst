@@ -4,7 +4,7 @@ Quanzhou-FEQ specification
 Quanzhou-FEQ is the wideband input equalizer of the stacking-switch chip. It
 removes the tilt and broad ripple that coax runs and cascaded LNBs leave on the
 two converter streams. Each stream arrives as four 10-bit samples per clk_dsp
-cycle (4.5 GS/s at 1.125 GHz), passes through a programmable 7-tap
+cycle (4.5 GS/s at 1.125 GHz), passes through a programmable 11-tap
 linear-phase FIR and leaves as four 12-bit samples per cycle for the
 channelizer. A slower loop on clk_est takes snapshots of the filter outputs,
 measures their power spectra, compares transponder-band powers with a flat
@@ -50,8 +50,11 @@ feq_apb        pclk                   APB slave
 feq_cdc        pclk and clk_est       four-phase handshake between pclk and clk_est
 ============== ====================== =====================================================
 
-The sizing parameter ``TAPS`` is the tap count per input (5, 7, 9 or 11) and
-``HALF`` = (TAPS+1)/2 is the number of distinct coefficients. Coefficient
+The sizing parameter ``TAPS`` is the tap count per input. It may be 5, 7, 9 or
+11, and the block is built at 11, which comes nearest to the planned size of
+about 50,000 cells (41,091 cells in synthesis run synth-02, against 32,165 at
+seven in synth-01). ``HALF`` = (TAPS+1)/2 is the number of distinct
+coefficients. Coefficient
 ``c[0]`` is the centre tap and ``c[d]`` the pair at distance ``d`` from it.
 
 Clocks and modes
@@ -164,7 +167,7 @@ with the bypass select, one stage to carry the 96-bit output bus east, and the
 output register at the east edge. The four samples captured by the input
 register at edge ``E`` leave the output register at edge ``E+7`` as ``y[n]`` of the same indices ``n``. Counted to the
 centre tap, the latency from the converter pins to the channelizer pins is
-32 + D samples: 8.75 clk_dsp cycles at seven taps and 9.25 at eleven, within
+32 + D samples: 9.25 clk_dsp cycles at eleven taps (8.75 at seven), within
 the limit of 10.
 
 The active bank stores Booth-recoded coefficients (radix 4, three bits per
