@@ -380,7 +380,7 @@ module feq_adapt #(
     end
   end
 
-  start_when_idle : assert property (@(posedge clk) disable iff (rst)
+  start_when_idle : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     start |-> !busy);
 
 endmodule

@@ -248,16 +248,16 @@ module feq_avg (
   end
 
   // Owners never collide
-  power_rate : assert property (@(posedge clk) disable iff (rst)
+  power_rate : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     power_valid |-> !update_valid);
 
-  engine_apart_from_read : assert property (@(posedge clk) disable iff (rst)
+  engine_apart_from_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(adapt_access && power_valid && adapt_input == power_input));
 
-  engine_apart_from_write : assert property (@(posedge clk) disable iff (rst)
+  engine_apart_from_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(adapt_access && update_valid && adapt_input == update_input));
 
-  clear_alone : assert property (@(posedge clk) disable iff (rst)
+  clear_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     clear_busy |-> !(power_valid || update_valid || adapt_access));
 
 endmodule

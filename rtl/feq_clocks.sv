@@ -77,12 +77,17 @@ module feq_clocks (
   always_ff @(posedge clk_dsp_root) begin
     if (dsp_rst) begin
       est_rst_count <= 4'd0;
-      est_rst <= 1'b1;
     end else if (est_rst_count != 4'd9) begin
       est_rst_count <= est_rst_count + 4'd1;
-      est_rst <= 1'b1;
-    end else begin
+    end
+  end
+
+  // Release only on a known, complete count, so an unknown reset at power-up keeps clk_est in reset
+  always_ff @(posedge clk_dsp_root) begin
+    if (!dsp_rst && est_rst_count == 4'd9) begin
       est_rst <= 1'b0;
+    end else begin
+      est_rst <= 1'b1;
     end
   end
 

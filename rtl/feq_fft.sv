@@ -70,7 +70,7 @@ module feq_fft (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) start |-> !busy);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !busy);
 
   // Pipeline positions
   logic       first_rank_second;

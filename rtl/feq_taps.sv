@@ -80,11 +80,11 @@ module feq_taps #(
 
   // Check that the shadow bank is frozen while a swap is pending
   shadow_write_while_pending : assert property (
-    @(posedge clk_est) disable iff (est_rst) !(shadow_we && swap_pending)
+    @(posedge clk_est) disable iff (est_rst !== 1'b0) !(shadow_we && swap_pending)
   );
 
   swap_request_while_pending : assert property (
-    @(posedge clk_est) disable iff (est_rst) !(swap_request && swap_pending)
+    @(posedge clk_est) disable iff (est_rst !== 1'b0) !(swap_request && swap_pending)
   );
 
   // Load the active bank on the edge that sees a new request
