@@ -38,7 +38,8 @@ scan_out         out   16        scan_clk  chain outputs, 0 until the chains are
 
 Every output is driven from a register. While the clk_dsp reset is held,
 ``chan_a_data``, ``chan_b_data``, ``chan_a_swap`` and ``chan_b_swap`` are 0 and
-the converter inputs are ignored. The output cycle in which a converter sample
+the converter inputs are ignored. The reset synchronizer asserts at once, so
+these outputs read 0 from the first clk_dsp edge after ``rst_dsp_n`` falls. The output cycle in which a converter sample
 appears, and the marker, are given in :doc:`specification`.
 
 APB transfers
@@ -96,14 +97,16 @@ CTRL. ADAPT_x runs the loop of input x. BYPASS_x passes input x as
 is the number of spectra averaged per step, where 0 counts as 1. DEADBAND sets
 the band margin T >> DEADBAND. AVG_SHIFT applies from the next bin update,
 SPECTRA from the next count, and TARGET, BAND_MASK and DEADBAND are sampled
-when a step starts. BYPASS takes effect in the filter within three clk_dsp
-cycles and ADAPT before the next snapshot.
+when a step starts. ADAPT takes effect before the next snapshot. BYPASS is
+sampled by the filter on the first clk_dsp edge after the clk_est edge that
+writes CTRL, and the marker of the change reaches the pins within ten clk_dsp
+cycles of that edge.
 
 TAP registers. Reads return the shadow coefficient, sign-extended from 12 bits.
 Writes take bits 11:0. Addresses beyond HALF coefficients are not mapped. With
 the loop off, software writes the shadow bank and then SWAP.
 
-SWAP. A bit set requests a swap of that input. The swap is pending until the
+SWAP. A bit set requests a swap of that input. A read returns 0 without error. The swap is pending until the
 new bank is in use at the channelizer pins (SWAP_PENDING_x in STATUS).
 
 SPECTRA_CNT counts spectra that were averaged, including those that a restart
@@ -139,9 +142,14 @@ Snapshot read while it is written                Cannot happen: the FFT reads a 
 APB access while the clk_est domain is in reset  Completes at once with ``apb_pslverr``.
 ``presetn`` during an access waiting on clk_est  The access is cancelled on the clk_est side
                                                  without acknowledge, and the next access after
-                                                 reset is served normally.
+                                                 reset is served normally. A write that the
+                                                 clk_est side had already executed keeps its
+                                                 effect, so it acts at most once.
 ``rst_dsp_n`` during an access                   The access ends with ``apb_pslverr``. The
                                                  clk_est side accepts nothing after reset until
-                                                 it has seen the request low.
+                                                 it has seen the request low. Accesses are
+                                                 refused until the end of the clk_est reset has
+                                                 been synchronized into pclk, about three pclk
+                                                 cycles after it.
 BYPASS change during a snapshot                  The snapshot sees the marker and is discarded.
 ================================================ ==============================================
