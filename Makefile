@@ -21,6 +21,7 @@ PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/report_plac
 all: place
 
 include make/scan.mk
+include make/function.mk
 
 # Record the content of each stage's inputs
 # A stamp is rewritten only when the content changes, so a stage reruns on new content and never on a new date.
