@@ -77,7 +77,8 @@ puts "Macro clock pins taken off their nets: [llength $::feq_macro_clocks]"
 
 # Split the trunks at the head
 # The clk_dsp registers go behind a root buffer, so that the divider gate stays at the root. The unit
-# gates of clk_est stand at the head too, so that their trees start where the others start.
+# gates of clk_est stand at the head too, so that their trees start where the others start. The pclk
+# registers get a root buffer as well, where the balance can add delay.
 set ::clock_root_cell BUFx24_ASAP7_75t_L
 unset_dont_use $::clock_root_cell
 set dsp_buffer [split_net $dsp_root [list $divider_gate] clk_dsp_trunk]
@@ -87,7 +88,8 @@ set ::feq_tree_roots [list [list clk_dsp [[output_net $dsp_buffer Y] getName]] \
 foreach gate $unit_gates {
   lappend ::feq_tree_roots [list clk_est [[output_net $gate GCLK] getName]]
 }
-lappend ::feq_tree_roots [list pclk [[output_net $pclk_mux Y] getName]]
+set pclk_buffer [split_net [output_net $pclk_mux Y] {} pclk_trunk]
+lappend ::feq_tree_roots [list pclk [[output_net $pclk_buffer Y] getName]]
 
 # Place the head beside the clock pins
 lassign [pin_center clk_dsp] pin_x pin_y
@@ -98,9 +100,12 @@ foreach inst $head {
   set x [expr {$x + [[$inst getMaster] getWidth] + round(0.216 * $dbu)}]
 }
 lassign [pin_center pclk] pin_x pin_y
-place_inst -name [$pclk_mux getName] \
-  -location [list [expr {double($pin_x) / $dbu}] [expr {double([$core yMin]) / $dbu + 0.3}]]
-lappend head $pclk_mux
+foreach inst [list $pclk_mux $pclk_buffer] {
+  place_inst -name [$inst getName] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double([$core yMin]) / $dbu + 0.3}]]
+  set pin_x [expr {$pin_x + [[$inst getMaster] getWidth] + round(0.216 * $dbu)}]
+  lappend head $inst
+}
 detailed_placement
 foreach inst $head {
   $inst setPlacementStatus FIRM

@@ -11,7 +11,8 @@ estimate_parasitics -placement
 
 # Balance the trees at the slow corner
 # clk_est must come 0 to 40 ps after clk_dsp at every corner, and the gap narrows at the fast corner, so each
-# clk_est tree is held 10 to 35 ps behind the clk_dsp tree at the slow one. A tree that is early gets buffers
+# clk_est tree is held 10 to 35 ps behind the clk_dsp tree at the slow one. The pclk tree is held there too,
+# because scan_clk drives every tree in scan shift, where a short pclk tree missed hold into clk_est by 121 ps. A tree that is early gets buffers
 # in front of its root cell at the head, 13 ps or more each, and clk_dsp gets one only where a clk_est tree
 # runs past the window.
 set window {10.0 35.0}
@@ -42,7 +43,7 @@ for {set round 0} {$round < 10} {incr round} {
     if {$clock eq "clk_dsp"} {
       set dsp_net $net
       set dsp_mean [mean_arrival [tree_sinks $net] $clock slow]
-    } elseif {$clock eq "clk_est"} {
+    } elseif {$clock in {clk_est pclk}} {
       dict set est_means $net [mean_arrival [tree_sinks $net] $clock slow]
     }
   }
