@@ -33,7 +33,8 @@ scan_clk         in    1                   scan shift clock, 100 MHz
 scan_mode        in    1         static    1 in scan shift
 scan_en          in    1         scan_clk  shift enable
 scan_in          in    16        scan_clk  chain inputs
-scan_out         out   16        scan_clk  chain outputs, 0 until the chains are stitched
+scan_out         out   16        scan_clk  chain outputs (0 in the RTL, the last flop of each chain in
+                                           the layout)
 ================ ===== ========= ========= =====================================================
 
 Every output is driven from a register. While the clk_dsp reset is held,

@@ -233,8 +233,9 @@ module feq_tb;
   endtask
 
   task automatic finish_run();
-    if (scan_out !== 16'h0) begin
-      fail($sformatf("scan_out is 0x%04h in functional mode, expected 0", scan_out));
+    // The chains are stitched in the layout, so a netlist shows its last flop of each chain here
+    if ($isunknown(scan_out)) begin
+      fail($sformatf("scan_out is 0x%04h in functional mode, expected known bits", scan_out));
     end
     $display("[%s] %0d output cycles checked, %0d and %0d markers on A and B since the last reset, %0d APB accesses, %0.1f ns simulated",
              run_name, outputs_checked, markers_seen[0], markers_seen[1], apb_accesses, $realtime);
