@@ -39,7 +39,8 @@ proc report_stage {stage} {
 
   stage_note "Timing after $stage, propagated clocks (ps)"
   stage_note [format "%-10s %-6s %-6s %9s %11s %8s" clock check corner WNS TNS failing]
-  foreach clock {clk_dsp clk_est pclk scan_clk} {
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  foreach clock $clocks {
     foreach {side corner} {max slow min slow min fast} {
       lassign [clock_slack $clock $side $corner] worst total failing
       stage_note [format "%-10s %-6s %-6s %9s %11.1f %8d" $clock \
@@ -48,7 +49,7 @@ proc report_stage {stage} {
   }
 
   stage_note "\nWorst setup path of each clock at the slow corner"
-  foreach clock {clk_dsp clk_est pclk scan_clk} {
+  foreach clock $clocks {
     with_output_to_variable text {report_checks -path_delay max -corner slow -path_group $clock -format short}
     regexp {Startpoint: (\S+)} $text -> start
     regexp {Endpoint: (\S+)} $text -> end
