@@ -26,6 +26,14 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
   -group [get_clocks {clk_dsp clk_est pclk}]
 
+# In scan shift scan_clk reaches the clk_est registers through the divider gate, where clk_est stops it in the flow, so once the trees stand a second clock there times those paths; before the trees it would stop the tree builder
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name scan_clk_est -source $est_gate_in -master_clock scan_clk -combinational -add $est_gate_out
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk_est]
+  set_clock_uncertainty -hold 10 [get_clocks scan_clk_est]
+  set_clock_groups -physically_exclusive -group [get_clocks scan_clk_est] -group [get_clocks {clk_dsp clk_est pclk}]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
