@@ -9,12 +9,31 @@ set_dont_use $::feq_tree_cells
 set_dont_use *_ASAP7_75t_L
 estimate_parasitics -placement
 
+# Double width and spacing on the trunks
+# The rule comes ahead of the balance, because it speeds the long trunks to the east by up to 20 ps.
+create_ndr -name CLOCK_TRUNK -width {M4:M7 *2} -spacing {M4:M7 *2}
+
+proc rule_trunks {} {
+  set trunks 0
+  foreach root $::feq_tree_roots {
+    foreach net [tree_trunks [lindex $root 1]] {
+      assign_ndr -ndr CLOCK_TRUNK -net $net
+      incr trunks
+    }
+  }
+  return $trunks
+}
+
+rule_trunks
+estimate_parasitics -placement
+
 # Balance the trees at the slow corner
-# clk_est must come 0 to 40 ps after clk_dsp at every corner, and the gap narrows at the fast corner, so each
-# clk_est tree is held 10 to 35 ps behind the clk_dsp tree at the slow one. The pclk tree is held there too,
-# because scan_clk drives every tree in scan shift, where a short pclk tree missed hold into clk_est by 121 ps. A tree that is early gets buffers
-# in front of its root cell at the head, 13 ps or more each, and clk_dsp gets one only where a clk_est tree
-# runs past the window.
+# clk_est must come 0 to 40 ps after clk_dsp at every corner, and the gap narrows at the fast corner, so
+# each clk_est tree is held 10 to 35 ps behind the clk_dsp tree at the slow one. The pclk tree is held
+# there too, because scan_clk drives every tree in scan shift, where a short pclk tree missed hold into
+# clk_est by 121 ps. A tree that is early gets buffers in front of its root cell at the head, 13 ps or
+# more each, and clk_dsp gets one only where a clk_est tree runs past the window. The balance runs again
+# once the macros hang on the trees, since their buffers load the trunks.
 set window {10.0 35.0}
 set delay_cell BUFx12f_ASAP7_75t_L
 set delay_step 13.0
@@ -35,44 +54,42 @@ proc delay_tree {net count cell} {
   }
 }
 
-set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2}]
-for {set round 0} {$round < 10} {incr round} {
-  set est_means {}
-  foreach root $::feq_tree_roots {
-    lassign $root clock net
-    if {$clock eq "clk_dsp"} {
-      set dsp_net $net
-      set dsp_mean [mean_arrival [tree_sinks $net] $clock slow]
-    } elseif {$clock in {clk_est pclk}} {
-      dict set est_means $net [mean_arrival [tree_sinks $net] $clock slow]
+proc balance_trees {window cell step} {
+  set middle [expr {([lindex $window 0] + [lindex $window 1]) / 2}]
+  for {set round 0} {$round < 10} {incr round} {
+    set est_means {}
+    foreach root $::feq_tree_roots {
+      lassign $root clock net
+      if {$clock eq "clk_dsp"} {
+        set dsp_net $net
+        set dsp_mean [mean_arrival [tree_sinks $net] $clock slow]
+      } elseif {$clock in {clk_est pclk}} {
+        dict set est_means $net [mean_arrival [tree_sinks $net] $clock slow]
+      }
     }
-  }
-  set changed 0
-  dict for {net mean} $est_means {
-    set gap [expr {$mean - $dsp_mean}]
-    puts [format "Tree balance round %d: %s %.1f ps after clk_dsp" $round $net $gap]
-    if {$gap < [lindex $window 0]} {
-      delay_tree $net [expr {max(1, int(($middle - $gap) / $delay_step / 1.5))}] $delay_cell
+    set changed 0
+    dict for {net mean} $est_means {
+      set gap [expr {$mean - $dsp_mean}]
+      puts [format "Tree balance round %d: %s %.1f ps after clk_dsp" $round $net $gap]
+      if {$gap < [lindex $window 0]} {
+        delay_tree $net [expr {max(1, int(($middle - $gap) / $step / 1.5))}] $cell
+        set changed 1
+      }
+    }
+    set late_gap [expr {[tcl::mathfunc::max {*}[dict values $est_means]] - $dsp_mean}]
+    if {!$changed && $late_gap > [lindex $window 1]} {
+      delay_tree $dsp_net 1 $cell
       set changed 1
     }
-  }
-  set late_gap [expr {[tcl::mathfunc::max {*}[dict values $est_means]] - $dsp_mean}]
-  if {!$changed && $late_gap > [lindex $window 1]} {
-    delay_tree $dsp_net 1 $delay_cell
-    set changed 1
-  }
-  if {!$changed} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-foreach inst [$block getInsts] {
-  if {[string match clock_delay* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
+    if {!$changed} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
   }
 }
-set_dont_use $delay_cell
+
+balance_trees $window $delay_cell $delay_step
 
 # Hang each macro clock pin on its domain's register tree
 # Macros are clocked about 40 ps ahead of their registers, to cut the hold buffering at their 50 ps hold.
@@ -198,16 +215,18 @@ for {set round 0} {$round < 6} {incr round} {
 }
 set_dont_use $macro_buffer
 
-# Double width and spacing on the trunks
-create_ndr -name CLOCK_TRUNK -width {M4:M7 *2} -spacing {M4:M7 *2}
-set trunks 0
-foreach root $::feq_tree_roots {
-  foreach net [tree_trunks [lindex $root 1]] {
-    assign_ndr -ndr CLOCK_TRUNK -net $net
-    incr trunks
+# Balance again with the macros on
+unset_dont_use $delay_cell
+balance_trees $window $delay_cell $delay_step
+foreach inst [$block getInsts] {
+  if {[string match clock_delay* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
   }
 }
-puts "Trunk nets with the double rule: $trunks"
+set_dont_use $delay_cell
+
+# Rule the trunks again, the macros' own among them
+puts "Trunk nets with the double rule: [rule_trunks]"
 
 # Keep the tree roots and macro pins for the later stages' reports
 set roots_file [open $::env(RESULTS_DIR)/clock_trees.tcl w]
