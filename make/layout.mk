@@ -66,7 +66,7 @@ $(BUILD)/route.png: $(RESULTS)/6_final.gds
 
 # Everything from the RTL to GDS, then the sign-off command and the project's own checks
 # Other make includes add their check targets to SIGNOFF_CHECKS; they run whatever the verdict.
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS +=
 
 signoff: $(RESULTS)/6_final.gds
 	@status=0; signoff run signoff/feq.toml -D build=$(BUILD) --out $(SIGNOFF_FULL) -j $(THREADS) || status=$$?; \
