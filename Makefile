@@ -128,3 +128,4 @@ clean:
 FORCE:
 
 include make/layout.mk
+include make/handoff.mk

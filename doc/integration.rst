@@ -61,3 +61,16 @@ Hand-off views
 ``make handoff`` builds the views from the signed-off routed database: GDS,
 LEF abstract, Liberty timing views (one per corner, each written in a session
 of its own), the netlist, SPEF and the SDC of both modes.
+The timing views are written from the functional constraints without their
+input drivers, because the top adds its own and a driver in the view would
+be counted twice. The macros have typical views only, so every corner's view
+carries their 10% derate and is an estimate where a macro path binds.
+
+``make handoff`` then checks the abstract against the routed layout
+(``scripts/check_abstract.py``): the size and every pin must match, each
+reserved M7 track must be free of obstructions and pins, no obstruction may
+come within one spacing of a reserved track, and every M7 shape of the
+block's own routing must lie under an obstruction or a supply pin.
+``make check-abstract-bad`` shows that the check fails the router's
+unprocessed abstract, an abstract without its M7 obstructions, and one with a
+wrong size, a moved pin and an obstruction widened towards a reserved track.

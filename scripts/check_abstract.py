@@ -525,7 +525,10 @@ def main():
     if layout["blockages"] != len(reserved):
         print("Note: the layout holds %d %s routing obstructions for %d reserved tracks" %
               (layout["blockages"], LAYER, len(reserved)))
-    print("check_abstract: %s" % ("%d items failed" % failures if failures else "every item passed"))
+    if failures:
+        print("check_abstract: %d item%s failed" % (failures, "" if failures == 1 else "s"))
+    else:
+        print("check_abstract: every item passed")
     return 1 if failures else 0
 
 

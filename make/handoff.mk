@@ -1,0 +1,119 @@
+# Views for chip integration
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+FINAL_ODB := $(RESULTS)/6_final.odb
+HANDOFF_CORNERS := slow typical fast
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+
+# Liberty of each corner, by the kit's corner name
+# The macros have typical views only, which the constraints derate by 10% at every corner.
+corner_name = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+corner_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)_$(2)_nldm_211120.lib.gz INVBUF_$(vt)_$(2)_nldm_220122.lib.gz OA_$(vt)_$(2)_nldm_211120.lib.gz \
+    SEQ_$(vt)_$(2)_nldm_220123.lib SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)) \
+  $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+HANDOFF_VIEWS := $(HANDOFF)/feq.gds $(HANDOFF)/feq.v $(HANDOFF)/feq.lef $(HANDOFF)/feq_func.sdc \
+  $(HANDOFF)/feq_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/feq_$(corner).lib $(HANDOFF)/feq_$(corner).spef)
+
+SIGNOFF_CHECKS += handoff check-abstract-bad
+
+.PHONY: handoff check-abstract check-abstract-bad
+
+# Every view, then the abstract check
+handoff: $(HANDOFF_VIEWS)
+	@$(MAKE) --no-print-directory check-abstract BUILD=$(BUILD) HANDOFF=$(HANDOFF)
+	@echo "Views in $(HANDOFF):"
+	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "  %-18s %12d bytes\n", $$9, $$5 }'
+
+# The routed database comes from make final, which handoff never reruns
+$(FINAL_ODB):
+	@echo "No routed database at $@: run make final BUILD=$(BUILD) first"; exit 1
+
+# GDS
+$(HANDOFF)/feq.gds: $(FINAL_ODB)
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $@
+
+# Flat netlist and the layout with its routing obstructions
+$(HANDOFF)/feq.v: $(FINAL_ODB) flow/write_netlist.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	FEQ_ODB=$(FINAL_ODB) FEQ_DEF=$(HANDOFF_WORK)/feq_final.def FEQ_NETLIST=$@ \
+	  $(call run_layout,flow/write_netlist.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/netlist.log; exit 1; }
+	@grep "^Netlist" $(HANDOFF_WORK)/netlist.log
+
+$(HANDOFF_WORK)/feq_final.def: $(HANDOFF)/feq.v
+	@test -s $@
+
+# Sign-off constraints of both modes
+$(HANDOFF)/feq_%.sdc: constraints/feq_%.sdc
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Constraints of the timing views, without the input drivers
+# The model would otherwise count the driving cell into every arc, and the top adds its own drivers.
+$(HANDOFF_WORK)/feq_views.sdc: constraints/feq_func.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	sed '/^ *set_driving_cell /d' $< > $@
+	@if grep -q "set_driving_cell" $@; then echo "set_driving_cell left in $@"; exit 1; fi
+
+# Timing view and parasitics of each corner, each in a session of its own
+$(HANDOFF)/feq_%.lib: $(FINAL_ODB) $(HANDOFF_WORK)/feq_views.sdc flow/write_timing_view.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Timing view at the $* corner, log in $(HANDOFF_WORK)/timing_$*.log"
+	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(THREADS) FEQ_CORNER=$* FEQ_LIBS="$(call corner_libs,$*,$(call corner_name,$*))" \
+	  FEQ_RCX_RULES=$(RCX_RULES) FEQ_SDC=$(HANDOFF_WORK)/feq_views.sdc FEQ_SPEF=$(HANDOFF)/feq_$*.spef \
+	  FEQ_LIBERTY=$@ $(call run_layout,flow/write_timing_view.tcl) > $(HANDOFF_WORK)/timing_$*.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+	@if grep -E "^(\[ERROR|Error)" $(HANDOFF_WORK)/timing_$*.log; then exit 1; fi
+
+$(HANDOFF)/feq_%.spef: $(HANDOFF)/feq_%.lib
+	@test -s $@
+
+# Abstract as the router writes it, with M7 blocked over the whole die
+$(HANDOFF_WORK)/feq_unprocessed.lef: $(FINAL_ODB) flow/write_abstract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	FEQ_ODB=$(FINAL_ODB) FEQ_ABSTRACT=$@ $(call run_layout,flow/write_abstract.tcl) \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# Abstract with the reserved M7 tracks open and the block's own M7 shapes obstructed
+$(HANDOFF)/feq.lef: $(HANDOFF_WORK)/feq_unprocessed.lef flow/abstract_tracks.tcl
+	FEQ_ODB=$(FINAL_ODB) FEQ_ABSTRACT_IN=$< FEQ_ABSTRACT=$@ $(call run_layout,flow/abstract_tracks.tcl) \
+	  > $(HANDOFF_WORK)/tracks.log 2>&1 || { tail -5 $(HANDOFF_WORK)/tracks.log; exit 1; }
+	@grep -E "^(Signal|Supply|M7|Abstract)" $(HANDOFF_WORK)/tracks.log
+
+# Abstract against the layout
+check-abstract: $(HANDOFF)/feq.lef $(HANDOFF_WORK)/feq_final.def
+	python3 scripts/check_abstract.py --lef $(HANDOFF)/feq.lef --def $(HANDOFF_WORK)/feq_final.def \
+	  --tech-lef $(TECH_LEF)
+
+# Run the abstract check on abstract $(2) as case $(1), which must fail item $(3)
+define abstract_must_fail
+	@echo "check_abstract on $(1), which must fail"
+	@if python3 scripts/check_abstract.py --lef $(2) --def $(HANDOFF_WORK)/feq_final.def --tech-lef $(TECH_LEF) \
+	  > $(HANDOFF_WORK)/bad_$(1).log 2>&1; then \
+	  cat $(HANDOFF_WORK)/bad_$(1).log; echo "check_abstract passed $(1)"; exit 1; fi
+	@grep -E "^FAIL $(3):" $(HANDOFF_WORK)/bad_$(1).log || { \
+	  cat $(HANDOFF_WORK)/bad_$(1).log; echo "check_abstract failed $(1), but not on $(3)"; exit 1; }
+endef
+
+# Bad abstracts: the router's own, one without M7 obstructions, and one with a wrong size, a moved pin
+# and an M7 obstruction widened up to a reserved track
+check-abstract-bad: $(HANDOFF)/feq.lef $(HANDOFF_WORK)/feq_final.def
+	$(call abstract_must_fail,unprocessed,$(HANDOFF_WORK)/feq_unprocessed.lef,reserved tracks)
+	awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER/ { m7 = ($$2 == "M7") } !(obs && m7)' $(HANDOFF)/feq.lef \
+	  > $(HANDOFF_WORK)/bad_open.lef
+	$(call abstract_must_fail,open,$(HANDOFF_WORK)/bad_open.lef,own M7 routing)
+	awk '/^ *SIZE/ && !sized { $$2 += 0.054; sized = 1 } /^ *PIN / { pin++ } pin == 1 && /^ *RECT/ && !moved \
+	  { $$2 += 0.064; $$4 += 0.064; moved = 1 } /^ *OBS/ { obs = 1 } obs && /^ *LAYER/ { m7 = ($$2 == "M7") } \
+	  obs && m7 && /^ *RECT/ && !widened { $$2 -= 0.032; $$4 += 0.032; widened = 1 } { print }' \
+	  $(HANDOFF)/feq.lef > $(HANDOFF_WORK)/bad_shapes.lef
+	$(call abstract_must_fail,shapes,$(HANDOFF_WORK)/bad_shapes.lef,pins)
+	@grep -E "^FAIL (size|reserved spacing):" $(HANDOFF_WORK)/bad_shapes.log
+	@test $$(grep -cE "^FAIL (size|reserved spacing):" $(HANDOFF_WORK)/bad_shapes.log) -eq 2 || \
+	  { echo "check_abstract missed the size or the spacing"; exit 1; }
+	@echo "check_abstract failed every bad abstract, as it must"
