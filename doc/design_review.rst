@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and worked only from the requirements and the plan. Each finding below is a
-concrete failing case. Every fix is part of :doc:`specification`. The last
+concrete failing case. Every fix is part of ``doc/specification.rst``. The last
 column names the bench run (``+test=NAME``) or the layout run that shows the
 fault is gone.
 
@@ -13,31 +13,33 @@ First review
 ===== ========================================= ======== ============================================== ==========================================
 ID    Failing case                              Severity Fix                                            Covered by
 ===== ========================================= ======== ============================================== ==========================================
-DR-01 A reset of one side of the APB handshake   High     Four-phase level handshake, each side clears   bench ``resets``
+DR-01 A reset of one side of the APB handshake  High     Four-phase level handshake, each side clears   bench ``resets``
       replays the last write or returns stale            its own signal, clk_est reset state
       data, or makes a phantom access                    synchronized into pclk, error on a pending
                                                          access, clk_est side waits for request low
-DR-02 FFT and adaptation clock gates closed in   High     Gate enables ORed with the clk_est reset       bench ``fft_reset``, Poppy four-state run
+DR-02 FFT and adaptation clock gates closed in  High     Gate enables ORed with the clk_est reset       bench ``reset_gated``, Poppy four-state run
       reset, so their resets never act
-DR-03 clk_est behind a divider flop and a mux    High     clk_est made by one clock gate on the clk_dsp  clock-tree script after CTS (next layout
-      arrives 100 to 150 ps after clk_dsp                 root, target 0 to 40 ps after clk_dsp          run)
-DR-04 Divider cleared at reset entry never       High     One synchronizer on clk_dsp, toggle cleared at Poppy four-state run; bench ``resets``
-      leaves X; a short reset reaches only one           reset exit, clk_est reset from a clk_dsp       (short pulse)
+DR-03 clk_est behind a divider flop and a mux   High     clk_est made by one clock gate on the clk_dsp  ``make check-clocks`` on the routed
+      arrives 100 to 150 ps after clk_dsp                root, target 0 to 40 ps after clk_dsp          database, every corner and both modes
+                                                                                                        (signoff-03)
+DR-04 Divider cleared at reset entry never      High     One synchronizer on clk_dsp, toggle cleared    Poppy four-state run; bench ``resets``
+      leaves X; a short reset reaches only one           at reset exit, clk_est reset from a clk_dsp    (short pulse)
       domain                                             register for four clk_est cycles
-DR-05 Average and gain macros read before        High     Both macros cleared after every clk_est reset  bench ``first_taps``; gate simulation
+DR-05 Average and gain macros read before       High     Both macros cleared after every clk_est reset  bench ``reset_taps``; gate simulation
       written; gains survive a reset that                (average 0, gain 1.0)                          from random and all-ones starts
       resets the taps
-DR-06 Bypass delay differs from the filter's     High     Eight stages, latency counted to the centre    bench ``bypass``; latency at the pins in
+DR-06 Bypass delay differs from the filter's    High     Eight stages, latency counted to the centre    bench ``bypass``; latency at the pins in
       and 11 taps exceed the latency limit               tap, bypass at the centre-tap offset           every run
-DR-07 Snapshot before or across a swap           Medium   Next snapshot only after the swap reached the  bench ``order``, ``workload``
+DR-07 Snapshot before or across a swap          Medium   Next snapshot only after the swap reached the  bench ``swap_order``, ``workload``
                                                          snapshot point; average restarts
-DR-08 Gains wind up on errors seven taps         Medium   Gains clamped to 0.5 .. 2.0                    bench ``clamp``
+DR-08 Gains wind up on errors seven taps        Medium   Gains clamped to 0.5 .. 2.0                    bench ``clamp``
       cannot form
-DR-09 Hold-buffer budget left out scan hops and  High     HB1xp67 to HB4xp67 for hold repair only,       hold-buffer script on the routed database
-      output hold and used barred cells                  macros clocked ahead of their registers        (next layout run)
-DR-10 M6 supply pins unreachable from the top    High     Minimum-width M7 supply straps every 5.376 um, ``signoff`` ir with the feed points;
-                                                         sign-off fed at the assumed crossings          floorplan check of the reserved tracks
-DR-11 Pin channels missing from the area budget  Medium   Channels sized from their hold buffers,        placement density map and utilization
+DR-09 Hold-buffer budget left out scan hops and High     HB1xp67 to HB4xp67 for hold repair only,       ``make check-hold-buffers`` on the routed
+      output hold and used barred cells                  macros clocked ahead of their registers        database, per domain and at TT (signoff-03)
+DR-10 M6 supply pins unreachable from the top   High     Minimum-width M7 supply straps every           ``signoff`` ir with the feed points;
+                                                         5.376 um, sign-off fed at the assumed          floorplan check of the reserved tracks
+                                                         crossings
+DR-11 Pin channels missing from the area budget Medium   Channels sized from their hold buffers,        placement density map and utilization
                                                          snapshot macros outside the filter quarters    check at the first placed run
 ===== ========================================= ======== ============================================== ==========================================
 
@@ -47,15 +49,15 @@ Second review
 ===== ========================================= ======== ============================================== ==========================================
 ID    Failing case                              Severity Fix                                            Covered by
 ===== ========================================= ======== ============================================== ==========================================
-SR-1  Per-bin gains wind up to the clamps on     High     After each synthesis every bin's gain is       model case ``tilt_ripple``; bench
+SR-1  Per-bin gains wind up to the clamps on    High     After each synthesis every bin's gain is       model case ``tilt_ripple``; bench
       ripple that the taps cannot form, and the          replaced by the gain the new taps give there   ``clamp``
       corrected tilt returns
-SR-2  After ``presetn`` alone, a new access is   High     The clk_est side cancels a waiting access when bench ``resets``
-      completed by the acknowledge of the old            it sees the request low before acknowledging
-      one
-SR-3  The abstract obstructs the reserved M7     High     Obstructions on reserved tracks in the layout  hand-off views (not built yet)
-      tracks that the top needs                          only; the LEF obstructs the block's own tracks
-SR-4  Adaptation and the swap marker are         Medium   Loop held while bypassed, no loop swap, marker bench ``loop_bypass``, ``bypass``
-      undefined while an input is bypassed               at both bypass transitions, spanning snapshot
-                                                         discarded, average restarted
+SR-2  After ``presetn`` alone, a new access is  High     The clk_est side cancels a waiting access      bench ``resets``
+      completed by the acknowledge of the old            when it sees the request low before
+      one                                                acknowledging
+SR-3  The abstract obstructs the reserved M7    High     Obstructions on reserved tracks in the layout  abstract check in ``make handoff``;
+      tracks that the top needs                          only; the LEF obstructs the block's own tracks ``make check-abstract-bad``
+SR-4  Adaptation and the swap marker are        Medium   Loop held while bypassed, no loop swap,        bench ``loop_hold``, ``bypass``
+      undefined while an input is bypassed               marker at both bypass transitions, spanning
+                                                         snapshot discarded, average restarted
 ===== ========================================= ======== ============================================== ==========================================

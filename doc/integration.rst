@@ -26,7 +26,7 @@ Reset            Minimum width                        Clocks that must run
 ================ ==================================== ================================
 
 The two resets are independent. Either can be asserted alone in mid-traffic,
-and the block answers as :doc:`specification` states. clk_est is made inside
+and the block answers as ``doc/specification.rst`` states. clk_est is made inside
 the block, so nothing outside needs it. ``scan_mode`` must be static in each
 mode and is 0 in functional operation.
 

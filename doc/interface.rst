@@ -3,7 +3,7 @@ Quanzhou-FEQ interface
 
 This page gives what is seen at the ports and registers of ``feq``: enough to
 verify the block from its pins. The arithmetic behind the data is in
-:doc:`specification`.
+``doc/specification.rst``.
 
 Ports
 -----
@@ -41,7 +41,7 @@ Every output is driven from a register. While the clk_dsp reset is held,
 ``chan_a_data``, ``chan_b_data``, ``chan_a_swap`` and ``chan_b_swap`` are 0 and
 the converter inputs are ignored. The reset synchronizer asserts at once, so
 these outputs read 0 from the first clk_dsp edge after ``rst_dsp_n`` falls. The output cycle in which a converter sample
-appears, and the marker, are given in :doc:`specification`.
+appears, and the marker, are given in ``doc/specification.rst``.
 
 APB transfers
 -------------

@@ -13,7 +13,7 @@ the filter on one clock edge.
 
 The block is one flat level, ``feq``, in ASAP7 with eight SRAM macros. Ports,
 registers and the outcome of colliding requests are given in
-:doc:`interface`. Integration rules are in :doc:`integration`.
+``doc/interface.rst``. Integration rules are in ``doc/integration.rst``.
 
 Block diagram
 -------------
@@ -60,14 +60,14 @@ coefficients. Coefficient
 Clocks and modes
 ----------------
 
-=========== ================================ ========= =====================================
-Clock       Source                           Period    Relation
-=========== ================================ ========= =====================================
-clk_dsp     pin ``clk_dsp``                  0.889 ns  main
-clk_est     clk_dsp divided by 2 on the block 1.778 ns synchronous, timed both ways
-pclk        pin ``pclk``                     10 ns     asynchronous to both
-scan_clk    pin ``scan_clk``                 10 ns     scan shift only
-=========== ================================ ========= =====================================
+=========== ================================== ========= =====================================
+Clock       Source                             Period    Relation
+=========== ================================== ========= =====================================
+clk_dsp     pin ``clk_dsp``                    0.889 ns  main
+clk_est     clk_dsp divided by 2 on the block  1.778 ns  synchronous, timed both ways
+pclk        pin ``pclk``                       10 ns     asynchronous to both
+scan_clk    pin ``scan_clk``                   10 ns     scan shift only
+=========== ================================== ========= =====================================
 
 A clock mux selects ``clk_dsp`` or ``scan_clk`` as the clk_dsp root, and a
 second one selects ``pclk`` or ``scan_clk``, both under ``scan_mode``. clk_est

@@ -4,7 +4,7 @@ place-03: placement at eleven taps
 The netlist of synth-02 went through the floorplan, the scan swap, global
 placement, the scan stitch and placement with timing repair on the core of
 164.16 x 102.6 um, with ``make place BUILD=build/layout/main THREADS=8`` at
-commit 521d117. Slack is at the slow corner with ideal clocks and placement
+commit 763689f. Slack is at the slow corner with ideal clocks and placement
 parasitics.
 
 Results
@@ -19,13 +19,13 @@ pclk WNS        +4,304.7 ps   ``u_apb``
 scan_clk WNS    +4,630.1 ps
 TNS, any clock  0
 Hold WNS        +2.8 ps       ideal clocks, before the tree
-Cells           43,438        6,640.6 um2
+Cells           43,437        6,641.5 um2
 Utilization     57.5%         of 16,842.8 um2, macros included
-SLVT            6.3% of cells
+SLVT            6.5% of cells
 =============== ============= ========================================
 
 The first placement on the core of 377 rows, before the macro pins were
-brought onto their tracks, gave +144.7 ps on clk_dsp and +52.5 ps on clk_est
+brought onto their tracks and the scan chains stitched, gave +144.7 ps on clk_dsp and +52.5 ps on clk_est
 (58.5% full). The snapshot pairs then stood back to back with their pins
 outward, and global routing of that layout left one overflow (route-01).
 

@@ -3,3 +3,11 @@ synth-01,2026-12-22,b7518e7,synthesis,1,0,1,0,1,0,1,0,,,,4589.6,32165,TAPS=7; on
 place-01,2026-12-22,42f777e,placement,105.7,0,77.1,0,4294.4,0,5828.4,0,13.0,,,5213.2,34338,ideal clocks; pins grouped in order at the ends of their regions; hold before the clock tree
 place-02,2026-12-22,42f777e,placement,144.3,0,111.1,0,4289.3,0,5941.7,0,12.7,,,5208.6,34275,ideal clocks; pins free within their regions; hold before the clock tree
 scan-01,2026-12-22,4c5725d,placement,81.4,0,167.3,0,4294.6,0,4634.6,0,2.5,,,6642.9,43476,TAPS=11; 16 chains of 390 to 511 flops (clk_dsp 10; clk_est 6; pclk inside one clk_est chain); 2 lockup latches at 2 hops between domains; ideal clocks; hold before the clock tree
+synth-02,2026-12-22,b7518e7,synthesis,2,0,2,0,2,0,2,0,,,,5922.7,41091,TAPS=11 chosen (5: 27495 cells; 7: 32173; 9: 36495); one slack for all clocks by the synthesis estimate; area without the 8 macros (3043.0 um2)
+grt-01,2026-12-22,717a3e6,global route,69.8,0,163.8,0,4294.6,0,4605.2,0,10.0,1,,6899.9,45464,snapshot pairs back to back with pins outward; one M6 overflow where a shared write bit crosses a macro; flow estimate on global routes
+place-03,2026-12-22,763689f,placement,71.6,0,127.5,0,4304.7,0,4630.1,0,2.8,,,6641.5,43437,core 164.16 x 102.6 um (380 rows) with macro pins on M4 tracks; scan stitched; ideal clocks; hold before the clock tree
+cts-01,2026-12-22,763689f,clock tree,55.9,0,112.6,0,4269.8,0,4572.4,0,10.0,,,6765.8,44315,head at the pins; trees 239 to 273 ps at SS; clk_est trees 4 to 34 ps after clk_dsp; 631 delay cells (0.71%)
+route-01,2026-12-22,763689f,global route,54.4,0,127.8,0,4261.6,0,4568.0,0,10.0,0,,6795.8,44751,snapshot pairs face to face; 1070 delay cells (1.14%); detailed route with 0 violations; flow estimate on global routes
+signoff-01,2026-12-22,521d117,sign-off,80.3,0,,,,,,,-121.4,0,0,6778.6,44620,SIGNOFF FAIL; setup is the worst of all clocks at func SS; hold misses in shift (pclk tree 200 ps early) and on scan_in at FF; workload failed on the final netlist so power and IR unmeasured
+signoff-02,2026-12-22,763689f,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,SIGNOFF PASS; setup is the worst of all clocks at func SS; hold worst at FF; IR drop 2.24%; power 66.1 mW
+signoff-03,2026-12-22,a084816,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,make signoff from a clean checkout: SIGNOFF PASS and every own check; hold buffers 1.52%; skew 72.7 ps clk_est SS; insertion 258/302 ps SS; same layout as route-01
