@@ -6,37 +6,18 @@ cd "$(dirname "$0")/.."
 
 build=build/bench/poppy
 threads=${BENCH_THREADS:-3}
-kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 only=${1:-}
-mkdir -p "$build/cells"
+mkdir -p "$build"
 
-# Copy the kit's RVT cell models under the _L names that the clock head uses
-for model in asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101; do
-  if [ ! -f "$kit/$model.v" ]; then
-    echo "bench: cell model $kit/$model.v not found" >&2
-    exit 1
-  fi
-  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$kit/$model.v" > "$build/cells/${model}_L.v"
-done
-
-# Collect sources, runs and the clk_dsp period from design.json
+# List the sources, the runs and the clk_dsp period of design.json
+python3 tools/poppy_sources.py "$build" --bench
 python3 - "$build" <<'EOF'
 import json
 import sys
 
 build = sys.argv[1]
 design = json.load(open("design.json"))
-bench = design["bench"]
-lines = ["-nospecify"]
-lines += ["+incdir+" + path for path in design["inc"] + bench["inc"]]
-lines += ["%s/cells/%s" % (build, name) for name in (
-    "asap7sc7p5t_AO_RVT_TT_201020_L.v",
-    "asap7sc7p5t_INVBUF_RVT_TT_201020_L.v",
-    "asap7sc7p5t_SEQ_RVT_TT_220101_L.v")]
-lines += ["rtl/macros/%s.sv" % name for name in design["macros"]]
-lines += design["files"] + bench["files"]
-open(build + "/files.f", "w").write("\n".join(lines) + "\n")
-open(build + "/runs.txt", "w").write("\n".join(bench["plusargs"]) + "\n")
+open(build + "/runs.txt", "w").write("\n".join(design["bench"]["plusargs"]) + "\n")
 open(build + "/period.txt", "w").write("%g\n" % design["clocks"][0]["period_ns"])
 EOF
 period=$(cat "$build/period.txt")
