@@ -6,7 +6,7 @@ FUNCTION_OUT := build/signoff-function
 
 # Run the function checks of sign-off on the RTL
 function:
-	signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
+	signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS)
 
 # Run every bench run in the four-state simulator
 bench-poppy:
