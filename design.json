@@ -80,7 +80,8 @@
       "+test=registers",
       "+test=loop_hold",
       "+test=averaging",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=aimed_bypass"
     ]
   },
   "spec": "doc/specification.rst",

@@ -370,6 +370,7 @@ module feq_tb;
       "loop_hold":    run_loop_hold();
       "averaging":    run_averaging();
       "saturation":   run_saturation();
+      "aimed_bypass": run_aimed_bypass();
       default: begin
         fail({"unknown run ", run_name});
       end

@@ -30,6 +30,8 @@
   longint pend_bypass_deadline [2];
   int     swaps_seen [2];
   int     markers_seen [2];
+  longint bypass_marker_edge [2] = '{0, 0};
+  longint swap_marker_edge [2] = '{0, 0};
   bit     loop_armed [2];
   int     loop_step [2];
   longint outputs_checked = 0;
@@ -183,6 +185,7 @@
       if (data === candidate) begin
         cur_bypass[x] = pend_bypass_value[x];
         pend_bypass[x] = 1'b0;
+        bypass_marker_edge[x] = out_edge;
         return;
       end
       first_candidate = candidate;
@@ -193,6 +196,7 @@
     if (pend_swap[x] && !cur_bypass[x]) begin
       candidate = expected_cycle(x, out_edge - LATENCY, pend_bank[x], 1'b0);
       if (data === candidate) begin
+        swap_marker_edge[x] = out_edge;
         take_swap(x);
         return;
       end
@@ -209,6 +213,8 @@
       if (data === candidate) begin
         cur_bypass[x] = bypass_next;
         pend_bypass[x] = 1'b0;
+        bypass_marker_edge[x] = out_edge;
+        swap_marker_edge[x] = out_edge;
         take_swap(x);
         return;
       end

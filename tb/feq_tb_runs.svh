@@ -777,3 +777,151 @@
     check_taps(0, IDENTITY_BANK, "after the averaging run");
     check_gain_bins(0, 0, 0, 5, "after the averaging run");
   endtask
+
+  // Bypass changes of A aimed at given output edges
+
+  int marker_lead = 40;
+
+  function automatic int frame_count(longint out_edge);
+    return int'((out_edge - rise_edge - 1) % 128);
+  endfunction
+
+  // Write CTRL where its bypass marker is expected at the target edge, or in the target cycle of a
+  // frame when first_frame_cycle is set. The lead from the pclk edge to the marker is taken from the write before.
+  task automatic aimed_ctrl(input logic [31:0] value, input longint target, input bit first_frame_cycle,
+                            output longint marker_edge);
+    longint decision_edge;
+    longint previous;
+    longint earliest;
+    earliest = dsp_edge + 60;
+    waiting_for = "the pclk edge of an aimed CTRL write";
+    forever begin
+      @(posedge pclk);
+      if (first_frame_cycle) begin
+        if (dsp_edge >= earliest && frame_count(dsp_edge + marker_lead) == int'(target)) begin
+          break;
+        end
+      end else if (dsp_edge + marker_lead + 5 >= target) begin
+        break;
+      end
+    end
+    decision_edge = dsp_edge;
+    previous = bypass_marker_edge[0];
+    set_ctrl(value);
+    waiting_for = "the marker of an aimed CTRL write";
+    wait (bypass_marker_edge[0] != previous);
+    waiting_for = "";
+    marker_edge = bypass_marker_edge[0];
+    marker_lead = int'(marker_edge - decision_edge);
+  endtask
+
+  // 12. Bypass of A ending just after a frame boundary, and set around the end of a transform
+  task automatic run_aimed_bypass();
+    logic [31:0] held;
+    logic [31:0] spectra;
+    logic [31:0] swaps;
+    longint      marker;
+    longint      frame_start;
+    int          offset;
+    int          target;
+    int          no_swap_latest;
+    int          swap_earliest;
+    int          swap_offset;
+    bit          bracketed;
+    string       outcome;
+
+    // A filtered by the taps of step 1, so a bypassed sample changes the spectrum
+    note("taps of step 1 on A, loop A held by bypass with 255 spectra a step");
+    write_case_settings();
+    write_taps(0, case_bank(0, 1));
+    software_swap(2'b01, 1'b1);
+    loop_step[0] = 1;
+    held = case_ctrl_with_spectra(255) | CTRL_ADAPT_A | CTRL_BYPASS_A;
+    aimed_ctrl(held, 64, 1'b1, marker);
+    wait_dsp(200);
+
+    // Snapshots that hold the marker of the bypass end are discarded and taken again
+    for (int aim = 1; aim <= 6; aim++) begin
+      read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+      aimed_ctrl(held & ~CTRL_BYPASS_A, aim, 1'b1, marker);
+      note($sformatf("bypass of A ended with its marker in output cycle %0d of the frame", frame_count(marker)));
+      wait_spectra(0, int'(spectra[15:0]) + 1);
+      check_average_bins(0, 1, 1'b0, aim, 16, $sformatf("after the bypass ended in frame cycle %0d", frame_count(marker)));
+      set_ctrl(held);
+      wait_loop_idle();
+      wait_dsp(400);
+    end
+
+    // Bypass set around the end of a transform. Until the step starts, the loop is held without a swap;
+    // once it has started, the step completes with a swap that gives no marker.
+    no_swap_latest = -1;
+    swap_earliest = -1;
+    swap_offset = 0;
+    bracketed = 1'b0;
+    for (int trial = 0; trial < 16 && !bracketed; trial++) begin
+      wait_dsp(5 * trial);
+      pulse_dsp_reset(16);
+      wait_served();
+      wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+      write_case_settings();
+      held = case_ctrl_with_spectra(1) | CTRL_ADAPT_A | CTRL_BYPASS_A;
+      set_ctrl(held);
+      arm_loop(0);
+      wait_dsp(100);
+
+      // End bypass in mid-frame, so the snapshot starts at the next frame boundary
+      aimed_ctrl(held & ~CTRL_BYPASS_A, 64, 1'b1, marker);
+      frame_start = marker - frame_count(marker) + 128;
+
+      // The first trial runs free and finds the offset of the swap marker
+      if (trial == 0) begin
+        follow_loop_swap(0, 1, 0);
+        swap_offset = int'(swap_marker_edge[0] - frame_start);
+        note($sformatf("loop swap of A at the pins %0d clk_dsp cycles after its snapshot started", swap_offset));
+        continue;
+      end
+
+      // Aim between the latest offset that held the loop and the earliest that let the step run
+      if (no_swap_latest >= 0 && swap_earliest >= 0) begin
+        target = (no_swap_latest + swap_earliest) / 2;
+      end else if (swap_earliest >= 0) begin
+        target = swap_earliest - 24;
+      end else if (no_swap_latest >= 0) begin
+        target = no_swap_latest + 24;
+      end else begin
+        // A step of about 780 clk_est cycles and the swap lie between the end of the transform and the marker
+        target = swap_offset - 1574;
+      end
+      aimed_ctrl(held, frame_start + target, 1'b0, marker);
+      offset = int'(marker - frame_start);
+      wait_loop_idle();
+      read_served(ADDR_SWAP_CNT, swaps, "SWAP_CNT");
+      if (swaps[15:0] == 16'd1) begin
+        take_silent_swap(0);
+        if (swap_earliest < 0 || offset < swap_earliest) begin
+          swap_earliest = offset;
+        end
+      end else begin
+        disarm_loop(0);
+        if (offset > no_swap_latest) begin
+          no_swap_latest = offset;
+        end
+      end
+      outcome = swaps[15:0] == 16'd1 ? "the step ran and swapped" : "the loop was held";
+      note($sformatf("bypass marker of A %0d cycles after the snapshot started: %s", offset, outcome));
+      check_swap_count("after bypass was set around the end of a transform");
+      check_taps(0, expected_bank(0, loop_step[0]), "after bypass was set around the end of a transform");
+      if (no_swap_latest >= 0 && swap_earliest >= 0 && no_swap_latest >= swap_earliest) begin
+        fail($sformatf("bypass at offset %0d let the step run, but at offset %0d it held the loop",
+                       swap_earliest, no_swap_latest));
+        break;
+      end
+      bracketed = no_swap_latest >= 0 && swap_earliest == no_swap_latest + 2;
+    end
+    if (bracketed) begin
+      note($sformatf("bypass at offset %0d held the loop in the last clk_est cycle before its step", no_swap_latest));
+    end else begin
+      note($sformatf("bypass never landed in the last cycle before the step: held up to %0d, swapped from %0d",
+                     no_swap_latest, swap_earliest));
+    end
+  endtask
