@@ -76,3 +76,29 @@ reason = "registers are 32 bits wide and word aligned, so the byte offset of the
 what = "unread_input"
 names = ["apb_penable"]
 reason = "every access has at least one wait state, because it crosses to clk_est, so apb_pready can only rise in the access phase and the slave needs no phase input; an assertion in feq_apb checks that apb_pready comes only with apb_psel and apb_penable"
+
+# Coverage points that no input sequence reaches
+[[coverage.exclude]]
+module = "feq_adapt"
+text = ["rounded < -41'sd2048"]
+reason = "the stepped gains are clamped to 8192..32767 before the cosine sum, so c[0] lies between 512 and 2048 and every other coefficient between -489 and 489 (the bound of gains that follow the sign of each cosine); no coefficient reaches the negative clip"
+
+[[coverage.exclude]]
+module = "feq_cos_rom"
+text = ["default: magnitude = 16'd0;"]
+reason = "the quarter-wave index is either the 7-bit offset or 128 minus it, so it never exceeds 128 and every value has its own case item"
+
+[[coverage.exclude]]
+module = "feq_est_ctrl"
+text = ["else if (adapt_grant[x])"]
+reason = "the engine is always free when an input reaches LOOP_WAIT: a step starts in the cycle its input enters LOOP_WAIT and takes about 780 clk_est cycles, while the other input can enter LOOP_WAIT only at the end of a transform of 1,588 cycles that starts after it, so both inputs never wait together and the grant never fails"
+
+[[coverage.exclude]]
+module = "feq_est_ctrl"
+text = ["default: begin"]
+reason = "loop_state is reset to LOOP_IDLE and only ever assigned one of the seven enumerated states, so the eighth code never occurs; the same text in the register decode is reached by the registers run, which reads unmapped addresses"
+
+[[coverage.exclude]]
+module = "feq_fft_power"
+text = ["else if (real_products)"]
+reason = "second is the inverted low bit of the FFT cycle count, which advances on every clocked cycle while the FFT is busy, and the FFT clock is gated off while idle with an even count (0 after reset, 520 after a transform), so second is never low in two clocked cycles in a row"
