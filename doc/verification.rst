@@ -1,0 +1,299 @@
+Verification
+============
+
+``feq`` is verified against a bit-exact reference model in Python and a
+self-checking top-level testbench that drives only the ports. The testbench
+was written from :doc:`specification` and :doc:`interface`. It runs in
+Verilator under the sign-off command, and every run also passes in the
+four-state simulator. Short scripts cover what the testbench cannot: the
+power-on run from unknown state, the scan shift of a stitched netlist and the
+pin-to-pin latency.
+
+Reference model
+---------------
+
+``model/feq_model.py`` computes everything that the specification defines
+exactly: the cosine table, the filter with its rounding and saturation, Booth
+recoding, snapshot packing, the transform, the real-input split and bin power,
+the averager, band decisions, gain steps and clamps, tap synthesis and the
+realized gains. ``model/test_model.py`` checks it against floating-point
+references (direct convolution, a float FFT and split, a float cosine sum),
+against closed forms (identity and bypass, a tone on its bin, the power bound)
+and on the loop as a whole (flat input at the target holds, a tilted input
+moves toward it). Run it with::
+
+   python3 model/test_model.py
+
+It printed ``21 passed, 0 failed`` at commit 19bbb1e. To see that its checks
+fail, break the model on purpose with ``--mutate fir-rounding``,
+``twiddle-sign``, ``snapshot-start`` or ``booth-neg`` (``twiddle-sign`` gave
+``19 passed, 2 failed``).
+
+Expected data
+~~~~~~~~~~~~~
+
+All expected data is generated, never edited by hand:
+
+- ``model/gen_cases.py`` writes the filter and loop cases described in
+  ``tests/cases/README.rst``. ``test_model.py`` regenerates them and fails if
+  a committed file differs.
+- ``model/gen_bench_cases.py`` writes the files that the testbench reads,
+  ``tests/cases/tb_NAME_tN.hex`` for N = 5, 7, 9 and 11. Each loop case holds
+  the periodic stimulus of both inputs, the settings, and for every step the
+  taps, the gains and the bin powers that the model gives. The alternate
+  stimulus of A and the results it gives are appended to the workload case.
+  The ``fir`` case holds random samples and the outputs of a few tap sets.
+
+``test_model.py`` does not compare the ``tb_`` files with their generator.
+Regenerate them into a scratch folder and compare after any change to the
+model (all 16 were current at commit 19bbb1e).
+
+Testbench
+---------
+
+``tb/feq_tb.sv`` instantiates ``feq`` once and drives clk_dsp at the period
+of ``design.json``, pclk at 10 ns with its phase drifting through every
+offset, and the two resets. Its parts are:
+
+======================== ===============================================================
+File                     Content
+======================== ===============================================================
+``feq_tb_outputs.svh``   converter stimulus (random or periodic) and the output checker
+``feq_tb_apb.svh``       APB master and the interface assertions
+``feq_tb_control.svh``   register steps shared by the runs: CTRL, taps, swaps, loops
+``feq_tb_runs.svh``      the runs
+======================== ===============================================================
+
+The output checker judges every output cycle of both inputs from the first
+clk_dsp edge after reset. It keeps its own history of the accepted samples
+and computes each channelizer word with the bank and bypass state that it
+expects, so every sample is compared exactly. A ``chan_x_swap`` marker must
+match a swap or a bypass change that the bench expects, and the data of that
+cycle must be the first computed with the new response. While ``rst_dsp_n``
+is held, data and markers must be 0. Before any run starts, the bench checks
+its own filter arithmetic against the ``tb_fir`` case of every tap count. The
+tap count of the design is found from the centre-tap delay of the identity
+response after reset, and the loop case of that count is loaded.
+
+The APB master asserts that ``apb_pready`` is high for exactly one cycle and
+only in the access phase, that ``apb_pslverr`` comes only with it, that
+neither is unknown after reset, and that a refused read returns 0. Every run
+has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Runs
+~~~~
+
+Select a run with ``+test=NAME``. ``design.json`` lists the twelve runs, which
+took 8.8 s of simulation together in the final run below, within the 40 s of
+the bench.
+
+================ =============================== ======================================== ==============
+Run              Drives                          Checks                                   Design review
+================ =============================== ======================================== ==============
+``workload``     both loops on the periodic      every output cycle, the taps of each     DR-07
+                 workload for four steps each    loop swap, bins read while the loops
+                                                 run, then taps, gains, averages and
+                                                 counters once held; prints
+                                                 ``FIGURE spectrum_cycles``
+``bypass``       bypass changes in mid-stream    no sample dropped or repeated at any     DR-06, SR-4
+                 on both inputs, swaps while     change, markers at both transitions and
+                 bypassed, tap sets covering     none for a bypassed swap, SWAP_CNT
+                 every Booth digit pattern,
+                 saturating taps
+``resets``       each reset alone during reads   refusal with ``apb_pslverr``, no replay  DR-01, DR-04,
+                 and writes, after odd and even  or phantom access, reset values, the     SR-2
+                 access counts, 16-cycle pulses, first access after release, a cancelled
+                 an access in the first pclk     bin read
+                 cycle after release
+``reset_gated``  ``rst_dsp_n`` during a          loop control idle and every register at  DR-02
+                 transform, during a step and    its reset value, gains and averages
+                 with both clocks gated off      cleared, loops correct after restart
+``reset_taps``   ``rst_dsp_n`` in mid-traffic    cleared gains and averages, the first    DR-05
+                                                 taps after the reset
+``swap_order``   loop A, four spectra a step     averages after two spectra of each step  DR-07
+                                                 come from the new taps
+``clamp``        both loops driven to the gain   both limits reached, held state exact    DR-08, SR-1
+                 limits
+``registers``    every register and window,      reset values, field masks, byte offsets, none
+                 unmapped addresses, tap and     refusals, SWAP_CNT, INTERVAL across a
+                 SWAP writes while the loop owns stop of more than 65,535 cycles
+                 the taps
+``loop_hold``    bypass of A during its loop,    no loop swap or spectrum while bypassed, SR-4
+                 stimulus switched meanwhile     a started step completes silently, the
+                                                 average restarts when bypass ends
+``averaging``    sixteen spectra a step with     every average read matches the           none
+                 shift 3, stimulus switched      recursion for one split of the spectra
+``saturation``   every gain of A rising          the centre tap saturates at 2047         DR-08
+``aimed_bypass`` bypass of A ending just after   the first average after bypass ends      DR-07, SR-4
+                 a frame boundary; bypass set    holds no bypassed sample; the loop is
+                 around the end of a transform   held without a swap, or its step
+                                                 completes with a silent swap
+================ =============================== ======================================== ==============
+
+In ``aimed_bypass`` the bench aims each CTRL write from the marker of the
+write before, since it sees no clk_est edge. The first part ends bypass so
+that its marker falls in output cycles 1 to 6 of a frame, where a snapshot
+that has already started must be discarded and taken again. The second part
+sets bypass in successive trials until one write holds the loop and a write
+one clk_est cycle later lets the step run, which puts that write in the last
+cycle before the step. The bench prints the offsets it reached. With the
+snapshot unit changed so that it never discards a capture (a copy of the RTL
+outside the repository), the first part failed in the three attempts whose
+marker fell in frame cycle 2, on 13 to 15 of the 16 bins read, as it must.
+
+Four-state runs
+---------------
+
+``make bench-poppy`` (``tools/run_bench_poppy.sh``) runs every bench run of
+``design.json`` in the four-state simulator. At commit 19bbb1e all 12 passed
+in 13 s.
+
+``make xcheck`` (``tools/run_xcheck.sh``) runs ``tests/xcheck/feq_xcheck_tb.sv``
+from an unknown state with both resets held from time 0. After release it
+checks that no control output (``chan_x_swap``, ``apb_pready``,
+``apb_pslverr``) and no data output is unknown, reads ID and STATUS, and then
+watches every output for 4,000 cycles of random traffic. The same run with
+the resets never asserted must fail, and the script fails if it passes.
+At commit 19bbb1e it printed ``XCHECK PASS`` and then ``xcheck: 2 passed, 0
+failed``.
+
+Scan shift
+----------
+
+``make scan-shift`` (``tools/run_scan_shift.sh``) shifts a pattern through
+every chain of the placed netlist, or of the netlist named by
+``SCAN_NETLIST``, in the four-state simulator with the kit's cell models. The
+chain order comes from the ``scan_chains.tsv`` that the stitch writes. Flops
+and latches get 10 ps from clock to output, because with zero delay a flop
+behind a deeper branch of a clock tree could take its neighbour's new bit.
+``tests/scan/feq_scan_tb.sv`` checks that each chain delivers the expected bit
+after every shift. It failed on a wrong chain length and on a bypassed flop,
+and it passed on the 16 chains of the placed and the clock-tree netlists in
+run scan-01. It was not run again here, since it needs a layout build.
+
+Latency
+-------
+
+``make check-latency`` runs ``tests/latency/feq_latency_tb.sv`` at the
+chosen ``TAPS``. It sends an impulse into each of the four sample slots of
+both inputs, on the filtered path with the identity taps and in bypass, and
+``scripts/check_latency.py`` compares the delay with 32 + (TAPS-1)/2 samples
+and with the limit of 40 samples (10 clk_dsp cycles). ``make checks-bad``
+shows the check failing when the limit is set one sample below the delay. At eleven taps the delay is
+37 samples (9.25 cycles) on every path and slot, in the run made at commit
+19bbb1e.
+
+Coverage
+--------
+
+Coverage comes from the sign-off command over the twelve runs, run as::
+
+   signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants \
+     --out build/verif/final -j 6
+
+at commit 19bbb1e. It gave 100% of lines (1,074 of 1,074) and 100% of
+branches (489 of 489), against bars of 90%. The same command at commit
+a084816, before ``aimed_bypass`` and the exclusions below, gave 99.17% of
+lines (1,079 of 1,088) and 98.59% of branches (491 of 498). The two loop
+branches that ``aimed_bypass`` reaches are a snapshot that reports a marker
+while its loop runs, and a hold that arrives in the cycle in which the loop
+waits for the engine.
+
+Five points cannot be reached by any input sequence and are excluded in
+``signoff/feq.toml``, each with its reason:
+
+=================================== ===========================================================
+Point                               Why no input reaches it
+=================================== ===========================================================
+``feq_adapt``, negative coefficient The stepped gains are clamped to 8192..32767 before the
+clip                                cosine sum, so c[0] lies between 512 and 2048 and every
+                                    other coefficient between -489 and 489.
+``feq_cos_rom``, case default       The quarter-wave index is the 7-bit offset or 128 minus
+                                    it, so it never exceeds 128.
+``feq_est_ctrl``, engine grant      A step starts in the cycle its input enters LOOP_WAIT and
+refused in LOOP_WAIT                takes about 780 clk_est cycles. The other input can enter
+                                    LOOP_WAIT only at the end of a transform of 1,588 cycles
+                                    that starts after it, so the engine is always free.
+``feq_est_ctrl``, loop state        Only the seven enumerated states are ever assigned. The
+default                             exclusion text also matches the register decode default,
+                                    which the ``registers`` run reaches.
+``feq_fft_power``, neither word of  ``second`` alternates on every clocked cycle while the FFT
+a pair                              is busy, and the FFT clock is gated off while idle with an
+                                    even cycle count (0 after reset, 520 after a transform).
+=================================== ===========================================================
+
+Mutants
+-------
+
+The same run caught 26 of 30 mutants over all modules (86.7%, bar 85%) and
+17 of 20 in control logic (85%, bar 70%), with one more control mutant
+proved equivalent by the command. The seven survivors are the same as before
+``aimed_bypass``. For each, no sequence at the ports can show the change, for
+the reason below. The command's own proof left them undecided, so these are
+arguments from the RTL, not proofs.
+
+=========================================== =====================================================
+Survivor                                    Why no port sequence shows it
+=========================================== =====================================================
+11: ``u_fft.u_power.real_square`` stuck     The power register is then loaded in every cycle,
+at 1                                        not every second one. The averager takes
+                                            ``power_value`` only in the cycle of
+                                            ``power_valid``, which is the first cycle after
+                                            the proper load, so it sees the same value.
+19: FFT clock gate enable stuck at 1        The FFT, its working store and the snapshot read
+                                            port get edges while the FFT is idle. Then busy
+                                            is low and no start comes, so the sequencer and
+                                            ``power_valid`` hold and every memory enable is
+                                            low. Only pipeline registers change, and at the
+                                            next start they hold positions before cycle 0,
+                                            which leave the pipeline before the first write
+                                            (cycle 11) or power (cycle 9 of the split).
+20: ``we_in`` of ``u_fft_ram0`` stuck at 1  Reads of ram0 in passes 1 and 3 also write the
+                                            read address. The memory returns the old word on
+                                            a write, each pass reads every address once, and
+                                            ram0 is rewritten in full (pass 2, or pass 0 of
+                                            the next transform) before it is read again. The
+                                            argument rests on the macro returning the old
+                                            word, as the specification states.
+24: bit 9 of the positive clip value of     The clip value of c[1] becomes 1535. With the gains
+``u_adapt.coefficient[1]``                  clamped, c[1] never exceeds 489, so the clip never
+                                            acts.
+91: ``adapt_select`` stuck at 0 in the      The change acts only when both inputs are in
+grant of input B                            LOOP_WAIT at once, which the schedule never allows
+                                            (see the engine grant above).
+98: ``acknowledge`` reset to 1 in           After each clk_est reset the acknowledge then equals
+``u_apb.u_cdc``                             ``est_closed`` until both fall in the same cycle,
+                                            when the request is seen low. Meanwhile the capture
+                                            is blocked, and on the pclk side the closed level,
+                                            through a synchronizer of the same depth, already
+                                            gives the same finish, error and ready.
+103: ``u_fft.cycle`` reset to 16            The count is read only while busy, and the start
+                                            edge sets it to 0 in both. Values registered from
+                                            the idle count at that edge fill the position
+                                            before cycle 0, as for mutant 19, and bits 1:0
+                                            agree.
+=========================================== =====================================================
+
+The argument for mutant 91 and the third exclusion both rest on the step
+being shorter than a transform, which holds at every tap count because
+neither length depends on ``TAPS``.
+
+What is not verified
+--------------------
+
+- Every bench run uses eleven taps, the size the block is built at. The case
+  files for 5, 7 and 9 taps are checked only by the bench's filter reference
+  check.
+- No bench run toggles ``scan_clk`` or leaves the functional mode. Scan is
+  checked only by the shift simulation on netlists, and capture is not
+  simulated.
+- The simulations have no delays, so metastability in the synchronizers and
+  the timing of the crossings are left to the sign-off timing and crossing
+  checks.
+- The netlist bench (the command's gatesim) was not part of this run.
+- The seven surviving mutants are argued above, not proved.
+- ``aimed_bypass`` cannot see from the ports whether the capture it aimed at
+  had started before the marker. Coverage shows that the discard was reached.
+- The loop is followed for a limited number of steps on periodic stimuli
+  (four a loop in ``workload``), so convergence over long runs and with
+  changing input is not shown.
