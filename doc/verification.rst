@@ -145,9 +145,8 @@ Four-state runs
 ---------------
 
 ``make bench-poppy`` (``tools/run_bench_poppy.sh``) runs every bench run of
-``design.json`` in the four-state simulator. At commit 8f8aae7, whose bench and RTL are those of
-19bbb1e, all 12 passed
-in 13 s.
+``design.json`` in the four-state simulator. At commit 8f8aae7, whose bench
+and RTL are those of 19bbb1e, all 12 passed in 13 s.
 
 ``make xcheck`` (``tools/run_xcheck.sh``) runs ``tests/xcheck/feq_xcheck_tb.sv``
 from an unknown state with both resets held from time 0. After release it
