@@ -394,15 +394,21 @@ reports a marker inside its window is discarded and taken again. While an
 input is bypassed its gains and taps are held, no swap is requested by the
 loop for a new step, and ``chan_x_swap`` pulses only at the two bypass
 transitions. A step that had started before bypass was set still completes
-with its swap, which gives no marker.
+with its swap, which gives no marker. A BYPASS or ADAPT write that takes
+effect in the clk_est cycle in which the step of that input would start may
+either hold the loop before the step or let the step run to its swap. Both
+outcomes are correct. Software that must know which one occurred reads
+ADAPT_BUSY in STATUS and SWAP_CNT.
 
 The FFT alternates between the inputs when both have a snapshot ready. The
 step of one input runs on the adaptation engine during the transform of the
-other, since they use different average macros. The FFT therefore finishes a
-spectrum about every 1,600 clk_est cycles while both loops run, against the
-limit of 2,400, and each input is refreshed every second spectrum. The INTERVAL
-register records the longest interval between the completions of two
-consecutive spectra.
+other, since they use different average macros. A step takes about 780
+clk_est cycles and a transform 1,588, so the engine is always free when a loop
+reaches its step, and the two inputs never wait for it together. The FFT
+therefore finishes a spectrum about every 1,600 clk_est cycles while both
+loops run, against the limit of 2,400, and each input is refreshed every
+second spectrum. The INTERVAL register records the longest interval between
+the completions of two consecutive spectra.
 
 Memories
 --------
