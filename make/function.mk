@@ -2,7 +2,7 @@
 
 FUNCTION_OUT := build/signoff-function
 
-.PHONY: function bench-poppy xcheck
+.PHONY: function bench-poppy xcheck check-cases check-cases-bad
 
 # Run the function checks of sign-off on the RTL
 function:
@@ -16,4 +16,17 @@ bench-poppy:
 xcheck:
 	tools/run_xcheck.sh
 
-ci: function bench-poppy xcheck
+# Check that the committed case files are what the model generates
+check-cases:
+	python3 scripts/check_cases.py --work build/cases/generated
+
+# The same check against a copy with one word changed, which it must fail
+check-cases-bad:
+	@rm -rf build/cases/bad && mkdir -p build/cases/bad && cp tests/cases/tb_*.hex build/cases/bad/
+	@sed -i '3s/^0/1/' build/cases/bad/tb_clamp_t11.hex
+	@if python3 scripts/check_cases.py --work build/cases/bad-generated --committed build/cases/bad \
+	  > build/cases/bad.log 2>&1; then cat build/cases/bad.log; echo "check_cases passed a changed case"; exit 1; fi
+	@grep "^FAIL  tb_clamp_t11.hex differs" build/cases/bad.log
+	@echo "check_cases failed the changed case, as it must"
+
+ci: function bench-poppy xcheck check-cases check-cases-bad
