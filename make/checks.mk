@@ -76,4 +76,4 @@ checks-bad: $(CHECKS_BAD)/slvt.def
 	tools/run_latency.sh $(TAPS) $(CHECKS_BAD)/latency-run.log
 	$(call expect_failure,latency,$(BAD_LATENCY),^FAIL +latency filtered A +[0-9]+ samples)
 
-SIGNOFF_CHECKS += checks checks-bad scan-shift xcheck
+SIGNOFF_CHECKS += checks checks-bad scan-shift-final xcheck

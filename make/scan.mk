@@ -1,15 +1,20 @@
 # Scan chains and the shift simulation
 
 PLACE_SCRIPTS += flow/scan_stitch.tcl
-SCAN_BUILD := build/scan
+SCAN_BUILD := $(BUILD)/scan
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
 
-.PHONY: scan-shift check-chains-bad
+.PHONY: scan-shift scan-shift-final check-chains-bad
 
 # Shift a pattern through every chain of the placed netlist, or of a later one
 scan-shift: $(RESULTS)/3_place.def
 	SCAN_BUILD=$(SCAN_BUILD)/shift SCAN_THREADS=$(THREADS) \
 	  tools/run_scan_shift.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.tsv
+
+# The same on the routed netlist, with its hold buffers in the chains
+scan-shift-final: $(RESULTS)/6_final.gds
+	SCAN_BUILD=$(SCAN_BUILD)/final SCAN_THREADS=$(THREADS) \
+	  tools/run_scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.tsv
 
 # The chain items of the floorplan check on chains that break each rule, which they must fail
 check-chains-bad:

@@ -68,7 +68,7 @@ Crossing skew            39.3 SS / 31.8 TT / 28.4 FF ps             80 ps
 SLVT share               6.2% (2,775 of 44,751 cells)               35%
 Utilization              53.6% at the start, 58.4% final            54% +- 1
 Latency                  37 samples (9.25 cycles), every path       40 samples
-Scan shift               16 chains through the routed netlist       all pass
+Scan shift               16 chains through the placed netlist       all pass
 Four-state power-on run  no control output unknown after reset      pass
 ======================== ========================================== ==========
 
