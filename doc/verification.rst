@@ -3,7 +3,7 @@ Verification
 
 ``feq`` is verified against a bit-exact reference model in Python and a
 self-checking top-level testbench that drives only the ports. The testbench
-was written from :doc:`specification` and :doc:`interface`. It runs in
+was written from ``doc/specification.rst`` and ``doc/interface.rst``. It runs in
 Verilator under the sign-off command, and every run also passes in the
 four-state simulator. Short scripts cover what the testbench cannot: the
 power-on run from unknown state, the scan shift of a stitched netlist and the
@@ -44,9 +44,10 @@ All expected data is generated, never edited by hand:
   stimulus of A and the results it gives are appended to the workload case.
   The ``fir`` case holds random samples and the outputs of a few tap sets.
 
-``test_model.py`` does not compare the ``tb_`` files with their generator.
-Regenerate them into a scratch folder and compare after any change to the
-model (all 16 were current at commit 19bbb1e).
+``make check-cases`` regenerates the ``tb_`` files into the build folder and
+fails if any committed file differs, is missing or is no longer generated.
+CI runs it, and ``make check-cases-bad`` shows it failing on a copy with one
+word changed.
 
 Testbench
 ---------
@@ -169,7 +170,9 @@ behind a deeper branch of a clock tree could take its neighbour's new bit.
 ``tests/scan/feq_scan_tb.sv`` checks that each chain delivers the expected bit
 after every shift. It failed on a wrong chain length and on a bypassed flop,
 and it passed on the 16 chains of the placed and the clock-tree netlists in
-run scan-01. It was not run again here, since it needs a layout build.
+run scan-01. ``make scan-shift-final``, which ``make signoff`` runs, does the
+same on the routed netlist with its hold buffers. It passed on the routed
+netlist of run signoff-03 at commit 19bbb1e.
 
 Latency
 -------
