@@ -64,11 +64,11 @@ $(BUILD)/route.png: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(RESULTS)/6_final.def FEQ_PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl
 
-# Everything from the RTL to GDS, then the sign-off command and the project's own checks
+# Everything from the RTL to GDS, then the sign-off command at the release bars and the project's own checks
 # Other make includes add their check targets to SIGNOFF_CHECKS; they run whatever the verdict.
 SIGNOFF_CHECKS +=
 
 signoff: $(RESULTS)/6_final.gds
-	@status=0; signoff run signoff/feq.toml -D build=$(BUILD) --out $(SIGNOFF_FULL) -j $(THREADS) || status=$$?; \
+	@status=0; signoff run signoff/feq.toml --release -D build=$(BUILD) --out $(SIGNOFF_FULL) -j $(THREADS) || status=$$?; \
 	  for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || status=1; done; \
 	  exit $$status
