@@ -142,6 +142,13 @@ snapshot unit changed so that it never discards a capture (a copy of the RTL
 outside the repository), the first part failed in the three attempts whose
 marker fell in frame cycle 2, on 13 to 15 of the 16 bins read, as it must.
 
+Netlist simulation
+------------------
+
+The sign-off command also runs every bench run on the synthesized and on the
+routed netlist, each from four start states of the registers (three random
+seeds and all ones). In run signoff-04 (commit 52f9318) all 24 passed.
+
 Four-state runs
 ---------------
 
@@ -293,7 +300,6 @@ What is not verified
 - The simulations have no delays, so metastability in the synchronizers and
   the timing of the crossings are left to the sign-off timing and crossing
   checks.
-- The netlist bench (the command's gatesim) was not part of this run.
 - The seven surviving mutants are argued above, not proved.
 - ``aimed_bypass`` cannot see from the ports whether the capture it aimed at
   had started before the marker. Coverage shows that the discard was reached.
