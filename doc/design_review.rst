@@ -57,7 +57,7 @@ SR-2  After ``presetn`` alone, a new access is  High     The clk_est side cancel
       one                                                acknowledging
 SR-3  The abstract obstructs the reserved M7    High     Obstructions on reserved tracks in the layout  abstract check in ``make handoff``;
       tracks that the top needs                          only; the LEF obstructs the block's own tracks ``make check-abstract-bad``
-SR-4  Adaptation and the swap marker are        Medium   Loop held while bypassed, no loop swap,        bench ``loop_hold``, ``bypass``
-      undefined while an input is bypassed               marker at both bypass transitions, spanning
+SR-4  Adaptation and the swap marker are        Medium   Loop held while bypassed, no loop swap,        bench ``loop_hold``, ``bypass``,
+      undefined while an input is bypassed               marker at both bypass transitions, spanning    ``aimed_bypass``
                                                          snapshot discarded, average restarted
 ===== ========================================= ======== ============================================== ==========================================
