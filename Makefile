@@ -6,7 +6,7 @@ FLOW := $(BUILD)/flow
 RESULTS := $(FLOW)/results
 REPORTS := $(FLOW)/reports
 STAMPS := $(BUILD)/stamps
-EQUIVALENCE := $(BUILD)/eqcheck
+EQUIVALENCE := $(BUILD)/equivalence
 EARLY := $(BUILD)/signoff-early
 
 include tools/flow.mk
@@ -17,7 +17,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/ma
   flow/reserved_tracks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/pins.tcl flow/report_place.tcl flow/check_place.tcl
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-floorplan-bad check-gate-bad picture ci clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-bad check-gate-bad picture ci clean FORCE
 all: place
 
 include make/scan.mk
@@ -73,7 +73,7 @@ $(RESULTS)/3_place.def: $(STAMPS)/place
 	@sed '/^Worst paths/q' $(REPORTS)/place_timing.txt
 
 # Equivalence of the placed netlist with the RTL, scan held off
-eqcheck: $(EQUIVALENCE)/equivalent
+equivalence: $(EQUIVALENCE)/equivalent
 
 $(EQUIVALENCE)/equivalent: $(RESULTS)/3_place.def $(SYNTH)/feq.v
 	@rm -rf $(EQUIVALENCE) && mkdir -p $(EQUIVALENCE)/ref $(EQUIVALENCE)/net
@@ -120,7 +120,7 @@ $(BUILD)/place.png: $(RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$< FEQ_PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl
 
-ci: place eqcheck early check-gate-bad check-floorplan-bad check-floorplan
+ci: place equivalence early check-gate-bad check-floorplan-bad check-floorplan
 
 clean:
 	rm -rf $(BUILD)

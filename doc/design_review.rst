@@ -17,12 +17,12 @@ DR-01 A reset of one side of the APB handshake  High     Four-phase level handsh
       replays the last write or returns stale            its own signal, clk_est reset state
       data, or makes a phantom access                    synchronized into pclk, error on a pending
                                                          access, clk_est side waits for request low
-DR-02 FFT and adaptation clock gates closed in  High     Gate enables ORed with the clk_est reset       bench ``reset_gated``, Poppy four-state run
+DR-02 FFT and adaptation clock gates closed in  High     Gate enables ORed with the clk_est reset       bench ``reset_gated``, four-state power-on run
       reset, so their resets never act
 DR-03 clk_est behind a divider flop and a mux   High     clk_est made by one clock gate on the clk_dsp  ``make check-clocks`` on the routed
       arrives 100 to 150 ps after clk_dsp                root, target 0 to 40 ps after clk_dsp          database, every corner and both modes
                                                                                                         (signoff-03)
-DR-04 Divider cleared at reset entry never      High     One synchronizer on clk_dsp, toggle cleared    Poppy four-state run; bench ``resets``
+DR-04 Divider cleared at reset entry never      High     One synchronizer on clk_dsp, toggle cleared    four-state power-on run; bench ``resets``
       leaves X; a short reset reaches only one           at reset exit, clk_est reset from a clk_dsp    (short pulse)
       domain                                             register for four clk_est cycles
 DR-05 Average and gain macros read before       High     Both macros cleared after every clk_est reset  bench ``reset_taps``; gate simulation

@@ -152,7 +152,7 @@ seeds and all ones). In run signoff-04 (commit 52f9318) all 24 passed.
 Four-state runs
 ---------------
 
-``make bench-poppy`` (``tools/run_bench_poppy.sh``) runs every bench run of
+``make bench-four-state`` (``tools/run_bench_four_state.sh``) runs every bench run of
 ``design.json`` in the four-state simulator. At commit 8f8aae7, whose bench
 and RTL are those of 19bbb1e, all 12 passed in 13 s.
 

@@ -2,15 +2,15 @@
 
 FUNCTION_OUT := build/signoff-function
 
-.PHONY: function bench-poppy xcheck check-cases check-cases-bad
+.PHONY: function bench-four-state xcheck check-cases check-cases-bad
 
 # Run the function checks of sign-off on the RTL
 function:
 	signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS)
 
 # Run every bench run in the four-state simulator
-bench-poppy:
-	tools/run_bench_poppy.sh
+bench-four-state:
+	tools/run_bench_four_state.sh
 
 # Check that no output is unknown after a power-on reset, and that the check fails without one
 xcheck:
@@ -29,4 +29,4 @@ check-cases-bad:
 	@grep "^FAIL  tb_clamp_t11.hex differs" build/cases/bad.log
 	@echo "check_cases failed the changed case, as it must"
 
-ci: function bench-poppy xcheck check-cases check-cases-bad
+ci: function bench-four-state xcheck check-cases check-cases-bad

@@ -80,7 +80,7 @@ Checks
 Check                           Result
 =============================== ========================================================
 ``make place``                  placement gate clean
-``make eqcheck``                EQUIVALENT (scan_en held at 0, scan_out taken off)
+Equivalence check               EQUIVALENT (scan_en held at 0, scan_out taken off)
 ``make early``                  SIGNOFF PARTIAL, all 5 of its checks passed
 ``make check-floorplan``        every item passed, the six chain items among them
 ``make check-chains-bad``       the six chain items failed on the bad chains, as they must

@@ -4,7 +4,7 @@ synth-01: first synthesis of the full RTL
 The run synthesized every unit at ``TAPS`` = 7 against the layout constraints
 (``constraints/feq_flow.sdc``) at the slow corner, with ``make synth TAPS=7
 THREADS=6``. The RTL is that of commit b7518e7, and the file list that of
-commit eaf889d, which adds the two FFT helper modules (``feq_fft_butterfly``,
+commit eaf889d, which adds the two FFT submodules (``feq_fft_butterfly``,
 ``feq_fft_power``). The list was read just before it was committed, and the
 synthesis inputs hash the same since.
 
