@@ -12,3 +12,4 @@ signoff-01,2026-12-22,521d117,sign-off,80.3,0,,,,,,,-121.4,0,0,6778.6,44620,SIGN
 signoff-02,2026-12-22,763689f,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,SIGNOFF PASS; setup is the worst of all clocks at func SS; hold worst at FF; IR drop 2.24%; power 66.1 mW
 signoff-03,2026-12-22,a084816,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,make signoff from a clean checkout: SIGNOFF PASS and every own check; hold buffers 1.52%; skew 72.7 ps clk_est SS; insertion 258/302 ps SS; same layout as route-01
 signoff-04,2026-12-22,52f9318,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,make signoff from a clean checkout with hand-off views and twelve bench runs: SIGNOFF PASS; coverage 100%; abstract check passed; same DEF as signoff-03
+signoff-05,2026-12-22,b10ad03,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,make signoff from a clean checkout at the release bars: SIGNOFF PASS; every own check and the abstract check passed; same DEF as signoff-03

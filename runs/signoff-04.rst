@@ -59,3 +59,13 @@ verdict and figures::
     SIGNOFF PASS feq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 ``make signoff`` runs the command with ``--release`` from now on.
+
+Repeat at the release bars (signoff-05)
+---------------------------------------
+
+A clean clone of commit b10ad03, whose ``make signoff`` runs the command with
+``--release``, was built the same way in 21 minutes. The command gave SIGNOFF
+PASS at the release bars with the figures above, every own check passed and
+failed its bad input, the scan shift of the routed netlist passed, and the
+hand-off views were built with the abstract check passing. The final DEF is
+identical to that of signoff-03 and signoff-04.
