@@ -84,3 +84,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_spectrum_cycles"
 max = 2400
+
+# Outline at 54% starting utilization, 166.32 x 105.84 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17604
