@@ -6,17 +6,21 @@ EQCHECK ?= eqcheck
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 6
+# Threads of synthesis and every layout step, fixed so that a build repeats exactly
+LAYOUT_THREADS := 8
+
+# Jobs that the checks and simulations may use
+THREADS ?= 8
 TAPS ?= 11
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
 
 # Synthesis into folder $(1)
 synthesize = PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) --run-record $(1)/run.json \
-  tools/synth.tcl $(1) $(THREADS) $(TAPS) > $(1)/synth.log 2>&1
+  tools/synth.tcl $(1) $(LAYOUT_THREADS) $(TAPS) > $(1)/synth.log 2>&1
 
 # OpenROAD-flow-scripts steps $(2) in folder $(1), on the router
 run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
   WORK_HOME=$(abspath $(1)) RESULTS_DIR=$(abspath $(1))/results LOG_DIR=$(abspath $(1))/logs \
   REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects $(2)
 
