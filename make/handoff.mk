@@ -65,7 +65,7 @@ $(HANDOFF_WORK)/feq_views.sdc: constraints/feq_func.sdc
 $(HANDOFF)/feq_%.lib: $(FINAL_ODB) $(HANDOFF_WORK)/feq_views.sdc flow/write_timing_view.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "Timing view at the $* corner, log in $(HANDOFF_WORK)/timing_$*.log"
-	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(THREADS) FEQ_CORNER=$* FEQ_LIBS="$(call corner_libs,$*,$(call corner_name,$*))" \
+	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(LAYOUT_THREADS) FEQ_CORNER=$* FEQ_LIBS="$(call corner_libs,$*,$(call corner_name,$*))" \
 	  FEQ_RCX_RULES=$(RCX_RULES) FEQ_SDC=$(HANDOFF_WORK)/feq_views.sdc FEQ_SPEF=$(HANDOFF)/feq_$*.spef \
 	  FEQ_LIBERTY=$@ $(call run_layout,flow/write_timing_view.tcl) > $(HANDOFF_WORK)/timing_$*.log 2>&1 || \
 	  { tail -5 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
