@@ -159,16 +159,17 @@ same delay, and a change of mode neither drops nor repeats a sample.
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The filter has eight register stages from pin to pin: the input register at
-the west edge, history and pre-add, two multiplier stages that reduce the
-partial products of every tap of a sample together in carry-save form, one
-carry-propagate adder stage with the rounding constant folded in, saturation
-with the bypass select, one stage to carry the 96-bit output bus east, and the
-output register at the east edge. The four samples captured by the input
-register at edge ``E`` leave the output register at edge ``E+7`` as ``y[n]`` of the same indices ``n``. Counted to the
-centre tap, the latency from the converter pins to the channelizer pins is
-32 + D samples: 9.25 clk_dsp cycles at eleven taps (8.75 at seven), within
-the limit of 10.
+The filter has eight register stages from pin to pin: the input register,
+history and pre-add, two multiplier stages that reduce the partial products
+of every tap of a sample together in carry-save form, one carry-propagate
+adder stage with the rounding constant folded in, saturation with the bypass
+select, one stage on the output bus (``bus_data``), and the output register
+(``chan_data``). Where these stages sit in the layout is given under
+`East-west buses`_. The four samples captured by the input register at edge
+``E`` leave the output register at edge ``E+7`` as ``y[n]`` of the same
+indices ``n``. Counted to the centre tap, the latency from the converter pins
+to the channelizer pins is 32 + D samples: 9.25 clk_dsp cycles at eleven taps
+(8.75 at seven), within the limit of 10.
 
 The active bank stores Booth-recoded coefficients (radix 4, three bits per
 digit), so the multipliers do no recoding.
@@ -426,3 +427,451 @@ The kit's macro views are typical-only, so every timing figure that rests on
 them is an estimate, and sign-off derates them by 10%. The project models all
 three macros itself: a write replaces the word, and a read returns the old
 word and is unknown in a cycle without a read enable.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 1.6:1 rectangle, long side east-west, sized for 54% starting
+utilization. The first synthesis at eleven taps (run synth-02) gave
+5,922.7 um2 of cells and 3,043.0 um2 of macros, 8,965.7 um2 together. At 54%
+that needs a core of 16,603 um2, about 163.0 x 101.9 um at 1.6:1.
+
+The core cannot take just any size near that, because every macro pin must lie
+on an M4 track. The M4 pins of each macro sit 0.012 um above a multiple of the
+0.048 um M4 pitch from the macro origin. They land on tracks only when the
+bottom edge of the core is a multiple of 2.16 um (the common multiple of the
+0.27 um row and the M4 pitch) and, with the north macros flipped, the row
+count is 4 more than a multiple of 8. The two 1.6:1 cores under that rule
+nearest to 54% are:
+
+====== ================== =========== ===========
+Rows   Core (um)          Area (um2)  Utilization
+====== ================== =========== ===========
+372    160.704 x 100.44   16,141.1    55.5%
+380    164.16 x 102.6     16,842.8    53.2%
+====== ================== =========== ===========
+
+The core has 380 rows of 3,040 sites. The die adds 1.08 um on the west, east
+and north sides for the pins, and 2.16 um on the south side so that the core
+starts at 2.16 um. The die is therefore 166.32 x 105.84 um (17,603.3 um2),
+within the die-area goal of 17,604 um2. ``flow/config.mk`` holds the outline.
+
+================================ ============= ==============================
+Figure                           Value         Source
+================================ ============= ==============================
+Die                              166.32 x      signoff-05, sign-off placement
+                                 105.84 um     figures
+Utilization, synthesized netlist 53.6%         signoff-05, own utilization
+                                               check
+Utilization, routed              58.4%         signoff-05, own utilization
+                                               check
+================================ ============= ==============================
+
+The die-area goal was added to the locked limits after signoff-05, so that
+run reported the figure without judging it as a goal.
+
+Macros
+~~~~~~
+
+Data flows west to east. Filter A takes the north-west quarter and filter B
+the south-west quarter of the core, each beside its converter pins, and the
+estimation logic takes the east half. The macros stand on the north and south
+edges in the order in which the data reaches them, flush with the core edge,
+as ``flow/macros.tcl`` places them by query:
+
+- The snapshot macros of each input form a pair on the edge of its filter
+  (A north, B south), starting at the middle of the core (x = 83.16 um), just
+  east of the filter quarter. The two macros of a pair face each other across
+  one 10 um channel. Both take the same write address and data, so each shared
+  write bit reaches both macros from that channel and crosses no macro.
+- The average and FFT macros follow on alternate edges, so that no column of
+  the core holds two 42 um macros and the clk_est logic between them has the
+  full height of the core less one macro. A gap of 1.0 um stands between the
+  snapshot pairs and ``u_avg_b``, whose obstructions would otherwise abut.
+
+The macro pins lie on the west side of each master, so the orientation turns
+every pin edge toward its channel. Each north macro is mirrored top to bottom
+against the south macro of the same pin side (S against FN, FS against N), as
+the outline rule asks.
+
+=========== ====== ================== =========== ========= =================
+Instance    Edge   x (um)             Orientation Pins face Channel x (um)
+=========== ====== ================== =========== ========= =================
+u_snap_a0   north  83.16 to 91.52     S           east      91.52 to 96.52
+u_snap_a1   north  101.52 to 109.88   FS          west      96.52 to 101.52
+u_snap_b0   south  83.16 to 91.52     FN          east      91.52 to 96.52
+u_snap_b1   south  101.52 to 109.88   N           west      96.52 to 101.52
+u_avg_b     south  110.92 to 127.64   FN          east      127.64 to 132.64
+u_avg_a     north  127.66 to 144.38   FS          west      122.66 to 127.66
+u_fft_ram1  south  144.40 to 152.76   N           west      139.40 to 144.40
+u_fft_ram0  north  152.77 to 161.13   FS          west      147.77 to 152.77
+=========== ====== ================== =========== ========= =================
+
+The snapshot macros are 8.36 x 28 um, the FFT macros 8.36 x 42 um and the
+average macros 16.72 x 42 um. The row of macros ends 4.1 um short of the east
+edge of the core (positions from the routed layout of signoff-05). In that
+layout the FFT registers have their mean at (138.6, 53.2) um, between the FFT
+and average macros, and the adaptation engine at (84.2, 56.0) um, in the
+middle band between the snapshot pairs.
+
+Pins
+~~~~
+
+``flow/pins.tcl`` gives each group an edge and a span, and the placer orders
+the pins within it. The converter inputs stand beside their filter quarters,
+the clock and reset in the middle of the west edge next to the clock head,
+the channelizer outputs in the middle band of the east edge, and the test and
+APB pins on the south edge under their logic.
+
+=================================== ====== ================== ================== =====
+Pins                                Edge   Span (um)          Placed (um)        Layer
+=================================== ====== ================== ================== =====
+``conv_a_data`` (40)                west   y 56.92 to 101.84  y 71.44 to 101.77  M4
+``conv_b_data`` (40)                west   y 4.00 to 48.92    y 4.04 to 26.89    M4
+``clk_dsp``, ``rst_dsp_n``          west   y 49.92 to 55.92   y 55.88, 49.93     M4
+``chan_a_data``, ``chan_a_swap``    east   y 53.92 to 84.67   y 53.96 to 84.59   M4
+``chan_b_data``, ``chan_b_swap``    east   y 21.17 to 51.92   y 21.23 to 31.60   M4
+``scan_*`` (35)                     south  x 6.65 to 39.92    x 6.73 to 39.85    M5
+``pclk``, ``presetn``, ``apb_*``    south  x 43.24 to 79.83   x 43.31 to 79.79   M5
+(83)
+=================================== ====== ================== ================== =====
+
+The placed positions are those of the routed layout of signoff-05.
+
+Pin channels
+~~~~~~~~~~~~
+
+Every macro has a channel of 5.0 um along its pin edge, over its full height,
+covered by a soft placement blockage so that global placement leaves it to
+the cells that serve the pins. The channel was sized for hold buffers at the
+macro inputs. The planned share for them, 2% of the cell area of synth-02
+(118.5 um2), spread over the 800 signal inputs of the eight macros, is
+0.148 um2 an input, or 21 um2 for the 142 inputs of a snapshot macro. At the
+placement density of 65% that takes 1.2 um of channel along 28 um, so 5.0 um
+leaves room for the escape routing of 206 signal pins on one edge and for
+about four times the planned buffering.
+
+Because the macros are clocked ahead of their registers (see `Macro
+clocks`_), the channels hold almost no hold buffers in the routed layout of
+signoff-05. The counts below are the cells whose centre lies in each channel.
+
+=============== ============ ============ ================
+Channel beside  Cells        Cell area    Delay cells
+=============== ============ ============ ================
+u_snap_a0       73           3.0%         0
+u_snap_a1       97           5.1%         0
+u_snap_b0       90           4.4%         0
+u_snap_b1       72           2.7%         0
+u_avg_a         18           0.4%         0
+u_avg_b         63           2.8%         3
+u_fft_ram0      47           1.7%         2
+u_fft_ram1      47           2.6%         0
+=============== ============ ============ ================
+
+Power grid
+----------
+
+Rails, straps and supply pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/grid.tcl`` builds one grid for the core and one for the macros.
+
+============ =========== ========== ================ =========================
+Layer        Direction   Width (um) Pitch (um)       Role
+============ =========== ========== ================ =========================
+M1, M2       east-west   0.018      0.54 per net     rails on the row edges
+M5           north-south 0.12       5.4 per pair     straps, VDD and VSS
+                                                     0.072 um apart
+M6           east-west   0.288      5.4 per pair     straps, VDD and VSS
+                                                     0.096 um apart
+M7           north-south 0.032      5.376 per net    supply pins, VSS 2.688 um
+                                                     east of VDD
+============ =========== ========== ================ =========================
+
+The M7 straps are the block's supply pins, 31 for each net. They have the
+minimum M7 width and stand on the block's own M7 tracks. VDD takes the first
+track inside the core that the top does not own, VSS the track 42 pitches
+east of it, and both repeat every 84 tracks (5.376 um), which is 28 pitches of
+the reserved tracks. The top can therefore land its supply on each pin
+between two of its bus wires. ``flow/reserved_tracks.tcl`` stops the flow if
+any M7 strap is off the block's own tracks. The M6 to M7 vias use a cut pitch
+of 0.08 um, because the grid generator's own 0.034 um breaks the V6 spacing
+rule. The macros take their supply on M4, joined to the M5 straps above them.
+
+Reserved tracks
+~~~~~~~~~~~~~~~
+
+M7 has 2,599 tracks across the die at a pitch of 0.064 um. The top owns track
+0 and every third track after it, 867 tracks 0.192 um apart, for the
+restacker's output bus. ``flow/reserved_tracks.tcl`` obstructs each of them
+over the full height of the die, so the block's router uses only the other
+1,732 tracks, 62 of which carry the supply pins. The routed layout of
+signoff-05 has 9,066.6 um of signal wire on M7, 3.7% of the 247,013.8 um in
+all. The abstract for the top inverts the rule, as ``doc/integration.rst``
+describes.
+
+IR drop
+~~~~~~~
+
+The static drop must stay within 3% of the supply on each rail. That is the
+block's own share, measured from its pins. The drop in the top's grid adds to
+it. Sign-off judges the drop at the typical corner (0.7 V), so the budget is
+21.0 mV a rail, with the power of the workload run and 4 mW for each
+snapshot macro and 3 mW for each other macro.
+
+======= ================== ================================= ==========
+Rail    Drop               Worst place                       Run
+======= ================== ================================= ==========
+VDD     15.6 mV (2.23%)    ``u_snap_a0`` at (87.34, 90.84)   signoff-05
+VSS     15.7 mV (2.24%)    ``u_snap_a0`` at (87.34, 90.84)   signoff-05
+======= ================== ================================= ==========
+
+The workload power was 66.1 mW at TT, 47.2 mW of it in the macros
+(signoff-05). The worst place lies in the snapshot macro of the north pair
+nearest the middle of the core.
+
+Note that sign-off feeds each net over the full length of its 31 M7 pins,
+since ``signoff/feq.toml`` names no feed points. The plan was to feed it only
+at the points where the top's supply straps are assumed to cross the pins.
+That case has not been run, so the figures above hold for a top that contacts
+the pins along their length, and the drop with point feeds is not known.
+
+Clock structure
+---------------
+
+Clock head
+~~~~~~~~~~
+
+The clock head is built by hand in ``rtl/feq_clocks.sv`` from kit cells behind
+wrappers. The clock mux ``u_dsp_mux`` selects ``clk_dsp`` or ``scan_clk`` as
+the clk_dsp root, and ``u_pclk_mux`` selects ``pclk`` or ``scan_clk``, both on
+``scan_mode``. The divider gate ``u_est_cg`` is one clock gate on the clk_dsp
+root whose enable is the clk_dsp toggle register and whose test enable is
+``scan_mode``, so clk_est leaves the gate with a 25% duty cycle and the gate
+stays open in scan shift. The FFT and adaptation gates (``u_fft_cg``,
+``u_adapt_cg``) hang on clk_est.
+
+``flow/clock_head.tcl`` finds these cells by their masters and connections and
+splits the trunks at the head:
+
+- the clk_dsp registers hang behind a root buffer (``clk_dsp_trunk``), so that
+  the divider gate stays on the clk_dsp root;
+- the clk_est registers hang behind a root buffer (``clk_est_trunk``), and the
+  two unit gates stand beside it, so that their trees start where the others
+  start;
+- the pclk registers hang behind a root buffer (``pclk_trunk``), where the
+  balance can add delay.
+
+The clk_dsp mux, the divider gate, the unit gates and the two root buffers are
+placed in a row from the west edge of the core at the height of the
+``clk_dsp`` pin. The pclk mux and its root buffer are placed at the ``pclk``
+pin on the south edge. Every head cell is fixed and kept from repair.
+
+Trees
+~~~~~
+
+Each root net gets a tree of its own from BUFx12f, BUFx16f and BUFx24 (LVT),
+built for 40 ps of skew with clock wires estimated on M5. The trunks then take
+a rule of double width and double spacing on M4 to M7. The rule is applied
+before the balance, because it speeds the long trunks to the east by up to
+20 ps and would otherwise undo it (run cts-01).
+
+The balance in ``flow/clock_tree.tcl`` holds the mean arrival of each clk_est
+tree and of the pclk tree 10 to 35 ps after that of the clk_dsp tree at the
+slow corner. A tree that is early gets BUFx12f delay buffers (about 13 ps
+each) in front of its root cell at the head. clk_dsp gets one only where a
+clk_est tree runs past the window. The balance runs again once the macros
+hang on the trees, because their buffers load the trunks.
+
+Arrival of clk_est
+~~~~~~~~~~~~~~~~~~
+
+clk_est must arrive 0 to 40 ps after clk_dsp at every corner. The divider gate
+stands in the clk_est path only, so clk_est can come before clk_dsp only if
+the whole clk_dsp tree is delayed. That would raise the clk_dsp insertion delay
+and with it the hold need of the converter inputs, whose data may arrive
+50 ps after the clock edge at the pin. The window therefore starts at zero.
+It ends at 40 ps, half of the 80 ps crossing skew limit, which leaves the
+other half for the spread inside each tree. The gap between the trees narrows
+at the fast corner, so the balance aims 10 to 35 ps at the slow one.
+
+The pclk tree is held in the same window, since ``scan_clk`` drives every tree
+in scan shift. With a short pclk tree the first sign-off (signoff-01) missed
+hold in shift by 121.4 ps from ``u_apb.u_cdc.request`` to its synchronizer on
+clk_est.
+
+Macro clocks
+~~~~~~~~~~~~
+
+The macro clock pins hang on their domain's register tree, clocked about
+40 ps ahead of the registers they exchange data with. The macro inputs have a
+hold time of 50 ps in the kit's views, and the early clock removes most of
+the hold buffering that the registers' data would otherwise need at the macro
+pins. The lead costs the paths into the macros the same 40 ps of setup, which
+they can spare. In signoff-05 the paths into the macros kept at least
+175.8 ps of setup slack at SS and 16.0 ps of hold slack at FF. A macro pin wired straight onto a trunk slowed every register
+below it by up to 40 ps (cts-01), so each macro pin gets a buffer of its own,
+tapped on an early tree net near the pin, with its own small tree to the pin
+and delay buffers in front until it comes 40 ps ahead of its tree's mean.
+
+In the routed layout of signoff-05 the macro clock pins come 28 to 48 ps
+ahead of the registers they serve at SS (nominal arrival):
+
+================================ ============== ==============================
+Macro pins                       Ahead (ps, SS) Against
+================================ ============== ==============================
+``u_snap_*`` write clocks        30.0 to 45.0   clk_dsp register mean, 231.4 ps
+``u_snap_*`` read clocks         33.2 to 36.0   FFT register mean, 271.0 ps
+``u_fft_ram0``, ``u_fft_ram1``   27.9 to 29.3   FFT register mean, 271.0 ps
+``u_avg_a``, ``u_avg_b``         46.9 to 47.7   averager register mean, 247.6 ps
+================================ ============== ==============================
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is the latest clock arrival at a register or macro pin. The
+limits are 350 ps on clk_dsp and 420 ps on clk_est at the slow corner. Skew
+must stay within 80 ps inside each domain and between clk_dsp and clk_est
+registers that share a path, at every corner, and the macro lead counts in
+it. Sign-off also holds each port register within 5% of its clock period
+(44.45 ps on clk_dsp) or 30 ps of the mean arrival.
+
+The project's clock check measured the routed layout of signoff-05 on
+extracted parasitics, in the functional mode (ps):
+
+============================ ======= ======= ======= ==========
+Figure                       SS      TT      FF      Limit
+============================ ======= ======= ======= ==========
+Insertion, clk_dsp           258.3   193.8   158.0   350
+Insertion, clk_est           301.6   228.7   189.1   420
+Skew, clk_dsp                50.6    39.2    33.2    80
+Skew, clk_est                72.7    59.3    53.2    80
+clk_est after clk_dsp        26.1    19.5    15.9    0 to 40
+Skew across the crossing     39.3    31.8    28.4    80
+Port registers, clk_dsp      5.6     5.7     5.9     44.45
+Port registers, clk_est      15.2    15.8    16.7    88.9
+============================ ======= ======= ======= ==========
+
+The port-register rows are sign-off's own (signoff-05, clocks check). The
+clock slew at TT is 28.8 ps against a limit of 60 ps. The tightest figure is
+the clk_est skew at SS, whose latest pins are in the FFT, on the tree of the
+FFT gate, and whose earliest are the average macro clocks.
+
+Timing budgets
+--------------
+
+Filter pipeline
+~~~~~~~~~~~~~~~
+
+Every filter stage has one clk_dsp period. Of the 889 ps, the setup
+uncertainty takes 25 ps, the setup time of the scan flops 16 to 31 ps and
+their clock-to-output delay 68 to 85 ps at SS (worst paths of signoff-05),
+which leaves about 750 ps of logic a stage before the 5% late derate. At
+eleven taps the stages hold this logic:
+
+- the pre-add, one 11-bit addition for each tap pair;
+- the first multiplier stage, which selects the Booth partial products and
+  reduces the 36 rows of a sample by three levels of 3:2 compressors to 11;
+- the second multiplier stage, which reduces those rows and the correction
+  row by five more levels to two;
+- the carry-propagate adder, one 25-bit addition of the two rows;
+- the saturation and the bypass select.
+
+The worst setup path into each stage at SS, over both filters, in signoff-05:
+
+========================================== ======================= ==========
+Stage                                      Worst start             Slack (ps)
+========================================== ======================= ==========
+Input register, from the converter pins    ``conv_b_data[27]``     +59.0
+Pre-add                                    ``u_fir_a.history``     +85.1
+Correction row, from the active taps       ``u_taps_a.active``     +93.3
+First multiplier stage                     ``u_fir_a.history``     +108.9
+Second multiplier stage                    ``u_fir_b`` first stage +96.7
+Carry-propagate adder (``sum``)            ``u_fir_b`` second      +153.3
+                                           stage
+Saturation and bypass (``result``)         ``u_fir_a.sum_bypass``  +402.3
+Output bus (``bus_data``)                  ``u_fir_b.result``      +719.2
+Output register (``chan_data``)            reset synchronizer      +401.0
+Channelizer pins                           ``u_fir_b.chan_data``   +216.5
+========================================== ======================= ==========
+
+The adder trees meet the period with 85 ps or more. The tightest path of the
+whole block is a converter input, for the reason given below.
+
+East-west buses
+~~~~~~~~~~~~~~~
+
+Two buses cross the block: the 80-bit converter input (two inputs of four
+10-bit samples) and the 96-bit channelizer output (two outputs of four 12-bit
+samples). The die is 166.32 um wide, and the filter quarters end at
+x = 83.16 um.
+
+The 80-bit bus ends at the west edge. The input registers stand next to the
+converter pins (mean x 3.4 um for A and 3.5 um for B in signoff-05), so this
+bus has no east-west run inside the block. Its data arrives 50 to 420 ps
+after the clock edge at the pin, while the input registers see the clock 140
+to 231 ps after it (the clk_dsp register mean at FF and at SS). The paths
+therefore carry delay cells for hold, sized at the fast corner and about
+twice as slow at the slow one. The worst setup path, from
+``conv_b_data[27]``, carries six delay cells worth 521 ps at SS, and still
+meets the period with 59.0 ps. Its hold margin is 70.2 ps at FF.
+
+The 96-bit bus runs at least 83 um east from the filter quarters to the
+channelizer pins. The output budget of 380 ps, counted from the mean register
+arrival, leaves 889 - 380 - 25 = 484 ps from the output register's clock to
+the pins. The pipeline gives the bus a stage of its own (``bus_data``) ahead
+of the output register, so that the output register could stand at the east
+edge with a whole period for the run. In the routed layout of signoff-05 the
+placer kept both beside the filters instead: ``bus_data`` at a mean x of
+71.6 um (A) and 63.6 um (B), ``chan_data`` at 77.4 um and 74.1 um, next to
+the snapshot write registers that the output register also feeds. The whole
+run therefore lies on the last hop, from ``chan_data`` to the pins, which
+takes 267.5 ps at SS on ``chan_b_data[31]``: 68 ps of clock-to-output, 26 ps
+in an inverter, 70 ps in the output buffer driving 13.1 fF of wire, and
+103 ps in a delay cell for the output hold. That leaves 216.5 ps of the
+budget. No region or placement constraint holds the output registers at the
+east edge, so the bus stage buys no distance in this layout, and the two hops
+inside the block have over 400 ps to spare.
+
+Scan
+----
+
+Every flop is swapped for its scan twin of the same size and threshold
+voltage after the floorplan (``flow/scan_swap.tcl``). Each scan flop holds
+its own output until the chains are stitched. DFFHQx4 has no scan twin and is
+kept out of synthesis.
+
+``flow/scan_stitch.tcl`` stitches the chains by location after the first
+global placement. It finds each flop's domain from the root of its clock,
+follows each clock mux through its functional input, and counts the flops
+behind the FFT and adaptation gates as clk_est. The 16 chains are shared
+between the domains by flop count, largest remainders first. Each domain is
+cut into strips of equal count, and each chain runs up the west half of its
+strip and back down the east half, so both its ends lie at the south edge next
+to the scan pins.
+
+The 82 pclk flops are too few for a chain of their own (0.2 of one), so they
+ride inside a clk_est chain, because the constraints time pclk against
+clk_est in both directions for the APB handshake and against clk_dsp not at
+all. A lockup latch (DLLx1, open while its source clock is low) stands at each
+of the two hops between the domains, so the next domain takes the old bit
+whatever the skew between the trees. No chain ends on the first stage of a
+synchronizer, and no such stage stands ahead of a lockup latch.
+
+Chains of the layout of signoff-05 (``scan_chains.tsv`` of the flow):
+
+====== ============================ ============== ======= ===============
+Chains Domains                      Flops          Latches Longest hop (um)
+====== ============================ ============== ======= ===============
+10     clk_dsp                      390 to 391     0       12.4 to 50.2
+5      clk_est                      429 to 430     0       8.6 to 46.6
+1      clk_est, pclk, clk_est       511            2       30.5
+====== ============================ ============== ======= ===============
+
+That is 6,559 flops in 16 chains of at most 511 flops, against the limit of
+700, with 492 to 800 um of wire per chain. The shift simulation of the routed
+netlist passed on all 16 chains in signoff-05. Run scan-01 records how the
+pclk flops came to sit inside a clk_est chain.
