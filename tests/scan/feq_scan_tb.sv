@@ -4,12 +4,29 @@
 
 module feq_scan_tb;
 
-  localparam int CHAINS = 16;
   localparam real PERIOD = 10.0;
+  localparam int PORTS = 16;
+  localparam int MOST_ELEMENTS = 1024;
+  localparam int MOST_SHIFTS = 4096;
 
-  logic        scan_clk = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  // Inputs stay unknown unless the description's setup holds them
+  logic        clk_dsp = 1'bx;
+  logic        rst_dsp_n = 1'bx;
+  logic [39:0] conv_a_data = 'x;
+  logic [39:0] conv_b_data = 'x;
+  logic        pclk = 1'bx;
+  logic        presetn = 1'bx;
+  logic        apb_psel = 1'bx;
+  logic        apb_penable = 1'bx;
+  logic        apb_pwrite = 1'bx;
+  logic [11:0] apb_paddr = 'x;
+  logic [31:0] apb_pwdata = 'x;
+  logic        scan_clk = 1'bx;
+  logic        scan_mode = 1'bx;
+  logic        scan_en = 1'bx;
+  logic [15:0] scan_in = 'x;
+  logic        shift_clock = 1'b0;
+
   logic [47:0] chan_a_data;
   logic [47:0] chan_b_data;
   logic        chan_a_swap;
@@ -17,96 +34,196 @@ module feq_scan_tb;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
+  logic [15:0] scan_out;
 
-  // Shift mode: every register on scan_clk, every scan flop on its scan input
   feq dut (
-    .clk_dsp     (1'b0),
-    .rst_dsp_n   (1'b1),
-    .conv_a_data (40'd0),
-    .conv_b_data (40'd0),
+    .clk_dsp     (clk_dsp),
+    .rst_dsp_n   (rst_dsp_n),
+    .conv_a_data (conv_a_data),
+    .conv_b_data (conv_b_data),
     .chan_a_data (chan_a_data),
     .chan_b_data (chan_b_data),
     .chan_a_swap (chan_a_swap),
     .chan_b_swap (chan_b_swap),
-    .pclk        (1'b0),
-    .presetn     (1'b1),
-    .apb_psel    (1'b0),
-    .apb_penable (1'b0),
-    .apb_pwrite  (1'b0),
-    .apb_paddr   (12'd0),
-    .apb_pwdata  (32'd0),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_clk    (scan_clk),
-    .scan_mode   (1'b1),
-    .scan_en     (1'b1),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
 
-  always #(PERIOD / 2) scan_clk = ~scan_clk;
+  // Chains, setup and element pins, as generated from the description
+  feq_scan_description description ();
 
-  int length [CHAINS];
-  int latches [CHAINS];
-  bit invert [CHAINS];
-  int first_known [CHAINS];
-  int mismatches [CHAINS];
-  int checked [CHAINS];
+  always #(PERIOD / 2) shift_clock = ~shift_clock;
+
+  bit stream [PORTS][MOST_SHIFTS];
+  int delay [PORTS][MOST_ELEMENTS];
+  bit polarity [PORTS][MOST_ELEMENTS];
+  bit chain_polarity [PORTS];
+  int first_known [PORTS];
+  int output_wrong [PORTS];
+  int output_checked [PORTS];
+  int element_wrong [PORTS];
+  int element_checked [PORTS];
+  int chains;
   int longest;
-  int walk_start;
   int shifts;
 
-  // Bit that chain k takes in at shift s: 0011 repeated, then a walking one
-  // Each chain starts at its own phase and walks its one at its own shift, so swapped chains show.
-  function automatic logic stimulus(int chain, int shift);
-    if (shift < 0) begin
-      return 1'bx;
-    end
-    if (shift < walk_start) begin
-      return ((shift + chain) % 4) >= 2;
-    end
-    return shift == walk_start + 4 + chain;
-  endfunction
-
-  // Read each chain's flops, lockup latches and polarity
-  initial begin
-    string file;
-    int handle;
-    int count;
-    if (!$value$plusargs("chains=%s", file)) begin
-      $fatal(1, "SCAN no +chains=FILE given");
-    end
-    handle = $fopen(file, "r");
-    if (handle == 0) begin
-      $fatal(1, "SCAN cannot open %s", file);
+  // Derive each element's delay and polarity from the description
+  // An element's output holds the bit that entered its chain delay shifts ago, complemented where its polarity
+  // is 1. A lockup latch adds no shift, since it passes its flop's bit on in the low phase of scan_clk.
+  task automatic read_description();
+    bit used_input [PORTS];
+    bit used_output [PORTS];
+    chains = description.CHAINS;
+    if (chains > PORTS || description.ELEMENTS > MOST_ELEMENTS) begin
+      $fatal(1, "SCAN %0d chains of up to %0d elements are more than the testbench holds", chains,
+             description.ELEMENTS);
     end
     longest = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      count = $fscanf(handle, "%d %d %d\n", length[chain], latches[chain], invert[chain]);
-      if (count != 3) begin
-        $fatal(1, "SCAN %s holds no line for chain %0d", file, chain);
+    for (int chain = 0; chain < chains; chain++) begin
+      int flops;
+      bit inverted;
+      int input_port;
+      int output_port;
+      input_port = description.input_port[chain];
+      output_port = description.output_port[chain];
+      if (input_port >= PORTS || output_port >= PORTS || used_input[input_port] || used_output[output_port]) begin
+        $fatal(1, "SCAN chain %0d: ports scan_in[%0d] and scan_out[%0d] are out of range or taken twice",
+               chain, input_port, output_port);
       end
-      longest = length[chain] > longest ? length[chain] : longest;
+      used_input[input_port] = 1'b1;
+      used_output[output_port] = 1'b1;
+      flops = 0;
+      inverted = 1'b0;
+      for (int position = 0; position < description.elements[chain]; position++) begin
+        flops += description.is_flop[chain][position];
+        inverted ^= description.invert[chain][position];
+        delay[chain][position] = flops;
+        polarity[chain][position] = inverted;
+      end
+      chain_polarity[chain] = inverted ^ description.output_invert[chain];
+      longest = description.length[chain] > longest ? description.length[chain] : longest;
       first_known[chain] = -1;
     end
-    $fclose(handle);
-    walk_start = longest + 8;
-    shifts = walk_start + longest + CHAINS + 8;
-    $display("SCAN %0d chains, the longest %0d flops, %0d shifts", CHAINS, longest, shifts);
-  end
+    shifts = 2 * longest + 32;
+    if (shifts >= MOST_SHIFTS) begin
+      $fatal(1, "SCAN %0d shifts are more than the testbench holds", shifts);
+    end
+  endtask
 
-  // Drive after each falling edge and check what the last rising edge brought out
+  // Draw each chain's bits from a maximal-length sequence of period 1023, each chain at its own phase
+  // Two elements of one chain at different delays then differ within ten shifts, so a swap shows, and
+  // chains with exchanged ports see each other's phase.
+  task automatic draw_stream();
+    for (int chain = 0; chain < chains; chain++) begin
+      logic [9:0] state;
+      state = 10'(chain * 61 + 1);
+      for (int shift = 0; shift < MOST_SHIFTS; shift++) begin
+        stream[chain][shift] = state[0];
+        state = {state[0] ^ state[3], state[9:1]};
+      end
+    end
+  endtask
+
+  // Bit that has passed delay shifts of a chain after a given number of shifts
+  function automatic logic expected_bit(int chain, int shift, int passed, bit inverted);
+    if (shift - passed < 0) begin
+      return 1'bx;
+    end
+    return stream[chain][shift - passed] ^ inverted;
+  endfunction
+
+  // Compare scan_out with the input stream delayed by the chain's length
+  task automatic check_output(int chain, int shift);
+    logic expected;
+    logic seen;
+    seen = scan_out[description.output_port[chain]];
+    if (first_known[chain] < 0 && !$isunknown(seen)) begin
+      first_known[chain] = shift;
+      $display("SCAN chain %0d: first known bit after %0d shifts, %0d flops described", chain, shift,
+               description.length[chain]);
+    end
+    expected = expected_bit(chain, shift, description.length[chain], chain_polarity[chain]);
+    output_checked[chain]++;
+    if (seen !== expected) begin
+      output_wrong[chain]++;
+      if (output_wrong[chain] <= 3) begin
+        $display("SCAN chain %0d: after %0d shifts scan_out[%0d] is %b, %b expected", chain, shift,
+                 description.output_port[chain], seen, expected);
+      end
+    end
+  endtask
+
+  // Compare each element's output pin, and its data pin, with the bits that the description puts there
+  // A flop's data pin holds the bit of the next shift, a lockup latch's the bit that it passes now.
+  task automatic check_elements(int chain, int shift);
+    for (int position = 0; position < description.elements[chain]; position++) begin
+      logic expected;
+      logic seen;
+      int passed;
+      passed = delay[chain][position];
+      expected = expected_bit(chain, shift, passed, polarity[chain][position]);
+      seen = description.output_value(chain, position);
+      if (!$isunknown(expected)) begin
+        element_checked[chain]++;
+        if (seen !== expected) begin
+          report_element(chain, position, shift, "output", seen, expected);
+        end
+      end
+      if (description.is_flop[chain][position]) begin
+        passed--;
+      end
+      expected = expected_bit(chain, shift, passed,
+                              polarity[chain][position] ^ description.output_pin_inverts[chain][position]);
+      seen = description.data_value(chain, position);
+      if (!$isunknown(expected)) begin
+        element_checked[chain]++;
+        if (seen !== expected) begin
+          report_element(chain, position, shift, "data", seen, expected);
+        end
+      end
+    end
+  endtask
+
+  task automatic report_element(int chain, int position, int shift, string pin, logic seen, logic expected);
+    element_wrong[chain]++;
+    if (element_wrong[chain] <= 3) begin
+      $display("SCAN chain %0d: after %0d shifts the %s pin of %0d %s is %b, %b expected", chain, shift, pin,
+               position, description.name[chain][position], seen, expected);
+    end
+  endtask
+
+  // Drive in the low phase of scan_clk, then check what the last rising edge brought
   initial begin
     #(PERIOD / 100);
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      scan_in[chain] = stimulus(chain, 0);
+    read_description();
+    draw_stream();
+    $display("SCAN %0d chains, the longest %0d flops, %0d shifts", chains, longest, shifts);
+    for (int chain = 0; chain < chains; chain++) begin
+      scan_in[description.input_port[chain]] = stream[chain][0];
     end
     for (int shift = 1; shift <= shifts; shift++) begin
       @(negedge scan_clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        check(chain, shift);
-        scan_in[chain] = stimulus(chain, shift);
+      #(PERIOD / 4);
+      for (int chain = 0; chain < chains; chain++) begin
+        scan_in[description.input_port[chain]] = stream[chain][shift];
+      end
+      #(PERIOD / 10);
+      for (int chain = 0; chain < chains; chain++) begin
+        check_output(chain, shift);
+        check_elements(chain, shift);
       end
       if (shift % 200 == 0) begin
         $display("SCAN shift %0d of %0d", shift, shifts);
@@ -116,43 +233,22 @@ module feq_scan_tb;
     $finish;
   end
 
-  // Unknown until exactly the chain's length, then the stimulus delayed by that length
-  task automatic check(int chain, int shift);
-    logic expected;
-    logic seen;
-    seen = scan_out[chain];
-    if (first_known[chain] < 0 && !$isunknown(seen)) begin
-      first_known[chain] = shift;
-      $display("SCAN chain %0d: first known bit after %0d shifts, %0d flops", chain, shift, length[chain]);
-    end
-    expected = stimulus(chain, shift - length[chain]);
-    if (!$isunknown(expected)) begin
-      expected = expected ^ invert[chain];
-    end
-    checked[chain]++;
-    if (seen !== expected) begin
-      mismatches[chain]++;
-      if (mismatches[chain] <= 3) begin
-        $display("SCAN chain %0d: after %0d shifts scan_out is %b, %b expected", chain, shift, seen, expected);
-      end
-    end
-  endtask
-
   task automatic report();
     int failed;
+    bit passed;
     failed = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (mismatches[chain] > 0 || first_known[chain] != length[chain]) begin
-        failed++;
-      end
-      $display("SCAN chain %0d: %0d flops, %0d lockup latches, first bit after %0d shifts, %0d of %0d shifts wrong, %s",
-               chain, length[chain], latches[chain], first_known[chain], mismatches[chain], checked[chain],
-               mismatches[chain] == 0 && first_known[chain] == length[chain] ? "PASS" : "FAIL");
+    for (int chain = 0; chain < chains; chain++) begin
+      passed = output_wrong[chain] == 0 && element_wrong[chain] == 0 && first_known[chain] == description.length[chain];
+      failed += !passed;
+      $display("SCAN chain %0d (scan_in[%0d] to scan_out[%0d]): %0d flops, %0d lockup latches, first bit after %0d shifts, %0d of %0d scan_out bits and %0d of %0d element pins wrong, %s",
+               chain, description.input_port[chain], description.output_port[chain], description.length[chain],
+               description.lockups[chain], first_known[chain], output_wrong[chain], output_checked[chain],
+               element_wrong[chain], element_checked[chain], passed ? "PASS" : "FAIL");
     end
     if (failed > 0) begin
-      $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+      $error("SCAN FAIL: %0d of %0d chains", failed, chains);
     end else begin
-      $display("SCAN PASS: %0d chains", CHAINS);
+      $display("SCAN PASS: %0d chains", chains);
     end
   endtask
 
