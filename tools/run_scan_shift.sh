@@ -4,19 +4,24 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-build/feq/flow/results/3_place.v}
-order=${2:-$(dirname "$netlist")/scan_chains.tsv}
+must_fail=""
+if [ "${1:-}" = "--must-fail" ]; then
+  must_fail=$2
+  shift 2
+fi
+netlist=${1:?netlist}
+description=${2:?scan chain description}
 build=${SCAN_BUILD:-build/scan/shift}
 threads=${SCAN_THREADS:-4}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
-for input in "$netlist" "$order"; do
+for input in "$netlist" "$description"; do
   if [ ! -f "$input" ]; then
     echo "scan shift: $input not found" >&2
     exit 1
   fi
 done
-echo "scan shift: $netlist with the chains of $order"
+echo "scan shift: $netlist with the chains of $description"
 
 # Copy the kit's RVT cell models under the LVT and SLVT names too
 # Flops and latches get 10 ps from clock to output, since with zero delay a register behind a deeper branch of
@@ -51,49 +56,34 @@ with open(target, "w") as handle:
 print(f"scan shift: {len(modules)} cell models in three Vt flavours, {len(primitives)} primitives")
 EOF
 
-# Count each chain's flops and lockup latches from the chain order
-# Every scan flop passes its scan input out inverted on QN and a latch does not, so a chain with an odd
-# number of flops inverts.
-python3 - "$order" "$build/chains.txt" <<'EOF'
-import csv
-import sys
-
-source, target = sys.argv[1:3]
-flops = [0] * 16
-latches = [0] * 16
-with open(source) as handle:
-    for row in csv.DictReader(handle, delimiter="\t"):
-        chain = int(row["chain"])
-        if row["kind"] == "flop":
-            flops[chain] += 1
-        else:
-            latches[chain] += 1
-if min(flops) == 0:
-    sys.exit(f"scan shift: {source} leaves a chain empty")
-with open(target, "w") as handle:
-    for count, latch_count in zip(flops, latches):
-        handle.write(f"{count} {latch_count} {count % 2}\n")
-print(f"scan shift: {sum(flops)} flops and {sum(latches)} lockup latches in 16 chains")
-EOF
-
-# List the sources
+# List the sources of a run
 list_sources() {
   {
     echo "-nospecify"
     echo "$build/cells.v"
     python3 -c 'import json; print("\n".join("rtl/macros/%s.sv" % name for name in json.load(open("design.json"))["macros"]))'
     echo "$1"
+    echo "$2"
     echo "tests/scan/feq_scan_tb.sv"
-  } > "$2"
+  } > "$3"
 }
 
-# Shift through the netlist, and report the run by the testbench's lines
+# Shift through a netlist as a description says, and report the run by the testbench's lines
+# A description that does not read ends the run as unread, which is neither a pass nor a failed shift.
 run() {
-  local name=$1 files=$2 chains=$3
+  local name=$1 run_netlist=$2 run_description=$3
   local log="$build/$name.log"
   local start
   start=$(date +%s)
-  if poppy sim -f "$files" --top feq_scan_tb --seed 1 --threads "$threads" "+chains=$chains" > "$log" 2>&1; then
+  if ! python3 tests/scan/scan_description.py "$run_description" "$build/$name.sv" > "$log" 2>&1; then
+    cat "$log"
+    status=unread
+    echo "scan shift: $name run ended in $(( $(date +%s) - start )) s, $status"
+    return
+  fi
+  cat "$log"
+  list_sources "$run_netlist" "$build/$name.sv" "$build/$name.f"
+  if poppy sim -f "$build/$name.f" --top feq_scan_tb --seed 1 --threads "$threads" >> "$log" 2>&1; then
     status=pass
   else
     status=fail
@@ -105,31 +95,40 @@ run() {
   echo "scan shift: $name run ended in $(( $(date +%s) - start )) s, $status"
 }
 
+# Run a bad description, which must fail on its broken chain and on no other
+if [ -n "$must_fail" ]; then
+  name=$(basename "$description" .txt)
+  echo "scan shift: $name, which must fail on chain $must_fail alone"
+  run "$name" "$netlist" "$description"
+  failing=$(grep -E "^SCAN chain [0-9]+ \(.*, FAIL$" "$build/$name.log" | awk '{ printf "%s ", $3 }')
+  if [ "$status" != fail ] || [ "$failing" != "$must_fail " ]; then
+    echo "scan shift: $name ended as $status with failing chains '$failing', not on chain $must_fail alone"
+    exit 1
+  fi
+  echo "scan shift: $name failed on chain $must_fail alone, as it must"
+  exit 0
+fi
+
 passed=0
 failed=0
 
 # Run the stitched netlist, which must pass
 echo "scan shift: stitched netlist"
-list_sources "$netlist" "$build/files.f"
-run stitched "$build/files.f" "$build/chains.txt"
+run stitched "$netlist" "$description"
 if [ "$status" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 
-# Expect one flop too many in chain 0, which must fail
-echo "scan shift: chain 0 expected one flop longer, which must fail"
-awk 'NR == 1 {print $1 + 1, $2, ($1 + 1) % 2; next} {print}' "$build/chains.txt" > "$build/chains_long.txt"
-run wrong_length "$build/files.f" "$build/chains_long.txt"
-if [ "$status" = fail ]; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "scan shift: a wrong length passed"; fi
-
-# Bypass one flop of the longest chain in a copy of the netlist, which must fail
+# Bypass one flop of a chain in a copy of the netlist, which must fail
 echo "scan shift: one flop of a chain bypassed in the netlist, which must fail"
-python3 - "$netlist" "$order" "$build/broken.v" <<'EOF'
-import csv
+python3 - "$netlist" "$description" "$build/broken.v" <<'EOF'
 import re
 import sys
 
-source, order, target = sys.argv[1:4]
-rows = list(csv.DictReader(open(order), delimiter="\t"))
+sys.path.insert(0, "tests/scan")
+from scan_description import read
+
+source, description, target = sys.argv[1:4]
 text = open(source).read()
+chains = read(description)[1]
 
 
 def pins(name):
@@ -142,19 +141,19 @@ def pins(name):
 
 
 # Take the middle flop of chain 5 and feed its scan input from the flop two ahead
-chain = [row for row in rows if row["chain"] == "5"]
+chain = chains[5]["elements"]
 middle = len(chain) // 2
 victim, source_flop = chain[middle], chain[middle - 2]
-if victim["kind"] != "flop" or source_flop["kind"] != "flop" or chain[middle - 1]["kind"] != "flop":
+if any(element["kind"] != "flop" for element in chain[middle - 2:middle + 1]):
     sys.exit("scan shift: chain 5 has a latch where a flop was to be bypassed")
-qn = re.search(r"\.QN\(([^)]*)\)", pins(source_flop["element"]).group(1)).group(1)
-match = pins(victim["element"])
-body = re.sub(r"\.SI\([^)]*\)", f".SI({qn})", match.group(1), count=1)
+output = re.search(r"\." + source_flop["output_pin"] + r"\(([^)]*)\)", pins(source_flop["name"]).group(1)).group(1)
+match = pins(victim["name"])
+pin = victim["data_pin"]
+body = re.sub(r"\." + pin + r"\([^)]*\)", f".{pin}({output})", match.group(1), count=1)
 open(target, "w").write(text[:match.start(1)] + body + text[match.end(1):])
-print(f"scan shift: {victim['element']} now takes {qn} from {source_flop['element']}")
+print(f"scan shift: {victim['name']} now takes {output} from {source_flop['name']}")
 EOF
-list_sources "$build/broken.v" "$build/files_broken.f"
-run broken "$build/files_broken.f" "$build/chains.txt"
+run broken "$build/broken.v" "$description"
 if [ "$status" = fail ]; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "scan shift: a broken chain passed"; fi
 
 echo "$passed passed, $failed failed"
