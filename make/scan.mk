@@ -3,18 +3,53 @@
 PLACE_SCRIPTS += flow/scan_stitch.tcl
 SCAN_BUILD := $(BUILD)/scan
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
+SCAN_DESCRIPTION ?= $(SCAN_BUILD)/place/feq_scan_chains.txt
+SCAN_ROUTED ?= $(RESULTS)
+HANDOFF ?= $(BUILD)/handoff
 
-.PHONY: scan-shift scan-shift-final check-chains-bad
+.PHONY: scan-shift scan-shift-final scan-description check-chains-bad check-scan-description-bad
 
-# Shift a pattern through every chain of the placed netlist, or of a later one
-scan-shift: $(RESULTS)/3_place.def
+# Describe the chains of database $(1) in $(2), with the log beside it
+define describe_chains
+	@mkdir -p $(dir $(2))
+	@rm -f $(2)
+	@FEQ_ODB=$(1) FEQ_CHAINS=$(2) $(call run_layout,flow/write_scan_chains.tcl) > $(2:.txt=.log) 2>&1 || \
+	  { tail -5 $(2:.txt=.log); exit 1; }
+	@sed -n '/^chain /,/^Scan chains/p' $(2:.txt=.log)
+endef
+
+# Chains of the placed database, which the placed netlist is written from
+$(SCAN_BUILD)/place/feq_scan_chains.txt: $(RESULTS)/3_place.def flow/write_scan_chains.tcl
+	$(call describe_chains,$(RESULTS)/3_6_place_repair_timing.odb,$@)
+
+# Chains of the routed database, a hand-off view
+$(HANDOFF)/feq_scan_chains.txt: $(SCAN_ROUTED)/6_final.odb flow/write_scan_chains.tcl
+	$(call describe_chains,$(SCAN_ROUTED)/6_final.odb,$@)
+
+scan-description: $(HANDOFF)/feq_scan_chains.txt
+
+# Shift a pattern through every chain of the placed netlist, or of a later one, as the description says
+scan-shift: $(RESULTS)/3_place.def $(SCAN_DESCRIPTION)
 	SCAN_BUILD=$(SCAN_BUILD)/shift SCAN_THREADS=$(THREADS) \
-	  tools/run_scan_shift.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.tsv
+	  tools/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_DESCRIPTION)
 
-# The same on the routed netlist, with its hold buffers in the chains
-scan-shift-final: $(RESULTS)/6_final.gds
+# The same on the routed netlist, with its hold buffers in the chains, and the hand-off description
+scan-shift-final: $(SCAN_ROUTED)/6_final.gds $(HANDOFF)/feq_scan_chains.txt
 	SCAN_BUILD=$(SCAN_BUILD)/final SCAN_THREADS=$(THREADS) \
-	  tools/run_scan_shift.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.tsv
+	  tools/run_scan_shift.sh $(SCAN_ROUTED)/6_final.v $(HANDOFF)/feq_scan_chains.txt
+
+# Descriptions of the placed netlist with one chain a flop short, one inversion flipped and two flops
+# exchanged, each of which the shift must fail on that chain alone
+check-scan-description-bad: $(RESULTS)/3_place.def $(SCAN_DESCRIPTION)
+	@python3 tests/cases/bad_scan_descriptions.py $(SCAN_DESCRIPTION) $(SCAN_BUILD)/bad
+	@while read -r description chain; do \
+	  log=$${description%.txt}.run.log; \
+	  SCAN_BUILD=$(SCAN_BUILD)/bad SCAN_THREADS=$(THREADS) \
+	    tools/run_scan_shift.sh --must-fail $$chain $(SCAN_NETLIST) $$description > $$log 2>&1 || \
+	    { cat $$log; exit 1; }; \
+	  grep -E "^scan|, FAIL$$" $$log; \
+	done < $(SCAN_BUILD)/bad/cases.txt
+	@echo "The shift failed every bad description on its broken chain alone, as it must"
 
 # The chain items of the floorplan check on chains that break each rule, which they must fail
 check-chains-bad:
@@ -32,4 +67,6 @@ check-chains-bad:
 	done
 	@echo "check_floorplan failed every chain item on the bad chains, as it must"
 
-ci: scan-shift check-chains-bad
+SIGNOFF_CHECKS += check-scan-description-bad
+
+ci: scan-shift check-chains-bad check-scan-description-bad
