@@ -43,8 +43,17 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# Macro derates
+# The macros have typical views only and take the kit's spread from TT with the OCV on top, as in the
+# sign-off constraints. The flow times both corners in one session, so the macros take the slow corner's late
+# factors and the fast corner's early delay. Their hold times keep the fast corner's factor, where hold binds,
+# and the report on the routed database checks each corner alone.
+set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early 0.66 -cell_delay $macro_cells
+set_timing_derate -late 1.63 -cell_delay $macro_cells
+set_timing_derate -early 1.10 -cell_check $macro_cells
+set_timing_derate -late 1.63 -cell_check $macro_cells
 
 source /opt/signoff/sdc.tcl
 set dsp_mean [at_mean_arrival clk_dsp]

@@ -20,8 +20,26 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# Macro derates
+# The macros have typical views only, so each corner derates them by the kit's own spread from TT with the
+# 5% OCV on top, and never by less than 10% (scripts/corner_spread.py gives the figures). Their setup and hold
+# times take the late factor, because the flops' own check times give no usable ratio, and are never scaled
+# below typical at the fast corner.
+if {![info exists ::env(SIGNOFF_ROLE)]} {
+  error "SIGNOFF_ROLE must name the corner (slow, typical or fast) before these constraints are read"
+}
+switch $::env(SIGNOFF_ROLE) {
+  slow { lassign {0.90 1.63 1.63} macro_early macro_late macro_check }
+  typical { lassign {0.90 1.10 1.10} macro_early macro_late macro_check }
+  fast { lassign {0.66 1.10 1.10} macro_early macro_late macro_check }
+  default { error "SIGNOFF_ROLE is $::env(SIGNOFF_ROLE), not slow, typical or fast" }
+}
+set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -early $macro_early -cell_delay $macro_cells
+set_timing_derate -late $macro_late -cell_delay $macro_cells
+set_timing_derate -early $macro_check -cell_check $macro_cells
+set_timing_derate -late $macro_check -cell_check $macro_cells
 
 source /opt/signoff/sdc.tcl
 set scan_mean [at_mean_arrival scan_clk]

@@ -106,7 +106,8 @@ dict for {net_name count} $net_sinks {
 set ::clock_tree_built [expr {$sinks > 0 && $unbuffered == 0}]
 puts "Clock sinks $sinks, $unbuffered of them on nets without a tree buffer"
 
-# Read the mode's constraints
+# Read the mode's constraints, which derate the macros by corner
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 read_sdc [file join [pwd] constraints feq_$mode.sdc]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
