@@ -84,11 +84,18 @@ proc report_stage {stage} {
   set cells 0
   set hold_cells 0
   set hold_area 0.0
+  set decaps 0
+  set decap_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[regexp {^DECAPx(\d+)_} [$master getName] -> size]} {
+      incr decaps
+      set decap_area [expr {$decap_area + $area}]
       continue
     }
     if {[string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} {
@@ -107,5 +114,6 @@ proc report_stage {stage} {
     $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
   stage_note [format "Delay cells %d, %.2f um2 (%.2f%% of cell area)" $hold_cells $hold_area \
     [expr {100 * $hold_area / $cell_area}]]
+  stage_note [format "Decap cells %d, %.1f um2, apart from the cells above" $decaps $decap_area]
   close $::stage_report
 }
