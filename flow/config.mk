@@ -54,7 +54,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FEQ_FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FEQ_FLOW_DIR)/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/report_place.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
@@ -72,8 +72,9 @@ export FEQ_TREE_SKEW = 40
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-# Global routing repairs in its own hook, so that the delay cells serve hold alone; fill takes no decap cells,
-# which can break spacing to wires placed before them.
+# Global routing repairs in its own hook, so that the delay cells serve hold alone. Decap cells are placed ahead
+# of detailed routing, since in the fill they broke spacing to wires routed before them.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FEQ_FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FEQ_FLOW_DIR)/decap.tcl
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

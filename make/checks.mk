@@ -5,7 +5,7 @@ CHECKS_BAD := $(CHECKS_BUILD)/bad
 CHECK_NAMES := check-hold-buffers check-clocks check-slvt check-utilization check-latency
 
 # The latest database of the flow
-CHECK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/5_1_grt.def \
+CHECK_DEF ?= $(firstword $(wildcard $(ROUTED)/6_final.def $(RESULTS)/6_final.def $(RESULTS)/5_route.def $(RESULTS)/5_1_grt.def \
   $(RESULTS)/4_cts.def) $(RESULTS)/3_place.def)
 
 .PHONY: checks checks-bad $(CHECK_NAMES)

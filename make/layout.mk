@@ -3,7 +3,7 @@
 CTS_SCRIPTS := flow/config.mk flow/clock_head.tcl flow/clock_tree.tcl flow/clock_measure.tcl flow/repair.tcl \
   flow/report_stage.tcl constraints/feq_flow.sdc
 GRT_SCRIPTS := flow/config.mk flow/global_route.tcl flow/repair.tcl flow/report_stage.tcl flow/clock_measure.tcl
-ROUTE_SCRIPTS := flow/config.mk
+ROUTE_SCRIPTS := flow/config.mk flow/decap.tcl
 FINAL_SCRIPTS := flow/config.mk
 SIGNOFF_FULL := $(BUILD)/signoff
 
@@ -57,18 +57,63 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(call run_flow,$(FLOW),do-finish do-gds)
 
+# Timing of both modes at every corner on the extracted routed database
+ROUTED_TIMING = python3 scripts/report_routed.py --platform $(PLATFORM_DIR) --command "$(call run_layout_command)" \
+  --jobs $(THREADS)
+
+$(REPORTS)/routed/routed_timing.txt: $(RESULTS)/6_final.gds scripts/report_routed.py flow/report_routed.tcl \
+  constraints/feq_func.sdc constraints/feq_shift.sdc
+	$(ROUTED_TIMING) --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --out $(REPORTS)/routed \
+	  --title "Routed timing before the ECO" > $(REPORTS)/routed.log 2>&1 || { tail -20 $(REPORTS)/routed.log; exit 1; }
+	@sed -n '/^Worst of all/,$$p' $@
+
+# ECO on the routed database
+# Hold and setup are repaired on the extracted parasitics, with the delay cells alone for hold, and only the
+# changed nets are routed again. A database that meets timing is passed on unchanged.
+ECO := $(BUILD)/eco
+ECO_RESULTS := $(ECO)/results
+ROUTED := $(ECO_RESULTS)
+eco_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+  $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+.PHONY: eco
+
+$(STAMPS)/eco: $(REPORTS)/routed/routed_timing.txt FORCE
+	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl constraints/feq_flow.sdc)
+
+eco: $(ROUTED)/6_final.gds
+
+$(ROUTED)/6_final.gds: $(STAMPS)/eco
+	@rm -rf $(ECO) && mkdir -p $(ECO_RESULTS) $(ECO)/reports
+	FEQ_ODB=$(RESULTS)/6_final.odb FEQ_SPEF=$(RESULTS)/6_final.spef FEQ_FLOW_SDC=constraints/feq_flow.sdc \
+	  FEQ_SLOW_LIBS="$(call eco_libs,SS)" FEQ_FAST_LIBS="$(call eco_libs,FF)" FEQ_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  FEQ_ECO_REPORT=$(ECO)/reports/eco.txt FEQ_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb FEQ_ECO_DRC=$(ECO)/reports/eco_drc.rpt \
+	  $(call run_layout,flow/eco.tcl) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	@cat $(ECO)/reports/eco.txt
+	@if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	  $(call run_flow,$(ECO),do-6_report do-gds); \
+	else \
+	  for kind in odb def v spef sdc gds; do cp $(RESULTS)/6_final.$$kind $(ECO_RESULTS)/; done; \
+	fi
+	$(ROUTED_TIMING) --odb $(ROUTED)/6_final.odb --spef $(ROUTED)/6_final.spef --out $(ECO)/reports/routed \
+	  --title "Routed timing after the ECO" > $(ECO)/reports/routed.log 2>&1 || { tail -20 $(ECO)/reports/routed.log; exit 1; }
+	@sed -n '/^Worst of all/,$$p' $(ECO)/reports/routed/routed_timing.txt
+
 # Picture of the routed layout
 route-picture: $(BUILD)/route.png
 
-$(BUILD)/route.png: $(RESULTS)/6_final.gds
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(RESULTS)/6_final.def FEQ_PICTURE=$@ \
+$(BUILD)/route.png: $(ROUTED)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(ROUTED)/6_final.def FEQ_PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl
 
-# Everything from the RTL to GDS, then the sign-off command at the release bars and the project's own checks
+# Everything from the RTL to GDS and the ECO, then the sign-off command at the release bars and the project's own checks
 # Other make includes add their check targets to SIGNOFF_CHECKS; they run whatever the verdict.
 SIGNOFF_CHECKS +=
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(ROUTED)/6_final.gds
 	@status=0; signoff run signoff/feq.toml --release -D build=$(BUILD) --out $(SIGNOFF_FULL) -j $(THREADS) || status=$$?; \
 	  for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || status=1; done; \
 	  exit $$status

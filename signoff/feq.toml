@@ -7,8 +7,8 @@ build = "build/feq"
 
 [files]
 synth = "$build/synth/feq.v"
-def = "$build/flow/results/6_final.def"
-gds = "$build/flow/results/6_final.gds"
+def = "$build/eco/results/6_final.def"
+gds = "$build/eco/results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

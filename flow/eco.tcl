@@ -1,0 +1,137 @@
+# ECO on the routed database
+
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_report [open $::env(FEQ_ECO_REPORT) w]
+
+proc eco_note {text} {
+  puts $::eco_report $text
+  puts $text
+}
+
+# Read both corners and the extracted parasitics
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(FEQ_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(FEQ_ODB)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FEQ_SPEF)
+}
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Time against the built trees with the flow's constraints, which hold both modes
+set ::clock_tree_built 1
+read_sdc $::env(FEQ_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+proc worst {side} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no $side path to time"
+  }
+  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
+proc note_slack {stage} {
+  foreach {side check} {max setup min hold} {
+    lassign [worst $side] slack endpoint
+    eco_note [format "%-7s %-6s %8.1f ps at %s" $stage $check $slack $endpoint]
+  }
+}
+
+eco_note "ECO on $::env(FEQ_ODB), extracted parasitics, both corners"
+note_slack before
+set setup_before [lindex [worst max] 0]
+set hold_before [lindex [worst min] 0]
+
+# Leave a database that meets timing as it is
+if {$setup_before >= 0 && $hold_before >= 0} {
+  eco_note "Nothing fails: the ECO changes nothing"
+  close $eco_report
+  exit 0
+}
+
+# Record every instance, so that only new and changed cells move and get new wires
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Take out the fill cells, keeping the decap
+set fill_masters {}
+set fillers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} {
+    dict set fill_masters $master 1
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+eco_note "Fill cells removed: $fillers"
+
+global_route -start_incremental
+
+# Repair setup, then hold with the delay cells alone
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 0 -verbose
+}
+if {[lindex [worst min] 0] < 0} {
+  set_dont_use [get_lib_cells {*/BUF* */INV* */CKINV*}]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 0 -verbose
+  set_dont_use $hold_cells
+}
+
+# Legalize the new and resized cells around the others, which stay put
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] in {PLACED}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 3]
+  }
+}
+check_placement
+eco_note "New or resized cells: [llength $changed]"
+
+# Route again every net of a new or resized cell
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+eco_note "Nets routed again: [dict size $nets]"
+global_route -end_incremental
+detailed_route -output_drc $::env(FEQ_ECO_DRC) -verbose 1
+
+# Fill again and join the supplies
+filler_placement [dict keys $fill_masters]
+global_connect
+write_db $::env(FEQ_ECO_ODB)
+
+# Time the result on new parasitics
+extract_parasitics -ext_model_file $::env(FEQ_RCX_RULES)
+note_slack after
+close $eco_report
