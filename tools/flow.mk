@@ -27,6 +27,9 @@ run_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A layout script $(1) on the router
 run_layout = $(LAYPNR) -no_splash -exit $(1)
 
+# The router's command, for scripts that start sessions of their own
+run_layout_command = $(LAYPNR)
+
 # Equivalence reference of the RTL, written to $(1)/ref.v without the scan outputs
 equivalence_reference = $(GATESYN) ref --top feq -G TAPS=$(TAPS) --threads $(THREADS) \
   $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
