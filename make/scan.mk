@@ -7,7 +7,7 @@ SCAN_DESCRIPTION ?= $(SCAN_BUILD)/place/feq_scan_chains.txt
 SCAN_ROUTED ?= $(RESULTS)
 HANDOFF ?= $(BUILD)/handoff
 
-.PHONY: scan-shift scan-shift-final scan-description check-chains-bad check-scan-description-bad
+.PHONY: scan-shift scan-shift-final scan-description check-chains-bad check-scan-description-bad check-scan-trace-bad
 
 # Describe the chains of database $(1) in $(2), with the log beside it
 define describe_chains
@@ -51,6 +51,24 @@ check-scan-description-bad: $(RESULTS)/3_place.def $(SCAN_DESCRIPTION)
 	done < $(SCAN_BUILD)/bad/cases.txt
 	@echo "The shift failed every bad description on its broken chain alone, as it must"
 
+# The chain trace on copies of the placed database with one scan input, then one scan enable, fed from logic,
+# each of which it must refuse
+check-scan-trace-bad: $(RESULTS)/3_place.def
+	@mkdir -p $(SCAN_BUILD)/trace_bad
+	@for fault in logic enable; do \
+	  log=$(SCAN_BUILD)/trace_bad/$$fault.log; \
+	  FEQ_ODB=$(RESULTS)/3_6_place_repair_timing.odb FEQ_FAULT=$$fault FEQ_BAD_ODB=$(SCAN_BUILD)/trace_bad/$$fault.odb \
+	    $(call run_layout,tests/cases/bad_scan_database.tcl) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  if FEQ_ODB=$(SCAN_BUILD)/trace_bad/$$fault.odb FEQ_CHAINS=$(SCAN_BUILD)/trace_bad/$$fault.txt \
+	    $(call run_layout,flow/write_scan_chains.tcl) >> $$log 2>&1; then \
+	    echo "the chain trace passed a database with a scan $$fault fault"; exit 1; fi; \
+	  case $$fault in logic) expected="scan chains: scan_out.* passes through";; \
+	    enable) expected="scan chains: scan enable of .* passes through";; esac; \
+	  grep "^Bad scan database" $$log; \
+	  grep -E "$$expected" $$log || { tail -5 $$log; echo "the chain trace failed, but not on the $$fault fault"; exit 1; }; \
+	done
+	@echo "The chain trace refused every broken database, as it must"
+
 # The chain items of the floorplan check on chains that break each rule, which they must fail
 check-chains-bad:
 	@mkdir -p $(SCAN_BUILD)
@@ -67,6 +85,6 @@ check-chains-bad:
 	done
 	@echo "check_floorplan failed every chain item on the bad chains, as it must"
 
-SIGNOFF_CHECKS += check-scan-description-bad
+SIGNOFF_CHECKS += check-scan-description-bad check-scan-trace-bad
 
-ci: scan-shift check-chains-bad check-scan-description-bad
+ci: scan-shift check-chains-bad check-scan-description-bad check-scan-trace-bad
