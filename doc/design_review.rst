@@ -36,9 +36,10 @@ DR-08 Gains wind up on errors seven taps        Medium   Gains clamped to 0.5 ..
       cannot form
 DR-09 Hold-buffer budget left out scan hops and High     HB1xp67 to HB4xp67 for hold repair only,       ``make check-hold-buffers`` on the routed
       output hold and used barred cells                  macros clocked ahead of their registers        database, per domain and at TT (signoff-03)
-DR-10 M6 supply pins unreachable from the top   High     Minimum-width M7 supply straps every           ``signoff`` ir with the feed points;
-                                                         5.376 um, sign-off fed at the assumed          floorplan check of the reserved tracks
-                                                         crossings
+DR-10 M6 supply pins unreachable from the top   High     Minimum-width M7 supply straps every           ``signoff`` ir, fed along the whole M7
+                                                         5.376 um, sign-off fed at the assumed          pins (signoff-05); floorplan check of
+                                                         crossings. The feed points are not yet in      the reserved tracks. The run fed at the
+                                                         the sign-off configuration.                    crossings has not been made.
 DR-11 Pin channels missing from the area budget Medium   Channels sized from their hold buffers,        placement density map and utilization
                                                          snapshot macros outside the filter quarters    check at the first placed run
 ===== ========================================= ======== ============================================== ==========================================
