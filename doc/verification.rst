@@ -35,8 +35,9 @@ Expected data
 All expected data is generated, never edited by hand:
 
 - ``model/gen_cases.py`` writes the filter and loop cases described in
-  ``tests/cases/README.rst``. ``test_model.py`` regenerates them and fails if
-  a committed file differs.
+  ``tests/cases/README.rst``. They are committed for seven taps and check the
+  model itself, so the testbench does not read them. ``test_model.py``
+  regenerates them and fails if a committed file differs.
 - ``model/gen_bench_cases.py`` writes the files that the testbench reads,
   ``tests/cases/tb_NAME_tN.hex`` for N = 5, 7, 9 and 11. Each loop case holds
   the periodic stimulus of both inputs, the settings, and for every step the
