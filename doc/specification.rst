@@ -478,7 +478,7 @@ Macros
 
 Data flows west to east. Filter A takes the north-west quarter and filter B
 the south-west quarter of the core, each beside its converter pins, and the
-estimation logic takes the east half. The macros stand on the north and south
+estimation logic lies east of them, among the macros. The macros stand on the north and south
 edges in the order in which the data reaches them, flush with the core edge,
 as ``flow/macros.tcl`` places them by query:
 
@@ -526,18 +526,17 @@ the clock and reset in the middle of the west edge next to the clock head,
 the channelizer outputs in the middle band of the east edge, and the test and
 APB pins on the south edge under their logic.
 
-=================================== ====== ================== ================== =====
-Pins                                Edge   Span (um)          Placed (um)        Layer
-=================================== ====== ================== ================== =====
-``conv_a_data`` (40)                west   y 56.92 to 101.84  y 71.44 to 101.77  M4
-``conv_b_data`` (40)                west   y 4.00 to 48.92    y 4.04 to 26.89    M4
-``clk_dsp``, ``rst_dsp_n``          west   y 49.92 to 55.92   y 55.88, 49.93     M4
-``chan_a_data``, ``chan_a_swap``    east   y 53.92 to 84.67   y 53.96 to 84.59   M4
-``chan_b_data``, ``chan_b_swap``    east   y 21.17 to 51.92   y 21.23 to 31.60   M4
-``scan_*`` (35)                     south  x 6.65 to 39.92    x 6.73 to 39.85    M5
-``pclk``, ``presetn``, ``apb_*``    south  x 43.24 to 79.83   x 43.31 to 79.79   M5
-(83)
-=================================== ====== ================== ================== =====
+======================================= ====== ================== ================== =====
+Pins                                    Edge   Span (um)          Placed (um)        Layer
+======================================= ====== ================== ================== =====
+``conv_a_data`` (40)                    west   y 56.92 to 101.84  y 71.44 to 101.77  M4
+``conv_b_data`` (40)                    west   y 4.00 to 48.92    y 4.04 to 26.89    M4
+``clk_dsp``, ``rst_dsp_n``              west   y 49.92 to 55.92   y 55.88, 49.93     M4
+``chan_a_data``, ``chan_a_swap`` (49)   east   y 53.92 to 84.67   y 53.96 to 84.59   M4
+``chan_b_data``, ``chan_b_swap`` (49)   east   y 21.17 to 51.92   y 21.23 to 31.60   M4
+``scan_*`` (35)                         south  x 6.65 to 39.92    x 6.73 to 39.85    M5
+``apb_*``, ``pclk``, ``presetn`` (83)   south  x 43.24 to 79.83   x 43.31 to 79.79   M5
+======================================= ====== ================== ================== =====
 
 The placed positions are those of the routed layout of signoff-05.
 
@@ -712,10 +711,12 @@ hold time of 50 ps in the kit's views, and the early clock removes most of
 the hold buffering that the registers' data would otherwise need at the macro
 pins. The lead costs the paths into the macros the same 40 ps of setup, which
 they can spare. In signoff-05 the paths into the macros kept at least
-175.8 ps of setup slack at SS and 16.0 ps of hold slack at FF. A macro pin wired straight onto a trunk slowed every register
-below it by up to 40 ps (cts-01), so each macro pin gets a buffer of its own,
-tapped on an early tree net near the pin, with its own small tree to the pin
-and delay buffers in front until it comes 40 ps ahead of its tree's mean.
+175.8 ps of setup slack at SS and 16.0 ps of hold slack at FF.
+
+A macro pin wired straight onto a trunk slowed every register below it by up
+to 40 ps (cts-01), so each macro pin gets a buffer of its own, tapped on an
+early tree net near the pin, with its own small tree to the pin and delay
+buffers in front until it comes 40 ps ahead of its tree's mean.
 
 In the routed layout of signoff-05 the macro clock pins come 28 to 48 ps
 ahead of the registers they serve at SS (nominal arrival):
