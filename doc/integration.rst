@@ -56,13 +56,13 @@ time the data must be stable before the edge at the pin, and hold the time
 after it, where a negative hold means that the data may change before the
 edge.
 
-======== ======== ======== ============ ============
-Corner   Setup    Hold     Setup slack  Hold slack
-======== ======== ======== ============ ============
-SS       410.0    -114.3   59.0         164.3
-TT       245.1    -54.5    223.9        104.5
-FF       159.3    -20.2    309.7        70.2
-======== ======== ======== ============ ============
+======== ========== ========== ================= ================
+Corner   Setup (ps) Hold (ps)  Setup slack (ps)  Hold slack (ps)
+======== ========== ========== ================= ================
+SS       410.0      -114.3     59.0              164.3
+TT       245.1      -54.5      223.9             104.5
+FF       159.3      -20.2      309.7             70.2
+======== ========== ========== ================= ================
 
 The input paths carry delay cells for hold, because the registers see the
 clock 140 to 231 ps after the pin while the data may change 50 ps after it.
