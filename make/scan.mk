@@ -4,7 +4,8 @@ PLACE_SCRIPTS += flow/scan_stitch.tcl
 SCAN_BUILD := $(BUILD)/scan
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
 SCAN_DESCRIPTION ?= $(SCAN_BUILD)/place/feq_scan_chains.txt
-SCAN_ROUTED ?= $(RESULTS)
+# Results of the ECO stage, whose routed database the sign-off reads
+SCAN_ROUTED ?= $(BUILD)/eco/results
 HANDOFF ?= $(BUILD)/handoff
 
 .PHONY: scan-shift scan-shift-final scan-description check-chains-bad check-scan-description-bad check-scan-trace-bad
@@ -26,6 +27,10 @@ $(SCAN_BUILD)/place/feq_scan_chains.txt: $(RESULTS)/3_place.def flow/write_scan_
 $(HANDOFF)/feq_scan_chains.txt: $(SCAN_ROUTED)/6_final.odb flow/write_scan_chains.tcl
 	$(call describe_chains,$(SCAN_ROUTED)/6_final.odb,$@)
 
+# The routed database comes from make eco, which the description never reruns
+$(SCAN_ROUTED)/6_final.odb:
+	@echo "No routed database at $@: run make eco BUILD=$(BUILD) first"; exit 1
+
 scan-description: $(HANDOFF)/feq_scan_chains.txt
 
 # Shift a pattern through every chain of the placed netlist, or of a later one, as the description says
@@ -33,7 +38,7 @@ scan-shift: $(RESULTS)/3_place.def $(SCAN_DESCRIPTION)
 	SCAN_BUILD=$(SCAN_BUILD)/shift SCAN_THREADS=$(THREADS) \
 	  tools/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_DESCRIPTION)
 
-# The same on the routed netlist, with its hold buffers in the chains, and the hand-off description
+# The same on the routed netlist after the ECO, with its hold buffers in the chains, and the hand-off description
 scan-shift-final: $(SCAN_ROUTED)/6_final.gds $(HANDOFF)/feq_scan_chains.txt
 	SCAN_BUILD=$(SCAN_BUILD)/final SCAN_THREADS=$(THREADS) \
 	  tools/run_scan_shift.sh $(SCAN_ROUTED)/6_final.v $(HANDOFF)/feq_scan_chains.txt
