@@ -1,4 +1,4 @@
-# Timing view and parasitics of one corner
+# Timing view of one mode and corner
 
 set_thread_count $::env(FEQ_THREADS)
 read_db $::env(FEQ_ODB)
@@ -6,18 +6,10 @@ foreach library $::env(FEQ_LIBS) {
   read_liberty $library
 }
 
-# Extract the routed wires with the kit's rules
-extract_parasitics -ext_model_file $::env(FEQ_RCX_RULES)
-write_spef $::env(FEQ_SPEF)
-
-# Read the constraints on the built trees
-set ::clock_tree_built 1
+# Read the hand-off constraints, then the parasitics after their loads
 read_sdc $::env(FEQ_SDC)
-set_propagated_clock [all_clocks]
-
-# Read the parasitics again after the loads of the constraints
 read_spef $::env(FEQ_SPEF)
 
 # Write the view
-write_timing_model -library_name feq_$::env(FEQ_CORNER) -cell_name feq $::env(FEQ_LIBERTY)
-puts "Timing view $::env(FEQ_CORNER): $::env(FEQ_LIBERTY)"
+write_timing_model -library_name $::env(FEQ_VIEW) -cell_name feq $::env(FEQ_LIBERTY)
+puts "Timing view $::env(FEQ_VIEW): $::env(FEQ_LIBERTY)"

@@ -2,22 +2,40 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_ODB := $(ROUTED)/6_final.odb
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 
 # Liberty of each corner, by the kit's corner name
-# The macros have typical views only, which the constraints derate by 10% at every corner.
+# The macros have typical views only, which the constraints derate at every corner.
 corner_name = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 corner_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     AO_$(vt)_$(2)_nldm_211120.lib.gz INVBUF_$(vt)_$(2)_nldm_220122.lib.gz OA_$(vt)_$(2)_nldm_211120.lib.gz \
     SEQ_$(vt)_$(2)_nldm_220123.lib SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)) \
   $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-HANDOFF_VIEWS := $(HANDOFF)/feq.gds $(HANDOFF)/feq.v $(HANDOFF)/feq.lef $(HANDOFF)/feq_func.sdc \
-  $(HANDOFF)/feq_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/feq_$(corner).lib $(HANDOFF)/feq_$(corner).spef)
+# Mode and corner of a stem such as func_slow
+stem_mode = $(firstword $(subst _, ,$(1)))
+stem_corner = $(lastword $(subst _, ,$(1)))
+
+# Variables that the sign-off constraints read in mode $(1) at corner $(2), as the sign-off command sets them
+signoff_vars = SIGNOFF_MODE=$(1) SIGNOFF_ROLE=$(2) SIGNOFF_CORNER=$(call corner_name,$(2))
+
+# Liberty and parasitics of each corner in $(1), for a session that loads them all
+corner_inputs = $(foreach corner,$(1),FEQ_LIBS_$(corner)="$(call corner_libs,$(corner),$(call corner_name,$(corner)))" \
+  FEQ_SPEF_$(corner)=$(HANDOFF)/feq_$(corner).spef)
+
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/feq_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/feq_$(mode).sdc)
+HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/feq_$(mode)_$(corner).lib))
+HANDOFF_VIEWS := $(HANDOFF)/feq.gds $(HANDOFF)/feq.v $(HANDOFF)/feq.lef $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
+
+# Keep the resolved constraints of each corner, which the checks read
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/views_$(mode).sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/feq_$(mode)_$(corner).sdc))
 
 SIGNOFF_CHECKS += handoff check-abstract-bad
 
@@ -29,14 +47,17 @@ handoff: $(HANDOFF_VIEWS)
 	@echo "Views in $(HANDOFF):"
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "  %-18s %12d bytes\n", $$9, $$5 }'
 
-# The routed database comes from make final, which handoff never reruns
+# The routed database comes from make eco, which handoff never reruns
+# The scan chain description may already give the same database this rule.
+ifneq ($(FINAL_ODB),$(SCAN_ROUTED)/6_final.odb)
 $(FINAL_ODB):
-	@echo "No routed database at $@: run make final BUILD=$(BUILD) first"; exit 1
+	@echo "No routed database at $@: run make eco BUILD=$(BUILD) first"; exit 1
+endif
 
 # GDS
 $(HANDOFF)/feq.gds: $(FINAL_ODB)
 	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $@
+	cp $(ROUTED)/6_final.gds $@
 
 # Flat netlist and the layout with its routing obstructions
 $(HANDOFF)/feq.v: $(FINAL_ODB) flow/write_netlist.tcl
@@ -49,30 +70,58 @@ $(HANDOFF)/feq.v: $(FINAL_ODB) flow/write_netlist.tcl
 $(HANDOFF_WORK)/feq_final.def: $(HANDOFF)/feq.v
 	@test -s $@
 
-# Sign-off constraints of both modes
-$(HANDOFF)/feq_%.sdc: constraints/feq_%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Parasitics of each corner
+$(HANDOFF)/feq_%.spef: $(FINAL_ODB) flow/write_parasitics.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Parasitics at the $* corner, log in $(HANDOFF_WORK)/parasitics_$*.log"
+	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(LAYOUT_THREADS) FEQ_CORNER=$* FEQ_RCX_RULES=$(RCX_RULES) FEQ_SPEF=$@ \
+	  $(call run_layout,flow/write_parasitics.tcl) > $(HANDOFF_WORK)/parasitics_$*.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/parasitics_$*.log; exit 1; }
 
-# Constraints of the timing views, without the input drivers
+# Sign-off constraints of one mode resolved at one corner, in a session of its own as sign-off reads them
+$(HANDOFF_WORK)/feq_%.sdc: $(FINAL_ODB) $(HANDOFF_SPEF) constraints/feq_func.sdc constraints/feq_shift.sdc \
+  flow/write_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Constraints of $(call stem_mode,$*) resolved at the $(call stem_corner,$*) corner"
+	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(LAYOUT_THREADS) FEQ_MODE=$(call stem_mode,$*) \
+	  FEQ_SDC=constraints/feq_$(call stem_mode,$*).sdc FEQ_CORNERS=$(call stem_corner,$*) \
+	  $(call corner_inputs,$(call stem_corner,$*)) $(call signoff_vars,$(call stem_mode,$*),$(call stem_corner,$*)) \
+	  FEQ_OUT=$@ $(call run_layout,flow/write_handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	@grep -E "^(Reference pin|Clock gate)" $(HANDOFF_WORK)/sdc_$*.log || true
+
+# Standalone constraints of one mode for every corner, which load without the sign-off helpers
+# The reference pins come from a session with every corner loaded; it reads the sign-off constraints with the
+# first corner's variables, which change no clock arrival.
+$(HANDOFF)/feq_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/feq_%_$(corner).sdc)
+	@echo "Hand-off constraints of $*, log in $(HANDOFF_WORK)/sdc_$*.log"
+	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(LAYOUT_THREADS) FEQ_MODE=$* FEQ_SDC=constraints/feq_$*.sdc \
+	  FEQ_CORNERS="$(HANDOFF_CORNERS)" $(call corner_inputs,$(HANDOFF_CORNERS)) \
+	  $(call signoff_vars,$*,$(firstword $(HANDOFF_CORNERS))) FEQ_CORNER_SDCS="$^" \
+	  FEQ_KIT_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call corner_name,$(corner)))" \
+	  FEQ_OUT=$@ $(call run_layout,flow/write_handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	@grep -E "^(Reference pin|Commands)" $(HANDOFF_WORK)/sdc_$*.log
+
+# Constraints of the timing views: the hand-off constraints without the input drivers
 # The model would otherwise count the driving cell into every arc, and the top adds its own drivers.
-$(HANDOFF_WORK)/feq_views.sdc: constraints/feq_func.sdc
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF)/feq_%.sdc
 	@mkdir -p $(HANDOFF_WORK)
 	sed '/^ *set_driving_cell /d' $< > $@
 	@if grep -q "set_driving_cell" $@; then echo "set_driving_cell left in $@"; exit 1; fi
 
-# Timing view and parasitics of each corner, each in a session of its own
-$(HANDOFF)/feq_%.lib: $(FINAL_ODB) $(HANDOFF_WORK)/feq_views.sdc flow/write_timing_view.tcl
+# Timing view of each mode and corner, each in a session of its own
+# With several corners loaded the fast view gets slow delays, so no session holds more than one.
+$(HANDOFF)/feq_%.lib: $(FINAL_ODB) $(HANDOFF_SPEF) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/views_$(mode).sdc) \
+  flow/write_timing_view.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	@echo "Timing view at the $* corner, log in $(HANDOFF_WORK)/timing_$*.log"
-	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(LAYOUT_THREADS) FEQ_CORNER=$* FEQ_LIBS="$(call corner_libs,$*,$(call corner_name,$*))" \
-	  FEQ_RCX_RULES=$(RCX_RULES) FEQ_SDC=$(HANDOFF_WORK)/feq_views.sdc FEQ_SPEF=$(HANDOFF)/feq_$*.spef \
+	@echo "Timing view of $(call stem_mode,$*) at the $(call stem_corner,$*) corner, log in $(HANDOFF_WORK)/timing_$*.log"
+	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(LAYOUT_THREADS) FEQ_VIEW=feq_$* \
+	  FEQ_LIBS="$(call corner_libs,$*,$(call corner_name,$(call stem_corner,$*)))" \
+	  FEQ_SDC=$(HANDOFF_WORK)/views_$(call stem_mode,$*).sdc FEQ_SPEF=$(HANDOFF)/feq_$(call stem_corner,$*).spef \
 	  FEQ_LIBERTY=$@ $(call run_layout,flow/write_timing_view.tcl) > $(HANDOFF_WORK)/timing_$*.log 2>&1 || \
 	  { tail -5 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 	@if grep -E "^(\[ERROR|Error)" $(HANDOFF_WORK)/timing_$*.log; then exit 1; fi
-
-$(HANDOFF)/feq_%.spef: $(HANDOFF)/feq_%.lib
-	@test -s $@
 
 # Abstract as the router writes it, with M7 blocked over the whole die
 $(HANDOFF_WORK)/feq_unprocessed.lef: $(FINAL_ODB) flow/write_abstract.tcl
@@ -117,3 +166,4 @@ check-abstract-bad: $(HANDOFF)/feq.lef $(HANDOFF_WORK)/feq_final.def
 	@test $$(grep -cE "^FAIL (size|reserved spacing):" $(HANDOFF_WORK)/bad_shapes.log) -eq 2 || \
 	  { echo "check_abstract missed the size or the spacing"; exit 1; }
 	@echo "check_abstract failed every bad abstract, as it must"
+
