@@ -37,9 +37,9 @@ HANDOFF_VIEWS := $(HANDOFF)/feq.gds $(HANDOFF)/feq.v $(HANDOFF)/feq.lef $(HANDOF
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/views_$(mode).sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/feq_$(mode)_$(corner).sdc))
 
-SIGNOFF_CHECKS += handoff check-abstract-bad
+SIGNOFF_CHECKS += handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad
 
-.PHONY: handoff check-abstract check-abstract-bad
+.PHONY: handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad
 
 # Every view, then the abstract check
 handoff: $(HANDOFF_VIEWS)
@@ -166,4 +166,31 @@ check-abstract-bad: $(HANDOFF)/feq.lef $(HANDOFF_WORK)/feq_final.def
 	@test $$(grep -cE "^FAIL (size|reserved spacing):" $(HANDOFF_WORK)/bad_shapes.log) -eq 2 || \
 	  { echo "check_abstract missed the size or the spacing"; exit 1; }
 	@echo "check_abstract failed every bad abstract, as it must"
+
+# Hand-off constraints against sign-off: a plain timer session for each mode and corner, with only the hand-off
+# netlist, the corner's parasitics and Liberty and the constraints, must give sign-off's worst setup and hold.
+# The tolerance covers the router's extraction, which reads about 2% more wire capacitance than sign-off's, and the
+# one reference pin that serves every corner.
+HANDOFF_SDC_TOLERANCE_PS := 5
+CHECK_HANDOFF_SDC = python3 scripts/check_handoff_sdc.py --handoff $(HANDOFF) --signoff $(SIGNOFF_FULL) \
+  --def $(ROUTED)/6_final.def --tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) --threads $(THREADS) \
+  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(call corner_name,$(corner)) \
+    "$(call corner_libs,$(corner),$(call corner_name,$(corner)))")
+
+check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF)/feq.v
+	$(CHECK_HANDOFF_SDC) --work $(HANDOFF_WORK)/check_sdc
+
+# Bad constraints: every converter input given 300 ps in place of its 420 ps budget, which must fail setup
+check-handoff-sdc-bad: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF)/feq.v
+	sed -E '/conv_[ab]_data/ s/^set_input_delay 420\.0+ (.* -max )/set_input_delay 300.0000 \1/' \
+	  $(HANDOFF)/feq_func.sdc > $(HANDOFF_WORK)/bad_func.sdc
+	@test $$(grep -c "^set_input_delay 300.0000 .* -max .*conv_" $(HANDOFF_WORK)/bad_func.sdc) -gt 0 || \
+	  { echo "no converter input budget was changed"; exit 1; }
+	@echo "check_handoff_sdc on constraints with a changed converter input budget, which must fail"
+	@if $(CHECK_HANDOFF_SDC) --work $(HANDOFF_WORK)/check_sdc_bad --modes func --sdc func=$(HANDOFF_WORK)/bad_func.sdc \
+	  --pending /dev/null > $(HANDOFF_WORK)/check_sdc_bad.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/check_sdc_bad.log; echo "check_handoff_sdc passed the changed budget"; exit 1; fi
+	@grep -E "^FAIL +setup func" $(HANDOFF_WORK)/check_sdc_bad.log || { \
+	  cat $(HANDOFF_WORK)/check_sdc_bad.log; echo "check_handoff_sdc failed, but not on setup"; exit 1; }
+	@echo "check_handoff_sdc failed the changed budget, as it must"
 
