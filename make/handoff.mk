@@ -37,9 +37,9 @@ HANDOFF_VIEWS := $(HANDOFF)/feq.gds $(HANDOFF)/feq.v $(HANDOFF)/feq.lef $(HANDOF
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/views_$(mode).sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/feq_$(mode)_$(corner).sdc))
 
-SIGNOFF_CHECKS += handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad
+SIGNOFF_CHECKS += handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad
 
-.PHONY: handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad
+.PHONY: handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad
 
 # Every view, then the abstract check
 handoff: $(HANDOFF_VIEWS)
@@ -194,3 +194,27 @@ check-handoff-sdc-bad: $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF)/feq.v
 	  cat $(HANDOFF_WORK)/check_sdc_bad.log; echo "check_handoff_sdc failed, but not on setup"; exit 1; }
 	@echo "check_handoff_sdc failed the changed budget, as it must"
 
+# Timing views against the block's own timing: named port arcs of each view, loaded as one cell, must give the
+# slack of the flat netlist with the corner's parasitics. The view's delay arcs carry no OCV derate, so its session
+# sets the derate that the top sets on every cell.
+VIEWS_TOLERANCE_PS := 3
+CHECK_VIEWS = python3 scripts/check_views.py --handoff $(HANDOFF) --views-sdc $(HANDOFF_WORK) \
+  --tolerance-ps $(VIEWS_TOLERANCE_PS) --threads $(THREADS) \
+  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(call corner_name,$(corner)) \
+    "$(call corner_libs,$(corner),$(call corner_name,$(corner)))")
+
+check-views: $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF)/feq.v
+	$(CHECK_VIEWS) --work $(HANDOFF_WORK)/check_views
+
+# Bad views: the fast corner's views compared with the slow corner's timing, which must fail
+check-views-bad: $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF)/feq.v
+	@echo "check_views with the fast views in place of the slow ones, which must fail"
+	@if $(CHECK_VIEWS) --work $(HANDOFF_WORK)/check_views_bad --pending /dev/null \
+	  $(foreach mode,$(HANDOFF_MODES),--view $(mode)_slow=$(HANDOFF)/feq_$(mode)_fast.lib) \
+	  > $(HANDOFF_WORK)/check_views_bad.log 2>&1; then \
+	  cat $(HANDOFF_WORK)/check_views_bad.log; echo "check_views passed the views of the wrong corner"; exit 1; fi
+	@grep -E "^FAIL +func slow chan_a_data" $(HANDOFF_WORK)/check_views_bad.log || { \
+	  cat $(HANDOFF_WORK)/check_views_bad.log; echo "check_views failed, but not on the slow views"; exit 1; }
+	@if grep -E "^FAIL +[a-z]+ (typical|fast) " $(HANDOFF_WORK)/check_views_bad.log; then \
+	  echo "check_views failed views that were not changed"; exit 1; fi
+	@echo "check_views failed the views of the wrong corner, as it must"
