@@ -166,6 +166,8 @@ if {[llength $gates]} {
   puts $out ""
   puts $out "# Clock gates whose enable this mode holds at 1 pass the clock. The kit's Liberty would stop the clock"
   puts $out "# at such a gate in a timer, so the enable is declared unknown and the registers behind it stay timed."
+  puts $out "# The timer then warns that the propagated 1 differs from the unknown and lists the enable as an"
+  puts $out "# unconstrained endpoint, which is expected."
   puts $out [join $gates \n]
 }
 
