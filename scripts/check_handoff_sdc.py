@@ -39,6 +39,15 @@ def signoff_reference_pins(signoff, mode, kit):
     return sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]+)\}\]", open(path).read())))
 
 
+def reference_pins(sdc):
+    """Return the reference pin of each clock in a constraints file."""
+    pins = {}
+    for clock, pin in re.findall(r"-clock \[get_clocks \{([^}]+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]",
+                                 open(sdc).read()):
+        pins[clock] = pin
+    return pins
+
+
 def helper_lines(sdc):
     """Return the commands of a constraints file that still need the sign-off helpers."""
     found = []
@@ -52,7 +61,9 @@ def run_session(job):
     """Time one mode at one corner in a plain timer session; return its figures and problems."""
     mode, corner, libraries, netlist, spef, sdc, work = job
     log = os.path.join(work, "%s_%s.log" % (mode, corner))
-    environment = dict(os.environ, FEQ_LIBS=" ".join(libraries), FEQ_NETLIST=netlist, FEQ_SPEF=spef, FEQ_SDC=sdc)
+    references = " ".join("%s {%s}" % pair for pair in reference_pins(sdc).items())
+    environment = dict(os.environ, FEQ_LIBS=" ".join(libraries), FEQ_NETLIST=netlist, FEQ_SPEF=spef, FEQ_SDC=sdc,
+                       FEQ_REFERENCE_PINS=references)
     print("  timer session %s at %s started, log in %s" % (mode, corner, log), flush=True)
     with open(log, "w") as output:
         code = subprocess.call(["sta", "-no_splash", "-exit", os.path.join(HERE, "check_handoff_sdc.tcl")],
@@ -64,6 +75,8 @@ def run_session(job):
         words = line.split()
         if line.startswith("FIGURE ") and len(words) in (2, 3):
             figures[words[1]] = words[-1]
+        elif line.startswith("REFERENCE ") and len(words) == 4:
+            figures["arrival " + words[1]] = (float(words[2]) + float(words[3])) / 2
         elif UNMATCHED.match(line):
             problems.append(line.strip())
         elif re.match(r"^Error", line):
@@ -114,7 +127,7 @@ def main():
     else:
         check.item("sign-off report", "missing: %s" % report_path, "present", False)
     if report:
-        layout = signed_input(report, "flow/results/6_final.def")
+        layout = signed_input(report, "/" + os.path.basename(arguments.def_file))
         same = layout is not None and os.path.exists(arguments.def_file) and layout == sha256(arguments.def_file)
         check.item("sign-off layout", "%s %s" % (os.path.basename(arguments.def_file),
                    "as signed off" if same else "differs from the signed-off one or is missing"), "same", same)
@@ -151,6 +164,7 @@ def main():
 
     # Compare the worst slack of each session with sign-off's
     rows = []
+    arrivals = []
     pins = []
     for mode in arguments.modes:
         for corner, kit, libraries in arguments.corner:
@@ -178,6 +192,22 @@ def main():
                            "within %.1f ps" % tolerance, passed)
                 rows.append([mode, corner, kind, "%+.1f" % (1000 * signed), "%+.1f" % float(plain),
                              "%+.1f" % difference, "PASS" if passed else "FAIL"])
+            for clock, pin in sorted(reference_pins(sdc_files[mode]).items()):
+                key = "clock_arrival_%s_%s_%s_ns" % (clock, mode, kit)
+                mean = report.get("figures", {}).get(key)
+                arrival = figures.get("arrival " + clock)
+                name = "reference pin %s %s %s" % (clock, mode, corner)
+                if mean is None or arrival is None:
+                    check.item(name, "sign-off mean %s, arrival %s" % ("missing" if mean is None else "present",
+                               "missing" if arrival is None else "present"), "both present", False)
+                    arrivals.append([mode, corner, clock, "missing" if mean is None else "%.1f" % (1000 * mean),
+                                     "missing" if arrival is None else "%.1f" % arrival, "", "FAIL"])
+                    continue
+                offset = arrival - 1000 * mean
+                passed = abs(offset) <= tolerance
+                check.item(name, "%+.1f ps from sign-off's mean" % offset, "within %.1f ps" % tolerance, passed)
+                arrivals.append([mode, corner, clock, "%.1f" % (1000 * mean), "%.1f" % arrival, "%+.1f" % offset,
+                                 "PASS" if passed else "FAIL"])
             picked = signoff_reference_pins(arguments.signoff, mode, kit)
             used = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]+)\}\]", open(sdc_files[mode]).read())))
             pins.append([mode, corner, ", ".join(picked) if picked is not None else "no report",
@@ -186,6 +216,8 @@ def main():
     check.table("Worst slack in ps, sign-off against the plain session with the hand-off views "
                 "(tolerance %.1f ps)" % tolerance,
                 ["mode", "corner", "kind", "sign-off", "plain", "difference", "verdict"], rows)
+    check.table("Clock arrival in ps, sign-off's mean over the registers against the hand-off reference pin",
+                ["mode", "corner", "clock", "sign-off mean", "reference pin", "offset", "verdict"], arrivals)
     check.table("Reference pins of the port budgets", ["mode", "corner", "sign-off at this corner", "hand-off"], pins)
     check.finish()
 
