@@ -32,6 +32,7 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/feq_$(corner).spe
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/feq_$(mode).sdc)
 HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/feq_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF)/feq.gds $(HANDOFF)/feq.v $(HANDOFF)/feq.lef $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
+HANDOFF_VIEWS += $(HANDOFF)/feq_scan_chains.txt
 
 # Keep the resolved constraints of each corner, which the checks read
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/views_$(mode).sdc \
