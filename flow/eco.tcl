@@ -21,6 +21,7 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Time against the built trees with the flow's constraints, which hold both modes
 set ::clock_tree_built 1
@@ -40,24 +41,27 @@ proc note_slack {stage} {
     lassign [worst $side] slack endpoint
     eco_note [format "%-7s %-6s %8.1f ps at %s" $stage $check $slack $endpoint]
   }
+  eco_note [format "%-7s limits %8d pins over their slew or load limit" $stage [limit_violations]]
+}
+
+# Count the pins over a slew or capacitance limit
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  regexp -all {VIOLATED} $text
+}
+
+proc fails {} {
+  expr {[lindex [worst max] 0] < 0 || [lindex [worst min] 0] < 0 || [limit_violations] > 0}
 }
 
 eco_note "ECO on $::env(FEQ_ODB), extracted parasitics, both corners"
 note_slack before
-set setup_before [lindex [worst max] 0]
-set hold_before [lindex [worst min] 0]
 
 # Leave a database that meets timing as it is
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {![fails]} {
   eco_note "Nothing fails: the ECO changes nothing"
   close $eco_report
   exit 0
-}
-
-# Record every instance, so that only new and changed cells move and get new wires
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 
 # Take out the fill cells, keeping the decap
@@ -73,65 +77,95 @@ foreach inst [$block getInsts] {
 }
 eco_note "Fill cells removed: $fillers"
 
-global_route -start_incremental
-
-# Repair setup, then hold with the delay cells alone
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
-}
-if {[lindex [worst min] 0] < 0} {
-  set_dont_use [get_lib_cells {*/BUF* */INV* */CKINV*}]
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 0 -verbose
-  set_dont_use $hold_cells
-}
-
-# Legalize the new and resized cells around the others, which stay put
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] in {PLACED}} {
-    $inst setPlacementStatus LOCKED
+# Extract the routed wires and time both corners on them
+proc extract_again {round} {
+  extract_parasitics -ext_model_file $::env(FEQ_RCX_RULES)
+  set spef [file join [file dirname $::env(FEQ_ECO_ODB)] eco_$round.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 3]
-  }
-}
-check_placement
-eco_note "New or resized cells: [llength $changed]"
 
-# Route again every net of a new or resized cell
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# Repair in rounds, each routed and extracted again
+# A new cell has no wire until it is routed, so its slew and delay show only on the next extraction.
+set buffers [get_lib_cells {*/BUF* */INV* */CKINV*}]
+for {set round 1} {$round <= 3 && [fails]} {incr round} {
+
+  # Record every instance, so that only new and changed cells move and get new wires
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  global_route -start_incremental
+
+  # Repair setup, then hold with the delay cells alone, then the limits
+  if {[lindex [worst max] 0] < 0} {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
+  if {[lindex [worst min] 0] < 0} {
+    set_dont_use $buffers
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin 0 -verbose
+    set_dont_use $hold_cells
+    unset_dont_use $buffers
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  if {[limit_violations] > 0} {
+    repair_design -verbose
+  }
+
+  # Legalize the new and resized cells around the others, which stay put
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 1]
+    }
   }
+  check_placement
+
+  # Route again every net of a new or resized cell
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(FEQ_ECO_DRC) -verbose 1
+  eco_note "Round $round: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+  extract_again $round
+  note_slack "round $round"
 }
-eco_note "Nets routed again: [dict size $nets]"
-global_route -end_incremental
-detailed_route -output_drc $::env(FEQ_ECO_DRC) -verbose 1
+if {[fails]} {
+  eco_note "The ECO ends with misses left"
+}
 
 # Fill again and join the supplies
 filler_placement [dict keys $fill_masters]
 global_connect
 write_db $::env(FEQ_ECO_ODB)
 
-# Time the result on new parasitics
-extract_parasitics -ext_model_file $::env(FEQ_RCX_RULES)
+# Time the filled result on new parasitics
+extract_again final
 note_slack after
 close $eco_report
