@@ -94,8 +94,8 @@ FF       215.4            287.7
 A channelizer register therefore keeps its 40 ps hold at FF as long as its
 clock edge comes no later than 175.4 ps after the edge at the block's
 ``clk_dsp`` pin, plus the wire delay from the block's output pin to it. These
-figures are for the 4 fF load of the constraints. The block's Liberty views
-from ``make handoff`` give the output arcs of each corner over a range of
+figures are for the 4 fF load of the constraints. The functional timing views
+(``feq_func_CORNER.lib``) give the output arcs of each corner over a range of
 loads and clock slews.
 
 Resets and clocks
@@ -148,13 +148,29 @@ using it.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off routed database: GDS,
-LEF abstract, Liberty timing views (one per corner, each written in a session
-of its own), the netlist, SPEF and the SDC of both modes.
-The timing views are written from the functional constraints without their
-input drivers, because the top adds its own and a driver in the view would
-be counted twice. The macros have typical views only, so every corner's view
-carries their 10% derate and is an estimate where a macro path binds.
+``make handoff`` builds the views in ``build/feq/handoff`` from the routed
+database of the ECO stage (``build/feq/eco/results/6_final.odb``), which is
+the database that sign-off reads. It never reruns the ECO, so run ``make
+eco`` first. The corners are named ``slow``, ``typical`` and ``fast`` for the
+kit's SS, TT and FF.
+
+============================= ==================================================
+File                          Content
+============================= ==================================================
+``feq.gds``                   layout
+``feq.lef``                   abstract, with the reserved M7 tracks open
+``feq.v``                     flat netlist, without the cells that have no
+                              signal pins (fill, decap, taps)
+``feq_func.sdc``              constraints of the functional mode, every corner
+``feq_shift.sdc``             constraints of the scan shift mode, every corner
+``feq_MODE_CORNER.lib``       timing view of one mode at one corner (six files)
+``feq_CORNER.spef``           parasitics of the routed layout (three files)
+``feq_scan_chains.txt``       scan chain description
+============================= ==================================================
+
+Each SPEF file is extracted in a session of its own with the kit's extraction
+rules. The kit has a single set of rules, so the three files hold the same
+parasitics.
 
 ``make handoff`` then checks the abstract against the routed layout
 (``scripts/check_abstract.py``): the size and every pin must match, each
@@ -164,3 +180,145 @@ block's own routing must lie under an obstruction or a supply pin.
 ``make check-abstract-bad`` shows that the check fails the router's
 unprocessed abstract, an abstract without its M7 obstructions, and one with a
 wrong size, a moved pin and an obstruction widened towards a reserved track.
+
+Constraints and timing views
+----------------------------
+
+The block is timed in two modes. Each has one constraints file for every
+corner and one timing view per corner.
+
+=========== ============= ============= ============ ================= ==========================
+Mode        ``scan_mode`` ``scan_en``   Clocks       Constraints       Timing views
+=========== ============= ============= ============ ================= ==========================
+functional  0             0             clk_dsp,     ``feq_func.sdc``  ``feq_func_slow.lib``,
+                                        clk_est,                       ``feq_func_typical.lib``,
+                                        pclk                           ``feq_func_fast.lib``
+scan shift  1             timed on      scan_clk     ``feq_shift.sdc`` ``feq_shift_slow.lib``,
+                          scan_clk                                     ``feq_shift_typical.lib``,
+                                                                       ``feq_shift_fast.lib``
+=========== ============= ============= ============ ================= ==========================
+
+The constraints files load in a plain timer session and need none of the
+helpers of the sign-off command. They keep the drivers (BUFx2_ASAP7_75t_R) and
+the 4 fF loads that sign-off puts on the ports, so replace them with your own
+when you time the block in place.
+
+The converter inputs are timed at the pin. Every other port budget counts from
+the mean clock arrival at the block's registers, which a timer cannot compute,
+so each of these budgets names one register clock pin of its clock as the
+reference pin (``-reference_pin``). For each clock it is the pin whose arrival
+is nearest the mean at all three corners together. The header of the file
+names it beside the pin that sign-off chose at each corner alone.
+
+The macros have typical views only and are derated at each corner by the kit's
+own spread between corners, as ``doc/specification.rst`` derives. The file
+chooses these derates from the corner of the kit's Liberty that it finds
+loaded, so load the kit's Liberty of one corner per session. With none or
+several loaded it stops with an error.
+
+In shift mode the test enable of the divider's clock gate is held at 1, and
+the kit's model of the gate would make a timer stop the clock there although
+the gate is open. The file therefore declares that enable unknown
+(``set_logic_dc``), so the clk_est registers stay timed on scan_clk. Expect
+this warning and one unconstrained endpoint, the enable pin itself::
+
+   Warning 1521: propagated logic value 1 differs from constraint value of X
+   on pin u_clocks.u_est_cg.u_icg/SE.
+
+The timing views hold one cell, ``feq``, in a library named like the file.
+Read each with the SPEF of its corner. They are written from the hand-off
+constraints without the input drivers, because you add your own and a driver
+in the view would be counted twice. The setup and hold arcs of a view include
+the block's 5% OCV, but its delay arcs do not, so apply your 5% cell and net
+derate to the block as to any cell. The view writer leaves out exceptions that
+use ``-through`` or ``-to`` and warns of it. In the functional mode these are
+the bounds and hold exceptions of the pclk and clk_est crossing, so a
+functional view may be tighter than the block. Any figure on a macro path is
+an estimate, because the macros have typical views only.
+
+Two checks of the project, which ``make signoff`` runs, hold these files to
+sign-off:
+
+- ``make check-handoff-sdc`` times each mode at each corner in a plain timer
+  session that reads only the hand-off netlist, the corner's SPEF, the kit's
+  and the macros' Liberty and the hand-off constraints. Its worst setup and
+  hold slack must be within 5 ps of sign-off's for the same mode and corner,
+  and the clock arrival at each reference pin must be within 5 ps of
+  sign-off's mean arrival. It also requires that sign-off read the same
+  layout and constraints, that no helper command is left in the files and
+  that every command finds its objects. The 5 ps covers the router's
+  extraction, which reads about 2% more wire capacitance than sign-off's, and
+  the single reference pin that serves every corner.
+- ``make check-views`` loads each timing view as one instance and compares it
+  with the flat netlist and the corner's SPEF on named arcs: a converter
+  input (``conv_a_data[0]``), a channelizer output (``chan_a_data[0]``) and
+  an APB output (``apb_prdata[0]``) in the functional views, and a scan input
+  (``scan_in[0]``) and output (``scan_out[0]``) in the shift views. Each port
+  is timed at 0 ps from its clock, and the setup and hold slack of the view
+  must be within 3 ps of the flat netlist's.
+
+``doc/verification.rst`` describes the bad inputs on which each check is shown
+to fail.
+
+Scan test
+---------
+
+The block is fully scanned in 16 chains of 390 to 511 flops, 6,559 flops in
+all. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The eight SRAM
+macros and the four flops of the two reset synchronizers are on no chain.
+
+Hold ``scan_mode`` at 1 for the whole test. It selects ``scan_clk`` in both
+clock muxes and holds the divider's clock gate open, so every register runs on
+``scan_clk``, those of clk_est included, and ``scan_clk`` is the only clock.
+Drive ``scan_en`` high to shift. It also holds the FFT and adaptation clock
+gates open. A load takes 511 cycles of ``scan_clk``, which is 5.11 us at the
+100 MHz that the shift constraints time.
+
+================================== =========================================
+Input                              During shift
+================================== =========================================
+``scan_mode``                      1
+``scan_en``                        1
+``scan_clk``                       shift clock, chains move on its rising edge
+``scan_in[15:0]``                  chain data
+``clk_dsp``, ``pclk``              free
+``rst_dsp_n``, ``presetn``         free
+converter and APB inputs           free
+================================== =========================================
+
+The clock muxes pass only ``scan_clk``, and no register on a chain has an
+asynchronous reset, so ``clk_dsp``, ``pclk`` and the two resets cannot disturb
+the shift. The shift simulation drives all four unknown.
+
+Chain 1 passes from clk_est into pclk and back through two lockup latches.
+They are open while ``scan_clk`` is low and add no cycle. In the description
+of the present layout, chains 0 to 4, 10 and 15 deliver the complement of
+what was shifted in, because of the inverting outputs and inverters on their
+paths. A later layout can change this, so take the inversion of each chain
+from the description that comes with the layout.
+
+For capture, hold ``rst_dsp_n`` and ``presetn`` high. While either is low, its
+reset synchronizer, which is on no chain and has an asynchronous set, holds
+the synchronous resets of its domains asserted. ``scan_mode`` reaches only the
+clock head, so nothing holds the macros still during a shift, and you must
+treat their contents as lost after one.
+
+The description ``feq_scan_chains.txt`` is traced from the routed database
+after the ECO, so the delay cells that the ECO adds to a chain are in it. Its
+header states the format. It holds these records, in this order:
+
+=================== =============================================================
+Record              Fields
+=================== =============================================================
+``setup``           a control input and its state during shift (0, 1, clock or
+                    free)
+``unchained``       a register or macro on no chain, with its master
+``chain``           index, input and output ports, length in flops, lockup
+                    latch count, output inversion and the functional clocks of
+                    its segments
+element             position, kind (flop or lockup), instance name as in the
+                    netlist, data and output pins, inversion and functional
+                    clock, one line per element after its ``chain`` record
+=================== =============================================================
+
+Scan capture is not simulated, and no test pattern set exists.
