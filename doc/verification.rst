@@ -6,8 +6,9 @@ self-checking top-level testbench that drives only the ports. The testbench
 was written from ``doc/specification.rst`` and ``doc/interface.rst``. It runs in
 Verilator under the sign-off command, and every run also passes in the
 four-state simulator. Short scripts cover what the testbench cannot: the
-power-on run from unknown state, the scan shift of a stitched netlist and the
-pin-to-pin latency.
+power-on run from unknown state, the scan shift of a stitched netlist against
+its chain description and the pin-to-pin latency. Further checks hold the
+hand-off constraints and timing views to sign-off.
 
 Reference model
 ---------------
@@ -169,18 +170,62 @@ failed``.
 Scan shift
 ----------
 
-``make scan-shift`` (``tools/run_scan_shift.sh``) shifts a pattern through
-every chain of the placed netlist, or of the netlist named by
-``SCAN_NETLIST``, in the four-state simulator with the kit's cell models. The
-chain order comes from the ``scan_chains.tsv`` that the stitch writes. Flops
-and latches get 10 ps from clock to output, because with zero delay a flop
-behind a deeper branch of a clock tree could take its neighbour's new bit.
-``tests/scan/feq_scan_tb.sv`` checks that each chain delivers the expected bit
-after every shift. It failed on a wrong chain length and on a bypassed flop,
-and it passed on the 16 chains of the placed and the clock-tree netlists in
-run scan-01. ``make scan-shift-final``, which ``make signoff`` runs, does the
-same on the routed netlist with its hold buffers. It passed on the routed
-netlist of run signoff-03 at commit 19bbb1e.
+The shift reads its chains from a scan chain description, which
+``flow/write_scan_chains.tcl`` traces from a database. Each chain is followed
+from its ``scan_out`` port back to its ``scan_in`` port through buffers, delay
+cells and inverters, and every flop and lockup latch is listed with its pins,
+its inversion and its functional clock, after the test-mode setup. The trace
+stops with an error where a chain passes through logic, where a scan enable
+does not come from ``scan_en`` through buffers, or where a scan flop is on no
+chain or on two. ``tests/scan/scan_description.py`` turns the description
+into a testbench module and stops at any line that it cannot parse.
+
+``tests/scan/feq_scan_tb.sv`` drives the setup of the description and leaves
+every input that the setup calls free unknown. It shifts a maximal-length
+sequence, at its own phase on each chain, for twice the longest chain plus 32
+cycles of ``scan_clk``. After every shift it checks ``scan_out`` and the data
+and output pins of every flop and lockup latch, probed by instance name, so a
+wrong order, polarity or length fails. A chain passes only if its first known
+bit arrives after exactly its length in shifts and no bit or pin is wrong.
+Flops and latches get 10 ps from clock to output, because with zero delay a
+flop behind a deeper branch of a clock tree could take its neighbour's new
+bit.
+
+``tools/run_scan_shift.sh`` runs a netlist against a description in the
+four-state simulator with the kit's cell models. Every run also shifts a copy
+of the netlist in which the middle flop of chain 5 takes its scan input from
+the flop two places ahead, and that run must fail.
+
+============================= ================================== ==================
+Target                        Netlist and description            Run by
+============================= ================================== ==================
+``make scan-shift``           placed netlist, description of the CI
+                              placed database, or those that
+                              ``SCAN_NETLIST`` and
+                              ``SCAN_DESCRIPTION`` name
+``make scan-shift-final``     routed netlist after the ECO,      ``make signoff``
+                              hand-off description
+============================= ================================== ==================
+
+Two targets show the shift and the trace failing on bad inputs. Both run in CI
+and in ``make signoff``.
+
+- ``make check-scan-description-bad`` writes three descriptions of the placed
+  netlist with ``tests/cases/bad_scan_descriptions.py``: chain 3 one flop
+  short, the inversion of the first lockup latch flipped (on chain 1), and two
+  neighbouring flops of chain 12 exchanged. The shift must fail each on its
+  broken chain and on no other. An exchange keeps the length and the total
+  inversion of the chain, so ``scan_out`` is unchanged and only the element
+  pins show it.
+- ``make check-scan-trace-bad`` writes two copies of the placed database with
+  ``tests/cases/bad_scan_database.tcl``. In the first, a scan flop fed by logic
+  takes its scan input from the net of its data input, and in the second its
+  scan enable. The trace must refuse each with the error that names the fault.
+
+The earlier shift script, which read the order list of the stitch, passed on
+the 16 chains of the placed and the clock-tree netlists in run scan-01 and on
+the routed netlist of run signoff-03 at commit 19bbb1e. No run record covers
+the shift from the description.
 
 Latency
 -------
@@ -193,6 +238,60 @@ and with the limit of 40 samples (10 clk_dsp cycles). ``make checks-bad``
 shows the check failing when the limit is set one sample below the delay. At eleven taps the delay is
 37 samples (9.25 cycles) on every path and slot, in the run made at commit
 19bbb1e.
+
+Routed timing and hand-off checks
+---------------------------------
+
+These reports and checks follow the routed layout and the views built from
+it.
+
+===================== ================================ ============================ ===============================
+Report or check       Script                           Target                       Bad input
+===================== ================================ ============================ ===============================
+routed timing         ``scripts/report_routed.py``,    ``make eco``                 none
+                      ``flow/report_routed.tcl``
+ECO report            ``flow/eco.tcl``                 ``make eco``                 none
+hand-off constraints  ``scripts/check_handoff_sdc.py`` ``make check-handoff-sdc``   ``make check-handoff-sdc-bad``
+timing views          ``scripts/check_views.py``       ``make check-views``         ``make check-views-bad``
+===================== ================================ ============================ ===============================
+
+The routed timing report times both modes at SS, TT and FF on the extracted
+routed database, each mode and corner in a session of its own with the
+sign-off constraints. It lists the worst setup and hold slack and the number
+of failing endpoints of each clock, and the worst read and write paths of each
+macro type. ``make eco`` writes it on the flow's routed database before the
+ECO (``build/feq/flow/reports/routed``) and on the ECO stage's database after
+it (``build/feq/eco/reports/routed``). The report fails when a session fails
+or a row of its table cannot be read, but it judges no slack, which is left to
+sign-off.
+
+The ECO stage repairs the routed database in at most three rounds, each routed
+and extracted again. Its report (``build/feq/eco/reports/eco.txt``) gives the
+worst setup and hold slack and the number of pins over their slew or load
+limit before the ECO, after each round and after the fill. Where misses
+remain, the report ends with ``The ECO ends with misses left`` and the stage
+still hands on its database, so sign-off finds them.
+
+``make check-handoff-sdc`` times each mode at each corner in a plain timer
+session with the hand-off netlist, SPEF, Liberty and constraints. The worst
+setup and hold slack must be within 5 ps of sign-off's, and the clock arrival
+at each reference pin within 5 ps of sign-off's mean arrival. The check also
+fails if sign-off read another layout or other constraints, if a helper
+command of the sign-off command is left in the files, or if a command finds no
+object. It reads the sign-off report, so it runs after the sign-off command.
+``make check-handoff-sdc-bad`` gives every converter input a maximum input
+delay of 300 ps in place of 420 ps in a copy of ``feq_func.sdc``, and the check
+must fail on functional setup.
+
+``make check-views`` loads each timing view as one instance and compares named
+port arcs with the flat netlist and the corner's SPEF. The setup and hold slack
+of each arc must agree within 3 ps. ``make check-views-bad`` puts the fast
+views in place of the slow ones, and the check must fail on the channelizer
+output at the slow corner and on no typical or fast view.
+``doc/integration.rst`` gives the arcs and the reason for the 5 ps tolerance.
+
+``make signoff`` runs both checks and their bad inputs after the sign-off
+command.
 
 Coverage
 --------
@@ -298,6 +397,13 @@ What is not verified
 - No bench run toggles ``scan_clk`` or leaves the functional mode. Scan is
   checked only by the shift simulation on netlists, and capture is not
   simulated.
+- The routed timing report and the ECO report judge no slack, and neither
+  has been shown failing on a bad input. Sign-off judges the slack of the
+  database that they report on.
+- ``check-views`` compares bit 0 of five ports, not every arc of a view.
+- The kit has one set of extraction rules, so the three SPEF files hold the
+  same parasitics, and the hand-off checks differ between corners only in
+  the Liberty that they read.
 - The simulations have no delays, so metastability in the synchronizers and
   the timing of the crossings are left to the sign-off timing and crossing
   checks.
