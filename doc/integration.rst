@@ -222,8 +222,7 @@ the gate is open. The file therefore declares that enable unknown
 (``set_logic_dc``), so the clk_est registers stay timed on scan_clk. Expect
 this warning and one unconstrained endpoint, the enable pin itself::
 
-   Warning 1521: propagated logic value 1 differs from constraint value of X
-   on pin u_clocks.u_est_cg.u_icg/SE.
+   Warning 1521: propagated logic value 1 differs from constraint value of X on pin u_clocks.u_est_cg.u_icg/SE.
 
 The timing views hold one cell, ``feq``, in a library named like the file.
 Read each with the SPEF of its corner. They are written from the hand-off
