@@ -5,7 +5,7 @@ set -euo pipefail
 
 # Check that each is on the PATH
 missing=0
-for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator; do
+for tool in signoff gatesyn laypnr poppy eqcheck openroad sta verilator; do
   if ! command -v "$tool" >/dev/null; then
     echo "tools: $tool is not installed" >&2
     missing=1
