@@ -17,7 +17,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/ma
   flow/reserved_tracks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/place_repair.tcl flow/pins.tcl flow/report_place.tcl flow/check_place.tcl
 
-.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-bad check-gate-bad picture ci clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-bad check-gate-bad check-feed \
+  check-feed-bad picture ci clean FORCE
 all: place
 
 include make/scan.mk
@@ -120,7 +121,25 @@ $(BUILD)/place.png: $(RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$< FEQ_PICTURE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl
 
-ci: place equivalence early check-gate-bad check-floorplan-bad check-floorplan
+# Feed points of the static drop against their generator, on the floorplan's grid
+FEED_POINTS = python3 scripts/feed_points.py --def $(RESULTS)/2_floorplan.def --every 2
+
+check-feed: $(RESULTS)/2_floorplan.def
+	@mkdir -p $(BUILD)
+	$(FEED_POINTS) --out $(BUILD)/feq_feed.toml
+	@cmp -s signoff/feq_feed.toml $(BUILD)/feq_feed.toml || \
+	  { echo "signoff/feq_feed.toml differs from its generator"; exit 1; }
+	@echo "signoff/feq_feed.toml matches its generator"
+
+# The same comparison on feed points every fourth strap, which it must fail
+check-feed-bad: $(RESULTS)/2_floorplan.def
+	@mkdir -p $(BUILD)
+	python3 scripts/feed_points.py --def $(RESULTS)/2_floorplan.def --every 4 --out $(BUILD)/feq_feed_bad.toml
+	@if cmp -s signoff/feq_feed.toml $(BUILD)/feq_feed_bad.toml; then \
+	  echo "the feed point comparison passed feed points every fourth strap"; exit 1; fi
+	@echo "the feed point comparison failed feed points every fourth strap, as it must"
+
+ci: place equivalence early check-gate-bad check-floorplan-bad check-floorplan check-feed check-feed-bad
 
 clean:
 	rm -rf $(BUILD)

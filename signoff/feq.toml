@@ -1,4 +1,4 @@
-include = "signoff/feq.limits.toml"
+include = ["signoff/feq.limits.toml", "signoff/feq_feed.toml"]
 design = "design.json"
 
 # Build folder of the flow; a run of another folder sets it with -D build=FOLDER
