@@ -424,7 +424,8 @@ u_avg_a, u_avg_b                  fakeram_256x64     256 x 64  clk_est          
 ================================= ================== ========= ====================== =====================
 
 The kit's macro views are typical-only, so every timing figure that rests on
-them is an estimate, and sign-off derates them by 10%. The project models all
+them is an estimate. The constraints derate them by the kit's own spread
+between corners, as `Macro derates`_ derives. The project models all
 three macros itself: a write replaces the word, and a read returns the old
 word and is unknown in a cycle without a read enable.
 
@@ -836,6 +837,147 @@ in an inverter, 70 ps in the output buffer driving 13.1 fF of wire, and
 budget. No region or placement constraint holds the output registers at the
 east edge, so the bus stage buys no distance in this layout, and the two hops
 inside the block have over 400 ps to spare.
+
+Macro derates
+~~~~~~~~~~~~~
+
+The macros have typical views only. Sign-off asks for at least 10% on such a
+view, but the kit's own cells move much further between corners, so the
+constraints derate the macros by the kit's measured spread.
+``scripts/corner_spread.py`` reads the kit's Liberty at SS, TT and FF and
+takes, entry by entry, the ratio of each corner's delay to the TT delay over
+the operating region of the tables (input slew 10 to 80 ps, load 1.44 to
+11.52 fF):
+
+======================= =========== ============== ==============
+Cell                    Arc         SS / TT        FF / TT
+======================= =========== ============== ==============
+DFFHQNx1, LVT           CLK to QN   1.387 to 1.456 0.729 to 0.757
+DFFHQNx1, RVT           CLK to QN   1.425 to 1.525 0.701 to 0.726
+BUFx2, RVT              A to Y      1.317 to 1.544 0.698 to 0.760
+======================= =========== ============== ==============
+
+The largest SS ratio, 1.544, with the 5% late OCV on top gives a late derate
+of 1.63 at SS. The smallest FF ratio, 0.698, with the 5% early OCV gives an
+early derate of 0.66 at FF. The other sides keep sign-off's 10%, which is the
+pessimistic bound there: 0.90 early at SS, 1.10 late at FF, and 0.90 and 1.10
+at TT.
+
+The macros' setup and hold times are derated as well. The flops' own setup
+and hold tables give no usable ratio, because their values are small
+differences of two delays and range from -0.75 to 4.6 times their TT values,
+so the macros' check times are taken to scale with the delays. Both take the
+late factor of the corner, so that a hold time is never scaled below its
+typical value. At SS the 50 ps setup and hold times of the macros become
+81.5 ps.
+
+====== =========== ========== ===============
+Corner Delay early Delay late Setup and hold
+====== =========== ========== ===============
+SS     0.90        1.63       1.63
+TT     0.90        1.10       1.10
+FF     0.66        1.10       1.10
+====== =========== ========== ===============
+
+The sign-off constraints of both modes choose the row by the corner that
+sign-off names (``SIGNOFF_ROLE``). The flow times both corners in one
+session, so its constraints take 0.66 early and 1.63 late on the delays,
+1.63 on the setup times and 1.10 on the hold times, and the routed timing
+report then checks each corner alone.
+
+The worst macro paths, with the flat 10% on the layout of signoff-05 and
+with these derates on the layout of signoff-07 (routed timing report, ps):
+
+============================================== ====== ========== ==========
+Path                                           Check  10%,       Measured,
+                                                      signoff-05 signoff-07
+============================================== ====== ========== ==========
+Snapshot read, macro to FFT registers (SS)     setup  +449.7     +373.2
+Snapshot write on clk_dsp (SS)                 setup  +474.6     +406.8
+FFT working store read (SS)                    setup  +371.4     +315.5
+Average read-modify-write, macro to macro (SS) setup  +253.4     +259.5
+Average write from registers (SS)              setup  +160.4     +197.3
+Snapshot macro inputs (FF)                     hold   +20.2      +14.2
+FFT working store inputs (FF)                  hold   +16.7      +13.8
+Average macro inputs (FF)                      hold   +37.5      +19.0
+Snapshot macro inputs (SS)                     hold   +80.7      +60.3
+============================================== ====== ========== ==========
+
+Every one still meets, and each remains an estimate, since it rests on the
+typical views.
+
+Hold budget
+-----------
+
+Hold buffers must stay under 8% of the standard-cell area. Four sources share
+that budget: a 50 ps input hold against a tree of about 200 ps at FF, paths
+between the trees, the macro inputs and the scan hops at FF. Hold is repaired
+only on built trees. The placement step repairs setup alone, because hold
+with ideal clocks answers a skew that the trees do not have (in signoff-05 it
+had added 325 plain buffers before the trees). The clock tree step and global
+routing repair hold with the delay cells HB1xp67 to HB4xp67, which are barred
+from every other step, and the ECO stage repairs what the extracted routing
+still misses, with the delay cells alone.
+
+The project's hold check (``make check-hold-buffers``) traces each chain of
+hold buffers to the pins it serves and names its source and the domain of the
+registers it feeds. Shares of the standard-cell area, against the plan:
+
+=============================== ======= ========== ==========
+Source                          Plan    signoff-05 signoff-07
+=============================== ======= ========== ==========
+Macro input pins                2.00%   0.38%      0.25%
+Scan shift hops within a domain 2.50%   0.42%      0.38%
+Converter inputs                1.00%   0.63%      0.59%
+Paths between trees             1.00%   0.04%      0.02%
+Channelizer outputs             0.25%   0.00%      0.02%
+Other paths (reserve)           1.25%   0.06%      0.08%
+Total                           8.00%   1.52%      1.36%
+=============================== ======= ========== ==========
+
+By the clock of the registers they feed, signoff-07 has 54.95 um2 of hold
+buffers on clk_dsp (0.81%), 6.65 um2 on clk_est (0.10%), 3.37 um2 on pclk
+(0.05%) and 27.02 um2 on the scan hops (0.40%). The macro inputs need so
+little because the macros are clocked 40 ps ahead of their registers, and
+the converter inputs need the most, since their data may arrive 50 ps after
+the pin edge while the input registers see the clock about 140 ps after it
+at FF.
+
+Flow
+----
+
+``make signoff`` builds every stage from a clean checkout, and each stage
+runs again only when the content of its inputs changes.
+
+==================== ========================================================
+Stage                What it does
+==================== ========================================================
+Synthesis            the netlist at TAPS=11
+Floorplan            the outline, the macros, the taps, the power grid with
+                     its reserved M7 tracks, and the swap to scan flops
+Placement            global placement, the scan stitch by location, and
+                     setup repair with ideal clocks
+Clock trees          the head, the trees, their balance, the macro clocks,
+                     then setup and hold repair on the built trees
+Global routing       slew and load repair, then setup, then hold with the
+                     delay cells, on the global routes
+Detailed routing     decap cells placed by the drop map, then the routing
+Fill and final       fill cells, the final database and its extraction with
+                     the kit's rules
+Routed timing        both modes at SS, TT and FF on the extracted routing,
+                     each mode and corner in a session of its own
+ECO                  hold and setup repair on the extracted parasitics, hold
+                     with the delay cells alone, then legalization of the
+                     new cells and detailed routing of their nets, in rounds
+                     that are each extracted again, then fill, the final
+                     database and the GDS, and the routed timing again
+==================== ========================================================
+
+The ECO stage passes a database that meets timing and its limits on
+unchanged. Sign-off, the project's checks and the hand-off views read the ECO
+stage's database. Synthesis and every layout step run on 8 threads, fixed in
+``tools/flow.mk`` apart from the number of jobs that the checks may use,
+so that the documented command rebuilds the recorded layout.
 
 Scan
 ----
