@@ -13,3 +13,8 @@ signoff-02,2026-12-22,763689f,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,SIGNOFF
 signoff-03,2026-12-22,a084816,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,make signoff from a clean checkout: SIGNOFF PASS and every own check; hold buffers 1.52%; skew 72.7 ps clk_est SS; insertion 258/302 ps SS; same layout as route-01
 signoff-04,2026-12-22,52f9318,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,make signoff from a clean checkout with hand-off views and twelve bench runs: SIGNOFF PASS; coverage 100%; abstract check passed; same DEF as signoff-03
 signoff-05,2026-12-22,b10ad03,sign-off,59.0,0,,,,,,,7.5,0,0,6795.8,44751,make signoff from a clean checkout at the release bars: SIGNOFF PASS; every own check and the abstract check passed; same DEF as signoff-03
+place-04,2026-12-22,63a6002,placement,49.6,0,31.7,0,4262.9,0,4640.8,0,-17.8,,,6623.3,43389,measured macro derates (1.63 late at SS); setup repair alone with ideal clocks so hold is left to the built trees (hold not repaired); no hold buffers
+cts-02,2026-12-22,63a6002,clock tree,33.2,0,144.0,0,4229.9,0,4567.4,0,10.0,,,6749.9,44372,hold repaired only on the built trees: 738 delay cells (0.78%) in place of 631 and 325 plain buffers
+route-02,2026-12-22,63a6002,detailed route,69.6,0,146.6,0,4222.3,0,4560.9,0,10.1,0,0,6782.9,44844,global-route figures; 1226 delay cells (1.25%); 18638 decap cells of 3365.4 um2 and 120 pF before detailed routing; detailed route with 0 violations; no fixed scan-input delay cells
+eco-01,2026-12-22,4a711c2,ECO,95.4,0,155.8,0,4222.5,0,4561.9,0,7.4,0,0,,,extracted routing each mode and corner alone; the merged constraints read -4.0 ps hold at a scan-input flop; one round of 27 new and 9 resized cells with 72 nets routed again; first version broke slew at SS (signoff-06)
+signoff-06,2026-12-22,63a6002,sign-off,101.0,0,,,,,,,8.1,0,0,6784.3,44871,SIGNOFF FAIL: slew at SS on 4 hold buffers that the first ECO had resized to delay cells on long wires; record behind the new figures; fed along the whole M7 pins
