@@ -72,12 +72,14 @@ $(HANDOFF_WORK)/feq_final.def: $(HANDOFF)/feq.v
 	@test -s $@
 
 # Parasitics of each corner
-$(HANDOFF)/feq_%.spef: $(FINAL_ODB) flow/write_parasitics.tcl
+# OpenROAD extracts them from the routed DEF, as sign-off does: the router's own extraction read 5.6 ps more
+# delay than sign-off's on the worst setup path (signoff-07), over the hand-off check's tolerance.
+$(HANDOFF)/feq_%.spef: $(HANDOFF_WORK)/feq_final.def flow/write_parasitics.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "Parasitics at the $* corner, log in $(HANDOFF_WORK)/parasitics_$*.log"
-	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(LAYOUT_THREADS) FEQ_CORNER=$* FEQ_RCX_RULES=$(RCX_RULES) FEQ_SPEF=$@ \
-	  $(call run_layout,flow/write_parasitics.tcl) > $(HANDOFF_WORK)/parasitics_$*.log 2>&1 || \
-	  { tail -5 $(HANDOFF_WORK)/parasitics_$*.log; exit 1; }
+	@PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(HANDOFF_WORK)/feq_final.def FEQ_CORNER=$* FEQ_RCX_RULES=$(RCX_RULES) \
+	  FEQ_SPEF=$@ openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/write_parasitics.tcl \
+	  > $(HANDOFF_WORK)/parasitics_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/parasitics_$*.log; exit 1; }
 
 # Sign-off constraints of one mode resolved at one corner, in a session of its own as sign-off reads them
 $(HANDOFF_WORK)/feq_%.sdc: $(FINAL_ODB) $(HANDOFF_SPEF) constraints/feq_func.sdc constraints/feq_shift.sdc \
