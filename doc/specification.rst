@@ -463,16 +463,17 @@ within the die-area goal of 17,604 um2. ``flow/config.mk`` holds the outline.
 ================================ ============= ==============================
 Figure                           Value         Source
 ================================ ============= ==============================
-Die                              166.32 x      signoff-05, sign-off placement
+Die                              166.32 x      signoff-07, sign-off placement
                                  105.84 um     figures
-Utilization, synthesized netlist 53.6%         signoff-05, own utilization
+Utilization, synthesized netlist 53.6%         signoff-07, own utilization
                                                check
-Utilization, routed              58.4%         signoff-05, own utilization
+Utilization, routed              58.3%         signoff-07, own utilization
                                                check
 ================================ ============= ==============================
 
-The die-area goal was added to the locked limits after signoff-05, so that
-run reported the figure without judging it as a goal.
+In signoff-07 the die-area goal passed at 17,603 um2 against at most
+17,604 um2. The routed utilization counts the logic cells alone, without
+decap and fill.
 
 Macros
 ~~~~~~
@@ -513,9 +514,9 @@ u_fft_ram0  north  152.77 to 161.13   FS          west      147.77 to 152.77
 
 The snapshot macros are 8.36 x 28 um, the FFT macros 8.36 x 42 um and the
 average macros 16.72 x 42 um. The row of macros ends 4.1 um short of the east
-edge of the core (positions from the routed layout of signoff-05). In that
-layout the FFT registers have their mean at (138.6, 53.2) um, between the FFT
-and average macros, and the adaptation engine at (84.2, 56.0) um, in the
+edge of the core (positions from the routed layout of signoff-07). In that
+layout the FFT registers have their mean at (142.4, 52.7) um, between the FFT
+and average macros, and the adaptation engine at (83.9, 58.5) um, in the
 middle band between the snapshot pairs.
 
 Pins
@@ -530,16 +531,16 @@ APB pins on the south edge under their logic.
 ======================================= ====== ================== ================== =====
 Pins                                    Edge   Span (um)          Placed (um)        Layer
 ======================================= ====== ================== ================== =====
-``conv_a_data`` (40)                    west   y 56.92 to 101.84  y 71.44 to 101.77  M4
-``conv_b_data`` (40)                    west   y 4.00 to 48.92    y 4.04 to 26.89    M4
+``conv_a_data`` (40)                    west   y 56.92 to 101.84  y 76.72 to 101.77  M4
+``conv_b_data`` (40)                    west   y 4.00 to 48.92    y 4.04 to 28.33    M4
 ``clk_dsp``, ``rst_dsp_n``              west   y 49.92 to 55.92   y 55.88, 49.93     M4
 ``chan_a_data``, ``chan_a_swap`` (49)   east   y 53.92 to 84.67   y 53.96 to 84.59   M4
-``chan_b_data``, ``chan_b_swap`` (49)   east   y 21.17 to 51.92   y 21.23 to 31.60   M4
+``chan_b_data``, ``chan_b_swap`` (49)   east   y 21.17 to 51.92   y 21.23 to 32.46   M4
 ``scan_*`` (35)                         south  x 6.65 to 39.92    x 6.73 to 39.85    M5
 ``apb_*``, ``pclk``, ``presetn`` (83)   south  x 43.24 to 79.83   x 43.31 to 79.79   M5
 ======================================= ====== ================== ================== =====
 
-The placed positions are those of the routed layout of signoff-05.
+The placed positions are the pin centres in the routed layout of signoff-07.
 
 Pin channels
 ~~~~~~~~~~~~
@@ -555,21 +556,27 @@ leaves room for the escape routing of 206 signal pins on one edge and for
 about four times the planned buffering.
 
 Because the macros are clocked ahead of their registers (see `Macro
-clocks`_), the channels hold almost no hold buffers in the routed layout of
-signoff-05. The counts below are the cells whose centre lies in each channel.
+clocks`_), the channels hold few hold buffers in the routed layout of
+signoff-07: 149 delay cells in all, most of them beside the two snapshot
+macros whose pins face west. The counts below are the logic cells whose
+centre lies in each channel, without decap and fill, and their area as a
+share of the channel.
 
 =============== ============ ============ ================
 Channel beside  Cells        Cell area    Delay cells
 =============== ============ ============ ================
-u_snap_a0       73           3.0%         0
-u_snap_a1       97           5.1%         0
-u_snap_b0       90           4.4%         0
-u_snap_b1       72           2.7%         0
-u_avg_a         18           0.4%         0
-u_avg_b         63           2.8%         3
-u_fft_ram0      47           1.7%         2
-u_fft_ram1      47           2.6%         0
+u_snap_a0       105          4.9%         13
+u_snap_a1       151          7.1%         50
+u_snap_b0       97           4.7%         5
+u_snap_b1       134          6.3%         41
+u_avg_a         32           1.3%         6
+u_avg_b         40           1.4%         3
+u_fft_ram0      39           1.3%         14
+u_fft_ram1      58           2.6%         17
 =============== ============ ============ ================
+
+Even the fullest channel stays far below the 65% placement density that its
+width was sized for.
 
 Power grid
 ----------
@@ -609,7 +616,7 @@ M7 has 2,599 tracks across the die at a pitch of 0.064 um. The top owns track
 restacker's output bus. ``flow/reserved_tracks.tcl`` obstructs each of them
 over the full height of the die, so the block's router uses only the other
 1,732 tracks, 62 of which carry the supply pins. The routed layout of
-signoff-05 has 9,066.6 um of signal wire on M7, 3.7% of the 247,013.8 um in
+signoff-07 has 8,137.6 um of signal wire on M7, 3.3% of the 247,303.5 um in
 all. The abstract for the top inverts the rule, as ``doc/integration.rst``
 describes.
 
@@ -622,22 +629,28 @@ it. Sign-off judges the drop at the typical corner (0.7 V), so the budget is
 21.0 mV a rail, with the power of the workload run and 4 mW for each
 snapshot macro and 3 mW for each other macro.
 
+Sign-off feeds each net only at the points where the top's supply straps are
+assumed to cross its M7 pins. The top is taken to run a strap of each net
+over at least every second M6 strap of that net, so each pin is fed every
+10.8 um, at the height of the M6 to M7 vias: 10 points on each of the 31
+pins, 310 a net. ``scripts/feed_points.py`` writes these points into
+``signoff/feq_feed.toml`` from the floorplan, and ``make check-feed`` holds
+the file to its generator. ``doc/integration.rst`` states the matching
+requirement on the top.
+
 ======= ================== ================================= ==========
 Rail    Drop               Worst place                       Run
 ======= ================== ================================= ==========
-VDD     15.6 mV (2.23%)    ``u_snap_a0`` at (87.34, 90.84)   signoff-05
-VSS     15.7 mV (2.24%)    ``u_snap_a0`` at (87.34, 90.84)   signoff-05
+VDD     18.6 mV (2.66%)    ``u_snap_a0`` at (87.34, 90.84)   signoff-07
+VSS     18.1 mV (2.59%)    ``u_snap_a0`` at (87.34, 90.84)   signoff-07
 ======= ================== ================================= ==========
 
-The workload power was 66.1 mW at TT, 47.2 mW of it in the macros
-(signoff-05). The worst place lies in the snapshot macro of the north pair
-nearest the middle of the core.
-
-Note that sign-off feeds each net over the full length of its 31 M7 pins,
-since ``signoff/feq.toml`` names no feed points. The plan was to feed it only
-at the points where the top's supply straps are assumed to cross the pins.
-That case has not been run, so the figures above hold for a top that contacts
-the pins along their length, and the drop with point feeds is not known.
+The workload power was 65.9 mW at TT, 47.2 mW of it in the macros
+(signoff-07). The worst place lies in the snapshot macro of the north pair
+nearest the middle of the core. The margin depends on the density of the
+top's straps: fed over only every fourth M6 strap of each net, the same
+solver on the layout of signoff-07 gave 4.09% (28.6 mV) on VDD, over the
+limit.
 
 Clock structure
 ---------------
@@ -711,24 +724,24 @@ The macro clock pins hang on their domain's register tree, clocked about
 hold time of 50 ps in the kit's views, and the early clock removes most of
 the hold buffering that the registers' data would otherwise need at the macro
 pins. The lead costs the paths into the macros the same 40 ps of setup, which
-they can spare. In signoff-05 the paths into the macros kept at least
-175.8 ps of setup slack at SS and 16.0 ps of hold slack at FF.
+they can spare. In signoff-07 the paths into the macros kept at least
+208.5 ps of setup slack at SS and 12.0 ps of hold slack at FF.
 
 A macro pin wired straight onto a trunk slowed every register below it by up
 to 40 ps (cts-01), so each macro pin gets a buffer of its own, tapped on an
 early tree net near the pin, with its own small tree to the pin and delay
 buffers in front until it comes 40 ps ahead of its tree's mean.
 
-In the routed layout of signoff-05 the macro clock pins come 28 to 48 ps
+In the routed layout of signoff-07 the macro clock pins come 27 to 42 ps
 ahead of the registers they serve at SS (nominal arrival):
 
 ================================ ============== ==============================
 Macro pins                       Ahead (ps, SS) Against
 ================================ ============== ==============================
-``u_snap_*`` write clocks        30.0 to 45.0   clk_dsp register mean, 231.4 ps
-``u_snap_*`` read clocks         33.2 to 36.0   FFT register mean, 271.0 ps
-``u_fft_ram0``, ``u_fft_ram1``   27.9 to 29.3   FFT register mean, 271.0 ps
-``u_avg_a``, ``u_avg_b``         46.9 to 47.7   averager register mean, 247.6 ps
+``u_snap_*`` write clocks        30.2 to 33.4   clk_dsp register mean, 214.0 ps
+``u_snap_*`` read clocks         28.6 to 31.7   FFT register mean, 259.7 ps
+``u_fft_ram0``, ``u_fft_ram1``   41.0 to 41.5   FFT register mean, 259.7 ps
+``u_avg_a``, ``u_avg_b``         27.3 to 29.5   averager register mean, 231.2 ps
 ================================ ============== ==============================
 
 Insertion delay and skew
@@ -741,26 +754,27 @@ registers that share a path, at every corner, and the macro lead counts in
 it. Sign-off also holds each port register within 5% of its clock period
 (44.45 ps on clk_dsp) or 30 ps of the mean arrival.
 
-The project's clock check measured the routed layout of signoff-05 on
+The project's clock check measured the routed layout of signoff-07 on
 extracted parasitics, in the functional mode (ps):
 
 ============================ ======= ======= ======= ==========
 Figure                       SS      TT      FF      Limit
 ============================ ======= ======= ======= ==========
-Insertion, clk_dsp           258.3   193.8   158.0   350
-Insertion, clk_est           301.6   228.7   189.1   420
-Skew, clk_dsp                50.6    39.2    33.2    80
-Skew, clk_est                72.7    59.3    53.2    80
-clk_est after clk_dsp        26.1    19.5    15.9    0 to 40
-Skew across the crossing     39.3    31.8    28.4    80
-Port registers, clk_dsp      5.6     5.7     5.9     44.45
-Port registers, clk_est      15.2    15.8    16.7    88.9
+Insertion, clk_dsp           236.7   177.3   144.6   350
+Insertion, clk_est           288.8   220.9   183.8   420
+Skew, clk_dsp                36.3    27.8    23.4    80
+Skew, clk_est                60.2    51.8    47.9    80
+clk_est after clk_dsp        31.7    24.3    20.3    0 to 40
+Skew across the crossing     46.5    39.4    36.0    80
+Port registers, clk_dsp      3.2     3.1     3.2     44.45
+Port registers, clk_est      15.3    15.8    16.6    88.9
 ============================ ======= ======= ======= ==========
 
-The port-register rows are sign-off's own (signoff-05, clocks check). The
-clock slew at TT is 28.8 ps against a limit of 60 ps. The tightest figure is
-the clk_est skew at SS, whose latest pins are in the FFT, on the tree of the
-FFT gate, and whose earliest are the average macro clocks.
+The port-register rows are sign-off's own (signoff-07, clocks check). The
+clock slew at TT is 27.8 ps against a limit of 60 ps. The tightest figure is
+the lag of clk_est behind clk_dsp at SS, 31.7 ps of the 40 ps window. The
+largest skew is that of clk_est at SS, whose latest pins are in the FFT, on
+the tree of the FFT gate, and whose earliest are the average macro clocks.
 
 Timing budgets
 --------------
@@ -769,10 +783,12 @@ Filter pipeline
 ~~~~~~~~~~~~~~~
 
 Every filter stage has one clk_dsp period. Of the 889 ps, the setup
-uncertainty takes 25 ps, the setup time of the scan flops 16 to 31 ps and
-their clock-to-output delay 68 to 85 ps at SS (worst paths of signoff-05),
-which leaves about 750 ps of logic a stage before the 5% late derate. At
-eleven taps the stages hold this logic:
+uncertainty takes 25 ps, the setup time of the scan flops 16 to 33 ps and
+their clock-to-output delay 69 to 123 ps at SS (worst path into each stage
+on the layout of signoff-07), which leaves about 700 to 750 ps of logic a
+stage before the 5% late derate. The longest clock-to-output delays are
+those of the active tap registers, each of which drives many partial
+products. At eleven taps the stages hold this logic:
 
 - the pre-add, one 11-bit addition for each tap pair;
 - the first multiplier stage, which selects the Booth partial products and
@@ -782,26 +798,30 @@ eleven taps the stages hold this logic:
 - the carry-propagate adder, one 25-bit addition of the two rows;
 - the saturation and the bypass select.
 
-The worst setup path into each stage at SS, over both filters, in signoff-05:
+The worst setup path into each stage at SS, over both filters, in signoff-07:
 
 ========================================== ======================= ==========
 Stage                                      Worst start             Slack (ps)
 ========================================== ======================= ==========
-Input register, from the converter pins    ``conv_b_data[27]``     +59.0
-Pre-add                                    ``u_fir_a.history``     +85.1
-Correction row, from the active taps       ``u_taps_a.active``     +93.3
-First multiplier stage                     ``u_fir_a.history``     +108.9
-Second multiplier stage                    ``u_fir_b`` first stage +96.7
-Carry-propagate adder (``sum``)            ``u_fir_b`` second      +153.3
+Input register (``sample``)                reset synchronizer      +101.0
+Input register, from the converter pins    ``conv_b_data[32]``     +107.9
+Pre-add                                    ``u_fir_a.history``     +115.8
+Correction row, from the active taps       ``u_taps_a.active``     +161.0
+First multiplier stage                     ``u_taps_b.active``     +127.6
+Second multiplier stage                    ``u_fir_b`` first stage +127.4
+Carry-propagate adder (``sum``)            ``u_fir_b`` second      +174.6
                                            stage
-Saturation and bypass (``result``)         ``u_fir_a.sum_bypass``  +402.3
-Output bus (``bus_data``)                  ``u_fir_b.result``      +719.2
-Output register (``chan_data``)            reset synchronizer      +401.0
-Channelizer pins                           ``u_fir_b.chan_data``   +216.5
+Saturation and bypass (``result``)         ``u_fir_b.sum_bypass``  +399.6
+Output bus (``bus_data``)                  ``u_fir_a.result``      +696.4
+Output register (``chan_data``)            reset synchronizer      +312.8
+Channelizer pins                           ``u_fir_b.chan_swap``   +170.9
 ========================================== ======================= ==========
 
-The adder trees meet the period with 85 ps or more. The tightest path of the
-whole block is a converter input, for the reason given below.
+The multiplier and adder stages meet the period with 127 ps or more. The
+tightest path of the whole block is the synchronized clk_dsp reset, which
+fans out to all 80 input registers so that they load zeros during reset
+(+101.0 ps from ``u_clocks.u_dsp_rst_sync`` to ``u_fir_a.sample[21]``). The
+converter inputs follow at +107.9 ps, for the reason given below.
 
 East-west buses
 ~~~~~~~~~~~~~~~
@@ -812,31 +832,39 @@ samples). The die is 166.32 um wide, and the filter quarters end at
 x = 83.16 um.
 
 The 80-bit bus ends at the west edge. The input registers stand next to the
-converter pins (mean x 3.4 um for A and 3.5 um for B in signoff-05), so this
+converter pins (mean x 5.2 um for A and 4.0 um for B in signoff-07), so this
 bus has no east-west run inside the block. Its data arrives 50 to 420 ps
-after the clock edge at the pin, while the input registers see the clock 140
-to 231 ps after it (the clk_dsp register mean at FF and at SS). The paths
+after the clock edge at the pin, while the input registers see the clock 130
+to 214 ps after it (the clk_dsp register mean at FF and at SS). The paths
 therefore carry delay cells for hold, sized at the fast corner and about
-twice as slow at the slow one. The worst setup path, from
-``conv_b_data[27]``, carries six delay cells worth 521 ps at SS, and still
-meets the period with 59.0 ps. Its hold margin is 70.2 ps at FF.
+twice as slow at the slow one. The worst converter setup path, from
+``conv_b_data[32]``, carries six delay cells worth 458 ps at SS, and still
+meets the period with 107.9 ps. The smallest hold margin of the converter
+inputs is 63.8 ps at FF.
 
 The 96-bit bus runs at least 83 um east from the filter quarters to the
 channelizer pins. The output budget of 380 ps, counted from the mean register
 arrival, leaves 889 - 380 - 25 = 484 ps from the output register's clock to
 the pins. The pipeline gives the bus a stage of its own (``bus_data``) ahead
 of the output register, so that the output register could stand at the east
-edge with a whole period for the run. In the routed layout of signoff-05 the
+edge with a whole period for the run. In the routed layout of signoff-07 the
 placer kept both beside the filters instead: ``bus_data`` at a mean x of
-71.6 um (A) and 63.6 um (B), ``chan_data`` at 77.4 um and 74.1 um, next to
-the snapshot write registers that the output register also feeds. The whole
-run therefore lies on the last hop, from ``chan_data`` to the pins, which
-takes 267.5 ps at SS on ``chan_b_data[31]``: 68 ps of clock-to-output, 26 ps
-in an inverter, 70 ps in the output buffer driving 13.1 fF of wire, and
-103 ps in a delay cell for the output hold. That leaves 216.5 ps of the
-budget. No region or placement constraint holds the output registers at the
-east edge, so the bus stage buys no distance in this layout, and the two hops
-inside the block have over 400 ps to spare.
+67.3 um (A) and 69.8 um (B), ``chan_data`` at 81.7 um and 75.8 um, next to
+the snapshot write registers that the output register also feeds (mean x
+101.9 um and 80.9 um). The whole run therefore lies on the last hop, from
+``chan_data`` to the pins. The slowest output at SS is ``chan_b_swap``, at
+316.7 ps from its register's clock pin: 66.5 ps of clock-to-output, 48.9 ps
+in an inverter, 47.1 ps in the output buffer, 144.0 ps in a delay cell
+(HB1xp67) for the output hold and 10.2 ps of wire. Note that the delay cell
+stands after the output buffer and drives the 12.4 fF wire to the pin
+itself, with a slew of 286 ps, the worst of the block at SS against the
+limit of 320 ps. Sign-off leaves this output 170.9 ps of the budget, and the
+worst data output (``chan_a_data[15]``) 197.0 ps. The path figures come from
+a timing session of the router on the database of signoff-07 with
+sign-off's parasitics and functional constraints. No region or placement
+constraint holds the output registers at the east edge, so the bus stage
+buys no distance in this layout, and the two hops inside the block have over
+300 ps to spare.
 
 Macro derates
 ~~~~~~~~~~~~~
@@ -910,7 +938,7 @@ Hold budget
 -----------
 
 Hold buffers must stay under 8% of the standard-cell area. Four sources share
-that budget: a 50 ps input hold against a tree of about 200 ps at FF, paths
+that budget: a 50 ps input hold against a tree of about 145 ps at FF, paths
 between the trees, the macro inputs and the scan hops at FF. Hold is repaired
 only on built trees. The placement step repairs setup alone, because hold
 with ideal clocks answers a skew that the trees do not have (in signoff-05 it
@@ -935,12 +963,12 @@ Other paths (reserve)           1.25%   0.06%      0.08%
 Total                           8.00%   1.52%      1.36%
 =============================== ======= ========== ==========
 
-By the clock of the registers they feed, signoff-07 has 54.95 um2 of hold
+By the clock of the registers they feed, signoff-07 has 55.01 um2 of hold
 buffers on clk_dsp (0.81%), 6.65 um2 on clk_est (0.10%), 3.37 um2 on pclk
 (0.05%) and 27.02 um2 on the scan hops (0.40%). The macro inputs need so
 little because the macros are clocked 40 ps ahead of their registers, and
 the converter inputs need the most, since their data may arrive 50 ps after
-the pin edge while the input registers see the clock about 140 ps after it
+the pin edge while the input registers see the clock about 130 ps after it
 at FF.
 
 Flow
@@ -1004,17 +1032,20 @@ of the two hops between the domains, so the next domain takes the old bit
 whatever the skew between the trees. No chain ends on the first stage of a
 synchronizer, and no such stage stands ahead of a lockup latch.
 
-Chains of the layout of signoff-05 (``scan_chains.tsv`` of the flow):
+Chains of the layout of signoff-07 (``scan_chains.tsv`` of the flow, with
+the hops measured between the centres of consecutive elements in the routed
+layout, as Manhattan distances):
 
 ====== ============================ ============== ======= ===============
 Chains Domains                      Flops          Latches Longest hop (um)
 ====== ============================ ============== ======= ===============
-10     clk_dsp                      390 to 391     0       12.4 to 50.2
-5      clk_est                      429 to 430     0       8.6 to 46.6
-1      clk_est, pclk, clk_est       511            2       30.5
+10     clk_dsp                      390 to 391     0       10.5 to 50.8
+5      clk_est                      429 to 430     0       8.0 to 46.0
+1      clk_est, pclk, clk_est       511            2       26.2
 ====== ============================ ============== ======= ===============
 
 That is 6,559 flops in 16 chains of at most 511 flops, against the limit of
-700, with 492 to 800 um of wire per chain. The shift simulation of the routed
-netlist passed on all 16 chains in signoff-05. Run scan-01 records how the
-pclk flops came to sit inside a clk_est chain.
+700, with 571 to 849 um of wire per chain between the first and the last
+element. The shift simulation of the routed netlist after the ECO, driven by
+the hand-off chain description, passed on all 16 chains in signoff-07. Run
+scan-01 records how the pclk flops came to sit inside a clk_est chain.
