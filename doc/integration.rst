@@ -23,21 +23,21 @@ clock pin. You need these delays to balance the block against the converter
 and the channelizer. The table gives the nominal arrival (midway between the
 early and the late arrival under the 5% derates) at the register clock pins,
 as the mean and the range over the registers of each group. The figures come
-from the project's clock check on the routed layout of signoff-05, in the
+from the project's clock check on the routed layout of signoff-07, in the
 functional mode (ps).
 
 =============== ================== ===================== ===================== =====================
 From pin        Registers          SS                    TT                    FF
 =============== ================== ===================== ===================== =====================
-``clk_dsp``     clk_dsp (3,904)    231.4 (228.3-237.0)   172.9 (168.5-178.5)   140.3 (134.9-146.0)
-``clk_dsp``     clk_est (2,575)    257.6 (246.4-272.6)   192.4 (180.6-207.9)   156.2 (143.3-172.7)
-``pclk``        pclk (84)          248.7 (248.3-249.3)   185.0 (184.6-185.4)   149.0 (148.6-149.6)
+``clk_dsp``     clk_dsp (3,904)    214.0 (210.1-216.8)   160.3 (157.3-163.4)   130.4 (127.5-133.6)
+``clk_dsp``     clk_est (2,575)    245.6 (230.5-262.0)   184.6 (171.6-201.4)   150.7 (137.9-168.4)
+``pclk``        pclk (84)          233.9 (233.4-234.2)   174.2 (173.6-174.6)   140.5 (139.9-141.0)
 =============== ================== ===================== ===================== =====================
 
 The port budgets of sign-off count from its own mean arrival, which was
-237.2, 178.7 and 146.3 ps on clk_dsp and 251.7, 188.0 and 152.3 ps on pclk at
-SS, TT and FF (signoff-05). These are 3 to 6 ps later than the check's
-figures above. The port registers lie within 6 ps of that mean on clk_dsp.
+219.7, 166.0 and 136.2 ps on clk_dsp and 237.2, 177.7 and 144.2 ps on pclk at
+SS, TT and FF (signoff-07). These are 3 to 6 ps later than the check's
+figures above. The port registers lie within 3.2 ps of that mean on clk_dsp.
 
 Converter inputs
 ----------------
@@ -51,7 +51,7 @@ the converter and the skew between the converter's clock and the block's
 ``clk_dsp`` pin must fit inside those two figures.
 
 The block samples inside that window with the margins below (sign-off of
-signoff-05, worst input bit, the clock uncertainties included). Setup is the
+signoff-07, worst input bit, the clock uncertainties included). Setup is the
 time the data must be stable before the edge at the pin, and hold the time
 after it, where a negative hold means that the data may change before the
 edge.
@@ -59,14 +59,16 @@ edge.
 ======== ========== ========== ================= ================
 Corner   Setup (ps) Hold (ps)  Setup slack (ps)  Hold slack (ps)
 ======== ========== ========== ================= ================
-SS       410.0      -114.3     59.0              164.3
-TT       245.1      -54.5      223.9             104.5
-FF       159.3      -20.2      309.7             70.2
+SS       361.1      -99.9      107.9             149.9
+TT       217.8      -45.0      251.2             95.0
+FF       143.2      -13.8      325.8             63.8
 ======== ========== ========== ================= ================
 
 The input paths carry delay cells for hold, because the registers see the
-clock 140 to 231 ps after the pin while the data may change 50 ps after it.
-These cells make the converter inputs the block's tightest setup paths at SS.
+clock 130 to 214 ps after the pin while the data may change 50 ps after it.
+These cells make the converter inputs the block's tightest setup paths at TT
+and FF. At SS only the synchronized reset, which reaches the same input
+registers, is tighter, by 6.9 ps.
 
 Channelizer outputs
 -------------------
@@ -75,24 +77,25 @@ Every output comes from a register. Sign-off holds the outputs to the
 channelizer's budget counted from the mean clk_dsp arrival at the block's
 registers: they must settle within 380 ps of the next edge and must not
 change until 40 ps after the edge, which is the hold that the channelizer
-needs. In signoff-05 they met it with 216.5 ps of setup slack at SS and
-31.3 ps of hold slack at FF.
+needs. In signoff-07 they met it with 170.9 ps of setup slack at SS
+(``chan_b_swap``) and 38.0 ps of hold slack at FF.
 
 Measured from the clk_dsp edge at the block's ``clk_dsp`` pin, the outputs
 change inside these windows (ps). The arrival times were read from the
-sign-off database, parasitics and functional constraints of signoff-05 in a
-timing session of their own, whose slacks equal sign-off's.
+database, sign-off's parasitics and the functional constraints of signoff-07
+in a timing session of the router, whose converter setup slacks equal
+sign-off's and whose converter hold slacks are within 1 ps of them.
 
 ======== ================ =================
 Corner   Earliest change  Latest settling
 ======== ================ =================
-SS       364.3            526.4
-TT       268.9            371.6
-FF       215.4            287.7
+SS       361.0            552.6
+TT       267.6            384.0
+FF       212.6            290.7
 ======== ================ =================
 
 A channelizer register therefore keeps its 40 ps hold at FF as long as its
-clock edge comes no later than 175.4 ps after the edge at the block's
+clock edge comes no later than 172.6 ps after the edge at the block's
 ``clk_dsp`` pin, plus the wire delay from the block's output pin to it. These
 figures are for the 4 fF load of the constraints. The functional timing views
 (``feq_func_CORNER.lib``) give the output arcs of each corner over a range of
@@ -121,17 +124,21 @@ of each every 5.376 um (28 pitches of the reserved tracks), on the block's own
 M7 tracks and joined to the M6 straps below. The top must land its supply on
 these pins between its bus wires.
 
+The top must also cross every M7 pin with a strap of the pin's net and
+contact it there, at least above every second M6 strap of that net. These
+crossings lie every 10.8 um along each pin, at the rows that
+``signoff/feq_feed.toml`` lists: from y = 3.057 um on VDD and from
+y = 2.673 um on VSS. Sign-off fed the block at exactly these points, 310 a
+net, so a top grid with fewer crossings gives a larger drop inside the block
+than the figures below. With straps above only every fourth M6 strap of each
+net, the same solver gave 4.09% on VDD, over the limit.
+
 The block's static drop may be at most 3% of the supply on each rail, and
 that 3% is the block's own share, measured from its supply pins. The drop in
 the top's grid, from the chip's supply to these pins, adds to it, so the top
-must budget its own grid for what remains of the chip's limit. In signoff-05
-the block dropped 15.6 mV (2.23%) on VDD and 15.7 mV (2.24%) on VSS at the
-typical corner, at ``u_snap_a0``, with 66.1 mW of workload power.
-
-Sign-off fed each net along the full length of its 31 M7 pins. If the top
-contacts the pins only where its own straps cross them, the drop inside the
-block will be larger than these figures, and the block must be run again with
-those crossing points as its feed points. That run has not been made.
+must budget its own grid for what remains of the chip's limit. In signoff-07
+the block dropped 18.6 mV (2.66%) on VDD and 18.1 mV (2.59%) on VSS at the
+typical corner, at ``u_snap_a0``, with 65.9 mW of workload power.
 
 Reserved M7 tracks
 ------------------
@@ -247,7 +254,10 @@ sign-off:
   layout and constraints, that no helper command is left in the files and
   that every command finds its objects. The 5 ps covers the router's
   extraction, which reads about 2% more wire capacitance than sign-off's, and
-  the single reference pin that serves every corner.
+  the single reference pin that serves every corner. On the layout of
+  signoff-07 it is not enough: functional setup at the slow corner comes out
+  5.6 ps below sign-off's, so this check fails there
+  (``doc/verification.rst``).
 - ``make check-views`` loads each timing view as one instance and compares it
   with the flat netlist and the corner's SPEF on named arcs: a converter
   input (``conv_a_data[0]``), a channelizer output (``chan_a_data[0]``) and
