@@ -21,7 +21,7 @@ DR-02 FFT and adaptation clock gates closed in  High     Gate enables ORed with 
       reset, so their resets never act
 DR-03 clk_est behind a divider flop and a mux   High     clk_est made by one clock gate on the clk_dsp  ``make check-clocks`` on the routed
       arrives 100 to 150 ps after clk_dsp                root, target 0 to 40 ps after clk_dsp          database, every corner and both modes
-                                                                                                        (signoff-03)
+                                                                                                        (signoff-07)
 DR-04 Divider cleared at reset entry never      High     One synchronizer on clk_dsp, toggle cleared    four-state power-on run; bench ``resets``
       leaves X; a short reset reaches only one           at reset exit, clk_est reset from a clk_dsp    (short pulse)
       domain                                             register for four clk_est cycles
@@ -35,11 +35,11 @@ DR-07 Snapshot before or across a swap          Medium   Next snapshot only afte
 DR-08 Gains wind up on errors seven taps        Medium   Gains clamped to 0.5 .. 2.0                    bench ``clamp``
       cannot form
 DR-09 Hold-buffer budget left out scan hops and High     HB1xp67 to HB4xp67 for hold repair only,       ``make check-hold-buffers`` on the routed
-      output hold and used barred cells                  macros clocked ahead of their registers        database, per domain and at TT (signoff-03)
-DR-10 M6 supply pins unreachable from the top   High     Minimum-width M7 supply straps every           ``signoff`` ir, fed along the whole M7
-                                                         5.376 um, sign-off fed at the assumed          pins (signoff-05); floorplan check of
-                                                         crossings. The feed points are not yet in      the reserved tracks. The run fed at the
-                                                         the sign-off configuration.                    crossings has not been made.
+      output hold and used barred cells                  macros clocked ahead of their registers        database, per domain and at TT (signoff-07)
+DR-10 M6 supply pins unreachable from the top   High     Minimum-width M7 supply straps every           ``signoff`` ir fed at the assumed
+                                                         5.376 um, sign-off fed at the assumed          crossings, 2.66% on VDD (signoff-07);
+                                                         crossings of the top's straps, 310 points a    ``make check-feed``; floorplan check of
+                                                         net                                            the reserved tracks
 DR-11 Pin channels missing from the area budget Medium   Channels sized from their hold buffers,        placement density map and utilization
                                                          snapshot macros outside the filter quarters    check at the first placed run
 ===== ========================================= ======== ============================================== ==========================================
