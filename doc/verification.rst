@@ -149,7 +149,8 @@ Netlist simulation
 
 The sign-off command also runs every bench run on the synthesized and on the
 routed netlist, each from four start states of the registers (three random
-seeds and all ones). In run signoff-04 (commit 52f9318) all 24 passed.
+seeds and all ones). In run signoff-07, on the netlists of the closure
+layout, all 24 passed.
 
 Four-state runs
 ---------------
@@ -224,8 +225,12 @@ and in ``make signoff``.
 
 The earlier shift script, which read the order list of the stitch, passed on
 the 16 chains of the placed and the clock-tree netlists in run scan-01 and on
-the routed netlist of run signoff-03 at commit 19bbb1e. No run record covers
-the shift from the description.
+the routed netlist of run signoff-03 at commit 19bbb1e. In signoff-07 the
+shift of the routed netlist after the ECO, driven by the hand-off
+description, passed on all 16 chains, the copy with a bypassed flop failed,
+and both bad-input targets failed as they must. That run's make log is the
+only record of it, since no run record covers the shift from the
+description.
 
 Latency
 -------
@@ -400,6 +405,12 @@ What is not verified
 - The routed timing report and the ECO report judge no slack, and neither
   has been shown failing on a bad input. Sign-off judges the slack of the
   database that they report on.
+- ``make check-handoff-sdc`` fails on the layout of signoff-07. Functional
+  setup at the slow corner comes out 5.6 ps below sign-off's, against a
+  tolerance of 5 ps, because the router's extraction, which the hand-off
+  parasitics come from, reads about 2% more wire capacitance on the long
+  nets than sign-off's. Every other item passes, and the check fails its bad
+  input as it must.
 - ``check-views`` compares bit 0 of five ports, not every arc of a view.
 - The kit has one set of extraction rules, so the three SPEF files hold the
   same parasitics, and the hand-off checks differ between corners only in
