@@ -175,9 +175,10 @@ File                          Content
 ``feq_scan_chains.txt``       scan chain description
 ============================= ==================================================
 
-Each SPEF file is extracted in a session of its own with the kit's extraction
-rules. The kit has a single set of rules, so the three files hold the same
-parasitics.
+Each SPEF file is extracted from the routed layout in a session of its own,
+with the kit's extraction rules and its via resistances, as sign-off extracts
+the layout. The kit has a single set of rules, so the three files hold the
+same parasitics.
 
 ``make handoff`` then checks the abstract against the routed layout
 (``scripts/check_abstract.py``): the size and every pin must match, each
@@ -252,12 +253,11 @@ sign-off:
   and the clock arrival at each reference pin must be within 5 ps of
   sign-off's mean arrival. It also requires that sign-off read the same
   layout and constraints, that no helper command is left in the files and
-  that every command finds its objects. The 5 ps covers the router's
-  extraction, which reads about 2% more wire capacitance than sign-off's, and
-  the single reference pin that serves every corner. On the layout of
-  signoff-07 it is not enough: functional setup at the slow corner comes out
-  5.6 ps below sign-off's, so this check fails there
-  (``doc/verification.rst``).
+  that every command finds its objects. The 5 ps covers the single reference
+  pin that serves every corner. The router's own extraction, which the flow's
+  routed timing uses, reads about 2% more wire capacitance on the long nets
+  and put the worst setup of signoff-07 5.6 ps below sign-off's, so the
+  hand-off parasitics are extracted as sign-off extracts them.
 - ``make check-views`` loads each timing view as one instance and compares it
   with the flat netlist and the corner's SPEF on named arcs: a converter
   input (``conv_a_data[0]``), a channelizer output (``chan_a_data[0]``) and
