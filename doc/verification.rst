@@ -405,12 +405,6 @@ What is not verified
 - The routed timing report and the ECO report judge no slack, and neither
   has been shown failing on a bad input. Sign-off judges the slack of the
   database that they report on.
-- ``make check-handoff-sdc`` fails on the layout of signoff-07. Functional
-  setup at the slow corner comes out 5.6 ps below sign-off's, against a
-  tolerance of 5 ps, because the router's extraction, which the hand-off
-  parasitics come from, reads about 2% more wire capacitance on the long
-  nets than sign-off's. Every other item passes, and the check fails its bad
-  input as it must.
 - ``check-views`` compares bit 0 of five ports, not every arc of a view.
 - The kit has one set of extraction rules, so the three SPEF files hold the
   same parasitics, and the hand-off checks differ between corners only in
