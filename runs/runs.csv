@@ -18,3 +18,4 @@ cts-02,2026-12-22,63a6002,clock tree,33.2,0,144.0,0,4229.9,0,4567.4,0,10.0,,,674
 route-02,2026-12-22,63a6002,detailed route,69.6,0,146.6,0,4222.3,0,4560.9,0,10.1,0,0,6782.9,44844,global-route figures; 1226 delay cells (1.25%); 18638 decap cells of 3365.4 um2 and 120 pF before detailed routing; detailed route with 0 violations; no fixed scan-input delay cells
 eco-01,2026-12-22,4a711c2,ECO,95.4,0,155.8,0,4222.5,0,4561.9,0,7.4,0,0,,,extracted routing each mode and corner alone; the merged constraints read -4.0 ps hold at a scan-input flop; one round of 27 new and 9 resized cells with 72 nets routed again; first version broke slew at SS (signoff-06)
 signoff-06,2026-12-22,63a6002,sign-off,101.0,0,,,,,,,8.1,0,0,6784.3,44871,SIGNOFF FAIL: slew at SS on 4 hold buffers that the first ECO had resized to delay cells on long wires; record behind the new figures; fed along the whole M7 pins
+signoff-07,2026-12-22,ad93858,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,release 1.0: make signoff from a clean checkout at the release bars: SIGNOFF PASS; every own check and hand-off check passed; IR 2.66% fed at 310 points a net; same DEF as the work tree and a second clean build
