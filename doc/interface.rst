@@ -86,6 +86,8 @@ Address Name         Type  Reset        Fields
 0x01C   SWAP_CNT     R     0            [15:0] swaps of A, [31:16] swaps of B, wrapping
 0x020   INTERVAL     RW    0            [15:0] longest spectrum interval in clk_est cycles;
                                         a write of any value clears it
+0x024   CLIP_CNT     RW    0            [15:0] clipped output cycles of A, [31:16] of B;
+                                        a write subtracts (release 1.1; refused in 1.0)
 0x040   TAP_A        RW    identity     0x040 + 4d holds c[d] of input A, d = 0..HALF-1
 0x080   TAP_B        RW    identity     0x080 + 4d holds c[d] of input B
 0x400   GAIN         R                  0x400 + 4k: [15:0] gain of bin k of A, [31:16] of B
@@ -118,6 +120,26 @@ INTERVAL counts from the completion of one spectrum to the completion of the
 next, and keeps the longest such count since reset or its last write. It
 saturates at 0xFFFF. A write clears the longest count, not the interval in
 progress. Intervals in which a loop was stopped count too.
+
+CLIP_CNT (release 1.1). Each half counts the clk_dsp output cycles of its
+input in which the filter saturated at least one of the four samples, that is,
+in which a filtered sample above 2047 or below -2048 was replaced by 0x7FF or
+0x800. A sample that is exactly 2047 or -2048 before saturation does not count.
+Bypass never saturates and is never counted. A cycle is counted on the clk_dsp
+edge at which its samples reach ``chan_x_data``, and each half stops at 0xFFFF.
+
+A write of V subtracts V[15:0] from the count of A and V[31:16] from the count
+of B. The value is registered on the first clk_dsp edge after the clk_est edge
+that executes the write and subtracted on the second, and on that edge each
+count becomes
+count + c - V, held between 0 and 0xFFFF, where c is 1 when that output cycle
+clips. To clear the counts without losing a clip, read CLIP_CNT and write back
+the value read: the clips that came between the read and the write remain.
+
+A read returns both halves from the same clk_dsp edge, the last one before the
+clk_est edge that answers the access. ``rst_dsp_n``
+clears both counts. A ``presetn`` reset alone leaves them as they are. Release
+1.0 has no register at 0x024 and refuses every access to it.
 
 Colliding requests
 ------------------
@@ -153,4 +175,16 @@ APB access while the clk_est domain is in reset  Completes at once with ``apb_ps
                                                  been synchronized into pclk, about three pclk
                                                  cycles after it.
 BYPASS change during a snapshot                  The snapshot sees the marker and is discarded.
+CLIP_CNT write in a clk_dsp cycle that clips     The clip is counted: the count becomes
+                                                 count + 1 - V, held between 0 and 0xFFFF.
+CLIP_CNT read in a cycle that increments         Returns the count before or after the
+                                                 increment; the order is free. Both halves come
+                                                 from the same clk_dsp edge.
+CLIP_CNT write larger than the count             The count stops at 0.
+CLIP_CNT access while the clk_est domain is in   Refused with ``apb_pslverr``, as every register;
+reset                                            a refused write subtracts nothing.
+``rst_dsp_n`` during a subtraction not yet taken Both counts are cleared and the subtraction is
+                                                 lost with them.
+``presetn`` alone while counts are held          The counts are kept, and a write that the
+                                                 clk_est side had executed is subtracted once.
 ================================================ ==============================================
