@@ -1049,3 +1049,80 @@ That is 6,559 flops in 16 chains of at most 511 flops, against the limit of
 element. The shift simulation of the routed netlist after the ECO, driven by
 the hand-off chain description, passed on all 16 chains in signoff-07. Run
 scan-01 records how the pclk flops came to sit inside a clk_est chain.
+
+Release 1.1: output clip counters
+---------------------------------
+
+The loop's per-bin gains can drive a hot feed into the filter's 12-bit
+saturation, and release 1.0 gives software no sign of it. Release 1.1 adds
+CLIP_CNT at 0x024 (``doc/interface.rst``), which counts for each input the
+clk_dsp output cycles in which at least one of the four samples was saturated.
+The change is made as an ECO on the signed-off 1.0 database, so every other
+cell, wire and pin stays as the top has integrated it.
+
+Counters
+~~~~~~~~
+
+Each filter registers a clip flag at its result stage (``result_clip``), the
+OR of the saturation decisions of its four phases. Bypass never saturates, so
+the flag is 0 in bypass. The flag travels one stage with the output bus
+(``bus_clip``), so it reaches the counter on the edge at which its samples
+reach the output register. The counter (``feq_clip_count``, instances
+``u_clip_a`` and ``u_clip_b``) stands beside that input's output registers on
+clk_dsp and holds 16 bits.
+
+A write of CLIP_CNT flips ``clip_toggle`` in the register file on clk_est.
+The value stays in the register port's write data (``reg_wdata``), which no
+later access can replace before the counters have taken it, because the next
+access is captured only after its request has crossed from pclk and back. The
+counter registers the toggle's change and the negated value on the first
+clk_dsp edge after the clk_est edge of the write, and applies them on the
+second, where the count becomes count + c - V, held between 0 and 0xFFFF. The
+toggle and the value are timed synchronous paths from clk_est to clk_dsp.
+Registering them first keeps the count's own loop within clk_dsp, and the
+sum is built as a parallel-prefix adder, so that the loop closes in one
+clk_dsp period wherever the free sites of the routed 1.0 layout put its
+gates. The RTL asserts that the write data is stable when it is taken.
+
+The register file reads both counts directly, as a timed path from clk_dsp
+to the clk_est answer register, so a read takes both halves from the same
+clk_dsp edge. No asynchronous crossing and no port is added. The counters are
+reset by the clk_dsp reset and are untouched by ``presetn``.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen RTL, testbench and scripts rebuild release 1.0 as they are. The
+RTL, model and testbench changes of release 1.1 stand as one patch,
+``eco/clip.patch``, which make applies to a copy of the sources under
+``build/``. The copy is synthesized with the same script, and its netlist is
+the one that the ECO database must equal.
+
+The edit (``flow/eco_clip.tcl``) is additive. It adds the registers that only
+the patched netlist has, with their RTL names, as scan flops, and copies the
+gates of their fan-in cones from the patched netlist
+(``scripts/eco_cones.py``), joined to the outputs of the existing registers
+that the cones read. The register file's read of CLIP_CNT needs no copy of
+the changed read multiplexer. In 1.0 the read data of word 9 is 0 and its
+refusal is 1, so one OR gate on each data input of the answer register and
+one AND gate on the refusal, behind a decode of the word address and the
+request, give exactly the patched register file. No existing cell is
+removed.
+
+The new cells are placed beside their connections: the counters and their
+cones beside the output registers of their input, the flags beside the result
+and bus registers of their filter, and the other gates at the mean of their
+pins. They are legalized into the free sites with every existing cell
+locked, and only the fill under them is taken out. Each new flop joins the
+clock net of the nearest register of its own clock domain and enters the
+chain just ahead of it, so no chain end moves and no hop between domains is
+added. The changed nets are routed again incrementally.
+
+The timing repair (``flow/eco_clip_repair.tcl``) works in rounds on extracted
+parasitics, with every existing cell locked and kept from sizing. It may
+only add cells and size the new ones, with the delay cells alone for hold.
+Fill, the final report, the GDS, the scan chain description and every
+hand-off view follow from the repaired database. Sign-off of release 1.1 is
+configured in ``signoff/feq_clip.toml``, with the same locked limits, a
+``[frozen]`` table against the 1.0 database and goals on the size of the
+edit.
