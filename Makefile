@@ -148,3 +148,4 @@ FORCE:
 
 include make/layout.mk
 include make/handoff.mk
+include make/clip.mk

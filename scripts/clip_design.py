@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+"""design.json of the patched copy, with its paths from the project's root."""
+
+import argparse
+import json
+import os
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--source", required=True, help="folder of the patched copy")
+parser.add_argument("--out", required=True, help="design.json to write")
+options = parser.parse_args()
+
+with open(os.path.join(options.source, "design.json")) as handle:
+    design = json.load(handle)
+
+
+def moved(path):
+    return os.path.join(options.source, path)
+
+
+# Point the RTL, bench and model at the copy; the case data and the specification stay at the root
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+design["model"] = moved(design["model"])
+
+with open(options.out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+print(f"clip_design: wrote {options.out} from {options.source}")
