@@ -18,7 +18,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CLIP_MAKE = $(MAKE) --no-print-directory ROUTED=$(CLIP_ROUTED) SCAN_ROUTED=$(CLIP_ROUTED) HANDOFF=$(CLIP)/handoff \
   SIGNOFF_FULL=$(CLIP_SIGNOFF) CHECKS_BUILD=$(CLIP)/checks SCAN_BUILD=$(CLIP)/scan
 
-.PHONY: clip-source clip-synth clip-eco clip-bench clip-signoff clip-checks
+.PHONY: clip-source clip-synth clip-eco clip-picture clip-bench clip-signoff clip-checks
 
 $(STAMPS)/clip-source: FORCE
 	$(call stamp,$(CLIP_PATCH) scripts/clip_design.py $(shell find $(CLIP_COPIED) -type f | sort))
@@ -75,6 +75,15 @@ $(CLIP_ROUTED)/6_final.gds: $(CLIP_ECO)/edit.odb flow/eco_clip_repair.tcl flow/e
 	  --title "Routed timing of the clip counter ECO" > $(CLIP_ECO)/reports/routed.log 2>&1 || \
 	  { tail -20 $(CLIP_ECO)/reports/routed.log; exit 1; }
 	@sed -n '/^Worst of all/,$$p' $(CLIP_ECO)/reports/routed/routed_timing.txt
+
+# Picture of the cells that the ECO added, over the macros
+CLIP_CELLS := u_clip_* u_fir_?.*_clip* u_est_ctrl.clip_toggle* eco_clip_*
+
+clip-picture: $(CLIP)/eco.png
+
+$(CLIP)/eco.png: $(CLIP_ROUTED)/6_final.gds flow/picture_eco.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(CLIP_ROUTED)/6_final.def FEQ_PICTURE=$@ \
+	  FEQ_HIGHLIGHT="$(CLIP_CELLS)" openroad -no_splash -exit flow/picture_eco.tcl
 
 # Lock, design and bench of the patched design, for CI: the patch must apply and its bench pass
 clip-bench: $(CLIP)/design.json

@@ -18,12 +18,17 @@ def moved(path):
     return os.path.join(options.source, path)
 
 
-# Point the RTL, bench and model at the copy; the case data and the specification stay at the root
+# Point the RTL, bench, case data and model at the copy; the specification stays at the root
 design["files"] = [moved(path) for path in design["files"]]
 design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
 design["model"] = moved(design["model"])
+
+# Tell the bench where its case files are, since it runs from the project's root
+defines = design["bench"].setdefault("defines", {})
+defines["FEQ_CASES"] = '"%s"' % moved("tests/cases")
 
 with open(options.out, "w") as handle:
     json.dump(design, handle, indent=2)
