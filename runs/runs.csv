@@ -19,3 +19,6 @@ route-02,2026-12-22,63a6002,detailed route,69.6,0,146.6,0,4222.3,0,4560.9,0,10.1
 eco-01,2026-12-22,4a711c2,ECO,95.4,0,155.8,0,4222.5,0,4561.9,0,7.4,0,0,,,extracted routing each mode and corner alone; the merged constraints read -4.0 ps hold at a scan-input flop; one round of 27 new and 9 resized cells with 72 nets routed again; first version broke slew at SS (signoff-06)
 signoff-06,2026-12-22,63a6002,sign-off,101.0,0,,,,,,,8.1,0,0,6784.3,44871,SIGNOFF FAIL: slew at SS on 4 hold buffers that the first ECO had resized to delay cells on long wires; record behind the new figures; fed along the whole M7 pins
 signoff-07,2026-12-22,ad93858,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,release 1.0: make signoff from a clean checkout at the release bars: SIGNOFF PASS; every own check and hand-off check passed; IR 2.66% fed at 310 points a net; same DEF as the work tree and a second clean build
+signoff-08,2026-12-22,9dad134,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,release 1.0 rebuilt by make signoff in the work tree before the clip ECO: SIGNOFF PASS (29 checks); every own check passed
+eco-02,2026-12-22,590cf2e,ECO,11.0,0,,,,,,,2.8,0,0,6863.5,45523,release 1.1 clip counters on the 1.0 database: 75 registers and 506 gates from the patch's cones and 69 gates at the answer registers; repair with new cells only (2 slew buffers and 42 sizes of new gates); flow figures from the merged session; ripple counter missed by 585 ps before the prefix adder
+signoff-09,2026-12-22,91e8fb6,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,release 1.1 with the RTL patch alone: SIGNOFF FAIL on bench (the 1.0 bench refuses 0x024) and its runs in coverage, mutants and gatesim, and record; frozen, equiv, rtl, slack, clocks, drc, lvs, ir and goals passed
