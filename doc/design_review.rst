@@ -62,3 +62,25 @@ SR-4  Adaptation and the swap marker are        Medium   Loop held while bypasse
       undefined while an input is bypassed               marker at both bypass transitions, spanning    ``aimed_bypass``
                                                          snapshot discarded, average restarted
 ===== ========================================= ======== ============================================== ==========================================
+
+Release 1.1 review
+------------------
+
+The plan of the clip counters, made as a functional ECO on the routed 1.0
+database, was reviewed in one pass from the requirements, the plan and the 1.0
+interface, specification and RTL, by reading alone.
+
+====== ========================================= ======== ============================================== ==========================================
+ID     Failing case                              Severity Fix                                            Covered by
+====== ========================================= ======== ============================================== ==========================================
+ECO-01 With a clearing write, software reads 3,  Medium   A write of V subtracts V from each count,      bench ``saturation`` (read, burst,
+       a clip burst comes before the clear                stopping at 0, and software writes back what   write-back, read equal to the burst) and
+       commits, and the clear sets the count to           it read. V is held until clk_dsp has taken     ``registers`` (a write meeting a clip in
+       0, so the burst is never reported                  it, and a clip in the cycle of the             the same clk_dsp cycle); RTL assertion
+                                                          subtraction still counts                       ``value_held``
+ECO-02 Copying the changed answer registers'     Medium   Additive edit: a new gate on each answer       sign-off ``frozen`` and ``goals`` of
+       cones leaves the 1.0 read multiplexers             register input, no existing cell removed,      ``signoff/feq_clip.toml`` (run eco-02)
+       dead, sweeping them fails the frozen               repair with new cells only and existing cells
+       placement, and the timing ECO resizes and          locked, fill taken out only under new cells,
+       moves existing cells                               goals on cells removed, resized and moved
+====== ========================================= ======== ============================================== ==========================================

@@ -331,3 +331,25 @@ element             position, kind (flop or lockup), instance name as in the
 =================== =============================================================
 
 Scan capture is not simulated, and no test pattern set exists.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the clip counters (CLIP_CNT at 0x024) as an ECO on the routed
+1.0 database. The ports, the pins and their order, the outline, the place of
+every 1.0 cell and the clock tree's cells are unchanged, and sign-off holds
+them so (``signoff/feq_clip.toml``, frozen check). The new flops hang on
+existing clock leaves, so the arrival figures above move by a few ps:
+``make clip-signoff`` reports them for the new database.
+
+The views of release 1.1 are built by ``make clip-checks`` into
+``build/feq/clip/handoff``, with the same names and the same checks as those
+of release 1.0, from the ECO database ``build/feq/clip/eco/results``. Replace
+every view of release 1.0 with these at once: the netlist, the parasitics, the
+timing views, the GDS and the scan chain description all change with the new
+cells. The abstract and the constraints change only in what they are derived
+from, since no pin or clock changed.
+
+Software that reads CLIP_CNT should write back the value it read, so that no
+clip between the read and the write is lost. The counts are cleared only by
+``rst_dsp_n``.
