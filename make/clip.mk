@@ -18,7 +18,7 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CLIP_MAKE = $(MAKE) --no-print-directory ROUTED=$(CLIP_ROUTED) SCAN_ROUTED=$(CLIP_ROUTED) HANDOFF=$(CLIP)/handoff \
   SIGNOFF_FULL=$(CLIP_SIGNOFF) CHECKS_BUILD=$(CLIP)/checks SCAN_BUILD=$(CLIP)/scan
 
-.PHONY: clip-source clip-synth clip-eco clip-picture clip-bench clip-signoff clip-checks
+.PHONY: clip-source clip-synth clip-eco clip-picture clip-bench clip-check-cases clip-signoff clip-checks
 
 $(STAMPS)/clip-source: FORCE
 	$(call stamp,$(CLIP_PATCH) scripts/clip_design.py $(shell find $(CLIP_COPIED) -type f | sort))
@@ -89,6 +89,10 @@ $(CLIP)/eco.png: $(CLIP_ROUTED)/6_final.gds flow/picture_eco.tcl
 clip-bench: $(CLIP)/design.json
 	signoff run signoff/feq_clip.toml --only lock,design,bench -D build=$(BUILD) --out $(CLIP_BENCH_OUT) -j $(THREADS)
 
+# The patched case files against the patched model, as check-cases holds the frozen ones
+clip-check-cases: $(CLIP)/design.json
+	cd $(CLIP_SOURCE) && python3 $(CURDIR)/scripts/check_cases.py --work $(abspath $(CLIP))/cases
+
 # The project's checks and the hand-off views on the ECO database, each even when another fails
 CLIP_CHECKS := handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad \
   scan-shift-final checks checks-bad
@@ -106,4 +110,4 @@ clip-signoff: $(CLIP_ROUTED)/6_final.gds
 
 SIGNOFF_CHECKS += clip-signoff
 
-ci: clip-bench
+ci: clip-bench clip-check-cases
