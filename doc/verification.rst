@@ -418,3 +418,40 @@ What is not verified
 - The loop is followed for a limited number of steps on periodic stimuli
   (four a loop in ``workload``), so convergence over long runs and with
   changing input is not shown.
+
+Release 1.1
+-----------
+
+The bench of release 1.1 lives in the patch (``eco/clip.patch``) with the
+RTL, so the frozen bench stays as it was. It keeps the twelve runs and adds
+the clip checks to four of them. A clip scoreboard
+(``tb/feq_tb_clip.svh`` in the patch) follows the bench's reference filter,
+which knows each sample before saturation, and counts the clipped output
+cycles of each input exactly. Every CLIP_CNT read is compared with that count,
+and a read that meets an increment may return the count before or after it.
+The reference filter's clip flags are checked against those of the model in
+the filter case files, which the patched model writes (``make
+clip-check-cases`` holds the committed cases to it).
+
+============ ====================================================================
+Run          CLIP_CNT checks
+============ ====================================================================
+registers    0x024 mapped, a write larger than the counts, byte offsets, clip
+             bursts of 37 and 61 cycles subtracted by write-back, both counts
+             stopping at 0xFFFF after more than 65,535 clipped cycles
+saturation   a tap set of gain three on both inputs clipping in every cycle,
+             reads and a write meeting increments, a write meeting a clip in
+             the same clk_dsp cycle, and read, burst, write-back and a read
+             equal to the burst (ECO-01)
+bypass       no count while both inputs with saturating taps are bypassed
+resets       ``rst_dsp_n`` alone and ``presetn`` alone during a CLIP_CNT read
+             and write in mid-count, and a CLIP_CNT access in the first cycle
+             after each reset ends
+============ ====================================================================
+
+The RTL asserts that the write data is stable when the counter takes it
+(``value_held``). Sign-off of ``signoff/feq_clip.toml`` runs the bench,
+coverage and mutants on the patched RTL and gatesim on its netlists, and
+``make ci`` runs its bench (``make clip-bench``). The project's checks, the
+scan shift of every chain and the hand-off checks run on the ECO database in
+``make clip-checks``.
