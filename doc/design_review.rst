@@ -74,10 +74,10 @@ interface, specification and RTL, by reading alone.
 ID     Failing case                              Severity Fix                                            Covered by
 ====== ========================================= ======== ============================================== ==========================================
 ECO-01 With a clearing write, software reads 3,  Medium   A write of V subtracts V from each count,      bench ``saturation`` (read, burst,
-       a clip burst comes before the clear                stopping at 0, and software writes back what   write-back, read equal to the burst) and
-       commits, and the clear sets the count to           it read. V is held until clk_dsp has taken     ``registers`` (a write meeting a clip in
-       0, so the burst is never reported                  it, and a clip in the cycle of the             the same clk_dsp cycle); RTL assertion
-                                                          subtraction still counts                       ``value_held``
+       a clip burst comes before the clear                stopping at 0, and software writes back what   write-back, read equal to the burst; a
+       commits, and the clear sets the count to           it read. V is held until clk_dsp has taken     write meeting a clip in the same clk_dsp
+       0, so the burst is never reported                  it, and a clip in the cycle of the             cycle) and ``registers`` (bursts
+                                                          subtraction still counts                       written back); assertion ``value_held``
 ECO-02 Copying the changed answer registers'     Medium   Additive edit: a new gate on each answer       sign-off ``frozen`` and ``goals`` of
        cones leaves the 1.0 read multiplexers             register input, no existing cell removed,      ``signoff/feq_clip.toml`` (run eco-02)
        dead, sweeping them fails the frozen               repair with new cells only and existing cells
