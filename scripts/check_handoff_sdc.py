@@ -127,7 +127,7 @@ def main():
     else:
         check.item("sign-off report", "missing: %s" % report_path, "present", False)
     if report:
-        layout = signed_input(report, "/" + os.path.basename(arguments.def_file))
+        layout = signed_input(report, os.path.normpath(arguments.def_file))
         same = layout is not None and os.path.exists(arguments.def_file) and layout == sha256(arguments.def_file)
         check.item("sign-off layout", "%s %s" % (os.path.basename(arguments.def_file),
                    "as signed off" if same else "differs from the signed-off one or is missing"), "same", same)
