@@ -455,3 +455,12 @@ coverage and mutants on the patched RTL and gatesim on its netlists, and
 ``make ci`` runs its bench (``make clip-bench``). The project's checks, the
 scan shift of every chain and the hand-off checks run on the ECO database in
 ``make clip-checks``.
+
+In signoff-10 the patched design reached 100% of lines and branches, and its
+mutants were caught 27 of 30 over all modules and 18 of 20 in control logic
+(90% each). The draw took two mutants from the new logic (the counter's reset
+and the CLIP_CNT commit), and the bench caught both. The five survivors lie in
+release 1.0 logic: the FFT clock gate's enable and the first working store's
+write enable stuck at 1, a tap write constant of the engine, the acknowledge's
+reset value and bit 4 of the FFT cycle counter's reset value. They have no
+better test yet and are open.
