@@ -464,3 +464,10 @@ release 1.0 logic: the FFT clock gate's enable and the first working store's
 write enable stuck at 1, a tap write constant of the engine, the acknowledge's
 reset value and bit 4 of the FFT cycle counter's reset value. They have no
 better test yet and are open.
+
+After signoff-10 the patch's bench gained one registers step, which subtracts
+every power of two from both counts and writes 0xFFFF at the limit while
+clipping. It catches a survivor in the counter's negation carry that the draw
+of ``--seed 2`` left. ``make clip-bench`` passed with it. Coverage and mutants
+were not run again on it, and release 1.1 stays signed off at d6a8c23 with
+the bench before that step.
