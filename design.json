@@ -15,6 +15,7 @@
     "rtl/feq_partial_products.sv",
     "rtl/feq_taps.sv",
     "rtl/feq_fir.sv",
+    "rtl/feq_clip_count.sv",
     "rtl/feq_snapshot.sv",
     "rtl/feq_fft_butterfly.sv",
     "rtl/feq_fft_power.sv",

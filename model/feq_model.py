@@ -32,6 +32,7 @@ BAND_BINS = 16
 FRAME_CYCLES = 128
 SNAPSHOT_START = 480
 VALID_TAPS = (5, 7, 9, 11)
+CLIP_COUNT_MAX = 0xFFFF
 
 
 def saturate(value, bits):
@@ -92,14 +93,32 @@ SIN = [sine(m) for m in range(512)]
 
 # Filter
 
-def fir_sample(history, coeffs):
-    """One output from the 2D+1 inputs x[n-2D] .. x[n], oldest first."""
+def fir_unsaturated(history, coeffs):
+    """One rounded output from the 2D+1 inputs x[n-2D] .. x[n], oldest first."""
     depth = len(coeffs) - 1
     centre = history[depth]
     acc = coeffs[0] * centre
     for d in range(1, depth + 1):
         acc += coeffs[d] * (history[depth - d] + history[depth + d])
-    return saturate((acc + FIR_ROUND) >> FIR_SHIFT, OUTPUT_BITS)
+    return (acc + FIR_ROUND) >> FIR_SHIFT
+
+
+def fir_sample(history, coeffs):
+    return saturate(fir_unsaturated(history, coeffs), OUTPUT_BITS)
+
+
+def fir_clipped(history, coeffs):
+    """True when saturation replaces the sample; 2047 and -2048 themselves pass."""
+    value = fir_unsaturated(history, coeffs)
+    return value != saturate(value, OUTPUT_BITS)
+
+
+def fir_stream_clips(samples, coeffs):
+    """Saturation flag of every sample of a stream that starts from zero history."""
+    depth = len(coeffs) - 1
+    padded = [0] * (2 * depth) + list(samples)
+    return [fir_clipped(padded[n:n + 2 * depth + 1], coeffs)
+            for n in range(len(samples))]
 
 
 def fir_stream(samples, coeffs):
@@ -125,12 +144,14 @@ def bypass_sample(history, depth):
     return 2 * history[depth]
 
 
-def fir_schedule(samples, half, events):
+def fir_schedule(samples, half, events, with_clips=False):
     """Filter a stream whose bank and bypass change on output cycles.
 
     events maps an output cycle to a dict with 'taps' (a bank that is first
     used in that cycle) and/or 'bypass' (the mode from that cycle on).
-    Returns the outputs and one chan_x_swap bit per output cycle.
+    Returns the outputs and one chan_x_swap bit per output cycle, and with
+    with_clips one clip flag per output cycle: set when the filter saturated
+    at least one of its four samples. Bypass never saturates.
     """
     depth = half - 1
     coeffs = [COEFF_ONE] + [0] * depth
@@ -139,6 +160,7 @@ def fir_schedule(samples, half, events):
     padded = [0] * (2 * depth) + list(samples)
     outputs = []
     markers = []
+    clips = []
     for cycle in range(len(samples) // 4):
         change = events.get(cycle, {})
         # Every load marks, even of an unchanged bank, as the unit rule reads.
@@ -149,13 +171,50 @@ def fir_schedule(samples, half, events):
             bypass = bool(change["bypass"])
         markers.append(int((loaded and not bypass) or bypass != previous_bypass))
         previous_bypass = bypass
+        clipped = False
         for n in range(4 * cycle, 4 * cycle + 4):
             history = padded[n:n + 2 * depth + 1]
             if bypass:
                 outputs.append(bypass_sample(history, depth))
             else:
                 outputs.append(fir_sample(history, coeffs))
+                clipped = clipped or fir_clipped(history, coeffs)
+        clips.append(int(clipped))
+    if with_clips:
+        return outputs, markers, clips
     return outputs, markers
+
+
+# Clip counters (CLIP_CNT, release 1.1)
+
+def clip_count_update(count, clipped, subtract=0):
+    """One clk_dsp edge of one half: count + c - V, held between 0 and 0xFFFF."""
+    return min(max(count + int(clipped) - subtract, 0), CLIP_COUNT_MAX)
+
+
+def clip_counts(clips, subtractions=None):
+    """Count of one half after each output cycle, from 0 after reset.
+
+    subtractions maps an output cycle to the V[15:0] of a CLIP_CNT write whose
+    subtraction is taken on the edge of that cycle, the second clk_dsp edge
+    after the clk_est edge that executes the write.
+    """
+    subtractions = subtractions or {}
+    count = 0
+    counts = []
+    for cycle, clipped in enumerate(clips):
+        count = clip_count_update(count, clipped, subtractions.get(cycle, 0))
+        counts.append(count)
+    return counts
+
+
+def clip_cnt_word(count_a, count_b):
+    return (count_b << 16) | count_a
+
+
+def clip_cnt_subtrahends(value):
+    """V[15:0] for A and V[31:16] for B of a CLIP_CNT write."""
+    return value & 0xFFFF, (value >> 16) & 0xFFFF
 
 
 # Booth recoding

@@ -30,13 +30,15 @@ first, so a switch at sample 480 leaves every snapshot wholly of one stimulus
 at any tap count.
 
 The filter case holds random samples and, for a few tap sets, the outputs
-that the model gives from zero history:
+that the model gives from zero history and the saturation flag of each
+output, which the clip counts of CLIP_CNT follow:
 
   word 0       magic 0x46495254
   word 1       TAPS
   word 2       number of tap sets
   word 3       number of samples
-  words 16+    samples, then for each set HALF coefficients and the outputs
+  words 16+    samples, then for each set HALF coefficients, the outputs
+               and the flags (1 where saturation replaced the output)
   last word    end marker 0x454E4421
 """
 
@@ -165,6 +167,7 @@ def fir_case(taps, seed, count):
     words += samples
     for coeffs in tap_sets:
         words += coeffs + model.fir_stream(samples, coeffs)
+        words += [int(flag) for flag in model.fir_stream_clips(samples, coeffs)]
     words.append(END_MARKER)
     return words
 

@@ -89,6 +89,67 @@ def test_fir_saturates():
     assert max(out[8:]) == 2047 and min(out[8:]) == -2048
 
 
+def test_clip_boundaries():
+    # Flat inputs whose rounded output lands just inside or just outside each limit
+    cases = [(-512, [2046, 1, 0, 0], -2048, -2048, False),
+             (-512, [2047, 1, 0, 0], -2049, -2048, True),
+             (511, [2047, 2, 0, 0], 2047, 2047, False),
+             (511, [2046, 3, 0, 0], 2048, 2047, True)]
+    for level, coeffs, rounded, output, clipped in cases:
+        samples = [level] * 32
+        assert model.fir_unsaturated([level] * 7, coeffs) == rounded, (level, coeffs)
+        assert model.fir_stream(samples, coeffs)[8:] == [output] * 24, (level, coeffs)
+        assert model.fir_stream_clips(samples, coeffs)[8:] == [clipped] * 24, (level, coeffs)
+
+
+def test_clip_flags():
+    samples = random_samples(2048, 12)
+    half = 4
+    hot = [1536, 512, 256, 0]
+    events = {0: {"taps": hot}, 100: {"bypass": True}, 200: {"bypass": False}}
+    out, markers, clips = model.fir_schedule(samples, half, events, with_clips=True)
+    per_sample = model.fir_stream_clips(samples, hot)
+    for cycle in range(len(samples) // 4):
+        expected = any(per_sample[4 * cycle:4 * cycle + 4]) and not 100 <= cycle < 200
+        assert clips[cycle] == int(expected), cycle
+    assert 0 < sum(clips[:100]) < 100, sum(clips[:100])
+    assert any(sum(per_sample[4 * c:4 * c + 4]) == 1 and clips[c] for c in range(100))
+    for cycle in range(len(samples) // 4):
+        if clips[cycle]:
+            assert any(v in (2047, -2048) for v in out[4 * cycle:4 * cycle + 4]), cycle
+    _, _, identity = model.fir_schedule(samples, half, {}, with_clips=True)
+    extreme = [2047, 2047, -2048, 2047]
+    _, _, bypassed = model.fir_schedule(samples, half, {0: {"taps": extreme, "bypass": True}}, with_clips=True)
+    assert sum(identity) == 0 and sum(bypassed) == 0
+
+
+def test_clip_counter():
+    # Each half stops at 0xFFFF
+    counts = model.clip_counts([1] * 70000)
+    assert counts[65533] == 0xFFFE and counts[65534] == 0xFFFF and counts[-1] == 0xFFFF
+
+    # A write larger than the count stops at 0
+    assert model.clip_count_update(5, 0, 9) == 0
+    assert model.clip_count_update(5, 1, 6) == 0
+    assert model.clip_count_update(5, 0, 5) == 0
+
+    # A clip in the cycle of the subtraction is counted: count + 1 - V, held in range
+    assert model.clip_count_update(10, 1, 4) == 7
+    assert model.clip_count_update(0xFFFF, 1, 1) == 0xFFFF
+    assert model.clip_count_update(0xFFFF, 1, 0xFFFF) == 1
+    assert model.clip_count_update(0, 1, 1) == 0
+
+    # Read, a burst, then write back the value read: the burst remains
+    clips = [1, 0, 1, 1, 0] + [1] * 20 + [0, 1, 0, 1] + [0] * 6
+    read = model.clip_counts(clips)[4]
+    after = model.clip_counts(clips, {31: read})
+    assert read == 3 and after[-1] == 22
+
+    # Halves of the register
+    assert model.clip_cnt_word(5, 3) == 0x00030005
+    assert model.clip_cnt_subtrahends(0xFFFF0001) == (1, 0xFFFF)
+
+
 def test_marker_rule():
     samples = random_samples(400, 5)
     half = 4
@@ -348,6 +409,15 @@ def mutate(name):
                 digits.append((high, two, mid ^ low))
             return digits
         model.booth_digits = booth_digits
+    elif name == "clip-limit":
+        def fir_clipped(history, coeffs):
+            value = model.fir_unsaturated(history, coeffs)
+            return value >= 2047 or value <= -2048
+        model.fir_clipped = fir_clipped
+    elif name == "clip-order":
+        def clip_count_update(count, clipped, subtract=0):
+            return min(max(count - subtract, 0) + int(clipped), model.CLIP_COUNT_MAX)
+        model.clip_count_update = clip_count_update
     else:
         raise SystemExit("unknown mutation %s" % name)
 
@@ -355,7 +425,7 @@ def mutate(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mutate", help="break the model on purpose: fir-rounding, "
-                        "twiddle-sign, snapshot-start or booth-neg")
+                        "twiddle-sign, snapshot-start, booth-neg, clip-limit or clip-order")
     args = parser.parse_args()
     if args.mutate:
         mutate(args.mutate)

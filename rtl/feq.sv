@@ -73,6 +73,9 @@ module feq #(
     .gated_clk   (clk_adapt)
   );
 
+  // Register write data, which the clip counters also read
+  logic [31:0] reg_wdata;
+
   // Tap banks
   logic                 bypass_a;
   logic                 bypass_b;
@@ -126,6 +129,14 @@ module feq #(
   );
 
   // Filters
+  logic [47:0] bus_a_data;
+  logic [47:0] bus_b_data;
+  logic        bus_a_swap;
+  logic        bus_b_swap;
+  logic        bus_a_clip;
+  logic        bus_b_clip;
+  logic        clip_toggle;
+
   feq_fir #(.TAPS(TAPS)) u_fir_a (
     .clk          (clk_dsp_root),
     .rst          (dsp_rst),
@@ -133,6 +144,9 @@ module feq #(
     .bypass       (bypass_a),
     .active_booth (active_booth_a),
     .active_mark  (active_mark_a),
+    .bus_data     (bus_a_data),
+    .bus_marker   (bus_a_swap),
+    .bus_clip     (bus_a_clip),
     .chan_data    (chan_a_data),
     .chan_swap    (chan_a_swap)
   );
@@ -144,8 +158,33 @@ module feq #(
     .bypass       (bypass_b),
     .active_booth (active_booth_b),
     .active_mark  (active_mark_b),
+    .bus_data     (bus_b_data),
+    .bus_marker   (bus_b_swap),
+    .bus_clip     (bus_b_clip),
     .chan_data    (chan_b_data),
     .chan_swap    (chan_b_swap)
+  );
+
+  // Clip counters
+  logic [15:0] clip_count_a;
+  logic [15:0] clip_count_b;
+
+  feq_clip_count u_clip_a (
+    .clk             (clk_dsp_root),
+    .rst             (dsp_rst),
+    .clip            (bus_a_clip),
+    .subtract_toggle (clip_toggle),
+    .subtract_value  (reg_wdata[15:0]),
+    .count           (clip_count_a)
+  );
+
+  feq_clip_count u_clip_b (
+    .clk             (clk_dsp_root),
+    .rst             (dsp_rst),
+    .clip            (bus_b_clip),
+    .subtract_toggle (clip_toggle),
+    .subtract_value  (reg_wdata[31:16]),
+    .count           (clip_count_b)
   );
 
   // Snapshot capture
@@ -170,10 +209,10 @@ module feq #(
   feq_snapshot u_snapshot (
     .clk_dsp      (clk_dsp_root),
     .dsp_rst      (dsp_rst),
-    .chan_a_data  (chan_a_data),
-    .chan_b_data  (chan_b_data),
-    .chan_a_swap  (chan_a_swap),
-    .chan_b_swap  (chan_b_swap),
+    .bus_a_data   (bus_a_data),
+    .bus_b_data   (bus_b_data),
+    .bus_a_swap   (bus_a_swap),
+    .bus_b_swap   (bus_b_swap),
     .snap_a0_we   (snap_a0_we),
     .snap_a1_we   (snap_a1_we),
     .snap_b0_we   (snap_b0_we),
@@ -416,7 +455,6 @@ module feq #(
   logic        reg_request;
   logic        reg_write;
   logic [11:0] reg_addr;
-  logic [31:0] reg_wdata;
   logic        reg_done;
   logic        reg_error;
   logic [31:0] reg_rdata;
@@ -474,7 +512,10 @@ module feq #(
     .deadband_shift     (deadband_shift),
     .adapt_taps_we      (adapt_taps_we),
     .adapt_taps_index   (adapt_taps_index),
-    .adapt_taps_data    (adapt_taps_data)
+    .adapt_taps_data    (adapt_taps_data),
+    .clip_count_a       (clip_count_a),
+    .clip_count_b       (clip_count_b),
+    .clip_toggle        (clip_toggle)
   );
 
   // APB slave and crossing to clk_est

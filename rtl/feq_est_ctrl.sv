@@ -54,7 +54,10 @@ module feq_est_ctrl #(
   output logic [2:0]               deadband_shift,
   input  logic                     adapt_taps_we,
   input  logic [3:0]               adapt_taps_index,
-  input  logic [11:0]              adapt_taps_data
+  input  logic [11:0]              adapt_taps_data,
+  input  logic [15:0]              clip_count_a,
+  input  logic [15:0]              clip_count_b,
+  output logic                     clip_toggle
 );
 
   localparam int HALF = (TAPS + 1) / 2;
@@ -137,6 +140,7 @@ module feq_est_ctrl #(
   logic        select_band_mask;
   logic        select_swap;
   logic        select_interval;
+  logic        select_clip;
   logic        refused;
   logic        access_open;
   logic        bin_read;
@@ -170,6 +174,7 @@ module feq_est_ctrl #(
     select_band_mask = 1'b0;
     select_swap = 1'b0;
     select_interval = 1'b0;
+    select_clip = 1'b0;
     if (page == 6'd0) begin
       case (word)
         4'd0: begin
@@ -216,6 +221,12 @@ module feq_est_ctrl #(
           writable = 1'b1;
           select_interval = 1'b1;
           read_value = {16'd0, interval_longest};
+        end
+        4'd9: begin
+          mapped = 1'b1;
+          writable = 1'b1;
+          select_clip = 1'b1;
+          read_value = {clip_count_b, clip_count_a};
         end
         default: begin
           mapped = 1'b0;
@@ -312,6 +323,16 @@ module feq_est_ctrl #(
         swap_request[x] <= (commit & select_swap & reg_wdata[x])
                          | (loop_state[x] == LOOP_STEP && adapt_finished && adapt_select == x[0]);
       end
+    end
+  end
+
+  // Request a subtraction from the clip counts
+  // The value stays in reg_wdata, which the next access cannot replace before clk_dsp has taken it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip_toggle <= 1'b0;
+    end else if (commit && select_clip) begin
+      clip_toggle <= ~clip_toggle;
     end
   end
 

@@ -9,6 +9,9 @@ module feq_fir #(
   input  logic                     bypass,
   input  logic [(TAPS+1)/2*18-1:0] active_booth,
   input  logic                     active_mark,
+  output logic [47:0]              bus_data,
+  output logic                     bus_marker,
+  output logic                     bus_clip,
   output logic [47:0]              chan_data,
   output logic                     chan_swap
 );
@@ -226,17 +229,22 @@ module feq_fir #(
 
   // Saturate, or pass twice the centre sample in bypass
   logic [3:0][11:0] result_next;
+  logic [3:0]       saturated;
   logic [3:0][11:0] result;
   logic             result_marker;
+  logic             result_clip;
 
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
+      saturated[phase] = 1'b0;
       if (sum_bypass) begin
         result_next[phase] = {sum_centre[phase][9], sum_centre[phase], 1'b0};
       end else if ($signed(sum[phase]) > 2047) begin
         result_next[phase] = 12'h7ff;
+        saturated[phase] = 1'b1;
       end else if ($signed(sum[phase]) < -2048) begin
         result_next[phase] = 12'h800;
+        saturated[phase] = 1'b1;
       end else begin
         result_next[phase] = sum[phase][11:0];
       end
@@ -246,15 +254,15 @@ module feq_fir #(
   always_ff @(posedge clk) begin
     result <= result_next;
     result_marker <= sum_marker;
+    result_clip <= |saturated;
   end
 
-  // Carry the output bus east
-  logic [47:0] bus_data;
-  logic        bus_marker;
-
+  // Carry the output bus east, with the clip flag beside it
+  // The snapshot and the clip counter take the bus stage, so that the output registers drive the pins alone.
   always_ff @(posedge clk) begin
     bus_data <= result;
     bus_marker <= result_marker;
+    bus_clip <= result_clip;
   end
 
   // Output register

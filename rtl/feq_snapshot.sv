@@ -3,10 +3,10 @@
 module feq_snapshot (
   input  logic        clk_dsp,
   input  logic        dsp_rst,
-  input  logic [47:0] chan_a_data,
-  input  logic [47:0] chan_b_data,
-  input  logic        chan_a_swap,
-  input  logic        chan_b_swap,
+  input  logic [47:0] bus_a_data,
+  input  logic [47:0] bus_b_data,
+  input  logic        bus_a_swap,
+  input  logic        bus_b_swap,
   output logic        snap_a0_we,
   output logic        snap_a1_we,
   output logic        snap_b0_we,
@@ -29,11 +29,13 @@ module feq_snapshot (
   logic [1:0] capture_valid;
 
   // Frame counter
+  // The capture takes the bus stage, one cycle ahead of the output register, so the counter starts at 1 and
+  // each window holds the same output cycles as it would at the pins.
   logic [6:0] frame;
 
   always_ff @(posedge clk_dsp) begin
     if (dsp_rst) begin
-      frame <= 7'd0;
+      frame <= 7'd1;
     end else begin
       frame <= frame + 7'd1;
     end
@@ -49,7 +51,7 @@ module feq_snapshot (
   logic [1:0] write_lower;
   logic [1:0] write_upper;
 
-  assign swap = {chan_b_swap, chan_a_swap};
+  assign swap = {bus_b_swap, bus_a_swap};
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -110,8 +112,8 @@ module feq_snapshot (
   logic [5:0] word_address;
 
   always_ff @(posedge clk_dsp) begin
-    snap_a_wdata <= widen(chan_a_data);
-    snap_b_wdata <= widen(chan_b_data);
+    snap_a_wdata <= widen(bus_a_data);
+    snap_b_wdata <= widen(bus_b_data);
     word_address <= frame[5:0];
   end
 

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Case files are read from the project's root unless the build names their folder
+`ifndef FEQ_CASES
+`define FEQ_CASES "tests/cases"
+`endif
+
 module feq_tb;
 
   localparam int MAX_HALF = 6;
@@ -25,6 +30,7 @@ module feq_tb;
   localparam logic [11:0] ADDR_SPECTRA_CNT = 12'h018;
   localparam logic [11:0] ADDR_SWAP_CNT = 12'h01C;
   localparam logic [11:0] ADDR_INTERVAL = 12'h020;
+  localparam logic [11:0] ADDR_CLIP_CNT = 12'h024;
   localparam logic [11:0] ADDR_TAP_A = 12'h040;
   localparam logic [11:0] ADDR_TAP_B = 12'h080;
   localparam logic [11:0] ADDR_GAIN = 12'h400;
@@ -194,12 +200,13 @@ module feq_tb;
 
 
   `include "feq_tb_outputs.svh"
+  `include "feq_tb_clip.svh"
 
   // Load a loop case for a tap count; the stimulus is the same at every count
   task automatic load_case(input string name, input int taps);
     string path;
     int    last;
-    path = $sformatf("tests/cases/tb_%s_t%0d.hex", name, taps);
+    path = $sformatf("%s/tb_%s_t%0d.hex", `FEQ_CASES, name, taps);
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_data[i] = '0;
     end
@@ -239,6 +246,8 @@ module feq_tb;
     end
     $display("[%s] %0d output cycles checked, %0d and %0d markers on A and B since the last reset, %0d APB accesses, %0.1f ns simulated",
              run_name, outputs_checked, markers_seen[0], markers_seen[1], apb_accesses, $realtime);
+    $display("[%s] CLIP_CNT: %0d reads checked, %0d of them while a count moved, %0d and %0d clipped cycles on A and B",
+             run_name, clip_reads_checked, clip_reads_moving, clip_cycles[0], clip_cycles[1]);
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -43,6 +43,7 @@
                               output logic [31:0] rdata, output logic error, output bit aborted,
                               input bit immediate = 1'b0);
     int waited;
+    bit clip_access;
     rdata = '0;
     error = 1'b0;
     aborted = 1'b0;
@@ -57,6 +58,13 @@
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write ? wdata : ~{20'h0, address};
+    clip_access = address[11:2] == ADDR_CLIP_CNT[11:2];
+    if (clip_access) begin
+      clip_request_open = 1'b1;
+      clip_request_write = write;
+      clip_request_data = wdata;
+      -> clip_access_event;
+    end
     -> apb_setup_started;
 
     // Access phase
@@ -70,6 +78,11 @@
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         aborted = 1'b1;
+        if (clip_access) begin
+          clip_request_open = 1'b0;
+          clip_request_aborted = 1'b1;
+          -> clip_access_event;
+        end
         return;
       end
       if (apb_pready === 1'b1) begin
@@ -89,6 +102,13 @@
     end
     if (error === 1'b1 && !write && rdata !== 32'h0) begin
       fail($sformatf("refused read of 0x%03h returned 0x%08h, not 0", address, rdata));
+    end
+    if (clip_access) begin
+      clip_request_open = 1'b0;
+      clip_request_aborted = 1'b0;
+      clip_request_error = error;
+      clip_request_data = rdata;
+      -> clip_access_event;
     end
 
     // Completion edge

@@ -266,9 +266,11 @@
   // Exact check of a held loop: taps, gains, averages and counters
   task automatic check_held_loops(input int spectra_setting, input string when);
     logic [31:0] spectra;
+    logic [31:0] clips;
     int          count;
     int          since_swap;
     check_swap_count(when);
+    read_clip_count(clips, when);
     read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
     for (int x = 0; x < 2; x++) begin
       check_taps(x, expected_bank(x, loop_step[x]), $sformatf("%s, step %0d", when, loop_step[x]));
@@ -300,6 +302,7 @@
     expect_read(ADDR_SPECTRA_CNT, 32'h0, {"SPECTRA_CNT ", when});
     expect_read(ADDR_SWAP_CNT, 32'h0, {"SWAP_CNT ", when});
     expect_read(ADDR_INTERVAL, 32'h0, {"INTERVAL ", when});
+    expect_clip_count(32'h0, when);
     check_taps(0, IDENTITY_BANK, when);
     check_taps(1, IDENTITY_BANK, when);
   endtask
@@ -334,4 +337,157 @@
     if (stride > 0) begin
       sample_running_bin(x, (latest * stride) % BINS);
     end
+  endtask
+
+  // Tap sets of the clip tests: c[0], c[1] and c[2], the rest 0
+  function automatic bank_t gain_bank(int centre, int first, int second);
+    bank_t bank;
+    bank = '0;
+    bank[11:0] = 12'(centre);
+    bank[23:12] = 12'(first);
+    bank[35:24] = 12'(second);
+    return bank;
+  endfunction
+
+  // A DC gain of three, so an input beyond about +-342 clips every sample
+  localparam int HOT_LEVEL = 470;
+
+  function automatic bank_t hot_bank();
+    return gain_bank(1536, 512, 256);
+  endfunction
+
+  // Hold an input on a level, with noise of the given number of bits
+  task automatic stim_hold(input int x, input int level, input int noise_bits);
+    stim_level[x] = level;
+    stim_noise_bits[x] = noise_bits;
+    stim_fixed[x] = 1'b1;
+  endtask
+
+  // Within +-16 the hot set gives at most +-96, far from the limits
+  task automatic stim_quiet(input logic [1:0] mask);
+    for (int x = 0; x < 2; x++) begin
+      if (mask[x]) begin
+        stim_hold(x, 0, 5);
+      end
+    end
+  endtask
+
+  // A on +470 and B on -470, each within +-32, so the hot set clips every cycle of both
+  task automatic stim_hot(input logic [1:0] mask);
+    for (int x = 0; x < 2; x++) begin
+      if (mask[x]) begin
+        stim_hold(x, x ? -HOT_LEVEL : HOT_LEVEL, 6);
+      end
+    end
+  endtask
+
+  task automatic stim_release(input logic [1:0] mask);
+    for (int x = 0; x < 2; x++) begin
+      if (mask[x]) begin
+        stim_fixed[x] = 1'b0;
+      end
+    end
+  endtask
+
+  // The clip steps hand their CLIP_CNT accesses and tap loads to one process each. Every task
+  // call is expanded where it stands, and one copy of a transfer keeps the build time down.
+  event        clip_transfer_start;
+  bit          clip_transfer_busy = 1'b0;
+  bit          clip_transfer_write = 1'b0;
+  logic [11:0] clip_transfer_address = '0;
+  logic [31:0] clip_transfer_wdata = '0;
+  logic [31:0] clip_transfer_rdata = '0;
+  logic        clip_transfer_error = 1'b0;
+
+  initial begin
+    bit aborted;
+    forever begin
+      @(clip_transfer_start);
+      apb_transfer(clip_transfer_write, clip_transfer_address, clip_transfer_wdata, clip_transfer_rdata,
+                   clip_transfer_error, aborted);
+      clip_transfer_busy = 1'b0;
+    end
+  end
+
+  task automatic clip_transfer(input bit write, input logic [11:0] offset, input logic [31:0] wdata,
+                               output logic [31:0] rdata, output logic error);
+    clip_transfer_write = write;
+    clip_transfer_address = ADDR_CLIP_CNT | offset;
+    clip_transfer_wdata = wdata;
+    clip_transfer_busy = 1'b1;
+    -> clip_transfer_start;
+    wait (!clip_transfer_busy);
+    rdata = clip_transfer_rdata;
+    error = clip_transfer_error;
+  endtask
+
+  // Read CLIP_CNT; the scoreboard judges the value
+  task automatic read_clip_count(output logic [31:0] value, input string when, input logic [11:0] offset = 12'h0);
+    logic error;
+    clip_context = when;
+    clip_transfer(1'b0, offset, 32'h0, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of CLIP_CNT %s (0x%03h) refused", when, ADDR_CLIP_CNT | offset));
+    end
+  endtask
+
+  task automatic write_clip_count(input logic [31:0] value, input string when, input logic [11:0] offset = 12'h0);
+    logic [31:0] rdata;
+    logic        error;
+    clip_context = when;
+    clip_transfer(1'b1, offset, value, rdata, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("write of 0x%08h to CLIP_CNT %s (0x%03h) refused", value, when, ADDR_CLIP_CNT | offset));
+    end
+  endtask
+
+  task automatic expect_clip_count(input logic [31:0] expected, input string when, input logic [11:0] offset = 12'h0);
+    logic [31:0] value;
+    read_clip_count(value, when, offset);
+    if (value !== expected) begin
+      fail($sformatf("CLIP_CNT %s: expected 0x%08h, read 0x%08h", when, expected, value));
+    end
+  endtask
+
+  // Once no clip is in the filter, a read must give the one count the bench expects
+  task automatic check_clip_settled(input string when, output logic [31:0] value);
+    logic [31:0] expected;
+    wait_clip_drained();
+    read_clip_count(value, when);
+    if (!clip_known(expected)) begin
+      fail($sformatf("CLIP_CNT %s: a read with the counts still left %0d possible counts: %s", when,
+                     clip_states.size(), clip_candidates_text()));
+    end else if (value !== expected) begin
+      fail($sformatf("CLIP_CNT %s: expected 0x%08h, read 0x%08h", when, expected, value));
+    end
+  endtask
+
+  // Let the last clipped cycle leave the filter
+  task automatic wait_clip_drained();
+    repeat (LATENCY + 4) begin
+      @(negedge clk_dsp);
+    end
+  endtask
+
+  // Write a tap set for each input and swap both in
+  event        clip_banks_start;
+  bit          clip_banks_busy = 1'b0;
+  bank_t       clip_banks [2];
+
+  initial begin
+    forever begin
+      @(clip_banks_start);
+      write_taps(0, clip_banks[0]);
+      write_taps(1, clip_banks[1]);
+      software_swap(2'b11, 1'b1);
+      clip_banks_busy = 1'b0;
+    end
+  end
+
+  task automatic load_clip_banks(input bank_t bank_a, input bank_t bank_b);
+    clip_banks[0] = bank_a;
+    clip_banks[1] = bank_b;
+    clip_banks_busy = 1'b1;
+    -> clip_banks_start;
+    wait (!clip_banks_busy);
   endtask

@@ -13,6 +13,11 @@
   int          driven [2][4];
   int          history [2][64];
 
+  // Level and noise of an input held on a fixed level by the clip tests
+  bit          stim_fixed [2] = '{1'b0, 1'b0};
+  int          stim_level [2] = '{0, 0};
+  int          stim_noise_bits [2] = '{0, 0};
+
   // Reset tracking, by clk_dsp edge
   bit     in_reset = 1'b1;
   bit     powered_up = 1'b0;
@@ -35,6 +40,7 @@
   bit     loop_armed [2];
   int     loop_step [2];
   longint outputs_checked = 0;
+  bit     edge_clip [2] = '{1'b0, 1'b0};
 
   function automatic int next_random(int x);
     logic [31:0] state;
@@ -50,6 +56,15 @@
     return int'($signed(value));
   endfunction
 
+  function automatic int fixed_sample(int x);
+    int value;
+    value = stim_level[x];
+    if (stim_noise_bits[x] > 0) begin
+      value += next_random(x) >>> (10 - stim_noise_bits[x]);
+    end
+    return value > 511 ? 511 : (value < -512 ? -512 : value);
+  endfunction
+
   function automatic int clip12(int value);
     if (value > 2047) begin
       return 2047;
@@ -60,8 +75,9 @@
     return value;
   endfunction
 
-  // Output of one sample from the window x[n-2D] .. x[n], oldest first, with D = span
-  function automatic int fir_point(window_t window, bank_t bank, bit bypass, int span);
+  // Output of one sample from the window x[n-2D] .. x[n], oldest first, with D = span,
+  // before saturation
+  function automatic int fir_unsaturated(window_t window, bank_t bank, bit bypass, int span);
     int centre;
     int acc;
     int left;
@@ -76,7 +92,18 @@
       right = int'($signed(window[(span+d)*10 +: 10]));
       acc += sign12(bank[12*d +: 12]) * (left + right);
     end
-    return clip12((acc + 256) >>> 9);
+    return (acc + 256) >>> 9;
+  endfunction
+
+  function automatic int fir_point(window_t window, bank_t bank, bit bypass, int span);
+    return clip12(fir_unsaturated(window, bank, bypass, span));
+  endfunction
+
+  // A sample counts as clipped when saturation replaces it; bypass never saturates
+  function automatic bit fir_clipped(window_t window, bank_t bank, bit bypass, int span);
+    int value;
+    value = fir_unsaturated(window, bank, bypass, span);
+    return !bypass && value != clip12(value);
   endfunction
 
   // Four output samples of the input cycle captured at one edge
@@ -99,6 +126,23 @@
 
   function automatic logic [47:0] expected_cycle(int x, longint input_edge, bank_t bank, bit bypass);
     return expected_cycle_at(x, input_edge, bank, bypass, depth);
+  endfunction
+
+  // Clip flag of the output cycle of the input cycle captured at one edge: any of its four samples
+  function automatic bit expected_clip(int x, longint input_edge, bank_t bank, bit bypass);
+    window_t window;
+    longint n;
+    bit clipped;
+    clipped = 1'b0;
+    window = '0;
+    for (int j = 0; j < 4; j++) begin
+      n = 4 * input_edge + j;
+      for (int i = 0; i <= 2 * depth; i++) begin
+        window[10*i +: 10] = 10'(history[x][int'((n - 2 * depth + i) & 63)]);
+      end
+      clipped |= fir_clipped(window, bank, bypass, depth);
+    end
+    return clipped;
   endfunction
 
   function automatic string bank_text(bank_t bank);
@@ -274,6 +318,7 @@
     logic [47:0] expected;
     data = x ? chan_b_data : chan_a_data;
     marker = x ? chan_b_swap : chan_a_swap;
+    edge_clip[x] = 1'b0;
 
     // Power-up: nothing is judged before the reset has acted
     if (!powered_up && out_edge < fall_edge + 2) begin
@@ -315,6 +360,9 @@
                        x ? "b" : "a", out_edge, expected, bank_text(cur_bank[x]), cur_bypass[x], data));
       end
     end
+
+    // Clip flag of this cycle, with the response the checker settled on
+    edge_clip[x] = expected_clip(x, out_edge - LATENCY, cur_bank[x], cur_bypass[x]);
 
     // Bypass change must reach the pins in time
     if (pend_bypass[x] && pend_bypass_deadline[x] != 0 && out_edge > pend_bypass_deadline[x]) begin
@@ -359,15 +407,18 @@
       end
     end
 
-    // Check the output register of this edge
+    // Check the output register of this edge, then follow the clip counts
     for (int x = 0; x < 2; x++) begin
       check_output(x, edge_now);
     end
+    clip_edge(edge_now, !powered_up || in_reset || edge_now <= rise_edge);
 
     // Drive the samples for the next edge
     for (int x = 0; x < 2; x++) begin
       for (int j = 0; j < 4; j++) begin
-        if (stim_mode == STIM_PERIODIC && !in_reset && edge_now + 1 >= rise_edge + 2) begin
+        if (stim_fixed[x]) begin
+          driven[x][j] = fixed_sample(x);
+        end else if (stim_mode == STIM_PERIODIC && !in_reset && edge_now + 1 >= rise_edge + 2) begin
           index = int'((4 * (edge_now + 1 - (rise_edge + 2)) + j) % 512);
 
           // Switch A to the alternate stimulus where a snapshot window starts
@@ -398,8 +449,10 @@
     int          sample;
     int          value;
     int          expected;
+    int          clip_failures;
+    int          clips_seen;
     for (int taps = 5; taps <= 11; taps += 2) begin
-      path = $sformatf("tests/cases/tb_fir_t%0d.hex", taps);
+      path = $sformatf("%s/tb_fir_t%0d.hex", `FEQ_CASES, taps);
       for (int i = 0; i < 4096; i++) begin
         words[i] = '0;
       end
@@ -412,8 +465,10 @@
       sets = int'(words[2]);
       count = int'(words[3]);
       failures = 0;
+      clip_failures = 0;
+      clips_seen = 0;
       for (int set = 0; set < sets; set++) begin
-        base = 16 + count + set * (span + 1 + count);
+        base = 16 + count + set * (span + 1 + 2 * count);
         bank = '0;
         for (int d = 0; d <= span; d++) begin
           bank[12*d +: 12] = words[base + d][11:0];
@@ -433,12 +488,25 @@
                              taps, set, n, expected, value));
             end
           end
+
+          // Saturation flag, which the clip counts follow
+          clips_seen += int'(words[base + span + 1 + count + n] == 32'h1);
+          if (32'(fir_clipped(window, bank, 1'b0, span)) !== words[base + span + 1 + count + n]) begin
+            clip_failures++;
+            if (clip_failures <= 4) begin
+              fail($sformatf("bench clip reference at %0d taps, set %0d sample %0d: model flag %0h, bench %0b",
+                             taps, set, n, words[base + span + 1 + count + n], fir_clipped(window, bank, 1'b0, span)));
+            end
+          end
         end
       end
-      if (words[16 + count + sets * (span + 1 + count)] !== 32'h454E_4421) begin
+      if (words[16 + count + sets * (span + 1 + 2 * count)] !== 32'h454E_4421) begin
         fail({path, " is cut short"});
       end
-      $display("[%s] bench filter reference checked against the model at %0d taps: %0d sets of %0d samples, %0d differences",
-               run_name, taps, sets, count, failures);
+      if (clips_seen == 0) begin
+        fail({path, " holds no saturated sample"});
+      end
+      $display("[%s] bench filter reference checked against the model at %0d taps: %0d sets of %0d samples, %0d differences, %0d saturated samples, %0d clip flag differences",
+               run_name, taps, sets, count, failures, clips_seen, clip_failures);
     end
   endtask

@@ -115,6 +115,7 @@
   // 2. Bypass changes in mid-stream on both inputs
   task automatic run_bypass();
     logic [31:0] sequence_values [8];
+    logic [31:0] clips;
     note("loading tap sets on both inputs");
     write_taps(0, random_bank(0, 1'b0));
     write_taps(1, random_bank(1, 1'b0));
@@ -127,6 +128,8 @@
       wait_dsp(BYPASS_DELAY + LATENCY + 3 + 17 * i);
     end
 
+    read_clip_count(clips, "after the bypass changes");
+
     note("swap on A while A is bypassed");
     set_ctrl((CTRL_RESET & ~32'hC) | CTRL_BYPASS_A);
     write_taps(0, random_bank(0, 1'b0));
@@ -134,6 +137,7 @@
     wait_dsp(40);
     set_ctrl(CTRL_RESET & ~32'hC);
     wait_dsp(40);
+    read_clip_count(clips, "after the swap on A while A was bypassed");
 
     note("swap on both inputs with B bypassed");
     set_ctrl((CTRL_RESET & ~32'hC) | CTRL_BYPASS_B);
@@ -143,6 +147,7 @@
     wait_dsp(30);
     set_ctrl(CTRL_RESET & ~32'hC);
     wait_dsp(30);
+    read_clip_count(clips, "after the swap on both inputs with B bypassed");
 
     // Every Booth digit of every coefficient takes each of its bit patterns
     note("tap sets covering every Booth digit pattern on both inputs");
@@ -152,6 +157,7 @@
       software_swap(2'b11, 1'b1);
       wait_dsp(12);
     end
+    read_clip_count(clips, "after the Booth digit tap sets");
 
     note("saturating tap set on B");
     write_taps(1, random_bank(1, 1'b1));
@@ -166,6 +172,7 @@
     wait_dsp(50);
     set_ctrl(CTRL_RESET & ~32'hC);
     wait_dsp(50);
+    clip_bypass_steps();
     check_swap_count("after the bypass run");
   endtask
 
@@ -347,6 +354,8 @@
     logic [31:0] rdata;
     logic        error;
     bit          aborted;
+    string       dsp_cases [2];
+    string       apb_cases [3];
 
     note("traffic on both inputs");
     load_traffic();
@@ -364,6 +373,19 @@
     apb_reset_case(1'b1, 27.0, 1, "presetn late in a SWAP write after an odd count");
     apb_reset_case(1'b0, 3.0, 0, "presetn at the start of a read after an even count");
     apb_reset_case(1'b0, 21.0, 1, "presetn in the middle of a read after an odd count");
+
+    // Each reset alone in mid-count, with CLIP_CNT accesses around it
+    dsp_cases = '{"rst_dsp_n at the start of a CLIP_CNT write in mid-count",
+                  "rst_dsp_n in the middle of a CLIP_CNT read in mid-count"};
+    for (int i = 0; i < 2; i++) begin
+      clip_dsp_reset_case(i == 0, i == 0 ? 0.5 : 14.0, i != 0, dsp_cases[i]);
+    end
+    apb_cases = '{"presetn in the middle of a CLIP_CNT write in mid-count",
+                  "presetn at the start of a CLIP_CNT write in mid-count",
+                  "presetn in the middle of a CLIP_CNT read in mid-count"};
+    for (int i = 0; i < 3; i++) begin
+      clip_apb_reset_case(i != 2, i == 0 ? 16.0 : (i == 1 ? 3.0 : 21.0), apb_cases[i]);
+    end
 
     // presetn while a bin read waits for the clear after a clk_est reset
     note("presetn during a bin read that waits for the clear");
@@ -496,6 +518,7 @@
       fail("the saturation case does not saturate the centre tap of A at the steps run");
     end
     check_held_loops(1, "with the centre tap saturated");
+    clip_sustained_steps();
   endtask
 
   // 8. Register map, refused accesses and swaps
@@ -534,9 +557,10 @@
     expect_read(ADDR_SPECTRA_CNT, 32'h0, "SPECTRA_CNT after a refused write");
     expect_read(ADDR_GAIN, CLEARED_GAINS, "GAIN bin 0 after a refused write");
     expect_read(ADDR_AVG_B + 12'h3FC, 32'h0, "AVG_B bin 255 after a refused write");
+    clip_register_steps();
 
     note("unmapped addresses");
-    unmapped = '{12'h024, 12'h028, 12'h03C, ADDR_TAP_A + 12'(4 * half), 12'h07C, ADDR_TAP_B + 12'(4 * half),
+    unmapped = '{12'h02C, 12'h028, 12'h03C, ADDR_TAP_A + 12'(4 * half), 12'h07C, ADDR_TAP_B + 12'(4 * half),
                  12'h0BC, 12'h0C0, 12'h100, 12'h200, 12'h3FC, 12'h030};
     for (int i = 0; i < 12; i++) begin
       expect_refused(1'b0, unmapped[i], 32'h0, $sformatf("unmapped 0x%03h", unmapped[i]));
@@ -595,7 +619,7 @@
     expect_write(ADDR_INTERVAL, 32'h0, "INTERVAL");
     expect_read(ADDR_INTERVAL, 32'h0, "INTERVAL after a write");
     read_served(ADDR_SPECTRA_CNT, rdata, "SPECTRA_CNT");
-    wait_dsp(2 * 65536 + 200);
+    clip_limit_steps(2 * 65536 + 200);
     start_loops(2'b01, case_data[3]);
     wait_spectra(0, int'(rdata[15:0]) + 1);
     expect_read(ADDR_INTERVAL, 32'h0000_FFFF, "INTERVAL after the stop");
@@ -924,4 +948,378 @@
       note($sformatf("bypass never landed in the last cycle before the step: held up to %0d, swapped from %0d",
                      no_swap_latest, swap_earliest));
     end
+  endtask
+
+  // Clip counts
+
+  // Hot taps on both inputs, neither bypassed
+  task automatic clip_traffic();
+    set_ctrl(CTRL_RESET);
+    load_clip_banks(hot_bank(), hot_bank());
+  endtask
+
+  task automatic require_mid_count(input logic [31:0] count, input string label);
+    if (count[15:0] == 16'h0 || count[31:16] == 16'h0) begin
+      fail($sformatf("bench: CLIP_CNT read 0x%08h before %s, so the reset does not meet both counts in mid-count",
+                     count, label));
+    end
+  endtask
+
+  // rst_dsp_n during a CLIP_CNT access in mid-count, then a CLIP_CNT access in the first pclk cycle after release
+  task automatic clip_dsp_reset_case(input bit write, input real delay_ns, input bit first_write, input string label);
+    logic [31:0] count;
+    logic [31:0] rdata;
+    logic [31:0] first_data;
+    logic        error;
+    logic        first_error;
+    bit          aborted;
+    longint      asserted_edge;
+
+    note(label);
+    clip_traffic();
+    wait_dsp(300);
+    read_clip_count(count, {"before ", label});
+    require_mid_count(count, label);
+
+    // Access in flight when the reset arrives
+    clip_context = label;
+    fork
+      apb_transfer(write, ADDR_CLIP_CNT, 32'h0002_0003, rdata, error, aborted);
+      begin
+        @(apb_setup_started);
+        #(delay_ns);
+        assert_dsp_reset();
+        asserted_edge = dsp_edge;
+      end
+    join
+    note($sformatf("the access ended with apb_pslverr %b", error));
+
+    // Release with the next CLIP_CNT access already in its setup phase
+    while (dsp_edge < asserted_edge + 19) begin
+      @(negedge clk_dsp);
+    end
+    release_dsp_reset();
+    accesses_at_reset = apb_accesses;
+    clip_context = {"first access after ", label};
+    apb_transfer(first_write, ADDR_CLIP_CNT, 32'h0001_0001, first_data, first_error, aborted, 1'b1);
+    if (first_write) begin
+      note($sformatf("the first CLIP_CNT write after release ended with apb_pslverr %b", first_error));
+    end else begin
+      note($sformatf("the first CLIP_CNT read after release ended with apb_pslverr %b", first_error));
+    end
+    wait_served();
+    expect_clip_count(32'h0, {"cleared by ", label});
+  endtask
+
+  // presetn during a CLIP_CNT access in mid-count: the counts are kept, and a write acts at most once
+  task automatic clip_apb_reset_case(input bit write, input real delay_ns, input string label);
+    logic [31:0] count;
+    logic [31:0] rdata;
+    logic [31:0] first_data;
+    logic        error;
+    logic        first_error;
+    bit          aborted;
+
+    note(label);
+    clip_traffic();
+    wait_dsp(300);
+    read_clip_count(count, {"before ", label});
+    require_mid_count(count, label);
+
+    // Access in flight when presetn falls
+    clip_context = label;
+    fork
+      apb_transfer(write, ADDR_CLIP_CNT, 32'h0003_0002, rdata, error, aborted);
+      begin
+        @(apb_setup_started);
+        #(delay_ns);
+        presetn = 1'b0;
+      end
+    join
+    if (!aborted) begin
+      note("the access completed before presetn fell");
+    end
+
+    // Release with a CLIP_CNT read already in its setup phase
+    repeat (5) begin
+      @(posedge pclk);
+    end
+    #1;
+    presetn = 1'b1;
+    accesses_at_reset = apb_accesses;
+    clip_context = {"first read after ", label};
+    apb_transfer(1'b0, ADDR_CLIP_CNT, 32'h0, first_data, first_error, aborted, 1'b1);
+    if (first_error !== 1'b0) begin
+      fail($sformatf("%s: first read of CLIP_CNT after release refused", label));
+    end else if (first_data[15:0] + 16'd3 < count[15:0] || first_data[31:16] + 16'd2 < count[31:16]) begin
+      fail($sformatf("%s: CLIP_CNT fell from 0x%08h to 0x%08h across presetn", label, count, first_data));
+    end
+    stim_quiet(2'b11);
+    check_clip_settled({"after ", label}, count);
+    stim_release(2'b11);
+  endtask
+
+  // Registers run: CLIP_CNT is mapped and stops at 0. Its taps stay as they are, so that the
+  // swaps that the bench counts on A are those of its loop.
+  task automatic clip_register_steps();
+    note("CLIP_CNT at 0x024: a write larger than the zero counts");
+    write_clip_count(32'hFFFF_FFFF, "of more than the zero counts");
+    expect_clip_count(32'h0, "after a write of more than the counts");
+    expect_clip_count(32'h0, "at byte offset 1", 12'h1);
+  endtask
+
+  // Registers run: fields, byte offsets and subtraction on bursts of unequal length, with the hot set in use
+  task automatic clip_burst_steps();
+    logic [31:0] counted;
+    logic [31:0] value;
+    logic [15:0] left;
+
+    note("clip bursts of 37 cycles on A and 61 on B");
+    stim_hot(2'b11);
+    wait_dsp(37);
+    stim_quiet(2'b01);
+    wait_dsp(24);
+    stim_quiet(2'b10);
+    check_clip_settled("after the bursts", counted);
+    if (counted[15:0] < 16'd30 || counted[31:16] < counted[15:0] + 16'd20) begin
+      fail($sformatf("bench: the bursts of 37 and 61 cycles gave 0x%08h", counted));
+    end
+    read_clip_count(value, "at byte offset 3", 12'h3);
+
+    // Each half subtracts its own field and stops at 0
+    write_clip_count({16'hFFFF, 16'd5}, "of 5 on A and more than the count on B");
+    left = counted[15:0] - 16'd5;
+    check_clip_settled("after subtracting 5 from A and more than the count from B", value);
+    if (value !== {16'h0, left}) begin
+      fail($sformatf("CLIP_CNT after subtracting 0xFFFF0005 from 0x%08h: expected 0x%08h, read 0x%08h",
+                     counted, {16'h0, left}, value));
+    end
+    write_clip_count(32'h0, "of zero");
+    check_clip_settled("after a write of zero", value);
+    if (value !== {16'h0, left}) begin
+      fail($sformatf("CLIP_CNT after a write of zero: expected 0x%08h, read 0x%08h", {16'h0, left}, value));
+    end
+    write_clip_count(32'h0000_0001, "of 1 on A at byte offset 2", 12'h2);
+    left = left - 16'd1;
+    check_clip_settled("after subtracting 1 at byte offset 2", value);
+    if (value !== {16'h0, left}) begin
+      fail($sformatf("CLIP_CNT after subtracting 1: expected 0x%08h, read 0x%08h", {16'h0, left}, value));
+    end
+    write_clip_count({16'h0, left + 16'd1}, "of one more than the count of A");
+    check_clip_settled("after subtracting one more than the count of A", value);
+    if (value !== 32'h0) begin
+      fail($sformatf("CLIP_CNT after subtracting one more than the count: read 0x%08h, expected 0", value));
+    end
+  endtask
+
+  // Registers run: both counts to 0xFFFF during the stop of loop A, then subtractions of every power of two
+  task automatic clip_limit_steps(input int stop_cycles);
+    longint      stop_end;
+    bank_t       kept [2];
+    logic [31:0] value;
+    logic [31:0] subtract;
+    logic [31:0] expected;
+
+    stop_end = dsp_edge + stop_cycles;
+    kept[0] = cur_bank[0];
+    kept[1] = cur_bank[1];
+    stim_quiet(2'b11);
+    load_clip_banks(hot_bank(), hot_bank());
+    for (int climb = 0; climb < 2; climb++) begin
+      note("both inputs clipping in every cycle until both counts stop at 0xFFFF");
+      stim_hot(2'b11);
+      for (int i = 0; i < 4; i++) begin
+        wait_dsp(4000);
+        read_clip_count(value, "while both inputs clip in every cycle");
+      end
+      waiting_for = "both clip counts at 0xFFFF";
+      while (!(clip_states.size() == 1 && clip_value(clip_states[0]) == 32'hFFFF_FFFF)) begin
+        @(negedge clk_dsp);
+      end
+      waiting_for = "";
+      note($sformatf("both counts at 0xFFFF, after %0d clipped cycles of A and %0d of B", clip_cycles[0],
+                     clip_cycles[1]));
+      wait_dsp(100);
+      expect_clip_count(32'hFFFF_FFFF, "at the limit while clipping");
+      if (climb == 0) begin
+        write_clip_count(32'h0001_0001, "of 1 on both at the limit while clipping");
+        expect_clip_count(32'hFFFF_FFFF, "after subtracting 1 at the limit while clipping");
+
+        // Each half becomes 0xFFFF + 1 - 0xFFFF on an edge the bench cannot see, so the halves stay equal
+        write_clip_count(32'hFFFF_FFFF, "of 0xFFFF on both at the limit while clipping");
+        wait_dsp(50);
+        stim_quiet(2'b11);
+        check_clip_settled("after subtracting 0xFFFF at the limit while clipping", value);
+        if (value[15:0] !== value[31:16] || value[15:0] == 16'h0) begin
+          fail($sformatf("CLIP_CNT after subtracting 0xFFFF from both at the limit while clipping: read 0x%08h, expected two equal counts of at least 1",
+                         value));
+        end
+      end
+    end
+    stim_quiet(2'b11);
+    check_clip_settled("at the limit with the inputs quiet", value);
+    if (value !== 32'hFFFF_FFFF) begin
+      fail($sformatf("CLIP_CNT at the limit: expected 0xFFFFFFFF, read 0x%08h", value));
+    end
+
+    // Every power of two from 0x8000 down, B one write behind A, so every carry chain of the
+    // subtraction is used and each half also takes a write of 0
+    note("subtracting every power of two from both counts");
+    expected = 32'hFFFF_FFFF;
+    for (int i = 0; i <= 16; i++) begin
+      subtract[31:16] = i > 0 ? 16'(1 << (16 - i)) : 16'h0;
+      subtract[15:0] = i < 16 ? 16'(1 << (15 - i)) : 16'h0;
+      write_clip_count(subtract, $sformatf("of 0x%08h", subtract));
+      expected = {expected[31:16] - subtract[31:16], expected[15:0] - subtract[15:0]};
+      check_clip_settled($sformatf("after subtracting 0x%08h", subtract), value);
+      if (value !== expected) begin
+        fail($sformatf("CLIP_CNT after subtracting 0x%08h: expected 0x%08h, read 0x%08h", subtract, expected, value));
+      end
+    end
+    clip_burst_steps();
+
+    // Give loop A its taps back before it restarts
+    load_clip_banks(kept[0], kept[1]);
+    stim_release(2'b11);
+    waiting_for = "the end of the stop";
+    while (dsp_edge < stop_end) begin
+      @(negedge clk_dsp);
+    end
+    waiting_for = "";
+  endtask
+
+  // Saturation run: sustained and intermittent clipping with a tap set of gain three
+  task automatic clip_sustained_steps();
+    logic [31:0] value;
+    logic [31:0] before_burst;
+    logic [31:0] burst;
+    longint      start [2];
+    int          moving;
+    longint      cycles;
+
+    note("a tap set of gain three on both inputs");
+    stim_quiet(2'b11);
+    load_clip_banks(hot_bank(), hot_bank());
+    check_clip_settled("before clipping", value);
+    if (value !== 32'h0) begin
+      fail($sformatf("CLIP_CNT before any clip: read 0x%08h", value));
+    end
+
+    // Some cycles clip on full-scale random input, with one, two, three or four samples out of range
+    note("full-scale random input on both inputs");
+    start = clip_cycles;
+    cycles = dsp_edge;
+    stim_mode = STIM_RANDOM;
+    stim_release(2'b11);
+    for (int i = 0; i < 4; i++) begin
+      wait_dsp(600);
+      read_clip_count(value, "on random input");
+    end
+    stim_quiet(2'b11);
+    check_clip_settled("after random input", value);
+    cycles = dsp_edge - cycles;
+    for (int x = 0; x < 2; x++) begin
+      if (clip_cycles[x] - start[x] < 20 || clip_cycles[x] - start[x] > cycles / 2) begin
+        fail($sformatf("bench: random input on %s clipped %0d of %0d cycles", input_name(x), clip_cycles[x] - start[x],
+                       cycles));
+      end
+    end
+
+    // Both counts rise on every edge, so a read that took its halves from two edges matches no count
+    note("both inputs clipping in every cycle, with reads and a write meeting increments");
+    moving = clip_reads_moving;
+    stim_hot(2'b11);
+    for (int i = 0; i < 6; i++) begin
+      wait_dsp(150 + 37 * i);
+      read_clip_count(value, "while both inputs clip in every cycle");
+    end
+    if (clip_reads_moving - moving != 6) begin
+      fail($sformatf("bench: %0d of 6 reads met an increment", clip_reads_moving - moving));
+    end
+
+    // Write back the value read: whatever edge takes it, that cycle clips, so each count becomes count + 1 - V
+    write_clip_count(value, "of the value read, while both inputs clip in every cycle");
+    if (!clip_write_clipped[0] || !clip_write_clipped[1]) begin
+      fail("bench: a cycle of the CLIP_CNT write did not clip on both inputs");
+    end
+    wait_dsp(60);
+    stim_quiet(2'b11);
+    check_clip_settled("after a write that met a clip in every cycle", value);
+
+    // Read, a burst, write back the value read, then read the burst
+    note("read, a clip burst, the value read written back, then a read of the burst");
+    check_clip_settled("before a burst", before_burst);
+    start = clip_cycles;
+    stim_hot(2'b11);
+    wait_dsp(20);
+    stim_quiet(2'b01);
+    wait_dsp(13);
+    stim_quiet(2'b10);
+    wait_clip_drained();
+    burst = {16'(clip_cycles[1] - start[1]), 16'(clip_cycles[0] - start[0])};
+    write_clip_count(before_burst, "of the value read before the burst");
+    check_clip_settled("after the value read before the burst was written back", value);
+    if (value !== burst) begin
+      fail($sformatf("CLIP_CNT after the write-back: expected the burst, 0x%08h, read 0x%08h", burst, value));
+    end
+    if (burst[15:0] < 16'd18 || burst[31:16] < burst[15:0] + 16'd10) begin
+      fail($sformatf("bench: bursts of 20 and 33 cycles counted 0x%08h", burst));
+    end
+
+    // Flat inputs at the limits: -2048 and 2047 pass, -2049 and 2048 saturate
+    note("flat inputs giving exactly -2048 on A and 2047 on B, then -2049 and 2048");
+    load_clip_banks(gain_bank(2046, 1, 0), gain_bank(2047, 2, 0));
+    stim_hold(0, -512, 0);
+    stim_hold(1, 511, 0);
+    start = clip_cycles;
+    wait_dsp(200);
+    check_clip_settled("with outputs of exactly -2048 on A and 2047 on B", value);
+    if (clip_cycles != start) begin
+      fail("bench: outputs of exactly -2048 and 2047 were taken as clipped");
+    end
+    load_clip_banks(gain_bank(2047, 1, 0), gain_bank(2046, 3, 0));
+    wait_dsp(200);
+    stim_quiet(2'b11);
+    check_clip_settled("after outputs of -2049 on A and 2048 on B", value);
+    for (int x = 0; x < 2; x++) begin
+      if (clip_cycles[x] - start[x] < 200) begin
+        fail($sformatf("bench: outputs beyond the limits on %s clipped only %0d cycles", input_name(x),
+                       clip_cycles[x] - start[x]));
+      end
+    end
+    stim_release(2'b11);
+  endtask
+
+  // Bypass run: saturating taps give no counts while bypassed
+  task automatic clip_bypass_steps();
+    logic [31:0] first;
+    logic [31:0] second;
+    longint      start [2];
+
+    note("no clip counts while both inputs with saturating taps are bypassed");
+    read_clip_count(first, "with saturating taps on both inputs");
+    set_ctrl((CTRL_RESET & ~32'hC) | CTRL_BYPASS_A | CTRL_BYPASS_B);
+    wait_dsp(BYPASS_DELAY + LATENCY);
+    check_clip_settled("with both inputs bypassed", first);
+    start = clip_cycles;
+    wait_dsp(400);
+    check_clip_settled("400 cycles later, both inputs still bypassed", second);
+    if (second !== first) begin
+      fail($sformatf("CLIP_CNT moved from 0x%08h to 0x%08h while both inputs were bypassed", first, second));
+    end
+    set_ctrl(CTRL_RESET & ~32'hC);
+    wait_dsp(100);
+    read_clip_count(second, "after bypass ended with saturating taps");
+    set_ctrl((CTRL_RESET & ~32'hC) | CTRL_BYPASS_A | CTRL_BYPASS_B);
+    wait_dsp(BYPASS_DELAY + LATENCY);
+    check_clip_settled("at the end of the bypass run", second);
+    for (int x = 0; x < 2; x++) begin
+      if (clip_cycles[x] - start[x] < 40) begin
+        fail($sformatf("bench: %s clipped only %0d cycles once bypass ended", input_name(x), clip_cycles[x] - start[x]));
+      end
+    end
+    if (second[15:0] <= first[15:0] || second[31:16] <= first[31:16]) begin
+      fail($sformatf("CLIP_CNT 0x%08h did not rise from 0x%08h once bypass ended with saturating taps", second, first));
+    end
+    set_ctrl(CTRL_RESET & ~32'hC);
   endtask
