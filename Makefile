@@ -148,4 +148,3 @@ FORCE:
 
 include make/layout.mk
 include make/handoff.mk
-include make/clip.mk
