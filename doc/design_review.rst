@@ -84,3 +84,37 @@ ECO-02 Copying the changed answer registers'     Medium   Additive edit: a new g
        placement, and the timing ECO resizes and          locked, fill taken out only under new cells,
        moves existing cells                               goals on cells removed, resized and moved
 ====== ========================================= ======== ============================================== ==========================================
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0, a base-layer revision that folds the clip counters
+into the RTL, moves the output registers to the east edge and adds spare
+cells, was reviewed in one pass from the requirements and the whole plan, by
+reading alone.
+
+====== ========================================= ======== ============================================== ==========================================
+ID     Failing case                              Severity Fix                                            Covered by
+====== ========================================= ======== ============================================== ==========================================
+BL-01  A middle band between ``u_fft_ram0`` and  Medium   The region is the free area east of the last   floorplan check of the output region on
+       ``u_fft_ram1`` does not exist, because             macros, derived by query from the placed       the placed database; the output report
+       the east macros are staggered, and typed           macro boxes and the pin spans                  (register-to-pin distance of every
+       coordinates run into ``u_fft_ram0`` if                                                            channelizer pin) on the routed database
+       the core moves by a row
+BL-02  A 15 um reach needs about 60 groups and   Medium   A grid of about 20 um with extra groups in the spare-cell list of ``make handoff``,
+       a register beside ``u_fft_ram0`` is still          east column, the farthest register reported;   checked against the layout; sign-off
+       30 um from the grid; spare flops with              spare flops on their area's clock from the     ``structure``, ``constrained`` and
+       their clock tied low are unclocked, and a          nearest leaf, inputs tied, in no chain; the    ``clocks`` with the listed spare cells
+       metal-only change that uses one adds a             spares are counted apart and listed in the
+       clock sink; the spares have no stated              sign-off configuration with their purpose
+       purpose
+BL-03  A write-back keeps every clip except      Medium   The interface states both cases: clips at      bench ``registers`` (write-back after
+       when a count stands at 0xFFFF (its                 0xFFFF are not counted, so a write-back of     saturation with clips during it; read,
+       write-back leaves 0) and when a value              0xFFFF restarts from 0; software reads again   ``rst_dsp_n`` alone, clips, stale
+       read before a ``rst_dsp_n`` reset is               after a ``rst_dsp_n`` reset                    write-back, read)
+       subtracted from the counts after it
+====== ========================================= ======== ============================================== ==========================================
+
+Not taken: the outline was reported as 1.571:1 from the die. The 1.6:1 rule
+is held on the core (164.16 x 102.6 um), and the die adds the margins for the
+pins, so the outline stays.

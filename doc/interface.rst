@@ -66,6 +66,15 @@ An access is refused when:
 - it writes SWAP with a bit set for such an input (no bit of that write takes
   effect).
 
+The request is raised at the pclk edge that first samples ``apb_psel`` high
+while no access is pending (call it P). The clk_est side sees it through two
+synchronizer stages, takes the access at the third clk_est edge after P and
+executes it at the fourth, where a write changes its register. Only a tap
+write that meets a tap write of the adaptation engine, and a bin access,
+wait longer. These counts hold in simulation, where P never coincides with a
+clk_est edge. In silicon the synchronizer can take one clk_est cycle more,
+so software must not rely on them.
+
 Register map
 ------------
 
@@ -87,7 +96,7 @@ Address Name         Type  Reset        Fields
 0x020   INTERVAL     RW    0            [15:0] longest spectrum interval in clk_est cycles;
                                         a write of any value clears it
 0x024   CLIP_CNT     RW    0            [15:0] clipped output cycles of A, [31:16] of B;
-                                        a write subtracts (release 1.1; refused in 1.0)
+                                        a write subtracts
 0x040   TAP_A        RW    identity     0x040 + 4d holds c[d] of input A, d = 0..HALF-1
 0x080   TAP_B        RW    identity     0x080 + 4d holds c[d] of input B
 0x400   GAIN         R                  0x400 + 4k: [15:0] gain of bin k of A, [31:16] of B
@@ -121,7 +130,7 @@ next, and keeps the longest such count since reset or its last write. It
 saturates at 0xFFFF. A write clears the longest count, not the interval in
 progress. Intervals in which a loop was stopped count too.
 
-CLIP_CNT (release 1.1). Each half counts the clk_dsp output cycles of its
+CLIP_CNT. Each half counts the clk_dsp output cycles of its
 input in which the filter saturated at least one of the four samples, that is,
 in which a filtered sample above 2047 or below -2048 was replaced by 0x7FF or
 0x800. A sample that is exactly 2047 or -2048 before saturation does not count.
@@ -129,17 +138,31 @@ Bypass never saturates and is never counted. A cycle is counted on the clk_dsp
 edge at which its samples reach ``chan_x_data``, and each half stops at 0xFFFF.
 
 A write of V subtracts V[15:0] from the count of A and V[31:16] from the count
-of B. The value is registered on the first clk_dsp edge after the clk_est edge
-that executes the write and subtracted on the second, and on that edge each
-count becomes
-count + c - V, held between 0 and 0xFFFF, where c is 1 when that output cycle
-clips. To clear the counts without losing a clip, read CLIP_CNT and write back
-the value read: the clips that came between the read and the write remain.
+of B. The clk_est edge that executes the write coincides with a clk_dsp edge,
+E. The value is registered at edge E+1 and subtracted at edge E+2, the second
+clk_dsp edge after E, where each count becomes count + c - V, held between 0
+and 0xFFFF, and c is 1 when the output cycle counted at that edge clips. At
+E+1 the count still takes only its clip, and from E+3 on counting goes on
+from the new value. To clear the counts without losing a clip, read CLIP_CNT
+and write back the value read: the clips that came between the read and the
+write remain.
+
+A write-back keeps every clip except in two cases, where software must read
+again:
+
+- A count that stands at 0xFFFF takes no clip. A read of 0xFFFF means at
+  least 65,535, and its write-back leaves c, so counting restarts from 0 or 1
+  at the subtraction edge and the clips during the saturation are lost.
+- ``rst_dsp_n`` clears both counts. A value read before the reset and written
+  back after it is subtracted from the clips counted since the reset, held at
+  0, so those clips are lost. After a ``rst_dsp_n`` reset, software discards
+  the value it read before it and reads again.
 
 A read returns both halves from the same clk_dsp edge, the last one before the
 clk_est edge that answers the access. ``rst_dsp_n``
 clears both counts. A ``presetn`` reset alone leaves them as they are. Release
-1.0 has no register at 0x024 and refuses every access to it.
+1.0 has no register at 0x024 and refuses every access to it. Releases 1.1 and
+2.0 behave alike.
 
 Colliding requests
 ------------------
@@ -187,4 +210,9 @@ reset                                            a refused write subtracts nothi
                                                  lost with them.
 ``presetn`` alone while counts are held          The counts are kept, and a write that the
                                                  clk_est side had executed is subtracted once.
+CLIP_CNT write-back of 0xFFFF after clips at     The count becomes c at the subtraction edge
+0xFFFF                                           and counts on from there. The clips taken
+                                                 while it stood at 0xFFFF are lost.
+CLIP_CNT write-back of a value read before a     The value is subtracted from the counts taken
+``rst_dsp_n`` reset                              since the reset, held at 0.
 ================================================ ==============================================

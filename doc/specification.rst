@@ -206,7 +206,7 @@ Snapshot
 --------
 
 A snapshot captures 512 consecutive output samples of one input (128 output
-cycles) as they stand at the channelizer pins. Each sample is sign-extended to
+cycles), the samples that the channelizer pins carry. Each sample is sign-extended to
 16 bits. Sample ``s`` of the snapshot is stored in word ``s/4``, bits
 ``16(s mod 4)+15:16(s mod 4)``. Words 0 to 63 go to macro ``u_snap_x0`` and
 words 64 to 127 to ``u_snap_x1`` at address ``word-64``.
@@ -218,6 +218,12 @@ begins on a 512-sample frame boundary. With a stimulus that repeats every 512
 samples from the first accepted input, every snapshot therefore holds the same
 window. The first accepted converter samples are those captured at edge R+2,
 which leave the filter in the output cycle whose frame count is 8.
+
+The capture takes its samples and markers from the bus stage (``bus_data``),
+one cycle ahead of the output register, so that the output registers drive
+the pins alone (see `Output stage`_). Its own frame counter therefore starts
+at 1 and runs one cycle ahead, and each window holds exactly the output
+cycles given above. Release 1.x took the same window from ``chan_data``.
 
 A snapshot is valid when no ``chan_x_swap`` marker occurs in its output cycles
 1 to 127. A marker in the first cycle is allowed, since every sample then uses
@@ -410,6 +416,39 @@ therefore finishes a spectrum about every 1,600 clk_est cycles while both
 loops run, against the limit of 2,400, and each input is refreshed every
 second spectrum. The INTERVAL register records the longest interval between
 the completions of two consecutive spectra.
+
+Clip counters
+-------------
+
+The loop's per-bin gains can drive a hot feed into the filter's 12-bit
+saturation. CLIP_CNT at 0x024 (``doc/interface.rst``) counts for each input
+the clk_dsp output cycles in which at least one of the four samples was
+saturated, so that software sees it.
+
+Each filter registers a clip flag at its result stage (``result_clip``), the
+OR of the saturation decisions of its four phases. Bypass never saturates, so
+the flag is 0 in bypass. The flag travels one stage with the output bus
+(``bus_clip``), so it reaches the counter on the edge at which its samples
+reach the output register. The counter (``feq_clip_count``, instances
+``u_clip_a`` and ``u_clip_b``) runs on clk_dsp and holds 16 bits.
+
+A write of CLIP_CNT flips ``clip_toggle`` in the register file at the clk_est
+edge E that executes it. The value stays in the register port's write data
+(``reg_wdata``), which no later access can replace before the counters have
+taken it, because the next access is captured only after its request has
+crossed from pclk and back. The counter registers the toggle's change and the
+negated value at clk_dsp edge E+1 and applies them at E+2, where the count
+becomes count + c - V, held between 0 and 0xFFFF. The toggle and the value
+are timed synchronous paths from clk_est to clk_dsp. Registering them first
+keeps the count's own loop within clk_dsp, and the sum is a parallel-prefix
+adder whose carry takes log2 levels. The RTL
+asserts that the write data is stable when it is taken, and the testbench
+checks the count at the subtraction edge against E+1 and E+3.
+
+The register file reads both counts directly, as a timed path from clk_dsp
+to the clk_est answer register, so a read takes both halves from the same
+clk_dsp edge. No asynchronous crossing and no port serves the counters. They
+are reset by the clk_dsp reset and are untouched by ``presetn``.
 
 Memories
 --------
@@ -846,25 +885,20 @@ The 96-bit bus runs at least 83 um east from the filter quarters to the
 channelizer pins. The output budget of 380 ps, counted from the mean register
 arrival, leaves 889 - 380 - 25 = 484 ps from the output register's clock to
 the pins. The pipeline gives the bus a stage of its own (``bus_data``) ahead
-of the output register, so that the output register could stand at the east
-edge with a whole period for the run. In the routed layout of signoff-07 the
-placer kept both beside the filters instead: ``bus_data`` at a mean x of
-67.3 um (A) and 69.8 um (B), ``chan_data`` at 81.7 um and 75.8 um, next to
-the snapshot write registers that the output register also feeds (mean x
-101.9 um and 80.9 um). The whole run therefore lies on the last hop, from
-``chan_data`` to the pins. The slowest output at SS is ``chan_b_swap``, at
-316.7 ps from its register's clock pin: 66.5 ps of clock-to-output, 48.9 ps
-in an inverter, 47.1 ps in the output buffer, 144.0 ps in a delay cell
-(HB1xp67) for the output hold and 10.2 ps of wire. Note that the delay cell
-stands after the output buffer and drives the 12.4 fF wire to the pin
-itself, with a slew of 286 ps, the worst of the block at SS against the
-limit of 320 ps. Sign-off leaves this output 170.9 ps of the budget, and the
-worst data output (``chan_a_data[15]``) 197.0 ps. The path figures come from
-a timing session of the router on the database of signoff-07 with
-sign-off's parasitics and functional constraints. No region or placement
-constraint holds the output registers at the east edge, so the bus stage
-buys no distance in this layout, and the two hops inside the block have over
-300 ps to spare.
+of the output register. ``bus_data`` stays beside the filter quarters, and
+the whole east-west run of the bus and the two swap flags, about 80 um, lies
+between ``bus_data`` and ``chan_data`` inside one clk_dsp period. The output
+registers stand at the east edge, beside their pins (see `Output stage`_),
+so the last hop is a few micrometres long.
+
+In release 1.x no region held the output registers, and the placer kept them
+beside the filters (mean x 81.7 um and 75.8 um in signoff-07), next to the
+snapshot write registers that they also fed. The whole run then lay on the
+last hop, and the output hold was met by a delay cell after the output
+buffer that drove the pin wire itself, with a slew of 286 ps at SS against
+the limit of 320 ps. Release 2.0 removes both causes. The snapshot takes the
+bus stage, so the output registers drive the pins alone, and a region holds
+them at the east edge.
 
 Macro derates
 ~~~~~~~~~~~~~
@@ -1049,80 +1083,3 @@ That is 6,559 flops in 16 chains of at most 511 flops, against the limit of
 element. The shift simulation of the routed netlist after the ECO, driven by
 the hand-off chain description, passed on all 16 chains in signoff-07. Run
 scan-01 records how the pclk flops came to sit inside a clk_est chain.
-
-Release 1.1: output clip counters
----------------------------------
-
-The loop's per-bin gains can drive a hot feed into the filter's 12-bit
-saturation, and release 1.0 gives software no sign of it. Release 1.1 adds
-CLIP_CNT at 0x024 (``doc/interface.rst``), which counts for each input the
-clk_dsp output cycles in which at least one of the four samples was saturated.
-The change is made as an ECO on the signed-off 1.0 database, so every other
-cell, wire and pin stays as the top has integrated it.
-
-Counters
-~~~~~~~~
-
-Each filter registers a clip flag at its result stage (``result_clip``), the
-OR of the saturation decisions of its four phases. Bypass never saturates, so
-the flag is 0 in bypass. The flag travels one stage with the output bus
-(``bus_clip``), so it reaches the counter on the edge at which its samples
-reach the output register. The counter (``feq_clip_count``, instances
-``u_clip_a`` and ``u_clip_b``) stands beside that input's output registers on
-clk_dsp and holds 16 bits.
-
-A write of CLIP_CNT flips ``clip_toggle`` in the register file on clk_est.
-The value stays in the register port's write data (``reg_wdata``), which no
-later access can replace before the counters have taken it, because the next
-access is captured only after its request has crossed from pclk and back. The
-counter registers the toggle's change and the negated value on the first
-clk_dsp edge after the clk_est edge of the write, and applies them on the
-second, where the count becomes count + c - V, held between 0 and 0xFFFF. The
-toggle and the value are timed synchronous paths from clk_est to clk_dsp.
-Registering them first keeps the count's own loop within clk_dsp, and the
-sum is built as a parallel-prefix adder, so that the loop closes in one
-clk_dsp period wherever the free sites of the routed 1.0 layout put its
-gates. The RTL asserts that the write data is stable when it is taken.
-
-The register file reads both counts directly, as a timed path from clk_dsp
-to the clk_est answer register, so a read takes both halves from the same
-clk_dsp edge. No asynchronous crossing and no port is added. The counters are
-reset by the clk_dsp reset and are untouched by ``presetn``.
-
-ECO on the routed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The frozen RTL, testbench and scripts rebuild release 1.0 as they are. The
-RTL, model and testbench changes of release 1.1 stand as one patch,
-``eco/clip.patch``, which make applies to a copy of the sources under
-``build/``. The copy is synthesized with the same script, and its netlist is
-the one that the ECO database must equal.
-
-The edit (``flow/eco_clip.tcl``) is additive. It adds the registers that only
-the patched netlist has, with their RTL names, as scan flops, and copies the
-gates of their fan-in cones from the patched netlist
-(``scripts/eco_cones.py``), joined to the outputs of the existing registers
-that the cones read. The register file's read of CLIP_CNT needs no copy of
-the changed read multiplexer. In 1.0 the read data of word 9 is 0 and its
-refusal is 1, so one OR gate on each data input of the answer register and
-one AND gate on the refusal, behind a decode of the word address and the
-request, give exactly the patched register file. No existing cell is
-removed.
-
-The new cells are placed beside their connections: the counters and their
-cones beside the output registers of their input, the flags beside the result
-and bus registers of their filter, and the other gates at the mean of their
-pins. They are legalized into the free sites with every existing cell
-locked, and only the fill under them is taken out. Each new flop joins the
-clock net of the nearest register of its own clock domain and enters the
-chain just ahead of it, so no chain end moves and no hop between domains is
-added. The changed nets are routed again incrementally.
-
-The timing repair (``flow/eco_clip_repair.tcl``) works in rounds on extracted
-parasitics, with every existing cell locked and kept from sizing. It may
-only add cells and size the new ones, with the delay cells alone for hold.
-Fill, the final report, the GDS, the scan chain description and every
-hand-off view follow from the repaired database. Sign-off of release 1.1 is
-configured in ``signoff/feq_clip.toml``, with the same locked limits, a
-``[frozen]`` table against the 1.0 database and goals on the size of the
-edit.
