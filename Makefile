@@ -13,7 +13,7 @@ include tools/flow.mk
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/feq_func.sdc constraints/feq_shift.sdc constraints/feq_flow.sdc
-FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/grid.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/output_stage.tcl flow/taps.tcl flow/grid.tcl \
   flow/reserved_tracks.tcl
 PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/place_repair.tcl flow/pins.tcl flow/report_place.tcl flow/check_place.tcl
 

@@ -44,6 +44,7 @@ export PRE_FLOORPLAN_TCL = $(FEQ_FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FEQ_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FEQ_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FEQ_FLOW_DIR)/taps.tcl
+export POST_TAPCELL_TCL = $(FEQ_FLOW_DIR)/output_stage.tcl
 export PDN_TCL = $(FEQ_FLOW_DIR)/grid.tcl
 export POST_PDN_TCL = $(FEQ_FLOW_DIR)/reserved_tracks.tcl
 

@@ -21,11 +21,16 @@ set_io_pin_constraint -pin_names [get_ports conv_b_data*] \
 set_io_pin_constraint -pin_names [get_ports {clk_dsp rst_dsp_n}] \
   -region left:[span [expr {$middle - 3}] [expr {$middle + 3}]]
 
-# Channelizer outputs in the middle band of the east edge
-set_io_pin_constraint -pin_names [get_ports {chan_a_data* chan_a_swap}] \
-  -region right:[span [expr {$middle + 1}] [expr {$middle + 0.3 * $height}]]
-set_io_pin_constraint -pin_names [get_ports {chan_b_data* chan_b_swap}] \
-  -region right:[span [expr {$middle - 0.3 * $height}] [expr {$middle - 1}]]
+# Channelizer outputs on the east edge, over the span of their output region
+foreach input {a b} {
+  set region [$block findRegion chan_${input}_output]
+  if {$region eq "NULL"} {
+    error "no output region chan_${input}_output"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set_io_pin_constraint -pin_names [get_ports "chan_${input}_data* chan_${input}_swap"] \
+    -region right:[span [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
 
 # Test and APB on the south edge, west of the snapshot macros of input B
 set_io_pin_constraint -pin_names [get_ports {scan_*}] \
