@@ -177,6 +177,61 @@ foreach name {clk_dsp rst_dsp_n} {
     "$name at y [microns $centre], in the middle third of the west edge"
 }
 
+# Output registers inside their region and within reach of their pins
+set output_reach 5.0
+set output_ports 0
+set output_registers 0
+set outside {}
+set far {}
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+  if {![string match chan_* [$bterm getName]]} {
+    continue
+  }
+  incr output_ports
+  set net [$bterm getNet]
+  set register ""
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set register $inst
+      break
+    }
+    set input [$inst findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  if {$register eq ""} {
+    lappend outside "[$bterm getName] (no register)"
+    continue
+  }
+  incr output_registers
+
+  set box [$register getBBox]
+  set inside 0
+  set group [$register getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    foreach area [[$group getRegion] getBoundaries] {
+      if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMax] <= [$area yMax]} {
+        set inside 1
+      }
+    }
+  }
+  if {!$inside} {
+    lappend outside [$register getName]
+  }
+
+  set pin [$bterm getBBox]
+  set distance [expr {(abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) \
+    + abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax])) / 2.0 / $dbu}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $output_reach} {
+    lappend far [format "%s %.2f um" [$bterm getName] $distance]
+  }
+}
+result "output registers" [expr {$output_ports > 0 && $output_registers == $output_ports && [llength $outside] == 0 && [llength $far] == 0}] \
+  [format "%d of %d channelizer pins driven from a register, %d registers outside their region %s, %d beyond %.1f um of their pin %s, farthest %.2f um" \
+    $output_registers $output_ports [llength $outside] [lrange $outside 0 3] [llength $far] $output_reach [lrange $far 0 3] $farthest]
+
 # Scan chains, traced from each scan input through buffers, scan flops and lockup latches
 set chain_count 16
 set chain_limit 700

@@ -8,6 +8,9 @@ ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 10000 N DO 1000 BY 1 STEP 54 0 ;
 TRACKS X 16 DO 937 STEP 64 LAYER M7 ;
 TRACKS Y 16 DO 625 STEP 64 LAYER M7 ;
+REGIONS 1 ;
+- chan_a_output ( 50000 15000 ) ( 59000 25000 ) + TYPE FENCE ;
+END REGIONS
 COMPONENTS 4 ;
 - u_snap_a0.u_ram fakeregfile_64x64 + FIXED ( 20000 6000 ) FE ;
 - u_fft_ram0.u_ram fakeram7_256x32 + FIXED ( 40000 2000 ) N ;
@@ -34,4 +37,7 @@ NETS 6 ;
 - rst_dsp_n ( PIN rst_dsp_n ) ;
 - scan_en ( flop SE ) ;
 END NETS
+GROUPS 1 ;
+- chan_a_output flop + REGION chan_a_output ;
+END GROUPS
 END DESIGN
