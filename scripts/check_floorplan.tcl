@@ -423,9 +423,9 @@ while {[llength $queue] > 0} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SE" && [dict exists $scan_flops $inst]} {
       incr [expr {$inversions % 2 ? "inverted" : "reached"}]
-    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
       incr tree_cells
-      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + [regexp {^(CK)?INV} $master]}]]
     }
   }
 }
