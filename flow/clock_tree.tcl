@@ -115,7 +115,7 @@ foreach entry $::feq_macro_clocks {
         }
         set arrival [pin_arrival [get_pins [$tap getName]] $clock slow]
         if {$arrival ne ""} {
-          lappend candidates [list [$driver getNet] $arrival {*}[iterm_center $tap]]
+          lappend candidates [list [$driver getNet] $arrival {*}[iterm_center $tap] 1]
         }
       }
     }
@@ -123,7 +123,8 @@ foreach entry $::feq_macro_clocks {
     set root [$block findNet $root_net]
     foreach tap [$root getITerms] {
       if {[$tap isInputSignal] && [tree_cell [$tap getInst]]} {
-        lappend candidates [list $root [pin_arrival [get_pins [$tap getName]] $clock slow] {*}[iterm_center $tap]]
+        lappend candidates [list $root [pin_arrival [get_pins [$tap getName]] $clock slow] {*}[iterm_center $tap] \
+          [tree_cell [[$root getFirstOutput] getInst]]]
       }
     }
     set head_cell [[$root getFirstOutput] getInst]
@@ -134,26 +135,35 @@ foreach entry $::feq_macro_clocks {
     }
     if {$head_input ne ""} {
       lappend candidates [list [$head_input getNet] [pin_arrival [get_pins [$head_input getName]] $clock slow] \
-        {*}[iterm_center $head_input]]
+        {*}[iterm_center $head_input] 0]
     }
     dict set feeds $root_net $candidates
     dict set targets $root_net [expr {[mean_arrival [tree_sinks $root_net] $clock slow] - $macro_lead}]
   }
 }
 
-# Tap each macro buffer early, on the nearest tree net that comes at least 60 ps before the target
+# Tap each macro buffer early, on the nearest tree net that comes at least 40 ps before the target
+# A macro buffer tapped near its pin adds about 35 ps with its own small tree. Nets that a tree buffer drives are
+# taken first. A clock gate's output is tapped only where no buffered net comes early enough, because every macro
+# buffer on the gate's weak output slows all the registers behind it.
 proc early_tap {candidates target pin_x pin_y} {
-  set best ""
-  set best_distance 1e9
-  foreach candidate [lsort -real -index 1 $candidates] {
-    lassign $candidate net arrival x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || ($arrival < $target - 60.0 && $distance < $best_distance)} {
-      set best $candidate
-      set best_distance $distance
+  set ordered [lsort -real -index 1 $candidates]
+  foreach buffered {1 0} {
+    set best ""
+    set best_distance 1e9
+    foreach candidate $ordered {
+      lassign $candidate net arrival x y driven_by_buffer
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$driven_by_buffer == $buffered && $arrival < $target - 40.0 && $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      return $best
     }
   }
-  return $best
+  return [lindex $ordered 0]
 }
 
 set macro_buffers {}
