@@ -105,6 +105,18 @@ $(ROUTED)/6_final.gds: $(STAMPS)/eco
 	  --title "Routed timing after the ECO" > $(ECO)/reports/routed.log 2>&1 || { tail -20 $(ECO)/reports/routed.log; exit 1; }
 	@sed -n '/^Worst of all/,$$p' $(ECO)/reports/routed/routed_timing.txt
 
+# Distance, cells and slew of every channelizer output on the routed database
+.PHONY: report-outputs
+report-outputs: $(ECO)/reports/outputs.txt
+
+$(ECO)/reports/outputs.txt: $(ROUTED)/6_final.gds flow/report_outputs.tcl constraints/feq_func.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) FEQ_ODB=$(ROUTED)/6_final.odb FEQ_SPEF=$(ROUTED)/6_final.spef FEQ_REPORT=$@ \
+	  $(call run_layout,flow/report_outputs.tcl) > $(ECO)/reports/outputs.log 2>&1 || \
+	  { tail -5 $(ECO)/reports/outputs.log; cat $@ 2>/dev/null; rm -f $@; exit 1; }
+	@cat $@
+
+SIGNOFF_CHECKS += report-outputs
+
 # Picture of the routed layout
 route-picture: $(BUILD)/route.png
 
