@@ -251,6 +251,7 @@ source $::env(FEQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] output_hold.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 detailed_placement
 check_placement

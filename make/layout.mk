@@ -1,7 +1,7 @@
 # Clock trees, routing, final layout and sign-off
 
-CTS_SCRIPTS := flow/config.mk flow/clock_head.tcl flow/clock_tree.tcl flow/clock_measure.tcl flow/repair.tcl \
-  flow/report_stage.tcl constraints/feq_flow.sdc
+CTS_SCRIPTS := flow/config.mk flow/clock_head.tcl flow/clock_tree.tcl flow/output_hold.tcl flow/clock_measure.tcl \
+  flow/repair.tcl flow/report_stage.tcl constraints/feq_flow.sdc
 GRT_SCRIPTS := flow/config.mk flow/global_route.tcl flow/repair.tcl flow/report_stage.tcl flow/clock_measure.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/decap.tcl
 FINAL_SCRIPTS := flow/config.mk
