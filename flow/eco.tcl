@@ -1,6 +1,8 @@
 # ECO on the routed database
 
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Repair hold to 8 ps, release 1.0's worst margin at the fast corner, so that the routed hold never comes back below it
+set hold_margin 8.0
 set eco_report [open $::env(FEQ_ECO_REPORT) w]
 
 proc eco_note {text} {
@@ -51,7 +53,7 @@ proc limit_violations {} {
 }
 
 proc fails {} {
-  expr {[lindex [worst max] 0] < 0 || [lindex [worst min] 0] < 0 || [limit_violations] > 0}
+  expr {[lindex [worst max] 0] < 0 || [lindex [worst min] 0] < $::hold_margin || [limit_violations] > 0}
 }
 
 eco_note "ECO on $::env(FEQ_ODB), extracted parasitics, both corners"
@@ -103,10 +105,10 @@ for {set round 1} {$round <= 3 && [fails]} {incr round} {
   if {[lindex [worst max] 0] < 0} {
     repair_timing -setup -setup_margin 0 -verbose
   }
-  if {[lindex [worst min] 0] < 0} {
+  if {[lindex [worst min] 0] < $hold_margin} {
     set_dont_use $buffers
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 0 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
     set_dont_use $hold_cells
     unset_dont_use $buffers
     set_dont_use $::env(DONT_USE_CELLS)
