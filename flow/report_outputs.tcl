@@ -86,7 +86,7 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {
   set slack [get_property [get_ports $port] slack_max]
   set offset [expr {[rise_arrival [get_pins [$register getName]/CLK]] - $mean}]
   set path [join [concat [list [short_master $register]] [lmap inst $cells {short_master $inst}]] " > "]
-  lappend rows [list $port [$register getName] $distance $slew $slack $offset $path]
+  lappend rows [list $port [string map {\\ {}} [$register getName]] $distance $slew $slack $offset $path]
   if {$distance > $reach} {
     lappend faults [format "%s: register %.2f um from its pin" $port $distance]
   }
