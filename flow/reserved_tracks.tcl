@@ -32,3 +32,6 @@ for {set track 0} {$track < $track_count} {incr track 3} {
   incr reserved
 }
 puts "Reserved M7 tracks: $reserved obstructed for the top level"
+
+# Place the spare cells once macros, taps and grid stand
+source [file join [file dirname [info script]] spares.tcl]
