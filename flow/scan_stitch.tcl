@@ -1,5 +1,8 @@
 # Scan chain stitching
 
+# Clock the spare flops, which stay out of every chain
+source [file join [file dirname [info script]] spare_clocks.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -64,7 +67,7 @@ proc serpentine {cells upward} {
 set members {}
 set domain_of {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_root $inst]

@@ -1,6 +1,6 @@
 # Scan chains and the shift simulation
 
-PLACE_SCRIPTS += flow/scan_stitch.tcl
+PLACE_SCRIPTS += flow/scan_stitch.tcl flow/spare_clocks.tcl
 SCAN_BUILD := $(BUILD)/scan
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
 SCAN_DESCRIPTION ?= $(SCAN_BUILD)/place/feq_scan_chains.txt
