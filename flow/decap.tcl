@@ -29,3 +29,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts [format "Decap cells %d, %.1f um2, %.1f pF" $decap_count $decap_area [expr {$decap_cap / 1000}]]
+
+source [file join [file dirname [info script]] spare_check.tcl]
+check_spares route

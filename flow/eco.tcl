@@ -1,5 +1,6 @@
 # ECO on the routed database
 
+source [file join [file dirname [info script]] spare_check.tcl]
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_report [open $::env(FEQ_ECO_REPORT) w]
 
@@ -61,6 +62,7 @@ note_slack before
 if {![fails]} {
   eco_note "Nothing fails: the ECO changes nothing"
   close $eco_report
+  check_spares eco
   exit 0
 }
 
@@ -169,3 +171,4 @@ write_db $::env(FEQ_ECO_ODB)
 extract_again final
 note_slack after
 close $eco_report
+check_spares eco

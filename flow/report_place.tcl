@@ -62,7 +62,8 @@ note "\nHold at both corners, ideal clocks (ps)"
 with_output_to_variable hold_text {report_worst_slack -min -digits 1}
 note "  [string trim $hold_text]"
 
-# Cells by kind and threshold voltage
+# Cells by kind and threshold voltage, the spare cells apart
+source [file join [file dirname [info script]] spare_check.tcl]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -70,9 +71,16 @@ set macro_area 0.0
 set cells 0
 set hold_area 0.0
 set by_vt [dict create L 0 R 0 SL 0]
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[is_spare $inst]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     continue
@@ -95,6 +103,7 @@ note "\nCells $cells, area [format %.1f $cell_area] um2, macros [format %.1f $ma
 note "Utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]% of [format %.1f $core_area] um2"
 note "Threshold voltage: LVT [dict get $by_vt L], RVT [dict get $by_vt R], SLVT [dict get $by_vt SL] ([format %.1f [expr {100.0 * [dict get $by_vt SL] / max($cells, 1)}]]% of cells)"
 note "Hold buffers [format %.2f $hold_area] um2"
+note "Spare cells $spares, area [format %.1f $spare_area] um2, apart from the cells above"
 
 note "\nWorst paths per clock"
 foreach clock {clk_dsp clk_est pclk scan_clk} {
@@ -105,4 +114,5 @@ foreach clock {clk_dsp clk_est pclk scan_clk} {
 }
 close $::place_report
 
+check_spares place
 source [file join [file dirname [info script]] check_place.tcl]

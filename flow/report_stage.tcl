@@ -1,6 +1,7 @@
 # Stage report
 
 source [file join [file dirname [info script]] clock_measure.tcl]
+source [file join [file dirname [info script]] spare_check.tcl]
 
 proc stage_note {text} {
   puts $::stage_report $text
@@ -86,9 +87,16 @@ proc report_stage {stage} {
   set hold_area 0.0
   set decaps 0
   set decap_area 0.0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[is_spare $inst]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       continue
@@ -115,5 +123,7 @@ proc report_stage {stage} {
   stage_note [format "Delay cells %d, %.2f um2 (%.2f%% of cell area)" $hold_cells $hold_area \
     [expr {100 * $hold_area / $cell_area}]]
   stage_note [format "Decap cells %d, %.1f um2, apart from the cells above" $decaps $decap_area]
+  stage_note [format "Spare cells %d, %.1f um2, apart from the cells above" $spares $spare_area]
   close $::stage_report
+  check_spares $stage
 }

@@ -84,7 +84,7 @@ eco_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7s
 FLOW_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
 
 $(STAMPS)/eco: $(REPORTS)/routed/routed_timing.txt FORCE
-	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/config.mk constraints/feq_flow.sdc)
+	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/spare_check.tcl flow/config.mk constraints/feq_flow.sdc)
 
 eco: $(ROUTED)/6_final.gds
 
@@ -92,7 +92,7 @@ $(ROUTED)/6_final.gds: $(STAMPS)/eco
 	@rm -rf $(ECO) && mkdir -p $(ECO_RESULTS) $(ECO)/reports
 	FEQ_ODB=$(RESULTS)/6_final.odb FEQ_SPEF=$(RESULTS)/6_final.spef FEQ_FLOW_SDC=constraints/feq_flow.sdc \
 	  FEQ_SLOW_LIBS="$(call eco_libs,SS)" FEQ_FAST_LIBS="$(call eco_libs,FF)" FEQ_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE)" FEQ_ECO_REPORT=$(ECO)/reports/eco.txt FEQ_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb FEQ_ECO_DRC=$(ECO)/reports/eco_drc.rpt \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" FEQ_SPARES=$(RESULTS)/spares.tsv FEQ_ECO_REPORT=$(ECO)/reports/eco.txt FEQ_ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb FEQ_ECO_DRC=$(ECO)/reports/eco_drc.rpt \
 	  $(call run_layout,flow/eco.tcl) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
 	@cat $(ECO)/reports/eco.txt
 	@if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
