@@ -32,19 +32,22 @@ HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/feq_$(corner).spe
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/feq_$(mode).sdc)
 HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/feq_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF)/feq.gds $(HANDOFF)/feq.v $(HANDOFF)/feq.lef $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF)
-HANDOFF_VIEWS += $(HANDOFF)/feq_scan_chains.txt
+HANDOFF_VIEWS += $(HANDOFF)/feq_scan_chains.txt $(HANDOFF)/feq_spares.txt
 
 # Keep the resolved constraints of each corner, which the checks read
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/views_$(mode).sdc \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/feq_$(mode)_$(corner).sdc))
 
-SIGNOFF_CHECKS += handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad
+SIGNOFF_CHECKS += handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad \
+  check-spares-bad
 
-.PHONY: handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad
+.PHONY: handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad \
+  check-spares check-spares-bad
 
 # Every view, then the abstract check
 handoff: $(HANDOFF_VIEWS)
 	@$(MAKE) --no-print-directory check-abstract BUILD=$(BUILD) HANDOFF=$(HANDOFF)
+	@$(MAKE) --no-print-directory check-spares BUILD=$(BUILD) HANDOFF=$(HANDOFF)
 	@echo "Views in $(HANDOFF):"
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{ printf "  %-18s %12d bytes\n", $$9, $$5 }'
 
@@ -221,3 +224,40 @@ check-views-bad: $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) $(HANDOFF)/feq.v
 	@if grep -E "^FAIL +[a-z]+ (typical|fast) " $(HANDOFF_WORK)/check_views_bad.log; then \
 	  echo "check_views failed views that were not changed"; exit 1; fi
 	@echo "check_views failed the views of the wrong corner, as it must"
+
+# Spare cells with their masters, places and clocks, and the register farthest from its nearest group
+$(HANDOFF)/feq_spares.txt: $(FINAL_ODB) flow/write_spares.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	FEQ_ODB=$(FINAL_ODB) FEQ_SPARES_LIST=$@ $(call run_layout,flow/write_spares.tcl) > $(HANDOFF_WORK)/spares.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/spares.log; exit 1; }
+	@grep "^Spare cells" $(HANDOFF_WORK)/spares.log
+
+# Spare cell list against the layout
+CHECK_SPARES = PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit -threads 1 scripts/check_spares.tcl
+
+check-spares: $(HANDOFF)/feq_spares.txt $(HANDOFF_WORK)/feq_final.def
+	FEQ_DEF=$(HANDOFF_WORK)/feq_final.def FEQ_SPARES_LIST=$(HANDOFF)/feq_spares.txt $(CHECK_SPARES)
+
+# Run the spare check on list $(1) and layout $(2) as case $(3), which must fail every item in $(4)
+define spares_must_fail
+	@echo "check_spares on $(3), which must fail"
+	@if FEQ_DEF=$(2) FEQ_SPARES_LIST=$(1) $(CHECK_SPARES) > $(HANDOFF_WORK)/bad_spares_$(3).log 2>&1; then \
+	  cat $(HANDOFF_WORK)/bad_spares_$(3).log; echo "check_spares passed $(3)"; exit 1; fi
+	@for item in $(4); do \
+	  grep -E "^FAIL $$item " $(HANDOFF_WORK)/bad_spares_$(3).log || { \
+	    cat $(HANDOFF_WORK)/bad_spares_$(3).log; echo "check_spares missed $$item on $(3)"; exit 1; }; \
+	done
+endef
+
+# Bad inputs: a list with one cell left out and a master, a place and a flop's clock changed, and a layout in which
+# one gate input is moved to the gate's output
+check-spares-bad: $(HANDOFF)/feq_spares.txt $(HANDOFF_WORK)/feq_final.def
+	awk -F '\t' -v OFS='\t' '$$1 == "cell" && $$2 ~ /_and2$$/ && !dropped { dropped = 1; next } \
+	  $$1 == "cell" && $$2 ~ /_buf$$/ && !resized { sub(/x2_/, "x4_", $$3); resized = 1 } \
+	  $$1 == "cell" && $$2 ~ /_nand2$$/ && !moved { $$4 = sprintf("%.3f", $$4 + 0.054); moved = 1 } \
+	  $$1 == "cell" && $$7 ~ /^clk_/ && !reclocked { $$7 = ($$7 == "clk_dsp" ? "clk_est" : "clk_dsp"); reclocked = 1 } \
+	  { print }' $(HANDOFF)/feq_spares.txt > $(HANDOFF_WORK)/bad_spares.txt
+	$(call spares_must_fail,$(HANDOFF_WORK)/bad_spares.txt,$(HANDOFF_WORK)/feq_final.def,list,present master place clock groups)
+	sed -E '0,/\( (spare_[^ ]+_nand2) A \)/s//( \1 Y )/' $(HANDOFF_WORK)/feq_final.def > $(HANDOFF_WORK)/bad_spares.def
+	$(call spares_must_fail,$(HANDOFF)/feq_spares.txt,$(HANDOFF_WORK)/bad_spares.def,layout,inputs.tied outputs.open)
+	@echo "check_spares failed the bad list and the bad layout, as it must"

@@ -1,0 +1,247 @@
+# Spare cell list against the layout
+
+set platform $::env(PLATFORM_DIR)
+puts "Checking $::env(FEQ_SPARES_LIST) against $::env(FEQ_DEF)"
+
+# Read the kit, the macros and the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_64x64 fakeram7_256x32 fakeram_256x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(FEQ_DEF)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc result {item faults text} {
+  global failures
+  set passed [expr {[llength $faults] == 0}]
+  puts [format "%-4s %-18s %s%s" [expr {$passed ? "PASS" : "FAIL"}] $item $text \
+    [expr {$passed ? "" : ", [llength $faults] faults: [lrange $faults 0 3]"}]]
+  if {!$passed} {
+    incr failures
+  }
+}
+
+# Read the list
+set listed {}
+set groups {}
+set farthest {}
+set total {}
+set unread {}
+set list_file [open $::env(FEQ_SPARES_LIST)]
+while {[gets $list_file line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [split $line "\t"]
+  switch -- [lindex $fields 0] {
+    group {
+      if {[llength $fields] == 5} {
+        dict set groups [lindex $fields 1] [lrange $fields 2 4]
+        continue
+      }
+    }
+    cell {
+      if {[llength $fields] == 7} {
+        dict set listed [lindex $fields 1] [lrange $fields 2 6]
+        continue
+      }
+    }
+    farthest {
+      if {[llength $fields] == 4} {
+        set farthest [lrange $fields 1 3]
+        continue
+      }
+    }
+    total {
+      if {[llength $fields] == 4} {
+        set total [lrange $fields 1 3]
+        continue
+      }
+    }
+  }
+  lappend unread [string range $line 0 40]
+}
+close $list_file
+set list_faults $unread
+foreach {present what} [list [dict size $listed] "no cells" [llength $farthest] "no farthest register" \
+    [llength $total] "no total"] {
+  if {!$present} {
+    lappend list_faults $what
+  }
+}
+result "list" $list_faults "[dict size $groups] groups and [dict size $listed] cells read"
+
+# Every spare cell present, and no other
+set missing {}
+set unlisted {}
+set spares {}
+dict for {name entry} $listed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend missing $name
+  } else {
+    dict set spares $name $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![dict exists $listed [$inst getName]]} {
+    lappend unlisted [$inst getName]
+  }
+}
+result "present" [concat $missing $unlisted] \
+  "[dict size $spares] of [dict size $listed] listed cells in the layout, [llength $unlisted] spare cells unlisted"
+
+# Master, place and orientation as listed, and fixed
+set wrong_master {}
+set wrong_place {}
+dict for {name inst} $spares {
+  lassign [dict get $listed $name] master x y orient
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend wrong_master "$name [[$inst getMaster] getName]"
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  if {$inst_x != round($x * $dbu) || $inst_y != round($y * $dbu) || [$inst getOrient] ne $orient
+      || [$inst getPlacementStatus] ne "FIRM"} {
+    lappend wrong_place $name
+  }
+}
+result "master" $wrong_master "every listed master"
+result "place" $wrong_place "every listed place and orientation, fixed"
+
+# Each flop on the ungated tree of its listed clock
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "none"
+    }
+    set cell [$driver getInst]
+    if {[string match u_clocks.u_est_cg.* [$cell getName]]} {
+      return clk_est
+    }
+    switch -glob [[$cell getMaster] getName] {
+      AO22* {
+        set port [[[$cell findITerm A1] getNet] get1stBTerm]
+        return [expr {$port eq "NULL" ? "none" : [$port getName]}]
+      }
+      BUF* - INV* {set net [[$cell findITerm A] getNet]}
+      default {return "gated by [$cell getName]"}
+    }
+  }
+  return "none"
+}
+
+set wrong_clock {}
+set clocked {}
+dict for {name inst} $spares {
+  set clock [lindex [dict get $listed $name] 4]
+  if {[$inst findITerm CLK] eq "NULL"} {
+    if {$clock ne "-"} {
+      lappend wrong_clock "$name has no clock pin"
+    }
+    continue
+  }
+  set root [clock_root $inst]
+  if {$root ne $clock || $clock ni {clk_dsp clk_est pclk}} {
+    lappend wrong_clock "$name $root"
+  }
+  dict incr clocked $root
+}
+result "clock" $wrong_clock "flops by clock: [join [lmap {clock count} $clocked {string cat "$clock $count"}] {, }]"
+
+# Every input but the clock on its group's tie cell, and every output but the tie's open
+set untied {}
+set driven {}
+dict for {name inst} $spares {
+  regexp {^spare_([^_]+)_} $name -> group
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $pin ne "CLK"} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_${group}_tie"
+          || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend untied $name/$pin
+      }
+    } elseif {[$iterm isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend driven $name/$pin
+      }
+    }
+  }
+}
+result "inputs tied" $untied "every input but the clock on its group's tie cell"
+result "outputs open" $driven "no output but a tie's drives a load"
+
+# Groups of the planned size
+set sizes {}
+dict for {name entry} $listed {
+  regexp {^spare_([^_]+)_} $name -> group
+  dict incr sizes $group
+}
+set uneven {}
+dict for {group size} $sizes {
+  if {![dict exists $groups $group] || [lindex [dict get $groups $group] 2] != $size} {
+    lappend uneven $group
+  }
+}
+set counts [lsort -unique [dict values $sizes]]
+if {[llength $counts] != 1} {
+  lappend uneven "sizes $counts"
+}
+result "groups" $uneven "[dict size $sizes] groups of [join $counts /] cells"
+
+# Farthest register from its nearest group, measured again
+set farthest_faults {}
+if {[llength $farthest] == 3} {
+  lassign $farthest register distance group
+  set worst -1.0
+  set worst_name ""
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 1e12
+    dict for {name point} $groups {
+      set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name [string map {\\ {}} [$inst getName]]
+    }
+  }
+  if {abs($worst - $distance) > 0.01} {
+    lappend farthest_faults "listed $distance um, measured [format %.2f $worst] um at $worst_name"
+  }
+  result "farthest register" $farthest_faults "$register at $distance um from group $group"
+} else {
+  result "farthest register" [list "not listed"] "farthest register"
+}
+
+# Count and area as totalled
+set area 0.0
+dict for {name inst} $spares {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set total_faults [list "not listed"]
+if {[llength $total] == 3} {
+  lassign $total group_count cell_count listed_area
+  set total_faults {}
+  if {$group_count != [dict size $groups] || $cell_count != [dict size $listed] || abs($listed_area - $area) > 0.01} {
+    lappend total_faults "listed $group_count groups, $cell_count cells, $listed_area um2"
+  }
+}
+result "total" $total_faults [format "%d cells, %.2f um2 in the layout" [dict size $spares] $area]
+
+puts "check_spares: [expr {$failures ? "$failures items failed" : "every item passed"}]"
+exit [expr {$failures ? 1 : 0}]
