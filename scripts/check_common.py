@@ -155,3 +155,6 @@ def lef_sizes(platform):
 
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# Spare cells for later metal-only changes, counted apart from the design's cells
+SPARE = re.compile(r"^spare_")

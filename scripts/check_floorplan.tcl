@@ -61,12 +61,20 @@ if {$synth_area eq ""} {
     [format "starting %.1f%% (synthesized %.0f um2 over a core of %.0f um2), target %.0f%%" $start_pct $synth_area $core_area $target_pct]
 }
 set placed_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match TAPCELL* [$master getName]]} {
     continue
   }
-  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
+  set placed_area [expr {$placed_area + $area}]
 }
 set placed_pct [expr {100 * $placed_area / $core_area}]
 result utilization [expr {$placed_pct <= 68.0}] [format "placed %.1f%%, at most 68%% to leave room for the clock tree and hold repair" $placed_pct]
@@ -236,8 +244,14 @@ proc chain_next {net} {
 }
 
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
     dict set scan_flops $inst [clock_root $inst]
   }
 }
@@ -277,6 +291,12 @@ result "scan chains" [expr {[llength $chains] == $chain_count && $longest > 0 &&
   "[llength $chains] chains of $shortest to $longest flops; $chain_count of at most $chain_limit planned"
 result "scan coverage" [expr {$total > 0 && $flops_on_chains == $total && $loops == 0 && [llength $wrong_ends] == 0}] \
   "$flops_on_chains of $total scan flops on a chain, $loops loops, [llength $wrong_ends] chains not ending on their own scan_out [lrange $wrong_ends 0 3]"
+
+# Spare cells apart from the placed area, their flops on no chain
+set chained_spares [lmap inst $spare_flops {expr {[dict exists $on_chain $inst] ? [$inst getName] : [continue]}}]
+result "spare cells" [expr {$spare_count > 0 && [llength $chained_spares] == 0}] \
+  [format "%d cells, %.1f um2, apart from the placed area; %d spare flops, %d on a chain %s" $spare_count $spare_area \
+    [llength $spare_flops] [llength $chained_spares] [lrange $chained_spares 0 3]]
 
 # One domain a chain, but for domains too small for a chain of their own, and chains shared by flop count
 set domain_flops {}

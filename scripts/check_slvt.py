@@ -4,7 +4,7 @@ import argparse
 import os
 import re
 
-from check_common import PHYSICAL_ONLY, Check, read_components, stage
+from check_common import PHYSICAL_ONLY, SPARE, Check, read_components, stage
 
 
 def main():
@@ -24,8 +24,12 @@ def main():
     _, _, components = read_components(options.def_file)
     counts = {"LVT": 0, "RVT": 0, "SLVT": 0}
     unknown = set()
-    for _, master in components:
+    spares = 0
+    for name, master in components:
         if PHYSICAL_ONLY.match(master):
+            continue
+        if SPARE.match(name):
+            spares += 1
             continue
         found = re.search(r"_ASAP7_75t_(L|R|SL)$", master)
         if found:
@@ -33,7 +37,8 @@ def main():
         elif not master.startswith("fake"):
             unknown.add(master)
     cells = sum(counts.values())
-    print("Read %d components, %d standard cells without taps, fill and decap" % (len(components), cells))
+    print("Read %d components, %d standard cells without taps, fill, decap and %d spare cells" %
+          (len(components), cells, spares))
     if unknown:
         check.item("masters", "no threshold voltage for %s" % ", ".join(sorted(unknown)[:4]), "every cell", False)
     if cells == 0:
@@ -45,6 +50,7 @@ def main():
     share = 100.0 * counts["SLVT"] / cells
     check.item("SLVT share", "%.1f%% (%d of %d cells)" % (share, counts["SLVT"], cells),
                "<= %.0f%%" % options.limit_pct, share <= options.limit_pct)
+    check.item("spare cells", "%d, left out of the share" % spares, "", None)
     check.finish()
 
 

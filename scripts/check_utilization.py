@@ -4,7 +4,7 @@ import argparse
 import os
 import re
 
-from check_common import PHYSICAL_ONLY, Check, lef_sizes, read_components, stage
+from check_common import PHYSICAL_ONLY, SPARE, Check, lef_sizes, read_components, stage
 
 
 def main():
@@ -56,15 +56,21 @@ def main():
     if missing:
         check.item("netlist", "no LEF size for %s" % ", ".join(sorted(missing)[:4]), "every master", False)
 
-    # Add up what is placed now
+    # Add up what is placed now, the spare cells apart
     placed = {"cells": 0.0, "macros": 0.0}
-    for _, master in components:
+    spare_area = 0.0
+    spare_count = 0
+    for name, master in components:
         if PHYSICAL_ONLY.match(master):
             continue
         if master not in sizes:
             missing.add(master)
             continue
         width, height = sizes[master]
+        if SPARE.match(name):
+            spare_area += width * height
+            spare_count += 1
+            continue
         placed["macros" if master.startswith("fake") else "cells"] += width * height
 
     start_pct = 100.0 * (synthesized["cells"] + synthesized["macros"]) / core_area
@@ -73,11 +79,13 @@ def main():
     check.table("Area over the core of %.1f um2" % core_area,
                 ["", "Cells um2", "Macros um2", "Utilization"],
                 [["synthesized", "%.1f" % synthesized["cells"], "%.1f" % synthesized["macros"], "%.1f%%" % start_pct],
-                 [stage(options.def_file), "%.1f" % placed["cells"], "%.1f" % placed["macros"], "%.1f%%" % final_pct]])
+                 [stage(options.def_file), "%.1f" % placed["cells"], "%.1f" % placed["macros"], "%.1f%%" % final_pct],
+                 ["spare cells (%d)" % spare_count, "%.1f" % spare_area, "", "%.1f%%" % (100.0 * spare_area / core_area)]])
     check.item("starting utilization", "%.1f%%" % start_pct,
                "%.0f%% +- %.0f" % (options.target_pct, options.tolerance_pct),
                abs(start_pct - options.target_pct) <= options.tolerance_pct)
     check.item("final utilization", "%.1f%% (cells %+.1f%% since synthesis)" % (final_pct, growth), "", None)
+    check.item("spare cells", "%d cells, %.1f um2, apart from the figures above" % (spare_count, spare_area), "", None)
     check.finish()
 
 
