@@ -77,6 +77,8 @@ set_input_delay {*}$apb_mean -min 0 $apb_inputs
 set_input_delay {*}$apb_mean -max 5000 $apb_inputs
 set_output_delay {*}$apb_mean -min 0 $apb_outputs
 set_output_delay {*}$apb_mean -max 4500 $apb_outputs
+# Scan shift times the APB inputs against scan_clk at the mean of every register, where the pclk registers come late, so the flow checks that hold too
+set_input_delay {*}$scan_mean -min 0 -add_delay $apb_inputs
 
 # Test ports, with the shift budget
 set test_inputs [get_ports {scan_mode scan_en scan_in[*]}]
