@@ -204,7 +204,7 @@ foreach inst [$block getInsts] {
 }
 set unchained [lsort -index 0 $unchained]
 foreach entry $unchained {
-  if {[string match SDF* [lindex $entry 1]]} {
+  if {[string match SDF* [lindex $entry 1]] && ![string match spare_* [lindex $entry 0]]} {
     error "scan chains: scan flop [lindex $entry 0] is on no chain"
   }
 }
@@ -223,7 +223,8 @@ puts $out "# Quanzhou-FEQ scan chains of block feq
 #       shift clock, whose rising edge moves every chain on by one bit, or free where shift does
 #       not depend on the input. The converter and APB inputs are free as well.
 #   unchained INSTANCE MASTER
-#       Register or memory macro on no chain. Shift neither loads nor observes it.
+#       Register or memory macro on no chain, spare flops among them. Shift neither loads nor
+#       observes it.
 #   chain INDEX IN OUT LENGTH LOCKUPS OUT_INVERT DOMAINS
 #       IN and OUT are the chain's ports. LENGTH counts its scan flops, so a bit at IN appears
 #       at OUT after exactly LENGTH rising edges of scan_clk. LOCKUPS counts its lockup latches,
