@@ -74,6 +74,7 @@ def main():
         check.item("measurement", "an OpenROAD session failed", "both modes measured", False)
         check.finish()
     cell_area = None
+    spares = None
     trees = []
     slacks = []
     settings = {}
@@ -85,6 +86,8 @@ def main():
                 settings["%s %s" % (mode, row[0])] = row[1]
             elif row[0] == "cells" and len(row) == 3:
                 cell_area = float(row[1])
+            elif row[0] == "spares" and len(row) == 3:
+                spares = (float(row[1]), int(row[2]))
             elif row[0] == "tree" and len(row) == 8:
                 trees.append({"root": row[1], "count": int(row[2]), "area": float(row[3]),
                               "sinks": row[4].split(), "source_ports": row[5].split(),
@@ -95,6 +98,11 @@ def main():
     if cell_area is None or cell_area <= 0:
         check.item("measurement", "no standard-cell area", "area measured", False)
         check.finish()
+
+    if spares is None:
+        check.item("measurement", "no spare cell count", "spare cells counted apart", False)
+    else:
+        print("Spare cells: %d, %.1f um2, left out of the standard-cell area" % (spares[1], spares[0]))
 
     built = settings.get("func tree_built") == "1"
     print("Clock tree: %s; parasitics: %s" % ("built, clocks propagated" if built else "not built, ideal clocks",

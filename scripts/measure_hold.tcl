@@ -27,6 +27,8 @@ if {$mode ne "func"} {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
 set cell_count 0
+set spare_area 0.0
+set spare_count 0
 set buffers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -34,6 +36,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
   set delay_cell [regexp {^HB[1-4]xp67_} [$master getName]]
@@ -44,6 +51,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $out "cells\t$cell_area\t$cell_count"
+puts $out "spares\t$spare_area\t$spare_count"
 puts "Standard cells $cell_count, hold buffers [dict size $buffers]"
 
 # Group chained hold buffers into trees from the first one
