@@ -5,12 +5,26 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# Take the scan flop that the scan swap gave most registers, and the flow's tie-low cell
+# The dont-use list bars scan flops from synthesis only, so the flops alone are exempt from it below.
+set flop_counts {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict incr flop_counts [[$inst getMaster] getName]
+  }
+}
+if {[dict size $flop_counts] == 0} {
+  error "spare cells: no scan flop in the design"
+}
+set flop_master [lindex [lsort -integer -decreasing -stride 2 -index 1 $flop_counts] 0]
+set tie_master [lindex $::env(TIELO_CELL_AND_PORT) 0]
+
 # Cells of one group, in placement order
 # Every input is tied low, so each gate rests at a known value until a metal change rewires it.
-set spare_group {
-  flop0 SDFHx1_ASAP7_75t_L
-  flop1 SDFHx1_ASAP7_75t_L
-  tie TIELOx1_ASAP7_75t_R
+set spare_group "
+  flop0 $flop_master
+  flop1 $flop_master
+  tie $tie_master
   nand2 NAND2x1_ASAP7_75t_R
   nor2 NOR2x1_ASAP7_75t_R
   and2 AND2x2_ASAP7_75t_R
@@ -21,7 +35,7 @@ set spare_group {
   aoi22 AOI22x1_ASAP7_75t_R
   oai22 OAI22x1_ASAP7_75t_R
   buf BUFx2_ASAP7_75t_R
-}
+"
 
 # Find the grid pitch nearest 20 um that divides the core evenly both ways
 set core_width [expr {double([$core dx]) / $dbu}]
@@ -161,6 +175,11 @@ foreach {group centre_x centre_y} $centres {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spare cells: no master $master_name"
+    }
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {![string match flop* $kind] && [string match $pattern $master_name]} {
+        error "spare cells: $master_name is on the dont-use list ($pattern)"
+      }
     }
     set width [expr {double([$master getWidth]) / $dbu}]
     set site [nearest_site $centre_x $centre_y $width]
