@@ -173,6 +173,7 @@ File                          Content
 ``feq_MODE_CORNER.lib``       timing view of one mode at one corner (six files)
 ``feq_CORNER.spef``           parasitics of the routed layout (three files)
 ``feq_scan_chains.txt``       scan chain description
+``feq_spares.txt``            spare cells for metal-only changes
 ============================= ==================================================
 
 Each SPEF file is extracted from the routed layout in a session of its own,
@@ -188,6 +189,32 @@ block's own routing must lie under an obstruction or a supply pin.
 ``make check-abstract-bad`` shows that the check fails the router's
 unprocessed abstract, an abstract without its M7 obstructions, and one with a
 wrong size, a moved pin and an obstruction widened towards a reserved track.
+
+Spare cells
+-----------
+
+The block holds 37 groups of spare cells for later metal-only changes, on a
+grid of 20.52 um over the standard-cell area and in the column east of the
+last macros (``doc/specification.rst``). A change that takes a spare cell into
+use needs new wiring only. Every input of a spare cell is tied low to its
+group's tie cell, so a change must cut the pins it uses from that net. The
+spare flops already hang on a leaf of their domain's clock tree, so a change
+that uses one adds no clock sink. They are on no scan chain.
+
+``feq_spares.txt`` lists the spare cells of the routed layout. Lines that
+begin with ``#`` are comments, and the others hold tab-separated fields:
+
+=============== ===============================================================
+Record          Fields
+=============== ===============================================================
+``group``       name, centre x and y (um) of the box around its cells, and
+                its cell count
+``cell``        instance, master, lower-left corner x and y (um),
+                orientation, and the clock of a flop (``-`` for a gate or tie)
+``farthest``    the register farthest from its nearest group, that distance
+                (um, \|dx\| + \|dy\| between centres) and the group
+``total``       groups, cells and their area (um2)
+=============== ===============================================================
 
 Constraints and timing views
 ----------------------------

@@ -578,6 +578,96 @@ u_fft_ram1      58           2.6%         17
 Even the fullest channel stays far below the 65% placement density that its
 width was sized for.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed for later metal-only changes and serve nothing else.
+They are no part of the function, so every size and utilization figure of
+the project counts them apart from the design's cells and reports their
+count and area separately. ``flow/spares.tcl`` places them once the macros,
+taps and grid stand, before any design cell is placed.
+
+The groups stand on a grid that divides the core evenly at the pitch nearest
+20 um: 8 columns by 5 rows, 20.52 um apart both ways, with the first point
+10.26 um inside the lower left corner of the core. A point that falls on a
+macro, within its 0.5 um halo or in a pin channel is left out. One more group
+stands at the height of each grid row in the east column, midway between the
+east edge of the last macro and the east edge of the core (the 4.1 um strip
+beside ``u_fft_ram0`` and the free rows south of it), because the channelizer
+output registers stand there. Each cell of a group takes the free site
+nearest its grid point, so a group covers about 1.5 x 2.2 um.
+
+================= ======================================================
+Grid points       Where
+================= ======================================================
+32 groups         on the 8 x 5 grid (column c, row r, named cCrR)
+8 points left out c4r0, c4r4 (snapshot pin channels), c5r0, c5r1
+                  (``u_avg_b``), c6r3, c6r4 (``u_avg_a``), c7r3, c7r4
+                  (``u_fft_ram0``)
+5 groups          east column, x = 163.18 um, named c8r0 to c8r4
+================= ======================================================
+
+Each group holds these 13 cells, named ``spare_GROUP_CELL`` (for example
+``spare_c3r2_nand2``). The flops are the scan flop that the scan swap gives
+every register, and the gates are masters that the flow's dont-use list
+allows.
+
+======================== ====================== ======= =============
+Cells                    Master                 Per     Area per
+                                                group   group (um2)
+======================== ====================== ======= =============
+``flop0``, ``flop1``     SDFHx1_ASAP7_75t_L     2       0.729
+``nand2``, ``nor2``      NAND2x1, NOR2x1 (RVT)  2       0.175
+``and2``, ``or2``        AND2x2, OR2x2 (RVT)    2       0.175
+``xor2``                 XOR2x2 (RVT)           1       0.160
+``inv0``, ``inv1``       INVx2 (RVT)            2       0.117
+``aoi22``, ``oai22``     AOI22x1, OAI22x1 (RVT) 2       0.292
+``buf``                  BUFx2 (RVT)            1       0.073
+``tie``                  TIELOx1 (RVT)          1       0.044
+Group                                           13      1.764
+======================== ====================== ======= =============
+
+Every input except a flop's clock is tied low through the group's tie cell
+(net ``spare_GROUP_low``), and every other output is open. The gates, the tie
+cell and its net are marked dont_touch, so no later sizing, buffering or
+removal step touches them. The flops carry no such mark, because the tree
+builder stops on a clock sink that may not be touched. Every spare cell is
+fixed instead, and each stage from placement to the ECO stops when a spare
+cell is gone, resized, moved or unclocked (``flow/spare_check.tcl``).
+
+The spare flops are clocked like registers. After global placement
+``flow/spare_clocks.tcl`` hangs both flops of a group on the ungated clock of
+the domain that holds most of the 24 registers nearest to the group: the
+output of the clk_dsp or pclk clock mux, or the output of the divider gate for
+clk_est. The trees are then built and balanced with the spare flops as sinks,
+so a metal-only change that takes one into use adds no clock sink. Their data,
+scan input and scan enable are tied low, and they are in no scan chain.
+
+In the routed layout of run spare-02 the spare cells are:
+
+================================ ==========================================
+Figure                           Value
+================================ ==========================================
+Groups                           37 (32 on the grid, 5 in the east column)
+Cells                            481, of which 74 flops
+Area                             65.27 um2, 0.39% of the core and 0.95% of
+                                 the design's cell area
+Flops by clock                   34 clk_dsp (17 groups), 38 clk_est (19
+                                 groups), 2 pclk (group c3r0)
+Farthest register from a group   ``u_fft.write_data[9]`` at (145.2, 84.2) um,
+                                 27.41 um from group c8r4 (x and y
+                                 distances added, between centres)
+================================ ==========================================
+
+The farthest registers stand in the gap between ``u_avg_a`` and the pin
+channel of ``u_fft_ram0``, where the grid points c6r3 and c7r3 fall on the
+macros.
+
+``make handoff`` writes the list of every spare cell with its master, place
+and clock, and the farthest register from its nearest group, as
+``feq_spares.txt`` from the routed database, and checks it against the layout
+(``scripts/check_spares.tcl``). ``doc/integration.rst`` gives its format.
+
 Power grid
 ----------
 
@@ -982,9 +1072,10 @@ Stage                What it does
 ==================== ========================================================
 Synthesis            the netlist at TAPS=11
 Floorplan            the outline, the macros, the taps, the power grid with
-                     its reserved M7 tracks, and the swap to scan flops
-Placement            global placement, the scan stitch by location, and
-                     setup repair with ideal clocks
+                     its reserved M7 tracks, the spare cells, and the swap to
+                     scan flops
+Placement            global placement, the spare flops' clocks, the scan
+                     stitch by location, and setup repair with ideal clocks
 Clock trees          the head, the trees, their balance, the macro clocks,
                      then setup and hold repair on the built trees
 Global routing       slew and load repair, then setup, then hold with the
@@ -1030,7 +1121,8 @@ clk_est in both directions for the APB handshake and against clk_dsp not at
 all. A lockup latch (DLLx1, open while its source clock is low) stands at each
 of the two hops between the domains, so the next domain takes the old bit
 whatever the skew between the trees. No chain ends on the first stage of a
-synchronizer, and no such stage stands ahead of a lockup latch.
+synchronizer, and no such stage stands ahead of a lockup latch. The 74 spare
+flops are on no chain, and the chain description lists them as unchained.
 
 Chains of the layout of signoff-07 (``scan_chains.tsv`` of the flow, with
 the hops measured between the centres of consecutive elements in the routed

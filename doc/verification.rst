@@ -258,6 +258,7 @@ routed timing         ``scripts/report_routed.py``,    ``make eco``             
 ECO report            ``flow/eco.tcl``                 ``make eco``                 none
 hand-off constraints  ``scripts/check_handoff_sdc.py`` ``make check-handoff-sdc``   ``make check-handoff-sdc-bad``
 timing views          ``scripts/check_views.py``       ``make check-views``         ``make check-views-bad``
+spare cell list       ``scripts/check_spares.tcl``     ``make check-spares``        ``make check-spares-bad``
 ===================== ================================ ============================ ===============================
 
 The routed timing report times both modes at SS, TT and FF on the extracted
@@ -295,7 +296,27 @@ views in place of the slow ones, and the check must fail on the channelizer
 output at the slow corner and on no typical or fast view.
 ``doc/integration.rst`` gives the arcs and the reason for the 5 ps tolerance.
 
-``make signoff`` runs both checks and their bad inputs after the sign-off
+``make check-spares`` reads the routed layout, which ``make handoff`` writes
+as DEF, and the hand-off list of spare cells. Every spare cell of the layout
+must be listed and every listed cell present, with its master, place and
+orientation, and fixed. Every spare flop must reach its listed clock through
+tree buffers and inverters alone, every input but a flop's clock must hang on
+its group's tie cell, and no output but a tie's may drive a load. Each group
+must hold the same number of cells, and the farthest register from its nearest
+group and the totals must agree with the layout. ``make handoff`` runs the
+check. ``make check-spares-bad`` gives it a list with one cell left out and a
+master, a place and a flop's clock changed, which must fail the items present,
+master, place, clock and groups, and a layout in which one gate input is moved
+to the gate's output, which must fail the items inputs tied and outputs open.
+Both failed as they must on the layout of run spare-02.
+
+The flow checks the spare cells itself as well. Each stage from placement to
+the ECO compares them with the list that the floorplan wrote
+(``spares.tsv`` among the flow's results) and stops on a cell that is gone,
+resized, moved, unfixed or unclocked, or on a gate that has lost its
+dont_touch mark.
+
+``make signoff`` runs these checks and their bad inputs after the sign-off
 command.
 
 Coverage

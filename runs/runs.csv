@@ -23,3 +23,5 @@ signoff-08,2026-12-22,9dad134,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,releas
 eco-02,2026-12-22,590cf2e,ECO,11.0,0,,,,,,,2.8,0,0,6863.5,45523,release 1.1 clip counters on the 1.0 database: 75 registers and 506 gates from the patch's cones and 69 gates at the answer registers; repair with new cells only (2 slew buffers and 42 sizes of new gates); flow figures from the merged session; ripple counter missed by 585 ps before the prefix adder
 signoff-09,2026-12-22,91e8fb6,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,release 1.1 with the RTL patch alone: SIGNOFF FAIL on bench (the 1.0 bench refuses 0x024) and its runs in coverage, mutants and gatesim, and record; frozen, equiv, rtl, slack, clocks, drc, lvs, ir and goals passed
 signoff-10,2026-12-23,d6a8c23,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,releases 1.0 and 1.1 by make signoff from a clean checkout: SIGNOFF PASS for feq (29) and feq_clip (30); check-handoff-sdc failed its layout item on the 1.1 database (two inputs named 6_final.def) and passed at 4c64064 in the same clone
+spare-01,2026-12-23,14d6e8e,ECO,75.9,0,136.9,0,4201.3,0,4550.3,0,-1.8,0,0,,45631,release 2.0 RTL with 37 spare groups (481 cells and 65.3 um2 apart from the figures); flow's routed timing on 4 layout threads; hold missed in shift at FF on 14 APB input paths that the flow's constraints time against pclk alone
+spare-02,2026-12-23,21cc5d4,ECO,46.0,0,101.2,0,4144.4,0,4549.9,0,7.9,0,0,6902.2,45637,APB inputs also timed against scan_clk in the flow; sign-off timing layout decks and logic groups all passed (setup +41.6 ps and hold +7.2 ps FF in sign-off); spare cells apart from the area and cell count
