@@ -27,6 +27,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement, so scan_in and scan_out are wired only in the layout"
 
+# The spare cells (spare_*) need no entry: their outputs drive no net, so structure, equiv, rtl and crossings pass with them
+
 # Lockup latches where a scan chain passes from one clock domain to another
 [[allow]]
 what = "latch"
