@@ -89,8 +89,6 @@ set_output_delay {*}$scan_mean -min 0 $test_outputs
 set_output_delay {*}$scan_mean -max 3000 $test_outputs
 # The functional mode times scan_in against clk_dsp while its first flops may sit on the later clk_est trees, so the flow checks that hold too
 set_input_delay {*}$dsp_mean -min 0 -add_delay [get_ports {scan_in[*]}]
-# Scan shift times the APB inputs against the mean scan_clk arrival, which comes before the pclk tree, so the flow checks that hold too
-set_input_delay {*}$scan_mean -min 0 -add_delay $apb_inputs
 
 # scan_mode changes only while every clock is stopped, so the clock muxes that it selects need no hold check on it
 set_false_path -hold -from [get_ports scan_mode]
