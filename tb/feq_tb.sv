@@ -112,6 +112,7 @@ module feq_tb;
   string  run_name = "workload";
   int     fail_count = 0;
   longint dsp_edge = 0;
+  real    dsp_edge_ns = 0.0;
   longint pclk_edge = 0;
   real    watchdog_ns = 0.0;
   string  waiting_for = "start";
@@ -246,8 +247,8 @@ module feq_tb;
     end
     $display("[%s] %0d output cycles checked, %0d and %0d markers on A and B since the last reset, %0d APB accesses, %0.1f ns simulated",
              run_name, outputs_checked, markers_seen[0], markers_seen[1], apb_accesses, $realtime);
-    $display("[%s] CLIP_CNT: %0d reads checked, %0d of them while a count moved, %0d and %0d clipped cycles on A and B",
-             run_name, clip_reads_checked, clip_reads_moving, clip_cycles[0], clip_cycles[1]);
+    $display("[%s] CLIP_CNT: %0d reads checked, %0d of them while a count moved, %0d telling a subtraction edge from its neighbours, %0d and %0d clipped cycles on A and B",
+             run_name, clip_reads_checked, clip_reads_moving, clip_edge_checks, clip_cycles[0], clip_cycles[1]);
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -288,6 +289,7 @@ module feq_tb;
 
   always @(posedge clk_dsp) begin
     dsp_edge <= dsp_edge + 1;
+    dsp_edge_ns <= $realtime;
   end
 
   always @(posedge pclk) begin

@@ -3,6 +3,7 @@
   localparam int APB_WAIT_LIMIT = 400;
 
   longint apb_done_edge = 0;
+  longint apb_done_pclk = 0;
   string  apb_last_text = "";
 
   // Interface rules, judged once presetn has been high for three pclk edges
@@ -114,6 +115,7 @@
     // Completion edge
     @(posedge pclk);
     apb_done_edge = dsp_edge;
+    apb_done_pclk = pclk_edge;
     apb_accesses++;
     #1;
     apb_psel = 1'b0;

@@ -22,6 +22,17 @@
   longint      clip_write_close_edge = 0;
   bit          clip_write_clipped [2] = '{1'b0, 1'b0};
 
+  // Aimed write: the bench knows the pclk edge that raises its request, and from it the clk_dsp edge
+  // that takes the subtraction. The counts that a subtraction one edge early or late would give are
+  // followed beside it, so that a read can tell the edge from its neighbours.
+  bit          clip_aim_request = 1'b0;
+  bit          clip_write_aimed = 1'b0;
+  longint      clip_subtract_edge = 0;
+  longint      clip_cycles_before_subtract [2] = '{0, 0};
+  bit          clip_neighbours_valid = 1'b0;
+  clip_state_t clip_neighbours [2];
+  int          clip_edge_checks = 0;
+
   // Read in flight: every value each candidate held, as {candidate, count pair}
   bit          clip_read_open = 1'b0;
   bit          clip_read_reset = 1'b0;
@@ -103,7 +114,17 @@
     clip_states = kept;
     clip_write_open = 1'b0;
     clip_write_close_edge = 0;
+    clip_write_aimed = 1'b0;
     clip_merge();
+  endfunction
+
+  // One edge of a count pair, with or without the subtraction of the open write
+  function automatic clip_state_t clip_step(clip_state_t state, bit subtract);
+    clip_state_t result;
+    result.pending = state.pending && !subtract;
+    result.count_a = clip_update(state.count_a, edge_clip[0], subtract ? clip_write_value[15:0] : 16'h0);
+    result.count_b = clip_update(state.count_b, edge_clip[1], subtract ? clip_write_value[31:16] : 16'h0);
+    return result;
   endfunction
 
   // Follow one clk_dsp edge: the counts clear while the clk_dsp reset is held
@@ -117,32 +138,51 @@
       clip_states.push_back('0);
       clip_write_open = 1'b0;
       clip_write_close_edge = 0;
+      clip_write_aimed = 1'b0;
+      clip_neighbours_valid = 1'b0;
       if (clip_read_open) begin
         clip_read_reset = 1'b1;
         clip_record_trail();
       end
       return;
     end
+    if (clip_write_aimed && edge_now == clip_subtract_edge) begin
+      clip_cycles_before_subtract = clip_cycles;
+    end
     for (int x = 0; x < 2; x++) begin
       clip_cycles[x] += longint'(edge_clip[x]);
       clip_write_clipped[x] &= edge_clip[x];
     end
 
-    // An open write may take its subtraction on this edge, with the clip of this cycle
+    // An open write may take its subtraction on this edge, with the clip of this cycle. An aimed
+    // write takes it on its own edge alone.
     moved = 1'b0;
     foreach (clip_states[i]) begin
       state = clip_states[i];
       previous = clip_value(state);
       if (clip_write_open && state.pending) begin
-        next.push_back({1'b0, clip_update(state.count_b, edge_clip[1], clip_write_value[31:16]),
-                        clip_update(state.count_a, edge_clip[0], clip_write_value[15:0])});
+        if (!clip_write_aimed) begin
+          next.push_back(clip_step(state, 1'b1));
+        end else if (edge_now == clip_subtract_edge) begin
+          state = clip_step(state, 1'b1);
+          moved |= clip_value(state) != previous;
+          next.push_back(state);
+          continue;
+        end
       end
-      state.count_a = clip_update(state.count_a, edge_clip[0], 16'h0);
-      state.count_b = clip_update(state.count_b, edge_clip[1], 16'h0);
+      state = clip_step(state, 1'b0);
       moved |= clip_value(state) != previous;
       next.push_back(state);
     end
     clip_states = next;
+
+    // Neighbours of an aimed write, one edge early and one edge late
+    if (clip_neighbours_valid) begin
+      for (int n = 0; n < 2; n++) begin
+        clip_neighbours[n] = clip_step(clip_neighbours[n], clip_neighbours[n].pending && clip_subtract_edge != 0
+                                       && edge_now == clip_subtract_edge + (n ? 1 : -1));
+      end
+    end
 
     // Candidates keep their places while a read is open, so the trail stays valid
     if (clip_read_open) begin
@@ -171,6 +211,18 @@
       foreach (clip_states[i]) begin
         clip_states[i].pending = 1'b1;
       end
+
+      // The edge of an aimed write is set once its request is raised
+      clip_write_aimed = clip_aim_request;
+      clip_subtract_edge = 0;
+      clip_neighbours_valid = clip_aim_request;
+      if (clip_aim_request) begin
+        if (clip_states.size() != 1) begin
+          fail($sformatf("bench: the aimed CLIP_CNT write %s starts from %0d possible counts", clip_context,
+                         clip_states.size()));
+        end
+        clip_neighbours = '{clip_states[0], clip_states[0]};
+      end
     end else begin
       clip_read_open = 1'b1;
       clip_read_reset = 1'b0;
@@ -184,6 +236,8 @@
   function automatic void clip_access_close(bit write, bit aborted, logic error, logic [31:0] rdata);
     bit          matched [$];
     bit          any;
+    bit          early;
+    string       side;
     int          index;
     clip_state_t kept [$];
     if (write) begin
@@ -216,7 +270,16 @@
         end
       end
     end
-    if (!any) begin
+    early = rdata === clip_value(clip_neighbours[0]);
+    if (!any && clip_neighbours_valid && !clip_read_moved && !clip_read_reset
+        && (early || rdata === clip_value(clip_neighbours[1]))) begin
+      side = early ? "early" : "late";
+      fail($sformatf("CLIP_CNT %s: read 0x%08h, the count of a subtraction on clk_dsp edge %0d, one edge %s; expected 0x%08h from edge %0d",
+                     clip_context, rdata, clip_subtract_edge + (early ? -1 : 1), side, clip_value(clip_states[0]),
+                     clip_subtract_edge));
+      clip_states.delete();
+      clip_states.push_back({1'b0, rdata});
+    end else if (!any) begin
       fail($sformatf("CLIP_CNT %s: read 0x%08h, which no count of the bench held during the access (now %s)",
                      clip_context, rdata, clip_candidates_text()));
       // Take the value read when the counts were still, so one fault is reported once
@@ -231,6 +294,12 @@
         end
       end
       clip_states = kept;
+
+      // A still read that neither neighbour gives tells the subtraction edge apart
+      if (clip_neighbours_valid && !clip_read_moved && rdata !== clip_value(clip_neighbours[0])
+          && rdata !== clip_value(clip_neighbours[1])) begin
+        clip_edge_checks++;
+      end
     end
     clip_trail.delete();
     clip_merge();

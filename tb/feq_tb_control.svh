@@ -393,6 +393,7 @@
   // call is expanded where it stands, and one copy of a transfer keeps the build time down.
   event        clip_transfer_start;
   bit          clip_transfer_busy = 1'b0;
+  bit          clip_transfer_immediate = 1'b0;
   bit          clip_transfer_write = 1'b0;
   logic [11:0] clip_transfer_address = '0;
   logic [31:0] clip_transfer_wdata = '0;
@@ -404,7 +405,7 @@
     forever begin
       @(clip_transfer_start);
       apb_transfer(clip_transfer_write, clip_transfer_address, clip_transfer_wdata, clip_transfer_rdata,
-                   clip_transfer_error, aborted);
+                   clip_transfer_error, aborted, clip_transfer_immediate);
       clip_transfer_busy = 1'b0;
     end
   end
@@ -438,6 +439,106 @@
     clip_transfer(1'b1, offset, value, rdata, error);
     if (error !== 1'b0) begin
       fail($sformatf("write of 0x%08h to CLIP_CNT %s (0x%03h) refused", value, when, ADDR_CLIP_CNT | offset));
+    end
+  endtask
+
+  // Aimed CLIP_CNT writes
+
+  localparam real CLIP_AIM_MARGIN_NS = 0.1;
+  localparam int  CLIP_AIM_IDLE_CYCLES = 8;
+
+  // Distance from a time to the nearest rising edge of clk_dsp
+  function automatic real dsp_edge_distance(real time_ns);
+    real offset;
+    offset = time_ns - dsp_edge_ns;
+    offset = offset - period_ns * $floor(offset / period_ns);
+    return offset < period_ns - offset ? offset : period_ns - offset;
+  endfunction
+
+  // Write CLIP_CNT with its setup phase started just after a pclk edge, so that the next pclk edge
+  // raises the request. That edge must be clear of every clk_dsp edge, and the handshake must have
+  // been idle for some cycles, so that no earlier access holds the request back.
+  task automatic write_clip_count_aimed(input logic [31:0] value, input string when);
+    logic [31:0] rdata;
+    logic        error;
+    waiting_for = "a pclk edge clear of clk_dsp for an aimed CLIP_CNT write";
+    forever begin
+      @(posedge pclk);
+      #1;
+      if (pclk_edge >= apb_done_pclk + CLIP_AIM_IDLE_CYCLES && dsp_edge_distance($realtime + 9.0) >= CLIP_AIM_MARGIN_NS) begin
+        break;
+      end
+    end
+    waiting_for = "";
+    clip_context = when;
+    clip_aim_request = 1'b1;
+    clip_transfer_immediate = 1'b1;
+    clip_transfer(1'b1, 12'h0, value, rdata, error);
+    clip_transfer_immediate = 1'b0;
+    clip_aim_request = 1'b0;
+    if (error !== 1'b0) begin
+      fail($sformatf("write of 0x%08h to CLIP_CNT %s refused", value, when));
+    end
+    if (clip_subtract_edge == 0) begin
+      fail($sformatf("bench: the aimed CLIP_CNT write %s found no subtraction edge", when));
+    end
+  endtask
+
+  // Subtraction edge of an aimed write. The request rises on the first pclk edge that samples
+  // apb_psel, the clk_est side executes the write on the fourth clk_est edge after it, and the counts
+  // take the value on the next clk_dsp edge and subtract on the one after. The divider toggle is
+  // cleared on clk_dsp edge R+2, so clk_est rises on edges R+4, R+6 and so on.
+  always @(posedge pclk) begin
+    longint first;
+    if (clip_write_aimed && clip_subtract_edge == 0 && apb_psel === 1'b1) begin
+      if (dsp_edge_distance($realtime) < CLIP_AIM_MARGIN_NS) begin
+        fail($sformatf("bench: the request of the aimed CLIP_CNT write %s rises %0.3f ns from a clk_dsp edge",
+                       clip_context, dsp_edge_distance($realtime)));
+      end
+      first = dsp_edge + 1;
+      if ((first - rise_edge) % 2 != 0) begin
+        first++;
+      end
+      if (first < rise_edge + 4) begin
+        fail($sformatf("bench: the aimed CLIP_CNT write %s starts before clk_est runs", clip_context));
+      end
+      clip_subtract_edge = first + 8;
+      $display("[%s] %0.3f ns: aimed CLIP_CNT write %s, request at pclk edge %0d after clk_dsp edge %0d, subtraction due on clk_dsp edge %0d",
+               run_name, $realtime, clip_context, pclk_edge, dsp_edge, clip_subtract_edge);
+    end
+  end
+
+  // Read the counts after an aimed write, once no clip is in the filter. The count must be the clips
+  // from the subtraction edge on, less that edge's own clip when the write clamped the count at 0,
+  // and a subtraction one edge early or late must give another count on each input.
+  task automatic check_clip_edge(input string when, input bit clamped_at_zero);
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] settled;
+    logic [31:0] neighbour;
+    string       side;
+    wait_clip_drained();
+    for (int x = 0; x < 2; x++) begin
+      expected[16*x +: 16] = 16'(clip_cycles[x] - clip_cycles_before_subtract[x] - longint'(clamped_at_zero));
+    end
+    if (!clip_neighbours_valid || !clip_known(settled)) begin
+      fail($sformatf("bench: CLIP_CNT %s has no single count after an aimed write", when));
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        for (int n = 0; n < 2; n++) begin
+          neighbour = clip_value(clip_neighbours[n]);
+          side = n ? "late" : "early";
+          if (neighbour[16*x +: 16] == settled[16*x +: 16]) begin
+            fail($sformatf("bench: CLIP_CNT %s: a subtraction one edge %s would also leave 0x%04h on %s",
+                           when, side, neighbour[16*x +: 16], input_name(x)));
+          end
+        end
+      end
+    end
+    check_clip_settled(when, value);
+    if (value !== expected) begin
+      fail($sformatf("CLIP_CNT %s: expected 0x%08h from the clips counted since subtraction edge %0d, read 0x%08h",
+                     when, expected, clip_subtract_edge, value));
     end
   endtask
 

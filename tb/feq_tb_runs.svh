@@ -1246,6 +1246,19 @@
     stim_quiet(2'b11);
     check_clip_settled("after a write that met a clip in every cycle", value);
 
+    // The write clamps both counts at 0 on its own edge while every cycle around it clips, so a
+    // subtraction one clk_dsp edge early or late leaves one count more or one fewer
+    note("an aimed write of 0xFFFF on both while every cycle clips, clamping both counts at 0 on its edge");
+    stim_hot(2'b11);
+    wait_dsp(100);
+    write_clip_count_aimed(32'hFFFF_FFFF, "of 0xFFFF on both while every cycle clips");
+    if (!clip_write_clipped[0] || !clip_write_clipped[1]) begin
+      fail("bench: a cycle of the aimed CLIP_CNT write did not clip on both inputs");
+    end
+    wait_dsp(30);
+    stim_quiet(2'b11);
+    check_clip_edge("after the aimed write of 0xFFFF while every cycle clips", 1'b1);
+
     // Read, a burst, write back the value read, then read the burst
     note("read, a clip burst, the value read written back, then a read of the burst");
     check_clip_settled("before a burst", before_burst);
