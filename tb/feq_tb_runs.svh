@@ -386,6 +386,7 @@
     for (int i = 0; i < 3; i++) begin
       clip_apb_reset_case(i != 2, i == 0 ? 16.0 : (i == 1 ? 3.0 : 21.0), apb_cases[i]);
     end
+    clip_stale_write_case();
 
     // presetn while a bin read waits for the clear after a clk_est reset
     note("presetn during a bin read that waits for the clear");
@@ -1059,6 +1060,62 @@
     stim_release(2'b11);
   endtask
 
+  // A value read before a rst_dsp_n reset and written back after it subtracts from the new clips alone.
+  // A gets more new clips than it had, so its count keeps the difference, and B fewer, so its count
+  // stops at 0.
+  task automatic clip_stale_write_case();
+    logic [31:0] stale;
+    logic [31:0] value;
+    logic [31:0] expected;
+    longint      start [2];
+    int          burst [2];
+
+    note("read, rst_dsp_n alone, clips, the value read before the reset written back, then a read");
+    stim_quiet(2'b11);
+    clip_traffic();
+    stim_hot(2'b11);
+    wait_dsp(40);
+    stim_quiet(2'b01);
+    wait_dsp(60);
+    stim_quiet(2'b10);
+    check_clip_settled("before rst_dsp_n", stale);
+    if (stale[15:0] == 16'h0 || stale[31:16] < 16'd40) begin
+      fail($sformatf("bench: CLIP_CNT read 0x%08h before rst_dsp_n, too few counts to show the stale write", stale));
+    end
+
+    pulse_dsp_reset(20);
+    accesses_at_reset = apb_accesses;
+    wait_served();
+    clip_traffic();
+
+    // New clips after the reset: more than the stale value on A, half of it on B
+    burst[0] = int'(stale[15:0]) + 25;
+    burst[1] = int'(stale[31:16]) / 2;
+    start = clip_cycles;
+    for (int x = 0; x < 2; x++) begin
+      stim_hot(2'(1 << x));
+      wait_dsp(burst[x]);
+      stim_quiet(2'(1 << x));
+    end
+    wait_clip_drained();
+    for (int x = 0; x < 2; x++) begin
+      burst[x] = int'(clip_cycles[x] - start[x]);
+      expected[16*x +: 16] = burst[x] > int'(stale[16*x +: 16]) ? 16'(burst[x] - int'(stale[16*x +: 16])) : 16'h0;
+    end
+    if (expected[15:0] == 16'h0 || expected[31:16] != 16'h0) begin
+      fail($sformatf("bench: %0d new clips on A and %0d on B against a stale 0x%08h do not leave A above 0 and B at 0",
+                     burst[0], burst[1], stale));
+    end
+
+    write_clip_count(stale, "of the value read before rst_dsp_n");
+    check_clip_settled("after the stale write-back", value);
+    if (value !== expected) begin
+      fail($sformatf("CLIP_CNT after writing back 0x%08h, read before rst_dsp_n, over %0d new clips on A and %0d on B: expected 0x%08h, read 0x%08h",
+                     stale, burst[0], burst[1], expected, value));
+    end
+    stim_release(2'b11);
+  endtask
+
   // Registers run: CLIP_CNT is mapped and stops at 0. Its taps stay as they are, so that the
   // swaps that the bench counts on A are those of its loop.
   task automatic clip_register_steps();
@@ -1145,15 +1202,16 @@
         write_clip_count(32'h0001_0001, "of 1 on both at the limit while clipping");
         expect_clip_count(32'hFFFF_FFFF, "after subtracting 1 at the limit while clipping");
 
-        // Each half becomes 0xFFFF + 1 - 0xFFFF on an edge the bench cannot see, so the halves stay equal
-        write_clip_count(32'hFFFF_FFFF, "of 0xFFFF on both at the limit while clipping");
+        // Clips at 0xFFFF are not counted, so the write-back of 0xFFFF leaves only the clips from its
+        // subtraction edge on, where each half becomes 0xFFFF + 1 - 0xFFFF
+        note("write-back of 0xFFFF at the limit while clipping, then a read of the clips since its subtraction edge");
+        write_clip_count_aimed(32'hFFFF_FFFF, "of 0xFFFF on both at the limit while clipping");
+        if (!clip_write_clipped[0] || !clip_write_clipped[1]) begin
+          fail("bench: a cycle of the write-back of 0xFFFF at the limit did not clip on both inputs");
+        end
         wait_dsp(50);
         stim_quiet(2'b11);
-        check_clip_settled("after subtracting 0xFFFF at the limit while clipping", value);
-        if (value[15:0] !== value[31:16] || value[15:0] == 16'h0) begin
-          fail($sformatf("CLIP_CNT after subtracting 0xFFFF from both at the limit while clipping: read 0x%08h, expected two equal counts of at least 1",
-                         value));
-        end
+        check_clip_edge("after the write-back of 0xFFFF at the limit while clipping", 1'b0);
       end
     end
     stim_quiet(2'b11);
