@@ -3,10 +3,11 @@
 read_db $::env(FEQ_ODB)
 set block [ord::get_db_block]
 
-# Pick the first scan flop by name whose data input comes from logic
+# Pick the first chained scan flop by name whose data input comes from logic
+# The spare flops are on no chain, and their tied inputs may not be rewired.
 set victim ""
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set driver [[[$inst findITerm D] getNet] getFirstOutput]
