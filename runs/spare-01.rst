@@ -66,6 +66,23 @@ Routing, DRC, LVS                clean              0 violations
 Power, workload at TT                               66.2 mW
 ================================ ================== =========================
 
+On the same database ``make checks``, ``make checks-bad``, ``make handoff``
+(with ``check-spares``), ``make check-spares-bad`` and ``make
+scan-shift-final`` passed, and the CI targets on the placed layout passed:
+equivalence of the placed netlist, the early sign-off, the placement gate and
+its broken layout, the floorplan check, the scan shift and every bad chain
+description and database, the feed points and the four-state simulation.
+Earlier, on the placed layout of spare-01, the sign-off groups structure,
+equiv, rtl, crossings and gatesim had passed with the spare cells
+(``--only structure,equiv,rtl,crossings,gatesim``). A first try there had
+failed every one of them because the tie net and the tie cell of a group had
+the same name, which the netlist reader refuses, so the net is now
+``spare_GROUP_low``. The floorplan built again at commit ac9dd86 gave the
+same database byte for byte.
+
+Not run on spare-02: the bench, coverage and mutants (no RTL changed),
+gatesim on the routed netlist, and the lock, goals and record checks.
+
 Sign-off's own size figures (``cell_area_um2`` 6,967.5, ``placed_cells``
 46,118, ``utilisation_pct`` 60.0) count the spare cells with the design's,
 since the command has no setting that sets named cells apart. No check or goal
