@@ -314,7 +314,11 @@ The flow checks the spare cells itself as well. Each stage from placement to
 the ECO compares them with the list that the floorplan wrote
 (``spares.tsv`` among the flow's results) and stops on a cell that is gone,
 resized, moved, unfixed or unclocked, or on a gate that has lost its
-dont_touch mark.
+dont_touch mark. ``make check-spare-stages-bad`` breaks the spare cells of the
+placed database in each of these ways (``tests/cases/bad_spares.tcl``), and
+the check must stop and name every fault. It did on the placed layout of
+spare-02. The layout database itself refused to move a fixed spare cell or to
+rewire a pin on a tie net, so the case first takes those marks off.
 
 ``make signoff`` runs these checks and their bad inputs after the sign-off
 command.

@@ -39,10 +39,10 @@ HANDOFF_VIEWS += $(HANDOFF)/feq_scan_chains.txt $(HANDOFF)/feq_spares.txt
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/feq_$(mode)_$(corner).sdc))
 
 SIGNOFF_CHECKS += handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad \
-  check-spares-bad
+  check-spares-bad check-spare-stages-bad
 
 .PHONY: handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad \
-  check-spares check-spares-bad
+  check-spares check-spares-bad check-spare-stages-bad
 
 # Every view, then the abstract check
 handoff: $(HANDOFF_VIEWS)
@@ -261,3 +261,17 @@ check-spares-bad: $(HANDOFF)/feq_spares.txt $(HANDOFF_WORK)/feq_final.def
 	sed -E '0,/\( (spare_[^ ]+_nand2) A \)/s//( \1 Y )/' $(HANDOFF_WORK)/feq_final.def > $(HANDOFF_WORK)/bad_spares.def
 	$(call spares_must_fail,$(HANDOFF)/feq_spares.txt,$(HANDOFF_WORK)/bad_spares.def,layout,inputs.tied outputs.open)
 	@echo "check_spares failed the bad list and the bad layout, as it must"
+
+# The stage check of the spare cells on a placed database with one gate moved, one resized, one freed from dont_touch
+# and one removed, and one flop taken off its clock
+check-spare-stages-bad: $(RESULTS)/3_place.def
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "spare stage check on broken spare cells, which must stop"
+	@FEQ_ODB=$(RESULTS)/3_6_place_repair_timing.odb FEQ_SPARES=$(RESULTS)/spares.tsv \
+	  $(call run_layout,tests/cases/bad_spares.tcl) > $(HANDOFF_WORK)/bad_spare_stages.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/bad_spare_stages.log; exit 1; }
+	@for fault in "nand2 moved" "buf is now" "inv0 lost its dont_touch" "xor2 is gone" "flop1 has no clock"; do \
+	  grep "Spare cells after bad: .*$$fault" $(HANDOFF_WORK)/bad_spare_stages.log || { \
+	    tail -8 $(HANDOFF_WORK)/bad_spare_stages.log; echo "the spare stage check missed: $$fault"; exit 1; }; \
+	done
+	@echo "the spare stage check stopped on every broken spare cell, as it must"
