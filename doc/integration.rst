@@ -101,6 +101,35 @@ figures are for the 4 fF load of the constraints. The functional timing views
 (``feq_func_CORNER.lib``) give the output arcs of each corner over a range of
 loads and clock slews.
 
+Pins that moved in release 2.0
+------------------------------
+
+Release 2.0 keeps every pin on its edge, but its output registers stand at the
+east edge, and the channelizer pins take two new spans there, across from
+them. Within each span the pins run in bit order, ``chan_x_data[0]`` at the
+bottom and ``chan_x_swap`` at the top, about one row (0.27 um) apart. Every other group
+keeps the span of release 1.0, but the pin placer ordered those pins again on
+the new placement. The table gives the placed extent of each group (pin
+centres, um):
+
+================================== ===================== =====================
+Pins                               Release 1.0           Release 2.0
+                                   (signoff-07)          (output-04)
+================================== ===================== =====================
+``chan_a_data``, ``chan_a_swap``   y 53.96 to 84.59      y 48.97 to 61.93
+``chan_b_data``, ``chan_b_swap``   y 21.23 to 32.46      y 35.82 to 48.78
+``conv_a_data``                    y 76.72 to 101.77     y 73.36 to 101.77
+``conv_b_data``                    y 4.04 to 28.33       y 4.04 to 32.36
+``rst_dsp_n``                      y 49.93               y 55.69
+``clk_dsp``                        y 55.88               y 55.88
+``scan_*``                         x 6.73 to 39.85       x 6.73 to 39.85
+``apb_*``, ``pclk``, ``presetn``   x 43.31 to 79.79      x 43.31 to 79.79
+================================== ===================== =====================
+
+The extents of the test and APB groups are unchanged, but the places of
+single pins inside a group were not compared with release 1.0, so take every
+pin's place from the release's abstract (``feq.lef``).
+
 Resets and clocks
 -----------------
 

@@ -525,22 +525,82 @@ Pins
 ``flow/pins.tcl`` gives each group an edge and a span, and the placer orders
 the pins within it. The converter inputs stand beside their filter quarters,
 the clock and reset in the middle of the west edge next to the clock head,
-the channelizer outputs in the middle band of the east edge, and the test and
-APB pins on the south edge under their logic.
+and the test and APB pins on the south edge under their logic. The
+channelizer outputs take the span of their output region on the east edge,
+which the pin script reads from the database (see `Output stage`_).
 
 ======================================= ====== ================== ================== =====
 Pins                                    Edge   Span (um)          Placed (um)        Layer
 ======================================= ====== ================== ================== =====
-``conv_a_data`` (40)                    west   y 56.92 to 101.84  y 76.72 to 101.77  M4
-``conv_b_data`` (40)                    west   y 4.00 to 48.92    y 4.04 to 28.33    M4
-``clk_dsp``, ``rst_dsp_n``              west   y 49.92 to 55.92   y 55.88, 49.93     M4
-``chan_a_data``, ``chan_a_swap`` (49)   east   y 53.92 to 84.67   y 53.96 to 84.59   M4
-``chan_b_data``, ``chan_b_swap`` (49)   east   y 21.17 to 51.92   y 21.23 to 32.46   M4
+``conv_a_data`` (40)                    west   y 56.92 to 101.84  y 73.36 to 101.77  M4
+``conv_b_data`` (40)                    west   y 4.00 to 48.92    y 4.04 to 32.36    M4
+``clk_dsp``, ``rst_dsp_n``              west   y 49.92 to 55.92   y 55.88, 55.69     M4
+``chan_a_data``, ``chan_a_swap`` (49)   east   y 48.87 to 62.10   y 48.97 to 61.93   M4
+``chan_b_data``, ``chan_b_swap`` (49)   east   y 35.64 to 48.87   y 35.82 to 48.78   M4
 ``scan_*`` (35)                         south  x 6.65 to 39.92    x 6.73 to 39.85    M5
 ``apb_*``, ``pclk``, ``presetn`` (83)   south  x 43.24 to 79.83   x 43.31 to 79.79   M5
 ======================================= ====== ================== ================== =====
 
-The placed positions are the pin centres in the routed layout of signoff-07.
+The placed positions are the pin centres in the routed layout of run
+output-04. ``doc/integration.rst`` lists the pins that moved since release
+1.0.
+
+Output stage
+~~~~~~~~~~~~
+
+The 98 output registers (``chan_data`` and ``chan_swap`` of both filters)
+stand at the east edge, each across from its own pin, so that the whole
+east-west run of the output bus lies on the hop from ``bus_data`` to the
+output register, inside the block, and the hop to the pin is a few microns.
+
+``flow/output_stage.tcl`` builds the stage after the taps. It traces each
+channelizer pin back through its inverter to its register and puts an output
+buffer (BUFx2) between the inverter and the pin. It then finds the free column
+east of the last macros by query: the macro that reaches furthest east is
+``u_fft_ram0`` on the north edge, and the column runs from its east edge to
+the core edge and down through the rows south of it, where no macro stands.
+Those rows are free further west too, so the clock buffers and any other
+cells of the registers find room beside the column. Each input takes 49
+whole rows of the column as a region closed to every other cell, A above B:
+
+================= =================== ================== ======================
+Region            x (um)              y (um)             Cells
+================= =================== ================== ======================
+``chan_a_output`` 161.136 to 165.240  48.870 to 62.100   ``u_fir_a`` output
+                                                         stage, 49 rows
+``chan_b_output`` 161.136 to 165.240  35.640 to 48.870   ``u_fir_b`` output
+                                                         stage, 49 rows
+================= =================== ================== ======================
+
+Each row holds one stage, in bit order from ``chan_x_data[0]`` at the bottom
+to ``chan_x_swap`` at the top: the register at the west edge of the column,
+then, at the east edge beside the end cap, the inverter, the delay cell and
+the output buffer. These cells are fixed, so the pin placer puts every pin
+across from its own buffer and no later step moves a register away. In run
+output-04 every register lies 4.47 to 4.51 um from its pin (Manhattan,
+centre to centre), against the limit of 5 um.
+
+The output buffer drives the wire to the pin alone. The buffer, its net to
+the pin and the inverter are kept from every repair, so any delay for the
+channelizer's 40 ps hold goes between the register and the buffer.
+``flow/output_hold.tcl`` runs once the trees stand, before the hold repair:
+it gives each output that misses hold at the fast corner one delay cell in
+its row, sized up from HB1xp67 until the output clears the flow's hold
+margin by 10 ps, and keeps that cell and its nets from later repair. The
+flow times both corners in one session, which reads these outputs about
+15 ps worse at FF than sign-off does, so the cells come out large: 88 of
+HB4xp67, 8 of HB3xp67 and 2 of HB1xp67 in output-04. Note that the hold
+repair at global routing still put an HB1xp67 ahead of the inverter of 36
+outputs, where that view read them short of its margin. Sign-off leaves
+every output 37.1 ps or more of hold at FF in output-04.
+
+``scripts/check_floorplan.tcl`` holds every output register of the placed
+layout inside its region and within 5 um of its pin, and ``make
+report-outputs`` gives, for each pin of the routed database, the distance,
+the cells from the register to the pin, the slew at SS, the setup slack and
+the register's clock against the mean arrival. In output-04 the worst slew at
+a pin is 36.1 ps at SS, and the tightest output keeps 193.4 ps of its budget
+in that report (214.7 ps at sign-off).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -730,7 +790,14 @@ they can spare. In signoff-07 the paths into the macros kept at least
 A macro pin wired straight onto a trunk slowed every register below it by up
 to 40 ps (cts-01), so each macro pin gets a buffer of its own, tapped on an
 early tree net near the pin, with its own small tree to the pin and delay
-buffers in front until it comes 40 ps ahead of its tree's mean.
+buffers in front until it comes 40 ps ahead of its tree's mean. The tap is
+the nearest tree net that arrives at least 40 ps before that target, since a
+buffer tapped near its pin adds about 35 ps, and nets that a tree buffer
+drives are taken first. A clock gate's output is tapped only where no
+buffered net is early enough, because each macro buffer on it slows every
+register behind the gate. With a margin of 60 ps no buffered net qualified
+once the output registers stood at the east edge, six macro buffers hung on
+the FFT gate and the clk_est skew reached 127.7 ps at SS (run output-02).
 
 In the routed layout of signoff-07 the macro clock pins come 27 to 42 ps
 ahead of the registers they serve at SS (nominal arrival):
@@ -846,25 +913,24 @@ The 96-bit bus runs at least 83 um east from the filter quarters to the
 channelizer pins. The output budget of 380 ps, counted from the mean register
 arrival, leaves 889 - 380 - 25 = 484 ps from the output register's clock to
 the pins. The pipeline gives the bus a stage of its own (``bus_data``) ahead
-of the output register, so that the output register could stand at the east
-edge with a whole period for the run. In the routed layout of signoff-07 the
-placer kept both beside the filters instead: ``bus_data`` at a mean x of
-67.3 um (A) and 69.8 um (B), ``chan_data`` at 81.7 um and 75.8 um, next to
-the snapshot write registers that the output register also feeds (mean x
-101.9 um and 80.9 um). The whole run therefore lies on the last hop, from
-``chan_data`` to the pins. The slowest output at SS is ``chan_b_swap``, at
-316.7 ps from its register's clock pin: 66.5 ps of clock-to-output, 48.9 ps
-in an inverter, 47.1 ps in the output buffer, 144.0 ps in a delay cell
-(HB1xp67) for the output hold and 10.2 ps of wire. Note that the delay cell
-stands after the output buffer and drives the 12.4 fF wire to the pin
-itself, with a slew of 286 ps, the worst of the block at SS against the
-limit of 320 ps. Sign-off leaves this output 170.9 ps of the budget, and the
-worst data output (``chan_a_data[15]``) 197.0 ps. The path figures come from
-a timing session of the router on the database of signoff-07 with
-sign-off's parasitics and functional constraints. No region or placement
-constraint holds the output registers at the east edge, so the bus stage
-buys no distance in this layout, and the two hops inside the block have over
-300 ps to spare.
+of the output register, and the output register stands at the east edge
+(see `Output stage`_), so the run takes a whole period. In the routed layout
+of output-04 ``bus_data`` lies at a mean x of 85.3 um (A) and 79.5 um (B),
+beside the snapshot write registers that it feeds, and the output registers
+at x 161.1 um. The paths into the output registers keep at least 422.1 ps of
+setup slack at SS. The tightest output, ``chan_a_data[38]``, settles 272.1 ps
+after its register's clock: 70.2 ps of clock-to-output, 42.9 ps in an
+HB1xp67 that the hold repair added, 9.2 ps in the inverter, 102.6 ps in its
+delay cell (HB4xp67), 46.8 ps in the output buffer and 0.4 ps of wire, which
+leaves 193.4 ps of the budget. The figures come from a timing session of the
+router on the database of output-04 with its extracted parasitics and the
+functional constraints.
+
+In release 1.0 (signoff-07) no region held the output registers, and the
+placer kept them beside the filters (mean x 81.7 and 75.8 um). The whole run
+then lay on the last hop, and the output hold was met by a delay cell after
+the output buffer that drove the 12.4 fF wire to the pin itself, with a slew
+of 286 ps at SS, the worst of the block.
 
 Macro derates
 ~~~~~~~~~~~~~
@@ -981,12 +1047,14 @@ runs again only when the content of its inputs changes.
 Stage                What it does
 ==================== ========================================================
 Synthesis            the netlist at TAPS=11
-Floorplan            the outline, the macros, the taps, the power grid with
-                     its reserved M7 tracks, and the swap to scan flops
+Floorplan            the outline, the macros, the taps, the output stage
+                     and its regions, the power grid with its reserved M7
+                     tracks, and the swap to scan flops
 Placement            global placement, the scan stitch by location, and
                      setup repair with ideal clocks
 Clock trees          the head, the trees, their balance, the macro clocks,
-                     then setup and hold repair on the built trees
+                     the output delay cells, then setup and hold repair on
+                     the built trees
 Global routing       slew and load repair, then setup, then hold with the
                      delay cells, on the global routes
 Detailed routing     decap cells placed by the drop map, then the routing
@@ -995,14 +1063,15 @@ Fill and final       fill cells, the final database and its extraction with
 Routed timing        both modes at SS, TT and FF on the extracted routing,
                      each mode and corner in a session of its own
 ECO                  hold and setup repair on the extracted parasitics, hold
-                     with the delay cells alone, then legalization of the
+                     to 8 ps with the delay cells alone, then legalization of the
                      new cells and detailed routing of their nets, in rounds
                      that are each extracted again, then fill, the final
                      database and the GDS, and the routed timing again
 ==================== ========================================================
 
 The ECO stage passes a database that meets timing and its limits on
-unchanged. Sign-off, the project's checks and the hand-off views read the ECO
+unchanged. It repairs hold to 8 ps, the worst margin at FF of release 1.0,
+so that the routed design never comes back below it. Sign-off, the project's checks and the hand-off views read the ECO
 stage's database. Synthesis and every layout step run on 8 threads, fixed in
 ``tools/flow.mk`` apart from the number of jobs that the checks may use,
 so that the documented command rebuilds the recorded layout.
