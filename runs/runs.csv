@@ -23,3 +23,7 @@ signoff-08,2026-12-22,9dad134,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,releas
 eco-02,2026-12-22,590cf2e,ECO,11.0,0,,,,,,,2.8,0,0,6863.5,45523,release 1.1 clip counters on the 1.0 database: 75 registers and 506 gates from the patch's cones and 69 gates at the answer registers; repair with new cells only (2 slew buffers and 42 sizes of new gates); flow figures from the merged session; ripple counter missed by 585 ps before the prefix adder
 signoff-09,2026-12-22,91e8fb6,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,release 1.1 with the RTL patch alone: SIGNOFF FAIL on bench (the 1.0 bench refuses 0x024) and its runs in coverage, mutants and gatesim, and record; frozen, equiv, rtl, slack, clocks, drc, lvs, ir and goals passed
 signoff-10,2026-12-23,d6a8c23,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,releases 1.0 and 1.1 by make signoff from a clean checkout: SIGNOFF PASS for feq (29) and feq_clip (30); check-handoff-sdc failed its layout item on the 1.1 database (two inputs named 6_final.def) and passed at 4c64064 in the same clone
+output-01,2026-12-23,c14e4c2,placement,86.5,0,172.4,0,4351.5,0,4630.0,0,-15.2,,,6754.7,44397,output registers with inverters and output buffers fixed one to a row in two exclusive regions east of u_fft_ram0 (farthest 4.51 um from its pin); the placer in the same regions left 28 or more over 5 um (worst 11.83 um); ideal clocks; hold not repaired
+output-02,2026-12-23,1816a4d,global route,58.3,0,119.0,0,4257.4,0,4569.6,0,10.1,3,,6926.1,46039,macro clock taps 40 ps ahead on buffered nets first; with 60 ps six macro buffers loaded the FFT gate and clk_est skew reached 127.7 ps at SS; now insertion 268.7 ps and clk_est skew 75.9 ps (placement estimate); 1448 delay cells (1.46%)
+output-03,2026-12-23,80f3359,sign-off,78.6,0,,,,,,,8.7,0,0,6941.5,46289,signoff --only slack clocks electrical sdc constrained placement routing: all passed; the routed report read hold +7.5 ps at FF and -0.7 ps in shift at four APB address registers; two or three delay cells on every output
+output-04,2026-12-23,5080834,sign-off,79.8,0,,,,,,,8.6,0,0,6938.1,46198,signoff --only slack clocks electrical sdc constrained placement routing: all passed; one sized delay cell per output (36 with a second from global routing); ECO hold to 8 ps; routed report hold +9.2 ps at FF in both modes; insertion 245.6 ps; hold buffers 1.77%
