@@ -115,7 +115,18 @@ $(ECO)/reports/outputs.txt: $(ROUTED)/6_final.gds flow/report_outputs.tcl constr
 	  { tail -5 $(ECO)/reports/outputs.log; cat $@ 2>/dev/null; rm -f $@; exit 1; }
 	@cat $@
 
-SIGNOFF_CHECKS += report-outputs
+# The same report on a copy with one register moved 10 um from its pin, which it must fail
+.PHONY: report-outputs-bad
+report-outputs-bad: $(ROUTED)/6_final.gds
+	FEQ_ODB=$(ROUTED)/6_final.odb FEQ_BAD_ODB=$(ECO)/reports/bad_outputs.odb \
+	  $(call run_layout,tests/cases/bad_outputs.tcl) > $(ECO)/reports/bad_outputs.log 2>&1
+	@if PLATFORM_DIR=$(PLATFORM_DIR) FEQ_ODB=$(ECO)/reports/bad_outputs.odb FEQ_SPEF=$(ROUTED)/6_final.spef \
+	  FEQ_REPORT=$(ECO)/reports/bad_outputs.txt $(call run_layout,flow/report_outputs.tcl) >> $(ECO)/reports/bad_outputs.log 2>&1; then \
+	  echo "the output report passed a register moved from its pin"; exit 1; fi
+	@grep "^FAIL" $(ECO)/reports/bad_outputs.txt
+	@echo "the output report failed the moved register, as it must"
+
+SIGNOFF_CHECKS += report-outputs report-outputs-bad
 
 # Picture of the routed layout
 route-picture: $(BUILD)/route.png
