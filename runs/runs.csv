@@ -25,3 +25,7 @@ signoff-09,2026-12-22,91e8fb6,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,release
 signoff-10,2026-12-23,d6a8c23,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,releases 1.0 and 1.1 by make signoff from a clean checkout: SIGNOFF PASS for feq (29) and feq_clip (30); check-handoff-sdc failed its layout item on the 1.1 database (two inputs named 6_final.def) and passed at 4c64064 in the same clone
 spare-01,2026-12-23,14d6e8e,ECO,75.9,0,136.9,0,4201.3,0,4550.3,0,-1.8,0,0,,45631,release 2.0 RTL with 37 spare groups (481 cells and 65.3 um2 apart from the figures); flow's routed timing on 4 layout threads; hold missed in shift at FF on 14 APB input paths that the flow's constraints time against pclk alone
 spare-02,2026-12-23,21cc5d4,ECO,46.0,0,101.2,0,4144.4,0,4549.9,0,7.9,0,0,6902.2,45637,APB inputs also timed against scan_clk in the flow; sign-off timing layout decks and logic groups all passed (setup +41.6 ps and hold +7.2 ps FF in sign-off); spare cells apart from the area and cell count
+output-01,2026-12-23,c14e4c2,placement,86.5,0,172.4,0,4351.5,0,4630.0,0,-15.2,,,6754.7,44397,output registers with inverters and output buffers fixed one to a row in two exclusive regions east of u_fft_ram0 (farthest 4.51 um from its pin); the placer in the same regions left 28 or more over 5 um (worst 11.83 um); ideal clocks; hold not repaired
+output-02,2026-12-23,1816a4d,global route,58.3,0,119.0,0,4257.4,0,4569.6,0,10.1,3,,6926.1,46039,macro clock taps 40 ps ahead on buffered nets first; with 60 ps six macro buffers loaded the FFT gate and clk_est skew reached 127.7 ps at SS; now insertion 268.7 ps and clk_est skew 75.9 ps (placement estimate); 1448 delay cells (1.46%)
+output-03,2026-12-23,80f3359,sign-off,78.6,0,,,,,,,8.7,0,0,6941.5,46289,signoff --only slack clocks electrical sdc constrained placement routing: all passed; the routed report read hold +7.5 ps at FF and -0.7 ps in shift at four APB address registers; two or three delay cells on every output
+output-04,2026-12-23,5080834,sign-off,79.8,0,,,,,,,8.6,0,0,6938.1,46198,signoff --only slack clocks electrical sdc constrained placement routing: all passed; one sized delay cell per output (36 with a second from global routing); ECO hold to 8 ps; routed report hold +9.2 ps at FF in both modes; insertion 245.6 ps; hold buffers 1.77%
