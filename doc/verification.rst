@@ -256,6 +256,7 @@ Report or check       Script                           Target                   
 routed timing         ``scripts/report_routed.py``,    ``make eco``                 none
                       ``flow/report_routed.tcl``
 ECO report            ``flow/eco.tcl``                 ``make eco``                 none
+channelizer outputs   ``flow/report_outputs.tcl``      ``make report-outputs``      ``make report-outputs-bad``
 hand-off constraints  ``scripts/check_handoff_sdc.py`` ``make check-handoff-sdc``   ``make check-handoff-sdc-bad``
 timing views          ``scripts/check_views.py``       ``make check-views``         ``make check-views-bad``
 ===================== ================================ ============================ ===============================
@@ -276,6 +277,15 @@ worst setup and hold slack and the number of pins over their slew or load
 limit before the ECO, after each round and after the fill. Where misses
 remain, the report ends with ``The ECO ends with misses left`` and the stage
 still hands on its database, so sign-off finds them.
+
+``make report-outputs`` traces every channelizer pin of the ECO stage's
+database back to its register and writes its distance, the cells from the
+register to the pin, the slew at SS, the setup slack and the register's clock
+against the mean arrival (``build/feq/eco/reports/outputs.txt``). It fails
+on a register more than 5 um from its pin, a slew over 320 ps or a pin that
+one output buffer does not drive alone. ``make report-outputs-bad`` moves the
+register of ``chan_a_data[0]`` 10 um west in a copy of the database, and the
+report must fail on its distance (14.50 um in output-04).
 
 ``make check-handoff-sdc`` times each mode at each corner in a plain timer
 session with the hand-off netlist, SPEF, Liberty and constraints. The worst
