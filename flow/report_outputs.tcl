@@ -1,8 +1,10 @@
 # Channelizer output report
 
 set platform $::env(PLATFORM_DIR)
+
+# Output stage limits
+# The slew limit is Liberty's max_transition of the kit's cells.
 set reach 5.0
-# Liberty's max_transition of the kit's cells at SS
 set slew_limit 320.0
 puts "Channelizer outputs of $::env(FEQ_ODB) at SS"
 
