@@ -83,6 +83,7 @@ proc clock_domain {inst} {
 }
 
 # Follow a scan enable pin back to scan_en through buffers, hold buffers and pairs of inverters
+# Placement repair may buffer the enable tree with clock inverters, which count as inverters.
 # Results are kept per net as the number of inversions from scan_en.
 set enable_nets {}
 proc check_enable {inst} {
@@ -100,7 +101,7 @@ proc check_enable {inst} {
     }
     switch -glob [[$driver getMaster] getName] {
       BUF* - HB* {lappend visited [list [$net getName] 0]}
-      INV* {lappend visited [list [$net getName] 1]}
+      INV* - CKINV* {lappend visited [list [$net getName] 1]}
       default {error "scan chains: scan enable of [plain_name $inst] passes through [plain_name $driver]"}
     }
     set net [[$driver findITerm A] getNet]
@@ -170,7 +171,7 @@ foreach output_port $chain_ports {
         incr buffers
         set net [[$inst findITerm A] getNet]
       }
-      INV* {
+      INV* - CKINV* {
         incr inverters
         incr path_inversions
         set net [[$inst findITerm A] getNet]
