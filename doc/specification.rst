@@ -95,7 +95,8 @@ clk_dsp domain leaves reset one edge after the first rising edge of clk_dsp
 that samples the pin high. Call that first edge R. The internal reset is low
 from edge R+1 on. The divider toggle runs freely through reset and is cleared
 by a one-cycle pulse at edge R+2, so clk_est starts from a known phase and is
-never stopped. The clk_est reset comes from a clk_dsp register. It is asserted
+never stopped. clk_est then rises with clk_dsp edges R+4, R+6 and every second
+edge after them. The clk_est reset comes from a clk_dsp register. It is asserted
 while the clk_dsp reset is, and is released at edge R+11, after four clk_est
 edges under reset. Every reset that reaches clk_dsp therefore reaches clk_est.
 

@@ -61,7 +61,11 @@ snap_x0_we ...       clk_dsp      write ports of the four snapshot macros
 snap_re, snap_raddr  clk_fft      read port shared by the four macros, driven by the FFT
 ==================== ============ =========================================================
 
-A request is made only while no capture of that input is in progress.
+A request is made only while no capture of that input is in progress. The
+capture takes the samples and the marker of each input at the bus stage
+(``bus_data`` and ``bus_marker`` of the filter), one cycle ahead of the output
+register, and the clip counter of each input takes ``bus_clip`` there too, so
+the output registers drive only the pins.
 
 FFT
 ---
