@@ -87,8 +87,9 @@ Runs
 ~~~~
 
 Select a run with ``+test=NAME``. ``design.json`` lists the twelve runs, which
-took 8.8 s of simulation together in the final run below, within the 40 s of
-the bench.
+took 29.2 s of simulation together on the release 2.0 bench, within the 40 s
+of the bench. The clip counter checks in four of them are given under `Clip
+counters`_.
 
 ================ =============================== ======================================== ==============
 Run              Drives                          Checks                                   Design review
@@ -336,21 +337,14 @@ command.
 Coverage
 --------
 
-Coverage comes from the sign-off command over the twelve runs, run as::
-
-   signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants \
-     --out build/verif/final -j 6
-
-at commit 19bbb1e. It gave 100% of lines (1,074 of 1,074) and 100% of
-branches (489 of 489), against bars of 90%. The same command at commit
-a084816, before ``aimed_bypass`` and the exclusions below, gave 99.17% of
-lines (1,079 of 1,088) and 98.59% of branches (491 of 498). The two loop
-branches that ``aimed_bypass`` reaches are a snapshot that reports a marker
-while its loop runs, and a hold that arrives in the cycle in which the loop
-waits for the engine.
+Coverage comes from the sign-off command over the twelve runs. In signoff-12
+it gave 100% of lines (1,127 of 1,127) and 100% of branches (503 of 503),
+against bars of 90%. The same figures came from the work tree's run
+``signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants``
+on the release 2.0 bench.
 
 Five points cannot be reached by any input sequence and are excluded in
-``signoff/feq.toml``, each with its reason:
+``signoff/feq_design.toml``, each with its reason:
 
 =================================== ===========================================================
 Point                               Why no input reaches it
@@ -375,22 +369,23 @@ a pair                              is busy, and the FFT clock is gated off whil
 Mutants
 -------
 
-The same run caught 26 of 30 mutants over all modules (86.7%, bar 85%) and
-17 of 20 in control logic (85%, bar 70%), with one more control mutant
-proved equivalent by the command. The seven survivors are the same as before
-``aimed_bypass``. For each, no sequence at the ports can show the change, for
-the reason below. The command's own proof left them undecided, so these are
-arguments from the RTL, not proofs.
+In signoff-12 the bench caught 27 of 30 mutants over all modules (90%, bar
+85%) and 17 of 20 in control logic (85%, bar 70%). The command proved two
+more equivalent and replaced them (12, ``real_square`` stuck at 1, a survivor
+of release 1.0, and 90, ``second`` stuck at 0 in the second butterfly rank).
+Six survive. Five are the survivors of release 1.1, and 91 survived in
+release 1.0, was proved equivalent in release 1.1 and was left undecided
+here when its proof ran out of time.
+
+Each survivor was applied by hand to a copy of the RTL outside the
+repository, and all twelve runs passed on every copy. For each, no sequence
+at the ports can show the change, for the reason below. These are arguments
+from the RTL, not proofs, and no better test exists for them.
 
 =========================================== =====================================================
 Survivor                                    Why no port sequence shows it
 =========================================== =====================================================
-11: ``u_fft.u_power.real_square`` stuck     The power register is then loaded in every cycle,
-at 1                                        not every second one. The averager takes
-                                            ``power_value`` only in the cycle of
-                                            ``power_valid``, which is the first cycle after
-                                            the proper load, so it sees the same value.
-19: FFT clock gate enable stuck at 1        The FFT, its working store and the snapshot read
+20: FFT clock gate enable stuck at 1        The FFT, its working store and the snapshot read
                                             port get edges while the FFT is idle. Then busy
                                             is low and no start comes, so the sequencer and
                                             ``power_valid`` hold and every memory enable is
@@ -398,14 +393,14 @@ at 1                                        not every second one. The averager t
                                             next start they hold positions before cycle 0,
                                             which leave the pipeline before the first write
                                             (cycle 11) or power (cycle 9 of the split).
-20: ``we_in`` of ``u_fft_ram0`` stuck at 1  Reads of ram0 in passes 1 and 3 also write the
+21: ``we_in`` of ``u_fft_ram0`` stuck at 1  Reads of ram0 in passes 1 and 3 also write the
                                             read address. The memory returns the old word on
                                             a write, each pass reads every address once, and
                                             ram0 is rewritten in full (pass 2, or pass 0 of
                                             the next transform) before it is read again. The
                                             argument rests on the macro returning the old
                                             word, as the specification states.
-24: bit 9 of the positive clip value of     The clip value of c[1] becomes 1535. With the gains
+25: bit 9 of the positive clip value of     The clip value of c[1] becomes 1535. With the gains
 ``u_adapt.coefficient[1]``                  clamped, c[1] never exceeds 489, so the clip never
                                             acts.
 91: ``adapt_select`` stuck at 0 in the      The change acts only when both inputs are in
@@ -420,7 +415,7 @@ grant of input B                            LOOP_WAIT at once, which the schedul
 103: ``u_fft.cycle`` reset to 16            The count is read only while busy, and the start
                                             edge sets it to 0 in both. Values registered from
                                             the idle count at that edge fill the position
-                                            before cycle 0, as for mutant 19, and bits 1:0
+                                            before cycle 0, as for mutant 20, and bits 1:0
                                             agree.
 =========================================== =====================================================
 
@@ -447,7 +442,8 @@ What is not verified
 - The simulations have no delays, so metastability in the synchronizers and
   the timing of the crossings are left to the sign-off timing and crossing
   checks.
-- The seven surviving mutants are argued above, not proved.
+- The six surviving mutants are argued above, not proved, and none has a
+  test that catches it.
 - ``aimed_bypass`` cannot see from the ports whether the capture it aimed at
   had started before the marker. Coverage shows that the discard was reached.
 - The loop is followed for a limited number of steps on periodic stimuli
