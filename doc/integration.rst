@@ -50,56 +50,61 @@ before the capturing edge and closes 50 ps after it. Your wire delays from
 the converter and the skew between the converter's clock and the block's
 ``clk_dsp`` pin must fit inside those two figures.
 
-The block samples inside that window with the margins below (sign-off of
-signoff-07, worst input bit, the clock uncertainties included). Setup is the
-time the data must be stable before the edge at the pin, and hold the time
-after it, where a negative hold means that the data may change before the
-edge.
+The block samples inside that window with the margins below, the clock
+uncertainties included. Setup is the time the data must be stable before the
+edge at the pin, and hold the time after it, where a negative hold means that
+the data may change before the edge. The setup slack is sign-off's of
+signoff-12, whose worst path at every corner starts at ``conv_b_data[29]``.
+The hold slack comes from a timing session of the router on the same
+database, with the flow's extraction and one corner in each session, which
+reads the setup slack 4 ps below sign-off's.
 
 ======== ========== ========== ================= ================
 Corner   Setup (ps) Hold (ps)  Setup slack (ps)  Hold slack (ps)
 ======== ========== ========== ================= ================
-SS       361.1      -99.9      107.9             149.9
-TT       217.8      -45.0      251.2             95.0
-FF       143.2      -13.8      325.8             63.8
+SS       403.6      -115.4     65.4              165.4
+TT       243.0      -54.2      226.0             104.2
+FF       159.6      -20.7      309.4             70.7
 ======== ========== ========== ================= ================
 
 The input paths carry delay cells for hold, because the registers see the
-clock 130 to 214 ps after the pin while the data may change 50 ps after it.
-These cells make the converter inputs the block's tightest setup paths at TT
-and FF. At SS only the synchronized reset, which reaches the same input
-registers, is tighter, by 6.9 ps.
+clock 142 to 230 ps after the pin (the mean clk_dsp arrival at FF and SS)
+while the data may change 50 ps after it. These cells make the converter
+inputs the block's tightest setup paths at every corner.
 
 Channelizer outputs
 -------------------
 
-Every output comes from a register. Sign-off holds the outputs to the
-channelizer's budget counted from the mean clk_dsp arrival at the block's
-registers: they must settle within 380 ps of the next edge and must not
-change until 40 ps after the edge, which is the hold that the channelizer
-needs. In signoff-07 they met it with 170.9 ps of setup slack at SS
-(``chan_b_swap``) and 38.0 ps of hold slack at FF.
+Every output comes from a register at the east edge, 4.5 um or less from its
+pin, through an inverter, one or two delay cells and one output buffer, which
+alone drives the pin. Sign-off holds the outputs to the channelizer's budget
+counted from the mean clk_dsp arrival at the block's registers: they must
+settle within 380 ps of the next edge and must not change until 40 ps after
+the edge, which is the hold that the channelizer needs. In signoff-12 they met
+it with 222.2 ps of setup slack at SS (``chan_a_data[39]``) and 36.8 ps of hold
+slack at FF (``chan_b_data[39]``).
 
 Measured from the clk_dsp edge at the block's ``clk_dsp`` pin, the outputs
-change inside these windows (ps). The arrival times were read from the
-database, sign-off's parasitics and the functional constraints of signoff-07
-in a timing session of the router, whose converter setup slacks equal
-sign-off's and whose converter hold slacks are within 1 ps of them.
+change inside these windows (ps). The arrival times were read from the routed
+database of signoff-12, its extracted parasitics and the functional
+constraints, one corner in each timing session of the router.
 
 ======== ================ =================
 Corner   Earliest change  Latest settling
 ======== ================ =================
-SS       361.0            552.6
-TT       267.6            384.0
-FF       212.6            290.7
+SS       381.5            489.3
+TT       276.0            350.9
+FF       216.2            270.3
 ======== ================ =================
 
 A channelizer register therefore keeps its 40 ps hold at FF as long as its
-clock edge comes no later than 172.6 ps after the edge at the block's
+clock edge comes no later than 176.2 ps after the edge at the block's
 ``clk_dsp`` pin, plus the wire delay from the block's output pin to it. These
 figures are for the 4 fF load of the constraints. The functional timing views
 (``feq_func_CORNER.lib``) give the output arcs of each corner over a range of
-loads and clock slews.
+loads and clock slews. The outputs change later and settle earlier than in
+release 1.x (361.0 to 552.6 ps at SS, 212.6 to 290.7 ps at FF in signoff-07),
+so a top balanced to release 1.x keeps both margins.
 
 Pins that moved in release 2.0
 ------------------------------
@@ -114,13 +119,13 @@ centres, um):
 
 ================================== ===================== =====================
 Pins                               Release 1.0           Release 2.0
-                                   (signoff-07)          (output-04)
+                                   (signoff-07)          (signoff-12)
 ================================== ===================== =====================
 ``chan_a_data``, ``chan_a_swap``   y 53.96 to 84.59      y 48.97 to 61.93
 ``chan_b_data``, ``chan_b_swap``   y 21.23 to 32.46      y 35.82 to 48.78
-``conv_a_data``                    y 76.72 to 101.77     y 73.36 to 101.77
-``conv_b_data``                    y 4.04 to 28.33       y 4.04 to 32.36
-``rst_dsp_n``                      y 49.93               y 55.69
+``conv_a_data``                    y 76.72 to 101.77     y 79.60 to 101.77
+``conv_b_data``                    y 4.04 to 28.33       y 4.04 to 32.65
+``rst_dsp_n``                      y 49.93               y 55.79
 ``clk_dsp``                        y 55.88               y 55.88
 ``scan_*``                         x 6.73 to 39.85       x 6.73 to 39.85
 ``apb_*``, ``pclk``, ``presetn``   x 43.31 to 79.79      x 43.31 to 79.79
@@ -388,24 +393,13 @@ element             position, kind (flop or lockup), instance name as in the
 
 Scan capture is not simulated, and no test pattern set exists.
 
-Release 1.1
------------
+Earlier releases
+----------------
 
-Release 1.1 adds the clip counters (CLIP_CNT at 0x024) as an ECO on the routed
-1.0 database. The ports, the pins and their order, the outline, the place of
-every 1.0 cell and the clock tree's cells are unchanged, and sign-off holds
-them so (``signoff/feq_clip.toml``, frozen check). The new flops hang on
-existing clock leaves, so the arrival figures above move by a few ps:
-``make clip-signoff`` reports them for the new database.
-
-The views of release 1.1 are built by ``make clip-checks`` into
-``build/feq/clip/handoff``, with the same names and the same checks as those
-of release 1.0, from the ECO database ``build/feq/clip/eco/results``. Replace
-every view of release 1.0 with these at once: the netlist, the parasitics, the
-timing views, the GDS and the scan chain description all change with the new
-cells. The abstract and the constraints change only in what they are derived
-from, since no pin or clock changed.
-
-Software that reads CLIP_CNT should write back the value it read, so that no
-clip between the read and the write is lost. The counts are cleared only by
-``rst_dsp_n``.
+Release 2.0 replaces every view of release 1.x, and every pin of the
+channelizer outputs has moved (see `Pins that moved in release 2.0`_). Its
+register map equals that of release 1.1, including CLIP_CNT at 0x024.
+Software that reads CLIP_CNT writes back the value it read, so that no clip
+between the read and the write is lost, and reads again after a ``rst_dsp_n``
+reset or after reading 0xFFFF (``doc/interface.rst``). Releases 1.0 and 1.1
+are rebuilt from their own commits, as the README's release table gives.

@@ -572,17 +572,17 @@ which the pin script reads from the database (see `Output stage`_).
 ======================================= ====== ================== ================== =====
 Pins                                    Edge   Span (um)          Placed (um)        Layer
 ======================================= ====== ================== ================== =====
-``conv_a_data`` (40)                    west   y 56.92 to 101.84  y 73.36 to 101.77  M4
-``conv_b_data`` (40)                    west   y 4.00 to 48.92    y 4.04 to 32.36    M4
-``clk_dsp``, ``rst_dsp_n``              west   y 49.92 to 55.92   y 55.88, 55.69     M4
+``conv_a_data`` (40)                    west   y 56.92 to 101.84  y 79.60 to 101.77  M4
+``conv_b_data`` (40)                    west   y 4.00 to 48.92    y 4.04 to 32.65    M4
+``clk_dsp``, ``rst_dsp_n``              west   y 49.92 to 55.92   y 55.88, 55.79     M4
 ``chan_a_data``, ``chan_a_swap`` (49)   east   y 48.87 to 62.10   y 48.97 to 61.93   M4
 ``chan_b_data``, ``chan_b_swap`` (49)   east   y 35.64 to 48.87   y 35.82 to 48.78   M4
 ``scan_*`` (35)                         south  x 6.65 to 39.92    x 6.73 to 39.85    M5
 ``apb_*``, ``pclk``, ``presetn`` (83)   south  x 43.24 to 79.83   x 43.31 to 79.79   M5
 ======================================= ====== ================== ================== =====
 
-The placed positions are the pin centres in the routed layout of run
-output-04. ``doc/integration.rst`` lists the pins that moved since release
+The placed positions are the pin centres in the routed layout of
+signoff-12. ``doc/integration.rst`` lists the pins that moved since release
 1.0.
 
 Output stage

@@ -450,55 +450,54 @@ What is not verified
   (four a loop in ``workload``), so convergence over long runs and with
   changing input is not shown.
 
-Release 1.1
------------
+Clip counters
+-------------
 
-The bench of release 1.1 lives in the patch (``eco/clip.patch``) with the
-RTL, so the frozen bench stays as it was. It keeps the twelve runs and adds
-the clip checks to four of them. A clip scoreboard
-(``tb/feq_tb_clip.svh`` in the patch) follows the bench's reference filter,
-which knows each sample before saturation, and counts the clipped output
-cycles of each input exactly. Every CLIP_CNT read is compared with that count,
-and a read that meets an increment may return the count before or after it.
-The reference filter's clip flags are checked against those of the model in
-the filter case files, which the patched model writes (``make
-clip-check-cases`` holds the committed cases to it).
+A clip scoreboard (``tb/feq_tb_clip.svh``) follows the bench's reference
+filter, which knows each sample before saturation, and counts the clipped
+output cycles of each input exactly. Every CLIP_CNT read is compared with that
+count, and a read that meets an increment may return the count before or
+after it. The reference filter's clip flags are checked against those of the
+model in the filter case files (``make check-cases``).
+
+An aimed write lets the bench know the clk_dsp edge of a subtraction. The
+bench raises the request on a pclk edge P at least 0.1 ns from any clk_dsp
+edge and counts the edges from the interface's rule: the write executes at
+the fourth clk_est edge after P, and the counts take it at the second clk_dsp
+edge after that. For an aimed write the scoreboard subtracts on that edge
+alone and also keeps the counts that a subtraction one edge early or one edge
+late would give. The case must make the three differ on both inputs, or the
+bench fails itself, and a read that matches a neighbour is reported as one
+edge early or late.
 
 ============ ====================================================================
 Run          CLIP_CNT checks
 ============ ====================================================================
 registers    0x024 mapped, a write larger than the counts, byte offsets, clip
-             bursts of 37 and 61 cycles subtracted by write-back, both counts
-             stopping at 0xFFFF after more than 65,535 clipped cycles
+             bursts subtracted by write-back, every power of two subtracted
+             from both counts, both counts stopping at 0xFFFF after more than
+             65,535 clipped cycles, then an aimed write-back of 0xFFFF while
+             clipping, after which a read must equal exactly the clips from
+             the subtraction edge on (BL-03)
 saturation   a tap set of gain three on both inputs clipping in every cycle,
              reads and a write meeting increments, a write meeting a clip in
-             the same clk_dsp cycle, and read, burst, write-back and a read
-             equal to the burst (ECO-01)
+             the same clk_dsp cycle, read, burst, write-back and a read equal
+             to the burst (ECO-01), and an aimed write of 0xFFFF while every
+             cycle clips, which clamps both counts at 0 on the subtraction
+             edge and tells that edge from both neighbours
 bypass       no count while both inputs with saturating taps are bypassed
 resets       ``rst_dsp_n`` alone and ``presetn`` alone during a CLIP_CNT read
-             and write in mid-count, and a CLIP_CNT access in the first cycle
-             after each reset ends
+             and write in mid-count, a CLIP_CNT access in the first cycle
+             after each reset ends, and a read, ``rst_dsp_n`` alone, new clips,
+             the stale write-back and a read, in which A keeps the difference
+             and B stops at 0 (BL-03)
 ============ ====================================================================
 
 The RTL asserts that the write data is stable when the counter takes it
-(``value_held``). Sign-off of ``signoff/feq_clip.toml`` runs the bench,
-coverage and mutants on the patched RTL and gatesim on its netlists, and
-``make ci`` runs its bench (``make clip-bench``). The project's checks, the
-scan shift of every chain and the hand-off checks run on the ECO database in
-``make clip-checks``.
-
-In signoff-10 the patched design reached 100% of lines and branches, and its
-mutants were caught 27 of 30 over all modules and 18 of 20 in control logic
-(90% each). The draw took two mutants from the new logic (the counter's reset
-and the CLIP_CNT commit), and the bench caught both. The five survivors lie in
-release 1.0 logic: the FFT clock gate's enable and the first working store's
-write enable stuck at 1, a tap write constant of the engine, the acknowledge's
-reset value and bit 4 of the FFT cycle counter's reset value. They have no
-better test yet and are open.
-
-After signoff-10 the patch's bench gained one registers step, which subtracts
-every power of two from both counts and writes 0xFFFF at the limit while
-clipping. It catches a survivor in the counter's negation carry that the draw
-of ``--seed 2`` left. ``make clip-bench`` passed with it. Coverage and mutants
-were not run again on it, and release 1.1 stays signed off at d6a8c23 with
-the bench before that step.
+(``value_held``). Three copies of the RTL outside the repository show the
+power of these checks. A counter that subtracts one clk_dsp edge early failed
+``saturation`` and ``registers``, each named one edge early, as did one that
+subtracts one edge late. Counts that survive ``rst_dsp_n`` failed ``resets``
+on the stale write-back. Only the two aimed writes check the edge. Every
+other CLIP_CNT write accepts a subtraction on any edge, and the checks rely
+on simulation without delays.

@@ -29,3 +29,5 @@ output-01,2026-12-23,c14e4c2,placement,86.5,0,172.4,0,4351.5,0,4630.0,0,-15.2,,,
 output-02,2026-12-23,1816a4d,global route,58.3,0,119.0,0,4257.4,0,4569.6,0,10.1,3,,6926.1,46039,macro clock taps 40 ps ahead on buffered nets first; with 60 ps six macro buffers loaded the FFT gate and clk_est skew reached 127.7 ps at SS; now insertion 268.7 ps and clk_est skew 75.9 ps (placement estimate); 1448 delay cells (1.46%)
 output-03,2026-12-23,80f3359,sign-off,78.6,0,,,,,,,8.7,0,0,6941.5,46289,signoff --only slack clocks electrical sdc constrained placement routing: all passed; the routed report read hold +7.5 ps at FF and -0.7 ps in shift at four APB address registers; two or three delay cells on every output
 output-04,2026-12-23,5080834,sign-off,79.8,0,,,,,,,8.6,0,0,6938.1,46198,signoff --only slack clocks electrical sdc constrained placement routing: all passed; one sized delay cell per output (36 with a second from global routing); ECO hold to 8 ps; routed report hold +9.2 ps at FF in both modes; insertion 245.6 ps; hold buffers 1.77%
+signoff-11,2026-12-23,ecc7834,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.0 integrated in the work tree: output stage and spare cells joined; signoff --record PASS (27; lock and record not applicable there); every own check passed but the two scan description bad cases that stopped at a clock inverter on the scan enable tree; fixed in ecc7834; sign-off's area and cell count include the 481 spare cells
+signoff-12,2026-12-23,42cc996,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.0 by make signoff from a clean checkout: SIGNOFF PASS (29); every own check and hand-off view passed; DEF identical to signoff-11; sign-off's area and cell count include the 481 spare cells
