@@ -20,24 +20,24 @@ Clock insertion delay
 
 The block's registers see each clock edge some time after it reaches the
 clock pin. You need these delays to balance the block against the converter
-and the channelizer. The table gives the nominal arrival (midway between the
-early and the late arrival under the 5% derates) at the register clock pins,
-as the mean and the range over the registers of each group. The figures come
-from the project's clock check on the routed layout of signoff-07, in the
-functional mode (ps).
+and the channelizer. The table gives the mean nominal arrival (midway between
+the early and the late arrival under the 5% derates) over the registers of
+each domain, and the latest late arrival at any of its clock pins, macros
+and spare flops included. The figures come from the project's clock check on
+the routed layout of signoff-12, in the functional mode (ps).
 
-=============== ================== ===================== ===================== =====================
-From pin        Registers          SS                    TT                    FF
-=============== ================== ===================== ===================== =====================
-``clk_dsp``     clk_dsp (3,904)    214.0 (210.1-216.8)   160.3 (157.3-163.4)   130.4 (127.5-133.6)
-``clk_dsp``     clk_est (2,575)    245.6 (230.5-262.0)   184.6 (171.6-201.4)   150.7 (137.9-168.4)
-``pclk``        pclk (84)          233.9 (233.4-234.2)   174.2 (173.6-174.6)   140.5 (139.9-141.0)
-=============== ================== ===================== ===================== =====================
+=============== ================== ================ ================ ================
+From pin        Domain (pins)      SS mean, latest  TT mean, latest  FF mean, latest
+=============== ================== ================ ================ ================
+``clk_dsp``     clk_dsp (4,012)    223.7, 247.6     167.2, 186.3     135.7, 152.6
+``clk_dsp``     clk_est (2,634)    252.8, 295.6     190.0, 227.6     155.1, 190.2
+``pclk``        pclk (86)          246.8, 265.2     183.7, 197.0     148.0, 158.4
+=============== ================== ================ ================ ================
 
 The port budgets of sign-off count from its own mean arrival, which was
-219.7, 166.0 and 136.2 ps on clk_dsp and 237.2, 177.7 and 144.2 ps on pclk at
-SS, TT and FF (signoff-07). These are 3 to 6 ps later than the check's
-figures above. The port registers lie within 3.2 ps of that mean on clk_dsp.
+230.1, 173.3 and 141.9 ps on clk_dsp and 250.1, 187.1 and 151.7 ps on pclk at
+SS, TT and FF (signoff-12). The port registers lie within 4.3 ps of that
+mean on clk_dsp, the output registers at the east edge included.
 
 Converter inputs
 ----------------
@@ -170,9 +170,9 @@ net, the same solver gave 4.09% on VDD, over the limit.
 The block's static drop may be at most 3% of the supply on each rail, and
 that 3% is the block's own share, measured from its supply pins. The drop in
 the top's grid, from the chip's supply to these pins, adds to it, so the top
-must budget its own grid for what remains of the chip's limit. In signoff-07
+must budget its own grid for what remains of the chip's limit. In signoff-12
 the block dropped 18.6 mV (2.66%) on VDD and 18.1 mV (2.59%) on VSS at the
-typical corner, at ``u_snap_a0``, with 65.9 mW of workload power.
+typical corner, at ``u_snap_a0``, with 66.3 mW of workload power.
 
 Reserved M7 tracks
 ------------------
@@ -235,7 +235,9 @@ group's tie cell, so a change must cut the pins it uses from that net. The
 spare flops already hang on a leaf of their domain's clock tree, so a change
 that uses one adds no clock sink. They are on no scan chain.
 
-``feq_spares.txt`` lists the spare cells of the routed layout. Lines that
+The picture ``runs/signoff-12-plan.png`` shows the groups over the macros
+and the output regions. ``feq_spares.txt`` lists the spare cells of the
+routed layout. Lines that
 begin with ``#`` are comments, and the others hold tab-separated fields:
 
 =============== ===============================================================
