@@ -503,17 +503,19 @@ within the die-area goal of 17,604 um2. ``flow/config.mk`` holds the outline.
 ================================ ============= ==============================
 Figure                           Value         Source
 ================================ ============= ==============================
-Die                              166.32 x      signoff-07, sign-off placement
+Die                              166.32 x      signoff-12, sign-off placement
                                  105.84 um     figures
-Utilization, synthesized netlist 53.6%         signoff-07, own utilization
+Utilization, synthesized netlist 54.1%         signoff-12, own utilization
                                                check
-Utilization, routed              58.3%         signoff-07, own utilization
+Utilization, routed              59.1%         signoff-12, own utilization
                                                check
 ================================ ============= ==============================
 
-In signoff-07 the die-area goal passed at 17,603 um2 against at most
+In signoff-12 the die-area goal passed at 17,603 um2 against at most
 17,604 um2. The routed utilization counts the logic cells alone, without
-decap and fill.
+decap, fill and the spare cells (0.4% of the core). Release 1.0 started at
+53.6% (signoff-07). The clip counters that release 2.0 folds into the RTL
+bring it to 54.1%, in the same outline.
 
 Macros
 ~~~~~~
@@ -616,8 +618,8 @@ Each row holds one stage, in bit order from ``chan_x_data[0]`` at the bottom
 to ``chan_x_swap`` at the top: the register at the west edge of the column,
 then, at the east edge beside the end cap, the inverter, the delay cell and
 the output buffer. These cells are fixed, so the pin placer puts every pin
-across from its own buffer and no later step moves a register away. In run
-output-04 every register lies 4.47 to 4.51 um from its pin (Manhattan,
+across from its own buffer and no later step moves a register away. In
+signoff-12 every register lies 4.47 to 4.51 um from its pin (Manhattan,
 centre to centre), against the limit of 5 um.
 
 The output buffer drives the wire to the pin alone. The buffer, its net to
@@ -628,19 +630,19 @@ it gives each output that misses hold at the fast corner one delay cell in
 its row, sized up from HB1xp67 until the output clears the flow's hold
 margin by 10 ps, and keeps that cell and its nets from later repair. The
 flow times both corners in one session, which reads these outputs about
-15 ps worse at FF than sign-off does, so the cells come out large: 88 of
-HB4xp67, 8 of HB3xp67 and 2 of HB1xp67 in output-04. Note that the hold
-repair at global routing still put an HB1xp67 ahead of the inverter of 36
+15 ps worse at FF than sign-off does, so the cells come out large: 91 of
+HB4xp67, 5 of HB3xp67 and 2 of HB1xp67 in signoff-12. Note that the hold
+repair at global routing still put an HB1xp67 ahead of the inverter of 50
 outputs, where that view read them short of its margin. Sign-off leaves
-every output 37.1 ps or more of hold at FF in output-04.
+every output 36.8 ps or more of hold at FF in signoff-12.
 
 ``scripts/check_floorplan.tcl`` holds every output register of the placed
 layout inside its region and within 5 um of its pin, and ``make
 report-outputs`` gives, for each pin of the routed database, the distance,
 the cells from the register to the pin, the slew at SS, the setup slack and
-the register's clock against the mean arrival. In output-04 the worst slew at
-a pin is 36.1 ps at SS, and the tightest output keeps 193.4 ps of its budget
-in that report (214.7 ps at sign-off).
+the register's clock against the mean arrival. In signoff-12 the worst slew
+at a pin is 36.1 ps at SS, and the tightest output keeps 200.1 ps of its
+budget in that report (222.2 ps at sign-off).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -743,7 +745,7 @@ clk_est. The trees are then built and balanced with the spare flops as sinks,
 so a metal-only change that takes one into use adds no clock sink. Their data,
 scan input and scan enable are tied low, and they are in no scan chain.
 
-In the routed layout of run spare-02 the spare cells are:
+In the routed layout of signoff-12 the spare cells are:
 
 ================================ ==========================================
 Figure                           Value
@@ -752,10 +754,10 @@ Groups                           37 (32 on the grid, 5 in the east column)
 Cells                            481, of which 74 flops
 Area                             65.27 um2, 0.39% of the core and 0.95% of
                                  the design's cell area
-Flops by clock                   34 clk_dsp (17 groups), 38 clk_est (19
+Flops by clock                   30 clk_dsp (15 groups), 42 clk_est (21
                                  groups), 2 pclk (group c3r0)
-Farthest register from a group   ``u_fft.write_data[9]`` at (145.2, 84.2) um,
-                                 27.41 um from group c8r4 (x and y
+Farthest register from a group   ``u_fft.u_second_rank.u_delayed[29]``,
+                                 27.46 um from group c8r4 (x and y
                                  distances added, between centres)
 ================================ ==========================================
 
@@ -1046,8 +1048,9 @@ the pins. The pipeline gives the bus a stage of its own (``bus_data``) ahead
 of the output register. ``bus_data`` stays beside the filter quarters, and
 the whole east-west run of the bus and the two swap flags, about 80 um, lies
 between ``bus_data`` and ``chan_data`` inside one clk_dsp period, because
-the output register stands at the east edge (see `Output stage`_). In the routed layout
-of output-04 ``bus_data`` lies at a mean x of 85.3 um (A) and 79.5 um (B),
+the output register stands at the east edge (see `Output stage`_). In the
+routed layout of run output-04, built before the spare cells joined,
+``bus_data`` lies at a mean x of 85.3 um (A) and 79.5 um (B),
 beside the snapshot write registers that it feeds, and the output registers
 at x 161.1 um. The paths into the output registers keep at least 422.1 ps of
 setup slack at SS. The tightest output, ``chan_a_data[38]``, settles 272.1 ps
@@ -1149,21 +1152,25 @@ The project's hold check (``make check-hold-buffers``) traces each chain of
 hold buffers to the pins it serves and names its source and the domain of the
 registers it feeds. Shares of the standard-cell area, against the plan:
 
-=============================== ======= ========== ==========
-Source                          Plan    signoff-05 signoff-07
-=============================== ======= ========== ==========
-Macro input pins                2.00%   0.38%      0.25%
-Scan shift hops within a domain 2.50%   0.42%      0.38%
-Converter inputs                1.00%   0.63%      0.59%
-Paths between trees             1.00%   0.04%      0.02%
-Channelizer outputs             0.25%   0.00%      0.02%
-Other paths (reserve)           1.25%   0.06%      0.08%
-Total                           8.00%   1.52%      1.36%
-=============================== ======= ========== ==========
+=============================== ======= ========== ========== ==========
+Source                          Plan    signoff-05 signoff-07 signoff-12
+=============================== ======= ========== ========== ==========
+Macro input pins                2.00%   0.38%      0.25%      0.34%
+Scan shift hops within a domain 2.50%   0.42%      0.38%      0.57%
+Converter inputs                1.00%   0.63%      0.59%      0.61%
+Paths between trees             1.00%   0.04%      0.02%      0.05%
+Channelizer outputs             0.25%   0.00%      0.02%      0.18%
+Other paths (reserve)           1.25%   0.06%      0.08%      0.12%
+Total                           8.00%   1.52%      1.36%      1.87%
+=============================== ======= ========== ========== ==========
 
-By the clock of the registers they feed, signoff-07 has 55.01 um2 of hold
-buffers on clk_dsp (0.81%), 6.65 um2 on clk_est (0.10%), 3.37 um2 on pclk
-(0.05%) and 27.02 um2 on the scan hops (0.40%). The macro inputs need so
+By the clock of the registers they feed, signoff-12 has 77.48 um2 of hold
+buffers on clk_dsp (1.12%), 6.49 um2 on clk_est (0.09%), 4.81 um2 on pclk
+(0.07%) and 40.24 um2 on the scan hops (0.58%), against 55.01, 6.65, 3.37
+and 27.02 um2 in signoff-07. The shares of release 2.0 are taken of the
+6,917.3 um2 of standard cells without the spare cells. The channelizer
+outputs now carry the sized delay cells of the output stage (see `Output
+stage`_). The macro inputs need so
 little because the macros are clocked 40 ps ahead of their registers, and
 the converter inputs need the most, since their data may arrive 50 ps after
 the pin edge while the input registers see the clock about 130 ps after it
@@ -1248,6 +1255,32 @@ Chains Domains                      Flops          Latches Longest hop (um)
 
 That is 6,559 flops in 16 chains of at most 511 flops, against the limit of
 700, with 571 to 849 um of wire per chain between the first and the last
-element. The shift simulation of the routed netlist after the ECO, driven by
-the hand-off chain description, passed on all 16 chains in signoff-07. Run
-scan-01 records how the pclk flops came to sit inside a clk_est chain.
+element. Run scan-01 records how the pclk flops came to sit inside a
+clk_est chain.
+
+Release 2.0 stitches 6,634 flops the same way (signoff-12): ten clk_dsp
+chains of 397 or 398 flops, five clk_est chains of 429 or 430 and the mixed
+chain of 511 with its two lockup latches. The 74 spare flops are on no
+chain. The shift simulation of the routed netlist after the ECO, driven by
+the hand-off chain description, passed on all 16 chains in signoff-12.
+
+Releases
+--------
+
+================ ==================================================================
+Release          Change
+================ ==================================================================
+1.0              the design as specified here, without CLIP_CNT, the output stage
+                 and the spare cells
+1.1              CLIP_CNT added by a functional ECO on the routed 1.0 database, with
+                 every 1.0 cell, wire and pin kept (runs eco-02 and signoff-10)
+2.0              base-layer revision: CLIP_CNT in the RTL (`Clip counters`_), the
+                 snapshot on the bus stage (`Snapshot`_), the output registers at
+                 the east edge (`Output stage`_) and the spare cells (`Spare
+                 cells`_), in the outline, pin edges, macros, clocks and limits of
+                 release 1.0
+================ ==================================================================
+
+Release 2.0 keeps the latency from the converter pins to the channelizer
+pins at 37 samples (9.25 clk_dsp cycles), as the project's latency check
+measured in signoff-12, since no stage is added.

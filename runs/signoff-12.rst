@@ -74,7 +74,7 @@ scan hops       27.02 (0.40%)    40.24 (0.58%)
 
 The share grew from 1.36% to 1.87%, within the 8% budget. The output stage
 takes 12.76 um2 (0.18%, against the plan's 0.25%), since every output carries
-a sized delay cell and 36 carry a second one from the hold repair at global
+a sized delay cell and 50 carry a second one from the hold repair at global
 routing. The output registers stand one to a row in bit order, about 0.27 um
 apart, so the scan hops between them are short, and the worst hold of the
 block at FF (+8.8 ps) is such a hop, from ``chan_data[19]`` to
