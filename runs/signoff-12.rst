@@ -80,4 +80,6 @@ apart, so the scan hops between them are short, and the worst hold of the
 block at FF (+8.8 ps) is such a hop, from ``chan_data[19]`` to
 ``chan_data[18]``.
 
-Not run here: the CI target set, which ran separately on the same commit.
+CI (``.ci/run`` on a clean clone with an empty HOME) ran on commit 2e55c3f,
+which adds only documents and run records to 42cc996, and passed in 16 min
+10 s.
