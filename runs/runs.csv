@@ -31,3 +31,4 @@ output-03,2026-12-23,80f3359,sign-off,78.6,0,,,,,,,8.7,0,0,6941.5,46289,signoff 
 output-04,2026-12-23,5080834,sign-off,79.8,0,,,,,,,8.6,0,0,6938.1,46198,signoff --only slack clocks electrical sdc constrained placement routing: all passed; one sized delay cell per output (36 with a second from global routing); ECO hold to 8 ps; routed report hold +9.2 ps at FF in both modes; insertion 245.6 ps; hold buffers 1.77%
 signoff-11,2026-12-23,ecc7834,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.0 integrated in the work tree: output stage and spare cells joined; signoff --record PASS (27; lock and record not applicable there); every own check passed but the two scan description bad cases that stopped at a clock inverter on the scan enable tree; fixed in ecc7834; sign-off's area and cell count include the 481 spare cells
 signoff-12,2026-12-23,42cc996,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.0 by make signoff from a clean checkout: SIGNOFF PASS (29); every own check and hand-off view passed; DEF identical to signoff-11; sign-off's area and cell count include the 481 spare cells
+signoff-13,2026-12-23,ad93858,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,release 1.0 rebuilt from its commit by make signoff on a clean clone: SIGNOFF PASS (29) with the figures of signoff-07; every own check and hand-off view passed
