@@ -85,9 +85,11 @@ Address Name         Type  Reset        Fields
 ======= ============ ===== ============ ===========================================================
 0x000   ID           R     0x46455131   block identifier
 0x004   CTRL         RW    0x00030420   [0] ADAPT_A, [1] ADAPT_B, [2] BYPASS_A, [3] BYPASS_B,
-                                        [6:4] AVG_SHIFT, [15:8] SPECTRA, [18:16] DEADBAND
+                                        [6:4] AVG_SHIFT, [15:8] SPECTRA, [18:16] DEADBAND,
+                                        [19] GATE_OFF (release 2.1)
 0x008   STATUS       R     0x00000001   [0] CLEARING, [1] SWAP_PENDING_A, [2] SWAP_PENDING_B,
-                                        [3] FFT_BUSY, [4] ADAPT_BUSY
+                                        [3] FFT_BUSY, [4] ADAPT_BUSY, [31:24] REVISION (release
+                                        2.1, which reads 0x21000001 after reset)
 0x00C   TARGET       RW    0x00010000   target power per bin
 0x010   BAND_MASK    RW    0x0000FFFF   [15:0] one bit per band
 0x014   SWAP         W                  [0] swap A, [1] swap B
@@ -164,6 +166,35 @@ clears both counts. A ``presetn`` reset alone leaves them as they are. Release
 1.0 has no register at 0x024 and refuses every access to it. Releases 1.1 and
 2.0 behave alike.
 
+GATE_OFF and REVISION (release 2.1)
+-----------------------------------
+
+Release 2.1 adds two fields. In releases 1.0, 1.1 and 2.0, CTRL bit 19
+ignores writes and reads 0, and STATUS bits 31:24 read 0.
+
+GATE_OFF (CTRL[19]) holds the clock gates of the FFT and of the adaptation
+engine open while it is 1, so that both units are clocked on every clk_est
+edge, idle or busy. You set it to run the loop with clock gating ruled out.
+Every result of the loop (spectra, averages, gains, taps, swaps, counts and
+STATUS) is the same with GATE_OFF at 0 or 1, and a change of GATE_OFF in the
+middle of a transform or a step has no effect on it, since each gate is open
+while its unit is busy whatever GATE_OFF is.
+
+A CTRL write executes at clk_est edge E, as every register write, and
+GATE_OFF holds the written bit 19 from E. Each gate follows it from the next
+clk_est edge, E+1. After a write of 1, E+1 is the first edge that clocks an
+idle unit. After a write of 0, E+1 is the first edge that an idle unit no
+longer receives. A read of CTRL returns GATE_OFF in bit 19.
+
+``rst_dsp_n`` clears GATE_OFF with the rest of CTRL. While the clk_est domain
+is in reset both gates are open, in every release, and after it each gate
+opens only for its unit until GATE_OFF is written. A ``presetn`` reset alone
+leaves GATE_OFF as it is. In scan shift both gates are open through their
+test enable whatever GATE_OFF holds.
+
+REVISION (STATUS[31:24]) reads 0x21 in release 2.1. It is a constant, which
+no reset changes, so software can tell the metal revision from a read alone.
+
 Colliding requests
 ------------------
 
@@ -210,6 +241,14 @@ reset                                            a refused write subtracts nothi
                                                  lost with them.
 ``presetn`` alone while counts are held          The counts are kept, and a write that the
                                                  clk_est side had executed is subtracted once.
+GATE_OFF write while the FFT or the engine is    The transform or step goes on unchanged. Its
+busy (release 2.1)                               gate stays open until the unit is idle and
+                                                 GATE_OFF is 0.
+``rst_dsp_n`` with GATE_OFF set (release 2.1)    GATE_OFF is cleared with CTRL. The gates are
+                                                 open during the reset and then follow their
+                                                 units.
+``presetn`` alone with GATE_OFF set (release     GATE_OFF stays set, and both gates stay open.
+2.1)
 CLIP_CNT write-back of 0xFFFF after clips at     The count becomes c at the subtraction edge
 0xFFFF                                           and counts on from there. The clips taken
                                                  while it stood at 0xFFFF are lost.
