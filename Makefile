@@ -24,6 +24,7 @@ all: place
 include make/scan.mk
 include make/function.mk
 include make/checks.mk
+include make/forced.mk
 
 # Record the content of each stage's inputs
 # A stamp is rewritten only when the content changes, so a stage reruns on new content and never on a new date.
