@@ -91,6 +91,39 @@ foreach inst $registers {
   }
 }
 
+# Find the cells that a metal change has wired: an input off the group's tie net or an output that drives a load
+proc spare_use {inst group} {
+  set wired 0
+  set output "-"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      if {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} {
+        set wired 1
+      }
+    } elseif {[$iterm isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]] && $net ne "NULL"} {
+      set wired 1
+      set output [$net getName]
+    }
+  }
+  expr {$wired ? [list used $output] : "free"}
+}
+
+set used {}
+set left_masters {}
+set left_groups {}
+dict for {group cells} $groups {
+  foreach inst $cells {
+    set use [spare_use $inst $group]
+    if {[lindex $use 0] eq "used"} {
+      dict set used [$inst getName] [lindex $use 1]
+    } elseif {![string match TIE* [[$inst getMaster] getName]]} {
+      dict incr left_masters [[$inst getMaster] getName]
+      dict incr left_groups $group
+    }
+  }
+}
+
 # Write the list
 set out [open $::env(FEQ_SPARES_LIST) w]
 puts $out "# Spare cells of feq for metal-only changes, from $::env(FEQ_ODB)"
@@ -99,6 +132,9 @@ puts $out "# Every input but a flop's clock is tied to the group's tie cell, and
 puts $out "# A flop's clock names the domain on whose ungated tree it hangs."
 puts $out "# group  NAME  X  Y  CELLS"
 puts $out "# cell  NAME  MASTER  X  Y  ORIENT  CLOCK"
+if {[dict size $used] > 0} {
+  puts $out "# used  NAME  OUTPUT_NET: a cell that a metal change wired; left  MASTER_OR_GROUP  FREE_CELLS, ties not counted"
+}
 set count 0
 set area 0.0
 foreach group [lsort -dictionary [dict keys $groups]] {
@@ -115,8 +151,20 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
+# List the cells that a metal change used, and what is left by master and group
+if {[dict size $used] > 0} {
+  foreach name [lsort -dictionary [dict keys $used]] {
+    puts $out [format "used\t%s\t%s" $name [string map {\\ {}} [dict get $used $name]]]
+  }
+  foreach master [lsort [dict keys $left_masters]] {
+    puts $out [format "left\t%s\t%d" $master [dict get $left_masters $master]]
+  }
+  foreach group [lsort -dictionary [dict keys $left_groups]] {
+    puts $out [format "left\t%s\t%d" $group [dict get $left_groups $group]]
+  }
+}
 puts $out [format "farthest\t%s\t%.2f\t%s" [string map {\\ {}} $farthest] $farthest_distance $farthest_group]
 puts $out [format "total\t%d\t%d\t%.2f" [dict size $groups] $count $area]
 close $out
-puts [format "Spare cells: %d groups, %d cells, %.2f um2; farthest register %s at %.2f um from group %s" \
-  [dict size $groups] $count $area [string map {\\ {}} $farthest] $farthest_distance $farthest_group]
+puts [format "Spare cells: %d groups, %d cells, %.2f um2, %d used; farthest register %s at %.2f um from group %s" \
+  [dict size $groups] $count $area [dict size $used] [string map {\\ {}} $farthest] $farthest_distance $farthest_group]

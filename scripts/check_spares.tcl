@@ -32,6 +32,8 @@ set groups {}
 set farthest {}
 set total {}
 set unread {}
+set used {}
+set left {}
 set list_file [open $::env(FEQ_SPARES_LIST)]
 while {[gets $list_file line] >= 0} {
   if {$line eq "" || [string index $line 0] eq "#"} {
@@ -60,6 +62,18 @@ while {[gets $list_file line] >= 0} {
     total {
       if {[llength $fields] == 4} {
         set total [lrange $fields 1 3]
+        continue
+      }
+    }
+    used {
+      if {[llength $fields] == 3} {
+        dict set used [lindex $fields 1] [lindex $fields 2]
+        continue
+      }
+    }
+    left {
+      if {[llength $fields] == 3 && [string is integer -strict [lindex $fields 2]]} {
+        dict set left [lindex $fields 1] [lindex $fields 2]
         continue
       }
     }
@@ -155,11 +169,14 @@ dict for {name inst} $spares {
 }
 result "clock" $wrong_clock "flops by clock: [join [lmap {clock count} $clocked {string cat "$clock $count"}] {, }]"
 
-# Every input but the clock on its group's tie cell, and every output but the tie's open
+# Every input but the clock on its group's tie cell, and every output but the tie's open, unless listed as used
 set untied {}
 set driven {}
 dict for {name inst} $spares {
   regexp {^spare_([^_]+)_} $name -> group
+  if {[dict exists $used $name]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -178,6 +195,46 @@ dict for {name inst} $spares {
 }
 result "inputs tied" $untied "every input but the clock on its group's tie cell"
 result "outputs open" $driven "no output but a tie's drives a load"
+
+# Each used cell drives its listed net, and the free cells left add up by master and group
+if {[dict size $used] > 0 || [dict size $left] > 0} {
+  set wrong_use {}
+  dict for {name net_name} $used {
+    if {![dict exists $spares $name]} {
+      lappend wrong_use "$name not in the layout"
+      continue
+    }
+    set inst [dict get $spares $name]
+    set output_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output_net [string map {\\ {}} [[$iterm getNet] getName]]
+      }
+    }
+    if {$output_net ne $net_name} {
+      lappend wrong_use "$name drives '$output_net', not $net_name"
+    }
+  }
+  result "used" $wrong_use "[dict size $used] cells used by a metal change, each on its listed net"
+  set counted {}
+  dict for {name inst} $spares {
+    regexp {^spare_([^_]+)_} $name -> group
+    if {[dict exists $used $name] || [string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict incr counted [[$inst getMaster] getName]
+    dict incr counted $group
+  }
+  set wrong_left {}
+  foreach key [lsort -unique [concat [dict keys $counted] [dict keys $left]]] {
+    set expected [expr {[dict exists $counted $key] ? [dict get $counted $key] : 0}]
+    set listed_count [expr {[dict exists $left $key] ? [dict get $left $key] : 0}]
+    if {$expected != $listed_count} {
+      lappend wrong_left "$key $listed_count listed, $expected free"
+    }
+  }
+  result "left" $wrong_left "free cells by master and group as listed"
+}
 
 # Groups of the planned size
 set sizes {}

@@ -70,7 +70,7 @@ def main():
                 continue
             _, _, name, check, slack, failing, endpoint = row
             lines.append(f"{mode:6} {corner:6} {name:26} {check:6} {float(slack):8.1f} {int(failing):8d}  {endpoint}")
-            if not name.startswith("fake"):
+            if not name.startswith("fake") and check in ("setup", "hold"):
                 key = (mode, corner, check)
                 worst[key] = min(worst.get(key, float("inf")), float(slack))
     lines.append("")
