@@ -149,3 +149,4 @@ FORCE:
 
 include make/layout.mk
 include make/handoff.mk
+include make/gate.mk

@@ -1,0 +1,41 @@
+include = ["signoff/feq.limits.toml", "signoff/feq_feed.toml", "signoff/feq_design.toml"]
+name = "feq_gate"
+design = "$build/gate/design.json"
+
+# Build folder of the flow; a run of another folder sets it with -D build=FOLDER
+[vars]
+build = "build/feq"
+
+# The patched RTL's netlist from the same synthesis script, and the ECO database
+[files]
+synth = "$build/gate/synth/feq.v"
+def = "$build/gate/eco/results/6_final.def"
+gds = "$build/gate/eco/results/6_final.gds"
+
+# Every cell of the signed-off 2.0 database keeps its master, place and orientation
+[frozen]
+start = "$build/eco/results/6_final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "release 2.1 is a metal-only change on the spare cells of release 2.0: only connections, wires and vias change, so every cell (fill included), the clock tree, the ports, the pins and their order and the outline stay as signed off"
+
+# Size of the edit: no cell added, removed, resized or moved
+# The ceiling on rerouted nets is a first bound, to be taken from the ECO's change list.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
