@@ -150,3 +150,4 @@ FORCE:
 include make/layout.mk
 include make/handoff.mk
 include make/gate.mk
+include make/gate_eco.mk

@@ -34,8 +34,43 @@ if {[info exists ::env(FEQ_PICTURE_PLAN)]} {
   }
 }
 
+# Keep only the spare cells and the nets of a metal change, when asked
+# The picture then shows where the edit sits and which wires it added.
+if {[info exists ::env(FEQ_PICTURE_CHANGES)]} {
+  set block [ord::get_db_block]
+  set used {}
+  set changes [open $::env(FEQ_PICTURE_CHANGES)]
+  gets $changes
+  while {[gets $changes line] >= 0} {
+    dict set used [lindex [split $line \t] 0] 1
+  }
+  close $changes
+  set nets {}
+  set net_file [open $::env(FEQ_PICTURE_NETS)]
+  while {[gets $net_file name] >= 0} {
+    dict set nets $name 1
+  }
+  close $net_file
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" && ![dict exists $used [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "Picture: [dict size $used] spare cells and [dict size $nets] nets of the metal change"
+}
+
 # Show cells, macros, pins and blockages, without the grid and the reserved tracks
-foreach control {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/V5 Layers/V6} {
+# A metal change keeps its wires on every layer, so only the supplies are hidden then.
+set hidden_controls {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/V5 Layers/V6}
+if {[info exists ::env(FEQ_PICTURE_CHANGES)]} {
+  set hidden_controls {Nets/Power Nets/Ground}
+}
+foreach control $hidden_controls {
   lappend hidden -display_option [list $control false]
 }
 save_image -width 1200 {*}$hidden [file normalize $::env(FEQ_PICTURE)]

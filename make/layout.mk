@@ -106,24 +106,29 @@ $(ROUTED)/6_final.gds: $(STAMPS)/eco
 	@sed -n '/^Worst of all/,$$p' $(ECO)/reports/routed/routed_timing.txt
 
 # Distance, cells and slew of every channelizer output on the routed database
-.PHONY: report-outputs
-report-outputs: $(ECO)/reports/outputs.txt
+# A later release's checks set OUTPUTS to a folder of their own
+OUTPUTS ?= $(ECO)/reports
 
-$(ECO)/reports/outputs.txt: $(ROUTED)/6_final.gds flow/report_outputs.tcl constraints/feq_func.sdc
+.PHONY: report-outputs
+report-outputs: $(OUTPUTS)/outputs.txt
+
+$(OUTPUTS)/outputs.txt: $(ROUTED)/6_final.gds flow/report_outputs.tcl constraints/feq_func.sdc
+	@mkdir -p $(OUTPUTS)
 	PLATFORM_DIR=$(PLATFORM_DIR) FEQ_ODB=$(ROUTED)/6_final.odb FEQ_SPEF=$(ROUTED)/6_final.spef FEQ_REPORT=$@ \
-	  $(call run_layout,flow/report_outputs.tcl) > $(ECO)/reports/outputs.log 2>&1 || \
-	  { tail -5 $(ECO)/reports/outputs.log; cat $@ 2>/dev/null; rm -f $@; exit 1; }
+	  $(call run_layout,flow/report_outputs.tcl) > $(OUTPUTS)/outputs.log 2>&1 || \
+	  { tail -5 $(OUTPUTS)/outputs.log; cat $@ 2>/dev/null; rm -f $@; exit 1; }
 	@cat $@
 
 # The same report on a copy with one register moved 10 um from its pin, which it must fail
 .PHONY: report-outputs-bad
 report-outputs-bad: $(ROUTED)/6_final.gds
-	FEQ_ODB=$(ROUTED)/6_final.odb FEQ_BAD_ODB=$(ECO)/reports/bad_outputs.odb \
-	  $(call run_layout,tests/cases/bad_outputs.tcl) > $(ECO)/reports/bad_outputs.log 2>&1
-	@if PLATFORM_DIR=$(PLATFORM_DIR) FEQ_ODB=$(ECO)/reports/bad_outputs.odb FEQ_SPEF=$(ROUTED)/6_final.spef \
-	  FEQ_REPORT=$(ECO)/reports/bad_outputs.txt $(call run_layout,flow/report_outputs.tcl) >> $(ECO)/reports/bad_outputs.log 2>&1; then \
+	@mkdir -p $(OUTPUTS)
+	FEQ_ODB=$(ROUTED)/6_final.odb FEQ_BAD_ODB=$(OUTPUTS)/bad_outputs.odb \
+	  $(call run_layout,tests/cases/bad_outputs.tcl) > $(OUTPUTS)/bad_outputs.log 2>&1
+	@if PLATFORM_DIR=$(PLATFORM_DIR) FEQ_ODB=$(OUTPUTS)/bad_outputs.odb FEQ_SPEF=$(ROUTED)/6_final.spef \
+	  FEQ_REPORT=$(OUTPUTS)/bad_outputs.txt $(call run_layout,flow/report_outputs.tcl) >> $(OUTPUTS)/bad_outputs.log 2>&1; then \
 	  echo "the output report passed a register moved from its pin"; exit 1; fi
-	@grep "^FAIL" $(ECO)/reports/bad_outputs.txt
+	@grep "^FAIL" $(OUTPUTS)/bad_outputs.txt
 	@echo "the output report failed the moved register, as it must"
 
 SIGNOFF_CHECKS += report-outputs report-outputs-bad
