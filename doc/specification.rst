@@ -1279,8 +1279,91 @@ Release          Change
                  the east edge (`Output stage`_) and the spare cells (`Spare
                  cells`_), in the outline, pin edges, macros, clocks and limits of
                  release 1.0
+2.1              metal-only change of release 2.0 on its spare cells: CTRL[19]
+                 GATE_OFF and STATUS[31:24] REVISION (`Release 2.1`_)
 ================ ==================================================================
 
 Release 2.0 keeps the latency from the converter pins to the channelizer
 pins at 37 samples (9.25 clk_dsp cycles), as the project's latency check
 measured in signoff-12, since no stage is added.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 changes only the connections of release 2.0 and its wires and
+vias on M1 to M7. Every cell of the 2.0 database keeps its master, place and
+orientation, fill included. The RTL, model and bench changes are the patch
+``eco/gate.patch``, which make applies to a copy of the 2.0 sources, and the
+edit is the script stage ``make gate-eco`` on the routed 2.0 database.
+
+Function. CTRL[19] GATE_OFF holds the clock gates of the FFT and of the
+adaptation engine open, and STATUS[31:24] REVISION reads 0x21
+(``doc/interface.rst``). Each gate's enable becomes its 2.0 enable OR
+GATE_OFF. GATE_OFF covers both gates because the 2.0 bench, run on copies of
+the 2.0 RTL with each gate's enable held at 1, gave results identical to the
+unchanged RTL in all twelve runs (run forced-01). The registers behind a gate
+that change while the unit idles (the FFT's twiddle registers and phase
+flags, the engine's stepped gain and term products) are loaded again before
+the next transform or step reads them.
+
+Edit. Synthesis of the patched copy with the 2.0 script redraws logic across
+the design (41,706 cells against 41,933), so the edit is not taken from that
+netlist. ``make gate-edit`` compares the two netlists cone by cone: one
+register is added (``u_est_ctrl.gate_off``) and five endpoints change
+function, the two clock gate enables and the D inputs of
+``u_apb.u_cdc.answer_rdata[19]``, ``[24]`` and ``[29]``. The ECO builds
+exactly these functions from nets of the 2.0 netlist.
+
+``scripts/eco_gate_nets.py`` finds those nets by simulating the routed 2.0
+netlist on random register states and comparing each net with the function
+that the interface gives: the CTRL load select (the CTRL write or the
+clk_est reset), its complement, the inverted reset at the D cells of the
+CTRL fields, the page 0 decode with no bin access open, and the word 1 and
+word 2 decodes. The data term of each answer register's D cell is the input
+that reaches D only through the enable. ``flow/eco_gate.tcl`` then maps each
+new gate onto the free spare of its kind with the smallest wire distance,
+summed over the pins that it connects:
+
+==================== =================== ============================================
+Spare cell           Function            Connection
+==================== =================== ============================================
+spare_c3r1_flop1     GATE_OFF register   on the ungated clk_est of CTRL, 11.0 um from
+                                         the centre of the CTRL fields
+spare_c3r1_aoi22     load select         CTRL write ? bit 19 of the write data :
+                                         GATE_OFF
+spare_c3r1_and2      reset               AND with the inverted reset of the CTRL
+                                         fields, after its hold delay
+spare_c3r1_nand2,    CTRL read           GATE_OFF when page 0, word 1 and no bin
+spare_c3r1_nor2                          access
+spare_c3r0_or2       read data bit 19    ORed ahead of the answer register's D cell
+spare_c3r2_nor2      STATUS read select  page 0, word 2 and no bin access
+spare_c3r1_or2,      read data bits 24   ORed ahead of the answer registers' D cells
+spare_c3r2_or2       and 29
+spare_c3r1_inv1      GATE_OFF            true polarity for the enables
+spare_c0r2_or2,      clock gate enables  2.0 enable OR GATE_OFF at ``u_fft_cg`` and
+spare_c0r1_or2                           ``u_adapt_cg``
+==================== =================== ============================================
+
+That is one flop and eleven gates. The change list
+(``build/feq/gate/eco/changes.tsv``) gives each cell's nets and distance.
+No new path needs a repeater or a hold delay, so no spare buffer is used.
+
+Scan. The GATE_OFF flop feeds both gate enables, so it is scanned. The
+script stitches it by metal into the clk_est hop
+``u_est_ctrl.swap_total[0][0]`` to ``[0][1]`` of chain 1, whose ends have
+the flop's own clock arrival within 1 ps. That hop has no delay cell, so
+there is none to keep. Its scan enable comes from the scan enable net of the
+next flop. Chain 1 grows to 512 flops, and every chain stays at 700 or
+fewer.
+
+Routing. The changed nets are routed in a session of their own from the
+2.0 DEF, in which every other net is held as special wiring, so the router
+can move no other wire. Their wiring is then spliced into the patched DEF
+(``scripts/splice_def.py``). That is 32 nets: 12 new, 15 existing nets that
+gain or lose a pin, and the tie nets of the five groups used.
+
+What is left. The spare cell list of the hand-off marks the twelve cells
+used and counts the free cells by master and group. Group c3r1 has five
+cells left and c3r0, c3r2, c0r1 and c0r2 eleven or ten; every other group
+is whole.
+

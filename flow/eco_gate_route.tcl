@@ -26,12 +26,9 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  # Leave a changed net's own wires to the router, which keeps what still serves its pins and adds the rest
   if {[dict exists $changed $name]} {
     dict set changed $name 2
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     continue
   }
   set wire [$net getWire]
@@ -84,6 +81,56 @@ for {set track 0} {$m7_obstructions == 0 && $track < $track_count} {incr track 3
     [expr {$center - $half_width}] [$die yMin] [expr {$center + $half_width}] [$die yMax]]
 }
 puts "eco route: $m7_obstructions M7 obstructions in the database, [llength $obstructions] added"
+
+# Close the free stretches of every other M7 track to the changed nets
+# The abstract obstructs the block's M7 wires for the top, so a new M7 wire would change it. The stretches that
+# hold a wire of any net stay open, with an end-of-line gap, so that a changed net keeps its own 2.0 wire there.
+set m7_wires {}
+set itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc note_m7 {box_x_min box_x_max box_y_min box_y_max} {
+  set centre [expr {($box_x_min + $box_x_max) / 2}]
+  set track [expr {int(round(double($centre - $::track_origin) / $::track_step))}]
+  dict lappend ::m7_wires $track [list $box_y_min $box_y_max]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m7} {
+          note_m7 [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+        }
+      }
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
+        note_m7 [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]
+      }
+    }
+  }
+}
+set gap [expr {2 * [$m7 getSpacing]}]
+set closed 0
+for {set track 0} {$track < $track_count} {incr track} {
+  if {$track % 3 == 0} {
+    continue
+  }
+  set center [expr {$track_origin + $track * $track_step}]
+  set bottom [$die yMin]
+  set spans [expr {[dict exists $m7_wires $track] ? [lsort -integer -index 0 [dict get $m7_wires $track]] : {}}]
+  foreach span [concat $spans [list [list [expr {[$die yMax] + $gap}] 0]]] {
+    set top [expr {[lindex $span 0] - $gap}]
+    if {$top > $bottom} {
+      lappend obstructions [odb::dbObstruction_create $block $m7 \
+        [expr {$center - $half_width}] $bottom [expr {$center + $half_width}] $top]
+      incr closed
+    }
+    set bottom [expr {max($bottom, [lindex $span 1] + $gap)}]
+  }
+}
+puts "eco route: [dict size $m7_wires] M7 tracks hold wires, $closed free stretches of M7 obstructed"
 
 # Route the changed nets on the block's layers
 set_thread_count $::env(FEQ_THREADS)

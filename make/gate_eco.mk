@@ -6,6 +6,8 @@
 GATE_ECO := $(GATE)/eco
 GATE_ROUTED := $(GATE_ECO)/results
 GATE_ECO_REPORTS := $(GATE_ECO)/reports
+# The 2.0 database, which the sub-make of the 2.1 checks leaves in place when it sets ROUTED
+BASE_ROUTED := $(ECO_RESULTS)
 
 # Clock gates that GATE_OFF holds open, as the forced-open runs allow
 GATE_OFF_COVERS := fft adapt
@@ -18,9 +20,9 @@ GATE_ECO_SCRIPTS := scripts/eco_gate_nets.py flow/eco_gate.tcl flow/eco_gate_rou
 
 .PHONY: gate-eco gate-new-paths
 
-$(STAMPS)/gate-eco: $(ROUTED)/6_final.gds FORCE
+$(STAMPS)/gate-eco: $(BASE_ROUTED)/6_final.gds FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(ROUTED)/6_final.odb $(ROUTED)/6_final.v $(ROUTED)/6_final.spef $(RESULTS)/scan_chains.tsv \
+	@{ sha256sum $(BASE_ROUTED)/6_final.odb $(BASE_ROUTED)/6_final.v $(BASE_ROUTED)/6_final.spef $(RESULTS)/scan_chains.tsv \
 	  $(GATE_ECO_SCRIPTS); echo "GATE_OFF_COVERS=$(GATE_OFF_COVERS)"; echo "$(TOOL_VERSIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
 
@@ -29,13 +31,13 @@ gate-eco: $(GATE_ROUTED)/6_final.gds
 $(GATE_ROUTED)/6_final.gds: $(STAMPS)/gate-eco
 	@rm -rf $(GATE_ECO) && mkdir -p $(GATE_ROUTED) $(GATE_ECO_REPORTS)
 
-	@echo "ECO: nets of the edit by function in $(ROUTED)/6_final.v"
-	python3 scripts/eco_gate_nets.py --netlist $(ROUTED)/6_final.v --liberty $(PLATFORM_DIR)/lib/NLDM \
+	@echo "ECO: nets of the edit by function in $(BASE_ROUTED)/6_final.v"
+	python3 scripts/eco_gate_nets.py --netlist $(BASE_ROUTED)/6_final.v --liberty $(PLATFORM_DIR)/lib/NLDM \
 	  --out $(GATE_ECO)/nets.tcl --report $(GATE_ECO_REPORTS)/nets.txt
 
 	@echo "ECO: mapping onto spare cells, log in $(GATE_ECO)/edit.log"
 	@FEQ_GATE_NETS=$(GATE_ECO)/nets.tcl FEQ_GATE_COVERS="$(GATE_OFF_COVERS)" FEQ_CHANGES=$(GATE_ECO)/changes.tsv \
-	  FEQ_SLOW_LIBS="$(call eco_libs,SS)" FEQ_ODB=$(ROUTED)/6_final.odb FEQ_SPEF=$(ROUTED)/6_final.spef \
+	  FEQ_SLOW_LIBS="$(call eco_libs,SS)" FEQ_ODB=$(BASE_ROUTED)/6_final.odb FEQ_SPEF=$(BASE_ROUTED)/6_final.spef \
 	  FEQ_FLOW_SDC=constraints/feq_flow.sdc FEQ_SCAN_CHAINS=$(RESULTS)/scan_chains.tsv \
 	  FEQ_CHANGED_NETS=$(GATE_ECO)/changed_nets.txt FEQ_EDIT_ODB=$(GATE_ECO)/edit.odb FEQ_EDIT_DEF=$(GATE_ECO)/edit.def \
 	  $(call run_layout,flow/eco_gate.tcl) > $(GATE_ECO)/edit.log 2>&1 || { tail -20 $(GATE_ECO)/edit.log; exit 1; }
@@ -53,7 +55,7 @@ $(GATE_ROUTED)/6_final.gds: $(STAMPS)/gate-eco
 	  $(call run_layout,flow/eco_gate_load.tcl) > $(GATE_ECO)/load.log 2>&1 || { tail -20 $(GATE_ECO)/load.log; exit 1; }
 
 	@echo "ECO: final report and GDS of the flow"
-	cp $(ROUTED)/6_1_fill.sdc $(GATE_ROUTED)/6_1_fill.sdc
+	cp $(BASE_ROUTED)/6_1_fill.sdc $(GATE_ROUTED)/6_1_fill.sdc
 	$(call run_flow,$(GATE_ECO),do-6_report do-gds)
 	$(ROUTED_TIMING) --odb $(GATE_ROUTED)/6_final.odb --spef $(GATE_ROUTED)/6_final.spef --out $(GATE_ECO_REPORTS)/routed \
 	  --title "Routed timing of release 2.1" > $(GATE_ECO_REPORTS)/routed.log 2>&1 || \
@@ -81,11 +83,13 @@ $(GATE)/eco.png: $(GATE_ROUTED)/6_final.gds flow/picture.tcl
 
 # Sub-make that runs the project's checks and views on the 2.1 database
 GATE_HANDOFF := $(GATE)/handoff
+GATE_SIGNOFF ?= $(GATE)/signoff
 GATE_MAKE = $(MAKE) --no-print-directory BUILD=$(BUILD) ROUTED=$(GATE_ROUTED) SCAN_ROUTED=$(GATE_ROUTED) \
-  HANDOFF=$(GATE_HANDOFF) CHECKS_BUILD=$(GATE)/checks SCAN_BUILD=$(GATE)/scan OUTPUTS=$(GATE_ECO_REPORTS)
+  HANDOFF=$(GATE_HANDOFF) CHECKS_BUILD=$(GATE)/checks SCAN_BUILD=$(GATE)/scan OUTPUTS=$(GATE_ECO_REPORTS) \
+  SIGNOFF_FULL=$(GATE_SIGNOFF)
 
 # The abstract and the pins of release 2.1 against those of release 2.0, which the top keeps
-COMPARE_ABSTRACT = python3 scripts/compare_abstract.py --base-lef $(HANDOFF)/feq.lef --base-def $(ROUTED)/6_final.def
+COMPARE_ABSTRACT = python3 scripts/compare_abstract.py --base-lef $(HANDOFF)/feq.lef --base-def $(BASE_ROUTED)/6_final.def
 
 .PHONY: gate-abstract gate-abstract-bad gate-spares-bad gate-checks gate-signoff
 
@@ -119,14 +123,15 @@ GATE_CHECKS := handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-ba
 
 gate-checks: $(GATE_ROUTED)/6_final.gds
 	@status=0; for check in $(GATE_CHECKS); do $(GATE_MAKE) $$check || status=1; done; \
-	  for check in gate-abstract gate-abstract-bad gate-spares-bad gate-new-paths gate-picture; do \
+	  for check in gate-abstract gate-abstract-bad gate-spares-bad gate-new-paths gate-picture gate-edit gate-edit-bad \
+	      forced-open forced-open-bad; do \
 	    $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || status=1; done; \
 	  $(GATE_SOURCE)/tools/run_xcheck.sh || status=1; \
 	  exit $$status
 
 # Sign-off of release 2.1 at the release bars, then the project's checks on its database
 gate-signoff: $(GATE_ROUTED)/6_final.gds $(GATE_SYNTH)/feq.v
-	@status=0; signoff run signoff/feq_gate.toml --release -D build=$(BUILD) --out $(GATE)/signoff -j $(THREADS) || status=$$?; \
+	@status=0; signoff run signoff/feq_gate.toml --release -D build=$(BUILD) --out $(GATE_SIGNOFF) -j $(THREADS) || status=$$?; \
 	  $(MAKE) --no-print-directory gate-checks BUILD=$(BUILD) || status=1; \
 	  exit $$status
 

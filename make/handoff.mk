@@ -258,7 +258,7 @@ check-spares-bad: $(HANDOFF)/feq_spares.txt $(HANDOFF_WORK)/feq_final.def
 	  $$1 == "cell" && $$7 ~ /^clk_/ && !reclocked { $$7 = ($$7 == "clk_dsp" ? "clk_est" : "clk_dsp"); reclocked = 1 } \
 	  { print }' $(HANDOFF)/feq_spares.txt > $(HANDOFF_WORK)/bad_spares.txt
 	$(call spares_must_fail,$(HANDOFF_WORK)/bad_spares.txt,$(HANDOFF_WORK)/feq_final.def,list,present master place clock groups)
-	sed -E '0,/\( (spare_[^ ]+_nand2) A \)/s//( \1 Y )/' $(HANDOFF_WORK)/feq_final.def > $(HANDOFF_WORK)/bad_spares.def
+	sed -E '0,/\( (spare_c0r0_nand2) A \)/s//( \1 Y )/' $(HANDOFF_WORK)/feq_final.def > $(HANDOFF_WORK)/bad_spares.def
 	$(call spares_must_fail,$(HANDOFF)/feq_spares.txt,$(HANDOFF_WORK)/bad_spares.def,layout,inputs.tied outputs.open)
 	@echo "check_spares failed the bad list and the bad layout, as it must"
 

@@ -15,6 +15,25 @@ def pins_section(path):
     return lines[start:end + 1]
 
 
+def lef_parts(lines):
+    """Each PIN block by name, and the other lines in order."""
+    pins = {}
+    rest = []
+    name = None
+    for line in lines:
+        match = re.match(r"^\s*PIN (\S+)", line)
+        if match and name is None:
+            name = match.group(1)
+            pins[name] = []
+        if name is not None:
+            pins[name].append(line)
+            if re.match(rf"^\s*END {re.escape(name)}\s*$", line):
+                name = None
+        else:
+            rest.append(line)
+    return pins, rest
+
+
 def first_difference(a, b):
     for number, (left, right) in enumerate(zip(a, b), 1):
         if left != right:
@@ -31,13 +50,19 @@ def main():
     args = parser.parse_args()
 
     failed = False
-    base_lef = open(args.base_lef).read().splitlines()
-    lef = open(args.lef).read().splitlines()
-    if base_lef == lef:
-        print(f"PASS abstract  {args.lef} equals {args.base_lef}, {len(lef)} lines")
-    else:
-        print(f"FAIL abstract  {args.lef} differs from {args.base_lef} at {first_difference(base_lef, lef)}")
+    # Compare the pins by name, since the writer orders them as the database holds them
+    base_pins, base_rest = lef_parts(open(args.base_lef).read().splitlines())
+    lef_pins, lef_rest = lef_parts(open(args.lef).read().splitlines())
+    differ = sorted(name for name in set(base_pins) | set(lef_pins) if base_pins.get(name) != lef_pins.get(name))
+    if base_rest != lef_rest:
+        print(f"FAIL abstract  {args.lef} differs from {args.base_lef} outside its pins at "
+              f"{first_difference(base_rest, lef_rest)}")
         failed = True
+    elif differ:
+        print(f"FAIL abstract  {len(differ)} of {len(base_pins)} pins differ from {args.base_lef}, first {differ[0]}")
+        failed = True
+    else:
+        print(f"PASS abstract  {args.lef} equals {args.base_lef}: {len(lef_pins)} pins, {len(lef_rest)} other lines")
 
     base_pins = pins_section(args.base_def)
     pins = pins_section(args.def_file)
