@@ -123,11 +123,16 @@ GATE_CHECKS := handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-ba
 
 gate-checks: $(GATE_ROUTED)/6_final.gds
 	@status=0; for check in $(GATE_CHECKS); do $(GATE_MAKE) $$check || status=1; done; \
-	  for check in gate-abstract gate-abstract-bad gate-spares-bad gate-new-paths gate-picture gate-edit gate-edit-bad \
+	  for check in gate-function gate-abstract gate-abstract-bad gate-spares-bad gate-new-paths gate-picture gate-edit gate-edit-bad \
 	      forced-open forced-open-bad; do \
 	    $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || status=1; done; \
 	  $(GATE_SOURCE)/tools/run_xcheck.sh || status=1; \
 	  exit $$status
+
+# The bench of release 2.1 with its second bench, which a release run of sign-off leaves out
+.PHONY: gate-function
+gate-function: $(GATE)/design.json
+	signoff run signoff/feq_gate.toml --only lock,design,bench -D build=$(BUILD) --out $(GATE)/signoff-function -j $(THREADS)
 
 # Sign-off of release 2.1 at the release bars, then the project's checks on its database
 gate-signoff: $(GATE_ROUTED)/6_final.gds $(GATE_SYNTH)/feq.v

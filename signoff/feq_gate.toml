@@ -39,3 +39,14 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 40
+
+# The release 2.1 runs with probes at the pins of the clock gate cells and the working store macros
+# The bench of design.json keeps its twelve runs, so these run as a second bench of the same top. Sign-off counts
+# them outside a release; make gate-signoff runs them before the release checks.
+[[extra_bench]]
+top = "feq_gate_tb"
+files = ["$build/gate/source/tb/feq_tb.sv", "$build/gate/source/tb/feq_gate_tb.sv"]
+inc = ["$build/gate/source/tb"]
+defines = { FEQ_CASES = "\"$build/gate/source/tests/cases\"" }
+timescale = "1ns/1ps"
+plusargs = ["+test=gate_registers", "+test=gate_edges", "+test=gate_compare", "+test=gate_resets"]
