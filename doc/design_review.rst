@@ -118,3 +118,33 @@ BL-03  A write-back keeps every clip except      Medium   The interface states b
 Not taken: the outline was reported as 1.571:1 from the die. The 1.6:1 rule
 is held on the core (164.16 x 102.6 um), and the die adds the margins for the
 pins, so the outline stays.
+
+Release 2.1
+-----------
+
+The plan of release 2.1, a metal-only change that adds GATE_OFF and REVISION
+on the spare cells of release 2.0, was reviewed in one pass from the
+requirements and the whole plan, by reading alone.
+
+====== ========================================= ======== ============================================== ==========================================
+ID     Failing case                              Severity Fix                                            Covered by
+====== ========================================= ======== ============================================== ==========================================
+MO-01  An incremental route also moves           High     The changed nets are routed in a session of    sign-off ``frozen`` (no cell added,
+       neighbouring nets and clock trunks, so             their own from the 2.0 DEF with every other    removed, resized or moved; base layers,
+       the clock arrival at the FFT moves, the            net held as special wiring, and their wiring   clock tree, pins kept) and the goal of
+       rerouted-net count grows and the                   is spliced into the 2.0 DEF; a figure that     32 rerouted nets; the routed timing
+       unchanged paths leave the 2.0 figures              moves is explained from the change list        against signoff-12 in run gate-01
+MO-02  The nearest clk_est spare flop may hang   Medium   The flop is taken among the spares on the      sign-off ``equiv`` and ``clocks`` on the
+       behind the FFT or adaptation gate, so a            ungated clk_est that clocks CTRL, by query     2.1 database; the gate bench's write and
+       GATE_OFF write after reset gives it no             of each clock pin's source, then by distance   read-back of GATE_OFF with the FFT idle
+       edge and is lost                                                                                  and busy, and its access after each reset
+MO-03  Spare cells give little hold delay, a     Medium   The reset comes from the inverted reset at     the new-path report of ``make
+       new reset branch from a clk_dsp register           the D cells of the CTRL fields, after its      gate-new-paths`` (slack at SS and FF,
+       misses hold, and splitting a scan hop              hold delay; the scan hop is chosen by the      slew, clock gating check); sign-off hold
+       leaves one new hop without its delay               clock arrival of its ends, keeping any delay   in both modes
+                                                          on the later side; every new path is reported
+MO-04  With a gate forced open an idle unit      Medium   The 2.0 bench ran with each gate's enable      run forced-01 (``make forced-open``);
+       gets hundreds of edges, and a register             held at 1 before the patch was written; both   the gate bench's run ``gate_compare``
+       written on every edge may start the next           runs were identical, so GATE_OFF covers both   (GATE_OFF at 0, at 1 and changed in
+       transform or step in another state                 gates                                          mid-transform and mid-step)
+====== ========================================= ======== ============================================== ==========================================

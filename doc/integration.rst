@@ -395,6 +395,41 @@ element             position, kind (flop or lockup), instance name as in the
 
 Scan capture is not simulated, and no test pattern set exists.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of release 2.0. Every cell, every pin and
+the abstract stay those of release 2.0: ``make gate-abstract`` compares the
+2.1 LEF with the 2.0 LEF pin by pin, obstructions included, and the PINS
+section of the two DEF files line by line, and both are equal (it fails on a
+pin moved by one track). The changed nets are routed below the top's
+reserved M7 tracks and add no M7 wire, so the obstructions that the top
+routes around are unchanged. The top takes again only what the new wiring
+changes:
+
+======================= ===================================================
+View                    Why it changes
+======================= ===================================================
+``feq.v``               the spare cells that release 2.1 wires, and the
+                        GATE_OFF flop in scan chain 1
+``feq_*.lib``           the same ports, with arcs timed on the new wiring
+``feq_*.spef``          the 32 rerouted nets
+``feq.gds``             wires and vias on M1 to M6
+``feq_scan_chains.txt`` chain 1 holds one more flop
+``feq_spares.txt``      the used cells and what is left
+======================= ===================================================
+
+The register map gains CTRL[19] GATE_OFF and STATUS[31:24] REVISION, which
+reads 0x21 (``doc/interface.rst``). Software that must run on releases before
+2.1 reads REVISION first: it is 0 in releases 1.0, 1.1 and 2.0, where
+bit 19 of CTRL ignores writes.
+
+In the spare cell list of release 2.1 a line ``used NAME NET`` marks each
+of the twelve cells that release 2.1 wired, with the net that its output
+drives. Lines ``left MASTER N`` and ``left GROUP N`` count the free cells
+that are left by master and by group, tie cells not counted. A later metal
+change draws on these.
+
 Earlier releases
 ----------------
 

@@ -1358,9 +1358,12 @@ fewer.
 
 Routing. The changed nets are routed in a session of their own from the
 2.0 DEF, in which every other net is held as special wiring, so the router
-can move no other wire. Their wiring is then spliced into the patched DEF
-(``scripts/splice_def.py``). That is 32 nets: 12 new, 15 existing nets that
-gain or lose a pin, and the tie nets of the five groups used.
+can move no other wire. A changed net of release 2.0 keeps the wires that
+still serve its pins, and the free stretches of M7 are closed to the router,
+so no new M7 wire appears and the abstract stays that of release 2.0. Their
+wiring is then spliced into the patched DEF (``scripts/splice_def.py``).
+That is 32 nets: 12 new, 15 existing nets that gain or lose a pin, and the
+tie nets of the five groups used.
 
 What is left. The spare cell list of the hand-off marks the twelve cells
 used and counts the free cells by master and group. Group c3r1 has five

@@ -423,6 +423,57 @@ The argument for mutant 91 and the third exclusion both rest on the step
 being shorter than a transform, which holds at every tap count because
 neither length depends on ``TAPS``.
 
+Release 2.1
+-----------
+
+Release 2.1 is verified on the patched copy of the sources
+(``build/feq/gate/source``), with the bench of the patch. The twelve runs of
+``design.json`` stay as they are, and the only change to them is the reset
+value of STATUS, which now holds REVISION. Sign-off allows twelve runs to a
+bench and no reference inside the design, so the new runs stand in a second
+bench of the same top, ``feq_gate_tb``, which instantiates ``feq_tb`` and
+binds probes to the pins of the clock gate cells and the working store
+macros. Sign-off runs it as an extra bench of ``feq_gate`` (``make
+gate-function``). It counts for coverage and mutants outside a release, and a
+release run leaves it out.
+
+============== ====================================== =========================================================
+Run            Drives                                 Checks
+============== ====================================== =========================================================
+gate_registers CTRL writes with the FFT and the       GATE_OFF resets to 0 and reads back, bit 19 alone
+               engine idle and busy, STATUS writes    changes, REVISION reads 0x21 on every STATUS read, and a
+                                                      STATUS write is refused and changes nothing
+gate_edges     aimed CTRL writes with both units      Each gate holds the old GATE_OFF up to the executing
+               idle, at six phases of pclk against    clk_est edge E and the new one from E+1; after each
+               clk_dsp, and across rst_dsp_n          ``rst_dsp_n`` release the gates are open up to R+10 and
+                                                      close after it
+gate_compare   one workload sequence three times:     Every completed access, every output cycle and every macro
+               GATE_OFF at 0, at 1 from reset, and    write equal the first sequence's; the comparison is shown
+               written in mid-transform and mid-step  finding one flipped read and one flipped output cycle
+gate_resets    ``rst_dsp_n`` alone and ``presetn``    GATE_OFF cleared by the first and kept by the second, and
+               alone with GATE_OFF set in traffic     an access in the first pclk cycle after each reset
+============== ====================================== =========================================================
+
+In every run the probes hold each gated clock edge against the accesses of
+its unit: with GATE_OFF clear and clk_est out of reset, a gate may pass no
+edge more than 2 clk_est edges before a unit's first macro access or 12 after
+its last, and the two working store macros are never written on one edge.
+
+Two assertions in the patched RTL serve the twelve runs as well, at a release
+too: each unit clock has an edge only with its enable (``feq.sv``), and the
+working store is written only while enabled (``feq_fft_ram.sv``). A copy of
+the patched RTL with the FFT gate's enable held at 1 (survivor 20 of release
+2.0) fails the first in the workload run, and a copy with ``we`` of
+``u_fft_ram0`` held at 1 (survivor 21) fails the second, while the twelve
+runs pass on the patched RTL. The gate bench's probes fail both copies as
+well. Survivors 25, 91, 98 and 103 keep the arguments above: the patch does
+not touch their logic.
+
+Before the patch was written, every run of the 2.0 bench ran on copies of the
+2.0 RTL with each gate's enable held at 1 (``make forced-open``, run
+forced-01). Every access, output cycle and loop result was identical to the
+unchanged RTL, so GATE_OFF covers both gates.
+
 What is not verified
 --------------------
 
