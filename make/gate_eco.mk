@@ -141,3 +141,9 @@ gate-signoff: $(GATE_ROUTED)/6_final.gds $(GATE_SYNTH)/feq.v
 	  exit $$status
 
 SIGNOFF_CHECKS += gate-signoff
+
+# Power of the workload with GATE_OFF held at 1, an estimate beside sign-off's figure with GATE_OFF at 0
+.PHONY: gate-power-open
+gate-power-open: $(GATE_ROUTED)/6_final.gds $(GATE)/design.json
+	@printf 'include = ["signoff/feq_gate.toml"]\n\n[power]\nworkload = "test=workload +gate_off"\n' > $(GATE)/feq_gate_open.toml
+	signoff run $(GATE)/feq_gate_open.toml --only power -D build=$(BUILD) --out $(GATE)/signoff-power-open -j $(THREADS)
