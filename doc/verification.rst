@@ -459,15 +459,31 @@ its unit: with GATE_OFF clear and clk_est out of reset, a gate may pass no
 edge more than 2 clk_est edges before a unit's first macro access or 12 after
 its last, and the two working store macros are never written on one edge.
 
-Two assertions in the patched RTL serve the twelve runs as well, at a release
-too: each unit clock has an edge only with its enable (``feq.sv``), and the
-working store is written only while enabled (``feq_fft_ram.sv``). A copy of
-the patched RTL with the FFT gate's enable held at 1 (survivor 20 of release
-2.0) fails the first in the workload run, and a copy with ``we`` of
-``u_fft_ram0`` held at 1 (survivor 21) fails the second, while the twelve
-runs pass on the patched RTL. The gate bench's probes fail both copies as
-well. Survivors 25, 91, 98 and 103 keep the arguments above: the patch does
-not touch their logic.
+Two assertions in the patched RTL serve the twelve runs as well: each unit
+clock has an edge only with its enable (``feq.sv``), and the working store is
+written only while enabled (``feq_fft_ram.sv``). In the four-state
+simulator a copy of the patched RTL with the FFT gate's enable held at 1
+(survivor 20 of release 2.0) fails the first in the workload run, a copy
+with ``we`` of ``u_fft_ram0`` held at 1 (survivor 21) fails the second, and
+the twelve runs pass on the patched RTL. Sign-off's mutants are simulated on
+a flattened netlist of the RTL, which keeps no assertion, so there the two
+are caught by the gate bench: 20 by ``gate_edges`` and 21 by
+``gate_registers`` (``make gate-function`` with coverage and mutants in the
+work tree, on the patch of commit 8e10e09).
+
+======================================= ======================= =====================
+Figure                                  With the gate bench     Bench of design.json
+                                                                alone (signoff-14)
+======================================= ======================= =====================
+Coverage, lines and branches            100%, 100%              100%, 100%
+Mutants caught, all                     29 of 30 (96.7%)        90.0%
+Mutants caught, control                 18 of 20 (90%)          90.0%
+======================================= ======================= =====================
+
+The command proved 12, 90 and 91 equivalent in that run. Survivors 25, 98
+and 103 keep the arguments above, since the patch does not touch their
+logic, and at a release 20 and 21 survive again with the arguments above,
+because the gate bench is left out there.
 
 Before the patch was written, every run of the 2.0 bench ran on copies of the
 2.0 RTL with each gate's enable held at 1 (``make forced-open``, run
