@@ -101,7 +101,8 @@ gate-abstract-bad: $(GATE_HANDOFF)/feq.lef $(HANDOFF)/feq.lef
 	@mkdir -p $(GATE)/bad
 	@awk '/^  PIN / { pin++ } pin == 1 && /RECT/ && !moved { $$2 = sprintf("%.3f", $$2 + 0.048); \
 	  $$4 = sprintf("%.3f", $$4 + 0.048); moved = 1 } { print }' $(GATE_HANDOFF)/feq.lef > $(GATE)/bad/feq.lef
-	@sed -E '0,/\+ PLACED \( ([0-9]+) /s//+ PLACED ( \1 1 /' $(GATE_ROUTED)/6_final.def > $(GATE)/bad/6_final.def
+	@awk '/^PINS / { pins = 1 } pins && /\+ PLACED \(/ && !moved { sub(/\+ PLACED \( [0-9]+/, "&1"); moved = 1 } \
+	  { print }' $(GATE_ROUTED)/6_final.def > $(GATE)/bad/6_final.def
 	@if $(COMPARE_ABSTRACT) --lef $(GATE)/bad/feq.lef --def $(GATE)/bad/6_final.def > $(GATE)/bad/abstract.log 2>&1; then \
 	  cat $(GATE)/bad/abstract.log; echo "the abstract comparison passed a moved pin"; exit 1; fi
 	@grep "^FAIL abstract" $(GATE)/bad/abstract.log && grep "^FAIL pins" $(GATE)/bad/abstract.log
