@@ -21,7 +21,7 @@ signoff-06,2026-12-22,63a6002,sign-off,101.0,0,,,,,,,8.1,0,0,6784.3,44871,SIGNOF
 signoff-07,2026-12-22,ad93858,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,release 1.0: make signoff from a clean checkout at the release bars: SIGNOFF PASS; every own check and hand-off check passed; IR 2.66% fed at 310 points a net; same DEF as the work tree and a second clean build
 signoff-08,2026-12-22,9dad134,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,release 1.0 rebuilt by make signoff in the work tree before the clip ECO: SIGNOFF PASS (29 checks); every own check passed
 eco-02,2026-12-22,590cf2e,ECO,11.0,0,,,,,,,2.8,0,0,6863.5,45523,release 1.1 clip counters on the 1.0 database: 75 registers and 506 gates from the patch's cones and 69 gates at the answer registers; repair with new cells only (2 slew buffers and 42 sizes of new gates); flow figures from the merged session; ripple counter missed by 585 ps before the prefix adder
-signoff-09,2026-12-22,91e8fb6,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,release 1.1 with the RTL patch alone: SIGNOFF FAIL on bench (the 1.0 bench refuses 0x024) and its runs in coverage, mutants and gatesim, and record; frozen, equiv, rtl, slack, clocks, drc, lvs, ir and goals passed
+signoff-09,2026-12-22,91e8fb6,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,"release 1.1 with the RTL patch alone: SIGNOFF FAIL on bench (the 1.0 bench refuses 0x024) and its runs in coverage, mutants and gatesim, and record; frozen, equiv, rtl, slack, clocks, drc, lvs, ir and goals passed"
 signoff-10,2026-12-23,d6a8c23,sign-off,22.8,0,,,,,,,2.7,0,0,6863.5,45523,releases 1.0 and 1.1 by make signoff from a clean checkout: SIGNOFF PASS for feq (29) and feq_clip (30); check-handoff-sdc failed its layout item on the 1.1 database (two inputs named 6_final.def) and passed at 4c64064 in the same clone
 spare-01,2026-12-23,14d6e8e,ECO,75.9,0,136.9,0,4201.3,0,4550.3,0,-1.8,0,0,,45631,release 2.0 RTL with 37 spare groups (481 cells and 65.3 um2 apart from the figures); flow's routed timing on 4 layout threads; hold missed in shift at FF on 14 APB input paths that the flow's constraints time against pclk alone
 spare-02,2026-12-23,21cc5d4,ECO,46.0,0,101.2,0,4144.4,0,4549.9,0,7.9,0,0,6902.2,45637,APB inputs also timed against scan_clk in the flow; sign-off timing layout decks and logic groups all passed (setup +41.6 ps and hold +7.2 ps FF in sign-off); spare cells apart from the area and cell count
@@ -32,3 +32,7 @@ output-04,2026-12-23,5080834,sign-off,79.8,0,,,,,,,8.6,0,0,6938.1,46198,signoff 
 signoff-11,2026-12-23,ecc7834,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.0 integrated in the work tree: output stage and spare cells joined; signoff --record PASS (27; lock and record not applicable there); every own check passed but the two scan description bad cases that stopped at a clock inverter on the scan enable tree; fixed in ecc7834; sign-off's area and cell count include the 481 spare cells
 signoff-12,2026-12-23,42cc996,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.0 by make signoff from a clean checkout: SIGNOFF PASS (29); every own check and hand-off view passed; DEF identical to signoff-11; sign-off's area and cell count include the 481 spare cells
 signoff-13,2026-12-23,ad93858,sign-off,101.0,0,,,,,,,8.1,0,0,6784.4,44871,release 1.0 rebuilt from its commit by make signoff on a clean clone: SIGNOFF PASS (29) with the figures of signoff-07; every own check and hand-off view passed
+forced-01,2026-12-23,dba3d17,simulation,,,,,,,,,,,,,,the 2.0 bench on copies of the 2.0 RTL with the FFT gate enable and then the adaptation gate enable held at 1: every access; output cycle and loop result identical to the unchanged RTL in all 12 runs of each; GATE_OFF covers both gates
+gate-01,2026-12-23,792daa2,ECO,61.2,0,,,,,,,9.3,,0,6982.6,46295,release 2.1 edit on the routed 2.0 database: 1 flop and 11 gates of the spare cells; 32 nets rerouted; 0 router violations; flow routed timing equal to 2.0 at every mode and corner (0.1 ps); first edit with every changed net routed anew moved setup 0.55 ps and the M7 obstructions and was replaced; new paths setup +265.7 SS; hold +18.4 FF
+signoff-14,2026-12-23,53789ca,sign-off,65.9,0,,,,,,,8.8,0,0,6982.6,46295,release 2.1 first edit in the work tree: signoff --record PASS (29) for feq_gate; 0 cells added/removed/resized/moved; 32 nets rerouted; wrote the feq_gate rows of signoff.csv; its abstract check failed on the changed M7 obstructions (fixed by the release edit)
+signoff-15,2026-12-23,7cb401e,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.1 candidate by make signoff from a clean checkout: SIGNOFF PASS feq (29) and feq_gate (30); every own check passed but the DEF half of gate-abstract-bad (bad input moved a component; fixed in e24e145); the patch changed after this commit
