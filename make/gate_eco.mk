@@ -118,14 +118,15 @@ gate-spares-bad: $(GATE_HANDOFF)/feq_spares.txt
 	@grep -E "^FAIL (inputs tied|outputs open) " $(GATE)/bad/spares.log | head -2 && grep -E "^FAIL left " $(GATE)/bad/spares.log
 	@echo "check_spares failed the unlisted used cell and the changed count, as it must"
 
-# The project's checks and the hand-off views on the 2.1 database, each even when another fails
+# The project's checks and the hand-off views on the 2.1 database, and the power estimate with GATE_OFF at 1, each
+# even when another fails
 GATE_CHECKS := handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad \
   check-spares-bad scan-shift-final checks checks-bad report-outputs report-outputs-bad
 
 gate-checks: $(GATE_ROUTED)/6_final.gds
 	@status=0; for check in $(GATE_CHECKS); do $(GATE_MAKE) $$check || status=1; done; \
 	  for check in gate-function gate-abstract gate-abstract-bad gate-spares-bad gate-new-paths gate-picture gate-edit gate-edit-bad \
-	      forced-open forced-open-bad; do \
+	      forced-open forced-open-bad gate-power-open; do \
 	    $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || status=1; done; \
 	  $(GATE_SOURCE)/tools/run_xcheck.sh || status=1; \
 	  exit $$status

@@ -19,7 +19,8 @@ keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "release 2.1 is a metal-only change on the spare cells of release 2.0: only connections, wires and vias change, so every cell (fill included), the clock tree, the ports, the pins and their order and the outline stay as signed off"
 
 # Size of the edit: no cell added, removed, resized or moved
-# The ceiling on rerouted nets is a first bound, to be taken from the ECO's change list.
+# The ceiling on rerouted nets is the count of the ECO's change list: 12 new nets, 15 nets of release 2.0 that gain
+# or lose a pin and the tie nets of the 5 spare groups used (build/feq/gate/eco/changed_nets.txt, 32 lines).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -38,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 32
 
 # The release 2.1 runs with probes at the pins of the clock gate cells and the working store macros
 # The bench of design.json keeps its twelve runs, so these run as a second bench of the same top. Sign-off counts
