@@ -424,6 +424,12 @@ reads 0x21 (``doc/interface.rst``). Software that must run on releases before
 2.1 reads REVISION first: it is 0 in releases 1.0, 1.1 and 2.0, where
 bit 19 of CTRL ignores writes.
 
+Power. On the workload run the block takes 66.31 mW at TT with GATE_OFF at 0,
+as in release 2.0 (signoff-17). With GATE_OFF held at 1 the same workload
+takes 73.86 mW, an estimate from ``make gate-power-open`` (signoff-16): the
+FFT, the adaptation engine and the macros on their clocks then see every
+clk_est edge. A top that sets GATE_OFF budgets the larger figure.
+
 In the spare cell list of release 2.1 a line ``used NAME NET`` marks each
 of the twelve cells that release 2.1 wired, with the net that its output
 drives. Lines ``left MASTER N`` and ``left GROUP N`` count the free cells

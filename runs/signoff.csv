@@ -24,8 +24,8 @@ feq_gate,exceptions,13
 feq_gate,hold_slack_ns,0.008795
 feq_gate,max_delays_ns,12.667
 feq_gate,period_ns,0.889
-feq_gate,power_mw,66.3105
-feq_gate,setup_slack_ns,0.065919
+feq_gate,power_mw,66.3098
+feq_gate,setup_slack_ns,0.065403
 feq_gate,synth_cells,41698
 feq_gate,timed_endpoints,34507
-feq_gate,wire_length_um,252295
+feq_gate,wire_length_um,252337
