@@ -37,3 +37,4 @@ gate-01,2026-12-23,792daa2,ECO,61.2,0,,,,,,,9.3,,0,6982.6,46295,release 2.1 edit
 signoff-14,2026-12-23,53789ca,sign-off,65.9,0,,,,,,,8.8,0,0,6982.6,46295,release 2.1 first edit in the work tree: signoff --record PASS (29) for feq_gate; 0 cells added/removed/resized/moved; 32 nets rerouted; wrote the feq_gate rows of signoff.csv; its abstract check failed on the changed M7 obstructions (fixed by the release edit)
 signoff-15,2026-12-23,7cb401e,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.1 candidate by make signoff from a clean checkout: SIGNOFF PASS feq (29) and feq_gate (30); every own check passed but the DEF half of gate-abstract-bad (bad input moved a component; fixed in e24e145); the patch changed after this commit
 signoff-16,2026-12-23,e24e145,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,"release 2.1 candidate by make signoff from a clean checkout: SIGNOFF PASS feq (29) and feq_gate (30); every own check and bad input as it must; power with GATE_OFF at 1 73.859 mW (make gate-power-open); not the release: the goal on rerouted nets stood at 40 and not at the change list's 32, and the estimate was not part of make signoff (both fixed in 908876c)"
+signoff-17,2026-12-23,908876c,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,"release 2.1 by make signoff from a clean checkout: SIGNOFF PASS feq (29) and feq_gate (30); 0 cells added/removed/resized/moved; 32 nets rerouted (goal at most 32); every own check, hand-off view and bad input as it must on the 2.1 database; power 66.310 mW and 73.859 mW with GATE_OFF at 1 (estimate); DEFs identical to signoff-16; sign-off's area and cell count include the 481 spare cells"
