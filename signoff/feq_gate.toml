@@ -43,7 +43,7 @@ max = 32
 
 # The release 2.1 runs with probes at the pins of the clock gate cells and the working store macros
 # The bench of design.json keeps its twelve runs, so these run as a second bench of the same top. Sign-off counts
-# them outside a release; make gate-signoff runs them before the release checks.
+# them outside a release; make gate-signoff runs them after the release sign-off, in make gate-checks (gate-function).
 [[extra_bench]]
 top = "feq_gate_tb"
 files = ["$build/gate/source/tb/feq_tb.sv", "$build/gate/source/tb/feq_gate_tb.sv"]
