@@ -24,7 +24,6 @@ all: place
 include make/scan.mk
 include make/function.mk
 include make/checks.mk
-include make/forced.mk
 
 # Record the content of each stage's inputs
 # A stamp is rewritten only when the content changes, so a stage reruns on new content and never on a new date.
@@ -149,5 +148,3 @@ FORCE:
 
 include make/layout.mk
 include make/handoff.mk
-include make/gate.mk
-include make/gate_eco.mk
