@@ -43,7 +43,3 @@ EQUIVALENCE_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/l
 
 # Lines where synthesis or the router found nothing that a constraint names
 unmatched_constraints = grep -hE "SDC-002|STA-036[3-7]|STA-0138" $(1)
-
-# Synthesis of the copy in folder $(2) into folder $(1), from the copy's own design.json and constraints
-synthesize_copy = cd $(2) && PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) --run-record $(abspath $(1))/run.json \
-  $(CURDIR)/tools/synth.tcl $(abspath $(1)) $(LAYOUT_THREADS) $(TAPS) > $(abspath $(1))/synth.log 2>&1
