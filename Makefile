@@ -11,6 +11,10 @@ EARLY := $(BUILD)/signoff-early
 
 include tools/flow.mk
 
+# Speed grade: the clk_dsp period in ps that every constraint file reads
+DSP_PERIOD_PS ?= 889
+export FEQ_DSP_PERIOD_PS := $(DSP_PERIOD_PS)
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/feq_func.sdc constraints/feq_shift.sdc constraints/feq_flow.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/output_stage.tcl flow/taps.tcl flow/grid.tcl \
@@ -29,7 +33,7 @@ include make/checks.mk
 # A stamp is rewritten only when the content changes, so a stage reruns on new content and never on a new date.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo "TAPS=$(TAPS)"; echo "$(TOOL_VERSIONS)"; } > $@.new
+	@{ sha256sum $(1); echo "TAPS=$(TAPS)"; echo "DSP_PERIOD_PS=$(DSP_PERIOD_PS)"; echo "$(TOOL_VERSIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs changed: $@"; fi
 endef
 

@@ -1,6 +1,15 @@
 # Quanzhou-FEQ functional mode
 
+# Speed grade
+# The clk_dsp period in ps is a setting of the build (FEQ_DSP_PERIOD_PS), 889 for the 1.125 GHz grade,
+# and clk_est follows it as the divide-by-2 clock. Port budgets, uncertainties and derates are in absolute time.
 set dsp_period 889
+if {[info exists ::env(FEQ_DSP_PERIOD_PS)] && $::env(FEQ_DSP_PERIOD_PS) ne ""} {
+  set dsp_period $::env(FEQ_DSP_PERIOD_PS)
+}
+if {![string is double -strict $dsp_period] || $dsp_period < 500 || $dsp_period > 2000} {
+  error "FEQ_DSP_PERIOD_PS is '$dsp_period', not a clk_dsp period in ps"
+}
 set est_period [expr {2 * $dsp_period}]
 set apb_period 10000
 

@@ -84,9 +84,12 @@ $(HANDOFF)/feq_%.spef: $(HANDOFF_WORK)/feq_final.def flow/write_parasitics.tcl
 	  FEQ_SPEF=$@ openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/write_parasitics.tcl \
 	  > $(HANDOFF_WORK)/parasitics_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/parasitics_$*.log; exit 1; }
 
+# The clk_dsp period of the build, so that a new speed grade writes the constraints and views again
+$(STAMPS)/handoff-grade: FORCE
+	$(call stamp,constraints/feq_func.sdc constraints/feq_shift.sdc)
+
 # Sign-off constraints of one mode resolved at one corner, in a session of its own as sign-off reads them
-$(HANDOFF_WORK)/feq_%.sdc: $(FINAL_ODB) $(HANDOFF_SPEF) constraints/feq_func.sdc constraints/feq_shift.sdc \
-  flow/write_handoff_sdc.tcl
+$(HANDOFF_WORK)/feq_%.sdc: $(FINAL_ODB) $(HANDOFF_SPEF) $(STAMPS)/handoff-grade flow/write_handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "Constraints of $(call stem_mode,$*) resolved at the $(call stem_corner,$*) corner"
 	@FEQ_ODB=$(FINAL_ODB) FEQ_THREADS=$(LAYOUT_THREADS) FEQ_MODE=$(call stem_mode,$*) \
