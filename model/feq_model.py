@@ -33,6 +33,9 @@ FRAME_CYCLES = 128
 SNAPSHOT_START = 480
 VALID_TAPS = (5, 7, 9, 11)
 CLIP_COUNT_MAX = 0xFFFF
+GATE_OFF_BIT = 19
+REVISION = 0x30
+REVISION_SHIFT = 24
 
 
 def saturate(value, bits):
@@ -367,10 +370,17 @@ class Settings:
         self.avg_shift = avg_shift
         self.spectra = spectra
 
-    def ctrl_word(self, adapt_a=True, adapt_b=True, bypass_a=False, bypass_b=False):
+    def ctrl_word(self, adapt_a=True, adapt_b=True, bypass_a=False, bypass_b=False, gate_off=False):
         return (int(adapt_a) | (int(adapt_b) << 1) | (int(bypass_a) << 2)
                 | (int(bypass_b) << 3) | (self.avg_shift << 4)
-                | (self.spectra << 8) | (self.deadband << 16))
+                | (self.spectra << 8) | (self.deadband << 16)
+                | (int(gate_off) << GATE_OFF_BIT))
+
+
+def status_word(clearing=False, swap_pending_a=False, swap_pending_b=False, fft_busy=False,
+                adapt_busy=False):
+    return (int(clearing) | (int(swap_pending_a) << 1) | (int(swap_pending_b) << 2)
+            | (int(fft_busy) << 3) | (int(adapt_busy) << 4) | (REVISION << REVISION_SHIFT))
 
 
 def band_powers(averages):

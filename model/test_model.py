@@ -367,6 +367,22 @@ def test_loop_moves_toward_target():
     assert spread[4] < spread[0], spread
 
 
+# Register words
+
+def test_register_words():
+    # Check the CTRL and STATUS words of release 2.1
+    settings = model.Settings()
+    reset = settings.ctrl_word(adapt_a=False, adapt_b=False)
+    gated = settings.ctrl_word(adapt_a=False, adapt_b=False, gate_off=True)
+    assert reset == 0x00030420, "CTRL reset 0x%08X" % reset
+    assert gated == 0x000B0420, "CTRL with GATE_OFF 0x%08X" % gated
+    assert settings.ctrl_word(gate_off=True) & 0x0007FFFF == settings.ctrl_word()
+    status = model.status_word(clearing=True)
+    assert status == 0x30000001, "STATUS after reset 0x%08X" % status
+    status = model.status_word(fft_busy=True, adapt_busy=True)
+    assert status == 0x30000018, "STATUS with both units busy 0x%08X" % status
+
+
 # Committed cases
 
 def test_cases_current():
@@ -414,6 +430,10 @@ def mutate(name):
             value = model.fir_unsaturated(history, coeffs)
             return value >= 2047 or value <= -2048
         model.fir_clipped = fir_clipped
+    elif name == "revision":
+        model.REVISION = 0x20
+    elif name == "gate-off-bit":
+        model.GATE_OFF_BIT = 20
     elif name == "clip-order":
         def clip_count_update(count, clipped, subtract=0):
             return min(max(count - subtract, 0) + int(clipped), model.CLIP_COUNT_MAX)
@@ -425,7 +445,8 @@ def mutate(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mutate", help="break the model on purpose: fir-rounding, "
-                        "twiddle-sign, snapshot-start, booth-neg, clip-limit or clip-order")
+                        "twiddle-sign, snapshot-start, booth-neg, clip-limit, clip-order, "
+                        "revision or gate-off-bit")
     args = parser.parse_args()
     if args.mutate:
         mutate(args.mutate)

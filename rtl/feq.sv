@@ -73,6 +73,15 @@ module feq #(
     .gated_clk   (clk_adapt)
   );
 
+  // Check that each unit clock has an edge only with its enable
+  // Sampled before the edge, the enable is the value that the gate latched. Scan shift opens both gates through
+  // their test enable, so the check is off then.
+  fft_clock_enabled : assert property (@(posedge clk_fft) disable iff (est_rst !== 1'b0 || scan_en !== 1'b0)
+    fft_clock_enable);
+
+  adapt_clock_enabled : assert property (@(posedge clk_adapt) disable iff (est_rst !== 1'b0 || scan_en !== 1'b0)
+    adapt_clock_enable);
+
   // Register write data, which the clip counters also read
   logic [31:0] reg_wdata;
 

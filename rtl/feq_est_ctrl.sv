@@ -62,6 +62,7 @@ module feq_est_ctrl #(
 
   localparam int HALF = (TAPS + 1) / 2;
   localparam logic [31:0] IDENTIFIER = 32'h4645_5131;
+  localparam logic [7:0]  REVISION = 8'h30;
 
   typedef enum logic [2:0] {
     LOOP_IDLE,
@@ -93,6 +94,7 @@ module feq_est_ctrl #(
   logic [1:0]  adapt_enable;
   logic [1:0]  bypass;
   logic [7:0]  spectra;
+  logic        gate_off;
   logic        clearing;
   logic [15:0] spectra_total [2];
   logic [15:0] swap_total [2];
@@ -185,11 +187,11 @@ module feq_est_ctrl #(
           mapped = 1'b1;
           writable = 1'b1;
           select_control = 1'b1;
-          read_value = {13'd0, deadband_shift, spectra, 1'b0, avg_shift, bypass, adapt_enable};
+          read_value = {12'd0, gate_off, deadband_shift, spectra, 1'b0, avg_shift, bypass, adapt_enable};
         end
         4'd2: begin
           mapped = 1'b1;
-          read_value = {27'd0, adapt_active, fft_active, swap_pending | swap_request, clearing};
+          read_value = {REVISION, 19'd0, adapt_active, fft_active, swap_pending | swap_request, clearing};
         end
         4'd3: begin
           mapped = 1'b1;
@@ -289,6 +291,7 @@ module feq_est_ctrl #(
       avg_shift <= 3'd2;
       spectra <= 8'd4;
       deadband_shift <= 3'd3;
+      gate_off <= 1'b0;
       target_power <= 32'h0001_0000;
       band_mask <= 16'hFFFF;
     end else if (commit) begin
@@ -298,6 +301,7 @@ module feq_est_ctrl #(
         avg_shift <= reg_wdata[6:4];
         spectra <= reg_wdata[15:8];
         deadband_shift <= reg_wdata[18:16];
+        gate_off <= reg_wdata[19];
       end
       if (select_target) begin
         target_power <= reg_wdata;
@@ -489,7 +493,7 @@ module feq_est_ctrl #(
   end
 
   // Open the FFT clock from the start until the cycle after busy falls
-  assign fft_clock_enable = fft_active | rst;
+  assign fft_clock_enable = fft_active | rst | gate_off;
 
   // Start the engine for one input at a time
   assign adapt_finished = adapt_active & ~adapt_start & ~adapt_busy;
@@ -512,7 +516,7 @@ module feq_est_ctrl #(
     end
   end
 
-  assign adapt_clock_enable = adapt_active | rst;
+  assign adapt_clock_enable = adapt_active | rst | gate_off;
 
   // Count spectra and swaps
   always_ff @(posedge clk) begin

@@ -18,4 +18,7 @@ module feq_fft_ram (
     .rd_out  (rdata)
   );
 
+  // Check that the macro is written only while enabled
+  write_enabled : assert property (@(posedge clk) we |-> ce);
+
 endmodule
