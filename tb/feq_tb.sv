@@ -39,7 +39,7 @@ module feq_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4645_5131;
   localparam logic [31:0] CTRL_RESET = 32'h0003_0420;
-  localparam logic [31:0] CTRL_FIELDS = 32'h0007_FF7F;
+  localparam logic [31:0] CTRL_FIELDS = 32'h000F_FF7F;
   localparam logic [31:0] TARGET_RESET = 32'h0001_0000;
   localparam logic [31:0] BAND_MASK_RESET = 32'h0000_FFFF;
   localparam logic [31:0] CLEARED_GAINS = 32'h4000_4000;
@@ -48,10 +48,12 @@ module feq_tb;
   localparam logic [31:0] STATUS_SWAP_B = 32'h4;
   localparam logic [31:0] STATUS_FFT = 32'h8;
   localparam logic [31:0] STATUS_ADAPT = 32'h10;
+  localparam logic [31:0] STATUS_REVISION = 32'h3000_0000;
   localparam logic [31:0] CTRL_ADAPT_A = 32'h1;
   localparam logic [31:0] CTRL_ADAPT_B = 32'h2;
   localparam logic [31:0] CTRL_BYPASS_A = 32'h4;
   localparam logic [31:0] CTRL_BYPASS_B = 32'h8;
+  localparam logic [31:0] CTRL_GATE_OFF = 32'h0008_0000;
 
   // Ports
   logic        clk_dsp = 1'b0;
@@ -346,6 +348,7 @@ module feq_tb;
 
   `include "feq_tb_control.svh"
   `include "feq_tb_runs.svh"
+  `include "feq_tb_gate.svh"
 
   // Start
   initial begin
@@ -382,6 +385,10 @@ module feq_tb;
       "averaging":    run_averaging();
       "saturation":   run_saturation();
       "aimed_bypass": run_aimed_bypass();
+      "gate_registers": run_gate_registers();
+      "gate_edges":     run_gate_edges();
+      "gate_compare":   run_gate_compare();
+      "gate_resets":    run_gate_resets();
       default: begin
         fail({"unknown run ", run_name});
       end

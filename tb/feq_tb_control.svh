@@ -264,7 +264,7 @@
   endtask
 
   // Exact check of a held loop: taps, gains, averages and counters
-  task automatic check_held_loops(input int spectra_setting, input string when);
+  task automatic check_held_loops(input int spectra_setting, input string when, input int stride = 1);
     logic [31:0] spectra;
     logic [31:0] clips;
     int          count;
@@ -275,7 +275,7 @@
     for (int x = 0; x < 2; x++) begin
       check_taps(x, expected_bank(x, loop_step[x]), $sformatf("%s, step %0d", when, loop_step[x]));
     end
-    check_gain_bins(loop_step[0], loop_step[1], 0, 1, when);
+    check_gain_bins(loop_step[0], loop_step[1], 0, stride, when);
     for (int x = 0; x < 2; x++) begin
       count = int'(x ? spectra[31:16] : spectra[15:0]);
       since_swap = count - spectra_offset[x] - loop_step[x] * spectra_setting;
@@ -283,7 +283,7 @@
         fail($sformatf("SPECTRA_CNT of %s %s: %0d spectra for %0d steps of %0d, %0d discarded by a hold",
                        input_name(x), when, count, loop_step[x], spectra_setting, spectra_offset[x]));
       end else begin
-        check_average_bins(x, loop_step[x], since_swap == 0, 0, 1, when);
+        check_average_bins(x, loop_step[x], since_swap == 0, x % stride, stride, when);
       end
     end
   endtask
@@ -294,8 +294,8 @@
     expect_read(ADDR_ID, ID_VALUE, {"ID ", when});
     expect_read(ADDR_CTRL, CTRL_RESET, {"CTRL ", when});
     read_served(ADDR_STATUS, status, "STATUS");
-    if ((status & ~STATUS_CLEARING) !== 32'h0) begin
-      fail($sformatf("STATUS %s: expected 0x00000001 or 0, read 0x%08h", when, status));
+    if ((status & ~STATUS_CLEARING) !== STATUS_REVISION) begin
+      fail($sformatf("STATUS %s: expected 0x30000001 or 0x30000000, read 0x%08h", when, status));
     end
     expect_read(ADDR_TARGET, TARGET_RESET, {"TARGET ", when});
     expect_read(ADDR_BAND_MASK, BAND_MASK_RESET, {"BAND_MASK ", when});

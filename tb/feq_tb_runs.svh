@@ -19,6 +19,12 @@
         stim_mode = STIM_RANDOM;
         watchdog_ns = 100000.0;
       end
+      "gate_compare": begin
+        case_name = "workload";
+        load_case(case_name, 7);
+        stim_mode = STIM_PERIODIC;
+        watchdog_ns = 1000000.0;
+      end
       default: begin
         case_name = "workload";
         load_case(case_name, 7);
@@ -93,13 +99,17 @@
   // 1. Both loops on the periodic workload
   task automatic run_workload();
     logic [31:0] interval;
+    logic [31:0] ctrl_fields;
     int          spectra;
     note("reset values");
     check_reset_values("after reset");
     write_case_settings();
     spectra = int'(case_data[3][15:8]) == 0 ? 1 : int'(case_data[3][15:8]);
+
+    // Hold the unit clocks open with GATE_OFF when asked, for the power of that setting
+    ctrl_fields = $test$plusargs("gate_off") ? case_data[3] | CTRL_GATE_OFF : case_data[3];
     note("both loops adapting");
-    start_loops(2'b11, case_data[3]);
+    start_loops(2'b11, ctrl_fields);
     follow_loops(4, 4, 37);
     read_served(ADDR_INTERVAL, interval, "INTERVAL");
     if (interval[15:0] == 16'h0 || interval[31:16] != 16'h0) begin
