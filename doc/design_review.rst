@@ -70,6 +70,9 @@ The plan of the clip counters, made as a functional ECO on the routed 1.0
 database, was reviewed in one pass from the requirements, the plan and the 1.0
 interface, specification and RTL, by reading alone.
 
+The sign-off configuration named in this table is that of commit d6a8c23,
+from which release 1.1 is rebuilt.
+
 ====== ========================================= ======== ============================================== ==========================================
 ID     Failing case                              Severity Fix                                            Covered by
 ====== ========================================= ======== ============================================== ==========================================
@@ -125,6 +128,10 @@ Release 2.1
 The plan of release 2.1, a metal-only change that adds GATE_OFF and REVISION
 on the spare cells of release 2.0, was reviewed in one pass from the
 requirements and the whole plan, by reading alone.
+
+The make targets and configurations named in this table are those of commit
+908876c, from which release 2.1 is rebuilt. The main line holds the same
+function in its own sources, with no patch or ECO stage.
 
 ====== ========================================= ======== ============================================== ==========================================
 ID     Failing case                              Severity Fix                                            Covered by

@@ -2,7 +2,11 @@ Integration notes
 =================
 
 These notes are for the owner of the chip's top level. They cover what the
-block expects of its neighbours and what the top must leave to it.
+block expects of its neighbours and what the top must leave to it. They
+describe the main line, whose sources are those of release 3.0 at the
+1.125 GHz grade, and what differs in the signed-off releases. Every figure
+names the run that made it. No run of the main line is recorded yet, so the
+figures are those of the released views.
 
 Channelizer timing
 ------------------
@@ -256,7 +260,11 @@ Constraints and timing views
 ----------------------------
 
 The block is timed in two modes. Each has one constraints file for every
-corner and one timing view per corner.
+corner and one timing view per corner. The functional constraints and views
+are written at the clk_dsp period of the build (``DSP_PERIOD_PS``, 889 ps by
+default, ``doc/specification.rst``), with clk_est at twice that period.
+Check the ``create_clock`` period of clk_dsp in ``feq_func.sdc`` against the
+grade that you integrate.
 
 =========== ============= ============= ============ ================= ==========================
 Mode        ``scan_mode`` ``scan_en``   Clocks       Constraints       Timing views
@@ -395,14 +403,44 @@ element             position, kind (flop or lockup), instance name as in the
 
 Scan capture is not simulated, and no test pattern set exists.
 
+Main line and releases
+----------------------
+
+The main line is not a release. It holds the sources of release 3.0 at the
+1.125 GHz grade, with the function of release 2.1 in its own RTL. Its views
+come from its own build: ``make handoff`` writes them in
+``build/feq/handoff`` from the main line's routed database, at the grade
+that ``DSP_PERIOD_PS`` sets. The views of a release come from a build of the
+release's own commit, and a top that integrates a release takes those. No
+view of the main line is recorded in a run yet, and no make target of the
+main line compares its abstract or pins with those of a release.
+
+Software tells them apart by STATUS[31:24] REVISION, a constant that it
+reads without a write (``doc/interface.rst``):
+
+=============================== ======== ==================================
+Block                           REVISION CTRL[19]
+=============================== ======== ==================================
+Releases 1.0, 1.1 and 2.0       0x00     reads 0 and ignores writes
+Release 2.1                     0x21     GATE_OFF
+Main line (release 3.0 sources) 0x30     GATE_OFF
+=============================== ======== ==================================
+
+Software that must run on every release reads REVISION before it writes
+CTRL[19]. GATE_OFF behaves alike in release 2.1 and on the main line. The
+power with GATE_OFF held at 1 is recorded for release 2.1 alone (see
+`Release 2.1`_).
+
 Release 2.1
 -----------
 
-Release 2.1 is a metal-only change of release 2.0. Every cell, every pin and
-the abstract stay those of release 2.0: ``make gate-abstract`` compares the
-2.1 LEF with the 2.0 LEF pin by pin, obstructions included, and the PINS
-section of the two DEF files line by line, and both are equal (it fails on a
-pin moved by one track). The changed nets are routed below the top's
+Release 2.1 is a metal-only change of release 2.0, rebuilt from commit
+908876c. Its views are those of that commit's build
+(``build/feq/gate/handoff``). Every cell, every pin and the abstract stay
+those of release 2.0: ``make gate-abstract`` at 908876c compares the 2.1 LEF
+with the 2.0 LEF pin by pin, obstructions included, and the PINS section of
+the two DEF files line by line, and both are equal (it fails on a pin moved
+by one track). The changed nets are routed below the top's
 reserved M7 tracks and add no M7 wire, so the obstructions that the top
 routes around are unchanged. The top takes again only what the new wiring
 changes:
@@ -420,15 +458,14 @@ View                    Why it changes
 ======================= ===================================================
 
 The register map gains CTRL[19] GATE_OFF and STATUS[31:24] REVISION, which
-reads 0x21 (``doc/interface.rst``). Software that must run on releases before
-2.1 reads REVISION first: it is 0 in releases 1.0, 1.1 and 2.0, where
-bit 19 of CTRL ignores writes.
+reads 0x21 in release 2.1 (see `Main line and releases`_).
 
 Power. On the workload run the block takes 66.31 mW at TT with GATE_OFF at 0,
 as in release 2.0 (signoff-17). With GATE_OFF held at 1 the same workload
-takes 73.86 mW, an estimate from ``make gate-power-open`` (signoff-16): the
-FFT, the adaptation engine and the macros on their clocks then see every
-clk_est edge. A top that sets GATE_OFF budgets the larger figure.
+takes 73.86 mW, an estimate from ``make gate-power-open`` at 908876c
+(signoff-16): the FFT, the adaptation engine and the macros on their clocks
+then see every clk_est edge. A top that sets GATE_OFF budgets the larger
+figure.
 
 In the spare cell list of release 2.1 a line ``used NAME NET`` marks each
 of the twelve cells that release 2.1 wired, with the net that its output
@@ -444,5 +481,6 @@ channelizer outputs has moved (see `Pins that moved in release 2.0`_). Its
 register map equals that of release 1.1, including CLIP_CNT at 0x024.
 Software that reads CLIP_CNT writes back the value it read, so that no clip
 between the read and the write is lost, and reads again after a ``rst_dsp_n``
-reset or after reading 0xFFFF (``doc/interface.rst``). Releases 1.0 and 1.1
-are rebuilt from their own commits, as the README's release table gives.
+reset or after reading 0xFFFF (``doc/interface.rst``). Every release is
+rebuilt from its own commit (1.0 from ad93858, 1.1 from d6a8c23, 2.0 from
+42cc996 and 2.1 from 908876c), as the README's release table gives.

@@ -3,7 +3,9 @@ Quanzhou-FEQ interface
 
 This page gives what is seen at the ports and registers of ``feq``: enough to
 verify the block from its pins. The arithmetic behind the data is in
-``doc/specification.rst``.
+``doc/specification.rst``. It describes the main line, whose sources are
+those of release 3.0 at the 1.125 GHz grade. The register fields in which the signed-off releases
+read differently are listed under `Register map`_.
 
 Ports
 -----
@@ -86,10 +88,9 @@ Address Name         Type  Reset        Fields
 0x000   ID           R     0x46455131   block identifier
 0x004   CTRL         RW    0x00030420   [0] ADAPT_A, [1] ADAPT_B, [2] BYPASS_A, [3] BYPASS_B,
                                         [6:4] AVG_SHIFT, [15:8] SPECTRA, [18:16] DEADBAND,
-                                        [19] GATE_OFF (release 2.1)
-0x008   STATUS       R     0x00000001   [0] CLEARING, [1] SWAP_PENDING_A, [2] SWAP_PENDING_B,
-                                        [3] FFT_BUSY, [4] ADAPT_BUSY, [31:24] REVISION (release
-                                        2.1, which reads 0x21000001 after reset)
+                                        [19] GATE_OFF
+0x008   STATUS       R     0x30000001   [0] CLEARING, [1] SWAP_PENDING_A, [2] SWAP_PENDING_B,
+                                        [3] FFT_BUSY, [4] ADAPT_BUSY, [31:24] REVISION
 0x00C   TARGET       RW    0x00010000   target power per bin
 0x010   BAND_MASK    RW    0x0000FFFF   [15:0] one bit per band
 0x014   SWAP         W                  [0] swap A, [1] swap B
@@ -115,6 +116,44 @@ when a step starts. ADAPT takes effect before the next snapshot. BYPASS is
 sampled by the filter on the first clk_dsp edge after the clk_est edge that
 writes CTRL, and the marker of the change reaches the pins within ten clk_dsp
 cycles of that edge.
+
+GATE_OFF holds the clock gates of the FFT and of the adaptation engine open
+while it is 1, so that both units are clocked on every clk_est edge, idle or
+busy. You set it to run the loop with clock gating ruled out. Every result of
+the loop (spectra, averages, gains, taps, swaps, counts and STATUS) is the
+same with GATE_OFF at 0 or 1, and a change of GATE_OFF in the middle of a
+transform or a step has no effect on it, since each gate is open while its
+unit is busy whatever GATE_OFF holds.
+
+A CTRL write executes at clk_est edge E, as every register write, and
+GATE_OFF holds the written bit 19 from E. Each gate follows it from the next
+clk_est edge, E+1. After a write of 1, E+1 is the first edge that clocks an
+idle unit. After a write of 0, E+1 is the first edge that an idle unit no
+longer receives. A read of CTRL returns GATE_OFF in bit 19.
+
+``rst_dsp_n`` clears GATE_OFF with the rest of CTRL. While the clk_est domain
+is in reset both gates are open whatever GATE_OFF holds, and after the reset
+each gate opens only for its unit until GATE_OFF is written. A ``presetn``
+reset alone leaves GATE_OFF as it is. In scan shift both gates are open
+through their test enable.
+
+STATUS. REVISION is a constant, which no reset and no write changes. It reads
+0x30 on the main line, the value of release 3.0, which is a new base layer.
+Software tells the release from a read of STATUS alone, without a write. The
+releases read these fields as follows:
+
+=============================== ========= ====================== ==================
+Release                         REVISION  CTRL[19]               STATUS after reset
+=============================== ========= ====================== ==================
+1.0, 1.1, 2.0                   0x00      reads 0, ignores       0x00000001
+                                          writes
+2.1                             0x21      GATE_OFF               0x21000001
+Main line (release 3.0 sources) 0x30      GATE_OFF               0x30000001
+=============================== ========= ====================== ==================
+
+GATE_OFF of release 2.1 behaves exactly as on the main line. Apart from
+these fields, releases 1.1, 2.0 and 2.1 have the register map of the main
+line, and release 1.0 lacks CLIP_CNT as well.
 
 TAP registers. Reads return the shadow coefficient, sign-extended from 12 bits.
 Writes take bits 11:0. Addresses beyond HALF coefficients are not mapped. With
@@ -163,37 +202,8 @@ again:
 A read returns both halves from the same clk_dsp edge, the last one before the
 clk_est edge that answers the access. ``rst_dsp_n``
 clears both counts. A ``presetn`` reset alone leaves them as they are. Release
-1.0 has no register at 0x024 and refuses every access to it. Releases 1.1 and
-2.0 behave alike.
-
-GATE_OFF and REVISION (release 2.1)
------------------------------------
-
-Release 2.1 adds two fields. In releases 1.0, 1.1 and 2.0, CTRL bit 19
-ignores writes and reads 0, and STATUS bits 31:24 read 0.
-
-GATE_OFF (CTRL[19]) holds the clock gates of the FFT and of the adaptation
-engine open while it is 1, so that both units are clocked on every clk_est
-edge, idle or busy. You set it to run the loop with clock gating ruled out.
-Every result of the loop (spectra, averages, gains, taps, swaps, counts and
-STATUS) is the same with GATE_OFF at 0 or 1, and a change of GATE_OFF in the
-middle of a transform or a step has no effect on it, since each gate is open
-while its unit is busy whatever GATE_OFF is.
-
-A CTRL write executes at clk_est edge E, as every register write, and
-GATE_OFF holds the written bit 19 from E. Each gate follows it from the next
-clk_est edge, E+1. After a write of 1, E+1 is the first edge that clocks an
-idle unit. After a write of 0, E+1 is the first edge that an idle unit no
-longer receives. A read of CTRL returns GATE_OFF in bit 19.
-
-``rst_dsp_n`` clears GATE_OFF with the rest of CTRL. While the clk_est domain
-is in reset both gates are open, in every release, and after it each gate
-opens only for its unit until GATE_OFF is written. A ``presetn`` reset alone
-leaves GATE_OFF as it is. In scan shift both gates are open through their
-test enable whatever GATE_OFF holds.
-
-REVISION (STATUS[31:24]) reads 0x21 in release 2.1. It is a constant, which
-no reset changes, so software can tell the metal revision from a read alone.
+1.0 has no register at 0x024 and refuses every access to it. Releases 1.1,
+2.0 and 2.1 behave as the main line.
 
 Colliding requests
 ------------------
@@ -242,13 +252,12 @@ reset                                            a refused write subtracts nothi
 ``presetn`` alone while counts are held          The counts are kept, and a write that the
                                                  clk_est side had executed is subtracted once.
 GATE_OFF write while the FFT or the engine is    The transform or step goes on unchanged. Its
-busy (release 2.1)                               gate stays open until the unit is idle and
+busy                                             gate stays open until the unit is idle and
                                                  GATE_OFF is 0.
-``rst_dsp_n`` with GATE_OFF set (release 2.1)    GATE_OFF is cleared with CTRL. The gates are
+``rst_dsp_n`` with GATE_OFF set                  GATE_OFF is cleared with CTRL. The gates are
                                                  open during the reset and then follow their
                                                  units.
-``presetn`` alone with GATE_OFF set (release     GATE_OFF stays set, and both gates stay open.
-2.1)
+``presetn`` alone with GATE_OFF set              GATE_OFF stays set, and both gates stay open.
 CLIP_CNT write-back of 0xFFFF after clips at     The count becomes c at the subtraction edge
 0xFFFF                                           and counts on from there. The clips taken
                                                  while it stood at 0xFFFF are lost.

@@ -15,6 +15,15 @@ The block is one flat level, ``feq``, in ASAP7 with eight SRAM macros. Ports,
 registers and the outcome of colliding requests are given in
 ``doc/interface.rst``. Integration rules are in ``doc/integration.rst``.
 
+This specification describes the main line, whose sources are those of
+release 3.0 at the 1.125 GHz grade. The main line is not a release. It holds
+the function of release 2.1 in its own RTL, with STATUS[31:24] REVISION at
+0x30, and takes the clk_dsp period from a setting of the build (`Speed
+grade`_). The signed-off releases and the commits that rebuild them are
+listed under `Releases`_. No run of the main line is recorded yet, so every
+figure below is of an earlier release or of a run made while it was built,
+and names that run.
+
 Block diagram
 -------------
 
@@ -45,7 +54,7 @@ feq_snapshot   clk_dsp and clk_est    captures 512 output samples of an input
 feq_fft        clk_est, gated         256-point FFT, real-input split and bin power
 feq_avg        clk_est                exponential average per bin, access to u_avg_a/b
 feq_adapt      clk_est, gated         band decisions, gain steps, tap synthesis
-feq_est_ctrl   clk_est                register file and loop schedule
+feq_est_ctrl   clk_est                register file, loop schedule, unit clock enables
 feq_apb        pclk                   APB slave
 feq_cdc        pclk and clk_est       four-phase handshake between pclk and clk_est
 ============== ====================== =====================================================
@@ -76,12 +85,49 @@ toggle register. The gate passes every second clk_dsp pulse, so clk_est has a
 1.778 ns period and a 25% duty cycle. In scan mode the gate's test enable
 (``scan_mode``) holds it open, which bypasses the divider. The FFT and the
 adaptation engine run on clock gates of clk_est whose enables are their busy
-requests ORed with the clk_est reset, and whose test enables are ``scan_en``.
+requests ORed with the clk_est reset and with GATE_OFF (CTRL[19]), and whose
+test enables are ``scan_en``. ``doc/units.rst`` gives the enables, and
+``doc/interface.rst`` the edge on which a write of GATE_OFF acts.
 
 In the functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift
 ``scan_mode`` is 1, every register is clocked from ``scan_clk`` and
 ``scan_en`` selects the shift path. The 16 chains are stitched in the layout,
 so ``scan_out`` is 0 in the RTL.
+
+Speed grade
+~~~~~~~~~~~
+
+The clk_dsp period is a setting of the build, ``DSP_PERIOD_PS`` in
+picoseconds, so that a speed grade is a setting and not an edit of the
+constraints. The default of 889 ps is the 1.125 GHz grade, which this
+specification describes. You set another grade on the make command line of
+any target. A second grade needs a build folder of its own, because the stamp
+of every stage holds the setting and a change of it reruns every stage from
+synthesis:
+
+.. code-block:: text
+
+   make signoff BUILD=build/feq-800 DSP_PERIOD_PS=800
+
+The Makefile exports the setting as ``FEQ_DSP_PERIOD_PS``. Two files read it:
+``constraints/feq_func.sdc``, the functional constraints of sign-off, and
+``constraints/feq_flow.sdc``, the merged constraints of the layout flow. In
+both, clk_est follows as the divide-by-2 of clk_dsp, and a value outside 500
+to 2,000 ps stops the session with an error. The converter, channelizer and
+APB budgets, the uncertainties and the macro derates are absolute times and
+stay as they are. What scales with the period is the clk_est period, the
+budgets of the test ports and of ``rst_dsp_n`` (30% of the clk_dsp period)
+and the bounds on the reset input and on the crossings between pclk and
+clk_est. The shift constraints (``constraints/feq_shift.sdc``) define
+scan_clk alone and do not read the setting. ``make handoff`` resolves the
+hand-off constraints from the constraints of the build and writes the timing
+views from them, so both follow the setting. The locked limits keep the
+periods of the 1.125 GHz grade (0.889 ns on clk_dsp, 1.778 ns on clk_est) as
+the longest that sign-off accepts.
+
+The 1.25 GHz grade (800 ps) is the direction of release 3.0. Its plan follows
+a timing analysis of the main line's layout at those clocks, so this
+specification gives no figure at 800 ps.
 
 Resets
 ------
@@ -1267,62 +1313,81 @@ the hand-off chain description, passed on all 16 chains in signoff-12.
 Releases
 --------
 
-================ ==================================================================
-Release          Change
-================ ==================================================================
-1.0              the design as specified here, without CLIP_CNT, the output stage
-                 and the spare cells
-1.1              CLIP_CNT added by a functional ECO on the routed 1.0 database, with
-                 every 1.0 cell, wire and pin kept (runs eco-02 and signoff-10)
-2.0              base-layer revision: CLIP_CNT in the RTL (`Clip counters`_), the
-                 snapshot on the bus stage (`Snapshot`_), the output registers at
-                 the east edge (`Output stage`_) and the spare cells (`Spare
-                 cells`_), in the outline, pin edges, macros, clocks and limits of
-                 release 1.0
-2.1              metal-only change of release 2.0 on its spare cells: CTRL[19]
-                 GATE_OFF and STATUS[31:24] REVISION (`Release 2.1`_)
-================ ==================================================================
+A release is rebuilt by ``make signoff`` from a clean checkout of the commit
+at which it was signed off.
+
+================ ======== ==========================================================
+Release          Commit   Change
+================ ======== ==========================================================
+1.0              ad93858  the design as specified here, without CLIP_CNT, the output
+                          stage and the spare cells (signoff-07)
+1.1              d6a8c23  CLIP_CNT added by a functional ECO on the routed 1.0
+                          database, with every 1.0 cell, wire and pin kept (runs
+                          eco-02 and signoff-10)
+2.0              42cc996  base-layer revision: CLIP_CNT in the RTL (`Clip
+                          counters`_), the snapshot on the bus stage (`Snapshot`_),
+                          the output registers at the east edge (`Output stage`_)
+                          and the spare cells (`Spare cells`_), in the outline, pin
+                          edges, macros, clocks and limits of release 1.0
+                          (signoff-12)
+2.1              908876c  metal-only change of release 2.0 on its spare cells:
+                          CTRL[19] GATE_OFF and STATUS[31:24] REVISION at 0x21
+                          (`Release 2.1`_, signoff-17)
+Main line                 not a release: the sources of release 3.0 at the
+                          1.125 GHz grade, with the function of release 2.1 in the
+                          RTL, REVISION at 0x30 and the clk_dsp period as a setting
+                          (`Speed grade`_)
+================ ======== ==========================================================
 
 Release 2.0 keeps the latency from the converter pins to the channelizer
 pins at 37 samples (9.25 clk_dsp cycles), as the project's latency check
-measured in signoff-12, since no stage is added.
+measured in signoff-12, since no stage is added. The main line adds no stage
+either.
 
 Release 2.1
 ~~~~~~~~~~~
 
-Release 2.1 changes only the connections of release 2.0 and its wires and
-vias on M1 to M7. Every cell of the 2.0 database keeps its master, place and
-orientation, fill included. The RTL, model and bench changes are the patch
-``eco/gate.patch``, which make applies to a copy of the 2.0 sources, and the
-edit is the script stage ``make gate-eco`` on the routed 2.0 database.
+Release 2.1 changed only the connections of release 2.0 and its wires and
+vias on M1 to M7. Every cell of the 2.0 database kept its master, place and
+orientation, fill included. It is rebuilt from commit 908876c, where ``make
+signoff`` builds and signs off release 2.0, makes the 2.1 edit on its routed
+database and signs that off with the configuration
+``signoff/feq_gate.toml``. At that commit the RTL, model and bench changes
+are the patch ``eco/gate.patch``, which make applies to a copy of the 2.0
+sources, and the edit is the script stage ``make gate-eco`` on the routed
+2.0 database. The patch, the scripts and make targets of the edit and the
+``feq_gate`` configuration named in this section are those of 908876c and
+have left the main line, which has the same function in its own sources,
+with REVISION at 0x30.
 
 Function. CTRL[19] GATE_OFF holds the clock gates of the FFT and of the
 adaptation engine open, and STATUS[31:24] REVISION reads 0x21
-(``doc/interface.rst``). Each gate's enable becomes its 2.0 enable OR
+(``doc/interface.rst``). Each gate's enable became its 2.0 enable OR
 GATE_OFF. GATE_OFF covers both gates because the 2.0 bench, run on copies of
-the 2.0 RTL with each gate's enable held at 1, gave results identical to the
-unchanged RTL in all twelve runs (run forced-01). The registers behind a gate
-that change while the unit idles (the FFT's twiddle registers and phase
-flags, the engine's stepped gain and term products) are loaded again before
-the next transform or step reads them.
+the 2.0 RTL with each gate's enable held at 1 (``make forced-open`` at
+908876c), gave results identical to the unchanged RTL in all twelve runs
+(run forced-01). The registers behind a gate that change while the unit
+idles (the FFT's twiddle registers and phase flags, the engine's stepped gain
+and term products) are loaded again before the next transform or step reads
+them.
 
-Edit. Synthesis of the patched copy with the 2.0 script redraws logic across
-the design (41,706 cells against 41,933), so the edit is not taken from that
-netlist. ``make gate-edit`` compares the two netlists cone by cone: one
-register is added (``u_est_ctrl.gate_off``) and five endpoints change
+Edit. Synthesis of the patched copy with the 2.0 script redrew logic across
+the design (41,706 cells against 41,933), so the edit was not taken from that
+netlist. ``make gate-edit`` compared the two netlists cone by cone: one
+register was added (``u_est_ctrl.gate_off``) and five endpoints changed
 function, the two clock gate enables and the D inputs of
-``u_apb.u_cdc.answer_rdata[19]``, ``[24]`` and ``[29]``. The ECO builds
+``u_apb.u_cdc.answer_rdata[19]``, ``[24]`` and ``[29]``. The ECO built
 exactly these functions from nets of the 2.0 netlist.
 
-``scripts/eco_gate_nets.py`` finds those nets by simulating the routed 2.0
+``scripts/eco_gate_nets.py`` found those nets by simulating the routed 2.0
 netlist on random register states and comparing each net with the function
 that the interface gives: the CTRL load select (the CTRL write or the
 clk_est reset), its complement, the inverted reset at the D cells of the
 CTRL fields, the page 0 decode with no bin access open, and the word 1 and
 word 2 decodes. The data term of each answer register's D cell is the input
-that reaches D only through the enable. ``flow/eco_gate.tcl`` then maps each
-new gate onto the free spare of its kind with the smallest wire distance,
-summed over the pins that it connects:
+that reaches D only through the enable. ``flow/eco_gate.tcl`` then mapped
+each new gate onto the free spare of its kind with the smallest wire
+distance, summed over the pins that it connects:
 
 ==================== =================== ============================================
 Spare cell           Function            Connection
@@ -1344,29 +1409,32 @@ spare_c0r2_or2,      clock gate enables  2.0 enable OR GATE_OFF at ``u_fft_cg`` 
 spare_c0r1_or2                           ``u_adapt_cg``
 ==================== =================== ============================================
 
-That is one flop and eleven gates. The change list
-(``build/feq/gate/eco/changes.tsv``) gives each cell's nets and distance.
-No new path needs a repeater or a hold delay, so no spare buffer is used.
+That is one flop and eleven gates. The change list of the 2.1 build
+(``build/feq/gate/eco/changes.tsv`` at 908876c) gives each cell's nets and
+distance. No new path needed a repeater or a hold delay, so no spare buffer
+was used.
 
-Scan. The GATE_OFF flop feeds both gate enables, so it is scanned. The
-script stitches it by metal into the clk_est hop
+Scan. The GATE_OFF flop feeds both gate enables, so it was scanned. The
+script stitched it by metal into the clk_est hop
 ``u_est_ctrl.swap_total[0][0]`` to ``[0][1]`` of chain 1, whose ends have
 the flop's own clock arrival within 1 ps. That hop has no delay cell, so
-there is none to keep. Its scan enable comes from the scan enable net of the
-next flop. Chain 1 grows to 512 flops, and every chain stays at 700 or
+there was none to keep. Its scan enable comes from the scan enable net of
+the next flop. Chain 1 grew to 512 flops, and every chain stayed at 700 or
 fewer.
 
-Routing. The changed nets are routed in a session of their own from the
-2.0 DEF, in which every other net is held as special wiring, so the router
-can move no other wire. A changed net of release 2.0 keeps the wires that
-still serve its pins, and the free stretches of M7 are closed to the router,
-so no new M7 wire appears and the abstract stays that of release 2.0. Their
-wiring is then spliced into the patched DEF (``scripts/splice_def.py``).
-That is 32 nets: 12 new, 15 existing nets that gain or lose a pin, and the
-tie nets of the five groups used.
+Routing. The changed nets were routed in a session of their own from the
+2.0 DEF, in which every other net was held as special wiring, so the router
+could move no other wire. A changed net of release 2.0 kept the wires that
+still serve its pins, and the free stretches of M7 were closed to the
+router, so no new M7 wire appeared and the abstract stayed that of release
+2.0. Their wiring was then spliced into the patched DEF
+(``scripts/splice_def.py``). That is 32 nets: 12 new, 15 existing nets that
+gain or lose a pin, and the tie nets of the five groups used.
 
-What is left. The spare cell list of the hand-off marks the twelve cells
+What is left. The spare cell list of the 2.1 hand-off marks the twelve cells
 used and counts the free cells by master and group. Group c3r1 has five
 cells left and c3r0, c3r2, c0r1 and c0r2 eleven or ten; every other group
-is whole.
+is whole. On the main line the GATE_OFF register and its logic come from
+synthesis like every other cell, and the flow places the spare cells as in
+release 2.0, none of them in use.
 

@@ -81,9 +81,9 @@ power_valid          clk_fft      pulse: ``power_value`` of bin ``power_bin`` of
                                   ``power_input``; at most one every two cycles
 ==================== ============ =========================================================
 
-``fft_clock_enable`` from the schedule is high from ``fft_start`` until the
-cycle after ``fft_busy`` falls, ORed with ``est_rst``, so the gated clock stops
-only when every FFT output is idle.
+``clk_fft`` clocks ``u_fft``, its working store ``u_fft_ram0`` and
+``u_fft_ram1``, and the read ports of the four snapshot macros. Its gate is
+described under `Unit clocks`_.
 
 Averager
 --------
@@ -125,7 +125,37 @@ band_mask,                        ``adapt_start``
 deadband_shift
 ==================== ============ =========================================================
 
-``adapt_clock_enable`` follows the same rule as the FFT's.
+``clk_adapt`` clocks ``u_adapt`` alone.
+
+Unit clocks
+-----------
+
+The FFT and the adaptation engine run on clock gates of clk_est in
+``rtl/feq.sv``: ``u_fft_cg`` gives ``clk_fft`` and ``u_adapt_cg`` gives
+``clk_adapt``. Each gate latches its enable while clk_est is low, and its
+test enable is ``scan_en``. ``feq_est_ctrl`` drives both enables:
+
+==================== ============ =========================================================
+Signal               Clock        Meaning
+==================== ============ =========================================================
+fft_clock_enable     clk_est      level: ``fft_active`` OR ``est_rst`` OR ``gate_off``
+adapt_clock_enable   clk_est      level: ``adapt_active`` OR ``est_rst`` OR ``gate_off``
+==================== ============ =========================================================
+
+``fft_active`` is high from ``fft_start`` until the cycle after ``fft_busy``
+falls, and ``adapt_active`` from ``adapt_start`` until the cycle after
+``adapt_busy`` falls. With GATE_OFF at 0 each gated clock therefore stops only
+when every output of its unit is idle. ``est_rst`` keeps both gates open
+during the clk_est reset, so that the registers behind them see their reset.
+
+``gate_off`` is the GATE_OFF register (CTRL[19]) of ``feq_est_ctrl``, on the
+ungated clk_est. A committed CTRL write loads it from ``reg_wdata[19]`` with
+the other CTRL fields, and ``est_rst`` clears it. The OR with it lies in
+``feq_est_ctrl`` ahead of both enable outputs, so each gate latches a value
+written at clk_est edge E while clk_est is low and acts on it from edge E+1.
+The RTL asserts that each unit clock has an edge only while its enable is
+high, outside the clk_est reset and scan shift
+(``fft_clock_enabled`` and ``adapt_clock_enabled`` in ``rtl/feq.sv``).
 
 Registers and the handshake
 ---------------------------
@@ -148,3 +178,9 @@ clears only its own signal on its own reset. After a reset the clk_est side
 accepts nothing until it has seen the request low. The clk_est reset level is
 synchronized into pclk, and an access that meets it, or is pending when it is
 seen, ends at once with ``apb_pslverr``.
+
+The register file in ``feq_est_ctrl`` forms ``reg_rdata``. A read of CTRL
+returns ``gate_off`` in bit 19, and a read of STATUS returns the constant
+``REVISION`` of ``feq_est_ctrl`` (8'h30 on the main line) in bits 31:24.
+``feq_cdc`` takes ``reg_rdata`` into its answer register (``answer_rdata``),
+and ``feq_apb`` puts that on ``apb_prdata`` from its own register.
