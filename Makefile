@@ -152,3 +152,4 @@ FORCE:
 
 include make/layout.mk
 include make/handoff.mk
+include make/grade.mk

@@ -1,0 +1,57 @@
+# Routed timing at a faster speed grade
+
+GRADE := $(BUILD)/grade
+GRADE_PERIOD_PS := 800
+GRADE_REFERENCE_PS := 889
+GRADE_JOBS := 2
+GRADE_THREADS := 4
+
+# The routed database, its parasitics and the libraries of each corner, as the ECO stage reads them
+GRADE_REPORT = python3 scripts/grade_report.py --odb $(ROUTED)/6_final.odb --spef $(ROUTED)/6_final.spef \
+  --command "$(call run_layout_command)" --corner SS "$(call eco_libs,SS)" --corner FF "$(call eco_libs,FF)" \
+  --jobs $(GRADE_JOBS) --threads $(GRADE_THREADS)
+
+.PHONY: grade grade-report grade-bad
+
+# The report and its bad cases
+grade: grade-report grade-bad
+
+# Both modes at SS and FF at the grade's period and at the period of the database, by group of paths
+# The grade is expected to miss setup, so only a session, a report line or a group that fails stops make.
+grade-report:
+	@test -f $(ROUTED)/6_final.odb || { echo "No routed database at $(ROUTED)/6_final.odb: run make eco first"; exit 1; }
+	@mkdir -p $(GRADE)
+	@echo "Grade timing at $(GRADE_PERIOD_PS) ps against $(GRADE_REFERENCE_PS) ps, log in $(GRADE)/grade.log"
+	@$(GRADE_REPORT) --periods $(GRADE_PERIOD_PS) $(GRADE_REFERENCE_PS) --out $(GRADE) \
+	  --reference-report $(ECO)/reports/routed/routed_timing.txt > $(GRADE)/grade.log 2>&1 || \
+	  { grep "^FAIL" $(GRADE)/grade.log; exit 1; }
+	@sed -n '/^Groups of func at $(GRADE_PERIOD_PS) ps/,/^$$/p' $(GRADE)/grade.txt
+	@echo "Grade timing in $(GRADE)/grade.txt"
+
+# Run the report on case $(1) in $(GRADE)/bad/$(1), with options $(2), which must fail with a line matching $(3)
+define grade_must_fail
+	@echo "grade report on $(1), which must fail"
+	@if python3 scripts/grade_report.py --odb $(ROUTED)/6_final.odb --spef $(ROUTED)/6_final.spef --reuse \
+	  --periods $(GRADE_PERIOD_PS) --out $(GRADE)/bad/$(1) $(2) > $(GRADE)/bad/$(1).log 2>&1; then \
+	  echo "the grade report passed $(1)"; exit 1; fi
+	@grep -E "^FAIL .*$(3)" $(GRADE)/bad/$(1).log || { tail -5 $(GRADE)/bad/$(1).log; \
+	  echo "the grade report failed $(1), but not on $(3)"; exit 1; }
+endef
+
+# Bad cases on copies of the grade's sessions: a report cut off, a line that is not understood, a group whose
+# pattern matches no endpoint, a failing endpoint that no group takes, and the flow's report of another period
+grade-bad: grade-report
+	@rm -rf $(GRADE)/bad
+	@for case in cut garbled group ungrouped reference; do \
+	  mkdir -p $(GRADE)/bad/$$case && cp -r $(GRADE)/$(GRADE_PERIOD_PS) $(GRADE)/bad/$$case/; done
+	@lines=$$(wc -l < $(GRADE)/bad/cut/$(GRADE_PERIOD_PS)/func.SS.tsv); \
+	  head -n $$((lines / 2)) $(GRADE)/$(GRADE_PERIOD_PS)/func.SS.tsv > $(GRADE)/bad/cut/$(GRADE_PERIOD_PS)/func.SS.tsv
+	$(call grade_must_fail,cut,,cut off)
+	@sed -i '3s/\t/ /g' $(GRADE)/bad/garbled/$(GRADE_PERIOD_PS)/func.FF.tsv
+	$(call grade_must_fail,garbled,,not understood)
+	$(call grade_must_fail,group,--group 'FIR A taps=^u_fir_a\.taps\[',has no endpoint)
+	@sed -i '2s/\tu_fft\./\tu_unknown./2' $(GRADE)/bad/ungrouped/$(GRADE_PERIOD_PS)/func.SS.tsv
+	@grep -q "u_unknown" $(GRADE)/bad/ungrouped/$(GRADE_PERIOD_PS)/func.SS.tsv || { echo "no endpoint was renamed"; exit 1; }
+	$(call grade_must_fail,ungrouped,,in no group)
+	$(call grade_must_fail,reference,--reference-report $(ECO)/reports/routed/routed_timing.txt,in the flow's report)
+	@echo "the grade report failed every bad case, as it must"
