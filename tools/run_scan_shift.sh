@@ -5,8 +5,12 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 must_fail=""
+must_fail_gates=""
 if [ "${1:-}" = "--must-fail" ]; then
   must_fail=$2
+  shift 2
+elif [ "${1:-}" = "--must-fail-gates" ]; then
+  must_fail_gates=$2
   shift 2
 fi
 netlist=${1:?netlist}
@@ -106,6 +110,20 @@ if [ -n "$must_fail" ]; then
     exit 1
   fi
   echo "scan shift: $name failed on chain $must_fail alone, as it must"
+  exit 0
+fi
+
+# Run a bad netlist, which must fail the clock gate check on the gates given and on no other
+if [ -n "$must_fail_gates" ]; then
+  name=$(basename "$netlist" .v)
+  echo "scan shift: $name, which must fail on clock gates $must_fail_gates alone"
+  run "$name" "$netlist" "$description"
+  failing=$(grep -E "^SCAN gate [a-z_]+: .*, FAIL$" "$build/$name.log" | awk '{ printf "%s ", $3 }' | tr -d :)
+  if [ "$status" != fail ] || [ "$failing" != "$must_fail_gates " ]; then
+    echo "scan shift: $name ended as $status with failing gates '$failing', not on $must_fail_gates alone"
+    exit 1
+  fi
+  echo "scan shift: $name failed on clock gates $must_fail_gates alone, as it must"
   exit 0
 fi
 
