@@ -153,3 +153,4 @@ FORCE:
 include make/layout.mk
 include make/handoff.mk
 include make/grade.mk
+include make/proofs.mk

@@ -4,11 +4,14 @@ PLACE_SCRIPTS += flow/scan_stitch.tcl flow/spare_clocks.tcl
 SCAN_BUILD := $(BUILD)/scan
 SCAN_NETLIST ?= $(RESULTS)/3_place.v
 SCAN_DESCRIPTION ?= $(SCAN_BUILD)/place/feq_scan_chains.txt
+# Folder of the shift runs and their bad cases
+SCAN_RUNS ?= $(SCAN_BUILD)
 # Results of the ECO stage, whose routed database the sign-off reads
 SCAN_ROUTED ?= $(BUILD)/eco/results
 HANDOFF ?= $(BUILD)/handoff
 
-.PHONY: scan-shift scan-shift-final scan-description check-chains-bad check-scan-description-bad check-scan-trace-bad
+.PHONY: scan-shift scan-shift-final scan-description check-chains-bad check-scan-description-bad check-scan-trace-bad \
+  check-scan-gates-bad
 
 # Describe the chains of database $(1) in $(2), with the log beside it
 define describe_chains
@@ -35,26 +38,39 @@ scan-description: $(HANDOFF)/feq_scan_chains.txt
 
 # Shift a pattern through every chain of the placed netlist, or of a later one, as the description says
 scan-shift: $(RESULTS)/3_place.def $(SCAN_DESCRIPTION)
-	SCAN_BUILD=$(SCAN_BUILD)/shift SCAN_THREADS=$(THREADS) \
+	SCAN_BUILD=$(SCAN_RUNS)/shift SCAN_THREADS=$(THREADS) \
 	  tools/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_DESCRIPTION)
 
 # The same on the routed netlist after the ECO, with its hold buffers in the chains, and the hand-off description
 scan-shift-final: $(SCAN_ROUTED)/6_final.gds $(HANDOFF)/feq_scan_chains.txt
-	SCAN_BUILD=$(SCAN_BUILD)/final SCAN_THREADS=$(THREADS) \
+	SCAN_BUILD=$(SCAN_RUNS)/final SCAN_THREADS=$(THREADS) \
 	  tools/run_scan_shift.sh $(SCAN_ROUTED)/6_final.v $(HANDOFF)/feq_scan_chains.txt
 
 # Descriptions of the placed netlist with one chain a flop short, one inversion flipped and two flops
 # exchanged, each of which the shift must fail on that chain alone
 check-scan-description-bad: $(RESULTS)/3_place.def $(SCAN_DESCRIPTION)
-	@python3 tests/cases/bad_scan_descriptions.py $(SCAN_DESCRIPTION) $(SCAN_BUILD)/bad
+	@python3 tests/cases/bad_scan_descriptions.py $(SCAN_DESCRIPTION) $(SCAN_RUNS)/bad
 	@while read -r description chain; do \
 	  log=$${description%.txt}.run.log; \
-	  SCAN_BUILD=$(SCAN_BUILD)/bad SCAN_THREADS=$(THREADS) \
+	  SCAN_BUILD=$(SCAN_RUNS)/bad SCAN_THREADS=$(THREADS) \
 	    tools/run_scan_shift.sh --must-fail $$chain $(SCAN_NETLIST) $$description > $$log 2>&1 || \
 	    { cat $$log; exit 1; }; \
 	  grep -E "^scan|, FAIL$$" $$log; \
-	done < $(SCAN_BUILD)/bad/cases.txt
+	done < $(SCAN_RUNS)/bad/cases.txt
 	@echo "The shift failed every bad description on its broken chain alone, as it must"
+
+# Copies of the netlist with the test enable of the FFT clock gate tied low, and with the GATE_OFF register
+# taken out of its chain, on which the clock gate check must fail for those gates alone
+check-scan-gates-bad: $(RESULTS)/3_place.def $(SCAN_DESCRIPTION)
+	@python3 tests/cases/bad_scan_gates.py $(SCAN_NETLIST) $(SCAN_DESCRIPTION) $(SCAN_RUNS)/gates_bad
+	@while read -r netlist gates; do \
+	  log=$${netlist%.v}.run.log; \
+	  SCAN_BUILD=$(SCAN_RUNS)/gates_bad SCAN_THREADS=$(THREADS) \
+	    tools/run_scan_shift.sh --must-fail-gates "$$gates" $$netlist $(SCAN_DESCRIPTION) > $$log 2>&1 || \
+	    { cat $$log; exit 1; }; \
+	  grep -E "^scan shift: .*(must|alone)|^SCAN gate [a-z_]+: .*(PASS|FAIL)$$" $$log; \
+	done < $(SCAN_RUNS)/gates_bad/cases.txt
+	@echo "The clock gate check failed every bad netlist on its broken gates alone, as it must"
 
 # The chain trace on copies of the placed database with one scan input, then one scan enable, fed from logic,
 # each of which it must refuse
@@ -90,6 +106,6 @@ check-chains-bad:
 	done
 	@echo "check_floorplan failed every chain item on the bad chains, as it must"
 
-SIGNOFF_CHECKS += check-scan-description-bad check-scan-trace-bad
+SIGNOFF_CHECKS += check-scan-description-bad check-scan-trace-bad check-scan-gates-bad
 
-ci: scan-shift check-chains-bad check-scan-description-bad check-scan-trace-bad
+ci: scan-shift check-chains-bad check-scan-description-bad check-scan-trace-bad check-scan-gates-bad

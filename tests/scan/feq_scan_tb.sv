@@ -80,6 +80,35 @@ module feq_scan_tb;
   int longest;
   int shifts;
 
+  // Clock gates of the FFT and the adaptation engine, which shift must open whatever GATE_OFF holds
+  localparam int GATES = 2;
+  localparam string GATE_NAME [GATES] = '{"u_fft_cg", "u_adapt_cg"};
+
+  wire [GATES-1:0] gated_clock = {dut.\u_adapt_cg.u_icg .GCLK, dut.\u_fft_cg.u_icg .GCLK};
+  wire [GATES-1:0] gate_enable = {dut.\u_adapt_cg.u_icg .ENA, dut.\u_fft_cg.u_icg .ENA};
+
+  int gate_rises [GATES];
+  logic [GATES-1:0] gate_high;
+  logic gate_off_before;
+  logic [GATES-1:0] enable_before;
+  int gate_edges [GATES];
+  int gate_missed [GATES];
+  int gate_off_edges [GATES][2];
+  int enable_low_edges [GATES];
+  int enable_wrong [GATES];
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
+    always @(posedge gated_clock[gate]) begin
+      gate_rises[gate]++;
+    end
+  end
+
+  // Sample each gated clock in the middle of the high phase of scan_clk
+  always @(posedge shift_clock) begin
+    #(PERIOD / 4);
+    gate_high = gated_clock;
+  end
+
   // Derive each element's delay and polarity from the description
   // An element's output holds the bit that entered its chain delay shifts ago, complemented where its polarity
   // is 1. A lockup latch adds no shift, since it passes its flop's bit on in the low phase of scan_clk.
@@ -205,6 +234,45 @@ module feq_scan_tb;
     end
   endtask
 
+  // Take the GATE_OFF value and the enables that each gate latches for the next edge
+  task automatic sample_gates();
+    gate_off_before = description.gate_off;
+    enable_before = gate_enable;
+    for (int gate = 0; gate < GATES; gate++) begin
+      gate_rises[gate] = 0;
+    end
+  endtask
+
+  // Check that each gated clock passed the last edge of scan_clk, exactly once
+  // A pulse counts with GATE_OFF at the value that the gate's latch saw before the edge. Where GATE_OFF was 1,
+  // the enable must have been 1 too, which shows that the register found is the one behind both gates. A gate
+  // passes only if some edges came with GATE_OFF at 0, some at 1 and some with the enable low, where the test
+  // enable alone opened it.
+  task automatic check_gates(int shift);
+    for (int gate = 0; gate < GATES; gate++) begin
+      bit passed;
+      passed = gate_rises[gate] == 1 && gate_high[gate] === 1'b1 && gated_clock[gate] === 1'b0;
+      gate_edges[gate]++;
+      if (!passed) begin
+        gate_missed[gate]++;
+        if (gate_missed[gate] <= 3) begin
+          $display("SCAN gate %s: edge %0d passed %0d times, high phase %b, low phase %b, GATE_OFF %b, enable %b",
+                   GATE_NAME[gate], shift, gate_rises[gate], gate_high[gate], gated_clock[gate], gate_off_before,
+                   enable_before[gate]);
+        end
+      end else if (!$isunknown(gate_off_before)) begin
+        gate_off_edges[gate][gate_off_before]++;
+      end
+      if (enable_before[gate] === 1'b0) begin
+        enable_low_edges[gate]++;
+      end
+      if (gate_off_before === 1'b1 && enable_before[gate] !== 1'b1) begin
+        enable_wrong[gate]++;
+      end
+    end
+    sample_gates();
+  endtask
+
   // Drive in the low phase of scan_clk, then check what the last rising edge brought
   initial begin
     #(PERIOD / 100);
@@ -214,6 +282,13 @@ module feq_scan_tb;
     for (int chain = 0; chain < chains; chain++) begin
       scan_in[description.input_port[chain]] = stream[chain][0];
     end
+    if (description.GATE_OFF_CHAIN >= 0) begin
+      $display("SCAN GATE_OFF is %s, position %0d of chain %0d", description.GATE_OFF_NAME,
+               description.GATE_OFF_POSITION, description.GATE_OFF_CHAIN);
+    end else begin
+      $display("SCAN GATE_OFF is on no chain, so shift cannot load it");
+    end
+    sample_gates();
     for (int shift = 1; shift <= shifts; shift++) begin
       @(negedge scan_clk);
       #(PERIOD / 4);
@@ -225,6 +300,7 @@ module feq_scan_tb;
         check_output(chain, shift);
         check_elements(chain, shift);
       end
+      check_gates(shift);
       if (shift % 200 == 0) begin
         $display("SCAN shift %0d of %0d", shift, shifts);
       end
@@ -235,6 +311,7 @@ module feq_scan_tb;
 
   task automatic report();
     int failed;
+    int gates_failed;
     bit passed;
     failed = 0;
     for (int chain = 0; chain < chains; chain++) begin
@@ -245,10 +322,19 @@ module feq_scan_tb;
                description.lockups[chain], first_known[chain], output_wrong[chain], output_checked[chain],
                element_wrong[chain], element_checked[chain], passed ? "PASS" : "FAIL");
     end
-    if (failed > 0) begin
-      $error("SCAN FAIL: %0d of %0d chains", failed, chains);
+    gates_failed = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      passed = description.GATE_OFF_CHAIN >= 0 && gate_missed[gate] == 0 && gate_off_edges[gate][0] > 0 &&
+               gate_off_edges[gate][1] > 0 && enable_low_edges[gate] > 0 && enable_wrong[gate] == 0;
+      gates_failed += !passed;
+      $display("SCAN gate %s: %0d of %0d edges of scan_clk passed, %0d with GATE_OFF at 0 and %0d at 1, %0d with the enable low, %0d with GATE_OFF at 1 and the enable not 1, %s",
+               GATE_NAME[gate], gate_edges[gate] - gate_missed[gate], gate_edges[gate], gate_off_edges[gate][0],
+               gate_off_edges[gate][1], enable_low_edges[gate], enable_wrong[gate], passed ? "PASS" : "FAIL");
+    end
+    if (failed > 0 || gates_failed > 0) begin
+      $error("SCAN FAIL: %0d of %0d chains, %0d of %0d clock gates", failed, chains, gates_failed, GATES);
     end else begin
-      $display("SCAN PASS: %0d chains", chains);
+      $display("SCAN PASS: %0d chains, %0d clock gates", chains, GATES);
     end
   endtask
 

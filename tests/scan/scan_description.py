@@ -9,6 +9,7 @@ SETUP_VALUES = {"0": "1'b0", "1": "1'b1", "free": "1'bx"}
 CHAIN = re.compile(r"chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+) (\d+) ([01]) ([\w+]+)$")
 ELEMENT = re.compile(r"(\d+) (flop|lockup) (\S+) (\w+) (\w+) ([01]) (\w+)$")
 UNCHAINED = re.compile(r"unchained \S+ \S+$")
+GATE_OFF = re.compile(r"u_est_ctrl\.gate_off\b")
 
 
 def fail(source, number, message):
@@ -90,6 +91,15 @@ def escape(name):
     return "\\" + name + " "
 
 
+def find_gate_off(chains):
+    """Chain and position of the GATE_OFF register, or None where no chain holds it."""
+    for index, chain in chains.items():
+        for position, element in enumerate(chain["elements"]):
+            if element["kind"] == "flop" and GATE_OFF.match(element["name"]):
+                return index, position
+    return None
+
+
 def write(source, setup, chains, target):
     count = len(chains)
     widest = max(len(chain["elements"]) for chain in chains.values())
@@ -166,6 +176,24 @@ def write(source, setup, chains, target):
         lines.append("    endcase")
         lines.append("  endfunction")
         lines.append("")
+    # Probe the GATE_OFF register, which the clock gate check reads
+    place = find_gate_off(chains)
+    lines.append("  // GATE_OFF register")
+    if place:
+        index, position = place
+        element = chains[index]["elements"][position]
+        instance = "feq_scan_tb.dut." + escape(element["name"])
+        lines.append(f"  localparam int GATE_OFF_CHAIN = {index};")
+        lines.append(f"  localparam int GATE_OFF_POSITION = {position};")
+        lines.append(f"  localparam string GATE_OFF_NAME = \"{element['name']}\";")
+        lines.append(f"  wire gate_off_output = {instance}.{element['output_pin']};")
+        lines.append(f"  wire gate_off = {'~' if element['output_pin'] == 'QN' else ''}gate_off_output;")
+    else:
+        lines.append("  localparam int GATE_OFF_CHAIN = -1;")
+        lines.append("  localparam int GATE_OFF_POSITION = -1;")
+        lines.append("  localparam string GATE_OFF_NAME = \"\";")
+        lines.append("  wire gate_off = 1'bx;")
+    lines.append("")
     lines.append("endmodule")
     with open(target, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -182,6 +210,11 @@ def main():
     lockups = sum(element["kind"] == "lockup" for chain in chains.values() for element in chain["elements"])
     print(f"scan description: {len(chains)} chains, {flops} flops, {lockups} lockup latches read from "
           f"{arguments.description}")
+    place = find_gate_off(chains)
+    if place:
+        print(f"scan description: GATE_OFF register at position {place[1]} of chain {place[0]}")
+    else:
+        print("scan description: no chain holds the GATE_OFF register")
 
 
 if __name__ == "__main__":
