@@ -77,6 +77,41 @@ wait longer. These counts hold in simulation, where P never coincides with a
 clk_est edge. In silicon the synchronizer can take one clk_est cycle more,
 so software must not rely on them.
 
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Count the pclk rising edges from the rising edge of the reset pin: edge 1 is
+the first pclk rising edge after it, and pclk cycle N starts at edge N. An
+access is taken on the edge that first samples its setup phase.
+
+After ``rst_dsp_n`` rises, the clk_est side opens at clk_dsp edge R+12 (R as
+in the reset section of the specification), the first clk_est edge after its
+reset, once it sees no request. The open state reaches pclk through two flops,
+so the third pclk edge after R+12 is the first that takes an access. R+12
+comes 12 to 13 clk_dsp periods after the pin rises, which gives:
+
+============================ ============================ ============================
+Edge that takes the access   clk_dsp at 1.125 GHz         clk_dsp at 1.25 GHz
+============================ ============================ ============================
+refused                      edges 1 to 3                 edges 1 and 2
+refused or served, by phase  edge 4                       edges 3 and 4
+served                       edge 5 and later             edge 5 and later
+============================ ============================ ============================
+
+A served register access taken on edge N has ``apb_pready`` high in cycle
+N+3, so the first access served after ``rst_dsp_n`` has ``apb_pready`` in
+cycle 8 at the latest. A refused access has ``apb_pready`` in the cycle of
+the edge that took it. Where an access was still waiting for its acknowledge
+when ``rst_dsp_n`` fell and the reset was shorter than about 30 ns, its
+request is dropped only once the closed state has reached pclk, and it can
+keep the clk_est side closed after R+12. Accesses are then served from edge 6
+on.
+
+After ``presetn`` rises, the APB side leaves reset at edge 2. An access
+already in its setup phase waits, is taken on edge 3 and has ``apb_pready`` in
+cycle 6. It is not refused, provided the clk_est domain is out of reset and
+``presetn`` was held for at least 4 pclk cycles.
+
 Register map
 ------------
 
@@ -236,8 +271,9 @@ APB access while the clk_est domain is in reset  Completes at once with ``apb_ps
                                                  clk_est side accepts nothing after reset until
                                                  it has seen the request low. Accesses are
                                                  refused until the end of the clk_est reset has
-                                                 been synchronized into pclk, about three pclk
-                                                 cycles after it.
+                                                 been synchronized into pclk, up to pclk edge 5
+                                                 after the release (`First access after a
+                                                 reset`_).
 BYPASS change during a snapshot                  The snapshot sees the marker and is discarded.
 CLIP_CNT write in a clk_dsp cycle that clips     The clip is counted: the count becomes
                                                  count + 1 - V, held between 0 and 0xFFFF.

@@ -64,7 +64,9 @@ File                     Content
 ``feq_tb_outputs.svh``   converter stimulus (random or periodic) and the output checker
 ``feq_tb_apb.svh``       APB master and the interface assertions
 ``feq_tb_control.svh``   register steps shared by the runs: CTRL, taps, swaps, loops
+``feq_tb_clip.svh``      the clip scoreboard (see `Clip counters`_)
 ``feq_tb_runs.svh``      the runs
+``feq_tb_gate.svh``      GATE_OFF and REVISION steps, folded into four of the runs
 ======================== ===============================================================
 
 The output checker judges every output cycle of both inputs from the first
@@ -86,10 +88,34 @@ has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 Runs
 ~~~~
 
-Select a run with ``+test=NAME``. ``design.json`` lists the twelve runs, which
-took 29.2 s of simulation together on the release 2.0 bench, within the 40 s
-of the bench. The clip counter checks in four of them are given under `Clip
-counters`_.
+Select a run with ``+test=NAME``. ``design.json`` lists the twelve runs. In
+run bench-02 (``signoff run signoff/feq.toml --only
+lock,design,bench,coverage,mutants -j 4``, on a machine shared with a layout
+run) they took 32.6 s of simulation together, within the 40 s of the bench:
+
+================ ======== ================
+Run              Time, s  Simulated, us
+================ ======== ================
+``workload``     2.13     77
+``bypass``       1.05     34
+``resets``       2.63     107
+``reset_gated``  2.09     82
+``reset_taps``   5.38     219
+``swap_order``   1.99     91
+``clamp``        4.59     184
+``registers``    3.51     179
+``loop_hold``    1.85     94
+``averaging``    1.28     47
+``saturation``   4.26     199
+``aimed_bypass`` 1.88     78
+================ ======== ================
+
+The GATE_OFF steps and the reset cases add about 20% to the simulated time of
+the twelve runs (1,391 us against 1,161 us before). Times on the shared
+machine vary by up to a factor of 1.9 between runs of the same bench
+(``clamp`` took 3.3 s and 6.2 s), so the margin is smaller than it looks.
+The clip counter checks in four of the runs are given under `Clip
+counters`_, and the GATE_OFF steps under `GATE_OFF and REVISION`_.
 
 ================ =============================== ======================================== ==============
 Run              Drives                          Checks                                   Design review
@@ -105,23 +131,39 @@ Run              Drives                          Checks                         
                  every Booth digit pattern,
                  saturating taps
 ``resets``       each reset alone during reads   refusal with ``apb_pslverr``, no replay  DR-01, DR-04,
-                 and writes, after odd and even  or phantom access, reset values, the     SR-2
+                 and writes, after odd and even  or phantom access, reset values, the     SR-2, MO-02
                  access counts, 16-cycle pulses, first access after release, a cancelled
-                 an access in the first pclk     bin read
-                 cycle after release
-``reset_gated``  ``rst_dsp_n`` during a          loop control idle and every register at  DR-02
+                 an access in the first pclk     bin read; the first write served after
+                 cycle after release; the same   each reset against the interface's
+                 TARGET write repeated after     edge; GATE_OFF cleared by ``rst_dsp_n``
+                 each reset until served; each   and kept by ``presetn``
+                 reset with GATE_OFF set in
+                 traffic
+``reset_gated``  ``rst_dsp_n`` during a          loop control idle and every register at  DR-02, MO-02
                  transform, during a step and    its reset value, gains and averages
-                 with both clocks gated off      cleared, loops correct after restart
-``reset_taps``   ``rst_dsp_n`` in mid-traffic    cleared gains and averages, the first    DR-05
-                                                 taps after the reset
+                 with both clocks gated off;     cleared, loops correct after restart;
+                 aimed GATE_OFF writes with      CTRL after each aimed write
+                 both units idle, at six phases
+                 of pclk, and across
+                 ``rst_dsp_n``
+``reset_taps``   ``rst_dsp_n`` in mid-traffic;   cleared gains and averages, the first    DR-05, MO-04
+                 one workload sequence four      taps after the reset; every completed
+                 times from a reset: GATE_OFF    access and every output cycle of each
+                 at 0, at 1, and written in      sequence equal the first sequence's,
+                 mid-transform and mid-step      and the comparison is shown finding one
+                 both ways                       flipped read and one flipped output
+                                                 cycle
 ``swap_order``   loop A, four spectra a step     averages after two spectra of each step  DR-07
                                                  come from the new taps
 ``clamp``        both loops driven to the gain   both limits reached, held state exact    DR-08, SR-1
                  limits
-``registers``    every register and window,      reset values, field masks, byte offsets, none
+``registers``    every register and window,      reset values, field masks, byte offsets, MO-02
                  unmapped addresses, tap and     refusals, SWAP_CNT, INTERVAL across a
-                 SWAP writes while the loop owns stop of more than 65,535 cycles
-                 the taps
+                 SWAP writes while the loop owns stop of more than 65,535 cycles; after a
+                 the taps; after a reset, CTRL   reset GATE_OFF clear, bit 19 alone
+                 writes with the FFT and the     changing, REVISION 0x30 on every STATUS
+                 engine idle and busy, STATUS    read, STATUS writes refused, loop A
+                 writes                          exact after GATE_OFF writes while busy
 ``loop_hold``    bypass of A during its loop,    no loop swap or spectrum while bypassed, SR-4
                  stimulus switched meanwhile     a started step completes silently, the
                                                  average restarts when bypass ends
@@ -145,6 +187,52 @@ snapshot unit changed so that it never discards a capture (a copy of the RTL
 outside the repository), the first part failed in the three attempts whose
 marker fell in frame cycle 2, on 13 to 15 of the 16 bins read, as it must.
 
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``resets`` run takes each reset alone in mid-traffic, with both filters
+running on random taps and input B bypassed, and after the release repeats
+one TARGET write until it is served. The interface gives the edges (`First
+access after a reset` in ``doc/interface.rst``). A refused write comes back
+on the next pclk edge, so the writes are sampled on every second edge, from
+edge 1 or from edge 2. For each write the bench notes the edge that sampled
+its setup phase and the cycle of ``apb_pready``, counted from the rising edge
+of the reset pin. It also follows clk_dsp from the release to edge R+12 and
+finds the third pclk edge after it, where the clk_est side opens for this
+phase. The run fails if a write sampled on or after that edge, or on or after
+the latest edge of the interface, is refused, if a write sampled before it is
+served, if the first write served was sampled later than the first attempt
+on or after the opening, or if its ``apb_pready`` is not three cycles after
+the edge that took it. A read then shows the value written. Two releases are
+aimed so that a pclk edge falls 0.2 to 1.5 ns after R+12, or before it, where
+an opening one clk_est cycle late or early moves the first edge served. In
+run bench-02:
+
+========================================== ========== ============ ============== ================
+Case                                       Opening    First served apb_pready     Latest by the
+                                           edge       at edge      in cycle       interface
+========================================== ========== ============ ============== ================
+``rst_dsp_n`` 60 cycles, pclk edge 1.3 ns  4          4            7              edge 5
+after R+12, writes from edge 2
+``rst_dsp_n`` 60 cycles, pclk edge 1.0 ns  5          6            9              edge 5
+before R+12, writes from edge 2
+``rst_dsp_n`` 60 cycles, writes from       5          5            8              edge 5
+edge 1
+``rst_dsp_n`` 16 cycles, a TARGET write    4          5            8              edge 6
+waiting, writes from edge 1
+``presetn``, write in its setup phase at   edge 3     the first    6              cycle 6
+the release
+========================================== ========== ============ ============== ================
+
+In the fourth case the write that met the reset was still waiting for its
+acknowledge, and the bench holds it only to the interface's edge 6, since
+its own opening edge does not apply. In the four-state simulator, a copy of
+the RTL whose clk_est reset lasts four clk_dsp cycles longer failed the first
+case (``TARGET write sampled on pclk edge 4 refused, after the clk_est side
+opened on edge 4``), and a copy whose clk_est reset ends two cycles earlier
+failed the second (``TARGET write sampled on pclk edge 4 served, before the
+clk_est side opened on edge 5``).
+
 Netlist simulation
 ------------------
 
@@ -157,8 +245,10 @@ Four-state runs
 ---------------
 
 ``make bench-four-state`` (``tools/run_bench_four_state.sh``) runs every bench run of
-``design.json`` in the four-state simulator. At commit 8f8aae7, whose bench
-and RTL are those of 19bbb1e, all 12 passed in 13 s.
+``design.json`` in the four-state simulator. On the bench of this page (in a
+copy of the work tree, so that its build folder stayed apart), all 12 passed,
+each in 2 to 6 s. The gate bench (`Probes of the clock gates and macros`_)
+ran its twelve runs in the same simulator, and all passed.
 
 ``make xcheck`` (``tools/run_xcheck.sh``) runs ``tests/xcheck/feq_xcheck_tb.sv``
 from an unknown state with both resets held from time 0. After release it
@@ -337,11 +427,9 @@ command.
 Coverage
 --------
 
-Coverage comes from the sign-off command over the twelve runs. In signoff-12
-it gave 100% of lines (1,127 of 1,127) and 100% of branches (503 of 503),
-against bars of 90%. The same figures came from the work tree's run
-``signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants``
-on the release 2.0 bench.
+Coverage comes from the sign-off command over the twelve runs. In run bench-02
+it gave 100% of lines (1,129 of 1,129) and 100% of branches (503 of 503),
+against bars of 90%. The folded GATE_OFF steps needed no new exclusion.
 
 Five points cannot be reached by any input sequence and are excluded in
 ``signoff/feq_design.toml``, each with its reason:
@@ -369,30 +457,23 @@ a pair                              is busy, and the FFT clock is gated off whil
 Mutants
 -------
 
-In signoff-12 the bench caught 27 of 30 mutants over all modules (90%, bar
-85%) and 17 of 20 in control logic (85%, bar 70%). The command proved two
-more equivalent and replaced them (12, ``real_square`` stuck at 1, a survivor
-of release 1.0, and 90, ``second`` stuck at 0 in the second butterfly rank).
-Six survive. Five are the survivors of release 1.1, and 91 survived in
-release 1.0, was proved equivalent in release 1.1 and was left undecided
-here when its proof ran out of time.
-
-Each survivor was applied by hand to a copy of the RTL outside the
-repository, and all twelve runs passed on every copy. For each, no sequence
-at the ports can show the change, for the reason below. These are arguments
-from the RTL, not proofs, and no better test exists for them.
+In run bench-02 (``signoff run signoff/feq.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the bench of this page) the
+bench caught 27 of 30 mutants over all modules (90%, bar 85%) and 18 of 20
+in control logic (90%, bar 70%). The command proved 12, 90 and 91 equivalent
+and replaced them. Five survive: 20, 21, 25, 98 and 103, as in release 2.1.
+Each of 20 and 21 was also applied by hand to a copy of the RTL outside the
+repository, with the RTL assertions taken out as they are in the netlist that
+the command simulates, and all twelve runs passed on each copy in the
+four-state simulator.
 
 =========================================== =====================================================
 Survivor                                    Why no port sequence shows it
 =========================================== =====================================================
-20: FFT clock gate enable stuck at 1        The FFT, its working store and the snapshot read
-                                            port get edges while the FFT is idle. Then busy
-                                            is low and no start comes, so the sequencer and
-                                            ``power_valid`` hold and every memory enable is
-                                            low. Only pipeline registers change, and at the
-                                            next start they hold positions before cycle 0,
-                                            which leave the pipeline before the first write
-                                            (cycle 11) or power (cycle 9 of the split).
+20: FFT clock gate enable stuck at 1        This is GATE_OFF held at 1 for the FFT gate alone,
+                                            and the interface states that every result is the
+                                            same with GATE_OFF at 0 or 1, which ``reset_taps``
+                                            checks. Only the probes of the gate bench see it.
 21: ``we_in`` of ``u_fft_ram0`` stuck at 1  Reads of ram0 in passes 1 and 3 also write the
                                             read address. The memory returns the old word on
                                             a write, each pass reads every address once, and
@@ -400,95 +481,174 @@ Survivor                                    Why no port sequence shows it
                                             the next transform) before it is read again. The
                                             argument rests on the macro returning the old
                                             word, as the specification states.
-25: bit 9 of the positive clip value of     The clip value of c[1] becomes 1535. With the gains
-``u_adapt.coefficient[1]``                  clamped, c[1] never exceeds 489, so the clip never
-                                            acts.
-91: ``adapt_select`` stuck at 0 in the      The change acts only when both inputs are in
-grant of input B                            LOOP_WAIT at once, which the schedule never allows
-                                            (see the engine grant above).
-98: ``acknowledge`` reset to 1 in           After each clk_est reset the acknowledge then equals
-``u_apb.u_cdc``                             ``est_closed`` until both fall in the same cycle,
-                                            when the request is seen low. Meanwhile the capture
-                                            is blocked, and on the pclk side the closed level,
-                                            through a synchronizer of the same depth, already
-                                            gives the same finish, error and ready.
+25: bit 9 of the positive clip value of     The clip writes 1535 in place of 2047, so c[1]
+``u_adapt.coefficient[1]``                  must exceed 2047 to show it. The engine clamps
+                                            every stepped gain to 8192..32767 after the step,
+                                            whatever word it read, so no content of the
+                                            average macros reaches the cosine sum unclamped,
+                                            and c[1] stays within +-489. APB cannot write the
+                                            gains or averages (the windows are read-only, as
+                                            ``registers`` checks), and tap writes go to the
+                                            shadow bank, never into the engine.
+98: ``acknowledge`` reset to 1 in           With the mutant, ``acknowledge`` is 1 exactly when
+``u_apb.u_cdc``                             ``est_closed`` is 1 after a clk_est reset, and both
+                                            fall on the same clk_est edge. Both cross through
+                                            two-flop synchronizers of the same depth, and on
+                                            the pclk side the acknowledge is only ORed with the
+                                            closed level (finish and ready), while the error
+                                            takes the closed level alone. Every pclk-side
+                                            signal is then the same on every edge, for any
+                                            order of the resets, any pending request and any
+                                            pclk phase. Only a synchronizer that resolves one
+                                            cycle apart from the other could show it, which no
+                                            simulation without delays models.
 103: ``u_fft.cycle`` reset to 16            The count is read only while busy, and the start
                                             edge sets it to 0 in both. Values registered from
-                                            the idle count at that edge fill the position
-                                            before cycle 0, as for mutant 20, and bits 1:0
-                                            agree.
+                                            the idle count at that edge (the twiddles and the
+                                            power bin) fill the position before cycle 0, which
+                                            leaves the pipeline before the first write (cycle
+                                            11) or power (cycle 9 of the split). Bits 1:0, which
+                                            pair the butterfly words, agree. Every later
+                                            transform starts from the idle count 520, which
+                                            differs from 0 in the same bits, and the bench
+                                            checks those transforms exactly.
 =========================================== =====================================================
 
-The argument for mutant 91 and the third exclusion both rest on the step
-being shorter than a transform, which holds at every tap count because
-neither length depends on ``TAPS``.
+In run bench-02 every run passed with 98 and with 103, including the new cases
+of ``resets`` (``rst_dsp_n`` alone while a request is pending, 16-cycle and
+60-cycle pulses, and writes on every second pclk edge after the release at
+aimed phases) and the resets of ``reset_gated`` during a transform, as the
+arguments say.
+
+``make prove-mutants`` tries to prove each of 25, 98 and 103 equal to the
+RTL with the equivalence checker (run proofs-01). It applies the survivor to
+a copy of the RTL (``tests/cases/mutant_NUMBER.patch``), synthesizes the copy
+with every register kept and compares the unit that holds the mutant with
+the unmutated unit from a reset held for 4 clock ticks. The unit's outputs
+are its only link to the rest of ``feq``, so a proof with every input free
+would also hold in the design. Survivor 103 changes the FFT's addresses while
+the working store and snapshot macros are disabled, so it is compared on
+``tests/cases/feq_fft_observed.sv``, which shows each address and write data
+only with its enable and the power fields only with ``power_valid``, as the
+macros and the averager read them. That view rests on the argument above,
+not on a proof. ``make check-prove-mutant-bad`` shows the script refuting a
+reset mutant of ``request`` in ``feq_cdc`` within a second.
+
+None of the three is proved. Each check ended without an answer within its
+budget, so the survivors keep the arguments above. The checker found no
+relation between the registers of the two designs, because the mutated
+register differs from its partner after reset and agrees again only later,
+or, for 25, because the clip is out of reach only through a bound on the
+40-bit sum. The verdict lines are among the log excerpts in
+``tools/README.rst``.
+
+========== ==================== ======== ==========================================
+Survivor   Unit                 Budget   Result (run proofs-01)
+========== ==================== ======== ==========================================
+25         ``feq_adapt``        1,200 s  no answer, budget used up at 905 s
+98         ``feq_cdc``          600 s    no answer after 86 s, also with registers
+                                         that no reset sets taken as chosen after
+                                         reset, and in the two other sequential
+                                         modes
+98         ``feq``              1,200 s  no answer, budget used up at 1,041 s
+103        ``feq_fft_observed`` 900 s    no answer, budget used up at 880 s
+103        ``feq_fft``          900 s    refuted at ``ram0_addr[2]`` while
+                                         ``ram0_ce`` and ``ram0_we`` are low, 8
+                                         cycles after reset, which no port of
+                                         ``feq`` shows
+========== ==================== ======== ==========================================
+
+The argument for the engine grant exclusion rests on the step being shorter
+than a transform, which holds at every tap count because neither length
+depends on ``TAPS``.
+
+GATE_OFF and REVISION
+---------------------
+
+The 2.1 function is in the RTL, with REVISION 0x30, and its checks are
+folded into four runs of ``design.json``. Every STATUS read of those runs
+must show REVISION 0x30 and 0 in bits 23:5.
+
+============== ===================================== =======================================================
+Run            Steps                                 Checks
+============== ===================================== =======================================================
+registers      after a reset, CTRL writes with the   GATE_OFF resets to 0 and reads back at every byte
+               FFT and the engine idle, against      offset, bit 19 alone changes, unlisted bits stay 0, a
+               other CTRL fields, twice in           STATUS write is refused and changes nothing, loop A is
+               mid-transform and twice in mid-step   exact after the writes while busy
+reset_gated    17 aimed CTRL writes with both units  CTRL after each write, and GATE_OFF cleared by
+               idle, at six phases of pclk, writes   ``rst_dsp_n``; with the probes, the edge on which each
+               that leave GATE_OFF as it is, and a   gate follows the write
+               pair after ``rst_dsp_n``
+reset_taps     one workload sequence from a reset,   every completed access and output cycle equal the
+               four times: GATE_OFF 0, 1, changed    first sequence's, except GATE_OFF in CTRL; with the
+               while busy and changed the other way  probes, every macro write too
+resets         ``rst_dsp_n`` alone and ``presetn``   GATE_OFF cleared by the first and kept by the second,
+               alone with GATE_OFF set in traffic    an access in the first pclk cycle after each reset,
+                                                     the held loops exact after ``presetn``
+============== ===================================== =======================================================
+
+The sequences of ``reset_taps`` are released a whole number of 10,000
+clk_dsp cycles apart, which is a whole number of pclk cycles at both speed
+grades, so each sees every edge at the same offsets.
+
+Probes of the clock gates and macros
+------------------------------------
+
+``tb/feq_gate_tb.sv`` is a second top that instantiates ``feq_tb`` and binds
+probes to the pins of the clock gate cells (ICGx2_ASAP7_75t_L) and of the
+macro models (fakeram7_256x32, fakeram_256x64, fakeregfile_64x64). It runs
+the same twelve runs with ``+test=NAME``. Each probe names its instance from
+its path and must find exactly one of each: three clock gates and eight
+macros. The synthesized and the final netlist of the layout in build each
+hold exactly one instance of each under the same names. With the probes
+attached:
+
+- with GATE_OFF clear and clk_est out of reset, a gate passes no edge more
+  than 2 clk_est edges before a unit's first macro access or 12 after its
+  last, and the two working store macros are never written on one edge;
+- after each ``rst_dsp_n`` release clk_est rises at R+4, R+6 and so on, both
+  gates are open up to R+10 and closed after it while the units are idle, and
+  every clk_est edge under reset passes both gates;
+- each aimed CTRL write of ``reset_gated`` must show the old GATE_OFF at each
+  gate up to the executing clk_est edge E and the new one from E+1;
+- the macro writes of each sequence of ``reset_taps`` must equal those of the
+  first, and the comparison is shown finding one flipped bit.
+
+The probes are not part of the bench of ``design.json``, because sign-off
+counts a bind as a reach inside the design and fails the design check on it
+(run bench-01, with the gate bench added to the files of the bench). So
+sign-off's mutants, coverage and netlist runs do not see them. ``make
+probe-bench`` runs the twelve runs under the probe top on the RTL in the
+four-state simulator, and ``make probe-bench-bad`` runs ``registers`` on a
+copy with survivor 20 and ``workload`` on a copy with survivor 21
+(``tests/cases/mutant_20.patch`` and ``mutant_21.patch``, each without the
+RTL assertions, as in the netlist that the command's mutants run on), each
+of which must fail. Both are part of ``make ci`` and of ``make signoff``. In the four-state simulator all twelve runs of the gate bench pass
+on the RTL. On the copy with survivor 20 all twelve fail, the first at
+``probe: at clk_est edge R+12 after the release of rst_dsp_n, clk_fft rose
+and clk_adapt did not rise`` (43.561 ns in ``registers``). On the copy with
+survivor 21 eleven fail (``bypass`` runs no transform), the first at
+``probe: u_fft_ram0 and u_fft_ram1 both written at clk_dsp edge 2515,
+addresses 0x32 and 0x00`` in ``workload``. Two assertions in the RTL check
+the same two faults in every RTL simulation of the bench: each unit clock has
+an edge only with its enable (``feq.sv``), and the working store is written
+only while enabled (``feq_fft_ram.sv``). The netlist of the mutants keeps no
+assertion.
 
 Release 2.1
 -----------
 
-Release 2.1 is verified on the patched copy of the sources
-(``build/feq/gate/source``), with the bench of the patch. The twelve runs of
-``design.json`` stay as they are, and the only change to them is the reset
-value of STATUS, which now holds REVISION. Sign-off allows twelve runs to a
-bench and no reference inside the design, so the new runs stand in a second
-bench of the same top, ``feq_gate_tb``, which instantiates ``feq_tb`` and
-binds probes to the pins of the clock gate cells and the working store
-macros. Sign-off runs it as an extra bench of ``feq_gate`` (``make
-gate-function``). It counts for coverage and mutants outside a release, and a
-release run leaves it out.
-
-============== ====================================== =========================================================
-Run            Drives                                 Checks
-============== ====================================== =========================================================
-gate_registers CTRL writes with the FFT and the       GATE_OFF resets to 0 and reads back, bit 19 alone
-               engine idle and busy, STATUS writes    changes, REVISION reads 0x21 on every STATUS read, and a
-                                                      STATUS write is refused and changes nothing
-gate_edges     aimed CTRL writes with both units      Each gate holds the old GATE_OFF up to the executing
-               idle, at six phases of pclk against    clk_est edge E and the new one from E+1; after each
-               clk_dsp, and across rst_dsp_n          ``rst_dsp_n`` release the gates are open up to R+10 and
-                                                      close after it
-gate_compare   one workload sequence three times:     Every completed access, every output cycle and every macro
-               GATE_OFF at 0, at 1 from reset, and    write equal the first sequence's; the comparison is shown
-               written in mid-transform and mid-step  finding one flipped read and one flipped output cycle
-gate_resets    ``rst_dsp_n`` alone and ``presetn``    GATE_OFF cleared by the first and kept by the second, and
-               alone with GATE_OFF set in traffic     an access in the first pclk cycle after each reset
-============== ====================================== =========================================================
-
-In every run the probes hold each gated clock edge against the accesses of
-its unit: with GATE_OFF clear and clk_est out of reset, a gate may pass no
-edge more than 2 clk_est edges before a unit's first macro access or 12 after
-its last, and the two working store macros are never written on one edge.
-
-Two assertions in the patched RTL serve the twelve runs as well: each unit
-clock has an edge only with its enable (``feq.sv``), and the working store is
-written only while enabled (``feq_fft_ram.sv``). In the four-state
-simulator a copy of the patched RTL with the FFT gate's enable held at 1
-(survivor 20 of release 2.0) fails the first in the workload run, a copy
-with ``we`` of ``u_fft_ram0`` held at 1 (survivor 21) fails the second, and
-the twelve runs pass on the patched RTL. Sign-off's mutants are simulated on
-a flattened netlist of the RTL, which keeps no assertion, so there the two
-are caught by the gate bench: 20 by ``gate_edges`` and 21 by
-``gate_registers`` (``make gate-function`` with coverage and mutants in the
-work tree, on the patch of commit 8e10e09).
-
-======================================= ======================= =====================
-Figure                                  With the gate bench     Bench of design.json
-                                                                alone (signoff-14)
-======================================= ======================= =====================
-Coverage, lines and branches            100%, 100%              100%, 100%
-Mutants caught, all                     29 of 30 (96.7%)        90.0%
-Mutants caught, control                 18 of 20 (90%)          90.0%
-======================================= ======================= =====================
-
-The command proved 12, 90 and 91 equivalent in that run. Survivors 25, 98
-and 103 keep the arguments above, since the patch does not touch their
-logic, and at a release 20 and 21 survive again with the arguments above,
-because the gate bench is left out there.
-
-Before the patch was written, every run of the 2.0 bench ran on copies of the
-2.0 RTL with each gate's enable held at 1 (``make forced-open``, run
-forced-01). Every access, output cycle and loop result was identical to the
-unchanged RTL, so GATE_OFF covers both gates.
+Release 2.1 was verified on a patched copy of the 2.0 sources, with the
+twelve runs of its bench and the gate bench as an extra bench of its own
+configuration, which a release run leaves out. It rebuilds from commit
+908876c. With the gate bench, mutants were 29 of 30 and 18 of 20, and 20 was
+caught by ``gate_edges`` and 21 by ``gate_registers``. At its release run
+(signoff-17) they were 90% and 90%, and coverage 100% of lines and branches.
+Before the patch was written, every run of the 2.0 bench ran on copies of
+the 2.0 RTL with each gate's enable held at 1 (run forced-01). Every access,
+output cycle and loop result was identical to the unchanged RTL, so GATE_OFF
+covers both gates.
 
 What is not verified
 --------------------
@@ -498,7 +658,9 @@ What is not verified
   check.
 - No bench run toggles ``scan_clk`` or leaves the functional mode. Scan is
   checked only by the shift simulation on netlists, and capture is not
-  simulated.
+  simulated. The shift simulation loads GATE_OFF with 0 and with 1 and
+  requires both gated clocks to pulse on every shift edge (``make
+  scan-shift``, with its bad netlists in ``make check-scan-gates-bad``).
 - The routed timing report and the ECO report judge no slack, and neither
   has been shown failing on a bad input. Sign-off judges the slack of the
   database that they report on.
@@ -508,9 +670,20 @@ What is not verified
   the Liberty that they read.
 - The simulations have no delays, so metastability in the synchronizers and
   the timing of the crossings are left to the sign-off timing and crossing
-  checks.
-- The six surviving mutants are argued above, not proved, and none has a
-  test that catches it.
+  checks. The edge on which GATE_OFF acts, the first edge served after a
+  reset and the subtraction edge of CLIP_CNT rest on simulation without
+  delays.
+- The clock gates' edges and the macro writes are judged only by the probes
+  of the gate bench, which sign-off does not run, since it refuses a bind in
+  the bench of ``design.json``. Survivors 20 and 21 are caught there
+  (``make probe-bench-bad``) and by the RTL assertions, but not by the bench
+  that sign-off runs at a release, and survivors 25, 98 and 103 keep the
+  arguments above, since their proofs ended without an answer.
+- The gate bench has not been run on the netlists. Its probes find one
+  instance of each cell and macro there by name, which was checked on the
+  netlist files, not in simulation.
+- The first access after a reset was run at 1.125 GHz only. The edges at
+  1.25 GHz in the interface are derived, not simulated.
 - ``aimed_bypass`` cannot see from the ports whether the capture it aimed at
   had started before the marker. Coverage shows that the discard was reached.
 - The loop is followed for a limited number of steps on periodic stimuli

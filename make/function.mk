@@ -29,4 +29,21 @@ check-cases-bad:
 	@grep "^FAIL  tb_clamp_t11.hex differs" build/cases/bad.log
 	@echo "check_cases failed the changed case, as it must"
 
-ci: function bench-four-state xcheck check-cases check-cases-bad
+ci: function bench-four-state probe-bench probe-bench-bad xcheck check-cases check-cases-bad
+
+SIGNOFF_CHECKS += probe-bench probe-bench-bad
+
+# The twelve runs under the probe top tb/feq_gate_tb.sv, whose probes hold the gated clocks and macro writes
+# Sign-off refuses a bind in the bench of design.json, so these run here, on the RTL, in the four-state simulator.
+PROBES_OUT := build/probes
+
+.PHONY: probe-bench probe-bench-bad
+
+probe-bench:
+	tools/run_probe_bench.sh $(PROBES_OUT)/rtl
+
+# Copies with survivor 20 (FFT clock gate enable at 1) and survivor 21 (u_fft_ram0 written on every access),
+# each without the RTL assertions as in the netlist that sign-off's mutants run on, which named runs must fail
+probe-bench-bad:
+	tools/run_probe_bench.sh --patch tests/cases/mutant_20.patch --only registers --must-fail $(PROBES_OUT)/mutant_20
+	tools/run_probe_bench.sh --patch tests/cases/mutant_21.patch --only workload --must-fail $(PROBES_OUT)/mutant_21

@@ -1,9 +1,11 @@
-// Release 2.1 testbench with clock gate and macro probes
+// Testbench with clock gate and macro probes
 
 `timescale 1ns/1ps
 
 // The probes read only pins of the clock gate cells and the macros, bound to their models, because
-// those instances keep their names in the RTL and in the flattened netlist that mutants run on
+// those instances keep their names in the RTL and in the netlists. Sign-off refuses a bind in the bench
+// of design.json as a reach inside the design, so the probes stand in this top of their own, which runs
+// the same twelve runs.
 
 package feq_gate_names;
 

@@ -385,10 +385,6 @@ module feq_tb;
       "averaging":    run_averaging();
       "saturation":   run_saturation();
       "aimed_bypass": run_aimed_bypass();
-      "gate_registers": run_gate_registers();
-      "gate_edges":     run_gate_edges();
-      "gate_compare":   run_gate_compare();
-      "gate_resets":    run_gate_resets();
       default: begin
         fail({"unknown run ", run_name});
       end

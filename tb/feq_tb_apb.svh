@@ -4,6 +4,10 @@
 
   longint apb_done_edge = 0;
   longint apb_done_pclk = 0;
+
+  // pclk edges of the last transfer: the one that first sampled its setup phase, and the one that raised apb_pready
+  longint apb_sampled_pclk = 0;
+  longint apb_ready_pclk = 0;
   string  apb_last_text = "";
 
   // Interface rules, judged once presetn has been high for three pclk edges
@@ -71,6 +75,7 @@
     // Access phase
     @(posedge pclk);
     #1;
+    apb_sampled_pclk = pclk_edge;
     apb_penable = 1'b1;
     waited = 0;
     forever begin
@@ -87,6 +92,7 @@
         return;
       end
       if (apb_pready === 1'b1) begin
+        apb_ready_pclk = pclk_edge;
         break;
       end
       waited++;

@@ -1,4 +1,4 @@
-// Release 2.1 runs: GATE_OFF and REVISION
+// GATE_OFF and REVISION steps
 
   localparam logic [31:0] STATUS_UNLISTED = 32'h00FF_FFE0;
   localparam int          GATE_RESET_CYCLES = 60;
@@ -7,7 +7,9 @@
   // cycles), so sequences released that many cycles apart see every edge at the same offsets
   localparam longint      GATE_PHASE_CYCLES = 10000;
 
-  // The probes of the release 2.1 bench (feq_gate_tb) set these
+  // The probes of the gate bench (feq_gate_tb), which binds them to the clock gate cells and the
+  // macros, set these. The bench of design.json may not reach inside the design, so without them the
+  // steps check only what the ports show.
   bit gate_probe_attached = 1'b0;
   int gate_probe_aim_checks = 0;
   int gate_probe_compares = 0;
@@ -70,9 +72,9 @@
     check_ctrl({"after GATE_OFF ", gate_off ? "1" : "0", " ", label});
   endtask
 
-  // 13. GATE_OFF field and REVISION
+  // Registers run: GATE_OFF field and REVISION, from a reset
 
-  task automatic run_gate_registers();
+  task automatic gate_register_steps();
     logic [31:0] status;
     logic [31:0] fields [5];
 
@@ -204,6 +206,10 @@
     end
 
     // Let the probes judge the edges around E
+    if (!gate_probe_attached) begin
+      gate_execute_edge = 0;
+      return;
+    end
     waiting_for = "the probes' judgement of an aimed CTRL write";
     repeat (100) begin
       @(negedge clk_dsp);
@@ -218,19 +224,15 @@
     gate_execute_edge = 0;
   endtask
 
-  // 14. The clk_est edge on which GATE_OFF acts at each gate
+  // Reset_gated run: the clk_est edge on which GATE_OFF acts at each gate
 
-  task automatic run_gate_edges();
+  task automatic gate_edge_steps();
     logic [31:0] status;
     bit          values [17];
 
     revision_watch = 1'b1;
     if ($value$plusargs("gate_aim_shift=%d", gate_aim_shift) && gate_aim_shift != 0) begin
       note($sformatf("the bench takes each execution edge %0d clk_dsp edges late", gate_aim_shift));
-    end
-    if (!gate_probe_attached) begin
-      fail("gate_edges watches the gated clocks, so it runs only in the release 2.1 bench feq_gate_tb");
-      return;
     end
     wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
     read_served(ADDR_STATUS, status, "STATUS");
@@ -257,11 +259,13 @@
       check_ctrl($sformatf("after an aimed write of GATE_OFF %0b", values[i]));
       wait_dsp(7 + 5 * i);
     end
-    note($sformatf("%0d aimed writes judged by the probes", gate_probe_aim_checks));
+    if (gate_probe_attached) begin
+      note($sformatf("%0d aimed writes judged by the probes", gate_probe_aim_checks));
+    end
     probe_summary();
   endtask
 
-  // 15. One sequence run with GATE_OFF at 0, at 1 and changed while busy, compared result for result
+  // Reset_taps run: one sequence run with GATE_OFF at 0, at 1 and changed while busy, compared result for result
 
   typedef struct packed {
     longint      offset_ps;
@@ -496,7 +500,7 @@
     read_served(ADDR_SWAP_CNT, spectra, "SWAP_CNT");
   endtask
 
-  task automatic run_gate_compare();
+  task automatic gate_compare_steps();
     string    labels [4];
     bit       first [4];
     bit [3:0] busy_values [4];
@@ -516,7 +520,7 @@
     probe_summary();
   endtask
 
-  // 16. Each reset alone with GATE_OFF set in mid-traffic
+  // Resets run: each reset alone with GATE_OFF set in mid-traffic
 
   // Both loops running with GATE_OFF set, and a transform in flight
   task automatic gate_traffic();
@@ -612,10 +616,13 @@
     check_ctrl({"with the loops held after ", label});
   endtask
 
-  task automatic run_gate_resets();
+  task automatic gate_reset_steps();
     string labels [6];
     real   delays [6];
     revision_watch = 1'b1;
+
+    // The held loops are checked against the workload case, so its stimulus runs from the first reset below
+    stim_mode = STIM_PERIODIC;
     labels = '{"rst_dsp_n at the start of a CTRL read with GATE_OFF set",
                "rst_dsp_n in the middle of a CTRL read with GATE_OFF set, a CTRL write first after it",
                "rst_dsp_n pulse of 16 cycles late in a CTRL read with GATE_OFF set",

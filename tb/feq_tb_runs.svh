@@ -15,11 +15,17 @@
         stim_mode = STIM_PERIODIC;
         watchdog_ns = 400000.0;
       end
-      "bypass", "resets": begin
+      "bypass": begin
         stim_mode = STIM_RANDOM;
         watchdog_ns = 100000.0;
       end
-      "gate_compare": begin
+      "resets": begin
+        case_name = "workload";
+        load_case(case_name, 7);
+        stim_mode = STIM_RANDOM;
+        watchdog_ns = 400000.0;
+      end
+      "reset_taps": begin
         case_name = "workload";
         load_case(case_name, 7);
         stim_mode = STIM_PERIODIC;
@@ -359,6 +365,221 @@
     check_taps(1, shadow_bank[1], {"after ", label});
   endtask
 
+  // First access served after a reset
+
+  // pclk edges are counted from the rising edge of the reset pin: edge 1 is the first pclk rising edge
+  // after it, and cycle N starts at edge N
+  real    pclk_edge_ns = 0.0;
+  real    dsp_release_ns = 0.0;
+  longint dsp_release_pclk = 0;
+  longint est_open_pclk = 0;
+
+  always @(posedge pclk) begin
+    pclk_edge_ns <= $realtime;
+  end
+
+  always @(posedge rst_dsp_n) begin
+    dsp_release_ns = $realtime;
+    #0.5;
+    dsp_release_pclk = pclk_edge_ns > dsp_release_ns ? pclk_edge - 1 : pclk_edge;
+  end
+
+  // The clk_est side opens at clk_dsp edge R+12 when no request is seen, and pclk sees it through two
+  // flops, so the third pclk edge after R+12 is the first that takes an access. R is the first
+  // clk_dsp edge after the release.
+  task automatic find_est_open();
+    real open_ns;
+    int  edges;
+    est_open_pclk = 0;
+    repeat (13) begin
+      @(posedge clk_dsp);
+    end
+    open_ns = $realtime;
+    edges = 0;
+    while (edges < 3) begin
+      @(posedge pclk);
+      if ($realtime > open_ns) begin
+        edges++;
+      end
+    end
+    #0.1;
+    est_open_pclk = pclk_edge - dsp_release_pclk;
+  endtask
+
+  // Latest pclk edge after a rst_dsp_n release that takes an access, over every phase of pclk: the
+  // third after R+12, which comes at most 13 clk_dsp periods after the release
+  function automatic longint latest_open_pclk();
+    return longint'($floor(13.0 * period_ns / 10.0)) + 4;
+  endfunction
+
+  // rst_dsp_n during an access in mid-traffic, then the same TARGET write until one is served. Each
+  // refused write comes back on the next pclk edge, so the writes are sampled on every second edge,
+  // from edge 1 or from edge 2 as asked. The release can be aimed so that a pclk edge falls 0.2 to
+  // 1.5 ns after R+12 (aim 1) or before it (aim 2), where an opening one clk_est cycle late or early
+  // moves the first edge that takes an access.
+  task automatic dsp_reset_retry_case(input bit pending, input int hold_cycles, input int first_edge, input int aim,
+                                      input string label);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    longint      asserted_edge;
+    longint      sampled;
+    longint      ready;
+    longint      latest;
+    int          refused;
+    real         gap;
+
+    note(label);
+    value = 32'h0070_0000 | 32'(apb_accesses);
+
+    // Access in flight when the reset arrives: a CTRL write, or a TARGET write still waiting
+    fork
+      apb_transfer(1'b1, pending ? ADDR_TARGET : ADDR_CTRL, pending ? value ^ 32'h0000_0F00 : reg_ctrl, rdata, error,
+                   aborted);
+      begin
+        @(apb_setup_started);
+        #(pending ? 0.5 : 14.0);
+        assert_dsp_reset();
+        asserted_edge = dsp_edge;
+      end
+    join
+    note($sformatf("the access that met the reset ended with apb_pslverr %b", error));
+    while (dsp_edge < asserted_edge + hold_cycles - 1) begin
+      @(negedge clk_dsp);
+    end
+
+    // Find the falling edge from which the release puts R+12 at the aimed distance from a pclk edge.
+    // The pin rises one clk_dsp period after that edge, and R comes low_ns later.
+    while (aim != 0) begin
+      gap = pclk_edge_ns - ($realtime + period_ns + low_ns + 12.0 * period_ns);
+      gap = gap - 10.0 * $floor(gap / 10.0);
+      if (aim == 1 ? gap >= 0.2 && gap <= 1.5 : gap >= 8.5 && gap <= 9.8) begin
+        note($sformatf("release aimed at a pclk edge %0.3f ns %s clk_dsp edge R+12", aim == 1 ? gap : 10.0 - gap,
+                       aim == 1 ? "after" : "before"));
+        break;
+      end
+      @(negedge clk_dsp);
+    end
+
+    // Release, and write from the asked edge on
+    release_dsp_reset();
+    fork
+      find_est_open();
+    join_none
+    accesses_at_reset = apb_accesses;
+    if (first_edge > 1) begin
+      @(posedge pclk);
+      #1;
+    end
+    latest = pending ? 6 : latest_open_pclk();
+    refused = 0;
+    forever begin
+      apb_transfer(1'b1, ADDR_TARGET, value, rdata, error, aborted, 1'b1);
+      sampled = apb_sampled_pclk - dsp_release_pclk;
+      ready = apb_ready_pclk - dsp_release_pclk;
+      if (error === 1'b0) begin
+        break;
+      end
+      refused++;
+      if (sampled >= latest) begin
+        fail($sformatf("%s: TARGET write sampled on pclk edge %0d after the release refused, but accesses from edge %0d on must be served",
+                       label, sampled, latest));
+      end
+      if (!pending && est_open_pclk != 0 && sampled >= est_open_pclk) begin
+        fail($sformatf("%s: TARGET write sampled on pclk edge %0d refused, after the clk_est side opened on edge %0d",
+                       label, sampled, est_open_pclk));
+      end
+      if (refused > 20) begin
+        fail($sformatf("%s: 20 TARGET writes refused after the release", label));
+        break;
+      end
+    end
+    wait (est_open_pclk != 0);
+    note($sformatf("first TARGET write served after %0d refused: sampled on pclk edge %0d after the release of rst_dsp_n, apb_pready in cycle %0d; the clk_est side opened for edge %0d, edge %0d at the latest",
+                   refused, sampled, ready, est_open_pclk, latest));
+    if (est_open_pclk > latest_open_pclk()) begin
+      fail($sformatf("%s: the clk_est side opened for pclk edge %0d after the release, later than edge %0d", label,
+                     est_open_pclk, latest_open_pclk()));
+    end
+    if (!pending && sampled < est_open_pclk) begin
+      fail($sformatf("%s: TARGET write sampled on pclk edge %0d served, before the clk_est side opened on edge %0d",
+                     label, sampled, est_open_pclk));
+    end
+    if (!pending && sampled > est_open_pclk + 1) begin
+      fail($sformatf("%s: first TARGET write served on pclk edge %0d, though writes were sampled from edge %0d on",
+                     label, sampled, est_open_pclk));
+    end
+    if (ready != sampled + 3) begin
+      fail($sformatf("%s: served TARGET write sampled on pclk edge %0d had apb_pready in cycle %0d, not %0d", label,
+                     sampled, ready, sampled + 3));
+    end
+    expect_read(ADDR_TARGET, value, {"TARGET after the first write served after ", label});
+    wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+    expect_read(ADDR_CTRL, CTRL_RESET, {"CTRL after ", label});
+    check_taps(0, IDENTITY_BANK, {"after ", label});
+    check_swap_count({"after ", label});
+    expect_write(ADDR_TARGET, TARGET_RESET, "TARGET");
+    load_traffic();
+  endtask
+
+  // presetn during a CTRL write in mid-traffic, then a TARGET write already in its setup phase at the
+  // release. The APB side leaves reset on the second pclk edge after the release, so the write waits,
+  // is taken on the third and has apb_pready three cycles later.
+  task automatic apb_reset_retry_case(input string label);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    longint      release_pclk;
+    longint      sampled;
+    longint      ready;
+    int          refused;
+
+    note(label);
+    value = 32'h0090_0000 | 32'(apb_accesses);
+    fork
+      apb_transfer(1'b1, ADDR_CTRL, reg_ctrl, rdata, error, aborted);
+      begin
+        @(apb_setup_started);
+        #(16.0);
+        presetn = 1'b0;
+      end
+    join
+    if (!aborted) begin
+      note("the access completed before presetn fell");
+    end
+    repeat (5) begin
+      @(posedge pclk);
+    end
+    #1;
+    presetn = 1'b1;
+    release_pclk = pclk_edge;
+    accesses_at_reset = apb_accesses;
+    refused = 0;
+    forever begin
+      apb_transfer(1'b1, ADDR_TARGET, value, rdata, error, aborted, 1'b1);
+      sampled = apb_sampled_pclk - release_pclk;
+      ready = apb_ready_pclk - release_pclk;
+      if (error === 1'b0 || refused >= 20) begin
+        break;
+      end
+      refused++;
+    end
+    note($sformatf("first TARGET write served after %0d refused: in its setup phase at the release of presetn, apb_pready in cycle %0d",
+                   refused, ready));
+    if (refused != 0 || error !== 1'b0) begin
+      fail($sformatf("%s: %0d TARGET writes refused after the release of presetn", label, refused));
+    end else if (ready > 6) begin
+      fail($sformatf("%s: first TARGET write after the release of presetn had apb_pready in cycle %0d, later than cycle 6",
+                     label, ready));
+    end
+    expect_read(ADDR_TARGET, value, {"TARGET after the first write served after ", label});
+    expect_read(ADDR_CTRL, reg_ctrl, {"CTRL after ", label});
+    check_taps(1, shadow_bank[1], {"after ", label});
+    expect_write(ADDR_TARGET, TARGET_RESET, "TARGET");
+  endtask
+
   // 3. Each reset alone in mid-traffic
   task automatic run_resets();
     logic [31:0] rdata;
@@ -420,6 +641,15 @@
     expect_read(ADDR_AVG_B + 12'h3FC, 32'h0, "AVG_B bin 255 after the clear");
     expect_read(ADDR_ID, ID_VALUE, "ID");
     check_swap_count("at the end of the reset run");
+
+    // The first write served after each reset alone, in mid-traffic
+    load_traffic();
+    dsp_reset_retry_case(1'b0, 60, 2, 1, "rst_dsp_n of 60 cycles during a CTRL write, a pclk edge just after R+12, TARGET written from edge 2");
+    dsp_reset_retry_case(1'b0, 60, 2, 2, "rst_dsp_n of 60 cycles during a CTRL write, a pclk edge just before R+12, TARGET written from edge 2");
+    dsp_reset_retry_case(1'b0, 60, 1, 0, "rst_dsp_n of 60 cycles during a CTRL write, TARGET written from edge 1");
+    dsp_reset_retry_case(1'b1, 16, 1, 0, "rst_dsp_n pulse of 16 cycles during a TARGET write, TARGET written from edge 1");
+    apb_reset_retry_case("presetn during a CTRL write, TARGET written from the release");
+    gate_reset_steps();
   endtask
 
   // Reset, then check that the loop control came back to idle
@@ -448,6 +678,7 @@
     reset_and_check("rst_dsp_n during a step");
 
     reset_and_check("rst_dsp_n with the FFT and adaptation clocks gated off");
+    gate_edge_steps();
 
     note("both loops from reset");
     write_case_settings();
@@ -477,6 +708,7 @@
     follow_loops(1, 1, 29);
     hold_loops();
     check_held_loops(1, "after the first steps following the reset");
+    gate_compare_steps();
   endtask
 
   // 6. Spectra after a swap come from the new taps
@@ -655,6 +887,12 @@
     if (rdata[15:0] < 2 || rdata[31:16] != 0) begin
       fail($sformatf("SPECTRA_CNT after two steps of A alone: 0x%08h", rdata));
     end
+
+    note("GATE_OFF and REVISION from a reset");
+    pulse_dsp_reset(20);
+    accesses_at_reset = apb_accesses;
+    wait_served();
+    gate_register_steps();
   endtask
 
   // 9. Loop held while its input is bypassed
