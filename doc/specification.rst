@@ -126,8 +126,10 @@ periods of the 1.125 GHz grade (0.889 ns on clk_dsp, 1.778 ns on clk_est) as
 the longest that sign-off accepts.
 
 The 1.25 GHz grade (800 ps) is the direction of release 3.0. Its plan follows
-a timing analysis of the main line's layout at those clocks, so this
-specification gives no figure at 800 ps.
+a timing analysis of the main line's layout at those clocks (run grade-01,
+``make grade``), so this specification gives no figure at 800 ps. No build at
+800 ps has been run, and ``design.json`` still gives the bench the clk_dsp
+period of the 1.125 GHz grade.
 
 Resets
 ------

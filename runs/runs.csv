@@ -38,3 +38,8 @@ signoff-14,2026-12-23,53789ca,sign-off,65.9,0,,,,,,,8.8,0,0,6982.6,46295,release
 signoff-15,2026-12-23,7cb401e,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,release 2.1 candidate by make signoff from a clean checkout: SIGNOFF PASS feq (29) and feq_gate (30); every own check passed but the DEF half of gate-abstract-bad (bad input moved a component; fixed in e24e145); the patch changed after this commit
 signoff-16,2026-12-23,e24e145,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,"release 2.1 candidate by make signoff from a clean checkout: SIGNOFF PASS feq (29) and feq_gate (30); every own check and bad input as it must; power with GATE_OFF at 1 73.859 mW (make gate-power-open); not the release: the goal on rerouted nets stood at 40 and not at the change list's 32, and the estimate was not part of make signoff (both fixed in 908876c)"
 signoff-17,2026-12-23,908876c,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,46295,"release 2.1 by make signoff from a clean checkout: SIGNOFF PASS feq (29) and feq_gate (30); 0 cells added/removed/resized/moved; 32 nets rerouted (goal at most 32); every own check, hand-off view and bad input as it must on the 2.1 database; power 66.310 mW and 73.859 mW with GATE_OFF at 1 (estimate); DEFs identical to signoff-16; sign-off's area and cell count include the 481 spare cells"
+bench-01,2026-12-23,42e2310,design check,,,,,,,,,,,,,,"the probe top added to the bench of design.json: sign-off's design check fails it (bench/inside, 4 binds), so the probes stay in a separate top run by make probe-bench"
+bench-02,2026-12-23,34a95e7,function,,,,,,,,,,,,,,"completed bench (2.1 steps in four runs, first access after each reset repeated until served): bench, coverage 100/100, mutants 90/90 (survivors 20, 21, 25, 98, 103); 32.6 s of simulation"
+proofs-01,2026-12-23,34a95e7,equivalence,,,,,,,,,,,,,,"equivalence proofs of survivors 25 (feq_adapt), 98 (feq_cdc, feq) and 103 (feq_fft_observed) from reset: all undecided within 600 to 1200 s; bad case refuted"
+grade-01,2026-12-23,34a95e7,timing analysis,-30.8,-1155.3,-128.3,-946.4,4233.3,0,4560.7,0,8.5,,,,,"signoff-18 database timed at DSP_PERIOD_PS 800 (clk_est 1600 ps), func SS setup and FF hold; 116 failing endpoints: FFT multipliers, adaptation engine, converter inputs, FIR first stage; SLVT swap alone -8.3 ps at 5.7% SLVT; not a sign-off"
+signoff-18,2026-12-23,34a95e7,sign-off,59.6,0,,,,,,,8.3,0,0,6991.8,46702,"main line (release 3.0 sources, REVISION 0x30) at the 1.125 GHz grade by make signoff from a clean checkout in 59 min: SIGNOFF PASS feq (29); every own check, hand-off view and bad input as it must; DEF identical to the work-tree build of grade-01; not a release; sign-off's cell count includes the 481 spare cells"
