@@ -19,11 +19,13 @@ while [ $# -gt 1 ]; do
 done
 [ $# -eq 1 ] || { echo "$usage"; exit 2; }
 build=$(realpath -m "$1")
+design=${FEQ_DESIGN:-design.json}
 threads=${BENCH_THREADS:-3}
 
 # Copy the sources, and apply the patch to the copy
 rm -rf "$build" && mkdir -p "$build/runs"
-cp -r design.json rtl tb tests "$build/"
+cp -r rtl tb tests "$build/"
+cp "$design" "$build/design.json"
 if [ -n "$patch" ]; then
   patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d "$build" < "$root/$patch" > "$build/patch.log" 2>&1 || \
     { cat "$build/patch.log"; echo "probe bench: $patch does not apply"; exit 2; }
@@ -41,6 +43,7 @@ open("runs.txt", "w").write("\n".join(design["bench"]["plusargs"]) + "\n")
 open("period.txt", "w").write("%g\n" % design["clocks"][0]["period_ns"])
 EOF
 period=$(cat period.txt)
+echo "probe bench: $design, clk_dsp period $period ns"
 
 # Run each bench run under the probe top and judge its last line
 passed=0
