@@ -1,16 +1,43 @@
-# Testbench, coverage, mutants and the four-state runs
+# Testbench, coverage, mutants and the four-state runs, at both grades
 
 FUNCTION_OUT := build/signoff-function
+GRADE_DESIGN := design_fast.json
+PERIODS_OUT := build/periods
 
-.PHONY: function bench-four-state xcheck check-cases check-cases-bad
+.PHONY: function bench-main bench-1000 check-design-files check-design-files-bad bench-four-state xcheck check-cases \
+  check-cases-bad gatesim-grade
 
-# Run the function checks of sign-off on the RTL
+# Run the function checks of sign-off on the RTL at the 1.25 GHz grade
 function:
-	signoff run signoff/feq.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS)
+	signoff run signoff/feq_fast.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)/feq_fast -j $(THREADS)
 
-# Run every bench run in the four-state simulator
+# Run the bench at the 1.125 GHz grade of the main line
+bench-main:
+	signoff run signoff/feq.toml --only lock,design,bench --out $(FUNCTION_OUT)/feq -j $(THREADS)
+
+# Run the bench at 1.000 ns, a period that only the constraints accept, from a copy of design.json
+bench-1000:
+	@rm -rf $(PERIODS_OUT)/1000 && mkdir -p $(PERIODS_OUT)/1000
+	python3 scripts/period_config.py --period 1.000 --out $(PERIODS_OUT)/1000
+	signoff run $(PERIODS_OUT)/1000/feq_1000.toml --only design,bench --out $(PERIODS_OUT)/1000/signoff -j $(THREADS)
+
+# Check that the two design files differ only in their clk_dsp period, and that the check fails on a changed list
+check-design-files:
+	python3 scripts/check_design_files.py
+
+check-design-files-bad:
+	@rm -rf build/design-files-bad && mkdir -p build/design-files-bad
+	@python3 -c 'import json; d = json.load(open("$(GRADE_DESIGN)")); d["files"].pop(0); \
+	  open("build/design-files-bad/design_fast.json", "w").write(json.dumps(d, indent=2) + "\n")'
+	@if python3 scripts/check_design_files.py --grade build/design-files-bad/design_fast.json > build/design-files-bad/check.log; then \
+	  cat build/design-files-bad/check.log; echo "the design file check passed a grade without its first RTL file"; exit 1; fi
+	@grep "^FAIL  key files differs" build/design-files-bad/check.log
+	@echo "the design file check failed a grade without its first RTL file, as it must"
+
+# Run every bench run in the four-state simulator at both grades
 bench-four-state:
-	tools/run_bench_four_state.sh
+	BENCH_OUT=build/bench/poppy/feq tools/run_bench_four_state.sh
+	FEQ_DESIGN=$(GRADE_DESIGN) BENCH_OUT=build/bench/poppy/feq_fast tools/run_bench_four_state.sh
 
 # Check that no output is unknown after a power-on reset, and that the check fails without one
 xcheck:
@@ -29,9 +56,14 @@ check-cases-bad:
 	@grep "^FAIL  tb_clamp_t11.hex differs" build/cases/bad.log
 	@echo "check_cases failed the changed case, as it must"
 
-ci: function bench-four-state probe-bench probe-bench-bad xcheck check-cases check-cases-bad
+# Gate simulation at the 1.25 GHz grade's period on this build's synthesized and final netlists
+gatesim-grade:
+	signoff run signoff/feq_fast.toml --only gatesim -D build=$(BUILD) --out build/signoff-gatesim-grade -j $(THREADS)
 
-SIGNOFF_CHECKS += probe-bench probe-bench-bad
+ci: function bench-main bench-1000 check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
+  xcheck check-cases check-cases-bad
+
+SIGNOFF_CHECKS += probe-bench probe-bench-bad gatesim-grade
 
 # The twelve runs under the probe top tb/feq_gate_tb.sv, whose probes hold the gated clocks and macro writes
 # Sign-off refuses a bind in the bench of design.json, so these run here, on the RTL, in the four-state simulator.
@@ -41,9 +73,14 @@ PROBES_OUT := build/probes
 
 probe-bench:
 	tools/run_probe_bench.sh $(PROBES_OUT)/rtl
+	FEQ_DESIGN=$(GRADE_DESIGN) tools/run_probe_bench.sh $(PROBES_OUT)/rtl_fast
 
 # Copies with survivor 20 (FFT clock gate enable at 1) and survivor 21 (u_fft_ram0 written on every access),
 # each without the RTL assertions as in the netlist that sign-off's mutants run on, which named runs must fail
 probe-bench-bad:
 	tools/run_probe_bench.sh --patch tests/cases/mutant_20.patch --only registers --must-fail $(PROBES_OUT)/mutant_20
 	tools/run_probe_bench.sh --patch tests/cases/mutant_21.patch --only workload --must-fail $(PROBES_OUT)/mutant_21
+	FEQ_DESIGN=$(GRADE_DESIGN) tools/run_probe_bench.sh --patch tests/cases/mutant_20.patch --only registers --must-fail \
+	  $(PROBES_OUT)/mutant_20_fast
+	FEQ_DESIGN=$(GRADE_DESIGN) tools/run_probe_bench.sh --patch tests/cases/mutant_21.patch --only workload --must-fail \
+	  $(PROBES_OUT)/mutant_21_fast
