@@ -55,6 +55,7 @@ echo "bench: $design, clk_dsp period $period ns"
 # Run each bench run and judge its last line
 passed=0
 failed=0
+broken=0
 while read -r plusargs; do
   [ -z "$plusargs" ] && continue
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
@@ -76,6 +77,7 @@ while read -r plusargs; do
     echo "bench: $name FAILED in ${seconds} s, see $log"
     grep -i 'BENCH FAIL\|error' "$log" | head -n 5 || true
     failed=$((failed + 1))
+    grep -q 'BENCH FAIL' "$log" || broken=$((broken + 1))
   fi
 done < "$build/runs.txt"
 echo "$passed passed, $failed failed"
@@ -86,6 +88,10 @@ if [ $((passed + failed)) -eq 0 ]; then
   exit 1
 fi
 if [ "$must_fail" -eq 1 ]; then
+  if [ "$broken" -gt 0 ]; then
+    echo "bench: $broken failed runs printed no BENCH FAIL line, so they did not run to a check"
+    exit 1
+  fi
   if [ "$failed" -gt 0 ] && [ "$passed" -eq 0 ]; then
     echo "bench: every run failed on ${patch:-the sources}, as it must"
     exit 0
