@@ -84,3 +84,39 @@ probe-bench-bad:
 	  $(PROBES_OUT)/mutant_20_fast
 	FEQ_DESIGN=$(GRADE_DESIGN) tools/run_probe_bench.sh --patch tests/cases/mutant_21.patch --only workload --must-fail \
 	  $(PROBES_OUT)/mutant_21_fast
+
+# Copies of the RTL with the faults that the grade's speed changes could make, each of which its named run must fail
+FAULTS_OUT := build/faults-check
+
+.PHONY: fault-copies
+
+fault-copies:
+	@rm -rf $(FAULTS_OUT) && mkdir -p $(FAULTS_OUT)
+	@status=0; count=0; \
+	while IFS='	' read -r patch change run; do \
+	  case "$$patch" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); name=$${patch%.patch}; \
+	  if [ -z "$$run" ] || [ "$${run%% *}" = "none" ]; then \
+	    echo "fault copies: $$patch has no run that fails on it"; status=1; continue; fi; \
+	  if FEQ_DESIGN=$(GRADE_DESIGN) tools/run_bench_four_state.sh --patch tests/cases/$$patch --must-fail --out $(FAULTS_OUT)/$$name $$run \
+	    > $(FAULTS_OUT)/$$name.log 2>&1; then \
+	    echo "fault copies: $$run failed on $$patch, as it must"; \
+	    grep -m 1 'BENCH FAIL' $(FAULTS_OUT)/$$name/*.log | sed 's/^[^:]*: */  /' || true; \
+	  else echo "fault copies: $$run did not fail on $$patch, see $(FAULTS_OUT)/$$name.log"; status=1; fi; \
+	done < tests/cases/faults.txt; \
+	echo "fault copies: $$count copies"; [ $$count -gt 0 ] && exit $$status || exit 1
+
+SIGNOFF_CHECKS += fault-copies
+
+# A copy that changes only a comment, which the fault copy check must refuse
+.PHONY: fault-copies-bad
+
+fault-copies-bad:
+	@rm -rf $(FAULTS_OUT)-bad && mkdir -p $(FAULTS_OUT)-bad
+	@if FEQ_DESIGN=$(GRADE_DESIGN) tools/run_bench_four_state.sh --patch tests/cases/bad_fault_copy.patch --must-fail \
+	  --out $(FAULTS_OUT)-bad bypass > $(FAULTS_OUT)-bad.log 2>&1; then \
+	  cat $(FAULTS_OUT)-bad.log; echo "the fault copy check passed a copy that changes no function"; exit 1; fi
+	@grep "^bench: a run passed on tests/cases/bad_fault_copy.patch" $(FAULTS_OUT)-bad.log
+	@echo "the fault copy check refused a copy that changes no function, as it must"
+
+SIGNOFF_CHECKS += fault-copies-bad
