@@ -88,7 +88,8 @@ After ``rst_dsp_n`` rises, the clk_est side opens at clk_dsp edge R+12 (R as
 in the reset section of the specification), the first clk_est edge after its
 reset, once it sees no request. The open state reaches pclk through two flops,
 so the third pclk edge after R+12 is the first that takes an access. R+12
-comes 12 to 13 clk_dsp periods after the pin rises, which gives:
+comes 12 to 13 clk_dsp periods after the pin rises, so the edge depends on
+where the pin rises in the clk_dsp cycle and on the phase of pclk:
 
 ============================ ============================ ============================
 Edge that takes the access   clk_dsp at 1.125 GHz         clk_dsp at 1.25 GHz
@@ -98,14 +99,44 @@ refused or served, by phase  edge 4                       edges 3 and 4
 served                       edge 5 and later             edge 5 and later
 ============================ ============================ ============================
 
+Both columns are simulated in the ``resets`` run of the testbench, in
+sign-off's bench at 0.889 ns and at 0.800 ns. Two releases are placed so that
+the fewest and the most pclk edges fall between the pin and R+12, which gives
+the earliest and the latest edge of the table, and two are made on a falling
+clk_dsp edge with a pclk edge just after or just before R+12. The first edge
+that took an access was:
+
+============================================ =============== ===============
+Release of ``rst_dsp_n``                     1.125 GHz       1.25 GHz
+============================================ =============== ===============
+just before a clk_dsp edge, fewest pclk      edge 4          edge 3
+edges before R+12
+just after a clk_dsp edge, most pclk edges   edge 5          edge 5
+before R+12
+on a falling edge, a pclk edge just after    edge 4          edge 4
+R+12
+on a falling edge, a pclk edge just before   edge 5          edge 4
+R+12
+============================================ =============== ===============
+
 A served register access taken on edge N has ``apb_pready`` high in cycle
 N+3, so the first access served after ``rst_dsp_n`` has ``apb_pready`` in
-cycle 8 at the latest. A refused access has ``apb_pready`` in the cycle of
-the edge that took it. Where an access was still waiting for its acknowledge
-when ``rst_dsp_n`` fell and the reset was shorter than about 30 ns, its
-request is dropped only once the closed state has reached pclk, and it can
-keep the clk_est side closed after R+12. Accesses are then served from edge 6
-on.
+cycle 8 at the latest, unless an access was waiting when the reset came (see
+below). A refused access has ``apb_pready`` in the cycle of the edge that
+took it.
+
+An access that was waiting for its acknowledge when ``rst_dsp_n`` fell ends
+with ``apb_pslverr`` once the closed state has reached pclk, and its request
+falls on the pclk edge that ends it. A request that is still high when the
+clk_est reset ends keeps the clk_est side closed past R+12: the side opens on
+the later of R+12 and the third clk_est edge after that pclk edge, and the
+third pclk edge after the opening takes the next access. With a reset of at
+least 16 clk_dsp cycles this is edge 6 at the latest, so accesses are then
+served from edge 6 on and the first has ``apb_pready`` in cycle 9 at the
+latest. In the ``resets`` run a pulse of 16 cycles meets a TARGET write in
+its setup phase. The side opened at R+20 at 1.125 GHz and at R+22 at
+1.25 GHz, for edge 5 at both grades: a write on edge 4 was refused and one on
+edge 6 served.
 
 After ``presetn`` rises, the APB side leaves reset at edge 2. An access
 already in its setup phase waits, is taken on edge 3 and has ``apb_pready`` in
@@ -149,8 +180,8 @@ the band margin T >> DEADBAND. AVG_SHIFT applies from the next bin update,
 SPECTRA from the next count, and TARGET, BAND_MASK and DEADBAND are sampled
 when a step starts. ADAPT takes effect before the next snapshot. BYPASS is
 sampled by the filter on the first clk_dsp edge after the clk_est edge that
-writes CTRL, and the marker of the change reaches the pins within ten clk_dsp
-cycles of that edge.
+writes CTRL, and the marker of the change reaches the pins seven clk_dsp
+edges after that clk_est edge (`Swap and bypass edges`_).
 
 GATE_OFF holds the clock gates of the FFT and of the adaptation engine open
 while it is 1, so that both units are clocked on every clk_est edge, idle or
@@ -240,6 +271,43 @@ clears both counts. A ``presetn`` reset alone leaves them as they are. Release
 1.0 has no register at 0x024 and refuses every access to it. Releases 1.1,
 2.0 and 2.1 behave as the main line.
 
+Swap and bypass edges
+~~~~~~~~~~~~~~~~~~~~~
+
+Count clk_dsp edges from R, as in the reset section of the specification.
+clk_est rises with edges R+4, R+6 and every second edge after them. A swap
+or a bypass change starts at a clk_est edge E and reaches the pins a fixed
+number of clk_dsp edges later, where ``chan_x_swap`` is high together with
+the first output cycle of the new response:
+
+=========================== ============================================= =================
+Change                      Edge E                                        ``chan_x_swap``
+=========================== ============================================= =================
+Swap written to SWAP        the clk_est edge that executes the write      edge E+9
+Swap of the loop            the clk_est edge at which the engine requests edge E+9
+                            it, after the third pass of its step
+BYPASS_x set or cleared     the clk_est edge that executes the CTRL write edge E+7
+=========================== ============================================= =================
+
+For a swap, the active bank loads the shadow bank at edge E+3, and the first
+output cycle computed with it leaves the output register at E+9. For a bypass
+change, the filter samples the new level at E+1 and the first cycle in the
+new mode reaches the pins at E+7. Every marker therefore comes on an odd
+clk_dsp edge after R. A swap while the input is bypassed loads the active
+bank at the same edge but gives no marker.
+
+SWAP_PENDING_x is set at E and clears at clk_est edge E+10, once the first
+output cycle with the new bank has left the output register. A STATUS read
+returns the state before the clk_est edge that answers it, so reads answered
+at E+2 to E+10 show the bit and later reads do not. At both grades E+12
+comes before ``apb_pready`` of the SWAP write, so the first STATUS read that
+follows a SWAP write finds that swap complete.
+
+Every path from E to the pins is synchronous, so these counts from E are
+exact. Only the count from the request edge P to E can take one clk_est cycle
+more in silicon (`APB transfers`_). The loop's edge E is not visible at the
+ports.
+
 Colliding requests
 ------------------
 
@@ -272,8 +340,9 @@ APB access while the clk_est domain is in reset  Completes at once with ``apb_ps
                                                  it has seen the request low. Accesses are
                                                  refused until the end of the clk_est reset has
                                                  been synchronized into pclk, up to pclk edge 5
-                                                 after the release (`First access after a
-                                                 reset`_).
+                                                 after the release, or edge 6 where an access
+                                                 was still waiting when the reset came (`First
+                                                 access after a reset`_).
 BYPASS change during a snapshot                  The snapshot sees the marker and is discarded.
 CLIP_CNT write in a clk_dsp cycle that clips     The clip is counted: the count becomes
                                                  count + 1 - V, held between 0 and 0xFFFF.

@@ -45,6 +45,9 @@ All expected data is generated, never edited by hand:
   taps, the gains and the bin powers that the model gives. The alternate
   stimulus of A and the results it gives are appended to the workload case.
   The ``fir`` case holds random samples and the outputs of a few tap sets.
+  The ``spectra`` case holds two pairs of full-scale periodic stimuli and
+  the power of every bin of each with the identity taps, which the
+  ``averaging`` run compares with all 256 averages of both inputs.
 
 ``make check-cases`` regenerates the ``tb_`` files into the build folder and
 fails if any committed file differs, is missing or is no longer generated.
@@ -55,8 +58,12 @@ Testbench
 ---------
 
 ``tb/feq_tb.sv`` instantiates ``feq`` once and drives clk_dsp at the period
-of ``design.json``, pclk at 10 ns with its phase drifting through every
-offset, and the two resets. Its parts are:
+that sign-off gives it (``+period_ns``, the first clock of ``design.json`` or
+``design_fast.json``), pclk and the two resets. pclk runs at the first period
+from 10 ns up, in whole ps, that shares no factor with the clk_dsp period:
+10 ns at 0.889 ns, and 10.001 ns at 0.800 ns and 1.000 ns, where exactly 10 ns
+would hold pclk at one or two phases of clk_dsp. Its phase therefore steps
+through every ps of the clk_dsp cycle. Its parts are:
 
 ======================== ===============================================================
 File                     Content
@@ -85,35 +92,51 @@ only in the access phase, that ``apb_pslverr`` comes only with it, that
 neither is unknown after reset, and that a refused read returns 0. Every run
 has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+Every wait of the testbench is counted in the clock whose events it waits
+for, or ends on the event itself, so the same runs pass at any clk_dsp period
+from ``+period_ns`` alone. They are run at 0.800, 0.889 and 1.000 ns. The
+watchdog counts clk_dsp cycles. Polls of STATUS, SPECTRA_CNT and ID end after
+a bound in clk_est cycles, and ``apb_pready`` is awaited for 10 pclk cycles
+and 2,200 clk_est cycles. A write that must execute on a known clk_est edge E
+raises its request on a pclk edge at least 0.1 ns from every clk_dsp edge with
+the handshake idle, and takes E from the interface's rule. The power-up reset
+holds ``rst_dsp_n`` for 24 clk_dsp cycles and ``presetn`` for at least 4 pclk
+cycles, each counted in its own clock.
+
 Runs
 ~~~~
 
-Select a run with ``+test=NAME``. ``design.json`` lists the twelve runs. In
-run bench-02 (``signoff run signoff/feq.toml --only
-lock,design,bench,coverage,mutants -j 4``, on a machine shared with a layout
-run) they took 32.6 s of simulation together, within the 40 s of the bench:
+Select a run with ``+test=NAME``. ``design.json`` lists the twelve runs.
+Sign-off's bench (``signoff run signoff/feq_fast.toml --only design,bench -j
+4`` at 0.800 ns, ``signoff/feq.toml`` at 0.889 ns, and a configuration of
+the same files at 1.000 ns) gave these times, within the 40 s of the bench:
 
-================ ======== ================
-Run              Time, s  Simulated, us
-================ ======== ================
-``workload``     2.13     77
-``bypass``       1.05     34
-``resets``       2.63     107
-``reset_gated``  2.09     82
-``reset_taps``   5.38     219
-``swap_order``   1.99     91
-``clamp``        4.59     184
-``registers``    3.51     179
-``loop_hold``    1.85     94
-``averaging``    1.28     47
-``saturation``   4.26     199
-``aimed_bypass`` 1.88     78
-================ ======== ================
+================ ======================== ========================
+Run              Time, s                  Simulated, us
+                 0.800 / 0.889 / 1.000 ns 0.800 / 0.889 / 1.000 ns
+================ ======================== ========================
+``workload``     0.90 / 0.86 / 1.01       72 / 78 / 85
+``bypass``       0.74 / 0.43 / 0.61       39 / 39 / 40
+``resets``       1.41 / 1.33 / 2.18       108 / 113 / 120
+``reset_gated``  0.87 / 1.26 / 1.08       76 / 82 / 89
+``reset_taps``   3.19 / 2.47 / 3.25       200 / 219 / 243
+``swap_order``   1.55 / 1.15 / 2.04       100 / 108 / 120
+``clamp``        2.36 / 1.93 / 4.74       167 / 184 / 205
+``registers``    1.75 / 1.76 / 2.65       164 / 179 / 199
+``loop_hold``    0.96 / 1.45 / 1.65       86 / 94 / 104
+``averaging``    2.59 / 1.21 / 1.57       124 / 131 / 145
+``saturation``   2.44 / 2.15 / 2.64       182 / 199 / 222
+``aimed_bypass`` 1.23 / 1.24 / 1.66       74 / 80 / 94
+all twelve       20.0 / 17.2 / 25.1       1,394 / 1,507 / 1,665
+================ ======================== ========================
 
-The GATE_OFF steps and the reset cases add about 20% to the simulated time of
-the twelve runs (1,391 us against 1,161 us before). Times on the shared
-machine vary by up to a factor of 1.9 between runs of the same bench
-(``clamp`` took 3.3 s and 6.2 s), so the margin is smaller than it looks.
+The GATE_OFF steps and the reset cases of release 2.1 added about 20% to the
+simulated time of the twelve runs (1,391 us against 1,161 us in run bench-02).
+Holding the loop while ``swap_order`` reads its averages adds 17.8 us to that
+run at 0.889 ns, and the first-access cases of ``resets`` add 5.7 us. Times
+on the shared machine vary by up to a factor of 1.9 between runs of the same
+bench (``clamp`` took 3.3 s and 6.2 s in bench-02), so the margin is smaller
+than it looks.
 The clip counter checks in four of the runs are given under `Clip
 counters`_, and the GATE_OFF steps under `GATE_OFF and REVISION`_.
 
@@ -153,8 +176,9 @@ Run              Drives                          Checks                         
                  mid-transform and mid-step      and the comparison is shown finding one
                  both ways                       flipped read and one flipped output
                                                  cycle
-``swap_order``   loop A, four spectra a step     averages after two spectra of each step  DR-07
-                                                 come from the new taps
+``swap_order``   loop A, four spectra a step,    averages of odd bins after two spectra   DR-07
+                 held while its averages are     of each step come from the new taps
+                 read
 ``clamp``        both loops driven to the gain   both limits reached, held state exact    DR-08, SR-1
                  limits
 ``registers``    every register and window,      reset values, field masks, byte offsets, MO-02
@@ -176,16 +200,36 @@ Run              Drives                          Checks                         
                                                  completes with a silent swap
 ================ =============================== ======================================== ==============
 
-In ``aimed_bypass`` the bench aims each CTRL write from the marker of the
-write before, since it sees no clk_est edge. The first part ends bypass so
-that its marker falls in output cycles 1 to 6 of a frame, where a snapshot
-that has already started must be discarded and taken again. The second part
-sets bypass in successive trials until one write holds the loop and a write
-one clk_est cycle later lets the step run, which puts that write in the last
-cycle before the step. The bench prints the offsets it reached. With the
-snapshot unit changed so that it never discards a capture (a copy of the RTL
-outside the repository), the first part failed in the three attempts whose
-marker fell in frame cycle 2, on 13 to 15 of the 16 bins read, as it must.
+In ``swap_order`` the loop's step rewrites every average of its input (with
+average 0 and the realized gain), so the bench clears ADAPT_A once two
+spectra of a step are counted, reads the averages with the loop held, and
+sets ADAPT_A again, which restarts the average and discards the spectra of
+that step. The workload case gives input A no power in even bins, so the
+bins read are odd. Before this change the reads raced the step: at 0.800 ns
+the step wrote average 0 into bin 249 at 24,190.0 ns and the bench read it at
+24,234.3 ns, and the bins read at steps 0 and 2 (0, 4, 8 and so on, and 2, 6,
+10 and so on) held 0 in the case, so their checks compared 0 with 0.
+
+In ``aimed_bypass`` each CTRL write raises its request on a pclk edge clear
+of clk_dsp with the handshake idle, so the bench knows the clk_est edge E
+that executes it. The marker of a bypass change comes on edge E+7 (`Swap and
+bypass edges` in ``doc/interface.rst``). The bench measures that lead on the
+first write and fails if a later marker comes on another edge. Markers come
+only on odd edges after R, so only the even output cycles of a frame can
+hold one. The first part ends bypass with its marker in frame cycles 2, 4
+and 6, twice each, where a snapshot that has already started must be
+discarded and taken again. The second part sets bypass in successive trials,
+each on an exact offset from the start of the snapshot, until one write holds
+the loop and a write one clk_est cycle later lets the step run, which puts
+that write in the last cycle before the step. Each trial ends bypass in a
+frame from which a pclk edge can reach that offset. At 0.800, 0.889 and
+1.000 ns five trials found offsets 3,320 (held) and 3,322 (step run), and the
+run fails if 16 trials do not find such a pair. With the snapshot unit changed
+so that it never discards a capture (``capture_valid`` always set, in a copy
+of the RTL outside the repository), the first part failed at 0.800 and
+0.889 ns in the two attempts whose marker fell in frame cycle 2, on 13 and 15
+of the 16 bins read. The attempts in cycles 4 and 6 passed on that copy, so
+only cycle 2 meets a capture that has already started.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,45 +237,226 @@ First access after a reset
 The ``resets`` run takes each reset alone in mid-traffic, with both filters
 running on random taps and input B bypassed, and after the release repeats
 one TARGET write until it is served. The interface gives the edges (`First
-access after a reset` in ``doc/interface.rst``). A refused write comes back
-on the next pclk edge, so the writes are sampled on every second edge, from
-edge 1 or from edge 2. For each write the bench notes the edge that sampled
-its setup phase and the cycle of ``apb_pready``, counted from the rising edge
-of the reset pin. It also follows clk_dsp from the release to edge R+12 and
-finds the third pclk edge after it, where the clk_est side opens for this
-phase. The run fails if a write sampled on or after that edge, or on or after
-the latest edge of the interface, is refused, if a write sampled before it is
-served, if the first write served was sampled later than the first attempt
-on or after the opening, or if its ``apb_pready`` is not three cycles after
-the edge that took it. A read then shows the value written. Two releases are
-aimed so that a pclk edge falls 0.2 to 1.5 ns after R+12, or before it, where
-an opening one clk_est cycle late or early moves the first edge served. In
-run bench-02:
+access after a reset` in ``doc/interface.rst``), and the bench takes the
+earliest and the latest edge of its table from the period it runs at: R+12
+comes 12 to 13 clk_dsp periods after the pin rises, and the third pclk edge
+after R+12 takes the first access. A refused write comes back on the next
+pclk edge, so the writes are sampled on every second edge. For each write
+the bench notes the edge that sampled its setup phase and the cycle of
+``apb_pready``, counted from the rising edge of the reset pin. It also
+follows clk_dsp from the release to the opening of the clk_est side and finds
+the third pclk edge after it, where the side opens for this phase. The
+opening is R+12, or the third clk_est edge after the pclk edge that ended the
+access that met the reset, if that access ended after the release and that
+edge is later. The run fails if a write sampled on or after the opening edge
+is refused, if that edge lies outside the interface's table, if a write
+sampled before it is served, if the first write served was sampled later
+than the first attempt on or after the opening, or if its ``apb_pready`` is
+not three cycles after the edge that took it. A read then shows the value
+written.
 
-========================================== ========== ============ ============== ================
-Case                                       Opening    First served apb_pready     Latest by the
-                                           edge       at edge      in cycle       interface
-========================================== ========== ============ ============== ================
-``rst_dsp_n`` 60 cycles, pclk edge 1.3 ns  4          4            7              edge 5
-after R+12, writes from edge 2
-``rst_dsp_n`` 60 cycles, pclk edge 1.0 ns  5          6            9              edge 5
-before R+12, writes from edge 2
-``rst_dsp_n`` 60 cycles, writes from       5          5            8              edge 5
-edge 1
-``rst_dsp_n`` 16 cycles, a TARGET write    4          5            8              edge 6
-waiting, writes from edge 1
-``presetn``, write in its setup phase at   edge 3     the first    6              cycle 6
-the release
-========================================== ========== ============ ============== ================
+The releases are chosen to reach the corners of the table. Two are made on a
+falling clk_dsp edge with a pclk edge 0.2 to 1.5 ns after R+12 or before it,
+where an opening one clk_est cycle late or early moves the first edge that
+takes an access. The writes start on the parity of the expected opening
+after the first, and on that of the edge before it after the second, so that
+either move shows. Two releases are placed 0.05 ns before or after a clk_dsp
+rising edge, with the fewest or the most pclk edges between the pin and R+12
+that any phase allows, which gives the earliest and the latest edge of the
+table. The last ``rst_dsp_n`` case is a pulse of exactly 16 cycles, released
+while the TARGET write that met it still waits, so that its request keeps
+the clk_est side closed past R+12. In sign-off's bench at the three periods
+(the commands under `Runs`_) the side opened for these edges:
 
-In the fourth case the write that met the reset was still waiting for its
-acknowledge, and the bench holds it only to the interface's edge 6, since
-its own opening edge does not apply. In the four-state simulator, a copy of
-the RTL whose clk_est reset lasts four clk_dsp cycles longer failed the first
-case (``TARGET write sampled on pclk edge 4 refused, after the clk_est side
-opened on edge 4``), and a copy whose clk_est reset ends two cycles earlier
-failed the second (``TARGET write sampled on pclk edge 4 served, before the
-clk_est side opened on edge 5``).
+============================================= ================= ================= =================
+Case                                          0.800 ns          0.889 ns          1.000 ns
+============================================= ================= ================= =================
+``rst_dsp_n`` 60 cycles, a pclk edge just     4, served 4 (7)   4, served 4 (7)   4, served 4 (7)
+after R+12
+``rst_dsp_n`` 60 cycles, a pclk edge just     4, served 5 (8)   5, served 6 (9)   5, served 6 (9)
+before R+12
+``rst_dsp_n`` 60 cycles, writes from edge 1   4, served 5 (8)   5, served 5 (8)   4, served 5 (8)
+``rst_dsp_n`` 60 cycles, released for the     3, served 3 (6)   4, served 4 (7)   4, served 4 (7)
+earliest opening
+``rst_dsp_n`` 60 cycles, released for the     5, served 5 (8)   5, served 5 (8)   5, served 5 (8)
+latest opening
+``rst_dsp_n`` 16 cycles, a TARGET write       5 (R+22), served  5 (R+20), served  5 (R+16), served
+waiting                                       6 (9)             6 (9)             6 (9)
+``presetn``, write in its setup phase at the  edge 3, pready in edge 3, pready in edge 3, pready in
+release                                       cycle 6           cycle 6           cycle 6
+============================================= ================= ================= =================
+
+Each entry gives the opening edge, the edge of the first write served and, in
+parentheses, the cycle of its ``apb_pready``. The table edges for each period
+are 3 to 5 at 0.800 ns and 4 to 5 at 0.889 and 1.000 ns, and every opening
+lies within them.
+
+Two copies of the RTL show the checks failing (``tools/run_bench_four_state.sh
+--patch FILE --must-fail resets``). A clk_est reset four clk_dsp cycles longer
+(``tests/cases/reset_est_long.patch``) failed at 0.800 and 0.889 ns, first
+at ``rst_dsp_n of 60 cycles during a CTRL write, a pclk edge just after
+R+12: TARGET write sampled on pclk edge 4 refused, after the clk_est side
+opened on edge 4``. A clk_est reset two cycles shorter
+(``tests/cases/reset_est_short.patch``) failed at both, first at ``rst_dsp_n
+of 60 cycles during a CTRL write, a pclk edge just before R+12: TARGET write
+sampled on pclk edge 3 served, before the clk_est side opened on edge 4`` at
+0.800 ns and the same line with edges 4 and 5 at 0.889 ns. With the writes
+started from edge 2 in every case, as before, the shorter reset passed at
+0.800 ns, where the pclk edge before R+12 is edge 1. A copy whose clk_est
+side opens at R+12 while a request is still high (``est_closed`` cleared
+without ``request_seen`` low, outside the repository) failed the 16-cycle
+case at both periods (``TARGET write sampled on pclk edge 4 served, before
+the clk_est side opened on edge 5``). With the testbench of run bench-02,
+``resets`` passed that copy at 0.889 ns, because its 16-cycle case held
+``rst_dsp_n`` until the access had ended, about 40 ns.
+
+Faults of the grade's changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes of the 1.25 GHz grade come after the testbench is locked, so
+the testbench must already fail on the mistakes that those changes can make
+while most results stay right. Each line of ``tests/cases/faults.txt`` names a
+copy of the RTL with one such mistake (``tests/cases/fault_NAME.patch``), what
+it changes and a run that must fail on it. ``make fault-copies`` runs each
+copy's run at 0.800 ns in the four-state simulator and fails if one passes.
+To run a copy yourself::
+
+   FEQ_DESIGN=design_fast.json tools/run_bench_four_state.sh --patch tests/cases/fault_NAME.patch --must-fail RUN
+
+Four checks in ``tb/feq_tb_grade.svh`` cover the copies that passed every
+run before them:
+
+- Every run requires each ``chan_x_swap`` marker on an odd clk_dsp edge after
+  R, since a marker comes 9 edges after the clk_est edge of its swap request
+  or 7 after the one that writes its bypass change (`Swap and bypass edges`
+  in ``doc/interface.rst``). A marker one edge late fails in every run that
+  swaps a filtered input.
+- ``bypass`` swaps in one tap set for each distance d, with c[d] = 256 alone,
+  on both inputs by an aimed SWAP write, which executes at a known clk_est
+  edge E. The aim is that of the CLIP_CNT and GATE_OFF writes. Both markers
+  must come at exactly E+9, and the first STATUS read after the write must
+  show SWAP_PENDING clear. Six aimed CTRL writes then set and clear BYPASS of
+  A, of B and of both, and each marker must come at exactly E+7.
+- While each of those sets is in use, both inputs are held near -512 and then
+  near 511 with full-range noise, so that about half the samples sit at the
+  limit. A set with c[d] = 256 alone gives ``(x[n-D-d] + x[n-D+d] + 1) >>> 1``,
+  which never saturates, so every pair of two -512 samples must give exactly
+  -512 and the output checker compares every sample. The run prints how many
+  outputs came from such pairs (23 to 56 of each kind at each distance and
+  input) and fails itself below 8.
+- ``averaging`` ends with the spectra case (``tb_spectra_tN.hex``): two pairs
+  of full-scale periodic stimuli, one stimulus on each input, through the
+  identity set. Both loops run from a restart with AVG_SHIFT 0 and SPECTRA
+  255, so no step comes, and once they are held after one spectrum of each
+  input, all 256 averages of both inputs must equal the model's bin powers.
+  A random full-scale window shows a lost carry in a butterfly product in
+  about one case in five, so the seeds were chosen at eleven taps to make
+  every window show ``fft_carry9`` and two of them ``fft_round_tie`` too.
+
+Each copy ran through all twelve runs in the four-state simulator with the
+testbench of this page, on which every run passes on the unchanged RTL at
+0.800, 0.889 and 1.000 ns. The table gives the number of runs that failed at
+each period and the first failure of the run in ``faults.txt``.
+
+========================== ============ ====== ====== ==============================================================
+Fault copy                 Run          0.889  0.800  First failure in the run, at 0.889 ns
+========================== ============ ====== ====== ==============================================================
+taps_phase_late            workload     11     11     ``chan_a_data at the marker of clk_dsp edge 6729: expected
+                                                      fb71f5d6a1e2, got fb41f5d6a1e2``
+taps_all_late              workload     11     11     ``chan_a_data at the marker of clk_dsp edge 6729: expected
+                                                      fb71f5d6a1e2, got fb41fcd601e6``
+taps_all_late_marked       bypass       11     11     ``chan_a_swap at clk_dsp edge 1810, R+1758: a marker must come
+                                                      on an odd edge after R``
+taps_phase_rising          workload     10     10     ``chan_a_data at the marker of clk_dsp edge 13093: expected
+                                                      ff6221f95fed, got ff621ef95fed``
+taps_phase_noreset         workload     12     12     ``the outputs after reset match the identity set of 0 of the
+                                                      tap counts 5, 7, 9 and 11``
+taps_correction_late       workload     11     11     ``chan_a_data at the marker of clk_dsp edge 6729: expected
+                                                      fb71f5d6a1e2, got fb71f5d6a1e1``
+preadd_wrap                bypass       11     11     ``chan_a_data at the marker of clk_dsp edge 1809: expected
+                                                      24adadf5b0c4, got 0f8dad23bdf0``
+preadd_clamp               bypass       1      1      ``chan_a_data at clk_dsp edge 39949: expected e00e00e00ea1,
+                                                      got e01e01e01ea1, marker 0``
+preadd_offset              bypass       9      9      ``chan_a_data at the marker of clk_dsp edge 1809: expected
+                                                      24adadf5b0c4, got 24adadf5b0c7``
+preadd_sign                bypass       11     11     ``chan_a_data at the marker of clk_dsp edge 1809: expected
+                                                      24adadf5b0c4, got f62fcdf5b0c4``
+conv_noreset               workload     12     12     ``the outputs after reset match the identity set of 0 of the
+                                                      tap counts 5, 7, 9 and 11``
+conv_hold                  workload     12     12     ``the outputs after reset match the identity set of 0 of the
+                                                      tap counts 5, 7, 9 and 11``
+conv_late_release          workload     12     12     ``the outputs after reset match the identity set of 0 of the
+                                                      tap counts 5, 7, 9 and 11``
+conv_half_reset            workload     12     12     ``the outputs after reset match the identity set of 0 of the
+                                                      tap counts 5, 7, 9 and 11``
+conv_ones                  workload     12     12     ``the outputs after reset match the identity set of 0 of the
+                                                      tap counts 5, 7, 9 and 11``
+fft_carry16                workload     11     11     ``AVG_A bin 1 after the workload: expected 0x00010454 (power
+                                                      of step 4), read 0x0001056a``
+fft_carry12                workload     9      9      ``AVG_A bin 33 after the workload: expected 0x0001393d (power
+                                                      of step 4), read 0x00013768``
+fft_carry9                 averaging    1      1      ``AVG_A bin 7 of full-scale stimulus pair 1: expected
+                                                      0x000712ba, the model's power with the identity set, read
+                                                      0x000717b9``
+fft_cs_stale               workload     11     11     ``chan_a_data at the marker of clk_dsp edge 6729: expected
+                                                      fb71f5d6a1e2, got fb41fcd601e6``
+fft_cs_narrow              workload     11     11     ``chan_a_data at the marker of clk_dsp edge 6729: expected
+                                                      fb71f5d6a1e2, got fb61ecd751d7``
+fft_round_tie              clamp        3      3      ``chan_b_data at the marker of clk_dsp edge 97609: expected
+                                                      0b00a70aef05, got 0ae0a60adf04``
+adapt_double_late          workload     10     10     ``chan_a_data at the marker of clk_dsp edge 6729: expected
+                                                      fb71f5d6a1e2, got fb51f7d651e2``
+adapt_coef_high_only       workload     10     10     ``chan_a_data at the marker of clk_dsp edge 6729: expected
+                                                      fb71f5d6a1e2, got fb61f3d6b1df``
+adapt_response_drop        workload     8      8      ``GAIN bin 37 of B while the loop runs: 0x3ea1 is not a gain
+                                                      of steps 1 to 2``
+adapt_round40              saturation   1      1      ``chan_a_data at the marker of clk_dsp edge 145339: expected
+                                                      fbc01807401c, got 044fe8f8cfe4``
+adapt_realized16           clamp        1      1      ``chan_a_data at the marker of clk_dsp edge 145339: expected
+                                                      e7cfa81ac0fc, got e71f851930ee``
+========================== ============ ====== ====== ==============================================================
+
+Without these four checks, ``preadd_clamp`` and ``fft_carry9`` pass all
+twelve runs at 0.889 ns, ``taps_all_late_marked`` fails only
+``aimed_bypass``, where the testbench finds no pclk edge that puts a marker
+on its target (a failure of its own aim, not a check of the edge), and
+``fft_round_tie`` fails only ``clamp`` and ``saturation``, which drive the
+same stimulus on B. In sign-off's bench at 0.889 ns (``signoff run
+signoff/feq.toml --only design,bench`` in a copy of the tree with the patch
+applied), ``taps_all_late_marked`` failed the same eleven runs,
+``preadd_clamp`` failed ``bypass`` and ``fft_carry9`` failed ``averaging``,
+with the first failures above.
+
+The aimed writes also check what the odd-edge rule cannot see. Three copies
+of the RTL outside the repository each failed ``bypass`` at 0.889 ns: with the
+bypass level sampled two clk_dsp edges late (``chan_a_swap of the CTRL write
+of bypass bits 01 at clk_dsp edge 43339, E+9, expected E+7``), with the swap
+request seen two edges late (``chan_a_swap of the SWAP write of the set with
+c[1] = 256 alone at clk_dsp edge 39843, E+11, expected E+9``), and with
+``swap_done`` 84 edges late (``STATUS 0x30000006: SWAP_PENDING_A still set in
+the first read after the SWAP write``).
+
+Some copies are still caught by one run only. ``preadd_clamp`` is caught by
+``bypass``, and ``fft_carry9`` by ``averaging`` with seeds chosen against it.
+``adapt_round40`` needs every gain at the upper clamp and
+``adapt_realized16`` a realized response above 2.0, which only the
+``saturation`` and ``clamp`` loops reach, after more than twenty steps.
+
+The checks cost about a second of the 40 s that sign-off allows the twelve
+runs. ``bypass`` simulates 5 us more (39 us) and ``averaging`` 78 us more at
+0.800 ns (124 us) and 84 us more at 0.889 ns (131 us). Run alone in sign-off's
+build of the bench, three times each, ``averaging`` took 1.2 to 1.6 s against
+0.4 to 0.6 s without the checks and ``bypass`` 0.3 to 0.7 s in both. The
+totals of sign-off's bench (``signoff run signoff/feq_fast.toml --only
+design,bench -j 4``, and ``feq.toml``), run in pairs with and without the
+checks on a shared machine, moved by more than that from load alone:
+
+========= ================= ================
+Period    Without checks, s With checks, s
+========= ================= ================
+0.800 ns  18.9, 16.1        24.6, 21.0
+0.889 ns  15.9, 14.9        20.5, 17.8
+========= ================= ================
 
 Netlist simulation
 ------------------
@@ -588,9 +813,11 @@ resets         ``rst_dsp_n`` alone and ``presetn``   GATE_OFF cleared by the fir
                                                      the held loops exact after ``presetn``
 ============== ===================================== =======================================================
 
-The sequences of ``reset_taps`` are released a whole number of 10,000
-clk_dsp cycles apart, which is a whole number of pclk cycles at both speed
-grades, so each sees every edge at the same offsets.
+The sequences of ``reset_taps`` are released a whole number of phase periods
+apart, so each sees every edge at the same offsets. Since the pclk period
+shares no factor with the clk_dsp period, pclk and clk_dsp come back to the
+same phase every 10,000 clk_dsp cycles at 0.889 ns and every 10,001 at 0.800
+and 1.000 ns.
 
 Probes of the clock gates and macros
 ------------------------------------
@@ -625,12 +852,16 @@ copy with survivor 20 and ``workload`` on a copy with survivor 21
 (``tests/cases/mutant_20.patch`` and ``mutant_21.patch``, each without the
 RTL assertions, as in the netlist that the command's mutants run on), each
 of which must fail. Both are part of ``make ci`` and of ``make signoff``. In the four-state simulator all twelve runs of the gate bench pass
-on the RTL. On the copy with survivor 20 all twelve fail, the first at
-``probe: at clk_est edge R+12 after the release of rst_dsp_n, clk_fft rose
-and clk_adapt did not rise`` (43.561 ns in ``registers``). On the copy with
-survivor 21 eleven fail (``bypass`` runs no transform), the first at
-``probe: u_fft_ram0 and u_fft_ram1 both written at clk_dsp edge 2515,
-addresses 0x32 and 0x00`` in ``workload``. Two assertions in the RTL check
+on the RTL at 0.800 and 0.889 ns. On the copy with survivor 20 ``registers``
+fails at both periods, first at ``probe: at clk_est edge R+12 after the
+release of rst_dsp_n, clk_fft rose and clk_adapt did not rise`` (64.008 ns at
+0.889 ns). On the copy with survivor 21 ``workload`` fails at both periods,
+first at ``probe: u_fft_ram0 and u_fft_ram1 both written at clk_dsp edge
+2538, addresses 0x32 and 0x00`` at 0.889 ns. Before the power-up reset held
+``presetn`` for 4 pclk cycles, all twelve runs failed on the copy with
+survivor 20 and eleven on the copy with survivor 21 (``bypass`` runs no
+transform). The other runs on these copies were not repeated with this
+testbench. Two assertions in the RTL check
 the same two faults in every RTL simulation of the bench: each unit clock has
 an edge only with its enable (``feq.sv``), and the working store is written
 only while enabled (``feq_fft_ram.sv``). The netlist of the mutants keeps no
@@ -682,8 +913,13 @@ What is not verified
 - The gate bench has not been run on the netlists. Its probes find one
   instance of each cell and macro there by name, which was checked on the
   netlist files, not in simulation.
-- The first access after a reset was run at 1.125 GHz only. The edges at
-  1.25 GHz in the interface are derived, not simulated.
+- The first access after a reset is simulated at both grades and at
+  1.000 ns, but only at the release points and pclk phases that ``resets``
+  places. The other phases of the interface's table rest on its derivation.
+- The six ``dsp_reset_case`` resets of ``resets`` hold ``rst_dsp_n`` until the
+  access that met them has ended, so the two called pulses of 16 cycles last
+  about 30 to 40 ns. Only the first-access case with a waiting TARGET write
+  releases a pulse of exactly 16 cycles.
 - ``aimed_bypass`` cannot see from the ports whether the capture it aimed at
   had started before the marker. Coverage shows that the discard was reached.
 - The loop is followed for a limited number of steps on periodic stimuli

@@ -120,3 +120,19 @@ fault-copies-bad:
 	@echo "the fault copy check refused a copy that changes no function, as it must"
 
 SIGNOFF_CHECKS += fault-copies-bad
+
+# Copies whose clk_est reset ends four clk_dsp cycles later or two earlier, which the first-access check of resets must
+# fail at both grades
+.PHONY: reset-copies-bad
+
+reset-copies-bad:
+	@mkdir -p build/reset-copies
+	@for copy in long short; do for design in design.json $(GRADE_DESIGN); do \
+	  FEQ_DESIGN=$$design tools/run_bench_four_state.sh --patch tests/cases/reset_est_$$copy.patch --must-fail \
+	    --out build/reset-copies/$$copy-$${design%.json} resets > build/reset-copies/$$copy-$${design%.json}.log 2>&1 || \
+	    { tail -5 build/reset-copies/$$copy-$${design%.json}.log; echo "resets did not fail the $$copy clk_est reset at $$design"; exit 1; }; \
+	  grep -m 1 'BENCH FAIL' build/reset-copies/$$copy-$${design%.json}/*.log | sed 's/^[^:]*: *//'; \
+	  echo "resets failed the $$copy clk_est reset at $$design, as it must"; \
+	done; done
+
+SIGNOFF_CHECKS += reset-copies-bad

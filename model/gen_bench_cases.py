@@ -40,6 +40,16 @@ output, which the clip counts of CLIP_CNT follow:
   words 16+    samples, then for each set HALF coefficients, the outputs
                and the flags (1 where saturation replaced the output)
   last word    end marker 0x454E4421
+
+The spectra case holds pairs of full-scale periodic stimuli, one for each
+input, and the bin powers that each gives with the identity set:
+
+  word 0       magic 0x46465454
+  word 1       TAPS
+  word 2       number of stimulus pairs
+  words 16+    for each pair: the stimulus of A (512 samples), of B, then
+               the 256 bin powers of A and of B
+  last word    end marker 0x454E4421
 """
 
 import argparse
@@ -54,6 +64,7 @@ import feq_model as model
 
 LOOP_MAGIC = 0x46455154
 FIR_MAGIC = 0x46495254
+SPECTRA_MAGIC = 0x46465454
 END_MARKER = 0x454E4421
 HEADER_WORDS = 16
 TAP_COUNTS = model.VALID_TAPS
@@ -172,6 +183,40 @@ def fir_case(taps, seed, count):
     return words
 
 
+# Full-scale stimuli of the spectra case, (A, B) per pair, as family and seed. At
+# eleven taps, the size the block is built at, the seeds were chosen so that every
+# window changes some bin when a butterfly product loses its carry into bit 9, and
+# the three-level windows also when the rounding constant is one short
+# (fault_fft_carry9 and fault_fft_round_tie in tests/cases/faults.txt). A random
+# window shows such a fault in about one case in five.
+SPECTRA_STIMULI = (
+    (("levels", 1), ("uniform", 11)),
+    (("uniform", 17), ("levels", 38)),
+)
+
+
+def full_scale_pattern(family, seed):
+    """512 samples of -512, 0 and 511 ("levels"), or uniform over the input range."""
+    rng = random.Random(seed)
+    if family == "levels":
+        return [rng.choice((-512, 0, 511)) for _ in range(model.PERIOD)]
+    return [rng.randint(-512, 511) for _ in range(model.PERIOD)]
+
+
+def spectra_case(taps):
+    identity = [model.COEFF_ONE] + [0] * (model.half_taps(taps) - 1)
+    words = [SPECTRA_MAGIC, taps, len(SPECTRA_STIMULI)]
+    words += [0] * (HEADER_WORDS - len(words))
+    for pair in SPECTRA_STIMULI:
+        patterns = [full_scale_pattern(*stimulus) for stimulus in pair]
+        for pattern in patterns:
+            words += pattern
+        for pattern in patterns:
+            words += spectrum_of(pattern, identity)
+    words.append(END_MARKER)
+    return words
+
+
 def write_case(directory, name, words):
     path = os.path.join(directory, "tb_%s.hex" % name)
     with open(path, "w") as handle:
@@ -204,6 +249,9 @@ def main():
 
         # Filter reference check
         write_case(args.out, "fir" + suffix, fir_case(taps, seed=7, count=256))
+
+        # Spectra of full-scale stimuli through the identity set
+        write_case(args.out, "spectra" + suffix, spectra_case(taps))
 
         # Workload: rising tilt on A, falling tilt with a weak transponder group on B
         write_case(args.out, "workload" + suffix, loop_case(

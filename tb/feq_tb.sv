@@ -57,7 +57,7 @@ module feq_tb;
 
   // Ports
   logic        clk_dsp = 1'b0;
-  logic        rst_dsp_n = 1'b0;
+  logic        rst_dsp_n;
   logic [39:0] conv_a_data = '0;
   logic [39:0] conv_b_data = '0;
   logic [47:0] chan_a_data;
@@ -110,13 +110,23 @@ module feq_tb;
   int half = 0;
   int depth = 0;
 
+  // Clock periods, from +period_ns; pclk follows from clk_dsp, and both come back to the same phase
+  // every phase_cycles clk_dsp cycles
+  real    period_ns = 0.0;
+  real    high_ns;
+  real    low_ns;
+  real    pclk_period_ns = 0.0;
+  real    pclk_high_ns;
+  real    pclk_low_ns;
+  longint phase_cycles = 0;
+
   // Run bookkeeping
   string  run_name = "workload";
   int     fail_count = 0;
   longint dsp_edge = 0;
   real    dsp_edge_ns = 0.0;
   longint pclk_edge = 0;
-  real    watchdog_ns = 0.0;
+  longint watchdog_cycles = 0;
   string  waiting_for = "start";
   int     apb_accesses = 0;
   logic [31:0] reg_ctrl = CTRL_RESET;
@@ -262,31 +272,52 @@ module feq_tb;
   `include "feq_tb_apb.svh"
 
   // Clocks
-  real period_ns = 0.889;
-  real high_ns;
-  real low_ns;
 
+  function automatic longint common_factor(longint a, longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // pclk is asynchronous to clk_dsp. Its period is the first from 10 ns up, in whole ps, that shares no
+  // factor with the clk_dsp period, so that its phase steps through every ps of the clk_dsp cycle at any
+  // period: 10 ns exactly at 0.889 ns, and 10.001 ns at 0.8 and 1 ns, where 10 ns would lock the phase.
   initial begin
+    longint dsp_ps;
+    longint pclk_ps;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.889;
     end
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
-    forever begin
-      #(low_ns) clk_dsp = 1'b1;
-      #(high_ns) clk_dsp = 1'b0;
+    dsp_ps = longint'(period_ns * 1000.0);
+    pclk_ps = 10000;
+    while (common_factor(pclk_ps, dsp_ps) != 1) begin
+      pclk_ps++;
     end
-  end
-
-  // pclk is asynchronous to clk_dsp, so its phase drifts through every offset
-  initial begin
-    #3.3;
-    forever begin
-      pclk = 1'b1;
-      #5.0;
-      pclk = 1'b0;
-      #5.0;
-    end
+    pclk_period_ns = real'(pclk_ps) / 1000.0;
+    pclk_high_ns = real'(pclk_ps / 2) / 1000.0;
+    pclk_low_ns = pclk_period_ns - pclk_high_ns;
+    phase_cycles = pclk_ps;
+    fork
+      forever begin
+        #(low_ns) clk_dsp = 1'b1;
+        #(high_ns) clk_dsp = 1'b0;
+      end
+      begin
+        #3.3;
+        forever begin
+          pclk = 1'b1;
+          #(pclk_high_ns);
+          pclk = 1'b0;
+          #(pclk_low_ns);
+        end
+      end
+    join
   end
 
   always @(posedge clk_dsp) begin
@@ -298,20 +329,26 @@ module feq_tb;
     pclk_edge <= pclk_edge + 1;
   end
 
-  // Watchdog
+  // Watchdog, counted in clk_dsp cycles
   initial begin
-    wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
-    fail($sformatf("watchdog: run not finished after %0.0f ns, waiting for %s", watchdog_ns, waiting_for));
+    wait (watchdog_cycles > 0);
+    #(real'(watchdog_cycles) * period_ns);
+    fail($sformatf("watchdog: run not finished after %0d clk_dsp cycles (%0.0f ns), waiting for %s", watchdog_cycles,
+                   real'(watchdog_cycles) * period_ns, waiting_for));
     finish_run();
   end
 
   // Resets. The pin follows its request at the next clk_dsp falling edge, so a
   // request made on a rising edge gives exactly the number of low edges counted.
+  // A release can also be placed at a given time, which sets where R falls.
   logic rst_request = 1'b0;
+  logic rst_clocked = 1'b0;
+  logic rst_placed = 1'b0;
+
+  assign rst_dsp_n = rst_clocked | rst_placed;
 
   always @(negedge clk_dsp) begin
-    rst_dsp_n <= rst_request;
+    rst_clocked <= rst_request;
   end
 
   task automatic assert_dsp_reset();
@@ -324,6 +361,18 @@ module feq_tb;
     @(posedge clk_dsp);
     rst_request = 1'b1;
     wait (rst_dsp_n === 1'b1);
+  endtask
+
+  task automatic release_dsp_reset_at(input real pin_ns);
+    #(pin_ns - $realtime);
+    rst_placed = 1'b1;
+    rst_request = 1'b1;
+    fork
+      begin
+        wait (rst_clocked === 1'b1);
+        rst_placed = 1'b0;
+      end
+    join_none
   endtask
 
   task automatic pulse_dsp_reset(input int cycles);
@@ -349,20 +398,27 @@ module feq_tb;
   `include "feq_tb_control.svh"
   `include "feq_tb_runs.svh"
   `include "feq_tb_gate.svh"
+  `include "feq_tb_grade.svh"
 
   // Start
   initial begin
     if (!$value$plusargs("test=%s", run_name)) begin
       run_name = "workload";
     end
-    $display("[%s] clk_dsp period %0.3f ns, pclk period 10 ns", run_name, period_ns);
+    wait (pclk_period_ns > 0.0);
+    $display("[%s] clk_dsp period %0.3f ns, pclk period %0.3f ns", run_name, period_ns, pclk_period_ns);
     check_reference();
     prepare_run();
 
-    // Power-up reset of both domains
-    repeat (24) begin
-      @(negedge clk_dsp);
-    end
+    // Power-up reset of both domains, each held for its minimum width in its own clock
+    fork
+      repeat (24) begin
+        @(negedge clk_dsp);
+      end
+      repeat (4) begin
+        @(posedge pclk);
+      end
+    join
     release_apb_reset();
     release_dsp_reset();
     waiting_for = "the tap count";

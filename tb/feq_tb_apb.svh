@@ -1,6 +1,9 @@
 // APB master and interface rules
 
-  localparam int APB_WAIT_LIMIT = 400;
+  // apb_pready is awaited for the handshake's pclk cycles and for the longest wait on the clk_est side,
+  // a bin read held by its macro for up to about 800 clk_est cycles, with a wide margin
+  localparam int APB_WAIT_PCLK = 10;
+  localparam int APB_WAIT_EST = 2200;
 
   longint apb_done_edge = 0;
   longint apb_done_pclk = 0;
@@ -8,6 +11,7 @@
   // pclk edges of the last transfer: the one that first sampled its setup phase, and the one that raised apb_pready
   longint apb_sampled_pclk = 0;
   longint apb_ready_pclk = 0;
+  real    apb_ready_ns = 0.0;
   string  apb_last_text = "";
 
   // Interface rules, judged once presetn has been high for three pclk edges
@@ -47,8 +51,8 @@
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic error, output bit aborted,
                               input bit immediate = 1'b0);
-    int waited;
-    bit clip_access;
+    real deadline;
+    bit  clip_access;
     rdata = '0;
     error = 1'b0;
     aborted = 1'b0;
@@ -77,7 +81,7 @@
     #1;
     apb_sampled_pclk = pclk_edge;
     apb_penable = 1'b1;
-    waited = 0;
+    deadline = $realtime + APB_WAIT_PCLK * pclk_period_ns + APB_WAIT_EST * 2.0 * period_ns;
     forever begin
       @(negedge pclk);
       if (!presetn) begin
@@ -93,12 +97,12 @@
       end
       if (apb_pready === 1'b1) begin
         apb_ready_pclk = pclk_edge;
+        apb_ready_ns = $realtime - pclk_high_ns;
         break;
       end
-      waited++;
-      if (waited > APB_WAIT_LIMIT) begin
-        fail($sformatf("no apb_pready %0d pclk cycles into a %s of 0x%03h", APB_WAIT_LIMIT,
-                       write ? "write" : "read", address));
+      if ($realtime > deadline) begin
+        fail($sformatf("no apb_pready %0d pclk and %0d clk_est cycles into a %s of 0x%03h", APB_WAIT_PCLK,
+                       APB_WAIT_EST, write ? "write" : "read", address));
         finish_run();
       end
     end
@@ -133,10 +137,11 @@
     apb_transfer(1'b0, address, 32'h0, rdata, error, aborted);
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, output logic error);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, output logic error,
+                           input bit immediate = 1'b0);
     logic [31:0] rdata;
     bit aborted;
-    apb_transfer(1'b1, address, wdata, rdata, error, aborted);
+    apb_transfer(1'b1, address, wdata, rdata, error, aborted, immediate);
   endtask
 
   // Read and compare, with the name of what is read
@@ -179,11 +184,20 @@
     end
   endtask
 
+  // Polls of a register end after a bound in clk_est cycles, counted on clk_dsp
+  function automatic bit poll_expired(longint start_edge, int est_cycles);
+    return dsp_edge > start_edge + 2 * longint'(est_cycles);
+  endfunction
+
   // Wait until the clk_est domain serves accesses after a reset
+  localparam int SERVED_WAIT_EST = 1000;
+
   task automatic wait_served();
     logic [31:0] rdata;
-    logic error;
-    for (int tries = 0; tries < 60; tries++) begin
+    logic        error;
+    longint      start;
+    start = dsp_edge;
+    while (!poll_expired(start, SERVED_WAIT_EST)) begin
       apb_read(ADDR_ID, rdata, error);
       if (error === 1'b0) begin
         if (rdata !== ID_VALUE) begin
@@ -192,27 +206,40 @@
         return;
       end
     end
-    fail("the clk_est domain refused 60 reads of ID after reset");
+    fail($sformatf("the clk_est domain refused every read of ID for %0d clk_est cycles after reset", SERVED_WAIT_EST));
   endtask
 
+  // Bounds of the STATUS polls: a swap, the clear after reset, the start of a transform, the start of a step
+  localparam int SWAP_WAIT_EST = 1600;
+  localparam int CLEAR_WAIT_EST = 6400;
+  localparam int TRANSFORM_WAIT_EST = 12800;
+  localparam int STEP_WAIT_EST = 64000;
+
   // Wait until STATUS shows none of the given bits
-  task automatic wait_status_clear(input logic [31:0] bits, input int limit, input string what);
+  task automatic wait_status_clear(input logic [31:0] bits, input int est_cycles, input string what);
     logic [31:0] status;
-    for (int tries = 0; tries < limit; tries++) begin
+    longint      start;
+    start = dsp_edge;
+    do begin
       read_served(ADDR_STATUS, status, "STATUS");
       if ((status & bits) == 0) begin
         return;
       end
-    end
-    fail($sformatf("STATUS still shows 0x%08h after %0d reads, waiting for %s", status & bits, limit, what));
+    end while (!poll_expired(start, est_cycles));
+    fail($sformatf("STATUS still shows 0x%08h after %0d clk_est cycles, waiting for %s", status & bits, est_cycles,
+                   what));
   endtask
 
   // Wait until the loops are idle, seen in three reads in a row
+  localparam int IDLE_WAIT_EST = 64000;
+
   task automatic wait_loop_idle();
     logic [31:0] status;
-    int quiet;
+    int          quiet;
+    longint      start;
     quiet = 0;
-    for (int tries = 0; tries < 2000 && quiet < 3; tries++) begin
+    start = dsp_edge;
+    while (quiet < 3 && !poll_expired(start, IDLE_WAIT_EST)) begin
       read_served(ADDR_STATUS, status, "STATUS");
       quiet = (status & (STATUS_SWAP_A | STATUS_SWAP_B | STATUS_FFT | STATUS_ADAPT)) == 0 ? quiet + 1 : 0;
     end

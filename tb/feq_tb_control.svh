@@ -29,7 +29,7 @@
   endfunction
 
   // Write CTRL and tell the output checker which bypass changes to expect
-  task automatic set_ctrl(input logic [31:0] value);
+  task automatic set_ctrl(input logic [31:0] value, input bit immediate = 1'b0);
     logic error;
     bit   changes [2];
     for (int x = 0; x < 2; x++) begin
@@ -40,7 +40,7 @@
         pend_bypass_deadline[x] = 0;
       end
     end
-    apb_write(ADDR_CTRL, value, error);
+    apb_write(ADDR_CTRL, value, error, immediate);
     if (error !== 1'b0) begin
       fail($sformatf("write of 0x%08h to CTRL refused", value));
       for (int x = 0; x < 2; x++) begin
@@ -121,7 +121,7 @@
     if (!accept) begin
       fail($sformatf("write of 0x%0h to SWAP accepted, expected apb_pslverr", mask));
     end
-    wait_status_clear({29'h0, mask, 1'b0}, 50, "the swap to complete");
+    wait_status_clear({29'h0, mask, 1'b0}, SWAP_WAIT_EST, "the swap to complete");
     settle_swaps(mask);
   endtask
 
@@ -447,12 +447,15 @@
   localparam real CLIP_AIM_MARGIN_NS = 0.1;
   localparam int  CLIP_AIM_IDLE_CYCLES = 8;
 
-  // Distance from a time to the nearest rising edge of clk_dsp
+  // Distance from a time to the nearest rising edge of clk_dsp, in whole ps so that a prediction and the
+  // edge itself agree
   function automatic real dsp_edge_distance(real time_ns);
-    real offset;
-    offset = time_ns - dsp_edge_ns;
-    offset = offset - period_ns * $floor(offset / period_ns);
-    return offset < period_ns - offset ? offset : period_ns - offset;
+    longint offset;
+    longint cycle;
+    cycle = longint'(period_ns * 1000.0);
+    offset = longint'((time_ns - dsp_edge_ns) * 1000.0) % cycle;
+    offset = offset < 0 ? offset + cycle : offset;
+    return real'(offset < cycle - offset ? offset : cycle - offset) / 1000.0;
   endfunction
 
   // Write CLIP_CNT with its setup phase started just after a pclk edge, so that the next pclk edge
@@ -465,7 +468,8 @@
     forever begin
       @(posedge pclk);
       #1;
-      if (pclk_edge >= apb_done_pclk + CLIP_AIM_IDLE_CYCLES && dsp_edge_distance($realtime + 9.0) >= CLIP_AIM_MARGIN_NS) begin
+      if (pclk_edge >= apb_done_pclk + CLIP_AIM_IDLE_CYCLES
+          && dsp_edge_distance($realtime + pclk_period_ns - 1.0) >= CLIP_AIM_MARGIN_NS) begin
         break;
       end
     end

@@ -3,9 +3,7 @@
   localparam logic [31:0] STATUS_UNLISTED = 32'h00FF_FFE0;
   localparam int          GATE_RESET_CYCLES = 60;
 
-  // pclk and clk_dsp come back to the same phase every 10,000 clk_dsp cycles (8.89 us, 889 pclk
-  // cycles), so sequences released that many cycles apart see every edge at the same offsets
-  localparam longint      GATE_PHASE_CYCLES = 10000;
+  // Sequences released a whole number of phase_cycles apart see every edge at the same offsets
 
   // The probes of the gate bench (feq_gate_tb), which binds them to the clock gate cells and the
   // macros, set these. The bench of design.json may not reach inside the design, so without them the
@@ -57,7 +55,7 @@
     logic [31:0] status;
     logic [31:0] spectra_before;
     logic [31:0] spectra_after;
-    wait_status_set(busy_bit, 2000, label);
+    wait_status_set(busy_bit, STEP_WAIT_EST, label);
     read_served(ADDR_SPECTRA_CNT, spectra_before, "SPECTRA_CNT");
     set_gate(gate_off);
     read_served(ADDR_STATUS, status, "STATUS");
@@ -82,7 +80,7 @@
     note("reset values: GATE_OFF clear, REVISION 0x30");
     check_reset_values("after reset");
     expect_read(ADDR_CTRL | 12'h2, CTRL_RESET, "CTRL at byte offset 2 after reset");
-    wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+    wait_status_clear(STATUS_CLEARING, CLEAR_WAIT_EST, "the clear after reset");
 
     note("GATE_OFF written while the FFT is idle");
     read_served(ADDR_STATUS, status, "STATUS");
@@ -184,7 +182,8 @@
     forever begin
       @(posedge pclk);
       #1;
-      if (pclk_edge >= apb_done_pclk + CLIP_AIM_IDLE_CYCLES && dsp_edge_distance($realtime + 9.0) >= CLIP_AIM_MARGIN_NS) begin
+      if (pclk_edge >= apb_done_pclk + CLIP_AIM_IDLE_CYCLES
+          && dsp_edge_distance($realtime + pclk_period_ns - 1.0) >= CLIP_AIM_MARGIN_NS) begin
         break;
       end
     end
@@ -234,7 +233,7 @@
     if ($value$plusargs("gate_aim_shift=%d", gate_aim_shift) && gate_aim_shift != 0) begin
       note($sformatf("the bench takes each execution edge %0d clk_dsp edges late", gate_aim_shift));
     end
-    wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+    wait_status_clear(STATUS_CLEARING, CLEAR_WAIT_EST, "the clear after reset");
     read_served(ADDR_STATUS, status, "STATUS");
     if ((status & (STATUS_FFT | STATUS_ADAPT)) != 0) begin
       fail($sformatf("bench: STATUS 0x%08h shows a unit busy with both loops off", status));
@@ -253,7 +252,7 @@
         pulse_dsp_reset(20);
         wait_served();
         expect_read(ADDR_CTRL, CTRL_RESET, "CTRL after rst_dsp_n with GATE_OFF set");
-        wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+        wait_status_clear(STATUS_CLEARING, CLEAR_WAIT_EST, "the clear after reset");
       end
       write_gate_aimed(values[i]);
       check_ctrl($sformatf("after an aimed write of GATE_OFF %0b", values[i]));
@@ -413,7 +412,7 @@
       gate_first_origin = earliest;
     end else begin
       gate_origin_edge = gate_first_origin
-                       + GATE_PHASE_CYCLES * ((earliest - gate_first_origin + GATE_PHASE_CYCLES - 1) / GATE_PHASE_CYCLES);
+                       + phase_cycles * ((earliest - gate_first_origin + phase_cycles - 1) / phase_cycles);
     end
     waiting_for = "the release edge of a compared sequence";
     while (dsp_edge < gate_origin_edge - 1) begin
@@ -483,7 +482,7 @@
         end
       end
       if (i == 3) begin
-        wait_status_clear(STATUS_ADAPT, 200, "the end of the step");
+        wait_status_clear(STATUS_ADAPT, CLEAR_WAIT_EST, "the end of the step");
       end
       gate_write_while_busy(i < 2 ? STATUS_FFT : STATUS_ADAPT, busy_values[i],
                             i < 2 ? "in mid-transform" : "in mid-step");
@@ -527,7 +526,7 @@
     write_case_settings();
     start_loops(2'b11, with_gate(case_data[3], 1'b1));
     check_ctrl("with GATE_OFF set in mid-traffic");
-    wait_status_set(STATUS_FFT, 400, "a transform");
+    wait_status_set(STATUS_FFT, TRANSFORM_WAIT_EST, "a transform");
   endtask
 
   // rst_dsp_n during a CTRL read, then a CTRL access in the first pclk cycle after release
@@ -576,7 +575,7 @@
     reg_ctrl = (first_write && first_error === 1'b0) ? CTRL_RESET | CTRL_GATE_OFF : CTRL_RESET;
     check_ctrl({"after ", label});
     read_served(ADDR_STATUS, rdata, "STATUS");
-    wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+    wait_status_clear(STATUS_CLEARING, CLEAR_WAIT_EST, "the clear after reset");
     check_ctrl({"later after ", label});
     check_taps(0, IDENTITY_BANK, {"after ", label});
     check_swap_count({"after ", label});

@@ -372,6 +372,13 @@
     end
   endfunction
 
+  // Reset pin as the clk_dsp edge took it, since a release can be placed just after an edge
+  logic rst_sampled = 1'b0;
+
+  always @(posedge clk_dsp) begin
+    rst_sampled <= rst_dsp_n;
+  end
+
   // Sample pins half a period after each clk_dsp edge
   always @(negedge clk_dsp) begin
     longint edge_now;
@@ -380,7 +387,7 @@
     edge_now = dsp_edge;
 
     // Track rst_dsp_n as sampled by the edge
-    if (!rst_dsp_n) begin
+    if (!rst_sampled) begin
       if (!in_reset) begin
         in_reset = 1'b1;
         fall_edge = edge_now;

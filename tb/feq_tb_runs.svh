@@ -13,29 +13,29 @@
         case_name = run_name;
         load_case(case_name, 7);
         stim_mode = STIM_PERIODIC;
-        watchdog_ns = 400000.0;
+        watchdog_cycles = 450000;
       end
       "bypass": begin
         stim_mode = STIM_RANDOM;
-        watchdog_ns = 100000.0;
+        watchdog_cycles = 112500;
       end
       "resets": begin
         case_name = "workload";
         load_case(case_name, 7);
         stim_mode = STIM_RANDOM;
-        watchdog_ns = 400000.0;
+        watchdog_cycles = 450000;
       end
       "reset_taps": begin
         case_name = "workload";
         load_case(case_name, 7);
         stim_mode = STIM_PERIODIC;
-        watchdog_ns = 1000000.0;
+        watchdog_cycles = 1125000;
       end
       default: begin
         case_name = "workload";
         load_case(case_name, 7);
         stim_mode = STIM_PERIODIC;
-        watchdog_ns = 300000.0;
+        watchdog_cycles = 337500;
       end
     endcase
   endtask
@@ -60,26 +60,32 @@
   endfunction
 
   // Poll STATUS until one of the bits shows
-  task automatic wait_status_set(input logic [31:0] bits, input int limit, input string what);
+  task automatic wait_status_set(input logic [31:0] bits, input int est_cycles, input string what);
     logic [31:0] status;
-    for (int tries = 0; tries < limit; tries++) begin
+    longint      start;
+    start = dsp_edge;
+    do begin
       read_served(ADDR_STATUS, status, "STATUS");
       if ((status & bits) != 0) begin
         return;
       end
-    end
-    fail($sformatf("STATUS never showed 0x%08h in %0d reads, waiting for %s", bits, limit, what));
+    end while (!poll_expired(start, est_cycles));
+    fail($sformatf("STATUS never showed 0x%08h in %0d clk_est cycles, waiting for %s", bits, est_cycles, what));
   endtask
+
+  localparam int SPECTRA_WAIT_EST = 96000;
 
   task automatic wait_spectra(input int x, input int count);
     logic [31:0] spectra;
-    for (int tries = 0; tries < 3000; tries++) begin
+    longint      start;
+    start = dsp_edge;
+    do begin
       read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
       if (int'(x ? spectra[31:16] : spectra[15:0]) >= count) begin
         return;
       end
-    end
-    fail($sformatf("SPECTRA_CNT of %s never reached %0d", input_name(x), count));
+    end while (!poll_expired(start, SPECTRA_WAIT_EST));
+    fail($sformatf("SPECTRA_CNT of %s never reached %0d in %0d clk_est cycles", input_name(x), count, SPECTRA_WAIT_EST));
   endtask
 
   // Follow both loops until each has made the given number of swaps
@@ -190,6 +196,7 @@
     wait_dsp(50);
     clip_bypass_steps();
     check_swap_count("after the bypass run");
+    grade_edge_steps();
   endtask
 
   // Coefficient d of set s takes pattern s + 5d + offset of a list that gives every digit each bit pattern
@@ -281,7 +288,7 @@
     end else begin
       expect_read(ADDR_TARGET, TARGET_RESET, {"TARGET after ", label});
     end
-    wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+    wait_status_clear(STATUS_CLEARING, CLEAR_WAIT_EST, "the clear after reset");
     if (!write && first_error === 1'b0) begin
       expect_read(ADDR_TARGET, value ^ 32'h0005_0000, {"TARGET later after ", label});
     end else begin
@@ -349,7 +356,7 @@
 
     // The swap, if written, happened at most once
     if (write) begin
-      wait_status_clear(STATUS_SWAP_A, 50, "the swap to complete");
+      wait_status_clear(STATUS_SWAP_A, SWAP_WAIT_EST, "the swap to complete");
       read_served(ADDR_SWAP_CNT, count_after, "SWAP_CNT");
       if (count_after[15:0] - count_before[15:0] > 1) begin
         fail($sformatf("%s: SWAP_CNT of A went from %0d to %0d", label, count_before[15:0], count_after[15:0]));
@@ -373,6 +380,11 @@
   real    dsp_release_ns = 0.0;
   longint dsp_release_pclk = 0;
   longint est_open_pclk = 0;
+  longint est_open_after_r = 0;
+
+  // End of the access that met the reset, whose request can keep the clk_est side closed
+  bit     met_access_ended = 1'b0;
+  real    met_access_end_ns = 0.0;
 
   always @(posedge pclk) begin
     pclk_edge_ns <= $realtime;
@@ -384,39 +396,104 @@
     dsp_release_pclk = pclk_edge_ns > dsp_release_ns ? pclk_edge - 1 : pclk_edge;
   end
 
-  // The clk_est side opens at clk_dsp edge R+12 when no request is seen, and pclk sees it through two
-  // flops, so the third pclk edge after R+12 is the first that takes an access. R is the first
-  // clk_dsp edge after the release.
+  // Number of clk_dsp rising edges up to a time, counted in whole ps
+  function automatic longint dsp_edges_by(real time_ns);
+    longint behind;
+    longint cycle;
+    cycle = longint'(period_ns * 1000.0);
+    behind = longint'((dsp_edge_ns - time_ns) * 1000.0);
+    return behind <= 0 ? dsp_edge + (-behind) / cycle : dsp_edge - (behind + cycle - 1) / cycle;
+  endfunction
+
+  // The clk_est side opens at clk_dsp edge R+12, once it sees no request, and pclk sees it through two
+  // flops, so the third pclk edge after it takes the first access. R is the first clk_dsp edge after
+  // the release. A request still high at R+12 keeps the side closed until it is seen low: the side then
+  // opens on the third clk_est edge after the pclk edge that ends that access.
   task automatic find_est_open();
-    real open_ns;
-    int  edges;
+    longint release_edge;
+    longint seen_low;
+    longint open_edge;
+    real    open_ns;
+    longint after;
     est_open_pclk = 0;
+    release_edge = dsp_edge + 1;
     repeat (13) begin
       @(posedge clk_dsp);
     end
-    open_ns = $realtime;
-    edges = 0;
-    while (edges < 3) begin
-      @(posedge pclk);
-      if ($realtime > open_ns) begin
-        edges++;
-      end
+    wait (met_access_ended);
+    seen_low = dsp_edges_by(met_access_end_ns) + 1;
+    seen_low = seen_low < release_edge + 4 ? release_edge + 4 : seen_low + (seen_low - release_edge) % 2;
+    open_edge = seen_low + 4 > release_edge + 12 ? seen_low + 4 : release_edge + 12;
+    est_open_after_r = open_edge - release_edge;
+    while (dsp_edges_by($realtime) < open_edge) begin
+      @(posedge clk_dsp);
     end
     #0.1;
-    est_open_pclk = pclk_edge - dsp_release_pclk;
+    open_ns = dsp_edge_ns - real'(dsp_edge - open_edge) * period_ns;
+
+    // Third pclk edge after the opening, from those that have passed or are to come
+    after = pclk_edge_ns > open_ns ? longint'($floor((pclk_edge_ns - open_ns) / pclk_period_ns)) + 1 : 0;
+    est_open_pclk = pclk_edge - after + 3 - dsp_release_pclk;
   endtask
 
-  // Latest pclk edge after a rst_dsp_n release that takes an access, over every phase of pclk: the
-  // third after R+12, which comes at most 13 clk_dsp periods after the release
-  function automatic longint latest_open_pclk();
-    return longint'($floor(13.0 * period_ns / 10.0)) + 4;
+  // Edges of the interface's table at the period run: R+12 comes 12 to 13 clk_dsp periods after the
+  // pin rises, so the first edge that takes an access is the third pclk edge after it at the earliest
+  // phase, and the third after 13 periods at the latest
+  function automatic longint earliest_open_pclk();
+    return longint'($floor(12.0 * period_ns / pclk_period_ns)) + 3;
   endfunction
+
+  function automatic longint latest_open_pclk();
+    return longint'($floor(13.0 * period_ns / pclk_period_ns)) + 4;
+  endfunction
+
+  // Edge that takes the first access after a release at pin_ns with R+12 at open_ns: the third pclk
+  // edge after R+12, counted from the pin. It is 0 where a pclk edge comes within the margin of either.
+  localparam real PLACE_MARGIN_NS = 0.05;
+
+  function automatic longint opening_for(real pin_ns, real open_ns);
+    longint count;
+    real    edge_ns;
+    count = 0;
+    for (edge_ns = pclk_edge_ns; edge_ns < open_ns + pclk_period_ns; edge_ns += pclk_period_ns) begin
+      if ((edge_ns - pin_ns < PLACE_MARGIN_NS && pin_ns - edge_ns < PLACE_MARGIN_NS)
+          || (edge_ns - open_ns < PLACE_MARGIN_NS && open_ns - edge_ns < PLACE_MARGIN_NS)) begin
+        return 0;
+      end
+      count += longint'(edge_ns > pin_ns && edge_ns < open_ns);
+    end
+    return count + 3;
+  endfunction
+
+  // Place a release just before a clk_dsp rising edge, so that R+12 comes 12 periods after the pin, with
+  // as few pclk edges between them as any phase allows, or just after one, 13 periods before R+12, with
+  // as many
+  localparam int PLACE_TRIES = 20000;
+
+  task automatic place_release(input bit most, output real pin_ns);
+    real rise_ns;
+    for (int tries = 0; tries < PLACE_TRIES; tries++) begin
+      @(negedge clk_dsp);
+      rise_ns = $realtime + low_ns;
+      pin_ns = most ? rise_ns + PLACE_MARGIN_NS : rise_ns - PLACE_MARGIN_NS;
+      if (opening_for(pin_ns, rise_ns + (most ? 13.0 : 12.0) * period_ns)
+          == (most ? latest_open_pclk() : earliest_open_pclk())) begin
+        return;
+      end
+    end
+    fail($sformatf("bench: no release in %0d clk_dsp cycles puts %s pclk edges before R+12", PLACE_TRIES,
+                   most ? "the most" : "the fewest"));
+    pin_ns = $realtime + low_ns - PLACE_MARGIN_NS;
+  endtask
 
   // rst_dsp_n during an access in mid-traffic, then the same TARGET write until one is served. Each
   // refused write comes back on the next pclk edge, so the writes are sampled on every second edge,
-  // from edge 1 or from edge 2 as asked. The release can be aimed so that a pclk edge falls 0.2 to
-  // 1.5 ns after R+12 (aim 1) or before it (aim 2), where an opening one clk_est cycle late or early
-  // moves the first edge that takes an access.
+  // from edge 1 or 2 as asked. The release can be aimed so that a pclk edge falls 0.2 to 1.5 ns after
+  // R+12 (aim 1) or before it (aim 2), where an opening one clk_est cycle late or early moves the first
+  // edge that takes an access. The writes then start on the parity of the expected opening, or of the
+  // edge before it, so that such a move shows. A release can also be placed for the earliest (aim 3)
+  // or latest (aim 4) opening of the interface's table. A pulse of 16 cycles is released while the
+  // access that met it still waits.
   task automatic dsp_reset_retry_case(input bit pending, input int hold_cycles, input int first_edge, input int aim,
                                       input string label);
     logic [31:0] value;
@@ -426,53 +503,99 @@
     longint      asserted_edge;
     longint      sampled;
     longint      ready;
-    longint      latest;
+    longint      aimed_open;
+    real         rise_ns;
     int          refused;
     real         gap;
+    real         pin_ns;
 
     note(label);
     value = 32'h0070_0000 | 32'(apb_accesses);
+    met_access_ended = 1'b0;
 
     // Access in flight when the reset arrives: a CTRL write, or a TARGET write still waiting
     fork
-      apb_transfer(1'b1, pending ? ADDR_TARGET : ADDR_CTRL, pending ? value ^ 32'h0000_0F00 : reg_ctrl, rdata, error,
-                   aborted);
+      begin
+        apb_transfer(1'b1, pending ? ADDR_TARGET : ADDR_CTRL, pending ? value ^ 32'h0000_0F00 : reg_ctrl, rdata, error,
+                     aborted);
+        met_access_end_ns = apb_ready_ns;
+        met_access_ended = 1'b1;
+      end
       begin
         @(apb_setup_started);
         #(pending ? 0.5 : 14.0);
         assert_dsp_reset();
         asserted_edge = dsp_edge;
+        if (pending) begin
+          while (dsp_edge < asserted_edge + hold_cycles - 1) begin
+            @(negedge clk_dsp);
+          end
+          release_dsp_reset();
+          fork
+            find_est_open();
+          join_none
+        end
       end
     join
-    note($sformatf("the access that met the reset ended with apb_pslverr %b", error));
-    while (dsp_edge < asserted_edge + hold_cycles - 1) begin
-      @(negedge clk_dsp);
+    note($sformatf("the access that met the reset ended with apb_pslverr %b%s", error,
+                   pending ? ", after the release" : ""));
+    if (pending && met_access_end_ns < dsp_release_ns) begin
+      fail($sformatf("bench: %s: the access that met the reset ended before the release", label));
+    end
+
+    // Once the waiting access has ended, write from the edge before the opening, so that the request
+    // held across the reset must still keep the side closed there
+    if (pending) begin
+      wait (est_open_pclk != 0);
+      if ((pclk_edge + 1 - dsp_release_pclk - est_open_pclk) % 2 == 0) begin
+        @(posedge pclk);
+        #1;
+      end
     end
 
     // Find the falling edge from which the release puts R+12 at the aimed distance from a pclk edge.
     // The pin rises one clk_dsp period after that edge, and R comes low_ns later.
-    while (aim != 0) begin
-      gap = pclk_edge_ns - ($realtime + period_ns + low_ns + 12.0 * period_ns);
-      gap = gap - 10.0 * $floor(gap / 10.0);
-      if (aim == 1 ? gap >= 0.2 && gap <= 1.5 : gap >= 8.5 && gap <= 9.8) begin
-        note($sformatf("release aimed at a pclk edge %0.3f ns %s clk_dsp edge R+12", aim == 1 ? gap : 10.0 - gap,
-                       aim == 1 ? "after" : "before"));
-        break;
+    if (!pending) begin
+      while (dsp_edge < asserted_edge + hold_cycles - 1) begin
+        @(negedge clk_dsp);
       end
-      @(negedge clk_dsp);
+      while (aim == 1 || aim == 2) begin
+        rise_ns = $realtime + period_ns + low_ns;
+        gap = pclk_edge_ns - (rise_ns + 12.0 * period_ns);
+        gap = gap - pclk_period_ns * $floor(gap / pclk_period_ns);
+        aimed_open = opening_for($realtime + period_ns, rise_ns + 12.0 * period_ns);
+        if (aimed_open != 0
+            && (aim == 1 ? gap >= 0.2 && gap <= 1.5 : gap >= pclk_period_ns - 1.5 && gap <= pclk_period_ns - 0.2)) begin
+          first_edge = (aimed_open - aim + 1) % 2 == 1 ? 1 : 2;
+          note($sformatf("release aimed at a pclk edge %0.3f ns %s clk_dsp edge R+12, for an opening on pclk edge %0d",
+                         aim == 1 ? gap : pclk_period_ns - gap, aim == 1 ? "after" : "before", aimed_open));
+          break;
+        end
+        @(negedge clk_dsp);
+      end
+
+      // Release, at the placed time or on the next falling edge
+      if (aim >= 3) begin
+        place_release(aim == 4, pin_ns);
+        aimed_open = aim == 4 ? latest_open_pclk() : earliest_open_pclk();
+        first_edge = aimed_open % 2 == 1 ? 1 : 2;
+        note($sformatf("release placed %0.3f ns %s a clk_dsp edge, for an opening on pclk edge %0d",
+                       PLACE_MARGIN_NS, aim == 4 ? "after" : "before", aimed_open));
+        release_dsp_reset_at(pin_ns);
+      end else begin
+        release_dsp_reset();
+      end
+      fork
+        find_est_open();
+      join_none
+      if (first_edge > 1) begin
+        @(posedge pclk);
+        #1;
+      end
     end
 
-    // Release, and write from the asked edge on
-    release_dsp_reset();
-    fork
-      find_est_open();
-    join_none
+    // Write from the asked edge on
     accesses_at_reset = apb_accesses;
-    if (first_edge > 1) begin
-      @(posedge pclk);
-      #1;
-    end
-    latest = pending ? 6 : latest_open_pclk();
     refused = 0;
     forever begin
       apb_transfer(1'b1, ADDR_TARGET, value, rdata, error, aborted, 1'b1);
@@ -482,13 +605,13 @@
         break;
       end
       refused++;
-      if (sampled >= latest) begin
-        fail($sformatf("%s: TARGET write sampled on pclk edge %0d after the release refused, but accesses from edge %0d on must be served",
-                       label, sampled, latest));
-      end
-      if (!pending && est_open_pclk != 0 && sampled >= est_open_pclk) begin
+      if (est_open_pclk != 0 && sampled >= est_open_pclk) begin
         fail($sformatf("%s: TARGET write sampled on pclk edge %0d refused, after the clk_est side opened on edge %0d",
                        label, sampled, est_open_pclk));
+      end
+      if (!pending && sampled >= latest_open_pclk()) begin
+        fail($sformatf("%s: TARGET write sampled on pclk edge %0d after the release refused, but accesses from edge %0d on must be served",
+                       label, sampled, latest_open_pclk()));
       end
       if (refused > 20) begin
         fail($sformatf("%s: 20 TARGET writes refused after the release", label));
@@ -496,17 +619,21 @@
       end
     end
     wait (est_open_pclk != 0);
-    note($sformatf("first TARGET write served after %0d refused: sampled on pclk edge %0d after the release of rst_dsp_n, apb_pready in cycle %0d; the clk_est side opened for edge %0d, edge %0d at the latest",
-                   refused, sampled, ready, est_open_pclk, latest));
-    if (est_open_pclk > latest_open_pclk()) begin
-      fail($sformatf("%s: the clk_est side opened for pclk edge %0d after the release, later than edge %0d", label,
-                     est_open_pclk, latest_open_pclk()));
+    note($sformatf("first TARGET write served after %0d refused: sampled on pclk edge %0d after the release of rst_dsp_n, apb_pready in cycle %0d; the clk_est side opened at R+%0d for edge %0d, edges %0d to %0d in the table",
+                   refused, sampled, ready, est_open_after_r, est_open_pclk, earliest_open_pclk(), latest_open_pclk()));
+    if (!pending && (est_open_pclk < earliest_open_pclk() || est_open_pclk > latest_open_pclk())) begin
+      fail($sformatf("%s: the clk_est side opened for pclk edge %0d after the release, outside edges %0d to %0d", label,
+                     est_open_pclk, earliest_open_pclk(), latest_open_pclk()));
     end
-    if (!pending && sampled < est_open_pclk) begin
+    if (aim != 0 && est_open_pclk != aimed_open) begin
+      fail($sformatf("bench: %s: the release placed for an opening on pclk edge %0d opened on edge %0d", label,
+                     aimed_open, est_open_pclk));
+    end
+    if (sampled < est_open_pclk) begin
       fail($sformatf("%s: TARGET write sampled on pclk edge %0d served, before the clk_est side opened on edge %0d",
                      label, sampled, est_open_pclk));
     end
-    if (!pending && sampled > est_open_pclk + 1) begin
+    if (sampled > est_open_pclk + 1) begin
       fail($sformatf("%s: first TARGET write served on pclk edge %0d, though writes were sampled from edge %0d on",
                      label, sampled, est_open_pclk));
     end
@@ -515,7 +642,7 @@
                      sampled, ready, sampled + 3));
     end
     expect_read(ADDR_TARGET, value, {"TARGET after the first write served after ", label});
-    wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+    wait_status_clear(STATUS_CLEARING, CLEAR_WAIT_EST, "the clear after reset");
     expect_read(ADDR_CTRL, CTRL_RESET, {"CTRL after ", label});
     check_taps(0, IDENTITY_BANK, {"after ", label});
     check_swap_count({"after ", label});
@@ -644,10 +771,12 @@
 
     // The first write served after each reset alone, in mid-traffic
     load_traffic();
-    dsp_reset_retry_case(1'b0, 60, 2, 1, "rst_dsp_n of 60 cycles during a CTRL write, a pclk edge just after R+12, TARGET written from edge 2");
-    dsp_reset_retry_case(1'b0, 60, 2, 2, "rst_dsp_n of 60 cycles during a CTRL write, a pclk edge just before R+12, TARGET written from edge 2");
+    dsp_reset_retry_case(1'b0, 60, 0, 1, "rst_dsp_n of 60 cycles during a CTRL write, a pclk edge just after R+12");
+    dsp_reset_retry_case(1'b0, 60, 0, 2, "rst_dsp_n of 60 cycles during a CTRL write, a pclk edge just before R+12");
     dsp_reset_retry_case(1'b0, 60, 1, 0, "rst_dsp_n of 60 cycles during a CTRL write, TARGET written from edge 1");
-    dsp_reset_retry_case(1'b1, 16, 1, 0, "rst_dsp_n pulse of 16 cycles during a TARGET write, TARGET written from edge 1");
+    dsp_reset_retry_case(1'b0, 60, 0, 3, "rst_dsp_n of 60 cycles during a CTRL write, released for the earliest opening");
+    dsp_reset_retry_case(1'b0, 60, 0, 4, "rst_dsp_n of 60 cycles during a CTRL write, released for the latest opening");
+    dsp_reset_retry_case(1'b1, 16, 1, 0, "rst_dsp_n pulse of 16 cycles during a waiting TARGET write, TARGET written once it ends");
     apb_reset_retry_case("presetn during a CTRL write, TARGET written from the release");
     gate_reset_steps();
   endtask
@@ -657,7 +786,7 @@
     note(label);
     pulse_dsp_reset(16);
     wait_served();
-    wait_status_clear(STATUS_CLEARING | STATUS_FFT | STATUS_ADAPT | STATUS_SWAP_A | STATUS_SWAP_B, 200,
+    wait_status_clear(STATUS_CLEARING | STATUS_FFT | STATUS_ADAPT | STATUS_SWAP_A | STATUS_SWAP_B, CLEAR_WAIT_EST,
                       {"idle after ", label});
     check_reset_values({"after ", label});
     check_gain_bins(0, 0, 3, 37, {"after ", label});
@@ -669,12 +798,12 @@
   task automatic run_reset_gated();
     write_case_settings();
     start_loops(2'b01, case_data[3]);
-    wait_status_set(STATUS_FFT, 400, "a transform");
+    wait_status_set(STATUS_FFT, TRANSFORM_WAIT_EST, "a transform");
     reset_and_check("rst_dsp_n during a transform");
 
     write_case_settings();
     start_loops(2'b01, case_data[3]);
-    wait_status_set(STATUS_ADAPT, 2000, "a step");
+    wait_status_set(STATUS_ADAPT, STEP_WAIT_EST, "a step");
     reset_and_check("rst_dsp_n during a step");
 
     reset_and_check("rst_dsp_n with the FFT and adaptation clocks gated off");
@@ -694,7 +823,7 @@
     note("both loops adapting before the reset");
     start_loops(2'b11, case_data[3]);
     follow_loops(2, 2, 0);
-    wait_status_set(STATUS_FFT, 400, "a transform");
+    wait_status_set(STATUS_FFT, TRANSFORM_WAIT_EST, "a transform");
     note("rst_dsp_n in mid-traffic");
     pulse_dsp_reset(20);
     wait_served();
@@ -713,19 +842,32 @@
 
   // 6. Spectra after a swap come from the new taps
   task automatic run_swap_order();
-    int spectra_setting;
+    int          spectra_setting;
+    logic [31:0] ctrl_fields;
+    logic [31:0] spectra;
     spectra_setting = 4;
+    ctrl_fields = case_ctrl_with_spectra(spectra_setting);
     write_case_settings();
     note("loop A with four spectra a step");
-    start_loops(2'b01, case_ctrl_with_spectra(spectra_setting));
+    start_loops(2'b01, ctrl_fields);
     for (int step = 0; step <= 2; step++) begin
       if (step > 0) begin
         follow_loop_swap(0, step, 0);
       end
-      wait_spectra(0, step * spectra_setting + 2);
-      check_average_bins(0, step, 1'b0, step, 4, $sformatf("after two spectra of step %0d", step));
+
+      // Hold the loop while its averages are read, since its step would rewrite them. The workload
+      // case gives A no power in even bins, so odd bins are read.
+      wait_spectra(0, spectra_offset[0] + step * spectra_setting + 2);
+      hold_loops();
+      check_average_bins(0, step, 1'b0, (2 * step + 1) % 4, 4, $sformatf("after two spectra of step %0d", step));
+
+      // Restart the loop, which discards the spectra of this step
+      if (step < 2) begin
+        read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
+        spectra_offset[0] = int'(spectra[15:0]) - step * spectra_setting;
+        start_loops(2'b01, ctrl_fields);
+      end
     end
-    hold_loops();
     check_held_loops(spectra_setting, "after the swap-order run");
   endtask
 
@@ -847,7 +989,7 @@
 
     // A step that started before ADAPT was cleared still owns the taps
     note("tap writes and SWAP while a held step completes");
-    wait_status_set(STATUS_ADAPT, 2000, "step 3 of A");
+    wait_status_set(STATUS_ADAPT, STEP_WAIT_EST, "step 3 of A");
     loop_armed[0] = 1'b0;
     set_ctrl(reg_ctrl & ~CTRL_ADAPT_A);
     expect_refused(1'b1, ADDR_TAP_A, 32'h0000_0300, "TAP_A[0] while a held step completes");
@@ -1049,43 +1191,99 @@
     end
     check_taps(0, IDENTITY_BANK, "after the averaging run");
     check_gain_bins(0, 0, 0, 5, "after the averaging run");
+    grade_spectra_steps();
   endtask
 
   // Bypass changes of A aimed at given output edges
 
-  int marker_lead = 40;
+  // An aimed CTRL write raises its request on a pclk edge clear of clk_dsp with the handshake idle, so the
+  // bench knows the edge E that executes it. The marker comes a fixed number of clk_dsp edges after E,
+  // which the first aimed write measures and every later one must repeat.
+  longint bypass_marker_lead = 0;
 
   function automatic int frame_count(longint out_edge);
     return int'((out_edge - rise_edge - 1) % 128);
   endfunction
 
-  // Write CTRL where its bypass marker is expected at the target edge, or in the target cycle of a
-  // frame when first_frame_cycle is set. The lead from the pclk edge to the marker is taken from the write before.
+  // Edge E of a write whose request rises on the pclk edge at the given time: the fourth clk_est edge
+  // after it, where clk_est rises with clk_dsp edges R+4, R+6 and so on
+  function automatic longint execute_edge_at(real request_ns);
+    longint first;
+    first = dsp_edge + longint'($floor((request_ns - dsp_edge_ns) / period_ns)) + 1;
+    if ((first - rise_edge) % 2 != 0) begin
+      first++;
+    end
+    return first + 6;
+  endfunction
+
+  // Whether a pclk edge from the given one on puts the marker of an aimed write on the target edge
+  function automatic bit marker_reachable(real request_ns, longint target);
+    longint predicted;
+    do begin
+      predicted = execute_edge_at(request_ns) + bypass_marker_lead;
+      if (predicted == target && dsp_edge_distance(request_ns) >= CLIP_AIM_MARGIN_NS) begin
+        return 1'b1;
+      end
+      request_ns += pclk_period_ns;
+    end while (predicted < target);
+    return 1'b0;
+  endfunction
+
+  // Write CTRL so that its marker falls on the target edge, or in the target cycle of a frame when
+  // first_frame_cycle is set. Markers come on every second edge only, so a frame target may give the
+  // cycle after it. With a later offset, the marker may fall up to 16 cycles either side of the target
+  // cycle, in a frame from whose end a later write can put its marker exactly that many edges on.
+  localparam int AIM_FRAMES = 64;
+
   task automatic aimed_ctrl(input logic [31:0] value, input longint target, input bit first_frame_cycle,
-                            output longint marker_edge);
-    longint decision_edge;
-    longint previous;
+                            input int later_offset, output longint marker_edge);
     longint earliest;
+    longint execute;
+    longint predicted;
+    longint previous;
+    real    request_ns;
+    int     slack;
     earliest = dsp_edge + 60;
+    slack = later_offset != 0 ? 16 : 0;
     waiting_for = "the pclk edge of an aimed CTRL write";
     forever begin
       @(posedge pclk);
+      #1;
+      if (dsp_edge > earliest + 128 * AIM_FRAMES) begin
+        fail($sformatf("bench: no pclk edge in %0d frames puts the marker of an aimed CTRL write on its target",
+                       AIM_FRAMES));
+        finish_run();
+      end
+      request_ns = $realtime - 1.0 + pclk_period_ns;
+      if (pclk_edge < apb_done_pclk + CLIP_AIM_IDLE_CYCLES || dsp_edge_distance(request_ns) < CLIP_AIM_MARGIN_NS) begin
+        continue;
+      end
+      execute = execute_edge_at(request_ns);
+      predicted = execute + bypass_marker_lead;
       if (first_frame_cycle) begin
-        if (dsp_edge >= earliest && frame_count(dsp_edge + marker_lead) == int'(target)) begin
+        if (predicted >= earliest && (bypass_marker_lead == 0
+            || ((frame_count(predicted) - int'(target) + slack + 128) % 128 <= 2 * slack + 1
+                && (later_offset == 0 || marker_reachable(request_ns + pclk_period_ns,
+                                                          predicted - frame_count(predicted) + 128 + later_offset))))) begin
           break;
         end
-      end else if (dsp_edge + marker_lead + 5 >= target) begin
+      end else if (predicted >= target) begin
         break;
       end
     end
-    decision_edge = dsp_edge;
     previous = bypass_marker_edge[0];
-    set_ctrl(value);
+    set_ctrl(value, 1'b1);
     waiting_for = "the marker of an aimed CTRL write";
     wait (bypass_marker_edge[0] != previous);
     waiting_for = "";
     marker_edge = bypass_marker_edge[0];
-    marker_lead = int'(marker_edge - decision_edge);
+    if (bypass_marker_lead == 0) begin
+      bypass_marker_lead = marker_edge - execute;
+      note($sformatf("marker of an aimed CTRL write on clk_dsp edge E+%0d", bypass_marker_lead));
+    end else if (marker_edge != predicted) begin
+      fail($sformatf("marker of an aimed CTRL write on clk_dsp edge %0d, E+%0d, where the first came on E+%0d",
+                     marker_edge, marker_edge - execute, bypass_marker_lead));
+    end
   endtask
 
   // 12. Bypass of A ending just after a frame boundary, and set around the end of a transform
@@ -1110,13 +1308,13 @@
     software_swap(2'b01, 1'b1);
     loop_step[0] = 1;
     held = case_ctrl_with_spectra(255) | CTRL_ADAPT_A | CTRL_BYPASS_A;
-    aimed_ctrl(held, 64, 1'b1, marker);
+    aimed_ctrl(held, 64, 1'b1, 0, marker);
     wait_dsp(200);
 
     // Snapshots that hold the marker of the bypass end are discarded and taken again
     for (int aim = 1; aim <= 6; aim++) begin
       read_served(ADDR_SPECTRA_CNT, spectra, "SPECTRA_CNT");
-      aimed_ctrl(held & ~CTRL_BYPASS_A, aim, 1'b1, marker);
+      aimed_ctrl(held & ~CTRL_BYPASS_A, aim, 1'b1, 0, marker);
       note($sformatf("bypass of A ended with its marker in output cycle %0d of the frame", frame_count(marker)));
       wait_spectra(0, int'(spectra[15:0]) + 1);
       check_average_bins(0, 1, 1'b0, aim, 16, $sformatf("after the bypass ended in frame cycle %0d", frame_count(marker)));
@@ -1135,15 +1333,34 @@
       wait_dsp(5 * trial);
       pulse_dsp_reset(16);
       wait_served();
-      wait_status_clear(STATUS_CLEARING, 200, "the clear after reset");
+      wait_status_clear(STATUS_CLEARING, CLEAR_WAIT_EST, "the clear after reset");
       write_case_settings();
       held = case_ctrl_with_spectra(1) | CTRL_ADAPT_A | CTRL_BYPASS_A;
       set_ctrl(held);
       arm_loop(0);
       wait_dsp(100);
 
+      // Aim between the latest offset that held the loop and the earliest that let the step run, on an
+      // offset of the parity that markers take
+      target = 0;
+      if (trial > 0) begin
+        if (no_swap_latest >= 0 && swap_earliest >= 0) begin
+          target = (no_swap_latest + swap_earliest) / 2;
+        end else if (swap_earliest >= 0) begin
+          target = swap_earliest - 24;
+        end else if (no_swap_latest >= 0) begin
+          target = no_swap_latest + 24;
+        end else begin
+          // A step of about 780 clk_est cycles and the swap lie between the end of the transform and the marker
+          target = swap_offset - 1574;
+        end
+        if ((target - swap_offset) % 2 != 0) begin
+          target++;
+        end
+      end
+
       // End bypass in mid-frame, so the snapshot starts at the next frame boundary
-      aimed_ctrl(held & ~CTRL_BYPASS_A, 64, 1'b1, marker);
+      aimed_ctrl(held & ~CTRL_BYPASS_A, 64, 1'b1, target, marker);
       frame_start = marker - frame_count(marker) + 128;
 
       // The first trial runs free and finds the offset of the swap marker
@@ -1153,19 +1370,7 @@
         note($sformatf("loop swap of A at the pins %0d clk_dsp cycles after its snapshot started", swap_offset));
         continue;
       end
-
-      // Aim between the latest offset that held the loop and the earliest that let the step run
-      if (no_swap_latest >= 0 && swap_earliest >= 0) begin
-        target = (no_swap_latest + swap_earliest) / 2;
-      end else if (swap_earliest >= 0) begin
-        target = swap_earliest - 24;
-      end else if (no_swap_latest >= 0) begin
-        target = no_swap_latest + 24;
-      end else begin
-        // A step of about 780 clk_est cycles and the swap lie between the end of the transform and the marker
-        target = swap_offset - 1574;
-      end
-      aimed_ctrl(held, frame_start + target, 1'b0, marker);
+      aimed_ctrl(held, frame_start + target, 1'b0, 0, marker);
       offset = int'(marker - frame_start);
       wait_loop_idle();
       read_served(ADDR_SWAP_CNT, swaps, "SWAP_CNT");
@@ -1194,7 +1399,7 @@
     if (bracketed) begin
       note($sformatf("bypass at offset %0d held the loop in the last clk_est cycle before its step", no_swap_latest));
     end else begin
-      note($sformatf("bypass never landed in the last cycle before the step: held up to %0d, swapped from %0d",
+      fail($sformatf("bench: bypass never landed in the last clk_est cycle before the step: held up to %0d, swapped from %0d",
                      no_swap_latest, swap_earliest));
     end
   endtask
