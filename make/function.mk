@@ -60,10 +60,10 @@ check-cases-bad:
 gatesim-grade:
 	signoff run signoff/feq_fast.toml --only gatesim -D build=$(BUILD) --out build/signoff-gatesim-grade -j $(THREADS)
 
-ci: function bench-main bench-1000 check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
-  xcheck check-cases check-cases-bad
+ci: function bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
+  reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad
 
-SIGNOFF_CHECKS += probe-bench probe-bench-bad gatesim-grade
+SIGNOFF_CHECKS += probe-bench probe-bench-bad gatesim-grade bench-1000
 
 # The twelve runs under the probe top tb/feq_gate_tb.sv, whose probes hold the gated clocks and macro writes
 # Sign-off refuses a bind in the bench of design.json, so these run here, on the RTL, in the four-state simulator.
