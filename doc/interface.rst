@@ -100,7 +100,7 @@ served                       edge 5 and later             edge 5 and later
 ============================ ============================ ============================
 
 Both columns are simulated in the ``resets`` run of the testbench, in
-sign-off's bench at 0.889 ns and at 0.800 ns. Two releases are placed so that
+sign-off's bench at 0.889 ns and at 0.800 ns (run bench-04). Two releases are placed so that
 the fewest and the most pclk edges fall between the pin and R+12, which gives
 the earliest and the latest edge of the table, and two are made on a falling
 clk_dsp edge with a pclk edge just after or just before R+12. The first edge

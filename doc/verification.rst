@@ -109,7 +109,8 @@ Runs
 Select a run with ``+test=NAME``. ``design.json`` lists the twelve runs.
 Sign-off's bench (``signoff run signoff/feq_fast.toml --only design,bench -j
 4`` at 0.800 ns, ``signoff/feq.toml`` at 0.889 ns, and a configuration of
-the same files at 1.000 ns) gave these times, within the 40 s of the bench:
+the same files at 1.000 ns) gave these times on a shared machine, within the
+40 s of the bench (run bench-04):
 
 ================ ======================== ========================
 Run              Time, s                  Simulated, us
@@ -464,7 +465,10 @@ Netlist simulation
 The sign-off command also runs every bench run on the synthesized and on the
 routed netlist, each from four start states of the registers (three random
 seeds and all ones). In run signoff-07, on the netlists of the closure
-layout, all 24 passed.
+layout, all 24 passed. ``make gatesim-grade`` runs the same check with
+``signoff/feq_fast.toml``, at 0.800 ns, on the netlists of the 1.125 GHz
+build. In run bench-04, on the netlists of the signoff-18 database, all 24
+passed. ``make signoff`` runs it after the sign-off command.
 
 Four-state runs
 ---------------
@@ -654,7 +658,9 @@ Coverage
 
 Coverage comes from the sign-off command over the twelve runs. In run bench-02
 it gave 100% of lines (1,129 of 1,129) and 100% of branches (503 of 503),
-against bars of 90%. The folded GATE_OFF steps needed no new exclusion.
+against bars of 90%. The folded GATE_OFF steps needed no new exclusion. In
+run bench-04 the bench of this page gave 100% and 100% again, at 0.800 ns
+(``signoff/feq_fast.toml``) and at 0.889 ns (``signoff/feq.toml``).
 
 Five points cannot be reached by any input sequence and are excluded in
 ``signoff/feq_design.toml``, each with its reason:
@@ -687,6 +693,9 @@ lock,design,bench,coverage,mutants -j 4`` on the bench of this page) the
 bench caught 27 of 30 mutants over all modules (90%, bar 85%) and 18 of 20
 in control logic (90%, bar 70%). The command proved 12, 90 and 91 equivalent
 and replaced them. Five survive: 20, 21, 25, 98 and 103, as in release 2.1.
+In run bench-04 the bench of this page gave 90% and 90% with the same five
+survivors at 0.800 ns and at 0.889 ns, so no survivor is new at the faster
+grade.
 Each of 20 and 21 was also applied by hand to a copy of the RTL outside the
 repository, with the RTL assertions taken out as they are in the netlist that
 the command simulates, and all twelve runs passed on each copy in the
@@ -925,6 +934,13 @@ What is not verified
 - The loop is followed for a limited number of steps on periodic stimuli
   (four a loop in ``workload``), so convergence over long runs and with
   changing input is not shown.
+- The fault copies are patches of the present RTL, so they stop applying
+  where the grade's RTL changes the same lines. Four of them are caught by
+  one run each: ``preadd_clamp`` by ``bypass``, ``fft_carry9`` by
+  ``averaging`` with seeds chosen against it at eleven taps,
+  ``adapt_round40`` by ``saturation`` and ``adapt_realized16`` by ``clamp``.
+- The guards on the count of -512 pairs in ``bypass`` and on a short spectra
+  case file have not been seen failing.
 
 Clip counters
 -------------

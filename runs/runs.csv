@@ -43,3 +43,5 @@ bench-02,2026-12-23,34a95e7,function,,,,,,,,,,,,,,"completed bench (2.1 steps in
 proofs-01,2026-12-23,34a95e7,equivalence,,,,,,,,,,,,,,"equivalence proofs of survivors 25 (feq_adapt), 98 (feq_cdc, feq) and 103 (feq_fft_observed) from reset: all undecided within 600 to 1200 s; bad case refuted"
 grade-01,2026-12-23,34a95e7,timing analysis,-30.8,-1155.3,-128.3,-946.4,4233.3,0,4560.7,0,8.5,,,,,"signoff-18 database timed at DSP_PERIOD_PS 800 (clk_est 1600 ps), func SS setup and FF hold; 116 failing endpoints: FFT multipliers, adaptation engine, converter inputs, FIR first stage; SLVT swap alone -8.3 ps at 5.7% SLVT; not a sign-off"
 signoff-18,2026-12-23,34a95e7,sign-off,59.6,0,,,,,,,8.3,0,0,6991.8,46702,"main line (release 3.0 sources, REVISION 0x30) at the 1.125 GHz grade by make signoff from a clean checkout in 59 min: SIGNOFF PASS feq (29); every own check, hand-off view and bad input as it must; DEF identical to the work-tree build of grade-01; not a release; sign-off's cell count includes the 481 spare cells"
+bench-03,2026-12-24,7dbf51c,function,,,,,,,,,,,,,,"swap_order at 0.800 ns: the bench read a step's averages while the loop rewrote them (a bench fault, not the design); fixed by holding the loop while it reads, and the reads moved to odd bins, which hold power; passes at 0.800, 0.889 and 1.000 ns"
+bench-04,2026-12-24,7dbf51c,function,,,,,,,,,,,,,,"bench before its lock at 0.800, 0.889 and 1.000 ns from the period alone: 12 of 12 runs at each, coverage 100/100 and mutants 90/90 at 0.800 and 0.889 ns with the same survivors (20, 21, 25, 98, 103); 26 of 26 fault copies fail; gate simulation at 0.800 ns on the signoff-18 netlists 24 of 24; 21.4/20.5/22.1 s of simulation"
