@@ -130,9 +130,12 @@ Time
 
 The bench's limit is 40 s for the twelve runs. Measured with two sign-off
 runs side by side, the totals are 21.4 s at 0.800 ns, 20.5 s at 0.889 ns and
-22.1 s at 1.000 ns; a repeat of one run varied by up to 30% with load. The
-new checks add about 1 s, and the hold in ``swap_order`` 17.8 us of
-simulated time.
+22.1 s at 1.000 ns; a repeat of one run varied by up to 30% with load. Run
+alone, one configuration at a time with a load average near 1.5, they gave
+20.5 s at 0.800 ns and 21.3 s at 0.889 ns. The new checks add about 1 s, and
+the hold in ``swap_order`` 17.8 us of simulated time. The 40 s leave room for
+a machine about twice as slow, which is close to the 1.9 times that one run
+varied by in bench-02, so the margin is thin on a busy machine.
 
 Open
 ----
