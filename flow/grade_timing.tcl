@@ -12,12 +12,26 @@ foreach library $::env(FEQ_LIBS) {
   read_liberty $library
 }
 read_db $::env(FEQ_ODB)
-read_spef $::env(FEQ_SPEF)
 
-# Read the mode's sign-off constraints on the built trees
-set ::clock_tree_built 1
-read_sdc $::env(FEQ_SDC)
-set_propagated_clock [all_clocks]
+# Read the parasitics and the mode's sign-off constraints on the built trees
+# A placed database has no tree and no routes, so it is timed with ideal clocks and placement parasitics.
+set placed [expr {$::env(FEQ_SPEF) eq ""}]
+proc read_parasitics {} {
+  if {$::placed} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(FEQ_SPEF)
+  }
+}
+if {$placed} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $::env(FEQ_SDC)
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(FEQ_SDC)
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
 
 # Declare unknown every clock gate enable that the mode holds at 1
 # The kit's Liberty makes the timer stop the clock at a gate whose enable is a constant 1, although the gate is
@@ -79,7 +93,7 @@ proc write_path {out tag check path} {
   if {![$path is_path_delay]} {
     set capture_latency [expr {[ps [$path target_clk_arrival]] - $capture_time}]
     set crpr [expr {$check eq "setup" ? [ps [$path crpr]] : -[ps [$path crpr]]}]
-    if {![get_property $start is_port]} {
+    if {![get_property $start is_port] && !$::placed} {
       set pins [[$path path] pins]
       set clock_pin [lindex $pins [lsearch -exact $pins $start]+1]
       set edge [expr {[string match DLL* [get_property [get_property $start instance] ref_name]] ? "fall" : "rise"}]
@@ -266,7 +280,7 @@ if {$mode eq "func" && [info exists ::env(FEQ_SWAP_LIST)]} {
       if {[llength $failing]} {
         set new [swap_to_slvt [get_cells $failing]]
       }
-      read_spef $::env(FEQ_SPEF)
+      read_parasitics
       lappend swapped {*}$new
       puts $out [join [list swap $round [llength $new] [llength $swapped] {*}[setup_summary]] \t]
       dict incr counts swap
@@ -283,7 +297,7 @@ if {$mode eq "func" && [info exists ::env(FEQ_SWAP_LIST)]} {
     set names [split [string trim [read $list]] \n]
     close $list
     set swapped [swap_to_slvt [get_cells $names]]
-    read_spef $::env(FEQ_SPEF)
+    read_parasitics
     if {[llength $swapped] != [llength $names]} {
       error "[llength $swapped] of the [llength $names] cells of $::env(FEQ_SWAP_LIST) could be swapped"
     }

@@ -11,7 +11,7 @@ GRADE_REPORT = python3 scripts/grade_report.py --odb $(ROUTED)/6_final.odb --spe
   --command "$(call run_layout_command)" --corner SS "$(call eco_libs,SS)" --corner FF "$(call eco_libs,FF)" \
   --jobs $(GRADE_JOBS) --threads $(GRADE_THREADS)
 
-.PHONY: grade grade-report grade-bad
+.PHONY: grade grade-report grade-bad grade-place
 
 # The report and its bad cases
 grade: grade-report grade-bad
@@ -55,3 +55,15 @@ grade-bad: grade-report
 	$(call grade_must_fail,ungrouped,,in no group)
 	$(call grade_must_fail,reference,--reference-report $(ECO)/reports/routed/routed_timing.txt,in the flow's report)
 	@echo "the grade report failed every bad case, as it must"
+
+# The placed database at the grade's period alone, by group, with ideal clocks and placement parasitics
+GRADE_PLACE := $(BUILD)/grade-place
+
+grade-place: $(RESULTS)/3_place.def
+	@mkdir -p $(GRADE_PLACE)
+	@echo "Placed grade timing at $(DSP_PERIOD_PS) ps, log in $(GRADE_PLACE)/grade.log"
+	@PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/grade_report.py --odb $(RESULTS)/3_place.odb \
+	  --command "$(call run_layout_command)" --corner SS "$(call eco_libs,SS)" --corner FF "$(call eco_libs,FF)" \
+	  --jobs $(GRADE_JOBS) --threads $(GRADE_THREADS) --periods $(DSP_PERIOD_PS) --out $(GRADE_PLACE) \
+	  > $(GRADE_PLACE)/grade.log 2>&1 || { grep "^FAIL" $(GRADE_PLACE)/grade.log; exit 1; }
+	@sed -n '/^Groups of func at $(DSP_PERIOD_PS) ps/,/^$$/p' $(GRADE_PLACE)/grade.txt

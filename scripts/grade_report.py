@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Routed timing at a speed grade, by group of paths"""
+"""Routed or placed timing at a speed grade, by group of paths"""
 
 import argparse
 import os
@@ -345,7 +345,8 @@ def reference_lines(report, results, period):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", default="", help="the routed database's parasitics; without it the database "
+                        "is a placed one, timed with ideal clocks and placement parasitics")
     parser.add_argument("--out", required=True)
     parser.add_argument("--command", help="the router's command line")
     parser.add_argument("--script", default="flow/grade_timing.tcl")
@@ -369,11 +370,11 @@ def main():
     failed = []
     if not options.reuse:
         for path in (options.odb, options.spef):
-            if not os.path.exists(path):
+            if path and not os.path.exists(path):
                 sys.exit(f"FAIL {path} is missing")
         if not options.command or set(options.libs) != set(CORNERS):
             sys.exit("FAIL the router's command and the libraries of SS and FF are needed to run sessions")
-        print(f"Timing {options.odb} with {options.spef} at {', '.join(map(str, options.periods))} ps", flush=True)
+        print(f"Timing {options.odb} with {options.spef or 'placement parasitics'} at {', '.join(map(str, options.periods))} ps", flush=True)
         with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
             for period in options.periods:
                 folder = os.path.join(options.out, str(period))
@@ -395,7 +396,8 @@ def main():
     if len(all_results) == len(options.periods):
         grade = options.periods[0]
         database = all_results[grade]["sessions"][("func", "SS")]["database"]
-        lines.append(f"Routed timing of {database} at clk_dsp {grade} ps "
+        stage = "Routed" if options.spef else "Placed"
+        lines.append(f"{stage} timing of {database} at clk_dsp {grade} ps "
                      f"(clk_est {2 * grade} ps), each mode and corner in a session of its own")
         try:
             for period in options.periods:
