@@ -253,6 +253,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] output_hold.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] converter_hold.tcl]
 detailed_placement
 check_placement
 

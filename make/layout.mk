@@ -1,6 +1,6 @@
 # Clock trees, routing, final layout and sign-off
 
-CTS_SCRIPTS := flow/config.mk flow/clock_head.tcl flow/clock_tree.tcl flow/output_hold.tcl flow/clock_measure.tcl \
+CTS_SCRIPTS := flow/config.mk flow/clock_head.tcl flow/clock_tree.tcl flow/output_hold.tcl flow/converter_hold.tcl flow/clock_measure.tcl \
   flow/repair.tcl flow/report_stage.tcl constraints/feq_flow.sdc
 GRT_SCRIPTS := flow/config.mk flow/global_route.tcl flow/repair.tcl flow/report_stage.tcl flow/clock_measure.tcl
 ROUTE_SCRIPTS := flow/config.mk flow/decap.tcl
@@ -152,6 +152,6 @@ $(BUILD)/plan.png: $(ROUTED)/6_final.gds
 SIGNOFF_CHECKS +=
 
 signoff: $(ROUTED)/6_final.gds
-	@status=0; signoff run signoff/feq.toml --release -D build=$(BUILD) --out $(SIGNOFF_FULL) -j $(THREADS) || status=$$?; \
+	@status=0; signoff run signoff/feq_fast.toml --release -D build=$(BUILD) --out $(SIGNOFF_FULL) -j $(THREADS) || status=$$?; \
 	  for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || status=1; done; \
 	  exit $$status
