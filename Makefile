@@ -11,8 +11,8 @@ EARLY := $(BUILD)/signoff-early
 
 include tools/flow.mk
 
-# Speed grade: the clk_dsp period in ps that every constraint file reads
-DSP_PERIOD_PS ?= 889
+# Speed grade: the clk_dsp period in ps that every constraint file reads, 800 for release 3.0
+DSP_PERIOD_PS ?= 800
 export FEQ_DSP_PERIOD_PS := $(DSP_PERIOD_PS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -92,7 +92,7 @@ $(EQUIVALENCE)/equivalent: $(RESULTS)/3_place.def $(SYNTH)/feq.v
 
 # Constraints and taps on the placed layout
 early: $(RESULTS)/3_place.def
-	signoff run signoff/feq.toml --early $(RESULTS)/3_place.def --out $(EARLY) -j $(THREADS)
+	signoff run signoff/feq_fast.toml --early $(RESULTS)/3_place.def --out $(EARLY) -j $(THREADS)
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(RESULTS)/3_place.def

@@ -1,9 +1,10 @@
 # Quanzhou-FEQ layout constraints, both modes merged
 
 # Speed grade
-# The clk_dsp period in ps is a setting of the build (FEQ_DSP_PERIOD_PS), 889 for the 1.125 GHz grade,
-# and clk_est follows it as the divide-by-2 clock. Port budgets, uncertainties and derates are in absolute time.
-set dsp_period 889
+# The clk_dsp period in ps is a setting of the build (FEQ_DSP_PERIOD_PS), 800 for the 1.25 GHz grade of release
+# 3.0 unless set, and clk_est follows it as the divide-by-2 clock. Port budgets, uncertainties and derates are in
+# absolute time.
+set dsp_period 800
 if {[info exists ::env(FEQ_DSP_PERIOD_PS)] && $::env(FEQ_DSP_PERIOD_PS) ne ""} {
   set dsp_period $::env(FEQ_DSP_PERIOD_PS)
 }
