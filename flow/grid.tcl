@@ -43,5 +43,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 
 # Macros, whose supply pins run on M4 under the M5 straps
+# The macros draw 52 of the 73.5 mW of the workload at 0.800 ns through a few M4 to M5 cuts, so the snapshot
+# macros dropped 2 to 3 times as much as the logic around them. Over every macro the M5 straps come at half the
+# core pitch, and they join the M6 straps there too.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
