@@ -19,7 +19,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 CONSTRAINTS := constraints/feq_func.sdc constraints/feq_shift.sdc constraints/feq_flow.sdc
 FLOORPLAN_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl flow/macros.tcl flow/output_stage.tcl flow/taps.tcl flow/grid.tcl \
   flow/reserved_tracks.tcl flow/spares.tcl
-PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/place_repair.tcl flow/pins.tcl flow/report_place.tcl flow/check_place.tcl
+PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/place_repair.tcl flow/pins.tcl flow/feq_pins.tsv flow/report_place.tcl \
+  flow/check_place.tcl
 
 .PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-bad check-gate-bad check-feed \
   check-feed-bad picture ci clean FORCE
@@ -152,5 +153,6 @@ FORCE:
 
 include make/layout.mk
 include make/handoff.mk
+include make/dropin.mk
 include make/grade.mk
 include make/proofs.mk

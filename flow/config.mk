@@ -54,6 +54,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FEQ_FLOW_DIR)/pins.tcl
+export FEQ_PIN_TABLE = $(FEQ_FLOW_DIR)/feq_pins.tsv
 export POST_GLOBAL_PLACE_TCL = $(FEQ_FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FEQ_FLOW_DIR)/report_place.tcl

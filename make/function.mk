@@ -11,7 +11,7 @@ PERIODS_OUT := build/periods
 function:
 	signoff run signoff/feq_fast.toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)/feq_fast -j $(THREADS)
 
-# Run the bench at the 1.125 GHz grade of the main line
+# Run the bench at 0.889 ns, the period of the 1.125 GHz grade that release 2.1 stays
 bench-main:
 	signoff run signoff/feq.toml --only lock,design,bench --out $(FUNCTION_OUT)/feq -j $(THREADS)
 
@@ -56,14 +56,15 @@ check-cases-bad:
 	@grep "^FAIL  tb_clamp_t11.hex differs" build/cases/bad.log
 	@echo "check_cases failed the changed case, as it must"
 
-# Gate simulation at the 1.25 GHz grade's period on this build's synthesized and final netlists
+# Gate simulation at the 1.25 GHz grade's period on this build's synthesized and final netlists, which the
+# release run of feq_fast also makes
 gatesim-grade:
 	signoff run signoff/feq_fast.toml --only gatesim -D build=$(BUILD) --out build/signoff-gatesim-grade -j $(THREADS)
 
 ci: function bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
   reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad
 
-SIGNOFF_CHECKS += probe-bench probe-bench-bad gatesim-grade bench-1000
+SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000
 
 # The twelve runs under the probe top tb/feq_gate_tb.sv, whose probes hold the gated clocks and macro writes
 # Sign-off refuses a bind in the bench of design.json, so these run here, on the RTL, in the four-state simulator.
