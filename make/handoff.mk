@@ -252,8 +252,9 @@ define spares_must_fail
 	done
 endef
 
-# Bad inputs: a list with one cell left out and a master, a place and a flop's clock changed, and a layout in which
-# one gate input is moved to the gate's output
+# Bad inputs: a list with one cell left out and a master, a place and a flop's clock changed, a layout in which
+# one gate input is moved to the gate's output, and a layout without the groups around its farthest register, listed
+# afresh, which must fail the reach alone
 check-spares-bad: $(HANDOFF)/feq_spares.txt $(HANDOFF_WORK)/feq_final.def
 	awk -F '\t' -v OFS='\t' '$$1 == "cell" && $$2 ~ /_and2$$/ && !dropped { dropped = 1; next } \
 	  $$1 == "cell" && $$2 ~ /_buf$$/ && !resized { sub(/x2_/, "x4_", $$3); resized = 1 } \
@@ -263,7 +264,17 @@ check-spares-bad: $(HANDOFF)/feq_spares.txt $(HANDOFF_WORK)/feq_final.def
 	$(call spares_must_fail,$(HANDOFF_WORK)/bad_spares.txt,$(HANDOFF_WORK)/feq_final.def,list,present master place clock groups)
 	sed -E '0,/\( (spare_c0r0_nand2) A \)/s//( \1 Y )/' $(HANDOFF_WORK)/feq_final.def > $(HANDOFF_WORK)/bad_spares.def
 	$(call spares_must_fail,$(HANDOFF)/feq_spares.txt,$(HANDOFF_WORK)/bad_spares.def,layout,inputs.tied outputs.open)
-	@echo "check_spares failed the bad list and the bad layout, as it must"
+	FEQ_ODB=$(FINAL_ODB) FEQ_BAD_ODB=$(HANDOFF_WORK)/bad_reach.odb FEQ_BAD_DEF=$(HANDOFF_WORK)/bad_reach.def \
+	  $(call run_layout,tests/cases/bad_spare_reach.tcl) > $(HANDOFF_WORK)/bad_reach.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/bad_reach.log; exit 1; }
+	@grep "^Removed groups" $(HANDOFF_WORK)/bad_reach.log
+	FEQ_ODB=$(HANDOFF_WORK)/bad_reach.odb FEQ_SPARES_LIST=$(HANDOFF_WORK)/bad_reach.txt \
+	  $(call run_layout,flow/write_spares.tcl) >> $(HANDOFF_WORK)/bad_reach.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/bad_reach.log; exit 1; }
+	$(call spares_must_fail,$(HANDOFF_WORK)/bad_reach.txt,$(HANDOFF_WORK)/bad_reach.def,reach,reach)
+	@test $$(grep -c "^FAIL" $(HANDOFF_WORK)/bad_spares_reach.log) -eq 1 || { \
+	  cat $(HANDOFF_WORK)/bad_spares_reach.log; echo "check_spares failed more than the reach"; exit 1; }
+	@echo "check_spares failed the bad list and the bad layouts, as it must"
 
 # The stage check of the spare cells on a placed database with one gate moved, one resized, one freed from dont_touch
 # and one removed, and one flop taken off its clock

@@ -236,46 +236,83 @@ if {[dict size $used] > 0 || [dict size $left] > 0} {
   result "left" $wrong_left "free cells by master and group as listed"
 }
 
-# Groups of the planned size
+# Groups of one size and one set of masters, centred where listed
 set sizes {}
-dict for {name entry} $listed {
+set masters {}
+set boxes {}
+dict for {name inst} $spares {
   regexp {^spare_([^_]+)_} $name -> group
   dict incr sizes $group
+  dict lappend masters $group [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {![dict exists $boxes $group]} {
+    dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign [dict get $boxes $group] left bottom right top
+  dict set boxes $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+    [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+}
+set centres {}
+dict for {group box} $boxes {
+  lassign $box left bottom right top
+  dict set centres $group [list [expr {($left + $right) / 2.0 / $dbu}] [expr {($bottom + $top) / 2.0 / $dbu}]]
 }
 set uneven {}
 dict for {group size} $sizes {
   if {![dict exists $groups $group] || [lindex [dict get $groups $group] 2] != $size} {
     lappend uneven $group
+    continue
+  }
+  lassign [dict get $groups $group] listed_x listed_y
+  lassign [dict get $centres $group] x y
+  if {abs($listed_x - $x) > 0.01 || abs($listed_y - $y) > 0.01} {
+    lappend uneven "$group centred at [format {%.3f %.3f} $x $y]"
+  }
+}
+foreach group [dict keys $groups] {
+  if {![dict exists $sizes $group]} {
+    lappend uneven "$group has no cell"
   }
 }
 set counts [lsort -unique [dict values $sizes]]
 if {[llength $counts] != 1} {
   lappend uneven "sizes $counts"
 }
-result "groups" $uneven "[dict size $sizes] groups of [join $counts /] cells"
+set sets [lsort -unique [lmap {group names} $masters {lsort $names}]]
+if {[llength $sets] != 1} {
+  lappend uneven "[llength $sets] different sets of masters"
+}
+result "groups" $uneven "[dict size $sizes] groups of [join $counts /] cells, each of the same masters, centred as listed"
 
-# Farthest register from its nearest group, measured again
+# Farthest register from its nearest group, measured again from the cells of each group
 set farthest_faults {}
-if {[llength $farthest] == 3} {
-  lassign $farthest register distance group
-  set worst -1.0
-  set worst_name ""
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set nearest 1e12
-    dict for {name point} $groups {
-      set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
-    }
-    if {$nearest > $worst} {
-      set worst $nearest
-      set worst_name [string map {\\ {}} [$inst getName]]
+set worst -1.0
+set worst_name ""
+set worst_group ""
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set nearest 1e12
+  set nearest_group ""
+  dict for {group point} $centres {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_group $group
     }
   }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [string map {\\ {}} [$inst getName]]
+    set worst_group $nearest_group
+  }
+}
+if {[llength $farthest] == 3} {
+  lassign $farthest register distance group
   if {abs($worst - $distance) > 0.01} {
     lappend farthest_faults "listed $distance um, measured [format %.2f $worst] um at $worst_name"
   }
@@ -283,6 +320,17 @@ if {[llength $farthest] == 3} {
 } else {
   result "farthest register" [list "not listed"] "farthest register"
 }
+
+# Every register within reach of a group
+# A metal change takes its cells from the nearest group, so its wires stay short enough to time.
+set reach 20.0
+set reach_faults {}
+if {$worst < 0} {
+  lappend reach_faults "no register found"
+} elseif {$worst > $reach} {
+  lappend reach_faults [format "%s at %.2f um from group %s" $worst_name $worst $worst_group]
+}
+result "reach" $reach_faults [format "farthest register %.2f um from its nearest group, at most %.1f um" $worst $reach]
 
 # Count and area as totalled
 set area 0.0
