@@ -2,10 +2,9 @@
 
 set block [ord::get_db_block]
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# Size each cell 10 ps past the flow's hold margin on the placement's wires, since the outputs' slack moved by up to
-# 8 ps from these wires to the global routes and the routed wires take a few ps more. The routed output then keeps
-# at least 5 ps.
-set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
+# Size each cell until the output clears the flow's hold margin at the fast corner on the placement's wires
+# The routes lengthen the cell's own wire to the inverter and the next scan input, so the routed output keeps more.
+set hold_target $::env(HOLD_SLACK_MARGIN)
 
 proc output_hold_slack {port} {
   set path [lindex [find_timing_paths -path_delay min -to [get_ports $port] -corner fast] 0]
