@@ -80,9 +80,10 @@ Channelizer outputs
 -------------------
 
 Every output comes from a register at the east edge, 4.5 um or less from its
-pin, through an inverter, one or two delay cells and one output buffer, which
-alone drives the pin. Sign-off holds the outputs to the channelizer's budget
-counted from the mean clk_dsp arrival at the block's registers: they must
+pin, through one delay cell, an inverter and one output buffer, which alone
+drives the pin. The delay cell is sized at FF for the channelizer's hold.
+Sign-off holds the outputs to the channelizer's budget counted from the mean
+clk_dsp arrival at the block's registers: they must
 settle within 380 ps of the next edge and must not change until 40 ps after
 the edge, which is the hold that the channelizer needs. In signoff-12 they met
 it with 222.2 ps of setup slack at SS (``chan_a_data[39]``) and 36.8 ps of hold
@@ -231,18 +232,25 @@ wrong size, a moved pin and an obstruction widened towards a reserved track.
 Spare cells
 -----------
 
-The block holds 37 groups of spare cells for later metal-only changes, on a
-grid of 20.52 um over the standard-cell area and in the column east of the
-last macros (``doc/specification.rst``). A change that takes a spare cell into
-use needs new wiring only. Every input of a spare cell is tied low to its
-group's tie cell, so a change must cut the pins it uses from that net. The
-spare flops already hang on a leaf of their domain's clock tree, so a change
-that uses one adds no clock sink. They are on no scan chain.
+The block holds 52 groups of spare cells for later metal-only changes, on a
+grid of 18.24 x 17.10 um over the standard-cell area, with the grid points
+that fall on a macro or a pin channel moved beside it
+(``doc/specification.rst``). Every register lies within 20 um of a group (x
+and y distances added). A change that takes a spare cell into use needs new
+wiring only. Every input of a spare cell is tied low to its group's tie cell,
+so a change must cut the pins it uses from that net. The spare flops already
+hang on a leaf of their domain's clock tree, so a change that uses one adds
+no clock sink. They are on no scan chain.
 
-The picture ``runs/signoff-12-plan.png`` shows the groups over the macros
-and the output regions. ``feq_spares.txt`` lists the spare cells of the
-routed layout. Lines that
-begin with ``#`` are comments, and the others hold tab-separated fields:
+Each group also holds a delay cell (HB4xp67), for a hold miss on a new path
+that the group's buffer cannot close: at FF it gives about 40 ps, against
+14 ps for the buffer (1 fF load, 10 ps input slew). Both in series give
+about 55 ps.
+
+The picture ``runs/signoff-12-plan.png`` shows the groups of release 2.0
+over the macros and the output regions. ``feq_spares.txt`` lists the spare
+cells of the routed layout. Lines that begin with ``#`` are comments, and the
+others hold tab-separated fields:
 
 =============== ===============================================================
 Record          Fields

@@ -664,7 +664,7 @@ Region            x (um)              y (um)             Cells
 
 Each row holds one stage, in bit order from ``chan_x_data[0]`` at the bottom
 to ``chan_x_swap`` at the top: the register at the west edge of the column,
-then, at the east edge beside the end cap, the inverter, the delay cell and
+then, at the east edge beside the end cap, the delay cell, the inverter and
 the output buffer. These cells are fixed, so the pin placer puts every pin
 across from its own buffer and no later step moves a register away. In
 signoff-12 every register lies 4.47 to 4.51 um from its pin (Manhattan,
@@ -673,16 +673,47 @@ centre to centre), against the limit of 5 um.
 The output buffer drives the wire to the pin alone. The buffer, its net to
 the pin and the inverter are kept from every repair, so any delay for the
 channelizer's 40 ps hold goes between the register and the buffer.
-``flow/output_hold.tcl`` runs once the trees stand, before the hold repair:
-it gives each output that misses hold at the fast corner one delay cell in
-its row, sized up from HB1xp67 until the output clears the flow's hold
-margin by 10 ps, and keeps that cell and its nets from later repair. The
-flow times both corners in one session, which reads these outputs about
-15 ps worse at FF than sign-off does, so the cells come out large: 91 of
-HB4xp67, 5 of HB3xp67 and 2 of HB1xp67 in signoff-12. Note that the hold
-repair at global routing still put an HB1xp67 ahead of the inverter of 50
-outputs, where that view read them short of its margin. Sign-off leaves
-every output 36.8 ps or more of hold at FF in signoff-12.
+``flow/output_hold.tcl`` runs once the trees stand, before the hold repair.
+It puts one delay cell on the net of every output register, ahead of the
+inverter, and sizes it at the fast corner from HB1xp67 up until the output
+clears the flow's hold margin (10 ps) on the placement's wires. The cell and
+every net from the register to the output buffer are then kept from later
+repair, so each output carries exactly this one delay cell. The register's
+scan hop to the next output register leaves from the same net, so it passes
+through the delay cell too and keeps that delay as hold margin.
+
+The nets are closed to repair because the hold repair pads every end that
+meets its margin by less than about 20 ps, and the register's net was the
+only place left to it on an output. With the delay cell behind the inverter
+and that net open, the repair at global routing put a second HB1xp67 ahead of
+the inverter of 50 outputs in signoff-12, and of 51 in a build at 0.800 ns,
+although the outputs met the margin there. Since no later step can add delay
+to an output, the sizing must leave enough for the routed wires. The routes
+lengthen each delay cell's own wire, to the inverter and to the next scan
+input, so the outputs gain slack from the placement to the routed layout.
+
+=================================== ========================================
+Figure (0.800 ns)                   Value
+=================================== ========================================
+Delay cells                         70 HB1xp67 and 28 HB2xp67, one on every
+                                    output after global routing and after
+                                    the ECO
+Least hold slack at FF, sizing      10.0 ps (``chan_b_data[39]``)
+Least hold slack at FF, global      17.4 ps in the flow's view of both
+routes                              corners, 15.2 ps at FF alone with the
+                                    sign-off constraints
+                                    (``chan_a_data[29]``)
+Least hold slack at FF, sign-off    22.3 ps (``chan_a_data[43]``)
+Least setup slack at SS, sign-off   151.8 ps (``chan_b_data[0]``)
+Least hold slack at FF of a scan    25.9 ps
+hop through a delay cell, global
+routes
+=================================== ========================================
+
+The figures come from a build of commit 8f38b2d with ``make eco
+DSP_PERIOD_PS=800``: the output hold step's own report, timing sessions of
+the router on the global routes, and ``signoff run signoff/feq_fast.toml
+--only slack`` on the routed database.
 
 ``scripts/check_floorplan.tcl`` holds every output register of the placed
 layout inside its region and within 5 um of its pin, and ``make
@@ -738,29 +769,45 @@ count and area separately. ``flow/spares.tcl`` places them once the macros,
 taps and grid stand, before any design cell is placed.
 
 The groups stand on a grid that divides the core evenly at the pitch nearest
-20 um: 8 columns by 5 rows, 20.52 um apart both ways, with the first point
-10.26 um inside the lower left corner of the core. A point that falls on a
-macro, within its 0.5 um halo or in a pin channel is left out. One more group
-stands at the height of each grid row in the east column, midway between the
-east edge of the last macro and the east edge of the core (the 4.1 um strip
-beside ``u_fft_ram0`` and the free rows south of it), because the channelizer
-output registers stand there. Each cell of a group takes the free site
-nearest its grid point, so a group covers about 1.5 x 2.2 um.
+18 um: 9 columns by 6 rows, 18.24 um apart east-west and 17.10 um apart
+north-south, with the first point 9.12 um and 8.55 um inside the lower left
+corner of the core. Every register must lie within 20 um of a group (x and y
+distances added, between centres), so that a metal change finds its cells
+close to the logic that it rewires. The farthest point of an open grid cell
+lies half a pitch away each way, (18.24 + 17.10) / 2 = 17.67 um, which leaves
+about 2 um for the spread of a group's cells and for the points that move.
+
+A point that falls on a macro, within its 0.5 um halo or in a pin channel
+moves to the nearest free site, and is dropped when it lands within a quarter
+pitch (4.28 um) of another group. Each cell of a group takes the free site
+nearest its point, so a group covers about 2 x 2 um. Once the groups
+stand, ``flow/spares.tcl`` measures the distance from every fourth site of
+every second row to the nearest group, and stops the floorplan when a free
+site lies beyond 20 um, since no placement could then keep the reach.
 
 ================= ======================================================
 Grid points       Where
 ================= ======================================================
-32 groups         on the 8 x 5 grid (column c, row r, named cCrR)
-8 points left out c4r0, c4r4 (snapshot pin channels), c5r0, c5r1
-                  (``u_avg_b``), c6r3, c6r4 (``u_avg_a``), c7r3, c7r4
-                  (``u_fft_ram0``)
-5 groups          east column, x = 163.18 um, named c8r0 to c8r4
+40 groups         on the 9 x 6 grid (column c, row r, named cCrR)
+12 groups moved   c4r0, c4r1, c4r4, c4r5 to x 81.46 um, west of the
+                  snapshot macros; c5r1 and c5r4 to the ends of the
+                  snapshot pin channels (x 101.39 um); c5r5 to x 111.54
+                  um, east of ``u_snap_a1``; c6r1 to x 109.22 um, above
+                  ``u_snap_b1``; c7r4, c7r5 to x 145.99 um, between
+                  ``u_avg_a`` and the pin channel of ``u_fft_ram0``; c8r4,
+                  c8r5 to x 162.78 um, east of ``u_fft_ram0``
+2 points dropped  c5r0, in a snapshot pin channel (beside c4r0), and
+                  c6r0, on ``u_avg_b`` (beside c7r0)
 ================= ======================================================
 
-Each group holds these 13 cells, named ``spare_GROUP_CELL`` (for example
+Column c8 (x 156.12 um) reaches the output regions at the east edge, so no
+column of its own serves them. The farthest free site, at the south-east
+corner of ``chan_b_output``, lies 17.77 um from its nearest group.
+
+Each group holds these 14 cells, named ``spare_GROUP_CELL`` (for example
 ``spare_c3r2_nand2``). The flops are the scan flop that the scan swap gives
-every register, and the gates are masters that the flow's dont-use list
-allows.
+every register, the delay cell is the largest of the hold cells, and the
+gates are masters that the flow's dont-use list allows.
 
 ======================== ====================== ======= =============
 Cells                    Master                 Per     Area per
@@ -773,17 +820,19 @@ Cells                    Master                 Per     Area per
 ``inv0``, ``inv1``       INVx2 (RVT)            2       0.117
 ``aoi22``, ``oai22``     AOI22x1, OAI22x1 (RVT) 2       0.292
 ``buf``                  BUFx2 (RVT)            1       0.073
+``delay``                HB4xp67 (RVT)          1       0.102
 ``tie``                  TIELOx1 (RVT)          1       0.044
-Group                                           13      1.764
+Group                                           14      1.866
 ======================== ====================== ======= =============
 
 Every input except a flop's clock is tied low through the group's tie cell
-(net ``spare_GROUP_low``), and every other output is open. The gates, the tie
-cell and its net are marked dont_touch, so no later sizing, buffering or
-removal step touches them. The flops carry no such mark, because the tree
-builder stops on a clock sink that may not be touched. Every spare cell is
-fixed instead, and each stage from placement to the ECO stops when a spare
-cell is gone, resized, moved or unclocked (``flow/spare_check.tcl``).
+(net ``spare_GROUP_low``), and every other output is open. The gates, the
+delay cell, the tie cell and its net are marked dont_touch, so no later
+sizing, buffering or removal step touches them. The flops carry no such mark,
+because the tree builder stops on a clock sink that may not be touched. Every
+spare cell is fixed instead, and each stage from placement to the ECO stops
+when a spare cell is gone, resized, moved or unclocked
+(``flow/spare_check.tcl``).
 
 The spare flops are clocked like registers. After global placement
 ``flow/spare_clocks.tcl`` hangs both flops of a group on the ungated clock of
@@ -793,30 +842,39 @@ clk_est. The trees are then built and balanced with the spare flops as sinks,
 so a metal-only change that takes one into use adds no clock sink. Their data,
 scan input and scan enable are tied low, and they are in no scan chain.
 
-In the routed layout of signoff-12 the spare cells are:
+In the routed layout of commit 8f38b2d, built with ``make eco
+DSP_PERIOD_PS=800``, the spare cells are:
 
 ================================ ==========================================
 Figure                           Value
 ================================ ==========================================
-Groups                           37 (32 on the grid, 5 in the east column)
-Cells                            481, of which 74 flops
-Area                             65.27 um2, 0.39% of the core and 0.95% of
+Groups                           52 (40 on the grid, 12 moved off a macro
+                                 or a channel)
+Cells                            728, of which 104 flops and 52 delay cells
+Area                             97.04 um2, 0.58% of the core and 1.40% of
                                  the design's cell area
-Flops by clock                   30 clk_dsp (15 groups), 42 clk_est (21
-                                 groups), 2 pclk (group c3r0)
-Farthest register from a group   ``u_fft.u_second_rank.u_delayed[29]``,
-                                 27.46 um from group c8r4 (x and y
-                                 distances added, between centres)
+Flops by clock                   48 clk_dsp (24 groups), 56 clk_est (28
+                                 groups)
+Farthest register from a group   ``u_taps_a.shadow[56]``, 17.36 um from
+                                 group c1r2, against 20 um
 ================================ ==========================================
 
-The farthest registers stand in the gap between ``u_avg_a`` and the pin
-channel of ``u_fft_ram0``, where the grid points c6r3 and c7r3 fall on the
-macros.
+No group holds pclk flops, since the pclk registers are too few to hold a
+majority of any group's 24 nearest registers. A metal change on pclk takes a
+flop of a neighbouring clk_dsp or clk_est group and moves its clock pin to a
+pclk leaf, which adds a clock sink. Release 2.0 had 37 groups of 13 cells
+(481 cells, 65.27 um2) on a 20.52 um grid with one more column east of the
+last macros, and its farthest register lay 27.46 um from a group, because
+grid points on the macros were dropped.
 
 ``make handoff`` writes the list of every spare cell with its master, place
 and clock, and the farthest register from its nearest group, as
 ``feq_spares.txt`` from the routed database, and checks it against the layout
-(``scripts/check_spares.tcl``). ``doc/integration.rst`` gives its format.
+(``scripts/check_spares.tcl``). The check measures each group's centre from
+its cells again and fails when a register lies more than 20 um from its
+nearest group. ``make check-spares-bad`` shows that it fails a changed list, a
+rewired gate and a layout without the groups around its farthest register.
+``doc/integration.rst`` gives the list's format.
 
 Power grid
 ----------
@@ -1286,7 +1344,7 @@ clk_est in both directions for the APB handshake and against clk_dsp not at
 all. A lockup latch (DLLx1, open while its source clock is low) stands at each
 of the two hops between the domains, so the next domain takes the old bit
 whatever the skew between the trees. No chain ends on the first stage of a
-synchronizer, and no such stage stands ahead of a lockup latch. The 74 spare
+synchronizer, and no such stage stands ahead of a lockup latch. The spare
 flops are on no chain, and the chain description lists them as unchained.
 
 Chains of the layout of signoff-07 (``scan_chains.tsv`` of the flow, with
