@@ -2,9 +2,9 @@
 
 set block [ord::get_db_block]
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-# Size each cell until the output clears the flow's hold margin at the fast corner on the placement's wires
-# The routes lengthen the cell's own wire to the inverter and the next scan input, so the routed output keeps more.
-set hold_target $::env(HOLD_SLACK_MARGIN)
+# Size each cell 10 ps past the flow's hold margin on the placement's wires, since no later step may add delay here
+# At the margin alone, the flow read one output 0.9 ps under its margin on the global routes.
+set hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
 
 proc output_hold_slack {port} {
   set path [lindex [find_timing_paths -path_delay min -to [get_ports $port] -corner fast] 0]
