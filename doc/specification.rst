@@ -676,44 +676,44 @@ channelizer's 40 ps hold goes between the register and the buffer.
 ``flow/output_hold.tcl`` runs once the trees stand, before the hold repair.
 It puts one delay cell on the net of every output register, ahead of the
 inverter, and sizes it at the fast corner from HB1xp67 up until the output
-clears the flow's hold margin (10 ps) on the placement's wires. The cell and
+clears the flow's hold margin by 10 ps on the placement's wires. The cell and
 every net from the register to the output buffer are then kept from later
 repair, so each output carries exactly this one delay cell. The register's
 scan hop to the next output register leaves from the same net, so it passes
 through the delay cell too and keeps that delay as hold margin.
 
 The nets are closed to repair because the hold repair pads every end that
-meets its margin by less than about 20 ps, and the register's net was the
-only place left to it on an output. With the delay cell behind the inverter
-and that net open, the repair at global routing put a second HB1xp67 ahead of
-the inverter of 50 outputs in signoff-12, and of 51 in a build at 0.800 ns,
+meets its margin by less than about 20 ps, and the register's net was the only
+place left to it on an output. With the delay cell behind the inverter and
+that net open, the repair at global routing put a second HB1xp67 ahead of the
+inverter of 50 outputs in signoff-12, and of 51 in a build at 0.800 ns,
 although the outputs met the margin there. Since no later step can add delay
-to an output, the sizing must leave enough for the routed wires. The routes
-lengthen each delay cell's own wire, to the inverter and to the next scan
-input, so the outputs gain slack from the placement to the routed layout.
+to an output, the cells are sized 10 ps past the margin. Sized to the margin
+alone (70 HB1xp67 and 28 HB2xp67, commit 8f38b2d), the flow read
+``chan_a_data[29]`` 0.9 ps under its margin at global routing, where the
+repair may not act, although sign-off gave every output 22.3 ps or more of
+hold at FF.
 
 =================================== ========================================
 Figure (0.800 ns)                   Value
 =================================== ========================================
-Delay cells                         70 HB1xp67 and 28 HB2xp67, one on every
-                                    output after global routing and after
-                                    the ECO
-Least hold slack at FF, sizing      10.0 ps (``chan_b_data[39]``)
-Least hold slack at FF, global      17.4 ps in the flow's view of both
-routes                              corners, 15.2 ps at FF alone with the
-                                    sign-off constraints
-                                    (``chan_a_data[29]``)
-Least hold slack at FF, sign-off    22.3 ps (``chan_a_data[43]``)
-Least setup slack at SS, sign-off   151.8 ps (``chan_b_data[0]``)
-Least hold slack at FF of a scan    25.9 ps
-hop through a delay cell, global
-routes
+Delay cells                         69 HB3xp67, 27 HB2xp67 and 2 HB1xp67,
+                                    one on every output after global
+                                    routing and after the ECO
+Least hold slack at FF, sizing      20.0 ps (``chan_a_data[12]``)
+Least hold slack at FF, global      10.0 ps or more at every end of the
+routes, flow                        design, outputs included
+Least hold slack at FF, sign-off    32.1 ps (``chan_b_data[10]``)
+Least setup slack at SS, sign-off   151.7 ps (``chan_b_data[0]``)
+Worst slew at a pin, SS             36.2 ps (``chan_b_data[0]``)
 =================================== ========================================
 
-The figures come from a build of commit 8f38b2d with ``make eco
-DSP_PERIOD_PS=800``: the output hold step's own report, timing sessions of
-the router on the global routes, and ``signoff run signoff/feq_fast.toml
---only slack`` on the routed database.
+The figures come from a build of commit 16b7553 with ``make eco
+DSP_PERIOD_PS=800``: the flow's own reports, ``make report-outputs`` and
+``FEQ_DSP_PERIOD_PS=800 signoff run signoff/feq_fast.toml --only slack`` on
+the routed database.
+The output delay cells take 8.12 um2, 0.12% of the standard-cell area
+(``make check-hold-buffers``).
 
 ``scripts/check_floorplan.tcl`` holds every output register of the placed
 layout inside its region and within 5 um of its pin, and ``make
@@ -842,7 +842,7 @@ clk_est. The trees are then built and balanced with the spare flops as sinks,
 so a metal-only change that takes one into use adds no clock sink. Their data,
 scan input and scan enable are tied low, and they are in no scan chain.
 
-In the routed layout of commit 8f38b2d, built with ``make eco
+In the routed layout of commit 16b7553, built with ``make eco
 DSP_PERIOD_PS=800``, the spare cells are:
 
 ================================ ==========================================
