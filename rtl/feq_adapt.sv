@@ -91,12 +91,12 @@ module feq_adapt #(
   logic [8:0] s3_bin;
   logic       s4_synth;
   logic       s4_realize;
-  logic [8:0] s4_bin;
+  logic       s4_last;
   logic       s5_realize;
   logic       s6_realize;
   logic       synth_last;
 
-  assign synth_last = s4_synth & s4_bin[8];
+  assign synth_last = s4_synth & s4_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,7 +139,7 @@ module feq_adapt #(
       s2_bin <= s1_bin;
     end
     s3_bin <= s2_bin;
-    s4_bin <= s3_bin;
+    s4_last <= s3_bin[8];
   end
 
   // Take the average or the gain from the word
@@ -205,14 +205,30 @@ module feq_adapt #(
   end
 
   // Trapezoid weights, half at both ends
+  // Both are decoded from s3_bin into registers, so the sums see them at a register output.
   logic sum_keep;
   logic sum_double;
 
-  assign sum_keep = s4_synth & (s4_bin != 9'd0);
-  assign sum_double = s4_synth & ~s4_bin[8] & (s4_bin[7:0] != 8'd0);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_keep <= 1'b0;
+      sum_double <= 1'b0;
+    end else begin
+      sum_keep <= s3_synth & (s3_bin != 9'd0);
+      sum_double <= s3_synth & ~s3_bin[8] & (s3_bin[7:0] != 8'd0);
+    end
+  end
 
   // Cosine sums, one multiplier per coefficient
+  // Each sum is added in two halves at bit SUM_SPLIT. The carries out of the lower half wait in sum_carry and enter
+  // the upper half one cycle later, so no carry runs through all 40 bits in one cycle. The value of a sum is
+  // sum + (sum_carry << SUM_SPLIT), and every reader adds the carries in.
+  localparam int SUM_SPLIT = 20;
+  localparam int LOWER_WIDTH = SUM_SPLIT + 2;
+  localparam int UPPER_WIDTH = 40 - SUM_SPLIT;
+
   logic signed [39:0] sum [HALF];
+  logic [1:0]         sum_carry [HALF];
   logic signed [11:0] coefficient [HALF];
   logic               coefficient_load;
 
@@ -232,6 +248,11 @@ module feq_adapt #(
     logic signed [23:0] low_product;
     logic signed [39:0] high_term;
     logic signed [39:0] low_term;
+    logic [39:0]        kept_sum;
+    logic [1:0]         kept_carry;
+    logic [LOWER_WIDTH-1:0] lower_sum;
+    logic [UPPER_WIDTH-1:0] upper_sum;
+    logic signed [39:0] sum_value;
     logic signed [40:0] rounded;
 
     // Look up C[(d*k) mod 512]
@@ -278,16 +299,27 @@ module feq_adapt #(
       end
     end
 
+    assign kept_sum = sum_keep ? sum[d] : 40'd0;
+    assign kept_carry = sum_keep ? sum_carry[d] : 2'd0;
+
+    // Add the lower and upper halves apart
+    assign lower_sum = LOWER_WIDTH'(kept_sum[SUM_SPLIT-1:0]) + LOWER_WIDTH'(high_term[SUM_SPLIT-1:0])
+                     + LOWER_WIDTH'(low_term[SUM_SPLIT-1:0]);
+    assign upper_sum = kept_sum[39:SUM_SPLIT] + high_term[39:SUM_SPLIT] + low_term[39:SUM_SPLIT]
+                     + UPPER_WIDTH'(kept_carry);
+
     always_ff @(posedge clk) begin
       if (s4_synth || s4_realize) begin
-        sum[d] <= (sum_keep ? sum[d] : 40'sd0) + high_term + low_term;
+        sum[d] <= {upper_sum, lower_sum[SUM_SPLIT-1:0]};
+        sum_carry[d] <= lower_sum[SUM_SPLIT+1:SUM_SPLIT];
       end
     end
 
     // Round and saturate the coefficient
     // The rounding add is one bit wider, because a gain of 2.0 at every bin
     // gives a sum just below 2^39.
-    assign rounded = ($signed({sum[d][39], sum[d]}) + 41'sd134217728) >>> 28;
+    assign sum_value = sum[d] + (40'(sum_carry[d]) << SUM_SPLIT);
+    assign rounded = ($signed({sum_value[39], sum_value}) + 41'sd134217728) >>> 28;
 
     always_ff @(posedge clk) begin
       if (coefficient_load) begin
@@ -322,23 +354,32 @@ module feq_adapt #(
   assign taps_data = coefficient[taps_index[$clog2(HALF)-1:0]];
 
   // Realized gain of each bin
+  // The response is added in two halves at bit 16 in the same way, with up to five carries out of the lower
+  // half held in response_carry. The carries of the sums enter the upper half at bit SUM_SPLIT.
   logic signed [31:0] response;
-  logic signed [31:0] response_sum;
+  logic [2:0]         response_carry;
+  logic [18:0]        response_lower;
+  logic [15:0]        response_upper;
+  logic signed [31:0] response_value;
   logic signed [20:0] response_rounded;
   logic [14:0]        realized_gain;
 
   always_comb begin
-    response_sum = 32'sd0;
+    response_lower = 19'd0;
+    response_upper = 16'd0;
     for (int d = 0; d < HALF; d++) begin
-      response_sum = response_sum + 32'(sum[d]);
+      response_lower = response_lower + 19'(sum[d][15:0]);
+      response_upper = response_upper + sum[d][31:16] + (16'(sum_carry[d]) << (SUM_SPLIT - 16));
     end
   end
 
   always_ff @(posedge clk) begin
-    response <= response_sum;
+    response <= {response_upper, response_lower[15:0]};
+    response_carry <= response_lower[18:16];
   end
 
-  assign response_rounded = 21'((response + 32'sd1024) >>> 11);
+  assign response_value = response + (32'(response_carry) << 16);
+  assign response_rounded = 21'((response_value + 32'sd1024) >>> 11);
 
   always_ff @(posedge clk) begin
     if (response_rounded < 21'sd8192) begin
