@@ -1,172 +1,99 @@
-// Carry-save compressor tree and its register
+// Column compressor tree and its register
 
 module feq_compressor_stage #(
-  parameter int                     INPUTS  = 9,
-  parameter int                     OUTPUTS = 2,
-  parameter int                     WIDTH   = 25,
-  parameter logic [INPUTS-1:0][7:0] LOW     = '0,
-  parameter logic [INPUTS-1:0][7:0] HIGH    = '1
+  parameter int                    WIDTH   = 25,
+  parameter int                    INPUTS  = 36,
+  parameter int                    OUTPUTS = 16,
+  parameter int                    LEVELS  = 2,
+  parameter logic [WIDTH-1:0][7:0] HEIGHT  = '0
 ) (
   input  logic                          clk,
   input  logic [INPUTS-1:0][WIDTH-1:0]  rows_in,
   output logic [OUTPUTS-1:0][WIDTH-1:0] rows_out
 );
 
-  // Count rows left after a number of 3:2 levels
-  function automatic int rows_after(int levels);
-    int count;
-    count = INPUTS;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  function automatic int levels_needed();
-    int count;
-    int levels;
-    count = INPUTS;
-    levels = 0;
-    while (count > OUTPUTS) begin
-      count = count - count / 3;
-      levels = levels + 1;
-    end
-    return levels;
-  endfunction
-
-  localparam int LEVELS = levels_needed();
-
-  // Span arithmetic of one 3:2 group
-  // An empty row has its low end at WIDTH and its high end at -1.
-  function automatic int smallest(int first, int second, int third);
-    int value;
-    value = (first < second) ? first : second;
-    return (value < third) ? value : third;
-  endfunction
-
-  function automatic int largest(int first, int second, int third);
-    int value;
-    value = (first > second) ? first : second;
-    return (value > third) ? value : third;
-  endfunction
-
-  function automatic int middle(int first, int second, int third);
-    return first + second + third - smallest(first, second, third) - largest(first, second, third);
-  endfunction
-
-  // Bits that can be nonzero in each output row, found by following the rows through the levels
-  // A carry bit can be set only where two of its three rows overlap.
-  function automatic logic [OUTPUTS-1:0][1:0][7:0] result_spans();
-    int low [INPUTS];
-    int high [INPUTS];
-    int next_low [INPUTS];
-    int next_high [INPUTS];
-    int count;
-    int groups;
-    count = INPUTS;
-    for (int index = 0; index < INPUTS; index++) begin
-      low[index] = int'(LOW[index]);
-      high[index] = (int'(HIGH[index]) < WIDTH) ? int'(HIGH[index]) : WIDTH - 1;
-    end
+  // Column heights after each level of full adders
+  // Every column takes as many full adders as it has groups of three bits. A level keeps the sums and the bits
+  // left over in their column and moves the carries one column up, where they stand above that column's own bits.
+  function automatic logic [LEVELS:0][WIDTH-1:0][7:0] level_heights();
+    int height;
+    int below;
+    level_heights[0] = HEIGHT;
     for (int level = 0; level < LEVELS; level++) begin
-      for (int index = 0; index < count; index++) begin
-        if (low[index] > high[index]) begin
-          low[index] = WIDTH;
-          high[index] = -1;
-        end
-      end
-      groups = count / 3;
-      for (int group = 0; group < groups; group++) begin
-        next_low[2*group] = smallest(low[3*group], low[3*group+1], low[3*group+2]);
-        next_high[2*group] = largest(high[3*group], high[3*group+1], high[3*group+2]);
-        next_low[2*group+1] = middle(low[3*group], low[3*group+1], low[3*group+2]) + 1;
-        next_high[2*group+1] = middle(high[3*group], high[3*group+1], high[3*group+2]) + 1;
-        if (next_high[2*group+1] > WIDTH - 1) begin
-          next_high[2*group+1] = WIDTH - 1;
-        end
-      end
-      for (int index = 3 * groups; index < count; index++) begin
-        next_low[index-groups] = low[index];
-        next_high[index-groups] = high[index];
-      end
-      count = count - groups;
-      for (int index = 0; index < count; index++) begin
-        low[index] = next_low[index];
-        high[index] = next_high[index];
-      end
-    end
-    for (int index = 0; index < OUTPUTS; index++) begin
-      if (index < count && low[index] <= high[index]) begin
-        result_spans[index][0] = 8'(low[index]);
-        result_spans[index][1] = 8'(high[index]);
-      end else begin
-        result_spans[index][0] = 8'd255;
-        result_spans[index][1] = 8'd0;
+      for (int column = 0; column < WIDTH; column++) begin
+        height = int'(level_heights[level][column]);
+        below = (column > 0) ? int'(level_heights[level][column-1]) / 3 : 0;
+        level_heights[level+1][column] = 8'(height / 3 + height % 3 + below);
       end
     end
   endfunction
 
-  localparam logic [OUTPUTS-1:0][1:0][7:0] SPANS = result_spans();
+  localparam logic [LEVELS:0][WIDTH-1:0][7:0] HEIGHTS = level_heights();
 
-  logic [LEVELS:0][INPUTS-1:0][WIDTH-1:0] level_rows;
-  logic [OUTPUTS-1:0][WIDTH-1:0]          result_rows;
+  // Bits of each level, bit k of column c in heap[level][k][c]
+  logic [LEVELS:0][INPUTS-1:0][WIDTH-1:0] heap;
 
-  assign level_rows[0] = rows_in;
+  assign heap[0] = rows_in;
 
-  // Reduce each group of three rows to a sum row and a carry row
-  // Sums are modulo 2^WIDTH, so the carry out of the top bit is dropped.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int COUNT = rows_after(level);
-    localparam int GROUPS = COUNT / 3;
+    for (genvar column = 0; column < WIDTH; column++) begin : g_column
+      localparam int COUNT = int'(HEIGHTS[level][column]);
+      localparam int ADDERS = COUNT / 3;
+      localparam int LEFT = COUNT % 3;
+      localparam int CARRIES = (column > 0) ? int'(HEIGHTS[level][column-1]) / 3 : 0;
+      localparam int NEXT = ADDERS + LEFT + CARRIES;
 
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      feq_carry_save #(
-        .WIDTH (WIDTH)
-      ) u_carry_save (
-        .first  (level_rows[level][3*group]),
-        .second (level_rows[level][3*group+1]),
-        .third  (level_rows[level][3*group+2]),
-        .sum    (level_rows[level+1][2*group]),
-        .carry  (level_rows[level+1][2*group+1])
-      );
-    end
+      // Add each group of three bits
+      for (genvar adder = 0; adder < ADDERS; adder++) begin : g_sum
+        assign heap[level+1][adder][column] = heap[level][3*adder][column]
+                                            ^ heap[level][3*adder+1][column]
+                                            ^ heap[level][3*adder+2][column];
+      end
 
-    for (genvar row = 2 * GROUPS; row < INPUTS; row++) begin : g_rest
-      if (row + GROUPS < COUNT) begin : g_pass
-        assign level_rows[level+1][row] = level_rows[level][row+GROUPS];
-      end else begin : g_unused
-        assign level_rows[level+1][row] = '0;
+      // Pass the bits left over
+      for (genvar bit_index = 0; bit_index < LEFT; bit_index++) begin : g_pass
+        assign heap[level+1][ADDERS+bit_index][column] = heap[level][3*ADDERS+bit_index][column];
+      end
+
+      // Take the carries of the groups in the column below
+      // The carry out of the top column is dropped, since the sum is modulo 2^WIDTH.
+      for (genvar adder = 0; adder < CARRIES; adder++) begin : g_carry
+        assign heap[level+1][ADDERS+LEFT+adder][column] =
+            (heap[level][3*adder][column-1] & heap[level][3*adder+1][column-1])
+          | (heap[level][3*adder][column-1] & heap[level][3*adder+2][column-1])
+          | (heap[level][3*adder+1][column-1] & heap[level][3*adder+2][column-1]);
+      end
+
+      for (genvar bit_index = NEXT; bit_index < INPUTS; bit_index++) begin : g_empty
+        assign heap[level+1][bit_index][column] = 1'b0;
       end
     end
   end
 
-  // Take the remaining rows, padded with zero rows
-  for (genvar row = 0; row < OUTPUTS; row++) begin : g_result
-    if (row < INPUTS) begin : g_taken
-      assign result_rows[row] = level_rows[LEVELS][row];
-    end else begin : g_zero
-      assign result_rows[row] = '0;
-    end
-  end
+  // Register only the bits that each column holds
+  for (genvar column = 0; column < WIDTH; column++) begin : g_out
+    localparam int COUNT = int'(HEIGHTS[LEVELS][column]);
 
-  // Register only the bits that can be nonzero
-  for (genvar row = 0; row < OUTPUTS; row++) begin : g_out
-    localparam int SPAN_LOW = int'(SPANS[row][0]);
-    localparam int SPAN_HIGH = int'(SPANS[row][1]);
-
-    if (SPAN_LOW <= SPAN_HIGH) begin : g_held
-      logic [SPAN_HIGH:SPAN_LOW] held;
+    if (COUNT > 0) begin : g_held
+      logic [COUNT-1:0] held;
 
       always_ff @(posedge clk) begin
-        held <= result_rows[row][SPAN_HIGH:SPAN_LOW];
+        for (int bit_index = 0; bit_index < COUNT; bit_index++) begin
+          held[bit_index] <= heap[LEVELS][bit_index][column];
+        end
       end
 
-      always_comb begin
-        rows_out[row] = '0;
-        rows_out[row][SPAN_HIGH:SPAN_LOW] = held;
+      for (genvar bit_index = 0; bit_index < OUTPUTS; bit_index++) begin : g_bit
+        if (bit_index < COUNT) begin : g_taken
+          assign rows_out[bit_index][column] = held[bit_index];
+        end else begin : g_zero
+          assign rows_out[bit_index][column] = 1'b0;
+        end
       end
     end else begin : g_empty
-      assign rows_out[row] = '0;
+      for (genvar bit_index = 0; bit_index < OUTPUTS; bit_index++) begin : g_bit
+        assign rows_out[bit_index][column] = 1'b0;
+      end
     end
   end
 

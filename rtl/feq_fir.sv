@@ -25,20 +25,8 @@ module feq_fir #(
   localparam int WIDTH = 21 + $clog2(2 * CENTRE + 1);
   localparam int KEPT = WIDTH - 9;
 
-  // Partial product rows of one output sample, and the rows left after the three 3:2 levels
-  // of the first multiplier stage
+  // Partial product rows of one output sample
   localparam int ROWS = 6 * HALF;
-
-  function automatic int rows_after(int levels);
-    int count;
-    count = ROWS;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
-
-  localparam int PARTIAL_ROWS = rows_after(3);
 
   // Rounding term 256 less the offsets of the inverted sign bits of every row
   localparam logic [WIDTH-1:0] ROW_CONSTANT = WIDTH'(256 - HALF * 1365 * 2048);
@@ -53,6 +41,52 @@ module feq_fir #(
   function automatic logic [ROWS-1:0][7:0] row_high();
     for (int row = 0; row < ROWS; row++) begin
       row_high[row] = 8'(2 * (row % 6) + 11);
+    end
+  endfunction
+
+  localparam logic [ROWS-1:0][7:0] ROW_LOW = row_low();
+  localparam logic [ROWS-1:0][7:0] ROW_HIGH = row_high();
+
+  // Count the rows that reach each column
+  function automatic logic [WIDTH-1:0][7:0] product_heights();
+    for (int column = 0; column < WIDTH; column++) begin
+      product_heights[column] = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        if (column >= int'(ROW_LOW[row]) && column <= int'(ROW_HIGH[row])) begin
+          product_heights[column] = product_heights[column] + 8'd1;
+        end
+      end
+    end
+  endfunction
+
+  // Place of a row's bit among the bits of its column
+  function automatic int row_place(int row, int column);
+    row_place = 0;
+    for (int other = 0; other < row; other++) begin
+      if (column >= int'(ROW_LOW[other]) && column <= int'(ROW_HIGH[other])) begin
+        row_place = row_place + 1;
+      end
+    end
+  endfunction
+
+  // Column heights after a number of full adder levels, as in feq_compressor_stage
+  function automatic logic [WIDTH-1:0][7:0] heights_after(logic [WIDTH-1:0][7:0] start, int levels);
+    logic [WIDTH-1:0][7:0] height;
+    height = start;
+    for (int level = 0; level < levels; level++) begin
+      for (int column = 0; column < WIDTH; column++) begin
+        heights_after[column] = 8'(int'(height[column]) / 3 + int'(height[column]) % 3
+                                   + ((column > 0) ? int'(height[column-1]) / 3 : 0));
+      end
+      height = heights_after;
+    end
+    heights_after = height;
+  endfunction
+
+  function automatic int tallest(logic [WIDTH-1:0][7:0] height);
+    tallest = 0;
+    for (int column = 0; column < WIDTH; column++) begin
+      tallest = (int'(height[column]) > tallest) ? int'(height[column]) : tallest;
     end
   endfunction
 
@@ -119,16 +153,17 @@ module feq_fir #(
   // Correction row of the bank: the ones that complete the negative digits, the offsets of the
   // inverted sign bits and the rounding term
   // It is formed from the bank in the same cycle as the partial products and joins them in the
-  // second multiplier stage. Only its low bits can change, so only they are held.
+  // second multiplier stage. Only its low bits can change, so only they are held, and the constant
+  // high bits are added with the last two levels.
   localparam int COUNT_BITS = $clog2(HALF + 1);
   localparam logic [WIDTH-1:0] CORRECTION_MOST = ROW_CONSTANT + WIDTH'(HALF * 1365);
   localparam logic [WIDTH-1:0] CORRECTION_CHANGE = ROW_CONSTANT ^ CORRECTION_MOST;
   localparam int CORRECTION_BITS = $clog2(int'(CORRECTION_CHANGE) + 1);
+  localparam logic [WIDTH-1:0] CORRECTION_CONSTANT = {ROW_CONSTANT[WIDTH-1:CORRECTION_BITS], CORRECTION_BITS'(0)};
 
   logic [5:0][COUNT_BITS-1:0] negative_count;
   logic [WIDTH-1:0]           correction_next;
   logic [CORRECTION_BITS-1:0] correction_held;
-  logic [WIDTH-1:0]           correction;
 
   always_comb begin
     correction_next = ROW_CONSTANT;
@@ -145,11 +180,30 @@ module feq_fir #(
     correction_held <= correction_next[CORRECTION_BITS-1:0];
   end
 
-  assign correction = {ROW_CONSTANT[WIDTH-1:CORRECTION_BITS], correction_held};
+  // Column heights at each multiplier register
+  // The first stage takes two full adder levels after the partial products, so that little logic follows the
+  // fan-out of the tap bank, and the second takes four. The last two levels go into the final add, whose
+  // stage has the time for them.
+  localparam int PARTIAL_LEVELS = 2;
+  localparam int PRODUCT_LEVELS = 4;
 
-  // Form the partial products with the active bank and reduce them by three levels
+  function automatic logic [WIDTH-1:0][7:0] with_correction(logic [WIDTH-1:0][7:0] height);
+    for (int column = 0; column < WIDTH; column++) begin
+      with_correction[column] = height[column] + ((column < CORRECTION_BITS) ? 8'd1 : 8'd0);
+    end
+  endfunction
+
+  localparam logic [WIDTH-1:0][7:0] ROW_HEIGHT = product_heights();
+  localparam logic [WIDTH-1:0][7:0] PARTIAL_HEIGHT = heights_after(ROW_HEIGHT, PARTIAL_LEVELS);
+  localparam logic [WIDTH-1:0][7:0] PRODUCT_INPUT_HEIGHT = with_correction(PARTIAL_HEIGHT);
+  localparam logic [WIDTH-1:0][7:0] PRODUCT_HEIGHT = heights_after(PRODUCT_INPUT_HEIGHT, PRODUCT_LEVELS);
+  localparam int PARTIAL_ROWS = tallest(PARTIAL_HEIGHT);
+  localparam int PRODUCT_ROWS = tallest(PRODUCT_HEIGHT);
+
+  // Form the partial products with the active bank and reduce their columns by two levels
   logic [3:0][HALF-1:0][10:0]              operand;
   logic [3:0][ROWS-1:0][WIDTH-1:0]         product_rows;
+  logic [3:0][ROWS-1:0][WIDTH-1:0]         product_heap;
   logic [3:0][PARTIAL_ROWS-1:0][WIDTH-1:0] partial;
   logic [3:0][9:0]                         partial_centre;
   logic                                    partial_bypass;
@@ -169,15 +223,28 @@ module feq_fir #(
       );
     end
 
+    // Stack the bits of each column
+    for (genvar column = 0; column < WIDTH; column++) begin : g_column
+      for (genvar row = 0; row < ROWS; row++) begin : g_row
+        if (column >= int'(ROW_LOW[row]) && column <= int'(ROW_HIGH[row])) begin : g_bit
+          assign product_heap[phase][row_place(row, column)][column] = product_rows[phase][row][column];
+        end
+      end
+
+      for (genvar place = int'(ROW_HEIGHT[column]); place < ROWS; place++) begin : g_empty
+        assign product_heap[phase][place][column] = 1'b0;
+      end
+    end
+
     feq_compressor_stage #(
+      .WIDTH   (WIDTH),
       .INPUTS  (ROWS),
       .OUTPUTS (PARTIAL_ROWS),
-      .WIDTH   (WIDTH),
-      .LOW     (row_low()),
-      .HIGH    (row_high())
+      .LEVELS  (PARTIAL_LEVELS),
+      .HEIGHT  (ROW_HEIGHT)
     ) u_partial (
       .clk      (clk),
-      .rows_in  (product_rows[phase]),
+      .rows_in  (product_heap[phase]),
       .rows_out (partial[phase])
     );
   end
@@ -188,20 +255,41 @@ module feq_fir #(
     partial_marker <= (active_mark & ~pair_bypass) | (pair_bypass ^ previous_bypass);
   end
 
-  // Add the correction row and reduce to one sum row and one carry row
-  logic [3:0][1:0][WIDTH-1:0] product;
-  logic [3:0][9:0]            product_centre;
-  logic                       product_bypass;
-  logic                       product_marker;
+  // Add the varying bits of the correction row and reduce the columns by four more levels
+  logic [3:0][PARTIAL_ROWS:0][WIDTH-1:0]   partial_heap;
+  logic [3:0][PRODUCT_ROWS-1:0][WIDTH-1:0] product;
+  logic [3:0][9:0]                         product_centre;
+  logic                                    product_bypass;
+  logic                                    product_marker;
 
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase_product
+    for (genvar column = 0; column < WIDTH; column++) begin : g_column
+      localparam int COUNT = int'(PARTIAL_HEIGHT[column]);
+
+      for (genvar place = 0; place < COUNT; place++) begin : g_bit
+        assign partial_heap[phase][place][column] = partial[phase][place][column];
+      end
+
+      if (column < CORRECTION_BITS) begin : g_correction
+        assign partial_heap[phase][COUNT][column] = correction_held[column];
+      end else begin : g_top
+        assign partial_heap[phase][COUNT][column] = 1'b0;
+      end
+
+      for (genvar place = COUNT + 1; place <= PARTIAL_ROWS; place++) begin : g_empty
+        assign partial_heap[phase][place][column] = 1'b0;
+      end
+    end
+
     feq_compressor_stage #(
+      .WIDTH   (WIDTH),
       .INPUTS  (PARTIAL_ROWS + 1),
-      .OUTPUTS (2),
-      .WIDTH   (WIDTH)
+      .OUTPUTS (PRODUCT_ROWS),
+      .LEVELS  (PRODUCT_LEVELS),
+      .HEIGHT  (PRODUCT_INPUT_HEIGHT)
     ) u_product (
       .clk      (clk),
-      .rows_in  ({correction, partial[phase]}),
+      .rows_in  (partial_heap[phase]),
       .rows_out (product[phase])
     );
   end
@@ -212,16 +300,28 @@ module feq_fir #(
     product_marker <= partial_marker;
   end
 
-  // Add the two rows and drop the nine fraction bits
+  // Add the rows with the constant bits of the correction row and drop the nine fraction bits
+  logic [3:0][KEPT-1:0] total;
   logic [3:0][KEPT-1:0] sum;
   logic [3:0][9:0]      sum_centre;
   logic                 sum_bypass;
   logic                 sum_marker;
 
+  for (genvar phase = 0; phase < 4; phase++) begin : g_phase_sum
+    feq_final_adder #(
+      .WIDTH    (WIDTH),
+      .INPUTS   (PRODUCT_ROWS),
+      .HEIGHT   (PRODUCT_HEIGHT),
+      .CONSTANT (CORRECTION_CONSTANT),
+      .DROP     (9)
+    ) u_sum (
+      .rows_in (product[phase]),
+      .sum     (total[phase])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    for (int phase = 0; phase < 4; phase++) begin
-      sum[phase] <= KEPT'((product[phase][0] + product[phase][1]) >> 9);
-    end
+    sum <= total;
     sum_centre <= product_centre;
     sum_bypass <= product_bypass;
     sum_marker <= product_marker;
