@@ -10,8 +10,9 @@
     "rtl/feq_fft_ram.sv",
     "rtl/feq_avg_ram.sv",
     "rtl/feq_cos_rom.sv",
+    "rtl/feq_tree_pkg.sv",
+    "rtl/feq_carry_save.sv",
     "rtl/feq_compressor_stage.sv",
-    "rtl/feq_final_adder.sv",
     "rtl/feq_partial_products.sv",
     "rtl/feq_taps.sv",
     "rtl/feq_fir.sv",

@@ -32,61 +32,12 @@ module feq_fir #(
   localparam logic [WIDTH-1:0] ROW_CONSTANT = WIDTH'(256 - HALF * 1365 * 2048);
 
   // Bit spans of the partial product rows
-  function automatic logic [ROWS-1:0][7:0] row_low();
+  function automatic feq_tree_pkg::spans_t row_spans();
+    row_spans.low = '1;
+    row_spans.high = '0;
     for (int row = 0; row < ROWS; row++) begin
-      row_low[row] = 8'(2 * (row % 6));
-    end
-  endfunction
-
-  function automatic logic [ROWS-1:0][7:0] row_high();
-    for (int row = 0; row < ROWS; row++) begin
-      row_high[row] = 8'(2 * (row % 6) + 11);
-    end
-  endfunction
-
-  localparam logic [ROWS-1:0][7:0] ROW_LOW = row_low();
-  localparam logic [ROWS-1:0][7:0] ROW_HIGH = row_high();
-
-  // Count the rows that reach each column
-  function automatic logic [WIDTH-1:0][7:0] product_heights();
-    for (int column = 0; column < WIDTH; column++) begin
-      product_heights[column] = '0;
-      for (int row = 0; row < ROWS; row++) begin
-        if (column >= int'(ROW_LOW[row]) && column <= int'(ROW_HIGH[row])) begin
-          product_heights[column] = product_heights[column] + 8'd1;
-        end
-      end
-    end
-  endfunction
-
-  // Place of a row's bit among the bits of its column
-  function automatic int row_place(int row, int column);
-    row_place = 0;
-    for (int other = 0; other < row; other++) begin
-      if (column >= int'(ROW_LOW[other]) && column <= int'(ROW_HIGH[other])) begin
-        row_place = row_place + 1;
-      end
-    end
-  endfunction
-
-  // Column heights after a number of full adder levels, as in feq_compressor_stage
-  function automatic logic [WIDTH-1:0][7:0] heights_after(logic [WIDTH-1:0][7:0] start, int levels);
-    logic [WIDTH-1:0][7:0] height;
-    height = start;
-    for (int level = 0; level < levels; level++) begin
-      for (int column = 0; column < WIDTH; column++) begin
-        heights_after[column] = 8'(int'(height[column]) / 3 + int'(height[column]) % 3
-                                   + ((column > 0) ? int'(height[column-1]) / 3 : 0));
-      end
-      height = heights_after;
-    end
-    heights_after = height;
-  endfunction
-
-  function automatic int tallest(logic [WIDTH-1:0][7:0] height);
-    tallest = 0;
-    for (int column = 0; column < WIDTH; column++) begin
-      tallest = (int'(height[column]) > tallest) ? int'(height[column]) : tallest;
+      row_spans.low[row] = 8'(2 * (row % 6));
+      row_spans.high[row] = 8'(2 * (row % 6) + 11);
     end
   endfunction
 
@@ -112,23 +63,36 @@ module feq_fir #(
   end
 
   // Pre-add the tap pairs of each phase
-  logic [3:0][HALF-1:1][10:0] pair_next;
-  logic [3:0][HALF-1:1][10:0] pair;
-  logic                       pair_bypass;
-  logic                       previous_bypass;
+  // The add is split above bit 7 to shorten its carry chain. The carry out of the low byte is held beside the two
+  // parts and joins the high part in the first multiplier stage, whose operand path has time to spare.
+  localparam int SPLIT = 8;
+
+  logic [3:0][HALF-1:1][SPLIT-1:0]  pair_low_next;
+  logic [3:0][HALF-1:1]             pair_carry_next;
+  logic [3:0][HALF-1:1][10-SPLIT:0] pair_high_next;
+  logic [3:0][HALF-1:1][SPLIT-1:0]  pair_low;
+  logic [3:0][HALF-1:1]             pair_carry;
+  logic [3:0][HALF-1:1][10-SPLIT:0] pair_high;
+  logic                             pair_bypass;
+  logic                             previous_bypass;
 
   always_comb begin
     for (int phase = 0; phase < 4; phase++) begin
       for (int distance = 1; distance < HALF; distance++) begin
-        pair_next[phase][distance] = {window[CENTRE+phase-distance][9], window[CENTRE+phase-distance]}
-                                   + {window[CENTRE+phase+distance][9], window[CENTRE+phase+distance]};
+        {pair_carry_next[phase][distance], pair_low_next[phase][distance]} =
+            {1'b0, window[CENTRE+phase-distance][SPLIT-1:0]} + {1'b0, window[CENTRE+phase+distance][SPLIT-1:0]};
+        pair_high_next[phase][distance] =
+            {window[CENTRE+phase-distance][9], window[CENTRE+phase-distance][9:SPLIT]}
+          + {window[CENTRE+phase+distance][9], window[CENTRE+phase+distance][9:SPLIT]};
       end
     end
   end
 
   // The bypass level comes from clk_est and is sampled here as a timed synchronous path
   always_ff @(posedge clk) begin
-    pair <= pair_next;
+    pair_low <= pair_low_next;
+    pair_carry <= pair_carry_next;
+    pair_high <= pair_high_next;
     pair_bypass <= bypass;
     previous_bypass <= pair_bypass;
   end
@@ -150,60 +114,64 @@ module feq_fir #(
     end
   end
 
-  // Correction row of the bank: the ones that complete the negative digits, the offsets of the
-  // inverted sign bits and the rounding term
-  // It is formed from the bank in the same cycle as the partial products and joins them in the
-  // second multiplier stage. Only its low bits can change, so only they are held, and the constant
-  // high bits are added with the last two levels.
+  // Count the negative digits of the bank at each digit weight
+  // The counts give the ones that complete the negative digits. They are formed from the bank in the same cycle
+  // as the partial products and join their columns in the second multiplier stage. The offsets of the inverted
+  // sign bits and the rounding term are a constant, which is added with the last levels.
   localparam int COUNT_BITS = $clog2(HALF + 1);
-  localparam logic [WIDTH-1:0] CORRECTION_MOST = ROW_CONSTANT + WIDTH'(HALF * 1365);
-  localparam logic [WIDTH-1:0] CORRECTION_CHANGE = ROW_CONSTANT ^ CORRECTION_MOST;
-  localparam int CORRECTION_BITS = $clog2(int'(CORRECTION_CHANGE) + 1);
-  localparam logic [WIDTH-1:0] CORRECTION_CONSTANT = {ROW_CONSTANT[WIDTH-1:CORRECTION_BITS], CORRECTION_BITS'(0)};
 
   logic [5:0][COUNT_BITS-1:0] negative_count;
-  logic [WIDTH-1:0]           correction_next;
-  logic [CORRECTION_BITS-1:0] correction_held;
+  logic [5:0][COUNT_BITS-1:0] negative_held;
 
   always_comb begin
-    correction_next = ROW_CONSTANT;
     for (int digit = 0; digit < 6; digit++) begin
       negative_count[digit] = '0;
       for (int distance = 0; distance < HALF; distance++) begin
         negative_count[digit] = negative_count[digit] + COUNT_BITS'(active_booth[18*distance+3*digit+2]);
       end
-      correction_next = correction_next + (WIDTH'(negative_count[digit]) << (2 * digit));
     end
   end
 
   always_ff @(posedge clk) begin
-    correction_held <= correction_next[CORRECTION_BITS-1:0];
+    negative_held <= negative_count;
   end
 
-  // Column heights at each multiplier register
-  // The first stage takes two full adder levels after the partial products, so that little logic follows the
-  // fan-out of the tap bank, and the second takes four. The last two levels go into the final add, whose
-  // stage has the time for them.
+  // Rows and spans at each multiplier register
+  // The first stage takes two levels of carry-save adders after the partial products, so that little logic
+  // follows the fan-out of the tap bank, and the second takes four. The last three go into the sum stage.
+  // Each negative count stands at twice its digit, so the counts of even and of odd digits fill two rows.
   localparam int PARTIAL_LEVELS = 2;
   localparam int PRODUCT_LEVELS = 4;
+  localparam int PARTIAL_ROWS = feq_tree_pkg::rows_after(ROWS, PARTIAL_LEVELS);
+  localparam int PRODUCT_INPUTS = PARTIAL_ROWS + 2;
+  localparam int PRODUCT_ROWS = feq_tree_pkg::rows_after(PRODUCT_INPUTS, PRODUCT_LEVELS);
 
-  function automatic logic [WIDTH-1:0][7:0] with_correction(logic [WIDTH-1:0][7:0] height);
-    for (int column = 0; column < WIDTH; column++) begin
-      with_correction[column] = height[column] + ((column < CORRECTION_BITS) ? 8'd1 : 8'd0);
+  localparam feq_tree_pkg::spans_t ROW_SPANS = row_spans();
+  localparam feq_tree_pkg::spans_t PARTIAL_SPANS = feq_tree_pkg::tree_spans(ROW_SPANS, ROWS, PARTIAL_LEVELS, WIDTH);
+
+  function automatic feq_tree_pkg::spans_t product_input_spans();
+    product_input_spans = PARTIAL_SPANS;
+    for (int parity = 0; parity < 2; parity++) begin
+      product_input_spans.low[PARTIAL_ROWS+parity] = 8'(2 * parity);
+      product_input_spans.high[PARTIAL_ROWS+parity] = 8'(2 * (parity + 4) + COUNT_BITS - 1);
     end
   endfunction
 
-  localparam logic [WIDTH-1:0][7:0] ROW_HEIGHT = product_heights();
-  localparam logic [WIDTH-1:0][7:0] PARTIAL_HEIGHT = heights_after(ROW_HEIGHT, PARTIAL_LEVELS);
-  localparam logic [WIDTH-1:0][7:0] PRODUCT_INPUT_HEIGHT = with_correction(PARTIAL_HEIGHT);
-  localparam logic [WIDTH-1:0][7:0] PRODUCT_HEIGHT = heights_after(PRODUCT_INPUT_HEIGHT, PRODUCT_LEVELS);
-  localparam int PARTIAL_ROWS = tallest(PARTIAL_HEIGHT);
-  localparam int PRODUCT_ROWS = tallest(PRODUCT_HEIGHT);
+  localparam feq_tree_pkg::spans_t PRODUCT_INPUT_SPANS = product_input_spans();
+  localparam feq_tree_pkg::spans_t PRODUCT_SPANS =
+      feq_tree_pkg::tree_spans(PRODUCT_INPUT_SPANS, PRODUCT_INPUTS, PRODUCT_LEVELS, WIDTH);
 
-  // Form the partial products with the active bank and reduce their columns by two levels
+  function automatic feq_tree_pkg::spans_t sum_input_spans();
+    sum_input_spans = PRODUCT_SPANS;
+    sum_input_spans.low[PRODUCT_ROWS] = 8'd0;
+    sum_input_spans.high[PRODUCT_ROWS] = 8'(WIDTH - 1);
+  endfunction
+
+  localparam feq_tree_pkg::spans_t SUM_INPUT_SPANS = sum_input_spans();
+
+  // Form the partial products with the active bank and reduce them by two levels
   logic [3:0][HALF-1:0][10:0]              operand;
   logic [3:0][ROWS-1:0][WIDTH-1:0]         product_rows;
-  logic [3:0][ROWS-1:0][WIDTH-1:0]         product_heap;
   logic [3:0][PARTIAL_ROWS-1:0][WIDTH-1:0] partial;
   logic [3:0][9:0]                         partial_centre;
   logic                                    partial_bypass;
@@ -211,7 +179,12 @@ module feq_fir #(
 
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase_partial
     assign operand[phase][0] = {centre[phase][9], centre[phase]};
-    assign operand[phase][HALF-1:1] = pair[phase];
+
+    // Add the held carry of each pair to its high part
+    for (genvar distance = 1; distance < HALF; distance++) begin : g_pair
+      assign operand[phase][distance] = {pair_high[phase][distance] + (10-SPLIT+1)'(pair_carry[phase][distance]),
+                                         pair_low[phase][distance]};
+    end
 
     for (genvar distance = 0; distance < HALF; distance++) begin : g_tap
       feq_partial_products #(
@@ -223,28 +196,15 @@ module feq_fir #(
       );
     end
 
-    // Stack the bits of each column
-    for (genvar column = 0; column < WIDTH; column++) begin : g_column
-      for (genvar row = 0; row < ROWS; row++) begin : g_row
-        if (column >= int'(ROW_LOW[row]) && column <= int'(ROW_HIGH[row])) begin : g_bit
-          assign product_heap[phase][row_place(row, column)][column] = product_rows[phase][row][column];
-        end
-      end
-
-      for (genvar place = int'(ROW_HEIGHT[column]); place < ROWS; place++) begin : g_empty
-        assign product_heap[phase][place][column] = 1'b0;
-      end
-    end
-
     feq_compressor_stage #(
-      .WIDTH   (WIDTH),
       .INPUTS  (ROWS),
       .OUTPUTS (PARTIAL_ROWS),
-      .LEVELS  (PARTIAL_LEVELS),
-      .HEIGHT  (ROW_HEIGHT)
+      .WIDTH   (WIDTH),
+      .LOW     (ROW_SPANS.low[ROWS-1:0]),
+      .HIGH    (ROW_SPANS.high[ROWS-1:0])
     ) u_partial (
       .clk      (clk),
-      .rows_in  (product_heap[phase]),
+      .rows_in  (product_rows[phase]),
       .rows_out (partial[phase])
     );
   end
@@ -255,41 +215,30 @@ module feq_fir #(
     partial_marker <= (active_mark & ~pair_bypass) | (pair_bypass ^ previous_bypass);
   end
 
-  // Add the varying bits of the correction row and reduce the columns by four more levels
-  logic [3:0][PARTIAL_ROWS:0][WIDTH-1:0]   partial_heap;
+  // Add the negative counts and reduce to four rows
+  logic [1:0][WIDTH-1:0]                   count_rows;
   logic [3:0][PRODUCT_ROWS-1:0][WIDTH-1:0] product;
   logic [3:0][9:0]                         product_centre;
   logic                                    product_bypass;
   logic                                    product_marker;
 
-  for (genvar phase = 0; phase < 4; phase++) begin : g_phase_product
-    for (genvar column = 0; column < WIDTH; column++) begin : g_column
-      localparam int COUNT = int'(PARTIAL_HEIGHT[column]);
-
-      for (genvar place = 0; place < COUNT; place++) begin : g_bit
-        assign partial_heap[phase][place][column] = partial[phase][place][column];
-      end
-
-      if (column < CORRECTION_BITS) begin : g_correction
-        assign partial_heap[phase][COUNT][column] = correction_held[column];
-      end else begin : g_top
-        assign partial_heap[phase][COUNT][column] = 1'b0;
-      end
-
-      for (genvar place = COUNT + 1; place <= PARTIAL_ROWS; place++) begin : g_empty
-        assign partial_heap[phase][place][column] = 1'b0;
-      end
+  always_comb begin
+    count_rows = '0;
+    for (int digit = 0; digit < 6; digit++) begin
+      count_rows[digit%2][2*digit +: COUNT_BITS] = negative_held[digit];
     end
+  end
 
+  for (genvar phase = 0; phase < 4; phase++) begin : g_phase_product
     feq_compressor_stage #(
-      .WIDTH   (WIDTH),
-      .INPUTS  (PARTIAL_ROWS + 1),
+      .INPUTS  (PRODUCT_INPUTS),
       .OUTPUTS (PRODUCT_ROWS),
-      .LEVELS  (PRODUCT_LEVELS),
-      .HEIGHT  (PRODUCT_INPUT_HEIGHT)
+      .WIDTH   (WIDTH),
+      .LOW     (PRODUCT_INPUT_SPANS.low[PRODUCT_INPUTS-1:0]),
+      .HIGH    (PRODUCT_INPUT_SPANS.high[PRODUCT_INPUTS-1:0])
     ) u_product (
       .clk      (clk),
-      .rows_in  (partial_heap[phase]),
+      .rows_in  ({count_rows, partial[phase]}),
       .rows_out (product[phase])
     );
   end
@@ -300,28 +249,32 @@ module feq_fir #(
     product_marker <= partial_marker;
   end
 
-  // Add the rows with the constant bits of the correction row and drop the nine fraction bits
-  logic [3:0][KEPT-1:0] total;
-  logic [3:0][KEPT-1:0] sum;
-  logic [3:0][9:0]      sum_centre;
-  logic                 sum_bypass;
-  logic                 sum_marker;
+  // Add the rows with the constant, in three more levels and a final add, and drop the nine fraction bits
+  logic [3:0][1:0][WIDTH-1:0] sum_rows;
+  logic [3:0][KEPT-1:0]       sum;
+  logic [3:0][9:0]            sum_centre;
+  logic                       sum_bypass;
+  logic                       sum_marker;
 
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase_sum
-    feq_final_adder #(
-      .WIDTH    (WIDTH),
-      .INPUTS   (PRODUCT_ROWS),
-      .HEIGHT   (PRODUCT_HEIGHT),
-      .CONSTANT (CORRECTION_CONSTANT),
-      .DROP     (9)
+    feq_compressor_stage #(
+      .INPUTS  (PRODUCT_ROWS + 1),
+      .OUTPUTS (2),
+      .WIDTH   (WIDTH),
+      .LOW     (SUM_INPUT_SPANS.low[PRODUCT_ROWS:0]),
+      .HIGH    (SUM_INPUT_SPANS.high[PRODUCT_ROWS:0]),
+      .HOLD    (1'b0)
     ) u_sum (
-      .rows_in (product[phase]),
-      .sum     (total[phase])
+      .clk      (clk),
+      .rows_in  ({ROW_CONSTANT, product[phase]}),
+      .rows_out (sum_rows[phase])
     );
   end
 
   always_ff @(posedge clk) begin
-    sum <= total;
+    for (int phase = 0; phase < 4; phase++) begin
+      sum[phase] <= KEPT'((sum_rows[phase][0] + sum_rows[phase][1]) >> 9);
+    end
     sum_centre <= product_centre;
     sum_bypass <= product_bypass;
     sum_marker <= product_marker;
