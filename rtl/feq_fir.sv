@@ -116,8 +116,8 @@ module feq_fir #(
 
   // Count the negative digits of the bank at each digit weight
   // The counts give the ones that complete the negative digits. They are formed from the bank in the same cycle
-  // as the partial products and join their columns in the second multiplier stage. The offsets of the inverted
-  // sign bits and the rounding term are a constant, which is added with the last levels.
+  // as the partial products and join them in the second multiplier stage. The offsets of the inverted sign bits
+  // and the rounding term are a constant row, which is added in the sum stage.
   localparam int COUNT_BITS = $clog2(HALF + 1);
 
   logic [5:0][COUNT_BITS-1:0] negative_count;
