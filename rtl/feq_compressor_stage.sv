@@ -1,26 +1,19 @@
 // Carry-save compressor tree and its register
 
-module feq_compressor_stage #(
+module feq_compressor_stage
+  import feq_tree_pkg::*;
+#(
   parameter int                     INPUTS  = 9,
   parameter int                     OUTPUTS = 2,
   parameter int                     WIDTH   = 25,
   parameter logic [INPUTS-1:0][7:0] LOW     = '0,
-  parameter logic [INPUTS-1:0][7:0] HIGH    = '1
+  parameter logic [INPUTS-1:0][7:0] HIGH    = '1,
+  parameter bit                     HOLD    = 1'b1
 ) (
   input  logic                          clk,
   input  logic [INPUTS-1:0][WIDTH-1:0]  rows_in,
   output logic [OUTPUTS-1:0][WIDTH-1:0] rows_out
 );
-
-  // Count rows left after a number of 3:2 levels
-  function automatic int rows_after(int levels);
-    int count;
-    count = INPUTS;
-    for (int level = 0; level < levels; level++) begin
-      count = count - count / 3;
-    end
-    return count;
-  endfunction
 
   function automatic int levels_needed();
     int count;
@@ -36,77 +29,35 @@ module feq_compressor_stage #(
 
   localparam int LEVELS = levels_needed();
 
-  // Span arithmetic of one 3:2 group
-  // An empty row has its low end at WIDTH and its high end at -1.
-  function automatic int smallest(int first, int second, int third);
-    int value;
-    value = (first < second) ? first : second;
-    return (value < third) ? value : third;
-  endfunction
-
-  function automatic int largest(int first, int second, int third);
-    int value;
-    value = (first > second) ? first : second;
-    return (value > third) ? value : third;
-  endfunction
-
-  function automatic int middle(int first, int second, int third);
-    return first + second + third - smallest(first, second, third) - largest(first, second, third);
-  endfunction
-
-  // Bits that can be nonzero in each output row, found by following the rows through the levels
-  // A carry bit can be set only where two of its three rows overlap.
-  function automatic logic [OUTPUTS-1:0][1:0][7:0] result_spans();
-    int low [INPUTS];
-    int high [INPUTS];
-    int next_low [INPUTS];
-    int next_high [INPUTS];
-    int count;
-    int groups;
-    count = INPUTS;
+  // Spans and grouping order of every level
+  function automatic spans_t input_spans();
+    input_spans.low = '1;
+    input_spans.high = '0;
     for (int index = 0; index < INPUTS; index++) begin
-      low[index] = int'(LOW[index]);
-      high[index] = (int'(HIGH[index]) < WIDTH) ? int'(HIGH[index]) : WIDTH - 1;
-    end
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int index = 0; index < count; index++) begin
-        if (low[index] > high[index]) begin
-          low[index] = WIDTH;
-          high[index] = -1;
-        end
-      end
-      groups = count / 3;
-      for (int group = 0; group < groups; group++) begin
-        next_low[2*group] = smallest(low[3*group], low[3*group+1], low[3*group+2]);
-        next_high[2*group] = largest(high[3*group], high[3*group+1], high[3*group+2]);
-        next_low[2*group+1] = middle(low[3*group], low[3*group+1], low[3*group+2]) + 1;
-        next_high[2*group+1] = middle(high[3*group], high[3*group+1], high[3*group+2]) + 1;
-        if (next_high[2*group+1] > WIDTH - 1) begin
-          next_high[2*group+1] = WIDTH - 1;
-        end
-      end
-      for (int index = 3 * groups; index < count; index++) begin
-        next_low[index-groups] = low[index];
-        next_high[index-groups] = high[index];
-      end
-      count = count - groups;
-      for (int index = 0; index < count; index++) begin
-        low[index] = next_low[index];
-        high[index] = next_high[index];
-      end
-    end
-    for (int index = 0; index < OUTPUTS; index++) begin
-      if (index < count && low[index] <= high[index]) begin
-        result_spans[index][0] = 8'(low[index]);
-        result_spans[index][1] = 8'(high[index]);
-      end else begin
-        result_spans[index][0] = 8'd255;
-        result_spans[index][1] = 8'd0;
-      end
+      input_spans.low[index] = LOW[index];
+      input_spans.high[index] = (int'(HIGH[index]) < WIDTH) ? HIGH[index] : 8'(WIDTH - 1);
     end
   endfunction
 
-  localparam logic [OUTPUTS-1:0][1:0][7:0] SPANS = result_spans();
+  typedef spans_t [LEVELS:0] level_spans_t;
+  typedef row_bytes_t [LEVELS:0] level_orders_t;
+
+  function automatic level_spans_t all_spans();
+    all_spans[0] = input_spans();
+    for (int level = 0; level < LEVELS; level++) begin
+      all_spans[level+1] = level_spans(all_spans[level], rows_after(INPUTS, level), WIDTH);
+    end
+  endfunction
+
+  localparam level_spans_t SPANS = all_spans();
+
+  function automatic level_orders_t all_orders();
+    for (int level = 0; level <= LEVELS; level++) begin
+      all_orders[level] = level_order(SPANS[level], rows_after(INPUTS, level));
+    end
+  endfunction
+
+  localparam level_orders_t ORDER = all_orders();
 
   logic [LEVELS:0][INPUTS-1:0][WIDTH-1:0] level_rows;
   logic [OUTPUTS-1:0][WIDTH-1:0]          result_rows;
@@ -116,16 +67,16 @@ module feq_compressor_stage #(
   // Reduce each group of three rows to a sum row and a carry row
   // Sums are modulo 2^WIDTH, so the carry out of the top bit is dropped.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int COUNT = rows_after(level);
+    localparam int COUNT = rows_after(INPUTS, level);
     localparam int GROUPS = COUNT / 3;
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       feq_carry_save #(
         .WIDTH (WIDTH)
       ) u_carry_save (
-        .first  (level_rows[level][3*group]),
-        .second (level_rows[level][3*group+1]),
-        .third  (level_rows[level][3*group+2]),
+        .first  (level_rows[level][ORDER[level][3*group]]),
+        .second (level_rows[level][ORDER[level][3*group+1]]),
+        .third  (level_rows[level][ORDER[level][3*group+2]]),
         .sum    (level_rows[level+1][2*group]),
         .carry  (level_rows[level+1][2*group+1])
       );
@@ -133,7 +84,7 @@ module feq_compressor_stage #(
 
     for (genvar row = 2 * GROUPS; row < INPUTS; row++) begin : g_rest
       if (row + GROUPS < COUNT) begin : g_pass
-        assign level_rows[level+1][row] = level_rows[level][row+GROUPS];
+        assign level_rows[level+1][row] = level_rows[level][ORDER[level][row+GROUPS]];
       end else begin : g_unused
         assign level_rows[level+1][row] = '0;
       end
@@ -149,12 +100,12 @@ module feq_compressor_stage #(
     end
   end
 
-  // Register only the bits that can be nonzero
+  // Register only the bits that can be nonzero, or pass the rows on
   for (genvar row = 0; row < OUTPUTS; row++) begin : g_out
-    localparam int SPAN_LOW = int'(SPANS[row][0]);
-    localparam int SPAN_HIGH = int'(SPANS[row][1]);
+    localparam int SPAN_LOW = int'(SPANS[LEVELS].low[row]);
+    localparam int SPAN_HIGH = int'(SPANS[LEVELS].high[row]);
 
-    if (SPAN_LOW <= SPAN_HIGH) begin : g_held
+    if (SPAN_LOW <= SPAN_HIGH && HOLD) begin : g_held
       logic [SPAN_HIGH:SPAN_LOW] held;
 
       always_ff @(posedge clk) begin
@@ -165,6 +116,8 @@ module feq_compressor_stage #(
         rows_out[row] = '0;
         rows_out[row][SPAN_HIGH:SPAN_LOW] = held;
       end
+    end else if (SPAN_LOW <= SPAN_HIGH) begin : g_open
+      assign rows_out[row] = result_rows[row];
     end else begin : g_empty
       assign rows_out[row] = '0;
     end
