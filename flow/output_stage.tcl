@@ -75,9 +75,9 @@ puts "Output column east of [$last getName]: x [microns $column_left] to [micron
 
 # Set each input's stages one to a row, in pin order from the top, A above B
 # Every register, inverter and buffer is fixed, so that the pin placer puts each pin across from its own buffer and
-# no later step moves a register away from its pin. The inverter and buffer are also kept from sizing. The
-# registers cannot be, since the scan stitch and the clock tree connect their pins later, so each has room
-# to grow east of it.
+# no later step moves a register away from its pin. The inverter and buffer are also kept from sizing, and the net
+# between them from buffering, which placement repair once did on one output. The registers cannot be, since
+# the scan stitch and the clock tree connect their pins later, so each has room to grow east of it.
 foreach input {a b} {
   set count [llength [dict get $stages $input]]
   if {[llength $column_rows] < $count} {
@@ -106,6 +106,7 @@ foreach input {a b} {
     }
     $inverter setDoNotTouch 1
     $buffer setDoNotTouch 1
+    [[$buffer findITerm A] getNet] setDoNotTouch 1
   }
   puts "Output region chan_${input}_output: x [microns $column_left] to [microns [$core xMax]],\
     y [microns $bottom] to [microns $top] um, $count registers with their inverters and buffers"
