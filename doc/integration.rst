@@ -3,10 +3,64 @@ Integration notes
 
 These notes are for the owner of the chip's top level. They cover what the
 block expects of its neighbours and what the top must leave to it. They
-describe the main line, whose sources are those of release 3.0 at the
-1.125 GHz grade, and what differs in the signed-off releases. Every figure
-names the run that made it. No run of the main line is recorded yet, so the
-figures are those of the released views.
+describe release 3.0, the 1.25 GHz grade (clk_dsp 0.800 ns), which takes the
+place of release 2.1 without a change to the top's floorplan, grid or
+channelizer alignment (`Release 3.0 in place of release 2.1`_), and what
+differs in the signed-off releases. Every figure names the run that made it.
+No sign-off run of release 3.0 is recorded yet, so its figures come from the
+runs made while it was built, and the others are those of the released
+views of release 2.0 and 2.1 at 0.889 ns.
+
+Release 3.0 in place of release 2.1
+-----------------------------------
+
+Release 3.0 keeps the frame of release 2.1: the outline (166.32 x
+105.84 um), every signal pin with its layer, place and size, the order of the
+pins along each edge, and the M7 supply pins. Sign-off feeds its grid at the
+same points (``signoff/feq_feed.toml``), so the top lands its supply exactly
+as before. The floorplan places every signal pin from a table taken from the
+routed layout of release 2.0, whose pins release 2.1 kept
+(``doc/specification.rst``, Pins). The function is that of release 2.1 cycle
+for cycle, the latency of 37 samples included, so the channelizer's gain
+steps stay aligned.
+
+``make check-dropin`` reads the abstract of the build (``feq.lef``) with
+``scripts/abstract_frame.py`` and compares its outline, every pin with its
+direction, use and shapes, and the pin order on each edge, supply pins
+included, line by line with ``tests/reference/feq_2_1_frame.txt``. That file
+is written by the same script (``--out``) from the abstract of release 2.1.
+``make check-dropin-bad`` moves the first signal pin of a copy of the
+abstract by one M4 track, and the check must fail on that pin. ``make
+signoff`` runs both. No run of either is recorded yet. The check does not
+compare the M7 obstructions, which follow the block's own routing, but
+``make handoff`` still holds every reserved M7 track open (`Hand-off
+views`_).
+
+What changes for the top:
+
+========================== ============================ ============================
+Item                       Release 2.1                  Release 3.0
+========================== ============================ ============================
+clk_dsp                    0.889 ns (1.125 GHz)         0.800 ns (1.25 GHz)
+clk_est, inside the block  1.778 ns                     1.600 ns
+Converter rate             4.5 GS/s                     5.0 GS/s
+Workload power at TT       66.31 mW (signoff-17)        about 73.7 mW (route-04)
+Macro powers for IR        4 and 3 mW                   4.45 and 3.34 mW
+Functional SDC and         written at 0.889 ns          written at 0.800 ns
+Liberty views
+Grid inside the block      M5 straps at 5.4 um          M5 straps at 2.7 um over
+                                                        every macro as well
+REVISION (STATUS[31:24])   0x21                         0x30
+========================== ============================ ============================
+
+The M7 supply pins, their feed points and the reserved M7 tracks are those of
+release 2.1, so the top's M7 and M8 grid over the block does not change. The
+stronger grid lies inside the block, below M6. Every view of release 3.0
+comes from its own layout and replaces that of release 2.1: the netlist, the
+parasitics, the timing views, the GDS, the scan chain description and the
+spare cell list. Only the frame of the abstract is held equal. The power with
+GATE_OFF held at 1 was estimated for release 2.1 alone (73.86 mW at
+0.889 ns, signoff-16), not for release 3.0.
 
 Channelizer timing
 ------------------
@@ -28,7 +82,8 @@ and the channelizer. The table gives the mean nominal arrival (midway between
 the early and the late arrival under the 5% derates) over the registers of
 each domain, and the latest late arrival at any of its clock pins, macros
 and spare flops included. The figures come from the project's clock check on
-the routed layout of signoff-12, in the functional mode (ps).
+the routed layout of signoff-12 (release 2.0), in the functional mode (ps).
+Release 3.0 has a new layout, and no clock check of it is recorded yet.
 
 =============== ================== ================ ================ ================
 From pin        Domain (pins)      SS mean, latest  TT mean, latest  FF mean, latest
@@ -49,8 +104,9 @@ Converter inputs
 The converter data is timed at the pins against ``clk_dsp`` at the block's
 own ``clk_dsp`` pin, with a clock-to-output of 50 ps minimum and 420 ps
 maximum. Each word is therefore stable at the pins from 420 ps after one
-clk_dsp edge to 50 ps after the next, a window of 519 ps that opens 469 ps
-before the capturing edge and closes 50 ps after it. Your wire delays from
+clk_dsp edge to 50 ps after the next. At 0.800 ns that is a window of 430 ps
+that opens 380 ps before the capturing edge and closes 50 ps after it (519 ps
+and 469 ps at 0.889 ns). Your wire delays from
 the converter and the skew between the converter's clock and the block's
 ``clk_dsp`` pin must fit inside those two figures.
 
@@ -73,8 +129,25 @@ FF       159.6      -20.7      309.4             70.7
 
 The input paths carry delay cells for hold, because the registers see the
 clock 142 to 230 ps after the pin (the mean clk_dsp arrival at FF and SS)
-while the data may change 50 ps after it. These cells make the converter
-inputs the block's tightest setup paths at every corner.
+while the data may change 50 ps after it. In release 2.0 these cells made the
+converter inputs the block's tightest setup paths at every corner.
+
+At 0.800 ns each input has a chain of delay cells of its own, which meets a
+15 ps hold margin at FF and SS and then grows while setup at SS keeps its
+margin (``doc/specification.rst``). On the routed build of run route-04,
+timed by the router with the flow's extraction, the inputs gave these
+figures. Setup at TT and FF was not reported.
+
+======== ========== ========== ================= ================
+Corner   Setup (ps) Hold (ps)  Setup slack (ps)  Hold slack (ps)
+======== ========== ========== ================= ================
+SS       327.4      -66.7      52.6              116.7
+TT                  -21.0                        71.0
+FF                  3.7                          46.3
+======== ========== ========== ================= ================
+
+The data must therefore stay stable up to 3.7 ps after the edge at FF, well
+inside the 50 ps that the converter guarantees.
 
 Channelizer outputs
 -------------------
@@ -110,6 +183,14 @@ figures are for the 4 fF load of the constraints. The functional timing views
 loads and clock slews. The outputs change later and settle earlier than in
 release 1.x (361.0 to 552.6 ps at SS, 212.6 to 290.7 ps at FF in signoff-07),
 so a top balanced to release 1.x keeps both margins.
+
+These windows are those of release 2.0 at 0.889 ns. At 0.800 ns the same
+budget leaves the outputs 420 ps from the mean register arrival, and each still
+carries exactly one delay cell sized at FF. In a build of commit 16b7553 at
+0.800 ns sign-off gave the outputs 151.7 ps of setup slack at SS and 32.1 ps
+of hold slack at FF (``doc/specification.rst``, Output stage). The windows
+of release 3.0 seen from the ``clk_dsp`` pin are not measured yet, so take
+them from its functional timing views.
 
 Pins that moved in release 2.0
 ------------------------------
@@ -179,6 +260,15 @@ must budget its own grid for what remains of the chip's limit. In signoff-12
 the block dropped 18.6 mV (2.66%) on VDD and 18.1 mV (2.59%) on VSS at the
 typical corner, at ``u_snap_a0``, with 66.3 mW of workload power.
 
+At 0.800 ns the workload takes about 73.7 mW, and on the grid of release 2.0
+the drop rose to 2.95% on VDD (run grade-02). Release 3.0 therefore adds M5
+straps at 2.7 um over every macro, joined to the M6 straps, inside the block
+and below its M7 pins. With them the block dropped 12.8 mV (1.835%) on VDD
+and 12.5 mV on VSS at 73.70 mW (run route-04), with the macro powers scaled
+to the clock (4.45 mW for each snapshot macro, 3.34 mW for each other). The
+pins, the feed points and the requirement on the top's straps are unchanged.
+These figures rest on typical macro views and are estimates.
+
 Reserved M7 tracks
 ------------------
 
@@ -247,8 +337,8 @@ that the group's buffer cannot close: at FF it gives about 40 ps, against
 14 ps for the buffer (1 fF load, 10 ps input slew). Both in series give
 about 55 ps.
 
-The picture ``runs/signoff-12-plan.png`` shows the groups of release 2.0
-over the macros and the output regions. ``feq_spares.txt`` lists the spare
+The picture ``runs/signoff-12-plan.png`` shows the 37 groups of release 2.0,
+on their older grid, over the macros and the output regions. ``feq_spares.txt`` lists the spare
 cells of the routed layout. Lines that begin with ``#`` are comments, and the
 others hold tab-separated fields:
 
@@ -269,7 +359,7 @@ Constraints and timing views
 
 The block is timed in two modes. Each has one constraints file for every
 corner and one timing view per corner. The functional constraints and views
-are written at the clk_dsp period of the build (``DSP_PERIOD_PS``, 889 ps by
+are written at the clk_dsp period of the build (``DSP_PERIOD_PS``, 800 ps by
 default, ``doc/specification.rst``), with clk_est at twice that period.
 Check the ``create_clock`` period of clk_dsp in ``feq_func.sdc`` against the
 grade that you integrate.
@@ -351,16 +441,20 @@ to fail.
 Scan test
 ---------
 
-The block is fully scanned in 16 chains of 390 to 511 flops, 6,559 flops in
-all. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The eight SRAM
+The block is fully scanned in 16 chains. In release 1.0 they held 390 to 511
+flops, 6,559 in all, and release 3.0 adds 89 registers to the sources before
+its changes for speed (runs place-05 and place-06).
+Take the length of each chain from the description that comes with the
+layout. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The eight SRAM
 macros and the four flops of the two reset synchronizers are on no chain.
 
 Hold ``scan_mode`` at 1 for the whole test. It selects ``scan_clk`` in both
 clock muxes and holds the divider's clock gate open, so every register runs on
 ``scan_clk``, those of clk_est included, and ``scan_clk`` is the only clock.
 Drive ``scan_en`` high to shift. It also holds the FFT and adaptation clock
-gates open. A load takes 511 cycles of ``scan_clk``, which is 5.11 us at the
-100 MHz that the shift constraints time.
+gates open. A load takes as many cycles of ``scan_clk`` as the longest chain
+has flops, 511 in release 1.0, which is 5.11 us at the 100 MHz that the shift
+constraints time.
 
 ================================== =========================================
 Input                              During shift
@@ -414,14 +508,14 @@ Scan capture is not simulated, and no test pattern set exists.
 Main line and releases
 ----------------------
 
-The main line is not a release. It holds the sources of release 3.0 at the
-1.125 GHz grade, with the function of release 2.1 in its own RTL. Its views
-come from its own build: ``make handoff`` writes them in
-``build/feq/handoff`` from the main line's routed database, at the grade
-that ``DSP_PERIOD_PS`` sets. The views of a release come from a build of the
-release's own commit, and a top that integrates a release takes those. No
-view of the main line is recorded in a run yet, and no make target of the
-main line compares its abstract or pins with those of a release.
+The main line holds release 3.0, the 1.25 GHz grade, with the function of
+release 2.1 in its own RTL. Its views come from its own build: ``make
+handoff`` writes them in ``build/feq/handoff`` from its routed database, at
+the period that ``DSP_PERIOD_PS`` sets (800 ps unless set). The views of an
+earlier release come from a build of that release's own commit, and a top
+that integrates it takes those. No view of release 3.0 is recorded in a run
+yet. ``make check-dropin`` compares the frame of its abstract with that of
+release 2.1 (`Release 3.0 in place of release 2.1`_).
 
 Software tells them apart by STATUS[31:24] REVISION, a constant that it
 reads without a write (``doc/interface.rst``):
@@ -431,13 +525,12 @@ Block                           REVISION CTRL[19]
 =============================== ======== ==================================
 Releases 1.0, 1.1 and 2.0       0x00     reads 0 and ignores writes
 Release 2.1                     0x21     GATE_OFF
-Main line (release 3.0 sources) 0x30     GATE_OFF
+Release 3.0                     0x30     GATE_OFF
 =============================== ======== ==================================
 
 Software that must run on every release reads REVISION before it writes
-CTRL[19]. GATE_OFF behaves alike in release 2.1 and on the main line. The
-power with GATE_OFF held at 1 is recorded for release 2.1 alone (see
-`Release 2.1`_).
+CTRL[19]. GATE_OFF behaves alike in releases 2.1 and 3.0. The power with
+GATE_OFF held at 1 is recorded for release 2.1 alone (see `Release 2.1`_).
 
 Release 2.1
 -----------

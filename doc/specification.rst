@@ -4,7 +4,7 @@ Quanzhou-FEQ specification
 Quanzhou-FEQ is the wideband input equalizer of the stacking-switch chip. It
 removes the tilt and broad ripple that coax runs and cascaded LNBs leave on the
 two converter streams. Each stream arrives as four 10-bit samples per clk_dsp
-cycle (4.5 GS/s at 1.125 GHz), passes through a programmable 11-tap
+cycle (5.0 GS/s at 1.25 GHz), passes through a programmable 11-tap
 linear-phase FIR and leaves as four 12-bit samples per cycle for the
 channelizer. A slower loop on clk_est takes snapshots of the filter outputs,
 measures their power spectra, compares transponder-band powers with a flat
@@ -15,14 +15,21 @@ The block is one flat level, ``feq``, in ASAP7 with eight SRAM macros. Ports,
 registers and the outcome of colliding requests are given in
 ``doc/interface.rst``. Integration rules are in ``doc/integration.rst``.
 
-This specification describes the main line, whose sources are those of
-release 3.0 at the 1.125 GHz grade. The main line is not a release. It holds
-the function of release 2.1 in its own RTL, with STATUS[31:24] REVISION at
-0x30, and takes the clk_dsp period from a setting of the build (`Speed
-grade`_). The signed-off releases and the commits that rebuild them are
-listed under `Releases`_. No run of the main line is recorded yet, so every
-figure below is of an earlier release or of a run made while it was built,
-and names that run.
+This specification describes release 3.0, the 1.25 GHz grade of the block,
+for converters at 5.0 GS/s. It keeps the function of release 2.1 cycle for
+cycle, with STATUS[31:24] REVISION at 0x30, and the outline, pins, pin order
+and supply pins of release 2.0, so that a top built for release 2.1 can take
+it in place. The clk_dsp period is a setting of the build, 0.800 ns by
+default (`Speed grade`_). Release 2.1 stays the 1.125 GHz grade and rebuilds
+from commit 908876c. The signed-off releases and the commits that rebuild
+them are listed under `Releases`_.
+
+Every figure names the run that made it. The figures of the 1.25 GHz grade
+come from the runs made while its changes were built (grade-01, grade-02,
+route-03, route-04, place-04, place-05 and place-06), and `Budgets of the
+1.25 GHz grade`_ derives its margins and area from them. The other figures
+are of earlier releases at 0.889 ns, and each section says where they no
+longer describe release 3.0.
 
 Block diagram
 -------------
@@ -72,8 +79,8 @@ Clocks and modes
 =========== ================================== ========= =====================================
 Clock       Source                             Period    Relation
 =========== ================================== ========= =====================================
-clk_dsp     pin ``clk_dsp``                    0.889 ns  main
-clk_est     clk_dsp divided by 2 on the block  1.778 ns  synchronous, timed both ways
+clk_dsp     pin ``clk_dsp``                    0.800 ns  main
+clk_est     clk_dsp divided by 2 on the block  1.600 ns  synchronous, timed both ways
 pclk        pin ``pclk``                       10 ns     asynchronous to both
 scan_clk    pin ``scan_clk``                   10 ns     scan shift only
 =========== ================================== ========= =====================================
@@ -81,9 +88,9 @@ scan_clk    pin ``scan_clk``                   10 ns     scan shift only
 A clock mux selects ``clk_dsp`` or ``scan_clk`` as the clk_dsp root, and a
 second one selects ``pclk`` or ``scan_clk``, both under ``scan_mode``. clk_est
 is the output of one clock gate on the clk_dsp root whose enable is a clk_dsp
-toggle register. The gate passes every second clk_dsp pulse, so clk_est has a
-1.778 ns period and a 25% duty cycle. In scan mode the gate's test enable
-(``scan_mode``) holds it open, which bypasses the divider. The FFT and the
+toggle register. The gate passes every second clk_dsp pulse, so clk_est has
+twice the clk_dsp period (1.600 ns) and a 25% duty cycle. In scan mode the
+gate's test enable (``scan_mode``) holds it open, which bypasses the divider. The FFT and the
 adaptation engine run on clock gates of clk_est whose enables are their busy
 requests ORed with the clk_est reset and with GATE_OFF (CTRL[19]), and whose
 test enables are ``scan_en``. ``doc/units.rst`` gives the enables, and
@@ -99,15 +106,17 @@ Speed grade
 
 The clk_dsp period is a setting of the build, ``DSP_PERIOD_PS`` in
 picoseconds, so that a speed grade is a setting and not an edit of the
-constraints. The default of 889 ps is the 1.125 GHz grade, which this
-specification describes. You set another grade on the make command line of
-any target. A second grade needs a build folder of its own, because the stamp
-of every stage holds the setting and a change of it reruns every stage from
+constraints. The default of 800 ps is the 1.25 GHz grade of release 3.0,
+which this specification describes. The setting of 889 ps is the 1.125 GHz
+grade at which release 2.1 was signed off, and that release rebuilds from
+commit 908876c. You set another period on the make command line of any
+target. A second period needs a build folder of its own, because the stamp of
+every stage holds the setting and a change of it reruns every stage from
 synthesis:
 
 .. code-block:: text
 
-   make signoff BUILD=build/feq-800 DSP_PERIOD_PS=800
+   make eco BUILD=build/feq-889 DSP_PERIOD_PS=889
 
 The Makefile exports the setting as ``FEQ_DSP_PERIOD_PS``. Two files read it:
 ``constraints/feq_func.sdc``, the functional constraints of sign-off, and
@@ -121,15 +130,24 @@ and the bounds on the reset input and on the crossings between pclk and
 clk_est. The shift constraints (``constraints/feq_shift.sdc``) define
 scan_clk alone and do not read the setting. ``make handoff`` resolves the
 hand-off constraints from the constraints of the build and writes the timing
-views from them, so both follow the setting. The locked limits keep the
-periods of the 1.125 GHz grade (0.889 ns on clk_dsp, 1.778 ns on clk_est) as
-the longest that sign-off accepts.
+views from them, so both follow the setting.
 
-The 1.25 GHz grade (800 ps) is the direction of release 3.0. Its plan follows
-a timing analysis of the main line's layout at those clocks (run grade-01,
-``make grade``), so this specification gives no figure at 800 ps. No build at
-800 ps has been run, and ``design.json`` still gives the bench the clk_dsp
-period of the 1.125 GHz grade.
+Each grade has a sign-off configuration of its own. ``signoff/feq_fast.toml``
+includes the locked limits ``signoff/feq_fast.limits.toml`` (clk_dsp
+0.800 ns, clk_est 1.600 ns) and gives the testbench ``design_fast.json`` at
+0.800 ns. ``make signoff`` runs it with ``--release``, and ``make early``
+runs its early check. ``signoff/feq.toml`` includes the locked
+``signoff/feq.limits.toml`` of the 1.125 GHz grade (0.889 and 1.778 ns) and
+``design.json``, and serves on the main line only to run the testbench at
+0.889 ns (``make bench-main``). The two design files differ in their clk_dsp
+period alone, which ``make check-design-files`` holds. A build at 889 ps is
+therefore not judged by ``make signoff`` against the limits of its own grade.
+
+The 1.25 GHz grade keeps the port budgets, uncertainties, insertion delay,
+skew, hold-buffer, SLVT and IR limits of the 1.125 GHz grade, in absolute
+time. Only the macro powers of the IR analysis scale with the clock, to
+4.45 mW for each snapshot macro and 3.34 mW for each other macro (4 and 3 mW
+at 1.125 GHz).
 
 Resets
 ------
@@ -210,18 +228,52 @@ Pipeline and latency
 
 The filter has eight register stages from pin to pin: the input register,
 history and pre-add, two multiplier stages that reduce the partial products
-of every tap of a sample together in carry-save form, one carry-propagate
-adder stage with the rounding constant folded in, saturation with the bypass
-select, one stage on the output bus (``bus_data``), and the output register
-(``chan_data``). Where these stages sit in the layout is given under
-`East-west buses`_. The four samples captured by the input register at edge
+of every tap of a sample together in carry-save form, a sum stage that ends
+the reduction with the rounding constant folded in and adds the last two
+rows, saturation with the bypass select, one stage on the output bus
+(``bus_data``), and the output register (``chan_data``). Where these stages
+sit in the layout is given under `East-west buses`_. The four samples captured by the input register at edge
 ``E`` leave the output register at edge ``E+7`` as ``y[n]`` of the same
 indices ``n``. Counted to the centre tap, the latency from the converter pins
 to the channelizer pins is 32 + D samples: 9.25 clk_dsp cycles at eleven taps
 (8.75 at seven), within the limit of 10.
 
 The active bank stores Booth-recoded coefficients (radix 4, three bits per
-digit), so the multipliers do no recoding.
+digit), so the multipliers do no recoding. At eleven taps each output sample
+has 36 partial-product rows, six for each of the six coefficients. A row is
+0, 1 or 2 times its operand, inverted for a negative digit, with its sign
+bit inverted so that it needs no sign extension. A negative digit is
+completed by a one at its own weight, and the offsets of the inverted sign
+bits and the rounding term 256 form one constant row. The rows are reduced
+by levels of 3:2 compressors. Each level groups the rows whose bit spans
+overlap most, so that nearly every adder is a full adder and the rows left
+hold few bits:
+
+- the first multiplier stage selects the partial products and takes two
+  levels, from 36 rows to 16;
+- the second takes those 16 rows and two rows of negative-digit counts
+  through four levels to four rows;
+- the sum stage takes the four rows and the constant row through three more
+  levels to two and adds those two.
+
+The negative digits of the active bank are counted at each of the six digit
+weights in the cycle of the partial products, and the six counts (3 bits
+each at eleven taps) are registered and join the second stage as the two
+count rows, even weights in one and odd in the other.
+
+The pre-add is split above bit 7. Its register holds, for each tap pair, the
+sum of the two low bytes, the carry out of that sum and the 3-bit sum of the
+two high parts (bits 9 and 8, sign-extended). The first multiplier stage adds
+the carry to the high part as it forms the operand, so the pre-add's carry
+chain is 7 stages long in place of 10 (run place-06). Each multiplier
+register holds only the bits of its row that can be nonzero.
+
+Release 2.1 and earlier took three levels in the first stage and five in the
+second, added the counts and the constant into a correction row that was
+registered beside the partial products, and left the sum stage a
+carry-propagate add alone. The stages and the latency are the same, and
+every output must be too. The testbench checks that on every output cycle,
+but the equivalence of the two forms is not proved (``doc/verification.rst``).
 
 Tap swap and the swap marker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -612,12 +664,20 @@ middle band between the snapshot pairs.
 Pins
 ~~~~
 
-``flow/pins.tcl`` gives each group an edge and a span, and the placer orders
-the pins within it. The converter inputs stand beside their filter quarters,
-the clock and reset in the middle of the west edge next to the clock head,
-and the test and APB pins on the south edge under their logic. The
-channelizer outputs take the span of their output region on the east edge,
-which the pin script reads from the database (see `Output stage`_).
+The converter inputs stand beside their filter quarters, the clock and reset
+in the middle of the west edge next to the clock head, and the test and APB
+pins on the south edge under their logic. The channelizer outputs take the
+span of their output region on the east edge (see `Output stage`_).
+
+Every release after 2.0 keeps the pins of release 2.0, so that the top does
+not move. ``flow/pins.tcl`` therefore places each of the 298 signal pins at
+its place in ``flow/feq_pins.tsv``, a table that ``scripts/pin_map.py``
+generated from the routed DEF of release 2.0 as rebuilt at commit 908876c,
+and stops the flow if a signal pin is left to the pin placer. Release 2.0
+gave each group an edge and a span and left the order within it to the pin
+placer. Left to it on the first placement at 0.800 ns, the pin placer moved
+71 of the 298 pins away from their places in release 2.0, inside the same
+spans (run route-04).
 
 ======================================= ====== ================== ================== =====
 Pins                                    Edge   Span (um)          Placed (um)        Layer
@@ -632,8 +692,9 @@ Pins                                    Edge   Span (um)          Placed (um)   
 ======================================= ====== ================== ================== =====
 
 The placed positions are the pin centres in the routed layout of
-signoff-12. ``doc/integration.rst`` lists the pins that moved since release
-1.0.
+signoff-12, and ``flow/feq_pins.tsv`` holds the same extents.
+``doc/integration.rst`` lists the pins that moved since release 1.0 and the
+check that holds release 3.0 to the abstract of release 2.1.
 
 Output stage
 ~~~~~~~~~~~~
@@ -665,14 +726,17 @@ Region            x (um)              y (um)             Cells
 Each row holds one stage, in bit order from ``chan_x_data[0]`` at the bottom
 to ``chan_x_swap`` at the top: the register at the west edge of the column,
 then, at the east edge beside the end cap, the delay cell, the inverter and
-the output buffer. These cells are fixed, so the pin placer puts every pin
-across from its own buffer and no later step moves a register away. In
+the output buffer. These cells are fixed, so no later step moves a register
+away from the pin that release 2.0 placed across from it. In
 signoff-12 every register lies 4.47 to 4.51 um from its pin (Manhattan,
 centre to centre), against the limit of 5 um.
 
-The output buffer drives the wire to the pin alone. The buffer, its net to
-the pin and the inverter are kept from every repair, so any delay for the
-channelizer's 40 ps hold goes between the register and the buffer.
+The output buffer drives the wire to the pin alone. The buffer, the
+inverter, the net to the pin and the net between the inverter and the buffer
+are kept from every repair, so any delay for the channelizer's 40 ps hold
+goes between the register and the inverter. The net between the inverter and
+the buffer is closed because placement repair once buffered it on one output,
+and the output delay stage then stopped on that output.
 ``flow/output_hold.tcl`` runs once the trees stand, before the hold repair.
 It puts one delay cell on the net of every output register, ahead of the
 inverter, and sizes it at the fast corner from HB1xp67 up until the output
@@ -890,6 +954,9 @@ Layer        Direction   Width (um) Pitch (um)       Role
 M1, M2       east-west   0.018      0.54 per net     rails on the row edges
 M5           north-south 0.12       5.4 per pair     straps, VDD and VSS
                                                      0.072 um apart
+M5, over     north-south 0.12       2.7 per pair     straps over every macro,
+macros                                               joined to M4 below and M6
+                                                     above
 M6           east-west   0.288      5.4 per pair     straps, VDD and VSS
                                                      0.096 um apart
 M7           north-south 0.032      5.376 per net    supply pins, VSS 2.688 um
@@ -905,6 +972,11 @@ between two of its bus wires. ``flow/reserved_tracks.tcl`` stops the flow if
 any M7 strap is off the block's own tracks. The M6 to M7 vias use a cut pitch
 of 0.08 um, because the grid generator's own 0.034 um breaks the V6 spacing
 rule. The macros take their supply on M4, joined to the M5 straps above them.
+Over every macro, within its 0.5 um halo, the M5 straps stand at half the
+core pitch (2.7 um) and join the M6 straps there. Release 3.0 added them,
+because at 0.800 ns the macros draw most of the workload power through the
+cuts from M4 to M5 (see `IR drop`_). They take no M5 track outside the macros,
+and the M7 pins and the feed points did not change.
 
 Reserved tracks
 ~~~~~~~~~~~~~~~
@@ -924,8 +996,9 @@ IR drop
 The static drop must stay within 3% of the supply on each rail. That is the
 block's own share, measured from its pins. The drop in the top's grid adds to
 it. Sign-off judges the drop at the typical corner (0.7 V), so the budget is
-21.0 mV a rail, with the power of the workload run and 4 mW for each
-snapshot macro and 3 mW for each other macro.
+21.0 mV a rail, with the power of the workload run and, at 0.800 ns,
+4.45 mW for each snapshot macro and 3.34 mW for each other macro (4 and 3 mW
+at 0.889 ns).
 
 Sign-off feeds each net only at the points where the top's supply straps are
 assumed to cross its M7 pins. The top is taken to run a strap of each net
@@ -936,19 +1009,40 @@ pins, 310 a net. ``scripts/feed_points.py`` writes these points into
 the file to its generator. ``doc/integration.rst`` states the matching
 requirement on the top.
 
-======= ================== ================================= ==========
-Rail    Drop               Worst place                       Run
-======= ================== ================================= ==========
-VDD     18.6 mV (2.66%)    ``u_snap_a0`` at (87.34, 90.84)   signoff-07
-VSS     18.1 mV (2.59%)    ``u_snap_a0`` at (87.34, 90.84)   signoff-07
-======= ================== ================================= ==========
+At 0.800 ns the workload power rose by about 11%, and on the grid of
+release 2.0 the drop came to 2.95% on VDD, within 0.05 point of the limit.
+The four snapshot macros dropped 14.8 to 20.6 mV, two to three times the
+logic around them (6.1 to 8.7 mV beside the macros, 3.4 to 4.2 mV in the
+filter quarters), because each reaches the grid through one or two M5 straps
+over its 8.36 um width. The grid of release 3.0 was aimed at a drop of at
+most 2.75%. Variants were compared on the placed layout with the router's
+own drop analysis, which reads lower than sign-off (2.66% against 2.95% on
+the same layout): M5 straps at 2.7 um over every macro gave 1.18%, the same
+as M5 at 2.7 um over the whole core, and were taken because they cost no M5
+track outside the macros (run route-04).
 
-The workload power was 65.9 mW at TT, 47.2 mW of it in the macros
-(signoff-07). The worst place lies in the snapshot macro of the north pair
-nearest the middle of the core. The margin depends on the density of the
-top's straps: fed over only every fourth M6 strap of each net, the same
-solver on the layout of signoff-07 gave 4.09% (28.6 mV) on VDD, over the
-limit.
+=========== ================ ================== ============ ===============
+Grid        Rail             Drop               Workload     Run
+=========== ================ ================== ============ ===============
+Release 2.0 VDD              18.6 mV (2.66%)    65.9 mW,     signoff-07
+                                                0.889 ns
+Release 2.0 VSS              18.1 mV (2.59%)    65.9 mW      signoff-07
+Release 2.0 VDD              20.6 mV (2.95%)    73.52 mW,    grade-02
+                                                0.800 ns
+Release 3.0 VDD              12.8 mV (1.835%)   73.70 mW,    route-04
+                                                0.800 ns
+Release 3.0 VSS              12.5 mV            73.70 mW     route-04
+=========== ================ ================== ============ ===============
+
+The worst place lies in a snapshot macro in every row (``u_snap_a0`` of the
+north pair in signoff-07). With the stronger grid the snapshot macros drop
+11.9 to 12.8 mV on VDD and 11.7 to 12.5 mV on VSS, within 1.6 times the
+logic around them (route-04). The figures at 0.800 ns rest on the macro
+powers of the specification and the typical macro views, so they are
+estimates. The margin depends on the density of the top's straps: fed over
+only every fourth M6 strap of each net, the same solver on the layout of
+signoff-07 gave 4.09% (28.6 mV) on VDD, over the limit. That case was not
+repeated on the grid of release 3.0.
 
 Clock structure
 ---------------
@@ -1057,10 +1151,12 @@ limits are 350 ps on clk_dsp and 420 ps on clk_est at the slow corner. Skew
 must stay within 80 ps inside each domain and between clk_dsp and clk_est
 registers that share a path, at every corner, and the macro lead counts in
 it. Sign-off also holds each port register within 5% of its clock period
-(44.45 ps on clk_dsp) or 30 ps of the mean arrival.
+(40 ps on clk_dsp at 0.800 ns, 44.45 ps at 0.889 ns) or 30 ps of the mean
+arrival.
 
 The project's clock check measured the routed layout of signoff-07 on
-extracted parasitics, in the functional mode (ps):
+extracted parasitics, in the functional mode (ps). No clock check of a
+layout of release 3.0 is among the runs named here.
 
 ============================ ======= ======= ======= ==========
 Figure                       SS      TT      FF      Limit
@@ -1087,23 +1183,63 @@ Timing budgets
 Filter pipeline
 ~~~~~~~~~~~~~~~
 
-Every filter stage has one clk_dsp period. Of the 889 ps, the setup
-uncertainty takes 25 ps, the setup time of the scan flops 16 to 33 ps and
-their clock-to-output delay 69 to 123 ps at SS (worst path into each stage
-on the layout of signoff-07), which leaves about 700 to 750 ps of logic a
-stage before the 5% late derate. The longest clock-to-output delays are
-those of the active tap registers, each of which drives many partial
-products. At eleven taps the stages hold this logic:
+Every filter stage has one clk_dsp period. Of the 800 ps of the 1.25 GHz
+grade, the setup uncertainty takes 25 ps, the setup time of the scan flops
+16 to 33 ps and their clock-to-output delay 69 to 123 ps at SS (worst path
+into each stage on the layout of signoff-07), which leaves about 610 to
+660 ps of logic a stage before the 5% late derate, 89 ps less than at
+0.889 ns. The longest clock-to-output delays are those of the active tap
+registers, each of which drives the partial products of four phases. At
+eleven taps the stages of release 3.0 hold this logic:
 
-- the pre-add, one 11-bit addition for each tap pair;
-- the first multiplier stage, which selects the Booth partial products and
-  reduces the 36 rows of a sample by three levels of 3:2 compressors to 11;
-- the second multiplier stage, which reduces those rows and the correction
-  row by five more levels to two;
-- the carry-propagate adder, one 25-bit addition of the two rows;
+- the pre-add, for each tap pair an 8-bit addition of the low bytes and a
+  3-bit addition of the high parts;
+- the first multiplier stage, which adds the pre-add carry into each
+  operand, selects the Booth partial products and reduces the 36 rows of a
+  sample by two levels to 16, beside the six counts of negative digits;
+- the second multiplier stage, which reduces those rows and the two count
+  rows by four levels to four;
+- the sum stage, three levels with the constant row and one 25-bit addition
+  of the last two rows;
 - the saturation and the bypass select.
 
-The worst setup path into each stage at SS, over both filters, in signoff-07:
+At 0.800 ns the signoff-18 database, whose filter took three levels in the
+first stage, missed setup at SS from the active taps into the first
+multiplier stage by 29.0 ps on 22 endpoints (run grade-01). About 280 ps of
+each such path is the fan-out of one tap register to its partial products,
+and the tap bank's clock came about 21 ps after that of the filter, net of
+the common path. FIR B's pre-add missed by 22.9 ps, and the two stages after
+the first kept only +13.9 and +18.7 ps, so a fix had to reach past them.
+Copies of the active taps per phase would have cost 540 to 756 flops, which
+the area budget does not hold (`Budgets of the 1.25 GHz grade`_). The levels
+were moved toward the sum stage instead, which had +345 ps, and the pre-add
+was split. On placement at 0.800 ns with ideal clocks, synthesized for that
+period, the stages went from the left figures to the right ones (FIR A,
+FIR B, run place-06):
+
+============================== ================ ================
+Stage (slack at SS, ps)        Before           After
+============================== ================ ================
+Taps to the first stage        +71.9, +55.5     +107.0, +133.1
+Pre-add to the first stage     +81.9, +87.9     +142.1, +145.3
+Centre tap to the first stage  +52.1, +77.5     +146.5, +163.4
+Taps to the counts             +95.9, +58.5     +205.6, +180.4
+``sample`` to the pre-add      +90.7, +86.7     +146.0, +135.1
+``history`` to the pre-add     +113.2, +27.0    +135.9, +128.2
+First stage to second          +39.2, +71.6     +147.0, +155.3
+Counts to the second stage     +117.6, +106.6   +104.2, +106.4
+Second stage to ``sum``        +24.6, +30.7     +74.4, +77.3
+``sum`` to ``result``          +288.1, +391.8   +272.7, +287.1
+============================== ================ ================
+
+The left column is the filter of release 2.1, whose correction row takes the
+place of the counts. The taps now reach the first stage with +107 ps or
+more, against the 21 ps by which the tap bank's clock came late in grade-01.
+No routed database with the new filter is among these runs. The routed build before the change kept +43.9 ps in the
+filter at SS (run route-04).
+
+The worst setup path into each stage at SS, over both filters, of release 1.0
+at 0.889 ns (signoff-07):
 
 ========================================== ======================= ==========
 Stage                                      Worst start             Slack (ps)
@@ -1122,11 +1258,60 @@ Output register (``chan_data``)            reset synchronizer      +312.8
 Channelizer pins                           ``u_fir_b.chan_swap``   +170.9
 ========================================== ======================= ==========
 
-The multiplier and adder stages meet the period with 127 ps or more. The
-tightest path of the whole block is the synchronized clk_dsp reset, which
-fans out to all 80 input registers so that they load zeros during reset
+In that layout the multiplier and adder stages met the period with 127 ps or
+more. The tightest path of the whole block was the synchronized clk_dsp
+reset, which fans out to all 80 input registers so that they load zeros during reset
 (+101.0 ps from ``u_clocks.u_dsp_rst_sync`` to ``u_fir_a.sample[21]``). The
-converter inputs follow at +107.9 ps, for the reason given below.
+converter inputs followed at +107.9 ps, for the reason given below.
+
+Adaptation engine
+~~~~~~~~~~~~~~~~~
+
+The engine runs on the gated clk_est, 1,600 ps at the 1.25 GHz grade. Each of
+its six cosine sums (``sum``, 40 bits, one for each coefficient) adds two
+products a cycle, and the response of each bin (``response``) adds the six
+sums. At 0.800 ns on the signoff-18 database both missed setup at SS,
+``s4_bin`` to ``sum`` by 35.5 ps and ``sum`` to ``response`` by 35.3 ps (run
+grade-01). Both paths end at or start from ``sum``, so the change had to
+cover both misses at once.
+
+Each sum is added in two 20-bit halves. The two carries out of the lower half
+are held in ``sum_carry`` and enter the upper half one cycle later, so the
+value of a sum is ``sum + (sum_carry << 20)``. The coefficient adds the
+carries back in before its rounding, in the slack of ``sum`` to
+``coefficient``. The response adds the low 16 bits of the sums apart from
+the upper bits and the held carries, keeps the carries out of its lower half
+in ``response_carry`` (3 bits, at most five carries at eleven taps) and folds
+them in on the way to ``realized_gain``. The trapezoid weights ``sum_keep``
+and ``sum_double`` are registers decoded one stage ahead from ``s3_bin``, so
+the sums see them at a register output, and ``s4_bin`` is left as its top
+bit (``s4_last``). The schedule is unchanged, and every coefficient,
+response and realized gain must be too, cycle for cycle, which the locked
+testbench checks (``doc/verification.rst``). A carry-save accumulation with
+a prefix adder and no new register took 58.4 um2 in synthesis and was not
+taken.
+
+Slack at SS on placement at 0.800 ns with ideal clocks, for every reader of
+a changed register (run place-05):
+
+=================================== ========== ===============================
+Path                                Before     After
+=================================== ========== ===============================
+``s4_bin`` to ``sum``               +237.5     gone, ``sum_double`` +221.1,
+                                               ``sum_keep`` +256.6
+Into ``sum_carry``                  none       +187.8 (from ``sum_double``)
+Products to ``sum``                 +378.7     +353.7
+``sum`` to ``response``             +156.3     +353.6 (``sum_carry`` +351.7)
+``sum`` to ``response_carry``       none       +312.8
+``sum`` to ``coefficient``          +703.9     +413.1 (``sum_carry`` +413.6)
+``response`` to ``realized_gain``   +376.2     +261.2 (``response_carry``
+                                               +453.0)
+=================================== ========== ===============================
+
+The paths into the sums lose about 50 ps, because synthesis builds each
+20-bit half as a ripple chain of RVT cells where the 40-bit sum had SLVT
+cells. The routed build before the change kept +74.3 ps in the engine at SS
+(run route-04).
 
 East-west buses
 ~~~~~~~~~~~~~~~
@@ -1145,12 +1330,14 @@ therefore carry delay cells for hold, sized at the fast corner and about
 twice as slow at the slow one. The worst converter setup path, from
 ``conv_b_data[32]``, carries six delay cells worth 458 ps at SS, and still
 meets the period with 107.9 ps. The smallest hold margin of the converter
-inputs is 63.8 ps at FF.
+inputs is 63.8 ps at FF. These are release 1.0's figures at 0.889 ns. At
+0.800 ns the delay of each input is a chain of its own, sized for setup as
+well as hold (see `Converter inputs at 0.800 ns`_).
 
 The 96-bit bus runs at least 83 um east from the filter quarters to the
 channelizer pins. The output budget of 380 ps, counted from the mean register
-arrival, leaves 889 - 380 - 25 = 484 ps from the output register's clock to
-the pins. The pipeline gives the bus a stage of its own (``bus_data``) ahead
+arrival, leaves 800 - 380 - 25 = 395 ps from the output register's clock to
+the pins at 0.800 ns (484 ps at 0.889 ns). The pipeline gives the bus a stage of its own (``bus_data``) ahead
 of the output register. ``bus_data`` stays beside the filter quarters, and
 the whole east-west run of the bus and the two swap flags, about 80 um, lies
 between ``bus_data`` and ``chan_data`` inside one clk_dsp period, because
@@ -1163,9 +1350,11 @@ setup slack at SS. The tightest output, ``chan_a_data[38]``, settles 272.1 ps
 after its register's clock: 70.2 ps of clock-to-output, 42.9 ps in an
 HB1xp67 that the hold repair added, 9.2 ps in the inverter, 102.6 ps in its
 delay cell (HB4xp67), 46.8 ps in the output buffer and 0.4 ps of wire, which
-leaves 193.4 ps of the budget. The figures come from a timing session of the
-router on the database of output-04 with its extracted parasitics and the
-functional constraints.
+leaves 193.4 ps of the budget at 0.889 ns. The figures come from a timing
+session of the router on the database of output-04 with its extracted
+parasitics and the functional constraints. At 0.800 ns, on the signoff-18
+database, the bus from ``bus_data`` to ``chan_data`` kept +458.3 ps and the
+outputs +108.3 ps at SS (run grade-01), so neither needs a change.
 
 In release 1.0 (signoff-07) no region held the output registers, and the
 placer kept them beside the filters (mean x 81.7 and 75.8 um). The whole run
@@ -1282,6 +1471,162 @@ the converter inputs need the most, since their data may arrive 50 ps after
 the pin edge while the input registers see the clock about 130 ps after it
 at FF.
 
+Budgets of the 1.25 GHz grade
+------------------------------
+
+Run grade-01 timed the signoff-18 database, built for 0.889 ns, at the
+clocks of the 1.25 GHz grade. Setup at SS failed by 128.3 ps on 116
+endpoints in four groups: the FFT multipliers (-128.3 ps), the adaptation
+engine (-35.5 ps), the converter inputs (-30.8 ps) and the first multiplier
+stage of the filters (-29.0 ps). Wire was under 26 ps on every failing path,
+and the buses and the output stage kept more than 100 ps, so the misses were
+logic depth and the floorplan stayed. Every change below keeps the cycle
+counts that the locked testbench sees: the filter's eight stages and its
+latency of 37 samples, and the schedules of the FFT and the engine, with a
+spectrum interval of 1,591 clk_est cycles (run place-05).
+
+Area
+~~~~
+
+The outline is fixed, so the core stays at 164.16 x 102.6 um, or
+16,842.8 um2, and the starting utilization (cells and macros of the
+synthesized netlist over the core) must stay at 54% within one point. One
+point is 168.4 um2. The release 3.0 sources started at 54.0% in signoff-18,
+a figure given to one decimal, so at most 54.05%. That leaves at least
+0.95 point to 55%, or 160 um2, and the grade may add at most about 160 um2
+of cells in synthesis to the 9,037.7 um2 (41,717 cells, macros included) of
+the synthesis at 0.889 ns. Each change was therefore synthesized before it
+was chosen, and changes that add no registers came first.
+
+======================================= ======== ============ ===========
+Change, synthesized at 0.800 ns         Cells    Area (um2)   Run
+======================================= ======== ============ ===========
+Synthesis at 0.889 ns, signoff-18       41,717   9,037.7      grade-02
+Synthesis at 0.800 ns, no RTL change    41,839   9,064.5      grade-02
+                                                 (+26.8)
+FFT products by a compressor tree and   43,269   9,226.0      place-04
+a prefix adder, not taken                        (+161.5)
+Engine sums and response in two halves  41,908   9,074.9      place-05
+                                                 (+10.4)
+Filter levels moved and pre-add split   40,136   8,938.2      place-06
+                                                 (-126.3)
+======================================= ======== ============ ===========
+
+Each change is given against the synthesis at 0.800 ns without RTL changes.
+The FFT trial halved the stages of each product, but each stage was slower,
+so the cell delay stayed where it was and the worst product lost 9 ps, for
+the whole area budget. Synthesis at 0.800 ns alone already builds the
+products about 300 ps faster than the netlist that grade-01 timed, and the
+routed build of the unchanged FFT kept +41.6 ps (run route-04), so the FFT's
+RTL stays as it is. The engine's change adds 9 registers and the filters'
+change 80, 40 in each filter. No synthesis of both changes together is among these runs. If
+their areas add, the grade comes to about 8,948.6 um2, 89 um2 under the
+synthesis at 0.889 ns, and its start to about 53.5%, from the 54.2% of the
+synthesis at 0.800 ns (run grade-02), inside the band.
+
+Setup and hold
+~~~~~~~~~~~~~~
+
+Setup aims at +16 ps at SS at sign-off, 2% of the clk_dsp period, in every
+group. Hold aims at +5 ps at SS, TT and FF in both modes. The flow repairs
+hold to its own margin of 10 ps at the clock tree and global routing stages
+and to 8 ps in the ECO stage, both above that aim. Every setup fix spends
+delay that hold at FF had little of in grade-01 (+8.5 ps at the scan hops,
++13.8 ps in the filters), and the layout is new, so hold is repaired anew
+and reported at all three corners. SLVT stays a last step on paths that
+remain short after the RTL and layout changes: in grade-01, 458 cells
+swapped to SLVT alone left setup at -8.3 ps.
+
+The routed build of run route-04 holds the converter stage, the stronger grid
+and the pins of release 2.0, with the RTL before the filter and engine
+changes. The router's timing of its extracted database, with the sign-off
+constraints at 0.800 ns, gave:
+
+=================================== ========================================
+Figure                              route-04
+=================================== ========================================
+Setup at SS, worst                  +41.6 ps (FFT product)
+Setup at SS, filter adder trees     +43.9 ps
+Setup at SS, FFT and its store      +41.6 ps
+Setup at SS, adaptation engine      +74.3 ps
+Setup at SS, converter inputs       +52.6 ps
+Hold at FF, TT and SS               +8.5, +15.8 and +28.5 ps
+SLVT share                          8.08% of cells
+Global routing                      no overflow, tightest edge at 91%
+=================================== ========================================
+
+The filter and engine changes came after this build, with the gains at
+placement that `Filter pipeline`_ and `Adaptation engine`_ give. The
+sign-off figures of release 3.0 come from its release run and are not among
+the runs named here.
+
+Converter inputs at 0.800 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The converter data may change 50 ps after the clock edge at the pin, while
+the input registers see the clock about 150 ps after it at FF and up to
+240 ps at SS (runs grade-01 and route-03), so every input needs hold delay.
+Each picosecond of delay at FF costs about 3 ps at SS and 2 ps at TT, because
+the delay cells are that much slower there (run grade-01), so FF is not the
+corner that limits a trim. Built at 0.800 ns, the
+flow's hold repair after the trees padded the inputs to +69.5 to +84.8 ps of
+hold at FF and about +160 ps at SS, placed cells on both sides of the reset
+gate, and left setup at SS at +9.5 ps (run grade-02).
+
+``flow/converter_hold.tcl`` therefore runs after that repair in the clock
+tree stage. For each of the 80 inputs it follows the pin through its input
+buffer and the reset gate to the register, takes out every cell that the
+repair placed there, gives the input buffer back its size, and builds one
+chain of delay cells between the input buffer and the reset gate's data
+input, so that the reset path into the register carries none of it:
+
+1. delay cells until hold meets 15 ps at the fast and at the slow corner;
+2. further cells, largest first, while setup at the slow corner keeps
+   50 ps, which is the +16 ps aim and about 35 ps for what routing and
+   extraction take from these paths;
+3. a delay cell at the reset gate's other input only where the reset path's
+   hold is short.
+
+The chain, its nets, the port's net and the register's data net are then
+kept from every later repair. In run route-03 the stage took 244 cells of
+the repair out of the 80 inputs, sized 32 input buffers back and placed
+240 HB4xp67, 89 HB1xp67 and 72 HB2xp67:
+
+================================ ============ ============ ============
+Converter inputs (80)            grade-02     route-03     route-04
+================================ ============ ============ ============
+Setup at SS, worst               +9.5         +40.2        +52.6
+Hold at FF, worst                +69.5        +55.8        +46.3
+Hold at TT, worst                +102.5       +82.5        +71.0
+Hold at SS, worst                +161.4       +129.6       +116.7
+================================ ============ ============ ============
+
+Hold stays well above its 15 ps margin at every corner, because the chain
+stops growing where setup reaches its margin.
+
+Outputs, spares, pins and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every channelizer output carries exactly one delay cell, ahead of its
+inverter, sized at FF to 10 ps past the flow's hold margin, and every net
+from the register to the output buffer is kept from later repair (`Output
+stage`_).
+
+Each spare group gained an HB4xp67 delay cell, for a hold miss on a new path
+that the group's buffer cannot close, and the grid tightened to
+18.24 x 17.10 um with 52 groups, so that the farthest register lies
+17.36 um from a group against the 20 um reach (`Spare cells`_).
+
+Every signal pin stands where release 2.0 placed it (`Pins`_), and the
+supply pins and feed points are unchanged, so ``make check-dropin`` can hold
+the abstract to that of release 2.1 (``doc/integration.rst``). Inside the
+block the grid gained M5 straps over the macros, which took the static drop
+at the workload from 2.95% to 1.835% on VDD (`IR drop`_).
+
+At the workload the block takes 73.70 mW at 0.800 ns (run route-04),
+against 66.18 mW for the same sources at 0.889 ns (signoff-18, in run
+grade-02), an increase of about 11%.
+
 Flow
 ----
 
@@ -1295,11 +1640,12 @@ Synthesis            the netlist at TAPS=11
 Floorplan            the outline, the macros, the taps, the output stage
                      and its regions, the power grid with its reserved M7
                      tracks, the spare cells, and the swap to scan flops
-Placement            global placement, the spare flops' clocks, the scan
-                     stitch by location, and setup repair with ideal clocks
+Placement            every signal pin from the pin table, global placement,
+                     the spare flops' clocks, the scan stitch by location,
+                     and setup repair with ideal clocks
 Clock trees          the head, the trees, their balance, the macro clocks,
-                     the output delay cells, then setup and hold repair on
-                     the built trees
+                     the output delay cells, setup and hold repair on the
+                     built trees, then the converter delay stage
 Global routing       slew and load repair, then setup, then hold with the
                      delay cells, on the global routes
 Detailed routing     decap cells placed by the drop map, then the routing
@@ -1369,6 +1715,8 @@ chains of 397 or 398 flops, five clk_est chains of 429 or 430 and the mixed
 chain of 511 with its two lockup latches. The 74 spare flops are on no
 chain. The shift simulation of the routed netlist after the ECO, driven by
 the hand-off chain description, passed on all 16 chains in signoff-12.
+Release 3.0 adds 89 registers (runs place-05 and place-06), which join the
+chains of their domains. Its chains are not among the runs named here.
 
 Releases
 --------
@@ -1393,16 +1741,19 @@ Release          Commit   Change
 2.1              908876c  metal-only change of release 2.0 on its spare cells:
                           CTRL[19] GATE_OFF and STATUS[31:24] REVISION at 0x21
                           (`Release 2.1`_, signoff-17)
-Main line                 not a release: the sources of release 3.0 at the
-                          1.125 GHz grade, with the function of release 2.1 in the
-                          RTL, REVISION at 0x30 and the clk_dsp period as a setting
-                          (`Speed grade`_)
+3.0              main     the 1.25 GHz grade (clk_dsp 0.800 ns): the function of
+                 line     release 2.1 in its own RTL with REVISION at 0x30, the
+                          filter's levels and the engine's sums rearranged for the
+                          clock, and the pins, supply pins and outline of release
+                          2.0 (`Budgets of the 1.25 GHz grade`_); no sign-off run
+                          of it is among the runs named here
 ================ ======== ==========================================================
 
 Release 2.0 keeps the latency from the converter pins to the channelizer
 pins at 37 samples (9.25 clk_dsp cycles), as the project's latency check
-measured in signoff-12, since no stage is added. The main line adds no stage
-either.
+measured in signoff-12, since no stage is added. Release 3.0 adds no stage
+either, and its rearranged filter keeps every stage boundary that the latency
+counts.
 
 Release 2.1
 ~~~~~~~~~~~
@@ -1495,6 +1846,6 @@ What is left. The spare cell list of the 2.1 hand-off marks the twelve cells
 used and counts the free cells by master and group. Group c3r1 has five
 cells left and c3r0, c3r2, c0r1 and c0r2 eleven or ten; every other group
 is whole. On the main line the GATE_OFF register and its logic come from
-synthesis like every other cell, and the flow places the spare cells as in
-release 2.0, none of them in use.
+synthesis like every other cell, and the flow places the spare groups of
+release 3.0 (`Spare cells`_), none of them in use.
 

@@ -47,6 +47,41 @@ are the first computed with the new bank. The marker of a cycle is
 ``(active_mark and not bypass) or (bypass differs from the previous cycle's)``,
 carried with the samples to ``chan_x_swap``.
 
+The filter's own registers, stage by stage, at eleven taps (per filter, four
+phases):
+
+==================== ======== =========================================================
+Register             Stage    Content
+==================== ======== =========================================================
+sample               1        the four converter samples, 0 during ``dsp_rst``
+history              2        the older samples that the window of taps needs
+pair_low             2        for each phase and tap pair, the sum of the two samples'
+                              bits 7:0
+pair_carry           2        the carry out of that sum
+pair_high            2        the 3-bit sum of the two samples' bits 9:8, each
+                              sign-extended
+negative_held        3        for each of the six Booth digit weights, the count of
+                              negative digits in the active bank (3 bits)
+u_partial            3        the 16 rows left after two compressor levels, only the
+                              bits that can be nonzero
+u_product            4        the 4 rows left after four more levels, with the two
+                              count rows
+sum                  5        the rows, the constant row and the final add, without
+                              the nine fraction bits
+result, result_clip  6        saturated samples or twice the centre sample in bypass,
+                              and the clip flag
+bus_data, bus_*      7        the bus stage beside the filter quarter
+chan_data, chan_swap 8        the output register at the east edge
+==================== ======== =========================================================
+
+The operand of each tap pair is ``{pair_high + pair_carry, pair_low}``,
+formed in stage 3. The counts are taken from the active bank in the cycle
+of the partial products and therefore change on the same edge as the bank.
+Centre samples, bypass levels and markers travel beside the rows
+(``partial_centre``, ``product_centre``, ``sum_centre`` and the matching
+``*_bypass`` and ``*_marker``). Release 2.1 held one 11-bit pair sum and a
+14-bit correction row in stage 2 and reduced the rows to 11 and then 2.
+
 Snapshot
 --------
 
@@ -127,6 +162,32 @@ deadband_shift
 
 ``clk_adapt`` clocks ``u_adapt`` alone.
 
+The engine's sums and response are held in two halves. Every reader adds the
+held carries back in:
+
+==================== =========================================================
+Register             Content
+==================== =========================================================
+sum_keep,            trapezoid weights of the next bin, decoded from ``s3_bin``
+sum_double           one stage ahead
+s4_last              bit 8 of the bin of stage 4, which marks the last bin
+sum[d]               cosine sum of coefficient d, 40 bits, whose bits 19:0 leave
+                     out the carries of their last add
+sum_carry[d]         the two carries out of bits 19:0, added into the upper
+                     half on the next update; the value of the sum is
+                     ``sum[d] + (sum_carry[d] << 20)``
+coefficient[d]       the rounded and saturated coefficient, from that value
+response             the response of a bin, bits 15:0 without the carries out
+                     of them
+response_carry       those carries (3 bits); the value is
+                     ``response + (response_carry << 16)``
+realized_gain        the clamped gain of the bin, from that value
+==================== =========================================================
+
+Release 2.1 added each sum and the response in one piece and had no
+``sum_carry``, ``response_carry`` or ``s4_last`` (it held all nine bits of
+``s4_bin``).
+
 Unit clocks
 -----------
 
@@ -181,6 +242,6 @@ seen, ends at once with ``apb_pslverr``.
 
 The register file in ``feq_est_ctrl`` forms ``reg_rdata``. A read of CTRL
 returns ``gate_off`` in bit 19, and a read of STATUS returns the constant
-``REVISION`` of ``feq_est_ctrl`` (8'h30 on the main line) in bits 31:24.
+``REVISION`` of ``feq_est_ctrl`` (8'h30 in release 3.0) in bits 31:24.
 ``feq_cdc`` takes ``reg_rdata`` into its answer register (``answer_rdata``),
 and ``feq_apb`` puts that on ``apb_prdata`` from its own register.

@@ -25,7 +25,8 @@ moves toward it). Run it with::
 
    python3 model/test_model.py
 
-It printed ``21 passed, 0 failed`` at commit 19bbb1e. To see that its checks
+It printed ``21 passed, 0 failed`` at commit 19bbb1e, and its 25 checks
+passed on the sources of release 3.0 (run place-05). To see that its checks
 fail, break the model on purpose with ``--mutate fir-rounding``,
 ``twiddle-sign``, ``snapshot-start`` or ``booth-neg`` (``twiddle-sign`` gave
 ``19 passed, 2 failed``).
@@ -56,6 +57,11 @@ word changed.
 
 Testbench
 ---------
+
+The testbench is locked at commit 7dbf51c: ``tb/*.sv``, ``tb/*.svh`` and
+``tests/cases/tb_*.hex`` stay byte-identical to that commit, and every RTL
+change of the 1.25 GHz grade came after the lock. A change that would alter a
+cycle count that the testbench sees is therefore not open to the design.
 
 ``tb/feq_tb.sv`` instantiates ``feq`` once and drives clk_dsp at the period
 that sign-off gives it (``+period_ns``, the first clock of ``design.json`` or
@@ -314,13 +320,13 @@ the clk_est side opened on edge 5``). With the testbench of run bench-02,
 Faults of the grade's changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL changes of the 1.25 GHz grade come after the testbench is locked, so
-the testbench must already fail on the mistakes that those changes can make
-while most results stay right. Each line of ``tests/cases/faults.txt`` names a
-copy of the RTL with one such mistake (``tests/cases/fault_NAME.patch``), what
-it changes and a run that must fail on it. ``make fault-copies`` runs each
-copy's run at 0.800 ns in the four-state simulator and fails if one passes.
-To run a copy yourself::
+The RTL changes of the 1.25 GHz grade came after the testbench was locked,
+so the testbench had to fail already on the mistakes that those changes can
+make while most results stay right. Each line of ``tests/cases/faults.txt``
+names a copy of the RTL with one such mistake
+(``tests/cases/fault_NAME.patch``), what it changes and a run that must fail
+on it. ``make fault-copies`` runs each copy's run at 0.800 ns in the
+four-state simulator and fails if one passes. To run a copy yourself::
 
    FEQ_DESIGN=design_fast.json tools/run_bench_four_state.sh --patch tests/cases/fault_NAME.patch --must-fail RUN
 
@@ -356,8 +362,9 @@ run before them:
 
 Each copy ran through all twelve runs in the four-state simulator with the
 testbench of this page, on which every run passes on the unchanged RTL at
-0.800, 0.889 and 1.000 ns. The table gives the number of runs that failed at
-each period and the first failure of the run in ``faults.txt``.
+0.800, 0.889 and 1.000 ns (run bench-04). The table gives the number of runs
+that failed at each period and the first failure of the run in
+``faults.txt``, on the RTL before the grade's changes.
 
 ========================== ============ ====== ====== ==============================================================
 Fault copy                 Run          0.889  0.800  First failure in the run, at 0.889 ns
@@ -417,6 +424,26 @@ adapt_realized16           clamp        1      1      ``chan_a_data at the marke
                                                       e7cfa81ac0fc, got e71f851930ee``
 ========================== ============ ====== ====== ==============================================================
 
+The grade's changes moved the lines that most copies patch, so the copies
+were written again against the new RTL, each to try the same fault:
+
+- the six ``taps_*`` copies and the four ``preadd_*`` copies against the
+  rearranged filter, where ``taps_correction_late`` now holds the
+  negative-digit counts one clk_dsp edge longer ahead of the second
+  multiplier stage, since the correction row is gone, and the pre-add copies
+  act on the split pre-add (commit dd98409);
+- the five ``adapt_*`` copies against the engine's sums and response in two
+  halves, where ``adapt_double_late`` now decodes the doubling weight into
+  its register from the stage-4 bin in place of ``s3_bin`` (commit 187ec9c).
+
+The six ``fft_*`` copies still patch the FFT, which the grade left unchanged
+(run place-04), and the five ``conv_*`` copies patch the filter's input
+register, whose code did not change. ``make fault-copies`` ran all 26 copies
+at 0.800 ns on the final RTL, and each failed its named run (runs place-05
+and place-06). The rewritten copies were run in their named run alone, and
+at 0.800 ns alone, so the counts and first failures above are those of the
+copies before they were rewritten.
+
 Without these four checks, ``preadd_clamp`` and ``fft_carry9`` pass all
 twelve runs at 0.889 ns, ``taps_all_late_marked`` fails only
 ``aimed_bypass``, where the testbench finds no pclk edge that puts a marker
@@ -465,10 +492,14 @@ Netlist simulation
 The sign-off command also runs every bench run on the synthesized and on the
 routed netlist, each from four start states of the registers (three random
 seeds and all ones). In run signoff-07, on the netlists of the closure
-layout, all 24 passed. ``make gatesim-grade`` runs the same check with
-``signoff/feq_fast.toml``, at 0.800 ns, on the netlists of the 1.125 GHz
-build. In run bench-04, on the netlists of the signoff-18 database, all 24
-passed. ``make signoff`` runs it after the sign-off command.
+layout, all 24 passed. With ``signoff/feq_fast.toml`` the release run of
+``make signoff`` makes this check at 0.800 ns on the build's own netlists.
+``make gatesim-grade`` runs it alone, on the netlists of the build that
+``BUILD`` names. In run bench-04, at 0.800 ns on the netlists of the
+signoff-18 database, all 24 passed. No gate simulation of the release 3.0
+netlists is among the recorded runs yet. ``make signoff`` also runs the
+testbench on the RTL at 0.889 ns (``make bench-main``) and at 1.000 ns
+(``make bench-1000``).
 
 Four-state runs
 ---------------
@@ -660,7 +691,9 @@ Coverage comes from the sign-off command over the twelve runs. In run bench-02
 it gave 100% of lines (1,129 of 1,129) and 100% of branches (503 of 503),
 against bars of 90%. The folded GATE_OFF steps needed no new exclusion. In
 run bench-04 the bench of this page gave 100% and 100% again, at 0.800 ns
-(``signoff/feq_fast.toml``) and at 0.889 ns (``signoff/feq.toml``).
+(``signoff/feq_fast.toml``) and at 0.889 ns (``signoff/feq.toml``). On the
+RTL of release 3.0 it gave 100% of lines and branches at 0.800 ns after each
+of the engine and filter changes (runs place-05 and place-06).
 
 Five points cannot be reached by any input sequence and are excluded in
 ``signoff/feq_design.toml``, each with its reason:
@@ -696,6 +729,16 @@ and replaced them. Five survive: 20, 21, 25, 98 and 103, as in release 2.1.
 In run bench-04 the bench of this page gave 90% and 90% with the same five
 survivors at 0.800 ns and at 0.889 ns, so no survivor is new at the faster
 grade.
+
+On the RTL of release 3.0 sign-off's draw (``signoff/feq_fast.toml``) gave
+90% over all modules and 85% in control logic, 17 of 20 against the bar of
+70% (runs place-05 and place-06). Mutant 91 survives there: ``adapt_select``
+stuck at 0 where the grant of input B reads ``~adapt_select`` in
+``feq_est_ctrl``, a unit that the grade did not change. On the RTL before the
+grade the command's proof showed that it changes no output and replaced it.
+On the new RTL the same proof ran out of time, so it stands as a survivor
+with the argument in the table below. Its survival at 0.889 ns on the new
+RTL was not checked.
 Each of 20 and 21 was also applied by hand to a copy of the RTL outside the
 repository, with the RTL assertions taken out as they are in the netlist that
 the command simulates, and all twelve runs passed on each copy in the
@@ -724,6 +767,16 @@ Survivor                                    Why no port sequence shows it
                                             gains or averages (the windows are read-only, as
                                             ``registers`` checks), and tap writes go to the
                                             shadow bank, never into the engine.
+91: ``adapt_select`` stuck at 0 in the      With the mutant, B is granted the engine whenever
+grant of input B                            it is ready and the engine is idle. That differs
+                                            from the RTL only in a cycle in which both inputs
+                                            wait for the engine at once, and no input sequence
+                                            brings that cycle, as the coverage exclusion of the
+                                            engine grant in LOOP_WAIT argues: a step is shorter
+                                            than a transform, so the engine is always free
+                                            when a loop reaches its step. The grade changed
+                                            neither length. The proof of the command on the
+                                            RTL before the grade agreed.
 98: ``acknowledge`` reset to 1 in           With the mutant, ``acknowledge`` is 1 exactly when
 ``u_apb.u_cdc``                             ``est_closed`` is 1 after a clk_est reset, and both
                                             fall on the same clk_est edge. Both cross through
@@ -890,6 +943,45 @@ the 2.0 RTL with each gate's enable held at 1 (run forced-01). Every access,
 output cycle and loop result was identical to the unchanged RTL, so GATE_OFF
 covers both gates.
 
+The grade's RTL changes
+-----------------------
+
+Release 3.0 rearranged the filter's multiplier and pre-add (commit dd98409)
+and the adaptation engine's sums and response (commit 187ec9c) to meet the
+1.25 GHz clock, with the same function cycle for cycle. The registers of
+those units now hold other contents (the filter's partial products,
+products, pairs and counts, the engine's sums, carries, weights and
+response), so no register of the old RTL has a partner in the new one, and
+the two are not proved equal:
+
+============================================ ==================================== ===========
+Proof                                        Result                               Run
+============================================ ==================================== ===========
+Engine, old RTL against the new netlist      undecided (exit 2)                   place-05
+Engine, sequential proof of the unit from    undecided (exit 2)                   place-05
+reset
+Filter, old RTL against the new netlist      undecided, 1,872 registers without   place-06
+                                             a partner
+New RTL against its own placed netlist, each equivalent (exit 0)                  place-05,
+change                                                                            place-06
+============================================ ==================================== ===========
+
+In place of a proof, these ran on the new RTL and passed:
+
+- the locked testbench, every run at 0.800 and at 0.889 ns, with the
+  spectrum interval of 1,591 clk_est cycles (runs place-05 and place-06);
+- the model tests and the four-state runs, at both grades after the engine
+  change (run place-05) and again after the filter change, with the case
+  check and the probe bench (run place-06);
+- sign-off's coverage and mutants at 0.800 ns, as given above;
+- a comparison of the old and the new RTL in Verilator over 200,000 random
+  cycles, which was made outside the repository and has no run record.
+
+The equivalence of the old and new RTL is therefore a listed weakness (see
+`What is not verified`_). The testbench compares every output cycle of both
+inputs and every result of the loop with the model, but it sees only the
+stimuli and tap sets of its twelve runs.
+
 What is not verified
 --------------------
 
@@ -917,7 +1009,7 @@ What is not verified
   of the gate bench, which sign-off does not run, since it refuses a bind in
   the bench of ``design.json``. Survivors 20 and 21 are caught there
   (``make probe-bench-bad``) and by the RTL assertions, but not by the bench
-  that sign-off runs at a release, and survivors 25, 98 and 103 keep the
+  that sign-off runs at a release, and survivors 25, 91, 98 and 103 keep the
   arguments above, since their proofs ended without an answer.
 - The gate bench has not been run on the netlists. Its probes find one
   instance of each cell and macro there by name, which was checked on the
@@ -934,11 +1026,17 @@ What is not verified
 - The loop is followed for a limited number of steps on periodic stimuli
   (four a loop in ``workload``), so convergence over long runs and with
   changing input is not shown.
-- The fault copies are patches of the present RTL, so they stop applying
-  where the grade's RTL changes the same lines. Four of them are caught by
-  one run each: ``preadd_clamp`` by ``bypass``, ``fft_carry9`` by
-  ``averaging`` with seeds chosen against it at eleven taps,
-  ``adapt_round40`` by ``saturation`` and ``adapt_realized16`` by ``clamp``.
+- The filter and engine of release 3.0 are not proved equal to those of
+  release 2.1 (`The grade's RTL changes`_). The locked testbench, the model
+  tests and an unrecorded random comparison stand in for the proof.
+- The fault copies of the taps, the pre-add and the engine were written again
+  against the new RTL and tried only in their named run at 0.800 ns. Four
+  copies are caught by one run each: ``preadd_clamp`` by ``bypass``,
+  ``fft_carry9`` by ``averaging`` with seeds chosen against it at eleven
+  taps, ``adapt_round40`` by ``saturation`` and ``adapt_realized16`` by
+  ``clamp``.
+- Mutant 91 survives on the RTL of release 3.0, and its argument rests on
+  the same reasoning as the engine grant exclusion, not on a proof.
 - The guards on the count of -512 pairs in ``bypass`` and on a short spectra
   case file have not been seen failing.
 

@@ -74,10 +74,10 @@ puts "Output column east of [$last getName]: x [microns $column_left] to [micron
   [llength $column_rows] whole rows below it"
 
 # Set each input's stages one to a row, in pin order from the top, A above B
-# Every register, inverter and buffer is fixed, so that the pin placer puts each pin across from its own buffer and
-# no later step moves a register away from its pin. The inverter and buffer are also kept from sizing, and the net
-# between them from buffering, which placement repair once did on one output. The registers cannot be, since
-# the scan stitch and the clock tree connect their pins later, so each has room to grow east of it.
+# Every register, inverter and buffer is fixed, so that no later step moves a register away from its pin. The
+# inverter and buffer are also kept from sizing, and the net between them from buffering, which placement repair
+# once did on one output. The registers cannot be, since the scan stitch and the clock tree connect their pins
+# later, so each has room to grow east of it.
 foreach input {a b} {
   set count [llength [dict get $stages $input]]
   if {[llength $column_rows] < $count} {

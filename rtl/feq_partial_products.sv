@@ -17,7 +17,7 @@ module feq_partial_products #(
   assign double = {operand, 1'b0};
 
   // Select 0, 1 or 2 times the operand and invert for a negative digit
-  // The one that completes each negation is added once per bank in the correction row.
+  // The ones that complete the negations come from the bank's counts of negative digits in the filter.
   always_comb begin
     for (int digit = 0; digit < 6; digit++) begin
       magnitude[digit] = ({12{booth[3*digit]}} & single) | ({12{booth[3*digit+1]}} & double);
@@ -27,7 +27,7 @@ module feq_partial_products #(
 
   // Place the rows at their digit weights
   // The sign bit of each row is inverted so that no row needs sign extension, and the
-  // correction row removes the offset this adds.
+  // filter's rounding term removes the offset this adds.
   always_comb begin
     for (int digit = 0; digit < 6; digit++) begin
       rows[digit] = '0;

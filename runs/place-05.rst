@@ -20,7 +20,7 @@ The change (commit 187ec9c, ``rtl/feq_adapt.sv``):
   (3 bits) folded in on the way to ``realized_gain``.
 
 Every port result stays cycle for cycle: the locked bench passes at 0.800 and
-0.889 ns (17 of 17, spectrum interval 1,591), the model tests 25 of 25, the
+0.889 ns (17 of 17 items, every run, spectrum interval 1,591), the model tests 25 of 25, the
 four-state runs 12 of 12 at both grades. The registers ``sum``, ``response``,
 ``sum_carry``, ``response_carry``, ``sum_keep`` and ``sum_double`` hold other
 contents than before, so no equivalence with the old RTL applies: eqcheck of
@@ -47,7 +47,10 @@ products to ``sum``                 +378.7     +353.7
 whole unit, worst                   +125.5     +151.9 (``s2_bin`` to ``cosine``, untouched)
 =================================== ========== =================================================
 
-These are the readers of every changed register. The paths into the sums
+The figures before the change come from a placement of the unchanged RTL of
+its own, whose engine kept +125.5 ps (grade-02's placement gave +4.0 ps at a
+band limit accumulator, which shows how much one placement differs from
+another). These are the readers of every changed register. The paths into the sums
 lose about 50 ps at placement, because synthesis builds each 20-bit half as a
 ripple chain of RVT cells where the 40-bit sum had SLVT cells; they keep
 +187.8 ps. The sign-off figures of the engine are in the release run.

@@ -29,7 +29,7 @@ contents (per FIR 856 to 800 partial-product, 184 to 256 product and 220 to
 240 pair bits, 14 correction bits to 18 count bits), so eqcheck of the old RTL
 against the new netlist ended undecided (1,872 registers without a partner).
 The new RTL against its placed netlist is equivalent (exit 0). The locked
-bench passes at 0.800 and 0.889 ns (17 of 17), the model tests, the case
+bench passes at 0.800 and 0.889 ns (17 of 17 items, every run), the model tests, the case
 check, the four-state runs and the probe bench pass.
 
 Synthesis at 800 ps: 40,136 cells and 8,938.2 um2 against 41,839 and
