@@ -151,7 +151,11 @@ $(BUILD)/plan.png: $(ROUTED)/6_final.gds
 # Other make includes add their check targets to SIGNOFF_CHECKS; they run whatever the verdict.
 SIGNOFF_CHECKS +=
 
+# SIGNOFF_FLAGS=--record renews the configuration's rows of runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff: $(ROUTED)/6_final.gds
-	@status=0; signoff run signoff/feq_fast.toml --release -D build=$(BUILD) --out $(SIGNOFF_FULL) -j $(THREADS) || status=$$?; \
+	@status=0; signoff run signoff/feq_fast.toml --release $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(SIGNOFF_FULL) \
+	  -j $(THREADS) || status=$$?; \
 	  for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check BUILD=$(BUILD) || status=1; done; \
 	  exit $$status

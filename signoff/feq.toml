@@ -1,3 +1,4 @@
+# The bench at clk_dsp 0.889 ns, the period of release 2.1's grade, which rebuilds and signs off from commit 908876c
 include = ["signoff/feq.limits.toml", "signoff/feq_feed.toml", "signoff/feq_design.toml"]
 design = "design.json"
 
