@@ -155,3 +155,38 @@ MO-04  With a gate forced open an idle unit      Medium   The 2.0 bench ran with
        written on every edge may start the next           runs were identical, so GATE_OFF covers both   (GATE_OFF at 0, at 1 and changed in
        transform or step in another state                 gates                                          mid-transform and mid-step)
 ====== ========================================= ======== ============================================== ==========================================
+
+Release 3.0
+-----------
+
+The plan of release 3.0, the 1.25 GHz grade, was reviewed in one pass from
+the requirements, the whole plan, the grade's limits and the records of runs
+grade-01 and signoff-18, by reading alone. The release run named below is
+signoff-20, the sign-off of release 3.0 from a clean checkout.
+
+====== ========================================= ======== ============================================== ==========================================
+ID     Failing case                              Severity Fix                                            Covered by
+====== ========================================= ======== ============================================== ==========================================
+FG-01  Converter delay cut to the 50 ps budget   High     Each input loses the repair's cells and gets   converter window at SS, TT and FF in runs
+       at FF removes 73 ps there and about 2 and          one chain between its buffer and the reset     route-03 and route-04 (hold +46.3 FF,
+       3 times as much at TT and SS, so hold at           gate, held to 15 ps of hold at both corners    +71.0 TT, +116.7 SS, setup +52.6 in
+       TT and SS fails                                    and then grown while setup at SS keeps 50 ps   route-04); sign-off slack in both modes
+                                                          (``flow/converter_hold.tcl``)                  at every corner (signoff-20)
+FG-02  The tap fix leaves FIR B's pre-add        High     The pre-add is split above bit 7 on its own;   stage-by-stage slack at placement in run
+       (-22.9 ps) and two thin stages; delaying           adder levels move toward the sum stage; no     place-06; grade timing by group on the
+       the FIR's leaves costs them up to 44 ps            clock leaf of the FIR or the tap bank is       routed layout (route-05); sign-off slack
+                                                          moved by hand                                  (signoff-20)
+FG-03  Per-phase tap copies merge in synthesis   High     Not taken: the copies (540 to 756 flops) do    place-06: taps to stage 1 at +107.0 and
+       and rebuild the same fan-out tree                  not fit the area budget, and moving the        +133.1 ps at placement without copies
+                                                          levels closes the group without them, so no
+                                                          copy exists to count
+FG-04  ``response`` and ``coefficient`` both     High     The sums and the response are added in two     every reader of a changed register with
+       read ``sum``, so a move out of ``sum``             halves with registered carries, the weights    its slack in run place-05 (sum to
+       sized to one miss still misses by 35 ps            decoded a stage ahead; sum to response gains   response +353.6 ps); the locked bench and
+                                                          about 197 ps                                   the model tests, cycle for cycle
+FG-05  Tap copies and carry-save products would  High     Every change was synthesized before it was     cells and area of each change in runs
+       start the grade near 55%                           chosen; the FFT tree (+161.5 um2, no gain)     grade-02, place-04, place-05, place-06;
+                                                          was left out, the engine took +10.4 um2 and    ``check-floorplan`` on the grade's
+                                                          the FIR gave back 126.3 um2                    synthesized netlist in CI (53.5% in
+                                                                                                         route-05)
+====== ========================================= ======== ============================================== ==========================================
