@@ -3,8 +3,8 @@ Quanzhou-FEQ interface
 
 This page gives what is seen at the ports and registers of ``feq``: enough to
 verify the block from its pins. The arithmetic behind the data is in
-``doc/specification.rst``. It describes the main line, whose sources are
-those of release 3.0 at the 1.125 GHz grade. The register fields in which the signed-off releases
+``doc/specification.rst``. It describes release 3.0, the 1.25 GHz grade,
+which the main line holds. The register fields in which the other releases
 read differently are listed under `Register map`_.
 
 Ports
@@ -13,7 +13,7 @@ Ports
 ================ ===== ========= ========= =====================================================
 Port             Dir   Width     Clock     Function
 ================ ===== ========= ========= =====================================================
-clk_dsp          in    1                   sample clock, 1.125 GHz, west edge
+clk_dsp          in    1                   sample clock, 1.25 GHz, west edge  
 rst_dsp_n        in    1         async     reset of clk_dsp and clk_est, active low
 conv_a_data      in    40        clk_dsp   four 10-bit samples of input A, sample 0 in bits 9:0
 conv_b_data      in    40        clk_dsp   four 10-bit samples of input B
@@ -204,7 +204,7 @@ reset alone leaves GATE_OFF as it is. In scan shift both gates are open
 through their test enable.
 
 STATUS. REVISION is a constant, which no reset and no write changes. It reads
-0x30 on the main line, the value of release 3.0, which is a new base layer.
+0x30 in release 3.0, which is a new base layer.
 Software tells the release from a read of STATUS alone, without a write. The
 releases read these fields as follows:
 
@@ -214,12 +214,12 @@ Release                         REVISION  CTRL[19]               STATUS after re
 1.0, 1.1, 2.0                   0x00      reads 0, ignores       0x00000001
                                           writes
 2.1                             0x21      GATE_OFF               0x21000001
-Main line (release 3.0 sources) 0x30      GATE_OFF               0x30000001
+3.0                             0x30      GATE_OFF               0x30000001
 =============================== ========= ====================== ==================
 
-GATE_OFF of release 2.1 behaves exactly as on the main line. Apart from
-these fields, releases 1.1, 2.0 and 2.1 have the register map of the main
-line, and release 1.0 lacks CLIP_CNT as well.
+GATE_OFF of release 2.1 behaves exactly as in release 3.0. Apart from
+these fields, releases 1.1, 2.0 and 2.1 have the register map of release
+3.0, and release 1.0 lacks CLIP_CNT as well.
 
 TAP registers. Reads return the shadow coefficient, sign-extended from 12 bits.
 Writes take bits 11:0. Addresses beyond HALF coefficients are not mapped. With
@@ -269,7 +269,7 @@ A read returns both halves from the same clk_dsp edge, the last one before the
 clk_est edge that answers the access. ``rst_dsp_n``
 clears both counts. A ``presetn`` reset alone leaves them as they are. Release
 1.0 has no register at 0x024 and refuses every access to it. Releases 1.1,
-2.0 and 2.1 behave as the main line.
+2.0 and 2.1 behave as release 3.0.
 
 Swap and bypass edges
 ~~~~~~~~~~~~~~~~~~~~~
