@@ -13,7 +13,7 @@ Ports
 ================ ===== ========= ========= =====================================================
 Port             Dir   Width     Clock     Function
 ================ ===== ========= ========= =====================================================
-clk_dsp          in    1                   sample clock, 1.25 GHz, west edge  
+clk_dsp          in    1                   sample clock, 1.25 GHz, west edge
 rst_dsp_n        in    1         async     reset of clk_dsp and clk_est, active low
 conv_a_data      in    40        clk_dsp   four 10-bit samples of input A, sample 0 in bits 9:0
 conv_b_data      in    40        clk_dsp   four 10-bit samples of input B
