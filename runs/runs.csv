@@ -45,3 +45,12 @@ grade-01,2026-12-23,34a95e7,timing analysis,-30.8,-1155.3,-128.3,-946.4,4233.3,0
 signoff-18,2026-12-23,34a95e7,sign-off,59.6,0,,,,,,,8.3,0,0,6991.8,46702,"main line (release 3.0 sources, REVISION 0x30) at the 1.125 GHz grade by make signoff from a clean checkout in 59 min: SIGNOFF PASS feq (29); every own check, hand-off view and bad input as it must; DEF identical to the work-tree build of grade-01; not a release; sign-off's cell count includes the 481 spare cells"
 bench-03,2026-12-24,7dbf51c,function,,,,,,,,,,,,,,"swap_order at 0.800 ns: the bench read a step's averages while the loop rewrote them (a bench fault, not the design); fixed by holding the loop while it reads, and the reads moved to odd bins, which hold power; passes at 0.800, 0.889 and 1.000 ns"
 bench-04,2026-12-24,7dbf51c,function,,,,,,,,,,,,,,"bench before its lock at 0.800, 0.889 and 1.000 ns from the period alone: 12 of 12 runs at each, coverage 100/100 and mutants 90/90 at 0.800 and 0.889 ns with the same survivors (20, 21, 25, 98, 103); 26 of 26 fault copies fail; gate simulation at 0.800 ns on the signoff-18 netlists 24 of 24; 21.4/20.5/22.1 s of simulation"
+grade-02,2026-12-24,53e3a99,eco,9.5,0,70.9,0,4258.5,0,4563.4,0,8.8,0,,,46289,"release 3.0 sources unchanged, built at DSP_PERIOD_PS 800 to the ECO: worst at the converter inputs (hold repair's delay cells), FFT +70.9; drop 2.95% at the snapshot macros, 73.52 mW; synthesis 41,839 cells, 54.2% starting utilization"
+place-04,2026-12-24,ece8408,placement,,,136.3,0,,,,,,,,,43269,"trial, not taken: FFT products by a radix-4 compressor tree and a Sklansky adder, +161.5 um2 in synthesis, worst product +136.3 ps at placement against +145.3 ps unchanged; ideal clocks; cells are synthesis cells"
+place-05,2026-12-24,187ec9c,placement,,,151.9,0,,,,,,,,,41908,"adaptation engine sums and response in two halves: sum to response +156.3 to +353.6 ps, every reader of a changed register +187.8 ps or more, +10.4 um2; ideal clocks; cells are synthesis cells"
+place-06,2026-12-24,dd98409,placement,74.4,0,,,,,,,,,,6653.2,42923,"FIR levels moved toward the sum stage and pre-add split: every FIR stage +74.4 ps or more (+24.6 before), 126.3 um2 less in synthesis; ideal clocks"
+route-03,2026-12-24,a74c962,eco,25.5,0,75.4,0,,,,,8.7,0,,,46205,"converter inputs' own delay stage: converter group +9.5 to +40.2 ps setup, hold +55.8 FF, +82.5 TT, +129.6 SS; SLVT 7.11%"
+route-04,2026-12-24,d23c4bc,eco,43.9,0,41.6,0,,,,,8.5,0,,,46034,"release 2.0's pins placed from a table and M5 straps at 2.7 um over every macro: drop 1.835% (12.8 mV), 73.70 mW; converter +52.6 ps; SLVT 8.08%"
+route-05,2026-12-24,a4e60a3,eco,67.2,0,109.5,0,,,,,8.4,0,,6822.7,44291,"every change of the grade: sign-off's slack +70.75 ps setup, +7.61 ps hold FF; 53.5% starting utilization, 1.28% delay cells at global routing; grade report's shift hold disagrees with sign-off (not used)"
+signoff-19,2026-12-24,908876c,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,41698,"release 2.1 rebuilt from 908876c: every check as in signoff-17 with its figures; lock fails against today's lock (13 files of the 3.0 grade and bench) and passes with the lock of its commit; 104 min"
+signoff-20,2026-12-24,54efb0f,sign-off,70.75,0,,,,,,,7.61,0,0,6936.0,45019,"release 3.0, the 1.25 GHz grade, by make signoff from a clean checkout in 35.5 min: SIGNOFF PASS feq_fast (29), record within 2%; every own check, hand-off view and bad input as it must; drop-in frame equal to release 2.1; 73.92 mW, 1.83% drop, 9.5% SLVT; sign-off cell count includes the 728 spare cells"
