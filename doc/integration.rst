@@ -7,9 +7,9 @@ describe release 3.0, the 1.25 GHz grade (clk_dsp 0.800 ns), which takes the
 place of release 2.1 without a change to the top's floorplan, grid or
 channelizer alignment (`Release 3.0 in place of release 2.1`_), and what
 differs in the signed-off releases. Every figure names the run that made it.
-No sign-off run of release 3.0 is recorded yet, so its figures come from the
-runs made while it was built, and the others are those of the released
-views of release 2.0 and 2.1 at 0.889 ns.
+Release 3.0 was signed off in run signoff-20. Figures of the runs made
+while it was built name those runs, and the others are those of the
+released views of release 2.0 and 2.1 at 0.889 ns.
 
 Release 3.0 in place of release 2.1
 -----------------------------------
@@ -31,7 +31,7 @@ included, line by line with ``tests/reference/feq_2_1_frame.txt``. That file
 is written by the same script (``--out``) from the abstract of release 2.1.
 ``make check-dropin-bad`` moves the first signal pin of a copy of the
 abstract by one M4 track, and the check must fail on that pin. ``make
-signoff`` runs both. No run of either is recorded yet. The check does not
+signoff`` runs both, and both passed in signoff-20. The check does not
 compare the M7 obstructions, which follow the block's own routing, but
 ``make handoff`` still holds every reserved M7 track open (`Hand-off
 views`_).
@@ -82,20 +82,19 @@ and the channelizer. The table gives the mean nominal arrival (midway between
 the early and the late arrival under the 5% derates) over the registers of
 each domain, and the latest late arrival at any of its clock pins, macros
 and spare flops included. The figures come from the project's clock check on
-the routed layout of signoff-12 (release 2.0), in the functional mode (ps).
-Release 3.0 has a new layout, and no clock check of it is recorded yet.
+the routed layout of release 3.0 (signoff-20), in the functional mode (ps).
 
 =============== ================== ================ ================ ================
 From pin        Domain (pins)      SS mean, latest  TT mean, latest  FF mean, latest
 =============== ================== ================ ================ ================
-``clk_dsp``     clk_dsp (4,012)    223.7, 247.6     167.2, 186.3     135.7, 152.6
-``clk_dsp``     clk_est (2,634)    252.8, 295.6     190.0, 227.6     155.1, 190.2
-``pclk``        pclk (86)          246.8, 265.2     183.7, 197.0     148.0, 158.4
+``clk_dsp``     clk_dsp (4,116)    220.4, 246.8     164.7, 186.9     133.7, 154.4
+``clk_dsp``     clk_est (2,652)    250.7, 293.9     188.7, 225.3     154.2, 187.6
+``pclk``        pclk (84)          247.1, 265.8     183.8, 197.3     148.1, 158.7
 =============== ================== ================ ================ ================
 
 The port budgets of sign-off count from its own mean arrival, which was
-230.1, 173.3 and 141.9 ps on clk_dsp and 250.1, 187.1 and 151.7 ps on pclk at
-SS, TT and FF (signoff-12). The port registers lie within 4.3 ps of that
+227.0, 171.2 and 140.4 ps on clk_dsp and 250.0, 186.7 and 151.3 ps on pclk at
+SS, TT and FF (signoff-20). The port registers lie within 8.8 ps of that
 mean on clk_dsp, the output registers at the east edge included.
 
 Converter inputs
@@ -189,8 +188,9 @@ budget leaves the outputs 420 ps from the mean register arrival, and each still
 carries exactly one delay cell sized at FF. In a build of commit 16b7553 at
 0.800 ns sign-off gave the outputs 151.7 ps of setup slack at SS and 32.1 ps
 of hold slack at FF (``doc/specification.rst``, Output stage). The windows
-of release 3.0 seen from the ``clk_dsp`` pin are not measured yet, so take
-them from its functional timing views.
+of release 3.0 seen from the ``clk_dsp`` pin follow from the clock table
+above and its functional timing views. In signoff-20 the outputs kept 34.1
+ps of hold at FF and 142.5 ps of setup at SS.
 
 Pins that moved in release 2.0
 ------------------------------
@@ -513,8 +513,8 @@ release 2.1 in its own RTL. Its views come from its own build: ``make
 handoff`` writes them in ``build/feq/handoff`` from its routed database, at
 the period that ``DSP_PERIOD_PS`` sets (800 ps unless set). The views of an
 earlier release come from a build of that release's own commit, and a top
-that integrates it takes those. No view of release 3.0 is recorded in a run
-yet. ``make check-dropin`` compares the frame of its abstract with that of
+that integrates it takes those. The views of release 3.0 were built and
+checked in signoff-20. ``make check-dropin`` compares the frame of its abstract with that of
 release 2.1 (`Release 3.0 in place of release 2.1`_).
 
 Software tells them apart by STATUS[31:24] REVISION, a constant that it

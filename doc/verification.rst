@@ -496,8 +496,8 @@ layout, all 24 passed. With ``signoff/feq_fast.toml`` the release run of
 ``make signoff`` makes this check at 0.800 ns on the build's own netlists.
 ``make gatesim-grade`` runs it alone, on the netlists of the build that
 ``BUILD`` names. In run bench-04, at 0.800 ns on the netlists of the
-signoff-18 database, all 24 passed. No gate simulation of the release 3.0
-netlists is among the recorded runs yet. ``make signoff`` also runs the
+signoff-18 database, all 24 passed. On the release 3.0 netlists all 24
+passed in signoff-20. ``make signoff`` also runs the
 testbench on the RTL at 0.889 ns (``make bench-main``) and at 1.000 ns
 (``make bench-1000``).
 
