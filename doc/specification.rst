@@ -1154,28 +1154,30 @@ it. Sign-off also holds each port register within 5% of its clock period
 (40 ps on clk_dsp at 0.800 ns, 44.45 ps at 0.889 ns) or 30 ps of the mean
 arrival.
 
-The project's clock check measured the routed layout of signoff-07 on
-extracted parasitics, in the functional mode (ps). No clock check of a
-layout of release 3.0 is among the runs named here.
+The project's clock check measured the routed layout of release 3.0
+(signoff-20) on extracted parasitics, in the functional mode (ps).
 
 ============================ ======= ======= ======= ==========
 Figure                       SS      TT      FF      Limit
 ============================ ======= ======= ======= ==========
-Insertion, clk_dsp           236.7   177.3   144.6   350
-Insertion, clk_est           288.8   220.9   183.8   420
-Skew, clk_dsp                36.3    27.8    23.4    80
-Skew, clk_est                60.2    51.8    47.9    80
-clk_est after clk_dsp        31.7    24.3    20.3    0 to 40
-Skew across the crossing     46.5    39.4    36.0    80
-Port registers, clk_dsp      3.2     3.1     3.2     44.45
-Port registers, clk_est      15.3    15.8    16.6    88.9
+Insertion, clk_dsp           246.8   186.9   154.4   350
+Insertion, clk_est           293.9   225.3   187.6   420
+Skew, clk_dsp                47.0    36.8    31.4    80
+Skew, clk_est                66.0    56.3    51.5    80
+clk_est after clk_dsp        30.3    24.0    20.5    0 to 40
+Skew across the crossing     40.2    33.0    29.3    80
+Port registers, clk_dsp      5.2     7.7     8.8     40
+Port registers, clk_est      15.2    16.0    16.9    80
 ============================ ======= ======= ======= ==========
 
-The port-register rows are sign-off's own (signoff-07, clocks check). The
-clock slew at TT is 27.8 ps against a limit of 60 ps. The tightest figure is
-the lag of clk_est behind clk_dsp at SS, 31.7 ps of the 40 ps window. The
-largest skew is that of clk_est at SS, whose latest pins are in the FFT, on
-the tree of the FFT gate, and whose earliest are the average macro clocks.
+The port-register rows are sign-off's own (signoff-20, clocks check). The
+tightest figure is the lag of clk_est behind clk_dsp at SS, 30.3 ps of the
+40 ps window, and the largest skew is that of clk_est at SS, 66.0 ps of 80 ps.
+The clock slew at TT was not kept from signoff-20; sign-off's slew check
+gives 263.9 ps at SS on the worst net of the layout (a data net, at most
+320 ps). On the layout of signoff-07 the latest clk_est pins were in the
+FFT, on the tree of the FFT gate, and the earliest were the average macro
+clocks; signoff-20's record does not name them.
 
 Timing budgets
 --------------
@@ -1519,10 +1521,10 @@ the whole area budget. Synthesis at 0.800 ns alone already builds the
 products about 300 ps faster than the netlist that grade-01 timed, and the
 routed build of the unchanged FFT kept +41.6 ps (run route-04), so the FFT's
 RTL stays as it is. The engine's change adds 9 registers and the filters'
-change 80, 40 in each filter. No synthesis of both changes together is among these runs. If
-their areas add, the grade comes to about 8,948.6 um2, 89 um2 under the
-synthesis at 0.889 ns, and its start to about 53.5%, from the 54.2% of the
-synthesis at 0.800 ns (run grade-02), inside the band.
+change 80, 40 in each filter. With both changes the grade synthesizes to
+40,283 cells and about 8,950 um2, 88 um2 under the synthesis at 0.889 ns,
+and starts at 53.5% (signoff-20), against the 54.2% of the synthesis at
+0.800 ns without them (run grade-02), inside the band.
 
 Setup and hold
 ~~~~~~~~~~~~~~
