@@ -23,7 +23,7 @@ PLACE_SCRIPTS := flow/config.mk flow/dont_use.tcl flow/place_repair.tcl flow/pin
   flow/check_place.tcl
 
 .PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-bad check-gate-bad check-feed \
-  check-feed-bad picture ci clean FORCE
+  check-feed-bad picture ci ci-serial ci-checks clean FORCE
 all: place
 
 include make/scan.mk
@@ -144,7 +144,15 @@ check-feed-bad: $(RESULTS)/2_floorplan.def
 	  echo "the feed point comparison passed feed points every fourth strap"; exit 1; fi
 	@echo "the feed point comparison failed feed points every fourth strap, as it must"
 
-ci: place equivalence early check-gate-bad check-floorplan-bad check-floorplan check-feed check-feed-bad
+ci-checks: place equivalence early check-gate-bad check-floorplan-bad check-floorplan check-feed check-feed-bad
+
+# The test command in two lanes side by side: sign-off's function checks at the grade, which take longest, and
+# every other check in its order in a make of its own, so that no two of those share a moment
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target function ci-serial
+
+ci-serial:
+	$(MAKE) --no-print-directory -j 1 ci-checks
 
 clean:
 	rm -rf $(BUILD)

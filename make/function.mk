@@ -61,7 +61,7 @@ check-cases-bad:
 gatesim-grade:
 	signoff run signoff/feq_fast.toml --only gatesim -D build=$(BUILD) --out build/signoff-gatesim-grade -j $(THREADS)
 
-ci: function bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
+ci-checks: bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
   reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad
 
 SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000

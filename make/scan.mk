@@ -108,4 +108,4 @@ check-chains-bad:
 
 SIGNOFF_CHECKS += check-scan-description-bad check-scan-trace-bad check-scan-gates-bad
 
-ci: scan-shift check-chains-bad check-scan-description-bad check-scan-trace-bad check-scan-gates-bad
+ci-checks: scan-shift check-chains-bad check-scan-description-bad check-scan-trace-bad check-scan-gates-bad
