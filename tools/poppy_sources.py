@@ -11,7 +11,8 @@ CELL_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020", "asap7sc7p5t_INVBUF_RVT_TT_201020
 
 parser = argparse.ArgumentParser()
 parser.add_argument("build")
-parser.add_argument("--bench", action="store_true", help="add the testbench of design.json")
+parser.add_argument("--bench", action="store_true", help="add the testbench of the design file")
+parser.add_argument("--design", default="design.json", help="design file")
 parser.add_argument("--extra", nargs="*", default=[], help="further sources, such as a test top")
 options = parser.parse_args()
 
@@ -31,11 +32,12 @@ for name in CELL_MODELS:
         copy.write(text)
     models.append(target)
 
-# Write the list in the order of design.json
-design = json.load(open("design.json"))
+# Write the list in the order of the design file
+design = json.load(open(options.design))
 lines = ["-nospecify"]
 if options.bench:
     lines += ["+incdir+" + path for path in design["inc"] + design["bench"]["inc"]]
+    lines += ["+define+%s=%s" % item for item in design["bench"].get("defines", {}).items()]
 lines += models
 lines += ["rtl/macros/%s.sv" % name for name in design["macros"]]
 lines += design["files"]

@@ -37,7 +37,7 @@ if [ -n "$patch" ]; then
 fi
 
 # List the sources, the runs and the clk_dsp period of the design file
-python3 "$root/tools/poppy_sources.py" "$build" --bench
+python3 "$root/tools/poppy_sources.py" "$build" --bench --design "$design"
 python3 - "$build" "$design" <<'PY'
 import json
 import sys
