@@ -71,6 +71,9 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": {
+      "FEQ_REVISION": "8'h31"
+    },
     "plusargs": [
       "+test=workload",
       "+test=bypass",

@@ -526,10 +526,11 @@ Block                           REVISION CTRL[19]
 Releases 1.0, 1.1 and 2.0       0x00     reads 0 and ignores writes
 Release 2.1                     0x21     GATE_OFF
 Release 3.0                     0x30     GATE_OFF
+Release 3.1                     0x31     GATE_OFF
 =============================== ======== ==================================
 
 Software that must run on every release reads REVISION before it writes
-CTRL[19]. GATE_OFF behaves alike in releases 2.1 and 3.0. The power with
+CTRL[19]. GATE_OFF behaves alike in releases 2.1, 3.0 and 3.1. The power with
 GATE_OFF held at 1 is recorded for release 2.1 alone (see `Release 2.1`_).
 
 Release 2.1

@@ -3,9 +3,9 @@ Quanzhou-FEQ interface
 
 This page gives what is seen at the ports and registers of ``feq``: enough to
 verify the block from its pins. The arithmetic behind the data is in
-``doc/specification.rst``. It describes release 3.0, the 1.25 GHz grade,
-which the main line holds. The register fields in which the other releases
-read differently are listed under `Register map`_.
+``doc/specification.rst``. It describes release 3.1, the power revision of
+the 1.25 GHz grade, which the main line holds. The register fields in which
+the other releases read differently are listed under `Register map`_.
 
 Ports
 -----
@@ -155,7 +155,7 @@ Address Name         Type  Reset        Fields
 0x004   CTRL         RW    0x00030420   [0] ADAPT_A, [1] ADAPT_B, [2] BYPASS_A, [3] BYPASS_B,
                                         [6:4] AVG_SHIFT, [15:8] SPECTRA, [18:16] DEADBAND,
                                         [19] GATE_OFF
-0x008   STATUS       R     0x30000001   [0] CLEARING, [1] SWAP_PENDING_A, [2] SWAP_PENDING_B,
+0x008   STATUS       R     0x31000001   [0] CLEARING, [1] SWAP_PENDING_A, [2] SWAP_PENDING_B,
                                         [3] FFT_BUSY, [4] ADAPT_BUSY, [31:24] REVISION
 0x00C   TARGET       RW    0x00010000   target power per bin
 0x010   BAND_MASK    RW    0x0000FFFF   [15:0] one bit per band
@@ -204,7 +204,7 @@ reset alone leaves GATE_OFF as it is. In scan shift both gates are open
 through their test enable.
 
 STATUS. REVISION is a constant, which no reset and no write changes. It reads
-0x30 in release 3.0, which is a new base layer.
+0x31 in release 3.1, which is a new base layer.
 Software tells the release from a read of STATUS alone, without a write. The
 releases read these fields as follows:
 
@@ -215,11 +215,12 @@ Release                         REVISION  CTRL[19]               STATUS after re
                                           writes
 2.1                             0x21      GATE_OFF               0x21000001
 3.0                             0x30      GATE_OFF               0x30000001
+3.1                             0x31      GATE_OFF               0x31000001
 =============================== ========= ====================== ==================
 
-GATE_OFF of release 2.1 behaves exactly as in release 3.0. Apart from
-these fields, releases 1.1, 2.0 and 2.1 have the register map of release
-3.0, and release 1.0 lacks CLIP_CNT as well.
+GATE_OFF of releases 2.1 and 3.0 behaves exactly as in release 3.1. Apart
+from these fields, releases 1.1 to 3.0 have the register map of release 3.1,
+and release 1.0 lacks CLIP_CNT as well.
 
 TAP registers. Reads return the shadow coefficient, sign-extended from 12 bits.
 Writes take bits 11:0. Addresses beyond HALF coefficients are not mapped. With
@@ -268,8 +269,8 @@ again:
 A read returns both halves from the same clk_dsp edge, the last one before the
 clk_est edge that answers the access. ``rst_dsp_n``
 clears both counts. A ``presetn`` reset alone leaves them as they are. Release
-1.0 has no register at 0x024 and refuses every access to it. Releases 1.1,
-2.0 and 2.1 behave as release 3.0.
+1.0 has no register at 0x024 and refuses every access to it. Releases 1.1
+to 3.0 behave as release 3.1.
 
 Swap and bypass edges
 ~~~~~~~~~~~~~~~~~~~~~

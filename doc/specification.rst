@@ -15,11 +15,13 @@ The block is one flat level, ``feq``, in ASAP7 with eight SRAM macros. Ports,
 registers and the outcome of colliding requests are given in
 ``doc/interface.rst``. Integration rules are in ``doc/integration.rst``.
 
-This specification describes release 3.0, the 1.25 GHz grade of the block,
-for converters at 5.0 GS/s. It keeps the function of release 2.1 cycle for
-cycle, with STATUS[31:24] REVISION at 0x30, and the outline, pins, pin order
-and supply pins of release 2.0, so that a top built for release 2.1 can take
-it in place. The clk_dsp period is a setting of the build, 0.800 ns by
+This specification describes the 1.25 GHz grade of the block, for
+converters at 5.0 GS/s. Release 3.0 keeps the function of release 2.1 cycle
+for cycle, with STATUS[31:24] REVISION at 0x30, and the outline, pins, pin
+order and supply pins of release 2.0, so that a top built for release 2.1 can
+take it in place. The main line holds the sources of release 3.1, the power
+revision of the grade, which so far differs from release 3.0 only in
+REVISION, at 0x31, since 3.1 is a new base layer. The clk_dsp period is a setting of the build, 0.800 ns by
 default (`Speed grade`_). Release 2.1 stays the 1.125 GHz grade and rebuilds
 from commit 908876c. The signed-off releases and the commits that rebuild
 them are listed under `Releases`_.
@@ -1743,12 +1745,13 @@ Release          Commit   Change
 2.1              908876c  metal-only change of release 2.0 on its spare cells:
                           CTRL[19] GATE_OFF and STATUS[31:24] REVISION at 0x21
                           (`Release 2.1`_, signoff-17)
-3.0              main     the 1.25 GHz grade (clk_dsp 0.800 ns): the function of
-                 line     release 2.1 in its own RTL with REVISION at 0x30, the
+3.0              54efb0f  the 1.25 GHz grade (clk_dsp 0.800 ns): the function of
+                          release 2.1 in its own RTL with REVISION at 0x30, the
                           filter's levels and the engine's sums rearranged for the
                           clock, and the pins, supply pins and outline of release
-                          2.0 (`Budgets of the 1.25 GHz grade`_); no sign-off run
-                          of it is among the runs named here
+                          2.0 (`Budgets of the 1.25 GHz grade`_, signoff-20)
+3.1              main     the power revision of the 1.25 GHz grade, with REVISION
+                 line     at 0x31; not signed off
 ================ ======== ==========================================================
 
 Release 2.0 keeps the latency from the converter pins to the channelizer

@@ -242,6 +242,6 @@ seen, ends at once with ``apb_pslverr``.
 
 The register file in ``feq_est_ctrl`` forms ``reg_rdata``. A read of CTRL
 returns ``gate_off`` in bit 19, and a read of STATUS returns the constant
-``REVISION`` of ``feq_est_ctrl`` (8'h30 in release 3.0) in bits 31:24.
+``REVISION`` of ``feq_est_ctrl`` (8'h31 in release 3.1) in bits 31:24.
 ``feq_cdc`` takes ``reg_rdata`` into its answer register (``answer_rdata``),
 and ``feq_apb`` puts that on ``apb_prdata`` from its own register.

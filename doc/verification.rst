@@ -192,7 +192,7 @@ Run              Drives                          Checks                         
                  unmapped addresses, tap and     refusals, SWAP_CNT, INTERVAL across a
                  SWAP writes while the loop owns stop of more than 65,535 cycles; after a
                  the taps; after a reset, CTRL   reset GATE_OFF clear, bit 19 alone
-                 writes with the FFT and the     changing, REVISION 0x30 on every STATUS
+                 writes with the FFT and the     changing, REVISION 0x31 on every STATUS
                  engine idle and busy, STATUS    read, STATUS writes refused, loop A
                  writes                          exact after GATE_OFF writes while busy
 ``loop_hold``    bypass of A during its loop,    no loop swap or spectrum while bypassed, SR-4
@@ -852,9 +852,17 @@ depends on ``TAPS``.
 GATE_OFF and REVISION
 ---------------------
 
-The 2.1 function is in the RTL, with REVISION 0x30, and its checks are
-folded into four runs of ``design.json``. Every STATUS read of those runs
-must show REVISION 0x30 and 0 in bits 23:5.
+The 2.1 function is in the RTL, with REVISION 0x31 in release 3.1, and its
+checks are folded into four runs of ``design.json``. Every STATUS read of
+those runs must show the expected REVISION and 0 in bits 23:5. The bench
+takes the expected REVISION from the define ``FEQ_REVISION``, which the bench
+of each design file sets (8'h31 in ``design.json`` and ``design_fast.json``).
+The bench has no default for it, so a design file without it does not build.
+``make bench-revision-bad`` builds the bench with 8'h30 expected, which the
+``registers`` run must fail on the RTL, and without the define, which must
+stop the build. One message of the locked ``tb/feq_tb_control.svh`` still
+names 0x30000001 as the expected STATUS after reset, although its check
+compares with the constant.
 
 ============== ===================================== =======================================================
 Run            Steps                                 Checks

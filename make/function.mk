@@ -5,7 +5,7 @@ GRADE_DESIGN := design_fast.json
 PERIODS_OUT := build/periods
 
 .PHONY: function bench-main bench-1000 check-design-files check-design-files-bad bench-four-state xcheck check-cases \
-  check-cases-bad gatesim-grade
+  check-cases-bad gatesim-grade bench-revision-bad
 
 # Run the function checks of sign-off on the RTL at the 1.25 GHz grade
 function:
@@ -39,6 +39,28 @@ bench-four-state:
 	BENCH_OUT=build/bench/poppy/feq tools/run_bench_four_state.sh
 	FEQ_DESIGN=$(GRADE_DESIGN) BENCH_OUT=build/bench/poppy/feq_fast tools/run_bench_four_state.sh
 
+# Build the bench with REVISION 0x30 expected, which the registers run must fail on the RTL, and without the
+# define, which must stop the build
+REVISION_BAD := build/revision-bad
+
+bench-revision-bad:
+	@rm -rf $(REVISION_BAD) && mkdir -p $(REVISION_BAD)/expected $(REVISION_BAD)/undefined
+	@python3 -c 'import json; d = json.load(open("$(GRADE_DESIGN)")); d["bench"]["defines"]["FEQ_REVISION"] = "8\x27h30"; \
+	  open("$(REVISION_BAD)/expected/design.json", "w").write(json.dumps(d, indent=2) + "\n"); \
+	  del d["bench"]["defines"]; open("$(REVISION_BAD)/undefined/design.json", "w").write(json.dumps(d, indent=2) + "\n")'
+	FEQ_DESIGN=$(REVISION_BAD)/expected/design.json BENCH_OUT=$(REVISION_BAD)/expected \
+	  tools/run_bench_four_state.sh --must-fail registers
+	@grep -q "expected REVISION 0x30 in bits 31:24" $(REVISION_BAD)/expected/test_registers.log || \
+	  { echo "the registers run failed, but not on REVISION"; exit 1; }
+	@if FEQ_DESIGN=$(REVISION_BAD)/undefined/design.json BENCH_OUT=$(REVISION_BAD)/undefined \
+	  tools/run_bench_four_state.sh registers > $(REVISION_BAD)/undefined.log 2>&1; then \
+	  cat $(REVISION_BAD)/undefined.log; echo "the bench ran without FEQ_REVISION"; exit 1; fi
+	@grep -q "FEQ_REVISION" $(REVISION_BAD)/undefined/test_registers.log || \
+	  { tail -5 $(REVISION_BAD)/undefined.log; echo "the bench failed without FEQ_REVISION, but not on it"; exit 1; }
+	@grep -c "BENCH PASS" $(REVISION_BAD)/undefined/test_registers.log | grep -q "^0$$" || \
+	  { echo "the bench without FEQ_REVISION printed BENCH PASS"; exit 1; }
+	@echo "the bench failed with REVISION 0x30 expected and did not build without FEQ_REVISION, as it must"
+
 # Check that no output is unknown after a power-on reset, and that the check fails without one
 xcheck:
 	tools/run_xcheck.sh
@@ -62,9 +84,9 @@ gatesim-grade:
 	signoff run signoff/feq_fast.toml --only gatesim -D build=$(BUILD) --out build/signoff-gatesim-grade -j $(THREADS)
 
 ci-checks: bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
-  reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad
+  reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad bench-revision-bad
 
-SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000
+SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000 bench-revision-bad
 
 # The twelve runs under the probe top tb/feq_gate_tb.sv, whose probes hold the gated clocks and macro writes
 # Sign-off refuses a bind in the bench of design.json, so these run here, on the RTL, in the four-state simulator.

@@ -62,7 +62,7 @@ module feq_est_ctrl #(
 
   localparam int HALF = (TAPS + 1) / 2;
   localparam logic [31:0] IDENTIFIER = 32'h4645_5131;
-  localparam logic [7:0]  REVISION = 8'h30;
+  localparam logic [7:0]  REVISION = 8'h31;
 
   typedef enum logic [2:0] {
     LOOP_IDLE,

@@ -31,8 +31,9 @@
     if (revision_watch && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pwrite === 1'b0
         && apb_paddr[11:2] == ADDR_STATUS[11:2] && apb_pslverr === 1'b0) begin
       revision_reads++;
-      if (apb_prdata[31:24] !== 8'h30 || (apb_prdata & STATUS_UNLISTED) !== 32'h0) begin
-        fail($sformatf("STATUS read 0x%08h: expected REVISION 0x30 in bits 31:24 and 0 in bits 23:5", apb_prdata));
+      if (apb_prdata[31:24] !== EXPECTED_REVISION || (apb_prdata & STATUS_UNLISTED) !== 32'h0) begin
+        fail($sformatf("STATUS read 0x%08h: expected REVISION 0x%02h in bits 31:24 and 0 in bits 23:5", apb_prdata,
+                        EXPECTED_REVISION));
       end
     end
   end
@@ -77,7 +78,7 @@
     logic [31:0] fields [5];
 
     revision_watch = 1'b1;
-    note("reset values: GATE_OFF clear, REVISION 0x30");
+    note($sformatf("reset values: GATE_OFF clear, REVISION 0x%02h", EXPECTED_REVISION));
     check_reset_values("after reset");
     expect_read(ADDR_CTRL | 12'h2, CTRL_RESET, "CTRL at byte offset 2 after reset");
     wait_status_clear(STATUS_CLEARING, CLEAR_WAIT_EST, "the clear after reset");
@@ -135,7 +136,7 @@
     check_ctrl("with GATE_OFF 1 after the loop");
     set_gate(1'b0);
     expect_read(ADDR_CTRL, reg_ctrl, "CTRL with GATE_OFF 0 at the end");
-    note($sformatf("%0d STATUS reads carried REVISION 0x30", revision_reads));
+    note($sformatf("%0d STATUS reads carried REVISION 0x%02h", revision_reads, EXPECTED_REVISION));
     probe_summary();
   endtask
 
@@ -636,6 +637,6 @@
         gate_apb_reset_case(i == 4, delays[i], labels[i]);
       end
     end
-    note($sformatf("%0d STATUS reads carried REVISION 0x30", revision_reads));
+    note($sformatf("%0d STATUS reads carried REVISION 0x%02h", revision_reads, EXPECTED_REVISION));
     probe_summary();
   endtask
