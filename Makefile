@@ -164,3 +164,4 @@ include make/handoff.mk
 include make/dropin.mk
 include make/grade.mk
 include make/proofs.mk
+include make/power.mk
