@@ -26,12 +26,16 @@ proc read_parasitics {} {
 if {$placed} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   read_sdc $::env(FEQ_SDC)
+  read_parasitics
 } else {
+  # Read the parasitics first, as sign-off and the flow's report do. The constraints take each port budget's
+  # reference register from the clock arrivals when they are read, and without the wires they pick another
+  # one, whose arrival moved the shift hold at scan_out by 25 ps.
+  read_parasitics
   set ::clock_tree_built 1
   read_sdc $::env(FEQ_SDC)
   set_propagated_clock [all_clocks]
 }
-read_parasitics
 
 # Declare unknown every clock gate enable that the mode holds at 1
 # The kit's Liberty makes the timer stop the clock at a gate whose enable is a constant 1, although the gate is

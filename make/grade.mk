@@ -23,7 +23,8 @@ grade-report:
 	@mkdir -p $(GRADE)
 	@echo "Grade timing at $(GRADE_PERIOD_PS) ps against $(GRADE_REFERENCE_PS) ps, log in $(GRADE)/grade.log"
 	@$(GRADE_REPORT) --periods $(GRADE_PERIOD_PS) $(GRADE_REFERENCE_PS) --out $(GRADE) \
-	  --reference-report $(ECO)/reports/routed/routed_timing.txt > $(GRADE)/grade.log 2>&1 || \
+	  --reference-report $(ECO)/reports/routed/routed_timing.txt --reference-period $(DSP_PERIOD_PS) \
+	  > $(GRADE)/grade.log 2>&1 || \
 	  { grep "^FAIL" $(GRADE)/grade.log; exit 1; }
 	@sed -n '/^Groups of func at $(GRADE_PERIOD_PS) ps/,/^$$/p' $(GRADE)/grade.txt
 	@echo "Grade timing in $(GRADE)/grade.txt"
@@ -39,7 +40,8 @@ define grade_must_fail
 endef
 
 # Bad cases on copies of the grade's sessions: a report cut off, a line that is not understood, a group whose
-# pattern matches no endpoint, a failing endpoint that no group takes, and the flow's report of another period
+# pattern matches no endpoint, an endpoint made to fail that no group takes, and a flow's report with another
+# shift hold
 grade-bad: grade-report
 	@rm -rf $(GRADE)/bad
 	@for case in cut garbled group ungrouped reference; do \
@@ -50,10 +52,14 @@ grade-bad: grade-report
 	@sed -i '3s/\t/ /g' $(GRADE)/bad/garbled/$(GRADE_PERIOD_PS)/func.FF.tsv
 	$(call grade_must_fail,garbled,,not understood)
 	$(call grade_must_fail,group,--group 'FIR A taps=^u_fir_a\.taps\[',has no endpoint)
-	@sed -i '2s/\tu_fft\./\tu_unknown./2' $(GRADE)/bad/ungrouped/$(GRADE_PERIOD_PS)/func.SS.tsv
+	@awk -F'\t' -v OFS='\t' '!done && $$1 == "endpoint" && $$8 ~ /^u_fft\./ { sub(/^u_fft\./, "u_unknown.", $$8); $$3 = "-1.00"; done = 1 } 1' \
+	  $(GRADE)/$(GRADE_PERIOD_PS)/func.SS.tsv > $(GRADE)/bad/ungrouped/$(GRADE_PERIOD_PS)/func.SS.tsv
 	@grep -q "u_unknown" $(GRADE)/bad/ungrouped/$(GRADE_PERIOD_PS)/func.SS.tsv || { echo "no endpoint was renamed"; exit 1; }
 	$(call grade_must_fail,ungrouped,,in no group)
-	$(call grade_must_fail,reference,--reference-report $(ECO)/reports/routed/routed_timing.txt,in the flow's report)
+	@sed -E 's/^(  shift +FF +hold +)-?[0-9]+\.[0-9]$$/\1999.9/' $(ECO)/reports/routed/routed_timing.txt \
+	  > $(GRADE)/bad/reference_timing.txt
+	@grep -qE "^  shift +FF +hold +999\.9$$" $(GRADE)/bad/reference_timing.txt || { echo "no shift hold was changed"; exit 1; }
+	$(call grade_must_fail,reference,--reference-report $(GRADE)/bad/reference_timing.txt,in the flow's report)
 	@echo "the grade report failed every bad case, as it must"
 
 # The placed database at the grade's period alone, by group, with ideal clocks and placement parasitics

@@ -354,7 +354,8 @@ def main():
     parser.add_argument("--corner", nargs=2, action="append", default=[], metavar=("CORNER", "LIBRARIES"))
     parser.add_argument("--periods", nargs="+", type=int, required=True,
                         help="clk_dsp periods in ps, the grade first, then those to compare it with")
-    parser.add_argument("--reference-report", help="the flow's routed report, at the last period")
+    parser.add_argument("--reference-report", help="the flow's routed report, at the reference period")
+    parser.add_argument("--reference-period", type=int, help="the period of the flow's report, the last when not given")
     parser.add_argument("--group", action="append", default=[], metavar="NAME=ENDPOINT",
                         help="a group of func endpoints ahead of the others, for a closer look")
     parser.add_argument("--jobs", type=int, default=2)
@@ -362,6 +363,9 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read the sessions already in --out, run none")
     options = parser.parse_args()
     options.libs = dict(options.corner)
+    reference_period = options.reference_period or options.periods[-1]
+    if reference_period not in options.periods:
+        sys.exit(f"FAIL the reference period {reference_period} ps is not among the periods timed")
     for text in options.group:
         name, _, pattern = text.partition("=")
         EXTRA.append(("func", name, {"end": pattern}))
@@ -419,8 +423,8 @@ def main():
             for period in options.periods:
                 lines += [""] + slvt_lines(all_results[period], period)
             if options.reference_report:
-                lines += [""] + reference_lines(options.reference_report, all_results[options.periods[-1]],
-                                                options.periods[-1])
+                lines += [""] + reference_lines(options.reference_report, all_results[reference_period],
+                                                reference_period)
         except ReportError as error:
             errors.append(str(error))
         for period in options.periods:
