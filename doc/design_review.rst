@@ -190,3 +190,40 @@ FG-05  Tap copies and carry-save products would  High     Every change was synth
                                                           the FIR gave back 126.3 um2                    synthesized netlist in CI (53.5% in
                                                                                                          route-05)
 ====== ========================================= ======== ============================================== ==========================================
+
+Release 3.1
+-----------
+
+The plan of release 3.1, clock gates for the macro clock pins of the 1.25 GHz
+grade, was reviewed in one pass from the requirements, the whole plan, the
+specification, the RTL, the constraints and clock scripts, the kit's macro
+views and the record of signoff-20, by reading alone. The gates are not in
+the RTL yet. The measurement that the plan asks for first is run power-01,
+and the rows below name the tests that the gated RTL must pass.
+
+====== ========================================= ======== ============================================== ==========================================
+ID     Failing case                              Severity Fix                                            Covered by
+====== ========================================= ======== ============================================== ==========================================
+PW-01  A register bank's gate closed in reset    High     A bank gate's enable is its window or its      to come with the gated RTL: the locked
+       gives the synchronously reset tap banks            domain's reset or GATE_OFF; its assertion      bench's reset runs, an assertion per bank
+       no edge, so after ``rst_dsp_n`` the old            covers every edge with load or reset; only     gate and a fault copy without the reset
+       taps stay in the filter                            macro gates may stay closed in reset           term; power-01 found no bank at 0.5 mW,
+                                                                                                         so no bank gate is proposed
+PW-02  The clock head takes every gate on a      Medium   Divider and unit gates found by name; each     to come with the gated RTL: the gated-pin
+       root as the divider or a unit gate and             new gate tapped where the macro's buffer is    check and its bypassed-gate bad case; the
+       re-taps macro pins on the ungated tree,            tapped, placed at the tap, its lead raised by  macro lead, macro input hold at FF and
+       and a gate at the macro costs 25 ps of             its delay; read gates on clk_est               gate enable setup per gate
+       its 40 ps lead
+PW-03  GATE_OFF cannot cover the averager's      Medium   The averager gates open by structure from      to come with the gated RTL: the locked
+       clear pass, which ends before software             the clk_est reset to the end of the clear      bench's ``reset_gated`` and ``resets``,
+       can write, so a missed word keeps a                                                               an assertion on the clear and a fault
+       stale gain                                                                                        copy that closes the gate in the clear
+PW-04  One shared ``snap_re`` drives all four    Medium   The read enable is split per macro, by the     power-01 measured each macro's own reads
+       snapshot macros, so a per-macro window             transform's input and the word's half, with    (640, 640, 512 and 512 against 2,304 of
+       breaks the assertion or keeps 16% of               the address shared                             the shared enable); to come: an assertion
+       the edges open                                                                                    per read gate and the locked bench
+PW-05  The specification's macro powers are      Medium   Power in two parts, fixed (31.16 mW) and       power-01: 31.160 mW fixed and 42.757 mW
+       added whatever the activity, so the                moved by the design; the saving marked as      moved in release 3.0, about 18.45 mW
+       saving is placeholder clock-pin energy             resting on the views' clock-pin energy; the    saved by ten gates, goal 57.5 mW
+       and overstates what the design moves               goal set from the measured split
+====== ========================================= ======== ============================================== ==========================================

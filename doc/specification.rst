@@ -1046,6 +1046,42 @@ only every fourth M6 strap of each net, the same solver on the layout of
 signoff-07 gave 4.09% (28.6 mV) on VDD, over the limit. That case was not
 repeated on the grid of release 3.0.
 
+Workload power
+~~~~~~~~~~~~~~
+
+Sign-off prices the workload at TT with the typical macro views and adds
+the macro powers of the specification to each macro whatever its activity
+(31.16 mW at 0.800 ns). That part is fixed, so the power of the block is given
+in two parts. In release 3.0 the workload takes 73.92 mW, and 42.76 mW of it
+is the part that the design moves (run power-01):
+
+================================= ========== =====================================
+Part                              mW         What sets it
+================================= ========== =====================================
+Macro powers of the specification 31.160     4 x 4.45 mW and 4 x 3.34 mW
+Macro clock pins                  20.028     1.345 pJ a transition, every edge
+Macro leakage and other pins      1.051
+Clock networks                    3.656      3.073 of it on clk_dsp
+Registers and logic               18.022     the two filters take 14.52
+Total                             73.917
+================================= ========== =====================================
+
+The macro views charge their clock-pin energy on every edge, whatever the
+enables. The snapshot write clocks run on the clk_dsp root and are used on
+0.36% of their edges, the snapshot read clocks behind the FFT's gate on 3.6
+to 4.5% (each macro's own reads), the average macros on clk_est on 13 to 14%,
+and the FFT working stores on 64 to 80%. Release 3.1 gates the first ten of
+these pins. With each window open exactly on the edges with the macro's
+enable asserted, the pins take 1.67 mW instead of 20.03 mW, and the gates and
+their enable registers add about 0.05 mW, so the workload comes to about
+55.47 mW. The goal of release 3.1 is at most 57.5 mW. Its 2.0 mW margin
+covers a new layout and clock tree (two 3.0 layouts differed by 0.22 mW),
+windows wider than the enables and the hold repair at the gated macros. No
+register bank takes the 0.5 mW at which a bank gate pays (an active tap bank
+takes 0.17 mW), and holding the snapshot write data outside its windows would
+save about 0.4 mW, so neither is planned. The saving rests on the kit's
+placeholder clock-pin energy and is an estimate.
+
 Clock structure
 ---------------
 

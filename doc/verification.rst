@@ -519,6 +519,23 @@ the resets never asserted must fail, and the script fails if it passes.
 At commit 19bbb1e it printed ``XCHECK PASS`` and then ``xcheck: 2 passed, 0
 failed``.
 
+Workload activity
+-----------------
+
+``tests/power/feq_activity_tb.sv`` runs the workload of the locked testbench
+at 0.800 ns in the four-state simulator and counts, over the whole run, the
+edges of every macro clock pin against its enables, each snapshot macro's own
+reads, the causes of every average macro access, the loads of the register
+banks and the loop events (``make power-activity``). The counts check
+themselves: each pin's edges equal its clock net's, each macro's own reads
+equal the words that the FFT takes, and every average macro access has
+exactly one cause. The run fails when the bench does not end with BENCH PASS,
+when the closing count of lines is wrong or missing, or when a counter that
+must move is zero, and ``make power-activity-bad`` shows each of these on a
+copy of the log. ``make power-report`` combines the counts with sign-off's
+instance power table (run power-01), and ``make power-report-bad`` shows it
+refusing a table cut in half.
+
 Scan shift
 ----------
 

@@ -32,3 +32,28 @@ power-activity-bad: power-activity
 	done; exit $$status
 
 ci-checks: power-activity power-activity-bad
+
+# Power of a sign-off run by class, unit, clock, macro clock pin and register bank, with the activity counts
+# POWER_SIGNOFF names the sign-off folder of a release run (build/feq/signoff after make signoff)
+POWER_SIGNOFF ?= $(SIGNOFF_FULL)
+
+.PHONY: power-report power-report-bad
+
+power-report: power-activity
+	python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	  --netlist $(POWER_SIGNOFF)/layout/final.v --pin-activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	  --activity $(POWER_OUT)/activity/activity.tsv --limits signoff/feq_fast.limits.toml \
+	  --libraries $(PLATFORM_DIR)/lib/NLDM --out $(POWER_OUT)/report
+
+# The same report on an instance table cut in half, which it must refuse
+power-report-bad: power-report
+	@rm -rf $(POWER_OUT)/report-bad && mkdir -p $(POWER_OUT)/report-bad
+	@lines=$$(wc -l < $(POWER_SIGNOFF)/power/instances.tsv); \
+	  head -n $$((lines / 2)) $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_OUT)/report-bad/instances.tsv
+	@if python3 scripts/power_breakdown.py --instances $(POWER_OUT)/report-bad/instances.tsv \
+	  --netlist $(POWER_SIGNOFF)/layout/final.v --pin-activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	  --activity $(POWER_OUT)/activity/activity.tsv --limits signoff/feq_fast.limits.toml \
+	  --libraries $(PLATFORM_DIR)/lib/NLDM --out $(POWER_OUT)/report-bad > $(POWER_OUT)/report-bad/report.log 2>&1; then \
+	  echo "the power report passed an instance table cut in half"; exit 1; fi
+	@grep "^FAIL .*have no power in the table" $(POWER_OUT)/report-bad/report.log
+	@echo "the power report refused the cut instance table, as it must"
