@@ -73,4 +73,8 @@ if {[info exists ::env(FEQ_PICTURE_CHANGES)]} {
 foreach control $hidden_controls {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 1200 {*}$hidden [file normalize $::env(FEQ_PICTURE)]
+set width 1200
+if {[info exists ::env(FEQ_PICTURE_WIDTH)]} {
+  set width $::env(FEQ_PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden [file normalize $::env(FEQ_PICTURE)]

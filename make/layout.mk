@@ -10,7 +10,7 @@ SIGNOFF_FULL := $(BUILD)/signoff
 # Worst setup or hold slack at global route, in ps, that lets detailed routing start
 ROUTE_SLACK_FLOOR := -25
 
-.PHONY: cts grt route final signoff route-picture plan-picture
+.PHONY: cts grt route final signoff route-picture readme-picture plan-picture
 
 $(STAMPS)/cts: $(RESULTS)/3_place.def FORCE
 	$(call stamp,$(RESULTS)/3_6_place_repair_timing.odb $(CTS_SCRIPTS))
@@ -138,6 +138,13 @@ route-picture: $(BUILD)/route.png
 
 $(BUILD)/route.png: $(ROUTED)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(ROUTED)/6_final.def FEQ_PICTURE=$@ \
+	  openroad -no_splash -exit flow/picture.tcl
+
+# Small picture of the routed layout for the README, as a JPEG of 800 px, about 100 KB
+readme-picture: $(BUILD)/readme.jpg
+
+$(BUILD)/readme.jpg: $(ROUTED)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(ROUTED)/6_final.def FEQ_PICTURE=$@ FEQ_PICTURE_WIDTH=800 \
 	  openroad -no_splash -exit flow/picture.tcl
 
 # Picture of the output regions and the spare cells over the macros
