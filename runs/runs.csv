@@ -54,3 +54,6 @@ route-04,2026-12-24,d23c4bc,eco,43.9,0,41.6,0,,,,,8.5,0,,,46034,"release 2.0's p
 route-05,2026-12-24,a4e60a3,eco,67.2,0,109.5,0,,,,,8.4,0,,6822.7,44291,"every change of the grade: sign-off's slack +70.75 ps setup, +7.61 ps hold FF; 53.5% starting utilization, 1.28% delay cells at global routing; grade report's shift hold disagrees with sign-off (not used)"
 signoff-19,2026-12-24,908876c,sign-off,65.4,0,,,,,,,8.8,0,0,6982.6,41698,"release 2.1 rebuilt from 908876c: every check as in signoff-17 with its figures; lock fails against today's lock (13 files of the 3.0 grade and bench) and passes with the lock of its commit; 104 min"
 signoff-20,2026-12-24,54efb0f,sign-off,70.75,0,,,,,,,7.61,0,0,6936.0,45019,"release 3.0, the 1.25 GHz grade, by make signoff from a clean checkout in 35.5 min: SIGNOFF PASS feq_fast (29), record within 2%; every own check, hand-off view and bad input as it must; drop-in frame equal to release 2.1; 73.92 mW, 1.83% drop, 9.5% SLVT; sign-off cell count includes the 728 spare cells"
+bench-05,2026-12-24,10208c4,function,,,,,,,,,,,,,,"REVISION 0x31; the bench expects the REVISION of the define FEQ_REVISION that each design file passes, with no default: lock, design and bench pass for feq_fast at 0.800 ns and feq at 0.889 ns (17 of 17 each, 39.0 and 35.7 s of simulation on a loaded machine); with 0x30 expected the registers run fails; bench differs from 54efb0f in REVISION alone"
+grade-03,2026-12-24,3ca6ab6,eco,61.2,0,135.1,0,4152.2,0,4563.9,0,8.1,0,,,,"main line build of the 3.1 sources (REVISION only) timed by the grade report with the parasitics read before the constraints: shift hold at FF equals the flow's (+8.1 ps; on the signoff-20 database -16.3 before, +8.43 after, flow +8.4, sign-off +7.6); not signed off"
+power-01,2026-12-24,54efb0f,power,,,,,,,,,,,,,,"signoff-20 database and workload (rebuilt, DEF sha256 7525d2ac): 73.917 mW = 31.160 fixed macro powers + 42.757 moved (macro views 21.079, of which clock pins 20.028; clock networks 3.656; sequential 10.686; combinational 7.336); ten macro gates save about 18.45 mW; no bank reaches 0.5 mW; proposed 3.1 goal 57.5 mW against about 55.47 mW expected"
