@@ -57,3 +57,5 @@ power-report-bad: power-report
 	  echo "the power report passed an instance table cut in half"; exit 1; fi
 	@grep "^FAIL .*have no power in the table" $(POWER_OUT)/report-bad/report.log
 	@echo "the power report refused the cut instance table, as it must"
+
+SIGNOFF_CHECKS += power-report power-report-bad
