@@ -36,8 +36,8 @@ check-design-files-bad:
 
 # Run every bench run in the four-state simulator at both grades
 bench-four-state:
-	BENCH_OUT=build/bench/poppy/feq tools/run_bench_four_state.sh
-	FEQ_DESIGN=$(GRADE_DESIGN) BENCH_OUT=build/bench/poppy/feq_fast tools/run_bench_four_state.sh
+	BENCH_OUT=build/bench/four-state/feq tools/run_bench_four_state.sh
+	FEQ_DESIGN=$(GRADE_DESIGN) BENCH_OUT=build/bench/four-state/feq_fast tools/run_bench_four_state.sh
 
 # Build the bench with REVISION 0x30 expected, which the registers run must fail on the RTL, and without the
 # define, which must stop the build

@@ -23,7 +23,7 @@ Every port result stays cycle for cycle: the locked bench passes at 0.800 and
 0.889 ns (17 of 17 items, every run, spectrum interval 1,591), the model tests 25 of 25, the
 four-state runs 12 of 12 at both grades. The registers ``sum``, ``response``,
 ``sum_carry``, ``response_carry``, ``sum_keep`` and ``sum_double`` hold other
-contents than before, so no equivalence with the old RTL applies: eqcheck of
+contents than before, so no equivalence with the old RTL applies: the equivalence check of
 the old RTL against the new netlist and a sequential proof of the unit from
 reset both ended undecided (exit 2). The new RTL against its placed netlist
 is equivalent (exit 0).

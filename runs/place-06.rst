@@ -26,7 +26,7 @@ and the new ``rtl/feq_tree_pkg.sv``):
 The FIR keeps its eight stages, latency and every output. The registers of
 the partial products, the products, the pairs and the correction change
 contents (per FIR 856 to 800 partial-product, 184 to 256 product and 220 to
-240 pair bits, 14 correction bits to 18 count bits), so eqcheck of the old RTL
+240 pair bits, 14 correction bits to 18 count bits), so the equivalence check of the old RTL
 against the new netlist ended undecided (1,872 registers without a partner).
 The new RTL against its placed netlist is equivalent (exit 0). The locked
 bench passes at 0.800 and 0.889 ns (17 of 17 items, every run), the model tests, the case

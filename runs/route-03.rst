@@ -1,5 +1,5 @@
 route-03: the converter inputs' own delay stage at 0.800 ns
-==========================================================
+===========================================================
 
 Run grade-02 left the converter inputs at +9.5 ps of setup at SS with +69.5
 to +84.8 ps of hold at FF and about +160 ps at SS. The flow's hold repair
