@@ -90,3 +90,8 @@ max = 2400
 [[goal]]
 figure = "die_area_um2"
 max = 17604
+
+# Workload power with the macro clocks gated, from the split of release 3.0
+[[goal]]
+figure = "power_mw"
+max = 57.5
