@@ -15,13 +15,24 @@ proc clock_mux {port} {
   error "no clock mux on $port"
 }
 
-proc clock_gates {net} {
+# Clock gates on a net, each named by one of the patterns, and an error for any other gate there
+proc clock_gates {net patterns} {
   set gates {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend gates $inst
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
     }
+    set known 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      error "clock gate [$inst getName] on [$net getName] is not one of the head's gates or a macro gate"
+    }
+    lappend gates $inst
   }
   return $gates
 }
@@ -48,17 +59,46 @@ proc pin_center {port} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Find the head by its masters and connections
+# Find the head by its masters, connections and gate names
+# The divider and the unit gates are found by name, because the macro gates stand on the same roots.
+set divider_name u_clocks.u_est_cg.u_icg
+set unit_names {u_fft_cg.u_icg u_adapt_cg.u_icg}
+set macro_gate_names {u_snap_*.u_write_cg.u_icg u_snap_*.u_read_cg.u_icg u_avg_*.u_cg.u_icg}
 set dsp_mux [clock_mux clk_dsp]
 set pclk_mux [clock_mux pclk]
 set dsp_root [output_net $dsp_mux Y]
-set divider_gate [clock_gates $dsp_root]
+set divider_gate [clock_gates $dsp_root [concat [list $divider_name] $macro_gate_names]]
+set divider_gate [lsearch -all -inline -exact -index 0 [lmap gate $divider_gate {list [$gate getName] $gate}] $divider_name]
 if {[llength $divider_gate] != 1} {
-  error "expected one divider gate on [$dsp_root getName], found [llength $divider_gate]"
+  error "expected the divider gate $divider_name on [$dsp_root getName], found [llength $divider_gate]"
 }
+set divider_gate [lindex $divider_gate 0 1]
 set est_root [output_net $divider_gate GCLK]
-set unit_gates [clock_gates $est_root]
+set unit_gates {}
+foreach gate [clock_gates $est_root [concat $unit_names $macro_gate_names]] {
+  if {[$gate getName] in $unit_names} {
+    lappend unit_gates $gate
+  }
+}
+if {[llength $unit_gates] != [llength $unit_names]} {
+  error "expected the unit gates $unit_names on [$est_root getName], found [lmap gate $unit_gates {$gate getName}]"
+}
 puts "Clock head: [$dsp_mux getName], [$divider_gate getName], unit gates [lmap gate $unit_gates {$gate getName}]"
+
+# Take the macro gates off the roots
+# Each macro gate is tapped on its domain's register tree once the trees stand, where its macro's buffer would
+# be tapped, and its macro pin stays on the gate's output.
+set ::feq_macro_gates {}
+foreach root [list $dsp_root $est_root] {
+  foreach gate [clock_gates $root [concat [list $divider_name] $unit_names $macro_gate_names]] {
+    if {$gate eq $divider_gate || $gate in $unit_gates} {
+      continue
+    }
+    lappend ::feq_macro_gates [list [$gate getName] [$root getName]]
+    [$gate findITerm CLK] disconnect
+  }
+}
+puts "Macro clock gates taken off the roots: [llength $::feq_macro_gates]"
 
 # Take the macros off the clock nets
 # Each macro clock pin is hung on its domain's register tree once the trees stand.
@@ -69,11 +109,15 @@ foreach inst [$block getInsts] {
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock==1] {
     set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact -index 0 $::feq_macro_gates [[$driver getInst] getName]] >= 0} {
+      continue
+    }
     lappend ::feq_macro_clocks [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
-puts "Macro clock pins taken off their nets: [llength $::feq_macro_clocks]"
+puts "Ungated macro clock pins taken off their nets: [llength $::feq_macro_clocks]"
 
 # Split the trunks at the head
 # The clk_dsp registers go behind a root buffer, so that the divider gate stays at the root. The unit

@@ -99,6 +99,26 @@ set macro_lead 40.0
 set macro_buffer BUFx12f_ASAP7_75t_L
 unset_dont_use $macro_buffer
 
+# Add each gated macro pin, behind its gate, to the list of macro pins
+# A gated pin's tap is found from its gate's root, and the gate stands at the tap in front of the macro's buffer.
+set gated_pins {}
+foreach entry $::feq_macro_gates {
+  lassign $entry gate_name source_net
+  set gate [$block findInst $gate_name]
+  set macro_pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $macro_pins] != 1} {
+    error "macro gate $gate_name drives [llength $macro_pins] macro clock pins, not one"
+  }
+  lassign [lindex $macro_pins 0] inst_name pin_name
+  lappend ::feq_macro_clocks [list $inst_name $pin_name $source_net]
+  dict set gated_pins $inst_name/$pin_name $gate_name
+}
+
 # List the places where a macro buffer may tap a tree net, with their arrival, before any such buffer stands
 # A tap is the input of a tree buffer on that net, since the new wire joins the net there.
 set feeds {}
@@ -166,14 +186,30 @@ proc early_tap {candidates target pin_x pin_y} {
   return [lindex $ordered 0]
 }
 
+# A gated pin's tap comes earlier by the gate's delay, about 25 ps at the slow corner, so that the macro keeps its
+# lead. The gate is placed at the tap and its output drives the macro's buffer.
+set gate_delay 25.0
 set macro_buffers {}
+set placed_gates {}
 foreach entry $::feq_macro_clocks {
   lassign $entry inst_name pin_name source_net
   lassign [tree_of_net $source_net] clock root_net
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [early_tap [dict get $feeds $root_net] [dict get $targets $root_net] {*}[iterm_center $iterm]] \
+  set target [dict get $targets $root_net]
+  if {[dict exists $gated_pins $inst_name/$pin_name]} {
+    set target [expr {$target - $gate_delay}]
+  }
+  lassign [early_tap [dict get $feeds $root_net] $target {*}[iterm_center $iterm]] \
     feed_net feed_arrival feed_x feed_y
-  $iterm connect $feed_net
+  if {[dict exists $gated_pins $inst_name/$pin_name]} {
+    set gate_name [dict get $gated_pins $inst_name/$pin_name]
+    [[$block findInst $gate_name] findITerm CLK] connect $feed_net
+    place_inst -name $gate_name -location [list [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]]
+    lappend placed_gates $gate_name
+    puts [format "Macro gate %s tapped at %.1f ps for %s" $gate_name $feed_arrival $inst_name/$pin_name]
+  } else {
+    $iterm connect $feed_net
+  }
   set buffer [insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins $inst_name/$pin_name] \
     -location [list [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}]] \
     -buffer_name macro_clock -net_name macro_clock]
@@ -224,6 +260,10 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 set_dont_use $macro_buffer
+detailed_placement
+foreach gate_name $placed_gates {
+  [$block findInst $gate_name] setPlacementStatus FIRM
+}
 
 # Balance again with the macros on
 unset_dont_use $delay_cell
@@ -242,6 +282,7 @@ puts "Trunk nets with the double rule: [rule_trunks]"
 set roots_file [open $::env(RESULTS_DIR)/clock_trees.tcl w]
 puts $roots_file [list set ::feq_tree_roots $::feq_tree_roots]
 puts $roots_file [list set ::feq_macro_clocks $::feq_macro_clocks]
+puts $roots_file [list set ::feq_macro_gates $::feq_macro_gates]
 close $roots_file
 
 # Time against the built trees
