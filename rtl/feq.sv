@@ -208,7 +208,13 @@ module feq #(
   logic [5:0]  snap_b_waddr;
   logic [63:0] snap_a_wdata;
   logic [63:0] snap_b_wdata;
-  logic        snap_re;
+  logic        snap_a0_open;
+  logic        snap_a1_open;
+  logic        snap_b0_open;
+  logic        snap_b1_open;
+  logic [3:0]  snap_re;
+  logic [3:0]  snap_read_open;
+  logic        gate_off;
   logic [5:0]  snap_raddr;
   logic [63:0] snap_a0_rdata;
   logic [63:0] snap_a1_rdata;
@@ -226,6 +232,10 @@ module feq #(
     .snap_a1_we   (snap_a1_we),
     .snap_b0_we   (snap_b0_we),
     .snap_b1_we   (snap_b1_we),
+    .snap_a0_open (snap_a0_open),
+    .snap_a1_open (snap_a1_open),
+    .snap_b0_open (snap_b0_open),
+    .snap_b1_open (snap_b1_open),
     .snap_a_waddr (snap_a_waddr),
     .snap_b_waddr (snap_b_waddr),
     .snap_a_wdata (snap_a_wdata),
@@ -233,52 +243,65 @@ module feq #(
     .clk_est      (clk_est),
     .est_rst      (est_rst),
     .snap_request (snap_request),
+    .gate_off     (gate_off),
     .snap_done    (snap_done),
     .snap_valid   (snap_valid)
   );
 
   feq_snap_ram u_snap_a0 (
-    .wclk  (clk_dsp_root),
-    .we    (snap_a0_we),
-    .waddr (snap_a_waddr),
-    .wdata (snap_a_wdata),
-    .rclk  (clk_fft),
-    .re    (snap_re),
-    .raddr (snap_raddr),
-    .rdata (snap_a0_rdata)
+    .wclk        (clk_dsp_root),
+    .write_open  (snap_a0_open),
+    .we          (snap_a0_we),
+    .waddr       (snap_a_waddr),
+    .wdata       (snap_a_wdata),
+    .rclk        (clk_est),
+    .read_open   (snap_read_open[0]),
+    .re          (snap_re[0]),
+    .raddr       (snap_raddr),
+    .rdata       (snap_a0_rdata),
+    .test_enable (scan_en)
   );
 
   feq_snap_ram u_snap_a1 (
-    .wclk  (clk_dsp_root),
-    .we    (snap_a1_we),
-    .waddr (snap_a_waddr),
-    .wdata (snap_a_wdata),
-    .rclk  (clk_fft),
-    .re    (snap_re),
-    .raddr (snap_raddr),
-    .rdata (snap_a1_rdata)
+    .wclk        (clk_dsp_root),
+    .write_open  (snap_a1_open),
+    .we          (snap_a1_we),
+    .waddr       (snap_a_waddr),
+    .wdata       (snap_a_wdata),
+    .rclk        (clk_est),
+    .read_open   (snap_read_open[1]),
+    .re          (snap_re[1]),
+    .raddr       (snap_raddr),
+    .rdata       (snap_a1_rdata),
+    .test_enable (scan_en)
   );
 
   feq_snap_ram u_snap_b0 (
-    .wclk  (clk_dsp_root),
-    .we    (snap_b0_we),
-    .waddr (snap_b_waddr),
-    .wdata (snap_b_wdata),
-    .rclk  (clk_fft),
-    .re    (snap_re),
-    .raddr (snap_raddr),
-    .rdata (snap_b0_rdata)
+    .wclk        (clk_dsp_root),
+    .write_open  (snap_b0_open),
+    .we          (snap_b0_we),
+    .waddr       (snap_b_waddr),
+    .wdata       (snap_b_wdata),
+    .rclk        (clk_est),
+    .read_open   (snap_read_open[2]),
+    .re          (snap_re[2]),
+    .raddr       (snap_raddr),
+    .rdata       (snap_b0_rdata),
+    .test_enable (scan_en)
   );
 
   feq_snap_ram u_snap_b1 (
-    .wclk  (clk_dsp_root),
-    .we    (snap_b1_we),
-    .waddr (snap_b_waddr),
-    .wdata (snap_b_wdata),
-    .rclk  (clk_fft),
-    .re    (snap_re),
-    .raddr (snap_raddr),
-    .rdata (snap_b1_rdata)
+    .wclk        (clk_dsp_root),
+    .write_open  (snap_b1_open),
+    .we          (snap_b1_we),
+    .waddr       (snap_b_waddr),
+    .wdata       (snap_b_wdata),
+    .rclk        (clk_est),
+    .read_open   (snap_read_open[3]),
+    .re          (snap_re[3]),
+    .raddr       (snap_raddr),
+    .rdata       (snap_b1_rdata),
+    .test_enable (scan_en)
   );
 
   // Shared FFT and power
@@ -289,6 +312,8 @@ module feq #(
   logic        power_input;
   logic [7:0]  power_bin;
   logic [31:0] power_value;
+  logic        power_valid_next;
+  logic        power_input_next;
   logic        fft_ram0_ce;
   logic        fft_ram0_we;
   logic [7:0]  fft_ram0_addr;
@@ -325,7 +350,13 @@ module feq #(
     .power_valid   (power_valid),
     .power_input   (power_input),
     .power_bin     (power_bin),
-    .power_value   (power_value)
+    .power_value   (power_value),
+    .power_valid_next (power_valid_next),
+    .power_input_next (power_input_next),
+    .clk_est       (clk_est),
+    .clock_enable  (fft_clock_enable),
+    .gate_off      (gate_off),
+    .snap_read_open (snap_read_open)
   );
 
   feq_fft_ram u_fft_ram0 (
@@ -374,6 +405,11 @@ module feq #(
   logic [7:0]  avg_b_addr;
   logic [63:0] avg_b_wdata;
   logic [63:0] avg_b_rdata;
+  logic        avg_a_open;
+  logic        avg_b_open;
+  logic        adapt_access_next;
+  logic        adapt_input_next;
+  logic        bin_request_next;
 
   feq_avg u_avg (
     .clk           (clk_est),
@@ -408,25 +444,39 @@ module feq #(
     .avg_b_we      (avg_b_we),
     .avg_b_addr    (avg_b_addr),
     .avg_b_wdata   (avg_b_wdata),
-    .avg_b_rdata   (avg_b_rdata)
+    .avg_b_rdata   (avg_b_rdata),
+    .power_valid_next   (power_valid_next),
+    .power_input_next   (power_input_next),
+    .fft_clock_enable   (fft_clock_enable),
+    .adapt_access_next  (adapt_access_next),
+    .adapt_input_next   (adapt_input_next),
+    .adapt_clock_enable (adapt_clock_enable),
+    .bin_request_next   (bin_request_next),
+    .gate_off           (gate_off),
+    .avg_a_open         (avg_a_open),
+    .avg_b_open         (avg_b_open)
   );
 
   feq_avg_ram u_avg_a (
-    .clk   (clk_est),
-    .ce    (avg_a_ce),
-    .we    (avg_a_we),
-    .addr  (avg_a_addr),
-    .wdata (avg_a_wdata),
-    .rdata (avg_a_rdata)
+    .clk         (clk_est),
+    .clock_open  (avg_a_open),
+    .ce          (avg_a_ce),
+    .we          (avg_a_we),
+    .addr        (avg_a_addr),
+    .wdata       (avg_a_wdata),
+    .rdata       (avg_a_rdata),
+    .test_enable (scan_en)
   );
 
   feq_avg_ram u_avg_b (
-    .clk   (clk_est),
-    .ce    (avg_b_ce),
-    .we    (avg_b_we),
-    .addr  (avg_b_addr),
-    .wdata (avg_b_wdata),
-    .rdata (avg_b_rdata)
+    .clk         (clk_est),
+    .clock_open  (avg_b_open),
+    .ce          (avg_b_ce),
+    .we          (avg_b_we),
+    .addr        (avg_b_addr),
+    .wdata       (avg_b_wdata),
+    .rdata       (avg_b_rdata),
+    .test_enable (scan_en)
   );
 
   // Adaptation engine
@@ -452,6 +502,8 @@ module feq #(
     .avg_access     (adapt_access),
     .avg_we         (adapt_we),
     .avg_input      (adapt_input),
+    .avg_access_next (adapt_access_next),
+    .avg_input_next (adapt_input_next),
     .avg_addr       (adapt_addr),
     .avg_wdata      (adapt_wdata),
     .avg_rdata      (adapt_rdata),
@@ -507,12 +559,14 @@ module feq #(
     .clear_start        (clear_start),
     .clear_busy         (clear_busy),
     .bin_request        (bin_request),
+    .bin_request_next   (bin_request_next),
     .bin_cancel         (bin_cancel),
     .bin_view           (bin_view),
     .bin_addr           (bin_addr),
     .bin_done           (bin_done),
     .bin_rdata          (bin_rdata),
     .adapt_clock_enable (adapt_clock_enable),
+    .gate_off           (gate_off),
     .adapt_start        (adapt_start),
     .adapt_select       (adapt_select),
     .adapt_busy         (adapt_busy),
@@ -550,6 +604,29 @@ module feq #(
     .reg_error    (reg_error),
     .reg_rdata    (reg_rdata)
   );
+
+  // Check that each macro clock passes every edge in which its macro is enabled
+  // Sampled on the ungated clock before the edge, the open bit is the value that the gate latched. The
+  // averager clocks must pass every edge of the clk_est reset, from the second on, and of the clear too.
+  logic [3:0] snap_we;
+  logic [3:0] snap_write_open;
+
+  assign snap_we = {snap_b1_we, snap_b0_we, snap_a1_we, snap_a0_we};
+  assign snap_write_open = {snap_b1_open, snap_b0_open, snap_a1_open, snap_a0_open};
+
+  for (genvar m = 0; m < 4; m++) begin : g_snap_gate_checks
+    snap_write_clock_open : assert property (@(posedge clk_dsp_root) disable iff (dsp_rst !== 1'b0 || scan_en !== 1'b0)
+      snap_we[m] |-> snap_write_open[m]);
+
+    snap_read_clock_open : assert property (@(posedge clk_est) disable iff (est_rst !== 1'b0 || scan_en !== 1'b0)
+      snap_re[m] |-> snap_read_open[m]);
+  end
+
+  avg_a_clock_open : assert property (@(posedge clk_est) disable iff (scan_en !== 1'b0)
+    (est_rst && $past(est_rst)) || clear_start || clear_busy || avg_a_ce |-> avg_a_open);
+
+  avg_b_clock_open : assert property (@(posedge clk_est) disable iff (scan_en !== 1'b0)
+    (est_rst && $past(est_rst)) || clear_start || clear_busy || avg_b_ce |-> avg_b_open);
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;

@@ -14,6 +14,8 @@ module feq_adapt #(
   output logic        avg_access,
   output logic        avg_we,
   output logic        avg_input,
+  output logic        avg_access_next,
+  output logic        avg_input_next,
   output logic [7:0]  avg_addr,
   output logic [63:0] avg_wdata,
   input  logic [63:0] avg_rdata,
@@ -59,22 +61,33 @@ module feq_adapt #(
   // sum, which repeats the stepped gain of bin 255.
   logic       read_active;
   logic [9:0] read_count;
+  logic       read_active_next;
+  logic [9:0] read_count_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    read_active_next = read_active;
+    read_count_next = read_count;
+    avg_input_next = avg_input;
     if (rst) begin
-      read_active <= 1'b0;
-      read_count <= 10'd0;
-      avg_input <= 1'b0;
+      read_active_next = 1'b0;
+      read_count_next = 10'd0;
+      avg_input_next = 1'b0;
     end else if (start) begin
-      read_active <= 1'b1;
-      read_count <= 10'd0;
-      avg_input <= input_select;
+      read_active_next = 1'b1;
+      read_count_next = 10'd0;
+      avg_input_next = input_select;
     end else if (read_active) begin
-      read_count <= read_count + 10'd1;
+      read_count_next = read_count + 10'd1;
       if (read_count[9]) begin
-        read_active <= 1'b0;
+        read_active_next = 1'b0;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_active <= read_active_next;
+    read_count <= read_count_next;
+    avg_input <= avg_input_next;
   end
 
   // Stage tags
@@ -405,7 +418,9 @@ module feq_adapt #(
     end
   end
 
+  // The averager opens its macro clock one edge ahead from the next access
   assign avg_access = (read_active & ~read_count[9]) | write_active;
+  assign avg_access_next = (read_active_next & ~read_count_next[9]) | (~rst & s6_realize);
   assign avg_we = write_active;
   assign avg_addr = write_active ? write_bin : read_count[7:0];
   assign avg_wdata = {16'd0, 1'b0, realized_gain, 32'd0};

@@ -33,7 +33,17 @@ module feq_avg (
   output logic        avg_b_we,
   output logic [7:0]  avg_b_addr,
   output logic [63:0] avg_b_wdata,
-  input  logic [63:0] avg_b_rdata
+  input  logic [63:0] avg_b_rdata,
+  input  logic        power_valid_next,
+  input  logic        power_input_next,
+  input  logic        fft_clock_enable,
+  input  logic        adapt_access_next,
+  input  logic        adapt_input_next,
+  input  logic        adapt_clock_enable,
+  input  logic        bin_request_next,
+  input  logic        gate_off,
+  output logic        avg_a_open,
+  output logic        avg_b_open
 );
 
   localparam logic [63:0] CLEAR_WORD = {16'd0, 16'd16384, 32'd0};
@@ -244,6 +254,33 @@ module feq_avg (
     end else begin
       avg_b_addr = bin_addr;
       avg_b_wdata = CLEAR_WORD;
+    end
+  end
+
+  // Open each macro clock one edge ahead of its accesses
+  // The FFT and the engine move only on the edges that their gates pass, so their next accesses are taken
+  // from the next state when the gate is open and from the present one when it is closed. An update write
+  // follows each power read. A bin read can start in any cycle of its request. The reset and the clear open
+  // both clocks by structure, because the clear runs before software can set GATE_OFF.
+  logic power_soon_a;
+  logic power_soon_b;
+  logic engine_soon_a;
+  logic engine_soon_b;
+
+  assign power_soon_a = fft_clock_enable ? power_valid_next & ~power_input_next : power_read_a;
+  assign power_soon_b = fft_clock_enable ? power_valid_next & power_input_next : power_read_b;
+  assign engine_soon_a = adapt_clock_enable ? adapt_access_next & ~adapt_input_next : engine_a;
+  assign engine_soon_b = adapt_clock_enable ? adapt_access_next & adapt_input_next : engine_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      avg_a_open <= 1'b1;
+      avg_b_open <= 1'b1;
+    end else begin
+      avg_a_open <= clear_start | clear_busy | gate_off | power_soon_a | power_read_a | engine_soon_a
+                  | (bin_request_next & bin_needs_a);
+      avg_b_open <= clear_start | clear_busy | gate_off | power_soon_b | power_read_b | engine_soon_b
+                  | (bin_request_next & bin_needs_b);
     end
   end
 

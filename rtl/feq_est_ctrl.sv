@@ -40,12 +40,14 @@ module feq_est_ctrl #(
   output logic                     clear_start,
   input  logic                     clear_busy,
   output logic                     bin_request,
+  output logic                     bin_request_next,
   output logic                     bin_cancel,
   output logic [1:0]               bin_view,
   output logic [7:0]               bin_addr,
   input  logic                     bin_done,
   input  logic [31:0]              bin_rdata,
   output logic                     adapt_clock_enable,
+  output logic                     gate_off,
   output logic                     adapt_start,
   output logic                     adapt_select,
   input  logic                     adapt_busy,
@@ -94,7 +96,6 @@ module feq_est_ctrl #(
   logic [1:0]  adapt_enable;
   logic [1:0]  bypass;
   logic [7:0]  spectra;
-  logic        gate_off;
   logic        clearing;
   logic [15:0] spectra_total [2];
   logic [15:0] swap_total [2];
@@ -271,16 +272,21 @@ module feq_est_ctrl #(
   assign bin_addr = reg_addr[9:2];
   assign bin_cancel = bin_request & reg_cancel;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    bin_request_next = bin_request;
     if (rst) begin
-      bin_request <= 1'b0;
+      bin_request_next = 1'b0;
     end else if (bin_request) begin
       if (bin_done || reg_cancel) begin
-        bin_request <= 1'b0;
+        bin_request_next = 1'b0;
       end
     end else if (access_open && bin_read && !clearing) begin
-      bin_request <= 1'b1;
+      bin_request_next = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bin_request <= bin_request_next;
   end
 
   // Write the control registers

@@ -6,7 +6,7 @@ module feq_fft (
   input  logic        start,
   input  logic        input_select,
   output logic        busy,
-  output logic        snap_re,
+  output logic [3:0]  snap_re,
   output logic [5:0]  snap_raddr,
   input  logic [63:0] snap_a0_rdata,
   input  logic [63:0] snap_a1_rdata,
@@ -25,7 +25,13 @@ module feq_fft (
   output logic        power_valid,
   output logic        power_input,
   output logic [7:0]  power_bin,
-  output logic [31:0] power_value
+  output logic [31:0] power_value,
+  output logic        power_valid_next,
+  output logic        power_input_next,
+  input  logic        clk_est,
+  input  logic        clock_enable,
+  input  logic        gate_off,
+  output logic [3:0]  snap_read_open
 );
 
   // Stages 0 to 3 are memory passes of two ranks each, stage 4 the split.
@@ -44,30 +50,46 @@ module feq_fft (
   logic [9:0] cycle;
   logic       selected;
 
-  always_ff @(posedge clk) begin
+  logic       busy_next;
+  logic [2:0] stage_next;
+  logic [9:0] cycle_next;
+  logic       selected_next;
+
+  always_comb begin
+    busy_next = busy;
+    stage_next = stage;
+    cycle_next = cycle;
+    selected_next = selected;
     if (rst) begin
-      busy <= 1'b0;
-      stage <= 3'd0;
-      cycle <= 10'd0;
-      selected <= 1'b0;
+      busy_next = 1'b0;
+      stage_next = 3'd0;
+      cycle_next = 10'd0;
+      selected_next = 1'b0;
     end else if (!busy) begin
       if (start) begin
-        busy <= 1'b1;
-        stage <= 3'd0;
-        cycle <= 10'd0;
-        selected <= input_select;
+        busy_next = 1'b1;
+        stage_next = 3'd0;
+        cycle_next = 10'd0;
+        selected_next = input_select;
       end
     end else if (stage == SPLIT) begin
       if (cycle == SPLIT_LAST) begin
-        busy <= 1'b0;
+        busy_next = 1'b0;
       end
-      cycle <= cycle + 10'd1;
+      cycle_next = cycle + 10'd1;
     end else if (cycle == PASS_LAST) begin
-      stage <= stage + 3'd1;
-      cycle <= 10'd0;
+      stage_next = stage + 3'd1;
+      cycle_next = 10'd0;
     end else begin
-      cycle <= cycle + 10'd1;
+      cycle_next = cycle + 10'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    busy <= busy_next;
+    stage <= stage_next;
+    cycle <= cycle_next;
+    selected <= selected_next;
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !busy);
@@ -149,8 +171,33 @@ module feq_fft (
   end
 
   // Snapshot read port, complex sample n in half n[0] of word n[7:1]
-  assign snap_re = read_active && stage == 3'd0;
+  // Each macro holds one input and one half of the words, and bit 7 of a stage 0 read address is cycle[0], so
+  // the read enable is split by the selected input and cycle[0] while the address stays shared.
+  logic       snap_read;
+  logic       snap_read_next;
+  logic [3:0] snap_re_next;
+
+  assign snap_read = read_active && stage == 3'd0;
   assign snap_raddr = read_address[6:1];
+  assign snap_read_next = busy_next && stage_next == 3'd0 && cycle_next[9:8] == 2'd0;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      snap_re[m] = snap_read && {selected, cycle[0]} == 2'(m);
+      snap_re_next[m] = snap_read_next && {selected_next, cycle_next[0]} == 2'(m);
+    end
+  end
+
+  // Open each read clock one clk_est edge ahead of its macro's reads
+  // The FFT state moves only on the edges that its own gate passes, so the enable follows the next state
+  // when that gate is open and the present one when it is closed.
+  always_ff @(posedge clk_est) begin
+    if (rst) begin
+      snap_read_open <= 4'd0;
+    end else begin
+      snap_read_open <= (clock_enable ? snap_re_next : snap_re) | {4{gate_off}};
+    end
+  end
 
   logic snap_upper;
   logic snap_half;
@@ -304,18 +351,20 @@ module feq_fft (
     .power   (power_value)
   );
 
+  assign power_valid_next = !rst && busy && stage == SPLIT && power_position[9] == 1'b0 && power_position[0] == 1'b0;
+  assign power_input_next = rst ? 1'b0 : (busy && stage == SPLIT && power_position[0] == 1'b0) ? selected : power_input;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      power_valid <= 1'b0;
-      power_input <= 1'b0;
       power_bin <= 8'd0;
-    end else begin
-      power_valid <= busy && stage == SPLIT && power_position[9] == 1'b0 && power_position[0] == 1'b0;
-      if (busy && stage == SPLIT && power_position[0] == 1'b0) begin
-        power_input <= selected;
-        power_bin <= power_position[8:1];
-      end
+    end else if (busy && stage == SPLIT && power_position[0] == 1'b0) begin
+      power_bin <= power_position[8:1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    power_valid <= power_valid_next;
+    power_input <= power_input_next;
   end
 
 endmodule

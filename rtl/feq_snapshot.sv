@@ -11,6 +11,10 @@ module feq_snapshot (
   output logic        snap_a1_we,
   output logic        snap_b0_we,
   output logic        snap_b1_we,
+  output logic        snap_a0_open,
+  output logic        snap_a1_open,
+  output logic        snap_b0_open,
+  output logic        snap_b1_open,
   output logic [5:0]  snap_a_waddr,
   output logic [5:0]  snap_b_waddr,
   output logic [63:0] snap_a_wdata,
@@ -18,6 +22,7 @@ module feq_snapshot (
   input  logic        clk_est,
   input  logic        est_rst,
   input  logic [1:0]  snap_request,
+  input  logic        gate_off,
   output logic [1:0]  snap_done,
   output logic [1:0]  snap_valid
 );
@@ -116,6 +121,29 @@ module feq_snapshot (
     snap_b_wdata <= widen(bus_b_data);
     word_address <= frame[5:0];
   end
+
+  // Open each write clock for its macro's write cycles
+  // The enables repeat write_lower and write_upper with GATE_OFF added. GATE_OFF comes from its clk_est register
+  // as a timed path of one clk_dsp period, as the request toggles do.
+  logic [1:0] lower_open;
+  logic [1:0] upper_open;
+
+  always_ff @(posedge clk_dsp) begin
+    if (dsp_rst) begin
+      lower_open <= 2'b00;
+      upper_open <= 2'b00;
+    end else begin
+      for (int x = 0; x < 2; x++) begin
+        lower_open[x] <= ((start[x] || capturing[x]) && !frame[6]) || gate_off;
+        upper_open[x] <= (capturing[x] && frame[6]) || gate_off;
+      end
+    end
+  end
+
+  assign snap_a0_open = lower_open[0];
+  assign snap_a1_open = upper_open[0];
+  assign snap_b0_open = lower_open[1];
+  assign snap_b1_open = upper_open[1];
 
   assign snap_a_waddr = word_address;
   assign snap_b_waddr = word_address;
