@@ -5,11 +5,13 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$(pwd)
 
-usage="usage: run_activity.sh [--judge LOG] FOLDER"
+usage="usage: run_activity.sh [--judge LOG] [--patch PATCH] FOLDER"
 judge_only=""
+patch=""
 while [ $# -gt 1 ]; do
   case "$1" in
     --judge) judge_only=$(realpath -m "$2"); shift 2 ;;
+    --patch) patch=$2; shift 2 ;;
     *) echo "$usage"; exit 2 ;;
   esac
 done
@@ -20,9 +22,21 @@ threads=3
 mkdir -p "$build"
 log=$build/workload.log
 
+# Run a patched copy of the sources in place of the checkout
+if [ -n "$patch" ]; then
+  rm -rf "$build/source" && mkdir -p "$build/source"
+  cp -r rtl tb tests "$build/source/"
+  cp "$design" "$build/source/"
+  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d "$build/source" < "$root/$patch" \
+    > "$build/patch.log" 2>&1 || { cat "$build/patch.log"; echo "activity: $patch does not apply"; exit 2; }
+  echo "activity: $patch applied to a copy of the sources in $build/source"
+  design=$(basename "$design")
+  cd "$build/source"
+fi
+
 if [ -z "$judge_only" ]; then
   # List the sources with the activity top and read the clk_dsp period of the design file
-  python3 tools/poppy_sources.py "$build" --bench --design "$design" --extra tests/power/feq_activity_tb.sv
+  python3 "$root/tools/poppy_sources.py" "$build" --bench --design "$design" --extra tests/power/feq_activity_tb.sv
   period=$(python3 -c 'import json, sys; print("%g" % json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
   echo "activity: $design, clk_dsp period $period ns, run test=workload on $threads threads, log in $log"
 
@@ -55,8 +69,10 @@ import sys
 log_path, table_path = sys.argv[1], sys.argv[2]
 PINS = ["u_snap_%s.%s" % (macro, clock) for clock in ("wclk", "rclk") for macro in ("a0", "a1", "b0", "b1")]
 PINS += ["u_fft_ram0.clk", "u_fft_ram1.clk", "u_avg_a.clk", "u_avg_b.clk"]
-KINDS = {"clock": 6, "macro_pin": 12, "snapshot_read": 4, "average_cause": 2, "data_pins": 4, "loop": 2, "run": 6}
-MUST_BE_ZERO = {"unexplained", "overlapped"}
+GATED = PINS[:8] + ["u_avg_a.clk", "u_avg_b.clk"]
+KINDS = {"clock": 16, "macro_pin": 12, "gated_pin": 10, "snapshot_read": 4, "average_cause": 2, "data_pins": 4,
+         "loop": 2, "run": 6}
+MUST_BE_ZERO = {"unexplained", "overlapped", "missed_cycles"}
 MAY_BE_ZERO = {"unknown_edges"}
 
 problems = []
@@ -142,11 +158,54 @@ for pin in PINS:
                                                           clocks.get(pins[pin]["clock"])))
 reads = tables.get("snapshot_read", [])
 for entry in reads:
-    if entry["own_read_edges"] != entry["own_words_taken"]:
-        problems.append("%s: %s own reads, %s words taken" % (entry["pin"], entry["own_read_edges"],
-                                                               entry["own_words_taken"]))
-if reads and sum(int(entry["own_read_edges"]) for entry in reads) != int(reads[0]["shared_enable_edges"]):
-    problems.append("the own reads of the four snapshot macros do not add up to the shared read enable")
+    if not entry["own_read_edges"] == entry["split_enable_edges"] == entry["own_words_taken"]:
+        problems.append("%s: %s own reads, %s edges with its split enable, %s words taken" % (
+            entry["pin"], entry["own_read_edges"], entry["split_enable_edges"], entry["own_words_taken"]))
+if reads and sum(int(entry["own_read_edges"]) for entry in reads) != int(reads[0]["stage0_read_edges"]):
+    problems.append("the own reads of the four snapshot macros do not add up to the stage 0 reads")
+
+# Hold each gated pin to its enable: every enabled cycle has its edge, and an edge without an enable is allowed
+# only as one lead edge a window of the enable register, or on the averager pins in the clk_est reset or the clear
+print("activity: gated pin rule: enabled_cycles <= edges <= enabled_cycles + windows + reset_clear_edges, "
+      "and missed_cycles = 0")
+print("activity:   edges: rising edges at the macro clock pin, behind its gate")
+print("activity:   enabled_cycles: edges of the gate's own clock with the macro's we, re or ce at 1")
+print("activity:   windows: runs of consecutive cycles of that clock with the gate's enable register at 1")
+print("activity:   reset_clear_edges: averager pins only, pin edges with the clk_est reset, clear_start or "
+      "clear_busy at 1 and ce at 0")
+print("activity:   missed_cycles: enabled cycles whose edge did not reach the pin")
+print("activity: %-14s %-24s %8s %8s %8s %8s %8s  %s" % ("pin", "enable register", "edges", "enabled", "windows",
+                                                           "reset", "missed", "allowed"))
+gated = {entry["pin"]: entry for entry in tables.get("gated_pin", [])}
+for pin in GATED:
+    entry = gated.get(pin)
+    if entry is None:
+        problems.append("no gated_pin row for %s" % pin)
+        continue
+    try:
+        edges, enabled, windows = (int(entry[key]) for key in ("edges", "enabled_cycles", "windows"))
+        structural = int(entry["reset_clear_edges"]) if pin.startswith("u_avg_") else 0
+    except ValueError:
+        problems.append("gated_pin %s: a count is not a number" % pin)
+        continue
+    if pin.startswith("u_snap_") and entry["reset_clear_edges"] != "-":
+        problems.append("gated_pin %s: a snapshot pin has no reset or clear allowance" % pin)
+    if pin in pins and pins[pin]["edges"] != entry["edges"]:
+        problems.append("%s: %s edges in the macro pin row, %s in the gated pin row" % (pin, pins[pin]["edges"],
+                                                                                       entry["edges"]))
+    ceiling = enabled + windows + structural
+    verdict = "ok" if enabled <= edges <= ceiling else "FAIL"
+    if entry["missed_cycles"] != "0":
+        verdict = "FAIL"
+    print("activity: %-14s %-24s %8d %8d %8d %8s %8s  %d to %d, %s" % (pin, entry["open_register"], edges, enabled,
+                                                                      windows, entry["reset_clear_edges"],
+                                                                      entry["missed_cycles"], enabled, ceiling,
+                                                                      verdict))
+    if edges < enabled:
+        problems.append("%s: %d edges, fewer than its %d enabled cycles" % (pin, edges, enabled))
+    elif edges > ceiling:
+        problems.append("%s: %d edges, more than %d enabled cycles + %d windows + %d reset and clear edges" % (
+            pin, edges, enabled, windows, structural))
 
 # Write the table and report
 with open(table_path, "w") as table:
