@@ -11,7 +11,8 @@ power-activity:
 	FEQ_DESIGN=$(GRADE_DESIGN) tools/run_activity.sh $(POWER_OUT)/activity
 
 # Copies of that run's log with the END count one too high, a counter at 0, the END line cut off and the bench
-# failed, each of which the judge must refuse
+# failed, each of which the judge must refuse, and a run of the RTL with the write gate of u_snap_a0 held open,
+# which the gated pin rule must refuse
 power-activity-bad: power-activity
 	@rm -rf $(ACTIVITY_BAD) && mkdir -p $(ACTIVITY_BAD)
 	@log=$(POWER_OUT)/activity/workload.log; \
@@ -30,6 +31,16 @@ power-activity-bad: power-activity
 	    echo "the activity judge refused the $$name copy, as it must: $$(grep -m 1 "$$reason" $(ACTIVITY_BAD)/$$name.out)"; \
 	  else echo "the activity judge refused the $$name copy, but not for $$reason"; cat $(ACTIVITY_BAD)/$$name.out; status=1; fi; \
 	done; exit $$status
+	@if FEQ_DESIGN=$(GRADE_DESIGN) tools/run_activity.sh --patch tests/cases/bad_open_gate.patch $(ACTIVITY_BAD)/gate_open \
+	  > $(ACTIVITY_BAD)/gate_open.out 2>&1; then \
+	  cat $(ACTIVITY_BAD)/gate_open.out; echo "the activity check passed the copy with the u_snap_a0 write gate open"; \
+	  exit 1; fi
+	@grep -q "^activity: u_snap_a0.wclk: [0-9]* edges, more than" $(ACTIVITY_BAD)/gate_open.out && \
+	  grep -q "^activity: FAIL, 1 problems" $(ACTIVITY_BAD)/gate_open.out || \
+	  { cat $(ACTIVITY_BAD)/gate_open.out; \
+	  echo "the activity check failed the copy with the gate open, but not on u_snap_a0.wclk alone"; exit 1; }
+	@echo "the activity check refused the copy with the u_snap_a0 write gate open, as it must:"
+	@grep -m 1 "^activity: u_snap_a0.wclk: " $(ACTIVITY_BAD)/gate_open.out
 
 ci-checks: power-activity power-activity-bad
 

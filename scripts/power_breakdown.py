@@ -18,6 +18,9 @@ CLOCK_PINS = {"CLK", "clk", "wclk", "rclk"}
 
 # Clock of each clock gate, by instance name, and of each port that carries a clock
 GATE_CLOCKS = (("u_clocks.u_est_cg", "clk_est"), ("u_fft_cg", "clk_fft"), ("u_adapt_cg", "clk_adapt"))
+GATE_CLOCKS += tuple((f"u_snap_{macro}.u_{kind}_cg", f"u_snap_{macro}.{kind}_clk") for macro in ("a0", "a1", "b0", "b1")
+                     for kind in ("write", "read"))
+GATE_CLOCKS += (("u_avg_a.u_cg", "u_avg_a.ram_clk"), ("u_avg_b.u_cg", "u_avg_b.ram_clk"))
 PORT_CLOCKS = {"clk_dsp": "clk_dsp", "pclk": "pclk", "scan_clk": "scan_clk"}
 NET_CLOCKS = {"clk_dsp_root": "clk_dsp", "pclk_root": "pclk"}
 
@@ -94,7 +97,7 @@ def read_activity(path):
             headers[fields[1]] = fields[2:]
         elif fields[0] in headers:
             tables[fields[0]].append(dict(zip(headers[fields[0]], fields[1:])))
-    for kind in ("clock", "macro_pin", "snapshot_read", "average_cause", "bank", "loop", "run"):
+    for kind in ("clock", "macro_pin", "gated_pin", "snapshot_read", "average_cause", "bank", "loop", "run"):
         if not tables[kind]:
             fail(f"{path} has no {kind} lines")
     return tables
@@ -179,6 +182,10 @@ def trace_clocks(instances):
 
 
 def domain_of(clock):
+    if clock.endswith(".write_clk"):
+        return "clk_dsp"
+    if clock.endswith((".read_clk", ".ram_clk")):
+        return "clk_est"
     return {"clk_fft": "clk_est", "clk_adapt": "clk_est"}.get(clock, clock)
 
 
@@ -363,11 +370,16 @@ def main():
                      f"outputs {(view[1] - clocks) * 1e3:.3f}, leakage {view[3] * 1e3:.3f}")
     total_pins = sum(pin_power.values())
     lines.append(f"  all twelve clock pins {total_pins * 1e3:.3f} mW")
-    lines += ["", "Snapshot reads: shared enable edges, the macro's own reads, share of its clock edges"]
+    lines += ["", "Gated macro clock pins: enable register, edges, enabled cycles, windows of the enable register, "
+              "edges in the clk_est reset or clear without an access"]
+    for row in activity["gated_pin"]:
+        lines.append(f"  {row['pin']:16} {row['open_register']:26} {float(row['edges']):8.0f} "
+                     f"{float(row['enabled_cycles']):8.0f} {float(row['windows']):8.0f} {row['reset_clear_edges']:>8}")
+    lines += ["", "Snapshot reads: stage 0 read edges of the FFT, the macro's own reads, share of its clock edges"]
     edges_of = {row["pin"]: float(row["edges"]) for row in activity["macro_pin"]}
     for row in activity["snapshot_read"]:
         own = float(row["own_read_edges"])
-        lines.append(f"  {row['pin']:16} {float(row['shared_enable_edges']):8.0f} {own:8.0f} "
+        lines.append(f"  {row['pin']:16} {float(row['stage0_read_edges']):8.0f} {own:8.0f} "
                      f"{100 * own / edges_of[row['pin']]:6.2f}%  ({row['rule']})")
     lines += ["", "Average macro accesses by cause: " + ", ".join(activity["average_cause"][0])]
     for row in activity["average_cause"]:

@@ -41,6 +41,55 @@ module feq_activity_pin (
 
 endmodule
 
+// Gated macro clock pin against the gate's enable register and the macro's enable
+// A window is a run of clock cycles with the enable register at 1. The edges that the structure passes are those
+// with the macro's enable low while the extra condition (the clk_est reset or the clear) holds.
+module feq_activity_gate (
+  input wire clk,
+  input wire gated_clk,
+  input wire open,
+  input wire enable,
+  input wire structural
+);
+
+  longint edges = 0;
+  longint enabled_cycles = 0;
+  longint missed_cycles = 0;
+  longint open_cycles = 0;
+  longint windows = 0;
+  longint structural_edges = 0;
+  bit     open_before = 1'b0;
+  bit     enabled_now = 1'b0;
+  bit     passed_now = 1'b0;
+
+  // Sample on the gate's own clock, before the edge, as the gate's latch does
+  always @(posedge clk) begin
+    if (clk === 1'b1) begin
+      enabled_now = enable === 1'b1;
+      enabled_cycles += longint'(enabled_now);
+      open_cycles += longint'(open === 1'b1);
+      windows += longint'(open === 1'b1 && !open_before);
+      open_before = open === 1'b1;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (gated_clk === 1'b1) begin
+      edges++;
+      passed_now = 1'b1;
+      structural_edges += longint'(structural === 1'b1 && enable !== 1'b1);
+    end
+  end
+
+  // Pair each enabled cycle with its pin edge half a cycle later, when both edges of the cycle have been seen
+  always @(negedge clk) begin
+    missed_cycles += longint'(enabled_now && !passed_now);
+    enabled_now = 1'b0;
+    passed_now = 1'b0;
+  end
+
+endmodule
+
 // Bit toggles on a snapshot macro's write address and data pins
 module feq_activity_data_pins (
   input wire        clk,
@@ -224,34 +273,55 @@ module feq_activity_tb;
   feq_activity_clock u_clk_adapt (.clk (bench.dut.clk_adapt));
   feq_activity_clock u_pclk_root (.clk (bench.dut.pclk_root));
 
-  // Snapshot macro write clocks
-  feq_activity_pin u_snap_a0_write (.clk (bench.dut.u_snap_a0.wclk), .enable (bench.dut.u_snap_a0.we),
+  // Gated macro clock nets
+  feq_activity_clock u_snap_a0_write_clk (.clk (bench.dut.u_snap_a0.write_clk));
+  feq_activity_clock u_snap_a0_read_clk (.clk (bench.dut.u_snap_a0.read_clk));
+  feq_activity_clock u_snap_a1_write_clk (.clk (bench.dut.u_snap_a1.write_clk));
+  feq_activity_clock u_snap_a1_read_clk (.clk (bench.dut.u_snap_a1.read_clk));
+  feq_activity_clock u_snap_b0_write_clk (.clk (bench.dut.u_snap_b0.write_clk));
+  feq_activity_clock u_snap_b0_read_clk (.clk (bench.dut.u_snap_b0.read_clk));
+  feq_activity_clock u_snap_b1_write_clk (.clk (bench.dut.u_snap_b1.write_clk));
+  feq_activity_clock u_snap_b1_read_clk (.clk (bench.dut.u_snap_b1.read_clk));
+  feq_activity_clock u_avg_a_ram_clk (.clk (bench.dut.u_avg_a.ram_clk));
+  feq_activity_clock u_avg_b_ram_clk (.clk (bench.dut.u_avg_b.ram_clk));
+
+  // Snapshot macro write clocks, behind their gates
+  feq_activity_pin u_snap_a0_write (.clk (bench.dut.u_snap_a0.u_ram.wclk), .enable (bench.dut.u_snap_a0.we),
                                     .narrow (bench.dut.u_snap_a0.we));
-  feq_activity_pin u_snap_a1_write (.clk (bench.dut.u_snap_a1.wclk), .enable (bench.dut.u_snap_a1.we),
+  feq_activity_pin u_snap_a1_write (.clk (bench.dut.u_snap_a1.u_ram.wclk), .enable (bench.dut.u_snap_a1.we),
                                     .narrow (bench.dut.u_snap_a1.we));
-  feq_activity_pin u_snap_b0_write (.clk (bench.dut.u_snap_b0.wclk), .enable (bench.dut.u_snap_b0.we),
+  feq_activity_pin u_snap_b0_write (.clk (bench.dut.u_snap_b0.u_ram.wclk), .enable (bench.dut.u_snap_b0.we),
                                     .narrow (bench.dut.u_snap_b0.we));
-  feq_activity_pin u_snap_b1_write (.clk (bench.dut.u_snap_b1.wclk), .enable (bench.dut.u_snap_b1.we),
+  feq_activity_pin u_snap_b1_write (.clk (bench.dut.u_snap_b1.u_ram.wclk), .enable (bench.dut.u_snap_b1.we),
                                     .narrow (bench.dut.u_snap_b1.we));
 
-  // Snapshot macro read clocks, with each macro's own reads
+  // Snapshot macro read clocks, behind their gates, with each macro's own reads
   // At stage 0 the FFT reads complex sample n = read_address = {cycle[0], cycle[1], cycle[7:2]}, which stands in
   // half n[0] of snapshot word n[7:1]. Bit 7 therefore picks the macro (x0 holds words 0 to 63, x1 words 64 to 127)
   // and alternates every cycle, selected picks the input (0 for A), and the next edge takes the data through
-  // {selected, snap_upper}. A read of u_snap_xh is an edge with snap_re high, selected equal to x and
-  // read_address[7] equal to h.
-  feq_activity_pin u_snap_a0_read (.clk (bench.dut.u_snap_a0.rclk), .enable (bench.dut.u_snap_a0.re),
-                                   .narrow (bench.dut.u_fft.snap_re && bench.dut.u_fft.selected == 1'b0
+  // {selected, snap_upper}. A read of u_snap_xh is a cycle of a stage 0 read (snap_read) with selected equal to x
+  // and read_address[7] equal to h, which the split enable snap_re[m] must repeat.
+  feq_activity_pin u_snap_a0_read (.clk (bench.dut.u_snap_a0.u_ram.rclk), .enable (bench.dut.u_snap_a0.re),
+                                   .narrow (bench.dut.u_fft.snap_read && bench.dut.u_fft.selected == 1'b0
                                             && bench.dut.u_fft.read_address[7] == 1'b0));
-  feq_activity_pin u_snap_a1_read (.clk (bench.dut.u_snap_a1.rclk), .enable (bench.dut.u_snap_a1.re),
-                                   .narrow (bench.dut.u_fft.snap_re && bench.dut.u_fft.selected == 1'b0
+  feq_activity_pin u_snap_a1_read (.clk (bench.dut.u_snap_a1.u_ram.rclk), .enable (bench.dut.u_snap_a1.re),
+                                   .narrow (bench.dut.u_fft.snap_read && bench.dut.u_fft.selected == 1'b0
                                             && bench.dut.u_fft.read_address[7] == 1'b1));
-  feq_activity_pin u_snap_b0_read (.clk (bench.dut.u_snap_b0.rclk), .enable (bench.dut.u_snap_b0.re),
-                                   .narrow (bench.dut.u_fft.snap_re && bench.dut.u_fft.selected == 1'b1
+  feq_activity_pin u_snap_b0_read (.clk (bench.dut.u_snap_b0.u_ram.rclk), .enable (bench.dut.u_snap_b0.re),
+                                   .narrow (bench.dut.u_fft.snap_read && bench.dut.u_fft.selected == 1'b1
                                             && bench.dut.u_fft.read_address[7] == 1'b0));
-  feq_activity_pin u_snap_b1_read (.clk (bench.dut.u_snap_b1.rclk), .enable (bench.dut.u_snap_b1.re),
-                                   .narrow (bench.dut.u_fft.snap_re && bench.dut.u_fft.selected == 1'b1
+  feq_activity_pin u_snap_b1_read (.clk (bench.dut.u_snap_b1.u_ram.rclk), .enable (bench.dut.u_snap_b1.re),
+                                   .narrow (bench.dut.u_fft.snap_read && bench.dut.u_fft.selected == 1'b1
                                             && bench.dut.u_fft.read_address[7] == 1'b1));
+
+  // Count the stage 0 read cycles of the FFT
+  longint stage0_reads = 0;
+
+  always @(posedge bench.dut.clk_fft) begin
+    if (bench.dut.clk_fft === 1'b1) begin
+      stage0_reads += longint'(bench.dut.u_fft.snap_read === 1'b1);
+    end
+  end
 
   // Count the words taken at the edge after each read, by the FFT's own select
   longint taken [4] = '{0, 0, 0, 0};
@@ -262,7 +332,7 @@ module feq_activity_tb;
       if (read_before) begin
         taken[{bench.dut.u_fft.selected, bench.dut.u_fft.snap_upper}]++;
       end
-      read_before = bench.dut.u_fft.snap_re === 1'b1;
+      read_before = bench.dut.u_fft.snap_read === 1'b1;
     end
   end
 
@@ -271,10 +341,35 @@ module feq_activity_tb;
                                    .narrow (bench.dut.u_fft_ram0.we));
   feq_activity_pin u_fft_ram1_pin (.clk (bench.dut.u_fft_ram1.clk), .enable (bench.dut.u_fft_ram1.ce),
                                    .narrow (bench.dut.u_fft_ram1.we));
-  feq_activity_pin u_avg_a_pin (.clk (bench.dut.u_avg_a.clk), .enable (bench.dut.u_avg_a.ce),
+  feq_activity_pin u_avg_a_pin (.clk (bench.dut.u_avg_a.u_ram.clk), .enable (bench.dut.u_avg_a.ce),
                                 .narrow (bench.dut.u_avg_a.we));
-  feq_activity_pin u_avg_b_pin (.clk (bench.dut.u_avg_b.clk), .enable (bench.dut.u_avg_b.ce),
+  feq_activity_pin u_avg_b_pin (.clk (bench.dut.u_avg_b.u_ram.clk), .enable (bench.dut.u_avg_b.ce),
                                 .narrow (bench.dut.u_avg_b.we));
+
+  // Gated pins against their enable registers
+  // The averager gates are open by structure through the clk_est reset and the clear.
+  feq_activity_gate u_snap_a0_write_gate (.clk (bench.dut.clk_dsp_root), .gated_clk (bench.dut.u_snap_a0.u_ram.wclk),
+    .open (bench.dut.u_snapshot.lower_open[0]), .enable (bench.dut.u_snap_a0.we), .structural (1'b0));
+  feq_activity_gate u_snap_a1_write_gate (.clk (bench.dut.clk_dsp_root), .gated_clk (bench.dut.u_snap_a1.u_ram.wclk),
+    .open (bench.dut.u_snapshot.upper_open[0]), .enable (bench.dut.u_snap_a1.we), .structural (1'b0));
+  feq_activity_gate u_snap_b0_write_gate (.clk (bench.dut.clk_dsp_root), .gated_clk (bench.dut.u_snap_b0.u_ram.wclk),
+    .open (bench.dut.u_snapshot.lower_open[1]), .enable (bench.dut.u_snap_b0.we), .structural (1'b0));
+  feq_activity_gate u_snap_b1_write_gate (.clk (bench.dut.clk_dsp_root), .gated_clk (bench.dut.u_snap_b1.u_ram.wclk),
+    .open (bench.dut.u_snapshot.upper_open[1]), .enable (bench.dut.u_snap_b1.we), .structural (1'b0));
+  feq_activity_gate u_snap_a0_read_gate (.clk (bench.dut.clk_est), .gated_clk (bench.dut.u_snap_a0.u_ram.rclk),
+    .open (bench.dut.u_fft.snap_read_open[0]), .enable (bench.dut.u_snap_a0.re), .structural (1'b0));
+  feq_activity_gate u_snap_a1_read_gate (.clk (bench.dut.clk_est), .gated_clk (bench.dut.u_snap_a1.u_ram.rclk),
+    .open (bench.dut.u_fft.snap_read_open[1]), .enable (bench.dut.u_snap_a1.re), .structural (1'b0));
+  feq_activity_gate u_snap_b0_read_gate (.clk (bench.dut.clk_est), .gated_clk (bench.dut.u_snap_b0.u_ram.rclk),
+    .open (bench.dut.u_fft.snap_read_open[2]), .enable (bench.dut.u_snap_b0.re), .structural (1'b0));
+  feq_activity_gate u_snap_b1_read_gate (.clk (bench.dut.clk_est), .gated_clk (bench.dut.u_snap_b1.u_ram.rclk),
+    .open (bench.dut.u_fft.snap_read_open[3]), .enable (bench.dut.u_snap_b1.re), .structural (1'b0));
+  feq_activity_gate u_avg_a_gate (.clk (bench.dut.clk_est), .gated_clk (bench.dut.u_avg_a.u_ram.clk),
+    .open (bench.dut.u_avg.avg_a_open), .enable (bench.dut.u_avg_a.ce),
+    .structural (bench.dut.u_avg.rst || bench.dut.u_avg.clear_start || bench.dut.u_avg.clear_busy));
+  feq_activity_gate u_avg_b_gate (.clk (bench.dut.clk_est), .gated_clk (bench.dut.u_avg_b.u_ram.clk),
+    .open (bench.dut.u_avg.avg_b_open), .enable (bench.dut.u_avg_b.ce),
+    .structural (bench.dut.u_avg.rst || bench.dut.u_avg.clear_start || bench.dut.u_avg.clear_busy));
 
   // Averager accesses by cause
   feq_activity_average u_avg_a_causes (
@@ -299,14 +394,14 @@ module feq_activity_tb;
     .clear_write  (bench.dut.u_avg.clear_write)
   );
 
-  // Snapshot write address and data pins
-  feq_activity_data_pins u_snap_a0_data (.clk (bench.dut.u_snap_a0.wclk), .we (bench.dut.u_snap_a0.we),
+  // Snapshot write address and data pins, compared on every clk_dsp cycle
+  feq_activity_data_pins u_snap_a0_data (.clk (bench.dut.clk_dsp_root), .we (bench.dut.u_snap_a0.we),
                                          .address (bench.dut.u_snap_a0.waddr), .data (bench.dut.u_snap_a0.wdata));
-  feq_activity_data_pins u_snap_a1_data (.clk (bench.dut.u_snap_a1.wclk), .we (bench.dut.u_snap_a1.we),
+  feq_activity_data_pins u_snap_a1_data (.clk (bench.dut.clk_dsp_root), .we (bench.dut.u_snap_a1.we),
                                          .address (bench.dut.u_snap_a1.waddr), .data (bench.dut.u_snap_a1.wdata));
-  feq_activity_data_pins u_snap_b0_data (.clk (bench.dut.u_snap_b0.wclk), .we (bench.dut.u_snap_b0.we),
+  feq_activity_data_pins u_snap_b0_data (.clk (bench.dut.clk_dsp_root), .we (bench.dut.u_snap_b0.we),
                                          .address (bench.dut.u_snap_b0.waddr), .data (bench.dut.u_snap_b0.wdata));
-  feq_activity_data_pins u_snap_b1_data (.clk (bench.dut.u_snap_b1.wclk), .we (bench.dut.u_snap_b1.we),
+  feq_activity_data_pins u_snap_b1_data (.clk (bench.dut.clk_dsp_root), .we (bench.dut.u_snap_b1.we),
                                          .address (bench.dut.u_snap_b1.waddr), .data (bench.dut.u_snap_b1.wdata));
 
   // Tap banks
@@ -536,42 +631,98 @@ module feq_activity_tb;
     emit($sformatf("clock\tclk_fft\t%0d\t%0d", u_clk_fft.edges, u_clk_fft.unknown_edges));
     emit($sformatf("clock\tclk_adapt\t%0d\t%0d", u_clk_adapt.edges, u_clk_adapt.unknown_edges));
     emit($sformatf("clock\tpclk_root\t%0d\t%0d", u_pclk_root.edges, u_pclk_root.unknown_edges));
+    emit($sformatf("clock\tu_snap_a0.write_clk\t%0d\t%0d",
+                   u_snap_a0_write_clk.edges, u_snap_a0_write_clk.unknown_edges));
+    emit($sformatf("clock\tu_snap_a0.read_clk\t%0d\t%0d",
+                   u_snap_a0_read_clk.edges, u_snap_a0_read_clk.unknown_edges));
+    emit($sformatf("clock\tu_snap_a1.write_clk\t%0d\t%0d",
+                   u_snap_a1_write_clk.edges, u_snap_a1_write_clk.unknown_edges));
+    emit($sformatf("clock\tu_snap_a1.read_clk\t%0d\t%0d",
+                   u_snap_a1_read_clk.edges, u_snap_a1_read_clk.unknown_edges));
+    emit($sformatf("clock\tu_snap_b0.write_clk\t%0d\t%0d",
+                   u_snap_b0_write_clk.edges, u_snap_b0_write_clk.unknown_edges));
+    emit($sformatf("clock\tu_snap_b0.read_clk\t%0d\t%0d",
+                   u_snap_b0_read_clk.edges, u_snap_b0_read_clk.unknown_edges));
+    emit($sformatf("clock\tu_snap_b1.write_clk\t%0d\t%0d",
+                   u_snap_b1_write_clk.edges, u_snap_b1_write_clk.unknown_edges));
+    emit($sformatf("clock\tu_snap_b1.read_clk\t%0d\t%0d",
+                   u_snap_b1_read_clk.edges, u_snap_b1_read_clk.unknown_edges));
+    emit($sformatf("clock\tu_avg_a.ram_clk\t%0d\t%0d", u_avg_a_ram_clk.edges, u_avg_a_ram_clk.unknown_edges));
+    emit($sformatf("clock\tu_avg_b.ram_clk\t%0d\t%0d", u_avg_b_ram_clk.edges, u_avg_b_ram_clk.unknown_edges));
 
     emit("header\tmacro_pin\tpin\tclock\tedges\tenable\tenabled_edges\twrite_edges");
-    emit($sformatf("macro_pin\tu_snap_a0.wclk\tclk_dsp_root\t%0d\twe\t%0d\t%0d", u_snap_a0_write.edges,
+    emit($sformatf("macro_pin\tu_snap_a0.wclk\tu_snap_a0.write_clk\t%0d\twe\t%0d\t%0d", u_snap_a0_write.edges,
                    u_snap_a0_write.enabled, u_snap_a0_write.narrowed));
-    emit($sformatf("macro_pin\tu_snap_a1.wclk\tclk_dsp_root\t%0d\twe\t%0d\t%0d", u_snap_a1_write.edges,
+    emit($sformatf("macro_pin\tu_snap_a1.wclk\tu_snap_a1.write_clk\t%0d\twe\t%0d\t%0d", u_snap_a1_write.edges,
                    u_snap_a1_write.enabled, u_snap_a1_write.narrowed));
-    emit($sformatf("macro_pin\tu_snap_b0.wclk\tclk_dsp_root\t%0d\twe\t%0d\t%0d", u_snap_b0_write.edges,
+    emit($sformatf("macro_pin\tu_snap_b0.wclk\tu_snap_b0.write_clk\t%0d\twe\t%0d\t%0d", u_snap_b0_write.edges,
                    u_snap_b0_write.enabled, u_snap_b0_write.narrowed));
-    emit($sformatf("macro_pin\tu_snap_b1.wclk\tclk_dsp_root\t%0d\twe\t%0d\t%0d", u_snap_b1_write.edges,
+    emit($sformatf("macro_pin\tu_snap_b1.wclk\tu_snap_b1.write_clk\t%0d\twe\t%0d\t%0d", u_snap_b1_write.edges,
                    u_snap_b1_write.enabled, u_snap_b1_write.narrowed));
-    emit($sformatf("macro_pin\tu_snap_a0.rclk\tclk_fft\t%0d\tre (snap_re)\t%0d\t-", u_snap_a0_read.edges,
-                   u_snap_a0_read.enabled));
-    emit($sformatf("macro_pin\tu_snap_a1.rclk\tclk_fft\t%0d\tre (snap_re)\t%0d\t-", u_snap_a1_read.edges,
-                   u_snap_a1_read.enabled));
-    emit($sformatf("macro_pin\tu_snap_b0.rclk\tclk_fft\t%0d\tre (snap_re)\t%0d\t-", u_snap_b0_read.edges,
-                   u_snap_b0_read.enabled));
-    emit($sformatf("macro_pin\tu_snap_b1.rclk\tclk_fft\t%0d\tre (snap_re)\t%0d\t-", u_snap_b1_read.edges,
-                   u_snap_b1_read.enabled));
+    emit($sformatf("macro_pin\tu_snap_a0.rclk\tu_snap_a0.read_clk\t%0d\tre (snap_re[0])\t%0d\t-",
+                   u_snap_a0_read.edges, u_snap_a0_read.enabled));
+    emit($sformatf("macro_pin\tu_snap_a1.rclk\tu_snap_a1.read_clk\t%0d\tre (snap_re[1])\t%0d\t-",
+                   u_snap_a1_read.edges, u_snap_a1_read.enabled));
+    emit($sformatf("macro_pin\tu_snap_b0.rclk\tu_snap_b0.read_clk\t%0d\tre (snap_re[2])\t%0d\t-",
+                   u_snap_b0_read.edges, u_snap_b0_read.enabled));
+    emit($sformatf("macro_pin\tu_snap_b1.rclk\tu_snap_b1.read_clk\t%0d\tre (snap_re[3])\t%0d\t-",
+                   u_snap_b1_read.edges, u_snap_b1_read.enabled));
     emit($sformatf("macro_pin\tu_fft_ram0.clk\tclk_fft\t%0d\tce\t%0d\t%0d", u_fft_ram0_pin.edges,
                    u_fft_ram0_pin.enabled, u_fft_ram0_pin.narrowed));
     emit($sformatf("macro_pin\tu_fft_ram1.clk\tclk_fft\t%0d\tce\t%0d\t%0d", u_fft_ram1_pin.edges,
                    u_fft_ram1_pin.enabled, u_fft_ram1_pin.narrowed));
-    emit($sformatf("macro_pin\tu_avg_a.clk\tclk_est\t%0d\tce\t%0d\t%0d", u_avg_a_pin.edges, u_avg_a_pin.enabled,
-                   u_avg_a_pin.narrowed));
-    emit($sformatf("macro_pin\tu_avg_b.clk\tclk_est\t%0d\tce\t%0d\t%0d", u_avg_b_pin.edges, u_avg_b_pin.enabled,
-                   u_avg_b_pin.narrowed));
+    emit($sformatf("macro_pin\tu_avg_a.clk\tu_avg_a.ram_clk\t%0d\tce\t%0d\t%0d", u_avg_a_pin.edges,
+                   u_avg_a_pin.enabled, u_avg_a_pin.narrowed));
+    emit($sformatf("macro_pin\tu_avg_b.clk\tu_avg_b.ram_clk\t%0d\tce\t%0d\t%0d", u_avg_b_pin.edges,
+                   u_avg_b_pin.enabled, u_avg_b_pin.narrowed));
 
-    emit("header\tsnapshot_read\tpin\tshared_enable_edges\town_read_edges\town_words_taken\trule");
-    emit($sformatf("snapshot_read\tu_snap_a0.rclk\t%0d\t%0d\t%0d\tsnap_re & selected == 0 & read_address[7] == 0",
-                   u_snap_a0_read.enabled, u_snap_a0_read.narrowed, taken[0]));
-    emit($sformatf("snapshot_read\tu_snap_a1.rclk\t%0d\t%0d\t%0d\tsnap_re & selected == 0 & read_address[7] == 1",
-                   u_snap_a1_read.enabled, u_snap_a1_read.narrowed, taken[1]));
-    emit($sformatf("snapshot_read\tu_snap_b0.rclk\t%0d\t%0d\t%0d\tsnap_re & selected == 1 & read_address[7] == 0",
-                   u_snap_b0_read.enabled, u_snap_b0_read.narrowed, taken[2]));
-    emit($sformatf("snapshot_read\tu_snap_b1.rclk\t%0d\t%0d\t%0d\tsnap_re & selected == 1 & read_address[7] == 1",
-                   u_snap_b1_read.enabled, u_snap_b1_read.narrowed, taken[3]));
+    emit({"header\tgated_pin\tpin\tgate_clock\topen_register\tenable\tedges\tenabled_cycles\twindows",
+          "\topen_cycles\treset_clear_edges\tmissed_cycles"});
+    emit($sformatf("gated_pin\tu_snap_a0.wclk\tclk_dsp_root\t%s\twe\t%0d\t%0d\t%0d\t%0d\t-\t%0d",
+                   "u_snapshot.lower_open[0]", u_snap_a0_write_gate.edges, u_snap_a0_write_gate.enabled_cycles, u_snap_a0_write_gate.windows,
+                   u_snap_a0_write_gate.open_cycles, u_snap_a0_write_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_snap_a1.wclk\tclk_dsp_root\t%s\twe\t%0d\t%0d\t%0d\t%0d\t-\t%0d",
+                   "u_snapshot.upper_open[0]", u_snap_a1_write_gate.edges, u_snap_a1_write_gate.enabled_cycles, u_snap_a1_write_gate.windows,
+                   u_snap_a1_write_gate.open_cycles, u_snap_a1_write_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_snap_b0.wclk\tclk_dsp_root\t%s\twe\t%0d\t%0d\t%0d\t%0d\t-\t%0d",
+                   "u_snapshot.lower_open[1]", u_snap_b0_write_gate.edges, u_snap_b0_write_gate.enabled_cycles, u_snap_b0_write_gate.windows,
+                   u_snap_b0_write_gate.open_cycles, u_snap_b0_write_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_snap_b1.wclk\tclk_dsp_root\t%s\twe\t%0d\t%0d\t%0d\t%0d\t-\t%0d",
+                   "u_snapshot.upper_open[1]", u_snap_b1_write_gate.edges, u_snap_b1_write_gate.enabled_cycles, u_snap_b1_write_gate.windows,
+                   u_snap_b1_write_gate.open_cycles, u_snap_b1_write_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_snap_a0.rclk\tclk_est\tu_fft.snap_read_open[0]\tre\t%0d\t%0d\t%0d\t%0d\t-\t%0d",
+                   u_snap_a0_read_gate.edges, u_snap_a0_read_gate.enabled_cycles, u_snap_a0_read_gate.windows,
+                   u_snap_a0_read_gate.open_cycles, u_snap_a0_read_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_snap_a1.rclk\tclk_est\tu_fft.snap_read_open[1]\tre\t%0d\t%0d\t%0d\t%0d\t-\t%0d",
+                   u_snap_a1_read_gate.edges, u_snap_a1_read_gate.enabled_cycles, u_snap_a1_read_gate.windows,
+                   u_snap_a1_read_gate.open_cycles, u_snap_a1_read_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_snap_b0.rclk\tclk_est\tu_fft.snap_read_open[2]\tre\t%0d\t%0d\t%0d\t%0d\t-\t%0d",
+                   u_snap_b0_read_gate.edges, u_snap_b0_read_gate.enabled_cycles, u_snap_b0_read_gate.windows,
+                   u_snap_b0_read_gate.open_cycles, u_snap_b0_read_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_snap_b1.rclk\tclk_est\tu_fft.snap_read_open[3]\tre\t%0d\t%0d\t%0d\t%0d\t-\t%0d",
+                   u_snap_b1_read_gate.edges, u_snap_b1_read_gate.enabled_cycles, u_snap_b1_read_gate.windows,
+                   u_snap_b1_read_gate.open_cycles, u_snap_b1_read_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_avg_a.clk\tclk_est\tu_avg.avg_a_open\tce\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d",
+                   u_avg_a_gate.edges, u_avg_a_gate.enabled_cycles, u_avg_a_gate.windows, u_avg_a_gate.open_cycles,
+                   u_avg_a_gate.structural_edges, u_avg_a_gate.missed_cycles));
+    emit($sformatf("gated_pin\tu_avg_b.clk\tclk_est\tu_avg.avg_b_open\tce\t%0d\t%0d\t%0d\t%0d\t%0d\t%0d",
+                   u_avg_b_gate.edges, u_avg_b_gate.enabled_cycles, u_avg_b_gate.windows, u_avg_b_gate.open_cycles,
+                   u_avg_b_gate.structural_edges, u_avg_b_gate.missed_cycles));
+
+    emit({"header\tsnapshot_read\tpin\tstage0_read_edges\tsplit_enable_edges\town_read_edges\town_words_taken",
+          "\trule"});
+    emit($sformatf("snapshot_read\tu_snap_a0.rclk\t%0d\t%0d\t%0d\t%0d\t%s", stage0_reads,
+                   u_snap_a0_read.enabled, u_snap_a0_read.narrowed, taken[0],
+                   "snap_read & selected == 0 & read_address[7] == 0"));
+    emit($sformatf("snapshot_read\tu_snap_a1.rclk\t%0d\t%0d\t%0d\t%0d\t%s", stage0_reads,
+                   u_snap_a1_read.enabled, u_snap_a1_read.narrowed, taken[1],
+                   "snap_read & selected == 0 & read_address[7] == 1"));
+    emit($sformatf("snapshot_read\tu_snap_b0.rclk\t%0d\t%0d\t%0d\t%0d\t%s", stage0_reads,
+                   u_snap_b0_read.enabled, u_snap_b0_read.narrowed, taken[2],
+                   "snap_read & selected == 1 & read_address[7] == 0"));
+    emit($sformatf("snapshot_read\tu_snap_b1.rclk\t%0d\t%0d\t%0d\t%0d\t%s", stage0_reads,
+                   u_snap_b1_read.enabled, u_snap_b1_read.narrowed, taken[3],
+                   "snap_read & selected == 1 & read_address[7] == 1"));
 
     emit({"header\taverage_cause\tpin\tenabled_edges\tpower_read\tpower_write\tengine_read\tengine_write",
           "\tapb_read\tclear_write\tunexplained\toverlapped"});
