@@ -84,7 +84,7 @@ gatesim-grade:
 	signoff run signoff/feq_fast.toml --only gatesim -D build=$(BUILD) --out build/signoff-gatesim-grade -j $(THREADS)
 
 ci-checks: bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
-  reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad bench-revision-bad
+  reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad bench-revision-bad gates-open-bad
 
 SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000 bench-revision-bad
 
@@ -108,7 +108,8 @@ probe-bench-bad:
 	FEQ_DESIGN=$(GRADE_DESIGN) tools/run_probe_bench.sh --patch tests/cases/mutant_21.patch --only workload --must-fail \
 	  $(PROBES_OUT)/mutant_21_fast
 
-# Copies of the RTL with the faults that the grade's speed changes could make, each of which its named run must fail
+# Copies of the RTL with the faults that the grade's speed changes or the macro clock gates could make, each of which
+# its named run must fail
 FAULTS_OUT := build/faults-check
 
 .PHONY: fault-copies
@@ -159,3 +160,44 @@ reset-copies-bad:
 	done; done
 
 SIGNOFF_CHECKS += reset-copies-bad
+
+# Runs of the 1.25 GHz grade's bench with each group of macro clock gates held open (1: snapshot writes,
+# 2: snapshot reads, 3: averagers), whose printed results must equal the gated run's
+# The enables are forced from a top above the bench, so the bench and the RTL stay as they are.
+GATES_OPEN_OUT := build/gates-open
+GATES_OPEN_GROUPS := 1:write 2:read 3:averager
+GATES_OPEN_DESIGN = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  b["top"] = "feq_gates_open_tb"; b["files"].append("tests/cases/feq_gates_open_tb.sv"); \
+  b["defines"]["GATES_OPEN_GROUP"] = sys.argv[2]; open(sys.argv[3], "w").write(json.dumps(d, indent=2) + "\n")'
+
+.PHONY: gates-open gates-open-bad
+
+gates-open:
+	@rm -rf $(GATES_OPEN_OUT) && mkdir -p $(GATES_OPEN_OUT)
+	FEQ_DESIGN=$(GRADE_DESIGN) BENCH_OUT=$(GATES_OPEN_OUT)/gated tools/run_bench_four_state.sh
+	@status=0; \
+	for entry in $(GATES_OPEN_GROUPS); do \
+	  number=$${entry%%:*}; group=$${entry#*:}; \
+	  $(GATES_OPEN_DESIGN) $(GRADE_DESIGN) $$number $(GATES_OPEN_OUT)/$$group.json; \
+	  echo "gates open: group $$number, $$group gates"; \
+	  FEQ_DESIGN=$(GATES_OPEN_OUT)/$$group.json BENCH_OUT=$(GATES_OPEN_OUT)/$$group tools/run_bench_four_state.sh || status=1; \
+	  python3 scripts/compare_bench_logs.py $(GATES_OPEN_OUT)/gated $(GATES_OPEN_OUT)/$$group || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "gates open: every group gave the gated run's results"; \
+	else echo "gates open: a group failed or differs from the gated run"; fi; exit $$status
+
+# A copy with REVISION 0x32, run with the snapshot write gates held open, which the comparison must fail
+gates-open-bad:
+	@rm -rf $(GATES_OPEN_OUT)-bad && mkdir -p $(GATES_OPEN_OUT)-bad
+	@$(GATES_OPEN_DESIGN) $(GRADE_DESIGN) 1 $(GATES_OPEN_OUT)-bad/write.json
+	FEQ_DESIGN=$(GRADE_DESIGN) BENCH_OUT=$(GATES_OPEN_OUT)-bad/gated tools/run_bench_four_state.sh registers
+	FEQ_DESIGN=$(GATES_OPEN_OUT)-bad/write.json tools/run_bench_four_state.sh --patch tests/cases/bad_gates_open_output.patch \
+	  --out $(GATES_OPEN_OUT)-bad/write registers > $(GATES_OPEN_OUT)-bad/write.log 2>&1 || \
+	  echo "gates open: the registers run failed on the copy, see $(GATES_OPEN_OUT)-bad/write.log"
+	@if python3 scripts/compare_bench_logs.py --run test=registers $(GATES_OPEN_OUT)-bad/gated $(GATES_OPEN_OUT)-bad/write \
+	  > $(GATES_OPEN_OUT)-bad/compare.log; then cat $(GATES_OPEN_OUT)-bad/compare.log; \
+	  echo "the comparison passed a copy whose printed results differ"; exit 1; fi
+	@grep -A 2 "^DIFFERS test_registers" $(GATES_OPEN_OUT)-bad/compare.log
+	@echo "the comparison failed the copy with REVISION 0x32, as it must"
+
+SIGNOFF_CHECKS += gates-open gates-open-bad

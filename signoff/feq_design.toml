@@ -94,3 +94,16 @@ reason = "loop_state is reset to LOOP_IDLE and only ever assigned one of the sev
 module = "feq_fft_power"
 text = ["else if (real_products)"]
 reason = "second is the inverted low bit of the FFT cycle count, which advances on every clocked cycle while the FFT is busy, and the count holds while the FFT is idle with an even count (0 after reset, 520 after a transform), whether its clock is gated off or, with GATE_OFF set in release 2.1, held open, so second is never low in two clocked cycles in a row"
+
+# Macro clock gates of release 3.1, each closed one cycle early in a copy, which the bench must fail
+[[fault]]
+patch = "tests/cases/fault_snap_write_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_snap_read_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_avg_clear_gate.patch"
+fails = "bench"
