@@ -144,7 +144,8 @@ check-feed-bad: $(RESULTS)/2_floorplan.def
 	  echo "the feed point comparison passed feed points every fourth strap"; exit 1; fi
 	@echo "the feed point comparison failed feed points every fourth strap, as it must"
 
-ci-checks: place equivalence early check-gate-bad check-floorplan-bad check-floorplan check-feed check-feed-bad
+ci-checks: place equivalence early check-gate-bad check-floorplan-bad check-floorplan check-feed check-feed-bad \
+  check-gated-place
 
 # The test command in two lanes side by side: sign-off's function checks at the grade, which take longest, and
 # every other check in its order in a make of its own, so that no two of those share a moment

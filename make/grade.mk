@@ -73,3 +73,35 @@ grade-place: $(RESULTS)/3_place.def
 	  --jobs $(GRADE_JOBS) --threads $(GRADE_THREADS) --periods $(DSP_PERIOD_PS) --out $(GRADE_PLACE) \
 	  > $(GRADE_PLACE)/grade.log 2>&1 || { grep "^FAIL" $(GRADE_PLACE)/grade.log; exit 1; }
 	@sed -n '/^Groups of func at $(DSP_PERIOD_PS) ps/,/^$$/p' $(GRADE_PLACE)/grade.txt
+
+# Macro clock pins and their gates on the routed database: arrival and lead at SS and FF, hold at the macro inputs
+# at FF, the clock gating check of each gate's enable, and insertion and skew by domain and across the crossing
+# GATE_BEFORE names the gates.json of an earlier run, such as that of the release 3.0 database, to compare with.
+GATES := $(BUILD)/gates
+GATE_BEFORE ?=
+GATE_REPORT = python3 scripts/gate_report.py --odb $(ROUTED)/6_final.odb --spef $(ROUTED)/6_final.spef \
+  --command "$(call run_layout_command)" --corner SS "$(call eco_libs,SS)" --corner FF "$(call eco_libs,FF)" \
+  --jobs 2 --threads $$(( $(THREADS) > 3 ? $(THREADS) / 2 : 1 )) $(if $(GATE_BEFORE),--before $(GATE_BEFORE))
+
+.PHONY: gate-report
+
+gate-report:
+	@test -f $(ROUTED)/6_final.odb || { echo "No routed database at $(ROUTED)/6_final.odb: run make eco first"; exit 1; }
+	@mkdir -p $(GATES)
+	@echo "Macro clock gates, log in $(GATES)/gates.log"
+	@$(GATE_REPORT) --out $(GATES) > $(GATES)/gates.log 2>&1 || { grep "^FAIL" $(GATES)/gates.log; exit 1; }
+	@cat $(GATES)/gates.txt
+
+# The same report on a copy of its sessions with the slow one cut in half, which it must refuse
+.PHONY: gate-report-bad
+gate-report-bad: gate-report
+	@rm -rf $(GATES)/bad && mkdir -p $(GATES)/bad
+	@cp $(GATES)/FF.tsv $(GATES)/bad/
+	@lines=$$(wc -l < $(GATES)/SS.tsv); head -n $$((lines / 2)) $(GATES)/SS.tsv > $(GATES)/bad/SS.tsv
+	@echo "gate report on a slow session cut in half, which must fail"
+	@if python3 scripts/gate_report.py --odb $(ROUTED)/6_final.odb --spef $(ROUTED)/6_final.spef --reuse \
+	  --out $(GATES)/bad > $(GATES)/bad/gates.log 2>&1; then echo "the gate report passed a cut session"; exit 1; fi
+	@grep "^FAIL .*cut off" $(GATES)/bad/gates.log || { tail -5 $(GATES)/bad/gates.log; \
+	  echo "the gate report failed, but not on the cut session"; exit 1; }
+	@echo "the gate report failed the cut session, as it must"
+SIGNOFF_CHECKS += gate-report gate-report-bad
