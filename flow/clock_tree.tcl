@@ -166,9 +166,9 @@ foreach entry $::feq_macro_clocks {
 # A macro buffer tapped near its pin adds about 35 ps with its own small tree. Nets that a tree buffer drives are
 # taken first. A clock gate's output is tapped only where no buffered net comes early enough, because every macro
 # buffer on the gate's weak output slows all the registers behind it.
-proc early_tap {candidates target pin_x pin_y} {
-  set ordered [lsort -real -index 1 $candidates]
-  foreach buffered {1 0} {
+proc early_tap {candidates target pin_x pin_y {kinds {1 0}}} {
+  set ordered [lsort -real -index 1 [lsearch -all -inline -index 4 -regexp $candidates ^([join $kinds |])\$]]
+  foreach buffered $kinds {
     set best ""
     set best_distance 1e9
     foreach candidate $ordered {
@@ -187,7 +187,9 @@ proc early_tap {candidates target pin_x pin_y} {
 }
 
 # A gated pin's tap comes earlier by the gate's delay, about 25 ps at the slow corner, so that the macro keeps its
-# lead. The gate is placed at the tap and its output drives the macro's buffer.
+# lead. The gate is placed at the tap and its output drives the macro's buffer. A gate is never tapped on the
+# divider's or a unit gate's own output: six gates there slowed every clk_est tree by about 30 ps, and the balance
+# then delayed clk_dsp to follow. Where no buffered net comes early enough, the earliest one is taken.
 set gate_delay 25.0
 set macro_buffers {}
 set placed_gates {}
@@ -196,10 +198,12 @@ foreach entry $::feq_macro_clocks {
   lassign [tree_of_net $source_net] clock root_net
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set target [dict get $targets $root_net]
+  set kinds {1 0}
   if {[dict exists $gated_pins $inst_name/$pin_name]} {
     set target [expr {$target - $gate_delay}]
+    set kinds {1}
   }
-  lassign [early_tap [dict get $feeds $root_net] $target {*}[iterm_center $iterm]] \
+  lassign [early_tap [dict get $feeds $root_net] $target {*}[iterm_center $iterm] $kinds] \
     feed_net feed_arrival feed_x feed_y
   if {[dict exists $gated_pins $inst_name/$pin_name]} {
     set gate_name [dict get $gated_pins $inst_name/$pin_name]
