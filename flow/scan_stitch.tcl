@@ -245,6 +245,9 @@ global_placement -incremental -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 estimate_parasitics -placement
 
+# Give the spare groups nearest the pclk registers their pclk flops
+spare_pclk_flops
+
 # Report each chain with its hops
 puts "Scan stitch: $total flops in [llength $chains] chains, $lockups lockup latches"
 puts [format "%-6s %-22s %6s %8s %11s %12s" chain domains flops latches "wire (um)" "longest hop"]

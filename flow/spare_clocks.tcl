@@ -80,3 +80,61 @@ dict for {group flops} $groups {
   dict incr summary $domain [llength $flops]
 }
 puts "Spare clocks: [join [lmap {domain count} $summary {string cat "$count flops on $domain"}] {, }]"
+
+# Clock the second flop of each group nearest a pclk register from pclk
+# The pclk registers are too few to win the vote in any group, so each gets a pclk spare flop within the reach of
+# its nearest group. The scan stitch calls this once its incremental placement has set the registers' places, so the
+# flops change clock after that placement and no design cell moves for them.
+proc spare_pclk_flops {} {
+  set block [ord::get_db_block]
+  set groups {}
+  set pclk_registers {}
+  set pclk_net ""
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_([^_]+)_} $name -> group]} {
+      set box [$inst getBBox]
+      if {![dict exists $groups $group]} {
+        dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lassign [dict get $groups $group] left bottom right top
+      dict set groups $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      lassign [ungated_clock $inst] domain net
+      if {$domain eq "pclk"} {
+        lappend pclk_registers [centre $inst]
+        set pclk_net $net
+      }
+    }
+  }
+  if {[llength $pclk_registers] == 0} {
+    error "spare clocks: no pclk register found"
+  }
+
+  # Take each pclk register's nearest group, measured between centres as the spare list does
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set chosen {}
+  foreach point $pclk_registers {
+    lassign $point x y
+    set nearest ""
+    set nearest_distance 1e12
+    dict for {group box} $groups {
+      lassign $box left bottom right top
+      set distance [expr {abs(($left + $right) / 2.0 / $dbu - $x) + abs(($bottom + $top) / 2.0 / $dbu - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $group
+        set nearest_distance $distance
+      }
+    }
+    dict set chosen $nearest 1
+  }
+  foreach group [dict keys $chosen] {
+    set flop [$block findInst spare_${group}_flop1]
+    if {$flop eq "NULL"} {
+      error "spare clocks: group $group has no flop1"
+    }
+    [$flop findITerm CLK] connect $pclk_net
+  }
+  puts "Spare clocks: pclk on flop1 of groups [join [lsort -dictionary [dict keys $chosen]] {, }]"
+}

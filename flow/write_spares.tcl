@@ -168,3 +168,14 @@ puts $out [format "total\t%d\t%d\t%.2f" [dict size $groups] $count $area]
 close $out
 puts [format "Spare cells: %d groups, %d cells, %.2f um2, %d used; farthest register %s at %.2f um from group %s" \
   [dict size $groups] $count $area [dict size $used] [string map {\\ {}} $farthest] $farthest_distance $farthest_group]
+
+# Count the flops by clock
+set flops {}
+dict for {group cells} $groups {
+  foreach inst $cells {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      dict incr flops [spare_clock $inst]
+    }
+  }
+}
+puts "Spare cells: flops by clock [join [lmap clock [lsort [dict keys $flops]] {string cat "$clock [dict get $flops $clock]"}] {, }]"

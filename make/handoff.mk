@@ -39,10 +39,10 @@ HANDOFF_VIEWS += $(HANDOFF)/feq_scan_chains.txt $(HANDOFF)/feq_spares.txt
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/feq_$(mode)_$(corner).sdc))
 
 SIGNOFF_CHECKS += handoff check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad \
-  check-spares-bad check-spare-stages-bad
+  check-spares-bad check-spare-stages-bad check-gated-clocks check-gated-clocks-bad
 
 .PHONY: handoff check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad \
-  check-spares check-spares-bad check-spare-stages-bad
+  check-spares check-spares-bad check-spare-stages-bad check-gated-clocks check-gated-clocks-bad check-gated-place
 
 # Every view, then the abstract check
 handoff: $(HANDOFF_VIEWS)
@@ -253,8 +253,9 @@ define spares_must_fail
 endef
 
 # Bad inputs: a list with one cell left out and a master, a place and a flop's clock changed, a layout in which
-# one gate input is moved to the gate's output, and a layout without the groups around its farthest register, listed
-# afresh, which must fail the reach alone
+# one gate input is moved to the gate's output, a layout without the groups around its farthest register, and one
+# with the pclk spare flops moved to their group's other clock, each of the last two listed afresh, which must fail
+# the reach and the pclk reach alone
 check-spares-bad: $(HANDOFF)/feq_spares.txt $(HANDOFF_WORK)/feq_final.def
 	awk -F '\t' -v OFS='\t' '$$1 == "cell" && $$2 ~ /_and2$$/ && !dropped { dropped = 1; next } \
 	  $$1 == "cell" && $$2 ~ /_buf$$/ && !resized { sub(/x2_/, "x4_", $$3); resized = 1 } \
@@ -274,6 +275,16 @@ check-spares-bad: $(HANDOFF)/feq_spares.txt $(HANDOFF_WORK)/feq_final.def
 	$(call spares_must_fail,$(HANDOFF_WORK)/bad_reach.txt,$(HANDOFF_WORK)/bad_reach.def,reach,reach)
 	@test $$(grep -c "^FAIL" $(HANDOFF_WORK)/bad_spares_reach.log) -eq 1 || { \
 	  cat $(HANDOFF_WORK)/bad_spares_reach.log; echo "check_spares failed more than the reach"; exit 1; }
+	FEQ_ODB=$(FINAL_ODB) FEQ_BAD_ODB=$(HANDOFF_WORK)/bad_pclk.odb FEQ_BAD_DEF=$(HANDOFF_WORK)/bad_pclk.def \
+	  $(call run_layout,tests/cases/bad_spare_pclk.tcl) > $(HANDOFF_WORK)/bad_pclk.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/bad_pclk.log; exit 1; }
+	@grep "^Reclocked" $(HANDOFF_WORK)/bad_pclk.log
+	FEQ_ODB=$(HANDOFF_WORK)/bad_pclk.odb FEQ_SPARES_LIST=$(HANDOFF_WORK)/bad_pclk.txt \
+	  $(call run_layout,flow/write_spares.tcl) >> $(HANDOFF_WORK)/bad_pclk.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/bad_pclk.log; exit 1; }
+	$(call spares_must_fail,$(HANDOFF_WORK)/bad_pclk.txt,$(HANDOFF_WORK)/bad_pclk.def,pclk,clock.reach)
+	@test $$(grep -c "^FAIL" $(HANDOFF_WORK)/bad_spares_pclk.log) -eq 1 || { \
+	  cat $(HANDOFF_WORK)/bad_spares_pclk.log; echo "check_spares failed more than the pclk reach"; exit 1; }
 	@echo "check_spares failed the bad list and the bad layouts, as it must"
 
 # The stage check of the spare cells on a placed database with one gate moved, one resized, one freed from dont_touch
@@ -289,3 +300,33 @@ check-spare-stages-bad: $(RESULTS)/3_place.def
 	    tail -8 $(HANDOFF_WORK)/bad_spare_stages.log; echo "the spare stage check missed: $$fault"; exit 1; }; \
 	done
 	@echo "the spare stage check stopped on every broken spare cell, as it must"
+
+# Gated macro clock pins, each behind its own gate on its domain's ungated tree, on the final layout by default
+GATED_DEF ?= $(HANDOFF_WORK)/feq_final.def
+GATED_WORK ?= $(HANDOFF_WORK)
+CHECK_GATED_CLOCKS = PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout,scripts/check_gated_clocks.tcl)
+
+check-gated-clocks: $(GATED_DEF)
+	FEQ_DEF=$(GATED_DEF) $(CHECK_GATED_CLOCKS)
+
+# Bad layout: a copy with the write clock of u_snap_a0 tapped on the net that clocks its gate, which must fail
+# that pin alone
+check-gated-clocks-bad: $(GATED_DEF)
+	@mkdir -p $(GATED_WORK)
+	PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=$(GATED_DEF) FEQ_BAD_DEF=$(GATED_WORK)/bad_gated_clock.def \
+	  $(call run_layout,tests/cases/bad_gated_clock.tcl) > $(GATED_WORK)/bad_gated_clock.log 2>&1 || \
+	  { tail -5 $(GATED_WORK)/bad_gated_clock.log; exit 1; }
+	@grep "^Re-tapped" $(GATED_WORK)/bad_gated_clock.log
+	@echo "check_gated_clocks on a write clock that bypasses its gate, which must fail"
+	@if FEQ_DEF=$(GATED_WORK)/bad_gated_clock.def $(CHECK_GATED_CLOCKS) > $(GATED_WORK)/bad_gated_check.log 2>&1; then \
+	  cat $(GATED_WORK)/bad_gated_check.log; echo "check_gated_clocks passed the bypassed gate"; exit 1; fi
+	@grep -E "^FAIL u_snap_a0\.u_ram/wclk " $(GATED_WORK)/bad_gated_check.log || { \
+	  tail -15 $(GATED_WORK)/bad_gated_check.log; echo "check_gated_clocks failed, but not on the bypassed gate"; exit 1; }
+	@test $$(grep -c "^FAIL" $(GATED_WORK)/bad_gated_check.log) -eq 1 || { \
+	  tail -15 $(GATED_WORK)/bad_gated_check.log; echo "check_gated_clocks failed more than the bypassed gate"; exit 1; }
+	@echo "check_gated_clocks failed the bypassed gate, as it must"
+
+# The check and its bad layout on the placed database, which CI builds
+check-gated-place: $(RESULTS)/3_place.def
+	@$(MAKE) --no-print-directory check-gated-clocks check-gated-clocks-bad GATED_DEF=$(RESULTS)/3_place.def \
+	  GATED_WORK=$(BUILD)/gated-place

@@ -332,6 +332,82 @@ if {$worst < 0} {
 }
 result "reach" $reach_faults [format "farthest register %.2f um from its nearest group, at most %.1f um" $worst $reach]
 
+# Every pclk register within reach of a pclk spare flop
+# A metal change on clk_dsp or clk_est takes a flop from the groups around it, so their distances are reported only.
+proc register_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "none"
+    }
+    set cell [$driver getInst]
+    if {[string match u_clocks.u_est_cg.* [$cell getName]]} {
+      return clk_est
+    }
+    switch -glob [[$cell getMaster] getName] {
+      AO22* {
+        set port [[[$cell findITerm A1] getNet] get1stBTerm]
+        return [expr {$port eq "NULL" ? "none" : [$port getName]}]
+      }
+      ICG* {set net [[$cell findITerm CLK] getNet]}
+      BUF* - INV* - HB* {set net [[$cell findITerm A] getNet]}
+      default {return "none"}
+    }
+  }
+  return "none"
+}
+
+set flop_groups {}
+dict for {name inst} $spares {
+  if {[$inst findITerm CLK] ne "NULL" && [regexp {^spare_([^_]+)_} $name -> group]} {
+    dict set flop_groups [clock_root $inst] $group 1
+  }
+}
+set own_reach {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [register_domain $inst]
+  if {$domain ni {clk_dsp clk_est pclk}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set nearest 1e12
+  if {[dict exists $flop_groups $domain]} {
+    foreach group [dict keys [dict get $flop_groups $domain]] {
+      set point [dict get $centres $group]
+      set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+  }
+  if {![dict exists $own_reach $domain] || $nearest > [lindex [dict get $own_reach $domain] 0]} {
+    dict set own_reach $domain [list $nearest [string map {\\ {}} [$inst getName]]]
+  }
+}
+set clock_reach_faults {}
+set reach_text {}
+foreach domain {pclk clk_dsp clk_est} {
+  if {![dict exists $own_reach $domain]} {
+    lappend clock_reach_faults "no $domain register found"
+    continue
+  }
+  lassign [dict get $own_reach $domain] distance register
+  if {$distance >= 1e12} {
+    lappend reach_text "$domain no spare flop"
+  } else {
+    lappend reach_text [format "%s %.2f um" $domain $distance]
+  }
+  if {$domain eq "pclk" && $distance > $reach} {
+    lappend clock_reach_faults [expr {$distance >= 1e12 ? "no pclk spare flop" : \
+      [format "%s at %.2f um from a pclk spare flop" $register $distance]}]
+  }
+}
+result "clock reach" $clock_reach_faults \
+  "farthest register from a spare flop of its clock: [join $reach_text {, }]; pclk at most [format %.1f $reach] um"
+
 # Count and area as totalled
 set area 0.0
 dict for {name inst} $spares {
