@@ -197,33 +197,56 @@ Release 3.1
 The plan of release 3.1, clock gates for the macro clock pins of the 1.25 GHz
 grade, was reviewed in one pass from the requirements, the whole plan, the
 specification, the RTL, the constraints and clock scripts, the kit's macro
-views and the record of signoff-20, by reading alone. The gates are not in
-the RTL yet. The measurement that the plan asks for first is run power-01,
-and the rows below name the tests that the gated RTL must pass.
+views and the record of signoff-20, by reading alone. The measurement that
+the plan asks for first is run power-01. The gates, their enables and
+assertions and the clock tree method now stand in the RTL and the flow, and
+the last column names what covers each row. Runs gate-02 and power-02 and the
+sign-off of release 3.1 (signoff-21) checked them on the release layout.
 
 ====== ========================================= ======== ============================================== ==========================================
 ID     Failing case                              Severity Fix                                            Covered by
 ====== ========================================= ======== ============================================== ==========================================
-PW-01  A register bank's gate closed in reset    High     A bank gate's enable is its window or its      to come with the gated RTL: the locked
-       gives the synchronously reset tap banks            domain's reset or GATE_OFF; its assertion      bench's reset runs, an assertion per bank
-       no edge, so after ``rst_dsp_n`` the old            covers every edge with load or reset; only     gate and a fault copy without the reset
-       taps stay in the filter                            macro gates may stay closed in reset           term; power-01 found no bank at 0.5 mW,
-                                                                                                         so no bank gate is proposed
-PW-02  The clock head takes every gate on a      Medium   Divider and unit gates found by name; each     to come with the gated RTL: the gated-pin
-       root as the divider or a unit gate and             new gate tapped where the macro's buffer is    check and its bypassed-gate bad case; the
-       re-taps macro pins on the ungated tree,            tapped, placed at the tap, its lead raised by  macro lead, macro input hold at FF and
-       and a gate at the macro costs 25 ps of             its delay; read gates on clk_est               gate enable setup per gate
-       its 40 ps lead
-PW-03  GATE_OFF cannot cover the averager's      Medium   The averager gates open by structure from      to come with the gated RTL: the locked
-       clear pass, which ends before software             the clk_est reset to the end of the clear      bench's ``reset_gated`` and ``resets``,
-       can write, so a missed word keeps a                                                               an assertion on the clear and a fault
-       stale gain                                                                                        copy that closes the gate in the clear
-PW-04  One shared ``snap_re`` drives all four    Medium   The read enable is split per macro, by the     power-01 measured each macro's own reads
-       snapshot macros, so a per-macro window             transform's input and the word's half, with    (640, 640, 512 and 512 against 2,304 of
-       breaks the assertion or keeps 16% of               the address shared                             the shared enable); to come: an assertion
-       the edges open                                                                                    per read gate and the locked bench
-PW-05  The specification's macro powers are      Medium   Power in two parts, fixed (31.16 mW) and       power-01: 31.160 mW fixed and 42.757 mW
-       added whatever the activity, so the                moved by the design; the saving marked as      moved in release 3.0, about 18.45 mW
-       saving is placeholder clock-pin energy             resting on the views' clock-pin energy; the    saved by ten gates, goal 57.5 mW
-       and overstates what the design moves               goal set from the measured split
+PW-01  A register bank's gate closed in reset    High     A bank gate's enable is its window or its      no bank is gated, because none reaches
+       gives the synchronously reset tap banks            domain's reset or GATE_OFF; its assertion      0.5 mW (power-01), so the rule stands for
+       no edge, so after ``rst_dsp_n`` the old            covers every edge with load or reset; only     any later bank gate; the locked bench's
+       taps stay in the filter                            macro gates may stay closed in reset           reset runs (``resets``, ``reset_taps``)
+                                                                                                         pass on the gated RTL
+PW-02  The clock head takes every gate on a      Medium   Divider and unit gates found by name; each     the tree method in ``flow/clock_head.tcl``
+       root as the divider or a unit gate and             new gate tapped where the macro's buffer is    (divider and unit gates by name, macro
+       re-taps macro pins on the ungated tree,            tapped, placed at the tap, its lead raised by  gates off the roots) and
+       and a gate at the macro costs 25 ps of             its delay; read gates on clk_est               ``flow/clock_tree.tcl`` (each gate at its
+       its 40 ps lead                                                                                    macro's tap, 25 ps earlier, buffer and
+                                                                                                         delay cells behind it); the gated-pin
+                                                                                                         check and its bypassed-gate bad copy; the
+                                                                                                         per-gate report before and after (lead,
+                                                                                                         macro input hold at FF, enable setup at
+                                                                                                         SS), both in run gate-02; the gated
+                                                                                                         macros lead by +22.1 to +33.8 ps at SS,
+                                                                                                         short of the 40 ps, with the input hold
+                                                                                                         at least +12.9 ps at FF
+PW-03  GATE_OFF cannot cover the averager's      Medium   The averager gates open by structure from      the averager enable set by the clk_est
+       clear pass, which ends before software             the clk_est reset to the end of the clear      reset and held by ``clear_start`` and
+       can write, so a missed word keeps a                                                               ``clear_busy``; assertions
+       stale gain                                                                                        ``avg_a_clock_open`` and
+                                                                                                         ``avg_b_clock_open``; a fault copy that
+                                                                                                         closes the gate of ``u_avg_a`` one cycle
+                                                                                                         into the clear, which the locked bench
+                                                                                                         must fail (sign-off's faults check and
+                                                                                                         ``make fault-copies``); bench
+                                                                                                         ``reset_gated`` and ``resets``; a copy
+                                                                                                         that misses an adapted word passes
+                                                                                                         ``reset_gated`` without assertions
+PW-04  One shared ``snap_re`` drives all four    Medium   The read enable is split per macro, by the     the split read enable
+       snapshot macros, so a per-macro window             transform's input and the word's half, with    ``u_fft.snap_re[3:0]``; assertions
+       breaks the assertion or keeps 16% of               the address shared                             ``snap_read_clock_open``, one per read
+       the edges open                                                                                    gate; each macro's own reads in power-01
+                                                                                                         (640, 640, 512 and 512 against 2,304 of
+                                                                                                         the shared enable); the locked bench
+PW-05  The specification's macro powers are      Medium   Power in two parts, fixed (31.16 mW) and       power in two parts in power-01 (31.160 mW
+       added whatever the activity, so the                moved by the design; the saving marked as      fixed and 42.757 mW moved in release 3.0,
+       saving is placeholder clock-pin energy             resting on the views' clock-pin energy; the    about 18.45 mW saved by ten gates, goal
+       and overstates what the design moves               goal set from the measured split               57.5 mW); the power of the 3.1 sign-off in
+                                                                                                         the same two parts (power-02: 31.160 mW
+                                                                                                         fixed and the rest moved)
 ====== ========================================= ======== ============================================== ==========================================
+

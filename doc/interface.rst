@@ -183,25 +183,37 @@ sampled by the filter on the first clk_dsp edge after the clk_est edge that
 writes CTRL, and the marker of the change reaches the pins seven clk_dsp
 edges after that clk_est edge (`Swap and bypass edges`_).
 
-GATE_OFF holds the clock gates of the FFT and of the adaptation engine open
-while it is 1, so that both units are clocked on every clk_est edge, idle or
-busy. You set it to run the loop with clock gating ruled out. Every result of
-the loop (spectra, averages, gains, taps, swaps, counts and STATUS) is the
-same with GATE_OFF at 0 or 1, and a change of GATE_OFF in the middle of a
-transform or a step has no effect on it, since each gate is open while its
-unit is busy whatever GATE_OFF holds.
+GATE_OFF holds every clock gate of the block open while it is 1, apart from
+the divider. The gates of the FFT and of the adaptation engine then clock
+both units on every clk_est edge, idle or busy, and the ten gates on the
+macro clock pins give each snapshot and average macro every edge of its
+clock, as in release 3.0. You set it to run the loop with clock gating ruled
+out. Every result of the loop (spectra, averages, gains, taps, swaps, counts
+and STATUS) is the same with GATE_OFF at 0 or 1, and a change of GATE_OFF in
+the middle of a transform or a step has no effect on it. Each unit gate is
+open while its unit is busy, and each macro gate on every edge at which its
+macro is accessed, whatever GATE_OFF holds.
 
 A CTRL write executes at clk_est edge E, as every register write, and
 GATE_OFF holds the written bit 19 from E. Each gate follows it from the next
 clk_est edge, E+1. After a write of 1, E+1 is the first edge that clocks an
 idle unit. After a write of 0, E+1 is the first edge that an idle unit no
-longer receives. A read of CTRL returns GATE_OFF in bit 19.
+longer receives. The enable of each macro gate is a register, so the macro
+gates follow one edge later: the snapshot read gates and the averager gates
+from clk_est edge E+2, and the snapshot write gates from the second clk_dsp
+edge after E. A read of CTRL returns GATE_OFF in bit 19.
 
 ``rst_dsp_n`` clears GATE_OFF with the rest of CTRL. While the clk_est domain
-is in reset both gates are open whatever GATE_OFF holds, and after the reset
-each gate opens only for its unit until GATE_OFF is written. A ``presetn``
-reset alone leaves GATE_OFF as it is. In scan shift both gates are open
-through their test enable.
+is in reset the FFT and engine gates are open whatever GATE_OFF holds. The
+averager gates are open by structure from the second clk_est edge of the
+reset to the end of the clear of the average macros, so the clear never
+depends on GATE_OFF, which software cannot set before the clear starts. The
+snapshot write and read gates may stay closed during the reset, when no
+snapshot access is made. After the reset each gate opens only for its unit
+or for its macro's accesses until GATE_OFF is written, and the first access
+after the reset finds its gate open. A ``presetn`` reset alone leaves
+GATE_OFF as it is. In scan shift ``scan_en`` opens every gate through its
+test enable.
 
 STATUS. REVISION is a constant, which no reset and no write changes. It reads
 0x31 in release 3.1, which is a new base layer.
@@ -218,8 +230,9 @@ Release                         REVISION  CTRL[19]               STATUS after re
 3.1                             0x31      GATE_OFF               0x31000001
 =============================== ========= ====================== ==================
 
-GATE_OFF of releases 2.1 and 3.0 behaves exactly as in release 3.1. Apart
-from these fields, releases 1.1 to 3.0 have the register map of release 3.1,
+Releases 2.1 and 3.0 have no macro gates, so their GATE_OFF opens the FFT and
+engine gates alone and otherwise behaves as in release 3.1. Apart from these
+fields, releases 1.1 to 3.0 have the register map of release 3.1,
 and release 1.0 lacks CLIP_CNT as well.
 
 TAP registers. Reads return the shadow coefficient, sign-extended from 12 bits.
@@ -360,10 +373,15 @@ reset                                            a refused write subtracts nothi
 GATE_OFF write while the FFT or the engine is    The transform or step goes on unchanged. Its
 busy                                             gate stays open until the unit is idle and
                                                  GATE_OFF is 0.
-``rst_dsp_n`` with GATE_OFF set                  GATE_OFF is cleared with CTRL. The gates are
-                                                 open during the reset and then follow their
-                                                 units.
-``presetn`` alone with GATE_OFF set              GATE_OFF stays set, and both gates stay open.
+GATE_OFF write while a macro is accessed         The access is made. The macro's gate passes
+                                                 every edge of its accesses whatever GATE_OFF
+                                                 holds.
+``rst_dsp_n`` with GATE_OFF set                  GATE_OFF is cleared with CTRL. The unit gates
+                                                 are open during the reset, the averager gates
+                                                 through the reset and the clear, and the
+                                                 snapshot gates may close. Then every gate
+                                                 follows its unit or its macro's accesses.
+``presetn`` alone with GATE_OFF set              GATE_OFF stays set, and every gate stays open.
 CLIP_CNT write-back of 0xFFFF after clips at     The count becomes c at the subtraction edge
 0xFFFF                                           and counts on from there. The clips taken
                                                  while it stood at 0xFFFF are lost.

@@ -15,16 +15,18 @@ The block is one flat level, ``feq``, in ASAP7 with eight SRAM macros. Ports,
 registers and the outcome of colliding requests are given in
 ``doc/interface.rst``. Integration rules are in ``doc/integration.rst``.
 
-This specification describes the 1.25 GHz grade of the block, for
-converters at 5.0 GS/s. Release 3.0 keeps the function of release 2.1 cycle
-for cycle, with STATUS[31:24] REVISION at 0x30, and the outline, pins, pin
-order and supply pins of release 2.0, so that a top built for release 2.1 can
-take it in place. The main line holds the sources of release 3.1, the power
-revision of the grade, which so far differs from release 3.0 only in
-REVISION, at 0x31, since 3.1 is a new base layer. The clk_dsp period is a setting of the build, 0.800 ns by
+This specification describes the 1.25 GHz grade of the block, for converters
+at 5.0 GS/s. Release 3.0 keeps the function of release 2.1 cycle for cycle,
+with STATUS[31:24] REVISION at 0x30, and the outline, pins, pin order and
+supply pins of release 2.0, so that a top built for release 2.1 can take it in
+place. The main line holds the sources of release 3.1, the power revision of
+the grade. It puts clock gates on ten of the twelve macro clock pins (`Macro
+clock gates`_) and reads 0x31 in REVISION, since 3.1 is a new base layer.
+Apart from these two changes it is release 3.0 cycle for cycle, and it is not
+signed off yet. The clk_dsp period is a setting of the build, 0.800 ns by
 default (`Speed grade`_). Release 2.1 stays the 1.125 GHz grade and rebuilds
-from commit 908876c. The signed-off releases and the commits that rebuild
-them are listed under `Releases`_.
+from commit 908876c. The signed-off releases and the commits that rebuild them
+are listed under `Releases`_.
 
 Every figure names the run that made it. The figures of the 1.25 GHz grade
 come from the runs made while its changes were built (grade-01, grade-02,
@@ -95,8 +97,11 @@ twice the clk_dsp period (1.600 ns) and a 25% duty cycle. In scan mode the
 gate's test enable (``scan_mode``) holds it open, which bypasses the divider. The FFT and the
 adaptation engine run on clock gates of clk_est whose enables are their busy
 requests ORed with the clk_est reset and with GATE_OFF (CTRL[19]), and whose
-test enables are ``scan_en``. ``doc/units.rst`` gives the enables, and
-``doc/interface.rst`` the edge on which a write of GATE_OFF acts.
+test enables are ``scan_en``. Release 3.1 adds a clock gate in front of ten
+macro clock pins: the write clock of each snapshot macro on the clk_dsp root,
+and the read clock of each snapshot macro and the clock of each average
+macro on clk_est (`Macro clock gates`_). ``doc/units.rst`` gives the enables,
+and ``doc/interface.rst`` the edge on which a write of GATE_OFF acts.
 
 In the functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift
 ``scan_mode`` is 1, every register is clocked from ``scan_clk`` and
@@ -560,9 +565,10 @@ Memories
 Instances                         Macro              Words     Clocks                 Content
 ================================= ================== ========= ====================== =====================
 u_snap_a0, u_snap_a1,             fakeregfile_64x64  64 x 64   write clk_dsp,         snapshot samples
-u_snap_b0, u_snap_b1                                           read clk_est (gated)
-u_fft_ram0, u_fft_ram1            fakeram7_256x32    256 x 32  clk_est (gated)        FFT working store
-u_avg_a, u_avg_b                  fakeram_256x64     256 x 64  clk_est                average and gain
+u_snap_b0, u_snap_b1                                           read clk_est, each
+                                                               behind its own gate
+u_fft_ram0, u_fft_ram1            fakeram7_256x32    256 x 32  clk_est, FFT gate      FFT working store
+u_avg_a, u_avg_b                  fakeram_256x64     256 x 64  clk_est, own gate      average and gain
 ================================= ================== ========= ====================== =====================
 
 The kit's macro views are typical-only, so every timing figure that rests on
@@ -904,11 +910,16 @@ The spare flops are clocked like registers. After global placement
 ``flow/spare_clocks.tcl`` hangs both flops of a group on the ungated clock of
 the domain that holds most of the 24 registers nearest to the group: the
 output of the clk_dsp or pclk clock mux, or the output of the divider gate for
-clk_est. The trees are then built and balanced with the spare flops as sinks,
-so a metal-only change that takes one into use adds no clock sink. Their data,
-scan input and scan enable are tied low, and they are in no scan chain.
+clk_est. The pclk registers are too few to win that vote in any group, so once
+the scan stitch has placed its new cells, the group nearest each pclk register
+moves its ``flop1`` to the pclk mux output. Every pclk register then has a
+pclk spare flop within 20 um. The pclk flops change clock only after that
+placement, so no design cell moves for them. The trees are then built and
+balanced with the spare flops as sinks, so a metal-only change that takes one
+into use adds no clock sink. Their data, scan input and scan enable are tied
+low, and they are in no scan chain.
 
-In the routed layout of commit 16b7553, built with ``make eco
+In the routed layout of run spare-03, built with ``make eco
 DSP_PERIOD_PS=800``, the spare cells are:
 
 ================================ ==========================================
@@ -917,18 +928,24 @@ Figure                           Value
 Groups                           52 (40 on the grid, 12 moved off a macro
                                  or a channel)
 Cells                            728, of which 104 flops and 52 delay cells
-Area                             97.04 um2, 0.58% of the core and 1.40% of
+Area                             97.04 um2, 0.58% of the core and 1.42% of
                                  the design's cell area
-Flops by clock                   48 clk_dsp (24 groups), 56 clk_est (28
-                                 groups)
-Farthest register from a group   ``u_taps_a.shadow[56]``, 17.36 um from
-                                 group c1r2, against 20 um
+Flops by clock                   52 clk_dsp (25 groups with both flops,
+                                 c3r0 and c4r0 with ``flop0``), 50 clk_est
+                                 (25 groups), 2 pclk (``flop1`` of c3r0 and
+                                 c4r0)
+Farthest register from a group   ``u_snapshot.snap_a_wdata[62]``, 19.04 um
+                                 from group c5r5, against 20 um
+Farthest register from a spare   pclk 15.28 um, clk_dsp 82.30 um, clk_est
+flop of its own clock            37.75 um
 ================================ ==========================================
 
-No group holds pclk flops, since the pclk registers are too few to hold a
-majority of any group's 24 nearest registers. A metal change on pclk takes a
-flop of a neighbouring clk_dsp or clk_est group and moves its clock pin to a
-pclk leaf, which adds a clock sink. Release 2.0 had 37 groups of 13 cells
+A metal change on clk_dsp or clk_est takes a flop of the nearest group on its
+clock. The clk_dsp distance is that of the output registers at the east edge,
+whose area votes for clk_est. The farthest register from a group lies in the
+pin channel between ``u_snap_a0`` and ``u_snap_a1``, where no group can
+stand, so its margin to the 20 um reach is about 1 um and moves with the
+placement. Release 2.0 had 37 groups of 13 cells
 (481 cells, 65.27 um2) on a 20.52 um grid with one more column east of the
 last macros, and its farthest register lay 27.46 um from a group, because
 grid points on the macros were dropped.
@@ -939,7 +956,8 @@ and clock, and the farthest register from its nearest group, as
 (``scripts/check_spares.tcl``). The check measures each group's centre from
 its cells again and fails when a register lies more than 20 um from its
 nearest group. ``make check-spares-bad`` shows that it fails a changed list, a
-rewired gate and a layout without the groups around its farthest register.
+rewired gate, a layout without the groups around its farthest register and
+one without its pclk spare flops.
 ``doc/integration.rst`` gives the list's format.
 
 Power grid
@@ -1068,19 +1086,26 @@ Total                             73.917
 
 The macro views charge their clock-pin energy on every edge, whatever the
 enables. The snapshot write clocks run on the clk_dsp root and are used on
-0.36% of their edges, the snapshot read clocks behind the FFT's gate on 3.6
-to 4.5% (each macro's own reads), the average macros on clk_est on 13 to 14%,
-and the FFT working stores on 64 to 80%. Release 3.1 gates the first ten of
-these pins. With each window open exactly on the edges with the macro's
-enable asserted, the pins take 1.67 mW instead of 20.03 mW, and the gates and
-their enable registers add about 0.05 mW, so the workload comes to about
-55.47 mW. The goal of release 3.1 is at most 57.5 mW. Its 2.0 mW margin
-covers a new layout and clock tree (two 3.0 layouts differed by 0.22 mW),
-windows wider than the enables and the hold repair at the gated macros. No
-register bank takes the 0.5 mW at which a bank gate pays (an active tap bank
-takes 0.17 mW), and holding the snapshot write data outside its windows would
-save about 0.4 mW, so neither is planned. The saving rests on the kit's
+0.36% of their edges, the snapshot read clocks behind the FFT's gate on 3.6 to
+4.5% (each macro's own reads), the average macros on clk_est on 13 to 14%, and
+the FFT working stores on 64 to 80%. Release 3.1 gates the first ten of these
+pins (`Macro clock gates`_). With each window open exactly on the edges with
+the macro's enable asserted, the pins take 1.67 mW instead of 20.03 mW, and
+the gates and their enable registers add about 0.05 mW, so the workload comes
+to about 55.47 mW. The goal of release 3.1 is at most 57.5 mW. Its 2.0 mW
+margin covers a new layout and clock tree (two 3.0 layouts differed by 0.22
+mW), windows wider than the enables and the hold repair at the gated macros.
+No register bank takes the 0.5 mW at which a bank gate pays (an active tap
+bank takes 0.17 mW), and holding the snapshot write data outside its windows
+would save about 0.4 mW, so neither is planned. The saving rests on the kit's
 placeholder clock-pin energy and is an estimate.
+
+The sign-off of release 3.1 gives its workload power in the same two parts,
+the fixed macro powers and the part that the design moves, against the goal
+in the grade's locked limits. Release 3.1 is not signed off, so that figure
+does not exist yet.
+
+.. FIGURE: workload power of release 3.1 at TT, fixed part and moved part, and the sign-off run that gave it
 
 Clock structure
 ---------------
@@ -1097,8 +1122,11 @@ root whose enable is the clk_dsp toggle register and whose test enable is
 stays open in scan shift. The FFT and adaptation gates (``u_fft_cg``,
 ``u_adapt_cg``) hang on clk_est.
 
-``flow/clock_head.tcl`` finds these cells by their masters and connections and
-splits the trunks at the head:
+``flow/clock_head.tcl`` finds the muxes by their connections and the divider
+and unit gates by instance name, because the macro clock gates of release 3.1
+stand on the same roots. It takes each macro gate off its root, so that the
+tree stage can hang it on the tree (`Macro clocks`_), and splits the trunks
+at the head:
 
 - the clk_dsp registers hang behind a root buffer (``clk_dsp_trunk``), so that
   the divider gate stays on the clk_dsp root;
@@ -1112,6 +1140,68 @@ The clk_dsp mux, the divider gate, the unit gates and the two root buffers are
 placed in a row from the west edge of the core at the height of the
 ``clk_dsp`` pin. The pclk mux and its root buffer are placed at the ``pclk``
 pin on the south edge. Every head cell is fixed and kept from repair.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Release 3.1 gates the ten macro clock pins that see far more edges than
+accesses (`Workload power`_). Each gate is a ``feq_clock_gate`` inside the
+macro's wrapper, and its test enable is ``scan_en``:
+
+============================ ============ ===================== =======================================
+Gate                         Clock        Macro pin             Enable register
+============================ ============ ===================== =======================================
+``u_snap_x.u_write_cg`` (4)  clk_dsp root write clock           ``u_snapshot.lower_open``,
+                                                                ``u_snapshot.upper_open``
+``u_snap_x.u_read_cg`` (4)   clk_est      read clock            ``u_fft.snap_read_open[3:0]``
+``u_avg_x.u_cg`` (2)         clk_est      clock                 ``u_avg.avg_a_open``,
+                                                                ``u_avg.avg_b_open``
+============================ ============ ===================== =======================================
+
+The FFT working stores stay behind the FFT's gate, since they are used on 64
+to 80% of its edges. The read gates hang on clk_est itself and not behind the
+FFT's gate, because each macro's reads lie inside the FFT's busy time, so a
+second gate in series would stop no further edge.
+
+Each enable is one register on its gate's own clock, set one cycle ahead of
+the access from the state that schedules it, so the path into the gate's
+enable starts at a register. ``doc/units.rst`` gives the terms of each. Every
+edge at which a macro's write enable, read enable or ``ce`` is asserted
+passes its gate. The four snapshot macros shared one read enable in release
+3.0, high on every stage-0 read cycle of a transform, so the FFT's read
+enable is now split per macro (``snap_re[3:0]``, by the transform's input and
+the half of the words), and the read address stays shared.
+
+The enables of the snapshot gates reset to 0. These gates stay closed during
+reset, when no access is made, and each opens one cycle ahead of the first
+access after it. The averager enables reset to 1 and are held by the clear
+(``clear_start`` and ``clear_busy``), so both averager gates are open by
+structure from the clk_est reset to the end of the clear. GATE_OFF cannot
+serve there, because ``rst_dsp_n`` clears it and the clear starts before an
+APB write can land. A word that the clear missed would keep a stale gain that
+no access repairs.
+
+GATE_OFF (CTRL[19]) holds all ten gates open, as it holds the unit gates, so
+that software can take any gate out of use. The clk_dsp enables take it from
+its clk_est register as a timed path of one clk_dsp period. An open gate gives
+its macro the clock of release 3.0, so the function is the same with GATE_OFF
+at 0 or 1. In scan shift ``scan_en`` opens every gate.
+
+No register bank is gated, because none takes the 0.5 mW at which a bank gate
+pays (run power-01).
+
+Assertions in ``rtl/feq.sv`` state for every gate that its macro is never
+enabled on an edge that the gate stops:
+``g_snap_gate_checks[m].snap_write_clock_open`` on the clk_dsp root,
+``g_snap_gate_checks[m].snap_read_clock_open`` on clk_est, and
+``avg_a_clock_open`` and ``avg_b_clock_open``, which also require the averager
+gates to be open from the second edge of the clk_est reset on and through the
+clear. Three fault copies in ``tests/cases`` close one gate a cycle early, and
+sign-off's fault list requires the locked testbench to fail each. They close
+the write gate of ``u_snap_a0`` for its last write of a snapshot (word 63),
+its read gate for its last read of a transform, and the gate of ``u_avg_a`` on
+the second edge of the clear. The gated-pin check holds the layout to the
+gates (`Macro clocks`_).
 
 Trees
 ~~~~~
@@ -1180,6 +1270,42 @@ Macro pins                       Ahead (ps, SS) Against
 ``u_fft_ram0``, ``u_fft_ram1``   41.0 to 41.5   FFT register mean, 259.7 ps
 ``u_avg_a``, ``u_avg_b``         27.3 to 29.5   averager register mean, 231.2 ps
 ================================ ============== ==============================
+
+In release 3.1 the ten gated pins hang on their trees through their gates.
+``flow/clock_tree.tcl`` taps each macro gate on its domain's register tree
+where the macro's own buffer would be tapped, with a target 25 ps earlier,
+the gate's delay at SS, so that the macro keeps its lead. The gate is placed
+at the tap and kept there, and the macro's buffer and delay cells stand
+behind it. The FFT working stores keep their buffers on the FFT gate's tree.
+
+The gated-pin check holds the final layout to this structure. Each gated pin
+must be driven by its own gate through clock buffers and delay cells alone,
+each gate must drive that one pin, take its clock from its domain's ungated
+tree and its test enable from ``scan_en``, and the FFT working stores must
+hang behind the FFT's gate. Its bad input is a copy of the layout with the
+write clock of ``u_snap_a0`` tapped on the net that clocks its gate, which
+must fail on that pin alone. The check is needed because a tree that re-taps
+a macro pin on the ungated net loses the gating without any other error. On
+the release layout (run gate-02) every pin passes, each gated one two cells
+behind its gate, and the bad copy fails on the ``u_snap_a0`` write clock
+alone.
+
+A gate is tapped only on a net that a tree buffer drives. In run gate-02 six
+gates tapped on the divider's own output slowed every clk_est tree by about
+30 ps, and the balance then delayed clk_dsp to follow.
+
+For every gate, the macro clock arrival and its lead, the hold at the macro
+inputs at FF, the clock gating check of the gate's enable, the insertion
+delay and the skew within each domain and across the crossing are reported by
+``make gate-report`` against release 3.0. In run gate-02 the enables meet
+their check by +462 ps (clk_dsp) and +1,214 ps (clk_est) at SS and +115 ps at
+FF, the insertion at SS is 252.6 ps (clk_dsp) and 279.8 ps (clk_est), the
+skew 38.3 and 48.3 ps, and the crossing skew 28.8 ps, each at or below
+release 3.0. The gated macros come +22.1 to +33.8 ps ahead of their
+registers at SS, against +28.9 to +44.4 ps in release 3.0, because the
+clk_est gates stand on the earliest buffered net at the head and the wire
+east to the macros is long. The hold at their inputs is at least +18.7 ps at
+FF, against at least +12.1 ps in release 3.0.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1786,8 +1912,9 @@ Release          Commit   Change
                           filter's levels and the engine's sums rearranged for the
                           clock, and the pins, supply pins and outline of release
                           2.0 (`Budgets of the 1.25 GHz grade`_, signoff-20)
-3.1              main     the power revision of the 1.25 GHz grade, with REVISION
-                 line     at 0x31; not signed off
+3.1              main     the power revision of the 1.25 GHz grade: ten macro clock
+                 line     gates (`Macro clock gates`_) and REVISION at 0x31; not
+                          signed off
 ================ ======== ==========================================================
 
 Release 2.0 keeps the latency from the converter pins to the channelizer

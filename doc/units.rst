@@ -93,7 +93,12 @@ snap_done[x]         clk_est      pulse: the capture of x is complete
 snap_valid[x]        clk_est      level, valid with ``snap_done[x]``: no marker in output
                                   cycles 1 to 127 of the capture
 snap_x0_we ...       clk_dsp      write ports of the four snapshot macros
-snap_re, snap_raddr  clk_fft      read port shared by the four macros, driven by the FFT
+snap_x0_open ...     clk_dsp      enables of the four write clock gates (`Macro clocks`_)
+snap_re[m]           clk_fft      read enable of snapshot macro m, driven by the FFT: 0 is
+                                  ``u_snap_a0``, 1 ``u_snap_a1``, 2 ``u_snap_b0``, 3
+                                  ``u_snap_b1``
+snap_raddr           clk_fft      read address, shared by the four macros
+snap_read_open[m]    clk_est      enable of the read clock gate of macro m
 ==================== ============ =========================================================
 
 A request is made only while no capture of that input is in progress. The
@@ -116,9 +121,10 @@ power_valid          clk_fft      pulse: ``power_value`` of bin ``power_bin`` of
                                   ``power_input``; at most one every two cycles
 ==================== ============ =========================================================
 
-``clk_fft`` clocks ``u_fft``, its working store ``u_fft_ram0`` and
-``u_fft_ram1``, and the read ports of the four snapshot macros. Its gate is
-described under `Unit clocks`_.
+``clk_fft`` clocks ``u_fft`` and its working store ``u_fft_ram0`` and
+``u_fft_ram1``. Its gate is described under `Unit clocks`_. The read ports of
+the four snapshot macros were clocked from it in release 3.0. In release 3.1
+each has a gate of its own on clk_est (`Macro clocks`_).
 
 Averager
 --------
@@ -217,6 +223,82 @@ written at clk_est edge E while clk_est is low and acts on it from edge E+1.
 The RTL asserts that each unit clock has an edge only while its enable is
 high, outside the clk_est reset and scan shift
 (``fft_clock_enabled`` and ``adapt_clock_enabled`` in ``rtl/feq.sv``).
+
+Macro clocks
+------------
+
+Ten macro clock pins have a clock gate of their own inside the macro's
+wrapper: ``u_write_cg`` and ``u_read_cg`` in each ``feq_snap_ram``, and
+``u_cg`` in each ``feq_avg_ram``. Each gate latches its enable while its
+clock is low, and its test enable is ``scan_en``. Each enable is one register
+on the gate's own clock whose next value is the access that its macro makes
+in the next cycle, so the gate passes every edge at which the macro's ``we``,
+``re`` or ``ce`` is high. Every enable is ORed with ``gate_off``, which
+therefore acts on the macro gates one edge later than on the unit gates
+(``doc/interface.rst``).
+
+============================ ======== ===== ==================================
+Register                     Clock    Reset Gate
+============================ ======== ===== ==================================
+``u_snapshot.lower_open[x]`` clk_dsp  0     ``u_snap_x0.u_write_cg``
+``u_snapshot.upper_open[x]`` clk_dsp  0     ``u_snap_x1.u_write_cg``
+``u_fft.snap_read_open[m]``  clk_est  0     ``u_read_cg`` of snapshot macro m
+``u_avg.avg_a_open``         clk_est  1     ``u_avg_a.u_cg``
+``u_avg.avg_b_open``         clk_est  1     ``u_avg_b.u_cg``
+============================ ======== ===== ==================================
+
+Snapshot writes. ``lower_open[x]`` and ``upper_open[x]`` take the same next
+value as ``write_lower[x]`` and ``write_upper[x]``, which drive the macros'
+``we``: the lower macro is written in the first 64 cycles of a capture and
+the upper macro in the last 64. They leave ``feq_snapshot`` as
+``snap_a0_open`` (``lower_open[0]``), ``snap_a1_open`` (``upper_open[0]``),
+``snap_b0_open`` (``lower_open[1]``) and ``snap_b1_open``
+(``upper_open[1]``). ``gate_off`` reaches them from its clk_est register as a
+timed path of one clk_dsp period, as the request toggles do.
+
+Snapshot reads. Each snapshot macro holds one input and one half of the
+words, and bit 7 of a stage-0 read address is ``cycle[0]``, so the FFT splits
+its read enable by the transform's input and that bit: ``snap_re[m]`` is high
+on a stage-0 read cycle in which ``{selected, cycle[0]}`` equals m.
+``snap_raddr`` stays shared. ``snap_read_open[m]`` is a register of ``u_fft``
+on the ungated clk_est. The FFT's state moves only on the edges that its own
+gate passes, so while ``fft_clock_enable`` is high the register takes the
+value of ``snap_re[m]`` that the FFT's next state gives (``busy_next``,
+``stage_next``, ``cycle_next``, ``selected_next``), and while it is low the
+present ``snap_re[m]``.
+
+Averager. ``avg_a_open`` is set by the clk_est reset and is then the OR of
+the terms below, and ``avg_b_open`` likewise for input B:
+
+- ``clear_start`` and ``clear_busy``, so the gate is open from the reset to
+  the end of the clear;
+- the next power read of input A, from ``power_valid_next`` and
+  ``power_input_next`` of ``u_fft`` while the FFT's gate is open and from the
+  present power read while it is closed;
+- the present power read, because its update write follows in the next
+  cycle;
+- the next engine access to A, from ``avg_access_next`` and
+  ``avg_input_next`` of ``u_adapt`` while the engine's gate is open and from
+  the present access while it is closed;
+- ``bin_request_next`` of ``u_est_ctrl`` when the requested window reads this
+  macro (``bin_needs_a``), since a bin read can start in any cycle of its
+  request.
+
+``power_valid_next``, ``power_input_next`` and ``bin_request_next`` are the D
+inputs of ``power_valid``, ``power_input`` and ``bin_request``, brought out
+of their units for the enables. ``avg_access_next`` is the engine's access in
+its next cycle, formed from the D inputs of its read sequencer
+(``read_active``, ``read_count``) and from ``s6_realize``, which sets the
+write of the next cycle, and ``avg_input_next`` is the D input of
+``avg_input``.
+
+The RTL asserts, outside scan shift, that each macro is never enabled on an
+edge that its gate stops: ``g_snap_gate_checks[m].snap_write_clock_open``
+(``we`` implies the open bit, on the clk_dsp root, outside the clk_dsp
+reset), ``g_snap_gate_checks[m].snap_read_clock_open`` (``re`` implies the
+open bit, on clk_est, outside the clk_est reset), and ``avg_a_clock_open``
+and ``avg_b_clock_open`` (the clk_est reset held for two edges, ``clear_start``,
+``clear_busy`` or ``ce`` implies the open bit).
 
 Registers and the handshake
 ---------------------------

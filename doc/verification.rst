@@ -536,6 +536,25 @@ copy of the log. ``make power-report`` combines the counts with sign-off's
 instance power table (run power-01), and ``make power-report-bad`` shows it
 refusing a table cut in half.
 
+The same run holds each of the ten gated macro clock pins (the four snapshot
+write clocks, the four snapshot read clocks and the two average macro clocks)
+to its gate. For each pin it counts the edges at the macro pin, the cycles of
+the gate's own clock in which the macro's enable (``we``, ``re`` or ``ce``) is
+asserted, the windows of the gate's enable register (runs of consecutive
+cycles at 1), and on the average macros the pin edges without an access
+during the clk_est reset or the clear, which those gates pass by structure.
+A pin passes when
+
+  enabled cycles <= edges <= enabled cycles + windows + reset and clear edges
+
+and every enabled cycle has its own edge at the pin. The upper bound allows
+one edge without an access in each window. Note that the counts cannot tell a
+window that opens one cycle late from a correct one, because such a window
+passes as many edges. The per-cycle pairing and the RTL assertions catch that
+case. ``make power-activity-bad`` also runs a copy of the RTL with the write
+gate of ``u_snap_a0`` held open, which the bench passes and the check must
+fail on that pin alone.
+
 Scan shift
 ----------
 
@@ -628,6 +647,9 @@ channelizer outputs   ``flow/report_outputs.tcl``      ``make report-outputs``  
 hand-off constraints  ``scripts/check_handoff_sdc.py`` ``make check-handoff-sdc``   ``make check-handoff-sdc-bad``
 timing views          ``scripts/check_views.py``       ``make check-views``         ``make check-views-bad``
 spare cell list       ``scripts/check_spares.tcl``     ``make check-spares``        ``make check-spares-bad``
+gated macro clocks    ``check_gated_clocks.tcl``       ``make check-gated-clocks``  ``make check-gated-clocks-bad``
+macro gate report     ``scripts/gate_report.py``,      ``make gate-report``         ``make gate-report-bad``
+                      ``scripts/gate_timing.tcl``
 ===================== ================================ ============================ ===============================
 
 The routed timing report times both modes at SS, TT and FF on the extracted
@@ -681,12 +703,16 @@ orientation, and fixed. Every spare flop must reach its listed clock through
 tree buffers and inverters alone, every input but a flop's clock must hang on
 its group's tie cell, and no output but a tie's may drive a load. Each group
 must hold the same number of cells, and the farthest register from its nearest
-group and the totals must agree with the layout. ``make handoff`` runs the
-check. ``make check-spares-bad`` gives it a list with one cell left out and a
-master, a place and a flop's clock changed, which must fail the items present,
-master, place, clock and groups, and a layout in which one gate input is moved
-to the gate's output, which must fail the items inputs tied and outputs open.
-Both failed as they must on the layout of run spare-02.
+group and the totals must agree with the layout. Every pclk register must lie
+within 20 um of a group that holds a pclk spare flop, and the same distance is
+reported for clk_dsp and clk_est. ``make handoff`` runs the check. ``make
+check-spares-bad`` gives it a list with one cell left out and a master, a place
+and a flop's clock changed, which must fail the items present, master, place,
+clock and groups, and a layout in which one gate input is moved to the gate's
+output, which must fail the items inputs tied and outputs open. Both failed as
+they must on the layout of run spare-02. A layout in which the second flop of
+every group takes the clock of the first (``tests/cases/bad_spare_pclk.tcl``),
+listed afresh, must fail the item clock reach alone.
 
 The flow checks the spare cells itself as well. Each stage from placement to
 the ECO compares them with the list that the floorplan wrote
@@ -700,6 +726,54 @@ rewire a pin on a tie net, so the case first takes those marks off.
 
 ``make signoff`` runs these checks and their bad inputs after the sign-off
 command.
+
+Macro clock gates
+-----------------
+
+The ten macro clock gates of release 3.1 are checked at four levels. The
+testbench is the locked one of release 3.0 with REVISION 0x31, and nothing in
+it names a gate.
+
+- RTL assertions in ``rtl/feq.sv`` require every edge at which a macro's write
+  enable, read enable or ``ce`` is asserted to find its gate open, and the
+  averager gates to be open from the second clk_est edge of a reset to the end
+  of the clear. Every run of the testbench passes with them on.
+- Three fault copies close one gate a cycle early (``fault_snap_write_gate_early``,
+  ``fault_snap_read_gate_early`` and ``fault_avg_clear_gate`` in
+  ``tests/cases/faults.txt``). Sign-off plants each and requires the testbench
+  to fail it. In the sign-off simulator each stops at its gate's assertion in
+  the workload run. ``make fault-copies`` runs them in the four-state
+  simulator, which goes on past the assertion: there the testbench's own
+  comparisons fail too, in 10 of 12 runs for the snapshot gates (first in the
+  workload run, a wrong ``chan_a_data`` at a marker) and in all 12 for the
+  averager gate (first in the resets run, an unknown output from a word that
+  the clear missed).
+- ``make gates-open`` runs all twelve runs with each gate group's enable held
+  at 1 by ``tests/cases/feq_gates_open_tb.sv``, a top above the testbench, and
+  requires every printed line to equal that of the gated run. It also checks
+  that each held gate passed every clock edge. ``make gates-open-bad`` runs a
+  copy that prints another REVISION, which the comparison must refuse.
+- The workload activity check (`Workload activity`_) holds each gated pin's
+  edges to its enabled cycles, and the gated-pin check holds the final layout
+  to the gates (`Routed timing and hand-off checks`_).
+
+The gated-pin check reads the final DEF and requires each gated macro clock pin
+to be driven through clock buffers and delay cells alone by its own gate, the
+gate to drive that pin alone, to take its clock from its domain's ungated tree
+and its test enable from ``scan_en``, and the FFT working stores to hang behind
+the FFT's gate. Its bad input re-taps the ``u_snap_a0`` write clock on the net
+that clocks its gate, which must fail that pin alone. ``make gate-report``
+gives, for each macro pin and gate, the arrival and lead at SS and FF, the hold
+at the macro inputs at FF and the clock gating check of the enable, and
+compares them with an earlier database (``GATE_BEFORE``). Its bad input cuts
+the slow session in half.
+
+A weakness is known. The fault copy of the averager gate misses word 1 of every
+clear, so the word holds an unknown value after power-on. A copy that misses
+the word only on clears after the first, where it holds an adapted gain, fails
+the resets and reset_taps runs but passes reset_gated and workload when the
+assertions are off. The stale-gain case of the design review rests on the
+assertion and on those two runs.
 
 Coverage
 --------

@@ -57,3 +57,5 @@ signoff-20,2026-12-24,54efb0f,sign-off,70.75,0,,,,,,,7.61,0,0,6936.0,45019,"rele
 bench-05,2026-12-24,10208c4,function,,,,,,,,,,,,,,"REVISION 0x31; the bench expects the REVISION of the define FEQ_REVISION that each design file passes, with no default: lock, design and bench pass for feq_fast at 0.800 ns and feq at 0.889 ns (17 of 17 each, 39.0 and 35.7 s of simulation on a loaded machine); with 0x30 expected the registers run fails; bench differs from 54efb0f in REVISION alone"
 grade-03,2026-12-24,3ca6ab6,eco,61.2,0,135.1,0,4152.2,0,4563.9,0,8.1,0,,,,"main line build of the 3.1 sources (REVISION only) timed by the grade report with the parasitics read before the constraints: shift hold at FF equals the flow's (+8.1 ps; on the signoff-20 database -16.3 before, +8.43 after, flow +8.4, sign-off +7.6); not signed off"
 power-01,2026-12-24,54efb0f,power,,,,,,,,,,,,,,"signoff-20 database and workload (rebuilt, DEF sha256 7525d2ac): 73.917 mW = 31.160 fixed macro powers + 42.757 moved (macro views 21.079, of which clock pins 20.028; clock networks 3.656; sequential 10.686; combinational 7.336); ten macro gates save about 18.45 mW; no bank reaches 0.5 mW; proposed 3.1 goal 57.5 mW against about 55.47 mW expected"
+spare-03,2026-12-24,04a5eab,eco,59.7,0,94.7,0,4161.5,0,,,8.7,0,,,,"layout g2 with pclk spare flops (52 clk_dsp, 50 clk_est, 2 pclk; pclk reach 15.28 um, group reach 19.04 um) before the tap fix of 6b9cbfa: clk_est gates tapped on the divider output, insertion 281.3/317.0 ps and clk_est skew 76.2 ps at SS (check-clocks)"
+gate-02,2026-12-24,04a5eab,eco,65.6,0,93.3,0,4161.5,0,4557.3,0,8.8,0,,,,"release layout g3 with ten macro clock gates: gated-pin check 12 of 12 and its bad copy fails; gate leads at SS +22.1 to +33.8 ps (3.0 +28.9 to +44.4), macro input hold at FF >= +12.9 ps, enable checks >= +462 ps setup SS and +115 ps hold FF; insertion 246.3/276.9 ps, skew 34.5/45.3 ps, crossing 31.9 ps at SS (check-clocks)"
