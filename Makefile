@@ -101,12 +101,17 @@ check-floorplan: $(RESULTS)/3_place.def
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The same check on a floorplan that breaks every rule, which it must fail
+# The pending list is left out there, so that a listed row cannot excuse the bad utilization.
 check-floorplan-bad:
-	@if PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=tests/cases/bad_floorplan.def \
+	@mkdir -p $(BUILD)
+	@if PLATFORM_DIR=$(PLATFORM_DIR) FEQ_DEF=tests/cases/bad_floorplan.def FEQ_PENDING=/dev/null \
 	  FEQ_SYNTH_AREA=tests/cases/bad_floorplan_cells.txt FEQ_CONFIG=tests/cases/bad_floorplan_config.mk \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl; then \
-	  echo "check_floorplan passed a bad floorplan"; exit 1; \
-	else echo "check_floorplan failed the bad floorplan, as it must"; fi
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad.log 2>&1; then \
+	  cat $(BUILD)/floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -E "^(FAIL|PASS|OPEN)" $(BUILD)/floorplan_bad.log
+	@grep -q "^FAIL utilization .*starting" $(BUILD)/floorplan_bad.log || { \
+	  echo "check_floorplan failed the bad floorplan, but not on its starting utilization"; exit 1; }
+	@echo "check_floorplan failed the bad floorplan, as it must"
 
 # The placement gate on a layout broken in each way it guards, which it must fail
 check-gate-bad: $(RESULTS)/3_place.def

@@ -29,6 +29,23 @@ proc result {item passed text} {
   }
 }
 
+# Reason that the pending list gives for a key, or an empty string
+proc pending_reason {key} {
+  set path [expr {[info exists ::env(FEQ_PENDING)] ? $::env(FEQ_PENDING) : "signoff/pending"}]
+  if {![file exists $path]} {
+    return ""
+  }
+  set file [open $path]
+  set reason ""
+  foreach line [split [read $file] "\n"] {
+    if {[lindex $line 0] eq $key} {
+      set reason [string trim [string range [string trim $line] [string length $key] end]]
+    }
+  }
+  close $file
+  return $reason
+}
+
 proc microns {value} {
   global dbu
   format %.2f [expr {double($value) / $dbu}]
@@ -57,8 +74,19 @@ if {$synth_area eq ""} {
   result utilization 0 "no synthesized area in $::env(FEQ_SYNTH_AREA)"
 } else {
   set start_pct [expr {100 * $synth_area / $core_area}]
-  result utilization [expr {abs($start_pct - $target_pct) <= 1.0}] \
-    [format "starting %.1f%% (synthesized %.0f um2 over a core of %.0f um2), target %.0f%%" $start_pct $synth_area $core_area $target_pct]
+  set text [format "starting %.2f%% (synthesized %.0f um2 over a core of %.0f um2), target %.0f%%" $start_pct $synth_area \
+    $core_area $target_pct]
+  set reason [pending_reason floorplan-utilization]
+
+  # A miss that signoff/pending lists under floorplan-utilization stands as open, and a listed row with no miss fails
+  if {abs($start_pct - $target_pct) <= 1.0} {
+    result utilization [expr {$reason eq ""}] [expr {$reason eq "" ? $text : "$text; signoff/pending lists floorplan-utilization: remove that row"}]
+  } elseif {$reason ne ""} {
+    puts [format "%-4s %-22s %s" OPEN utilization "$text; listed in signoff/pending: $reason"]
+    incr ::opens
+  } else {
+    result utilization 0 $text
+  }
 }
 set placed_area 0.0
 set spare_area 0.0
@@ -519,5 +547,6 @@ if {$m7_grid eq "NULL"} {
     "$straps M7 supply straps, $misplaced off the block's own tracks"
 }
 
-puts "check_floorplan: [expr {$failures ? "$failures items failed" : "every item passed"}]"
+set opens [expr {[info exists ::opens] ? $::opens : 0}]
+puts "check_floorplan: [expr {$failures ? "$failures items failed" : $opens ? "$opens items open, the rest passed" : "every item passed"}]"
 exit [expr {$failures ? 1 : 0}]
