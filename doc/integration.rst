@@ -6,10 +6,11 @@ block expects of its neighbours and what the top must leave to it. They
 describe release 3.0, the 1.25 GHz grade (clk_dsp 0.800 ns), which takes the
 place of release 2.1 without a change to the top's floorplan, grid or
 channelizer alignment (`Release 3.0 in place of release 2.1`_), and what
-differs in the signed-off releases. Every figure names the run that made it.
-Release 3.0 was signed off in run signoff-20. Figures of the runs made
-while it was built name those runs, and the others are those of the
-released views of release 2.0 and 2.1 at 0.889 ns.
+differs in the signed-off releases. The main line holds release 3.1, which
+gates the macro clocks and changes nothing at the pins (`Release 3.1`_). Every
+figure names the run that made it. Release 3.0 was signed off in run
+signoff-20. Figures of the runs made while it was built name those runs, and
+the others are those of the released views of release 2.0 and 2.1 at 0.889 ns.
 
 Release 3.0 in place of release 2.1
 -----------------------------------
@@ -61,6 +62,70 @@ parasitics, the timing views, the GDS, the scan chain description and the
 spare cell list. Only the frame of the abstract is held equal. The power with
 GATE_OFF held at 1 was estimated for release 2.1 alone (73.86 mW at
 0.889 ns, signoff-16), not for release 3.0.
+
+Release 3.1
+-----------
+
+Release 3.1 is the power revision of the 1.25 GHz grade. It puts a clock
+gate in front of ten of the twelve macro clock pins: the write clocks of the
+four snapshot macros on clk_dsp, and their read clocks and the clocks of the
+two average macros on clk_est (``doc/specification.rst``, Macro clock gates).
+It was signed off in run signoff-21.
+
+Nothing changes at the pins. The outline, every signal and supply pin with
+its place and order, the feed points, the clocks, the port budgets and the
+function cycle for cycle, the latency of 37 samples included, stay those of
+release 3.0, so you take release 3.1 in place of 3.0 without a change to the
+floorplan, the grid or the channelizer's alignment. Software sees only
+REVISION, which reads 0x31. ``make signoff`` compares the frame of its
+abstract with that of release 2.1, as for release 3.0, and the frame of
+release 3.1 equals it (signoff-21).
+
+Power. Sign-off adds the specification's macro powers to each macro whatever
+its activity, so the workload power is given in two parts (mW, TT, runs
+power-01 and power-02):
+
+=============================== ============== ==============
+Part                            Release 3.0    Release 3.1
+=============================== ============== ==============
+Fixed macro powers              31.16          31.16
+Part that the design moves      42.76          24.16
+Workload total                  73.92          55.32
+=============================== ============== ==============
+
+The goal of release 3.1 is a workload power of at most 57.5 mW. The saving
+rests on the kit's placeholder clock-pin energy (1.345 pJ a transition on
+every edge, whatever the enables), so it is an estimate. Memories that charge
+little for a clock edge without an access would save less. The macro powers
+of the IR analysis stay 4.45 and 3.34 mW. Glitch power is not counted.
+
+GATE_OFF. With GATE_OFF at 1 every clock gate of the block but the divider
+stays open. The twelve macro clock pins then see every edge of their clocks,
+the snapshot read clocks every clk_est edge rather than only the FFT's, and
+the FFT and the engine run on every clk_est edge too. The saving of release
+3.1 is lost, and the block takes more than the 73.92 mW of release 3.0 with
+GATE_OFF at 0. The power with GATE_OFF at 1 has not been measured for release
+3.0 or 3.1, so a top that sets GATE_OFF budgets more than 73.92 mW.
+
+Clock trees. The insertion delay and skew limits are unchanged. The clock
+tree stage taps each macro gate on its domain's register tree where the
+macro's own buffer was tapped in release 3.0, on a net that a tree buffer
+drives and with the tap 25 ps earlier for the gate's delay at SS, places the
+gate at the tap and keeps the macro's buffer and delay cells behind it. The
+gated-pin check holds every gated macro pin of the final layout behind its
+own gate, since a pin re-tapped on the ungated tree would lose the gating
+without any other error. In run gate-02 the insertion at SS is 246.3 ps
+(clk_dsp) and 276.9 ps (clk_est), the skew 34.5 and 45.3 ps and the crossing
+skew 31.9 ps (``make check-clocks``), each below release 3.0. The gated macros
+come only 22 to 34 ps ahead of their registers at SS, against about 40 ps in
+release 3.0, and the hold at their inputs is met at FF with at least
++12.9 ps.
+
+Views. Every view of release 3.1 comes from its own layout and replaces that
+of release 3.0. The netlist gains the ten gates and their ten enable
+registers, which join the scan chains of their domains. In scan shift
+``scan_en`` opens the macro gates, so the macros see ``scan_clk`` as in
+release 3.0.
 
 Channelizer timing
 ------------------
@@ -330,7 +395,8 @@ and y distances added). A change that takes a spare cell into use needs new
 wiring only. Every input of a spare cell is tied low to its group's tie cell,
 so a change must cut the pins it uses from that net. The spare flops already
 hang on a leaf of their domain's clock tree, so a change that uses one adds
-no clock sink. They are on no scan chain.
+no clock sink. Groups c3r0 and c4r0, beside the APB logic, clock their second
+flop from pclk. They are on no scan chain.
 
 Each group also holds a delay cell (HB4xp67), for a hold miss on a new path
 that the group's buffer cannot close: at FF it gives about 40 ps, against
@@ -452,9 +518,9 @@ Hold ``scan_mode`` at 1 for the whole test. It selects ``scan_clk`` in both
 clock muxes and holds the divider's clock gate open, so every register runs on
 ``scan_clk``, those of clk_est included, and ``scan_clk`` is the only clock.
 Drive ``scan_en`` high to shift. It also holds the FFT and adaptation clock
-gates open. A load takes as many cycles of ``scan_clk`` as the longest chain
-has flops, 511 in release 1.0, which is 5.11 us at the 100 MHz that the shift
-constraints time.
+gates open, and in release 3.1 the ten macro clock gates too. A load takes as
+many cycles of ``scan_clk`` as the longest chain has flops, 511 in release
+1.0, which is 5.11 us at the 100 MHz that the shift constraints time.
 
 ================================== =========================================
 Input                              During shift
@@ -508,14 +574,15 @@ Scan capture is not simulated, and no test pattern set exists.
 Main line and releases
 ----------------------
 
-The main line holds release 3.0, the 1.25 GHz grade, with the function of
-release 2.1 in its own RTL. Its views come from its own build: ``make
-handoff`` writes them in ``build/feq/handoff`` from its routed database, at
-the period that ``DSP_PERIOD_PS`` sets (800 ps unless set). The views of an
-earlier release come from a build of that release's own commit, and a top
-that integrates it takes those. The views of release 3.0 were built and
-checked in signoff-20. ``make check-dropin`` compares the frame of its abstract with that of
-release 2.1 (`Release 3.0 in place of release 2.1`_).
+The main line holds release 3.1, the power revision of the 1.25 GHz grade,
+signed off in run signoff-21 (`Release 3.1`_). Its views come from its own build:
+``make handoff`` writes them in ``build/feq/handoff`` from its routed
+database, at the period that ``DSP_PERIOD_PS`` sets (800 ps unless set). The
+views of an earlier release come from a build of that release's own commit,
+and a top that integrates it takes those. The views of release 3.0 come from
+commit 54efb0f and were built and checked in signoff-20. ``make check-dropin``
+compares the frame of its abstract with that of release 2.1 (`Release 3.0 in
+place of release 2.1`_).
 
 Software tells them apart by STATUS[31:24] REVISION, a constant that it
 reads without a write (``doc/interface.rst``):

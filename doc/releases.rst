@@ -1,14 +1,14 @@
 Releases
 ========
 
-Quanzhou-FEQ has been signed off in five releases. Release 1.0 is the block
+Quanzhou-FEQ has been signed off in six releases. Release 1.0 is the block
 at 1.125 GHz, release 1.1 adds the clip counters as an ECO on the routed 1.0
 database, release 2.0 is a full-mask revision with the counters in its RTL,
-release 2.1 is a metal-only change on the spare cells of release 2.0, and
-release 3.0 is the 1.25 GHz grade. You rebuild a release from the commit at
+release 2.1 is a metal-only change on the spare cells of release 2.0,
+release 3.0 is the 1.25 GHz grade, and release 3.1 is its power revision,
+with clock gates on ten macro clock pins. You rebuild a release from the commit at
 which it was signed off, with the command that the release table of the
-README gives for it. Release 3.1, a power revision of the 1.25 GHz grade, is
-in work on the main line and is not signed off.
+README gives for it.
 
 Rebuilding a release
 --------------------
@@ -26,6 +26,74 @@ the 2.1 edit on its database and signs off release 2.1
 (``signoff/feq_gate.toml``). The patches, ECO scripts, configurations and make
 targets of releases 1.1 and 2.1 left the main line once their function was in
 its sources. Releases 1.0, 1.1 and 2.0 were not rebuilt for release 3.0.
+
+Release 3.1
+-----------
+
+Release 3.1 is the power revision of the 1.25 GHz grade. It puts a clock
+gate in front of ten of the twelve macro clock pins: the write clocks of the
+four snapshot macros on clk_dsp, and their read clocks and the clocks of the
+two average macros on clk_est. It keeps the function of release 3.0 cycle for
+cycle, the latency of 37 samples, the clocks, the outline, pins, pin order and
+supply pins, and every limit of the grade, and STATUS[31:24] REVISION reads
+0x31. ``make signoff`` from a clean checkout of commit f34e9d0 gave SIGNOFF
+PASS for ``feq_fast`` at the release bars, with the workload power goal of at
+most 57.5 mW, passed every check of the project's own and built and checked
+every hand-off view (run signoff-21). The testbench is the locked one of
+release 3.0, with the expected REVISION taken from the design file.
+
+- Each gate's enable is one register on the gate's own clock, set one cycle
+  ahead from the state that schedules the access. The snapshot read enable is
+  split per macro, the averager gates are open by structure from the clk_est
+  reset to the end of the clear, and GATE_OFF holds every gate open. RTL
+  assertions, three fault copies that sign-off plants, runs with each gate
+  group held open (``make gates-open``) and the workload activity check cover
+  the gates.
+- The clock head finds the divider and the unit gates by name, and the tree
+  stage taps each macro gate on a buffered tree net where its macro's buffer
+  would be tapped (run gate-02). The gated-pin check holds the final layout to
+  the gates.
+- Two spare groups near the pclk registers clock a spare flop from pclk
+  (run spare-03).
+- The workload takes 55.32 mW at TT: the fixed macro powers of 31.16 mW and
+  24.16 mW that the design moves, 18.60 mW below release 3.0 (run power-02).
+  The saving rests on the kit's placeholder clock-pin energy.
+
+Figures of release 3.1 against release 3.0:
+
+================================ ================== ==================
+Figure                           3.0 (signoff-20)   3.1 (signoff-21)
+================================ ================== ==================
+Setup, worst (func SS)           +70.7 ps           +67.9 ps
+Hold FF                          +7.6 ps            +8.6 ps
+Insertion clk_dsp, clk_est (SS)  246.8, 293.9 ps    246.3, 276.9 ps
+Skew clk_dsp, clk_est (SS)       47.0, 66.0 ps      34.5, 45.3 ps
+Skew across the crossing (SS)    40.2 ps            31.9 ps
+Gated macro lead (SS)            +28.9 to +44.4 ps  +22.1 to +33.8 ps
+Workload power at TT             73.92 mW           55.32 mW
+Fixed and moved parts            31.16, 42.76 mW    31.16, 24.16 mW
+Cells in synthesis               40,283             39,965
+================================ ================== ==================
+
+Open items of release 3.1:
+
+- The gated macros come 22 to 34 ps ahead of their registers at SS, not the
+  40 ps of the plan, because the clk_est gates stand on the earliest buffered
+  net at the head. The hold at their inputs is met (run gate-02).
+- A copy of the averager gate fault that misses an adapted word passes the
+  reset_gated and workload runs when the assertions are off, so the stale-gain
+  case rests on the assertion and on the resets and reset_taps runs.
+- Mutant 97 of the new draw (the clk_est reset value of ``acknowledge`` in
+  ``feq_cdc`` inverted) survives. Its change is argued, not proved, to show
+  nowhere: from each clk_est reset the mutated flag follows ``est_closed``
+  exactly until both clear on the first edge that sees the request low, and
+  the pclk side reads the two only through equal synchronizers, where the
+  closed level already ends the access.
+- The averager pins pass only 12 and 13 edges under the activity check's
+  bound, and a workload with back-to-back bin reads could break it.
+- ``make gates-open`` takes about 6 minutes, so it runs in ``make signoff``
+  and only its bad case in ``make ci``. Sign-off's faults check copies the
+  project for each fault and adds about 20 minutes to a run.
 
 Release 3.0
 -----------

@@ -22,8 +22,8 @@ supply pins of release 2.0, so that a top built for release 2.1 can take it in
 place. The main line holds the sources of release 3.1, the power revision of
 the grade. It puts clock gates on ten of the twelve macro clock pins (`Macro
 clock gates`_) and reads 0x31 in REVISION, since 3.1 is a new base layer.
-Apart from these two changes it is release 3.0 cycle for cycle, and it is not
-signed off yet. The clk_dsp period is a setting of the build, 0.800 ns by
+Apart from these two changes it is release 3.0 cycle for cycle. It was signed
+off in run signoff-21. The clk_dsp period is a setting of the build, 0.800 ns by
 default (`Speed grade`_). Release 2.1 stays the 1.125 GHz grade and rebuilds
 from commit 908876c. The signed-off releases and the commits that rebuild them
 are listed under `Releases`_.
@@ -1100,12 +1100,11 @@ bank takes 0.17 mW), and holding the snapshot write data outside its windows
 would save about 0.4 mW, so neither is planned. The saving rests on the kit's
 placeholder clock-pin energy and is an estimate.
 
-The sign-off of release 3.1 gives its workload power in the same two parts,
-the fixed macro powers and the part that the design moves, against the goal
-in the grade's locked limits. Release 3.1 is not signed off, so that figure
-does not exist yet.
-
-.. FIGURE: workload power of release 3.1 at TT, fixed part and moved part, and the sign-off run that gave it
+The sign-off of release 3.1 (signoff-21) gives a workload power of
+55.32 mW against the goal of 57.5 mW in the grade's locked limits: the fixed
+macro powers of 31.16 mW and 24.16 mW that the design moves, 18.60 mW below
+release 3.0 (run power-02). The snapshot write clocks save 13.40 mW, the
+snapshot read clocks 2.06 mW and the average macro clocks 2.86 mW.
 
 Clock structure
 ---------------
