@@ -59,3 +59,5 @@ grade-03,2026-12-24,3ca6ab6,eco,61.2,0,135.1,0,4152.2,0,4563.9,0,8.1,0,,,,"main 
 power-01,2026-12-24,54efb0f,power,,,,,,,,,,,,,,"signoff-20 database and workload (rebuilt, DEF sha256 7525d2ac): 73.917 mW = 31.160 fixed macro powers + 42.757 moved (macro views 21.079, of which clock pins 20.028; clock networks 3.656; sequential 10.686; combinational 7.336); ten macro gates save about 18.45 mW; no bank reaches 0.5 mW; proposed 3.1 goal 57.5 mW against about 55.47 mW expected"
 spare-03,2026-12-24,04a5eab,eco,59.7,0,94.7,0,4161.5,0,,,8.7,0,,,,"layout g2 with pclk spare flops (52 clk_dsp, 50 clk_est, 2 pclk; pclk reach 15.28 um, group reach 19.04 um) before the tap fix of 6b9cbfa: clk_est gates tapped on the divider output, insertion 281.3/317.0 ps and clk_est skew 76.2 ps at SS (check-clocks)"
 gate-02,2026-12-24,04a5eab,eco,65.6,0,93.3,0,4161.5,0,4557.3,0,8.8,0,,,,"release layout g3 with ten macro clock gates: gated-pin check 12 of 12 and its bad copy fails; gate leads at SS +22.1 to +33.8 ps (3.0 +28.9 to +44.4), macro input hold at FF >= +12.9 ps, enable checks >= +462 ps setup SS and +115 ps hold FF; insertion 246.3/276.9 ps, skew 34.5/45.3 ps, crossing 31.9 ps at SS (check-clocks)"
+power-02,2026-12-24,f34e9d0,power,,,,,,,,,,,,,,"release 3.1 layout (build g3, equal to signoff-21): 55.320 mW = 31.160 fixed macro powers + 24.160 moved (macro views 2.756, clock networks 3.438, sequential 10.714, combinational 7.252); gate groups save 13.40 (snapshot write), 2.06 (snapshot read), 2.86 (averager) mW against power-01; glitches not counted, placeholder clock-pin energy"
+signoff-21,2026-12-24,f34e9d0,signoff,67.9,0,,,,,,,8.6,0,0,6913.5,39965,"release 3.1 from a clean checkout: SIGNOFF PASS feq_fast at the release bars, 30 passed; power 55.32 mW (goal 57.5); mutants 28/30 and 18/20; faults 3 of 3; DEF sha256 45bf1898 equal to build g3"
