@@ -521,9 +521,12 @@ other, since they use different average macros. A step takes about 780
 clk_est cycles and a transform 1,588, so the engine is always free when a loop
 reaches its step, and the two inputs never wait for it together. The FFT
 therefore finishes a spectrum about every 1,600 clk_est cycles while both
-loops run, against the limit of 2,400, and each input is refreshed every
-second spectrum. The INTERVAL register records the longest interval between
-the completions of two consecutive spectra.
+loops run (1,591 in run bench-06), against the limit of 2,400, and each
+input is refreshed every second spectrum. While one loop runs alone, the FFT
+stands idle through its step, swap and snapshot, and the longest interval is
+2,496 cycles (run bench-06), which misses the limit. The INTERVAL register
+records the longest interval between the completions of two consecutive
+spectra.
 
 Clip counters
 -------------

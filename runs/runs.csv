@@ -61,3 +61,4 @@ spare-03,2026-12-24,04a5eab,eco,59.7,0,94.7,0,4161.5,0,,,8.7,0,,,,"layout g2 wit
 gate-02,2026-12-24,04a5eab,eco,65.6,0,93.3,0,4161.5,0,4557.3,0,8.8,0,,,,"release layout g3 with ten macro clock gates: gated-pin check 12 of 12 and its bad copy fails; gate leads at SS +22.1 to +33.8 ps (3.0 +28.9 to +44.4), macro input hold at FF >= +12.9 ps, enable checks >= +462 ps setup SS and +115 ps hold FF; insertion 246.3/276.9 ps, skew 34.5/45.3 ps, crossing 31.9 ps at SS (check-clocks)"
 power-02,2026-12-24,f34e9d0,power,,,,,,,,,,,,,,"release 3.1 layout (build g3, equal to signoff-21): 55.320 mW = 31.160 fixed macro powers + 24.160 moved (macro views 2.756, clock networks 3.438, sequential 10.714, combinational 7.252); gate groups save 13.40 (snapshot write), 2.06 (snapshot read), 2.86 (averager) mW against power-01; glitches not counted, placeholder clock-pin energy"
 signoff-21,2026-12-24,f34e9d0,signoff,67.9,0,,,,,,,8.6,0,0,6913.5,39965,"release 3.1 from a clean checkout: SIGNOFF PASS feq_fast at the release bars, 30 passed; power 55.32 mW (goal 57.5); mutants 28/30 and 18/20; faults 3 of 3; DEF sha256 45bf1898 equal to build g3"
+bench-06,2026-12-25,7585757,bench,,,,,,,,,,,,,,"locked bench with the one-loop interval: bench_max_spectrum_cycles 2496 (registers run, loop A alone) against 2,400; bench_spectrum_cycles 1591 (workload, both loops)"

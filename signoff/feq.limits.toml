@@ -80,9 +80,9 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Throughput
+# Throughput: the longest spectrum interval of any bench run, one loop alone included
 [[goal]]
-figure = "bench_spectrum_cycles"
+figure = "bench_max_spectrum_cycles"
 max = 2400
 
 # Outline at 54% starting utilization, 166.32 x 105.84 um, fixed at RTL freeze

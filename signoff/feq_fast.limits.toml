@@ -81,9 +81,9 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Throughput
+# Throughput: the longest spectrum interval of any bench run, one loop alone included
 [[goal]]
-figure = "bench_spectrum_cycles"
+figure = "bench_max_spectrum_cycles"
 max = 2400
 
 # Outline of the 1.125 GHz grade, kept by the 1.25 GHz grade

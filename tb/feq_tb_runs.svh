@@ -987,6 +987,13 @@
     end
     check_taps(0, case_bank(0, 2), "after loop swap 2");
 
+    // Measure the interval across a step with loop A alone
+    read_served(ADDR_INTERVAL, rdata, "INTERVAL");
+    if (rdata == 32'h0 || rdata >= 32'h0000_FFFF) begin
+      fail($sformatf("INTERVAL across a step of A alone reads 0x%08h", rdata));
+    end
+    $display("FIGURE spectrum_cycles %0d", rdata[15:0]);
+
     // A step that started before ADAPT was cleared still owns the taps
     note("tap writes and SWAP while a held step completes");
     wait_status_set(STATUS_ADAPT, STEP_WAIT_EST, "step 3 of A");
