@@ -72,7 +72,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "defines": {
-      "FEQ_REVISION": "8'h31"
+      "FEQ_REVISION": "8'h32"
     },
     "plusargs": [
       "+test=workload",

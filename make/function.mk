@@ -186,7 +186,7 @@ gates-open:
 	if [ $$status -eq 0 ]; then echo "gates open: every group gave the gated run's results"; \
 	else echo "gates open: a group failed or differs from the gated run"; fi; exit $$status
 
-# A copy with REVISION 0x32, run with the snapshot write gates held open, which the comparison must fail
+# A copy with REVISION 0x33, run with the snapshot write gates held open, which the comparison must fail
 gates-open-bad:
 	@rm -rf $(GATES_OPEN_OUT)-bad && mkdir -p $(GATES_OPEN_OUT)-bad
 	@$(GATES_OPEN_DESIGN) $(GRADE_DESIGN) 1 $(GATES_OPEN_OUT)-bad/write.json
@@ -198,6 +198,6 @@ gates-open-bad:
 	  > $(GATES_OPEN_OUT)-bad/compare.log; then cat $(GATES_OPEN_OUT)-bad/compare.log; \
 	  echo "the comparison passed a copy whose printed results differ"; exit 1; fi
 	@grep -A 2 "^DIFFERS test_registers" $(GATES_OPEN_OUT)-bad/compare.log
-	@echo "the comparison failed the copy with REVISION 0x32, as it must"
+	@echo "the comparison failed the copy with REVISION 0x33, as it must"
 
 SIGNOFF_CHECKS += gates-open gates-open-bad

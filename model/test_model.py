@@ -378,9 +378,9 @@ def test_register_words():
     assert gated == 0x000B0420, "CTRL with GATE_OFF 0x%08X" % gated
     assert settings.ctrl_word(gate_off=True) & 0x0007FFFF == settings.ctrl_word()
     status = model.status_word(clearing=True)
-    assert status == 0x31000001, "STATUS after reset 0x%08X" % status
+    assert status == 0x32000001, "STATUS after reset 0x%08X" % status
     status = model.status_word(fft_busy=True, adapt_busy=True)
-    assert status == 0x31000018, "STATUS with both units busy 0x%08X" % status
+    assert status == 0x32000018, "STATUS with both units busy 0x%08X" % status
 
 
 # Committed cases

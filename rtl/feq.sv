@@ -383,6 +383,7 @@ module feq #(
   logic [2:0]  avg_shift;
   logic        clear_start;
   logic        clear_busy;
+  logic        adapt_busy;
   logic        adapt_access;
   logic        adapt_we;
   logic        adapt_input;
@@ -423,6 +424,7 @@ module feq #(
     .power_value   (power_value),
     .clear_start   (clear_start),
     .clear_busy    (clear_busy),
+    .adapt_busy    (adapt_busy),
     .adapt_access  (adapt_access),
     .adapt_we      (adapt_we),
     .adapt_input   (adapt_input),
@@ -482,7 +484,6 @@ module feq #(
   // Adaptation engine
   logic                adapt_start;
   logic                adapt_select;
-  logic                adapt_busy;
   logic [31:0]         target_power;
   logic [15:0]         band_mask;
   logic [2:0]          deadband_shift;

@@ -12,6 +12,7 @@ module feq_avg (
   input  logic [31:0] power_value,
   input  logic        clear_start,
   output logic        clear_busy,
+  input  logic        adapt_busy,
   input  logic        adapt_access,
   input  logic        adapt_we,
   input  logic        adapt_input,
@@ -162,6 +163,8 @@ module feq_avg (
   end
 
   // Issue an APB bin read when its macros are free
+  // A read waits for the whole step of the engine on its macro, so that a read answered after the loop's
+  // swap finds the realized gains of that swap, which the engine writes after requesting it.
   logic bin_gain_view;
   logic bin_needs_a;
   logic bin_needs_b;
@@ -170,12 +173,17 @@ module feq_avg (
   logic bin_read_b;
   logic bin_wait;
   logic [1:0] bin_view_held;
+  logic step_a;
+  logic step_b;
+
+  assign step_a = adapt_busy & ~adapt_input;
+  assign step_b = adapt_busy & adapt_input;
 
   assign bin_gain_view = bin_view == 2'd0;
   assign bin_needs_a = bin_gain_view | (bin_view == 2'd1);
   assign bin_needs_b = bin_gain_view | bin_view[1];
   assign bin_read = bin_request & ~bin_cancel & ~bin_wait & ~clear_start & ~clear_busy
-                  & ~(bin_needs_a & busy_a) & ~(bin_needs_b & busy_b);
+                  & ~(bin_needs_a & (busy_a | step_a)) & ~(bin_needs_b & (busy_b | step_b));
   assign bin_read_a = bin_read & bin_needs_a;
   assign bin_read_b = bin_read & bin_needs_b;
 

@@ -64,7 +64,7 @@ module feq_est_ctrl #(
 
   localparam int HALF = (TAPS + 1) / 2;
   localparam logic [31:0] IDENTIFIER = 32'h4645_5131;
-  localparam logic [7:0]  REVISION = 8'h31;
+  localparam logic [7:0]  REVISION = 8'h32;
 
   typedef enum logic [2:0] {
     LOOP_IDLE,
@@ -126,6 +126,8 @@ module feq_est_ctrl #(
   logic [1:0]  fft_grant;
   logic        adapt_active;
   logic        adapt_finished;
+  logic        adapt_taps_last;
+  logic        stepping;
   logic [1:0]  adapt_ready;
   logic [1:0]  adapt_grant;
 
@@ -192,7 +194,7 @@ module feq_est_ctrl #(
         end
         4'd2: begin
           mapped = 1'b1;
-          read_value = {REVISION, 19'd0, adapt_active, fft_active, swap_pending | swap_request, clearing};
+          read_value = {REVISION, 19'd0, stepping, fft_active, swap_pending | swap_request, clearing};
         end
         4'd3: begin
           mapped = 1'b1;
@@ -325,13 +327,18 @@ module feq_est_ctrl #(
   assign shadow_data = adapt_taps_we ? adapt_taps_data : reg_wdata[11:0];
 
   // Request swaps from APB and from the loop
+  // The loop requests its swap with the last coefficient written to the shadow bank. The engine's
+  // realized-gain pass follows the swap, beside the next snapshot, and ends long before that snapshot's
+  // transform reaches its power pass, the first access to the average macro.
+  assign adapt_taps_last = adapt_taps_we & (adapt_taps_index == 4'(HALF - 1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       swap_request <= 2'b00;
     end else begin
       for (int x = 0; x < 2; x++) begin
         swap_request[x] <= (commit & select_swap & reg_wdata[x])
-                         | (loop_state[x] == LOOP_STEP && adapt_finished && adapt_select == x[0]);
+                         | (loop_state[x] == LOOP_STEP && adapt_taps_last && adapt_select == x[0]);
       end
     end
   end
@@ -441,7 +448,7 @@ module feq_est_ctrl #(
             end
           end
           LOOP_STEP: begin
-            if (adapt_finished && adapt_select == x[0]) begin
+            if (adapt_taps_last && adapt_select == x[0]) begin
               loop_state[x] <= LOOP_SWAP;
             end
           end
@@ -524,6 +531,9 @@ module feq_est_ctrl #(
 
   assign adapt_clock_enable = adapt_active | rst | gate_off;
 
+  // Show a step as busy until it requests its swap
+  assign stepping = (loop_state[0] == LOOP_STEP) | (loop_state[1] == LOOP_STEP);
+
   // Count spectra and swaps
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -585,7 +595,10 @@ module feq_est_ctrl #(
     adapt_start |-> !adapt_busy);
 
   engine_taps_in_step : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    adapt_taps_we |-> adapt_active);
+    adapt_taps_we |-> adapt_active && loop_state[adapt_select] == LOOP_STEP);
+
+  step_within_engine : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    stepping |-> adapt_active);
 
   shadow_port_single : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(adapt_taps_we && commit && |select_tap));

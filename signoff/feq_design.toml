@@ -83,7 +83,7 @@ reason = "the quarter-wave index is either the 7-bit offset or 128 minus it, so 
 [[coverage.exclude]]
 module = "feq_est_ctrl"
 text = ["else if (adapt_grant[x])"]
-reason = "the engine is always free when an input reaches LOOP_WAIT: a step starts in the cycle its input enters LOOP_WAIT and takes about 780 clk_est cycles, while the other input can enter LOOP_WAIT only at the end of a transform of 1,588 cycles that starts after it, so both inputs never wait together and the grant never fails"
+reason = "the engine is always free when an input reaches LOOP_WAIT: a step starts in the cycle its input enters LOOP_WAIT and keeps the engine busy for about 780 clk_est cycles, its realized-gain pass after the swap request included, while the other input can enter LOOP_WAIT only at the end of a transform of 1,588 cycles that starts after it, and the same input only at the end of its next transform, so both inputs never wait together and the grant never fails"
 
 [[coverage.exclude]]
 module = "feq_est_ctrl"
