@@ -63,15 +63,17 @@ An access is refused when:
 - the clk_est domain is in reset when the access is made, or its reset is
   seen on the pclk side while the access waits for its acknowledge;
 - it writes a tap of an input whose taps the loop owns (its ADAPT bit is set,
-  or a step or the loop's swap of that input is still in flight) or whose swap
-  is pending;
+  or a step or the loop's swap of that input is still in flight, up to and
+  including clk_est edge E+12 of that swap, one edge after SWAP_PENDING
+  clears) or whose swap is pending;
 - it writes SWAP with a bit set for such an input (no bit of that write takes
   effect).
 
 The request is raised at the pclk edge that first samples ``apb_psel`` high
 while no access is pending (call it P). The clk_est side sees it through two
 synchronizer stages, takes the access at the third clk_est edge after P and
-executes it at the fourth, where a write changes its register. Only a tap
+executes it at the fourth, where a write changes its register and where a
+read is answered, from the state before that edge. Only a tap
 write that meets a tap write of the adaptation engine, and a bin access,
 wait longer. These counts hold in simulation, where P never coincides with a
 clk_est edge. In silicon the synchronizer can take one clk_est cycle more,
@@ -122,12 +124,18 @@ R+12
 A served register access taken on edge N has ``apb_pready`` high in cycle
 N+3, so the first access served after ``rst_dsp_n`` has ``apb_pready`` in
 cycle 8 at the latest, unless an access was waiting when the reset came (see
-below). A refused access has ``apb_pready`` in the cycle of the edge that
-took it.
+below). An access refused because the clk_est side is closed has
+``apb_pready`` in the cycle of the edge that took it. Other refusals are
+answered as a served access is, in cycle N+3.
 
-An access that was waiting for its acknowledge when ``rst_dsp_n`` fell ends
-with ``apb_pslverr`` once the closed state has reached pclk, and its request
-falls on the pclk edge that ends it. A request that is still high when the
+The design sets the clk_est reset at the first clk_dsp edge after the fall
+of ``rst_dsp_n`` and the closed state at the next clk_est edge, so the
+clk_est side closes within three clk_dsp cycles of the fall. Two pclk flops
+follow. An access taken from the third pclk edge after the closing has
+``apb_pready`` with ``apb_pslverr`` in the cycle of that edge. One taken
+earlier, or one that was waiting for its acknowledge when ``rst_dsp_n``
+fell, ends with ``apb_pslverr`` when the closed state reaches pclk, and its
+request falls on the pclk edge that ends it. A request that is still high when the
 clk_est reset ends keeps the clk_est side closed past R+12: the side opens on
 the later of R+12 and the third clk_est edge after that pclk edge, and the
 third pclk edge after the opening takes the next access. With a reset of at
@@ -343,7 +351,13 @@ SWAP while a swap of that input is pending       Refused with ``apb_pslverr``; t
 Snapshot read while it is written                Cannot happen: the FFT reads a snapshot only
                                                  after its capture is complete, and a new
                                                  capture starts only after the FFT has read it.
-APB access while the clk_est domain is in reset  Completes at once with ``apb_pslverr``.
+APB access while the clk_est domain is in reset  Refused with ``apb_pslverr``. The clk_est side
+                                                 closes within three clk_dsp cycles of the fall
+                                                 of ``rst_dsp_n``. An access taken from the
+                                                 third pclk edge after that has ``apb_pready``
+                                                 with ``apb_pslverr`` in the cycle of that edge.
+                                                 One taken earlier ends with ``apb_pslverr``
+                                                 when the closed state reaches pclk.
 ``presetn`` during an access waiting on clk_est  The access is cancelled on the clk_est side
                                                  without acknowledge, and the next access after
                                                  reset is served normally. A write that the

@@ -504,7 +504,8 @@ The loop of an input runs while its ADAPT bit is set and its BYPASS bit is
 clear. Setting BYPASS or clearing ADAPT holds the loop before its next
 snapshot: a step already started completes with its swap, and a snapshot or
 transform in flight completes and is discarded. When the loop starts again,
-the average restarts and the spectrum count starts from 0. A snapshot that
+the average restarts and its count of spectra toward SPECTRA starts from 0
+(SPECTRA_CNT is not cleared). A snapshot that
 reports a marker inside its window is discarded and taken again. While an
 input is bypassed its gains and taps are held, no swap is requested by the
 loop for a new step, and ``chan_x_swap`` pulses only at the two bypass
@@ -1914,9 +1915,9 @@ Release          Commit   Change
                           filter's levels and the engine's sums rearranged for the
                           clock, and the pins, supply pins and outline of release
                           2.0 (`Budgets of the 1.25 GHz grade`_, signoff-20)
-3.1              main     the power revision of the 1.25 GHz grade: ten macro clock
-                 line     gates (`Macro clock gates`_) and REVISION at 0x31; not
-                          signed off
+3.1              f34e9d0  the power revision of the 1.25 GHz grade: ten macro clock
+                          gates (`Macro clock gates`_) and REVISION at 0x31
+                          (signoff-21)
 ================ ======== ==========================================================
 
 Release 2.0 keeps the latency from the converter pins to the channelizer
