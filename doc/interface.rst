@@ -3,8 +3,8 @@ Quanzhou-FEQ interface
 
 This page gives what is seen at the ports and registers of ``feq``: enough to
 verify the block from its pins. The arithmetic behind the data is in
-``doc/specification.rst``. It describes release 3.1, the power revision of
-the 1.25 GHz grade, which the main line holds. The register fields in which
+``doc/specification.rst``. It describes release 3.2 of the 1.25 GHz grade,
+which the main line holds. The register fields in which
 the other releases read differently are listed under `Register map`_.
 
 Ports
@@ -163,7 +163,7 @@ Address Name         Type  Reset        Fields
 0x004   CTRL         RW    0x00030420   [0] ADAPT_A, [1] ADAPT_B, [2] BYPASS_A, [3] BYPASS_B,
                                         [6:4] AVG_SHIFT, [15:8] SPECTRA, [18:16] DEADBAND,
                                         [19] GATE_OFF
-0x008   STATUS       R     0x31000001   [0] CLEARING, [1] SWAP_PENDING_A, [2] SWAP_PENDING_B,
+0x008   STATUS       R     0x32000001   [0] CLEARING, [1] SWAP_PENDING_A, [2] SWAP_PENDING_B,
                                         [3] FFT_BUSY, [4] ADAPT_BUSY, [31:24] REVISION
 0x00C   TARGET       RW    0x00010000   target power per bin
 0x010   BAND_MASK    RW    0x0000FFFF   [15:0] one bit per band
@@ -223,8 +223,16 @@ after the reset finds its gate open. A ``presetn`` reset alone leaves
 GATE_OFF as it is. In scan shift ``scan_en`` opens every gate through its
 test enable.
 
-STATUS. REVISION is a constant, which no reset and no write changes. It reads
-0x31 in release 3.1, which is a new base layer.
+STATUS. FFT_BUSY is high while a transform runs. ADAPT_BUSY is high from
+the start of a step until the loop requests its swap, and SWAP_PENDING_x
+takes over from that edge, so a step that will end with a swap always shows
+one of the two. The engine's realized-gain pass runs on for about 256
+clk_est cycles after the swap request (`Loop schedule` in
+``doc/specification.rst``), which STATUS does not show, and bin reads of that
+input wait for it.
+
+REVISION is a constant, which no reset and no write changes. It reads
+0x32 in release 3.2, which is a new base layer.
 Software tells the release from a read of STATUS alone, without a write. The
 releases read these fields as follows:
 
@@ -236,12 +244,16 @@ Release                         REVISION  CTRL[19]               STATUS after re
 2.1                             0x21      GATE_OFF               0x21000001
 3.0                             0x30      GATE_OFF               0x30000001
 3.1                             0x31      GATE_OFF               0x31000001
+3.2                             0x32      GATE_OFF               0x32000001
 =============================== ========= ====================== ==================
 
 Releases 2.1 and 3.0 have no macro gates, so their GATE_OFF opens the FFT and
-engine gates alone and otherwise behaves as in release 3.1. Apart from these
-fields, releases 1.1 to 3.0 have the register map of release 3.1,
-and release 1.0 lacks CLIP_CNT as well.
+engine gates alone and otherwise behaves as in release 3.2. Apart from these
+fields, releases 1.1 to 3.1 have the register map of release 3.2,
+and release 1.0 lacks CLIP_CNT as well. Releases 1.0 to 3.1 run the
+realized-gain pass before the loop's swap request, so their loop swap comes
+about 256 clk_est cycles later in the step and their ADAPT_BUSY covers the
+whole pass.
 
 TAP registers. Reads return the shadow coefficient, sign-extended from 12 bits.
 Writes take bits 11:0. Addresses beyond HALF coefficients are not mapped. With
@@ -291,7 +303,7 @@ A read returns both halves from the same clk_dsp edge, the last one before the
 clk_est edge that answers the access. ``rst_dsp_n``
 clears both counts. A ``presetn`` reset alone leaves them as they are. Release
 1.0 has no register at 0x024 and refuses every access to it. Releases 1.1
-to 3.0 behave as release 3.1.
+to 3.1 behave as release 3.2.
 
 Swap and bypass edges
 ~~~~~~~~~~~~~~~~~~~~~
@@ -306,8 +318,9 @@ the first output cycle of the new response:
 Change                      Edge E                                        ``chan_x_swap``
 =========================== ============================================= =================
 Swap written to SWAP        the clk_est edge that executes the write      edge E+9
-Swap of the loop            the clk_est edge at which the engine requests edge E+9
-                            it, after the third pass of its step
+Swap of the loop            the clk_est edge of the engine's last         edge E+9
+                            coefficient write, after the second pass of
+                            its step
 BYPASS_x set or cleared     the clk_est edge that executes the CTRL write edge E+7
 =========================== ============================================= =================
 
@@ -339,9 +352,12 @@ Case                                             Outcome
 APB read of a bin while the loop updates it      Returns the word either before or after that
                                                  update; the order is free. The update is never
                                                  lost or delayed.
-APB read of a bin while the macro is busy        Waits until the macro is free for a cycle. The
-                                                 loop has priority, and the FFT passes leave
-                                                 the average macros free.
+APB read of a bin while the macro is busy        Waits until the macro is free for a cycle and
+                                                 no step of the engine on that macro is
+                                                 running. The loop has priority, and the FFT
+                                                 passes leave the average macros free. A read
+                                                 answered after a loop swap therefore returns
+                                                 the gains and averages of that swap.
 APB read of a bin during the clear after reset   Waits until the clear ends (256 clk_est
                                                  cycles) and returns the cleared word.
 APB write of a tap while the loop owns it        Refused with ``apb_pslverr``.

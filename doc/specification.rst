@@ -19,11 +19,14 @@ This specification describes the 1.25 GHz grade of the block, for converters
 at 5.0 GS/s. Release 3.0 keeps the function of release 2.1 cycle for cycle,
 with STATUS[31:24] REVISION at 0x30, and the outline, pins, pin order and
 supply pins of release 2.0, so that a top built for release 2.1 can take it in
-place. The main line holds the sources of release 3.1, the power revision of
-the grade. It puts clock gates on ten of the twelve macro clock pins (`Macro
-clock gates`_) and reads 0x31 in REVISION, since 3.1 is a new base layer.
-Apart from these two changes it is release 3.0 cycle for cycle. It was signed
-off in run signoff-21. The clk_dsp period is a setting of the build, 0.800 ns by
+place. Release 3.1, the power revision of the grade, puts clock gates on
+ten of the twelve macro clock pins (`Macro clock gates`_) and reads 0x31 in
+REVISION. The main line holds the sources of release 3.2, which requests the
+loop's swap ahead of the realized-gain pass (`Loop schedule`_), so that one
+loop adapting alone meets the spectrum interval, and reads 0x32 in REVISION,
+since 3.2 is a new base layer. Apart from the loop schedule, the bin read
+wait and STATUS.ADAPT_BUSY that follow from it, release 3.2 is release 3.1
+cycle for cycle. The clk_dsp period is a setting of the build, 0.800 ns by
 default (`Speed grade`_). Release 2.1 stays the 1.125 GHz grade and rebuilds
 from commit 908876c. The signed-off releases and the commits that rebuild them
 are listed under `Releases`_.
@@ -489,16 +492,30 @@ average 0 and the gain that the new taps give there:
 
 with ``mult[0]`` = 1 and ``mult[d]`` = 2 for d > 0. The next step starts from
 these gains, so gains cannot wind up against errors the filter cannot remove.
-After the third pass the engine requests the swap.
+The swap is requested with the last coefficient write, after the second
+pass, and the third pass runs after the request (`Loop schedule`_).
 
 Loop schedule
 -------------
 
 The loop of one input runs in this order: snapshot, transform and average,
-repeated SPECTRA times, then the step (band decisions, synthesis, realized
-gains) and the swap. The next snapshot of that input is requested only after
-``swap_done``, so it holds only samples filtered with the new taps. The
-average restarts after the swap.
+repeated SPECTRA times, then the step (band decisions and synthesis) and the
+swap. The loop leaves LOOP_STEP and requests the swap in the cycle of the
+engine's last coefficient write into the shadow bank. The next snapshot of
+that input is requested only after ``swap_done``, so it holds only samples
+filtered with the new taps. The average restarts after the swap.
+
+The engine's third pass, the realized gains, runs on after the swap request
+for about 256 clk_est cycles, beside the swap, the wait for a frame
+boundary, the capture and the first memory passes of the next transform.
+It writes only the average macro of its input, which that transform first
+accesses in its split pass, at least 1,068 cycles after its start, so the
+pass ends more than 800 cycles ahead of it. The averager's assertions
+``engine_apart_from_read`` and ``engine_apart_from_write`` check that the
+two never meet. An APB bin read waits for the engine's whole step on its
+macro, so a read answered after a loop swap returns the gains and averages
+of that swap, as before. STATUS.ADAPT_BUSY shows the step up to its swap
+request, and SWAP_PENDING from that edge on.
 
 The loop of an input runs while its ADAPT bit is set and its BYPASS bit is
 clear. Setting BYPASS or clearing ADAPT holds the loop before its next
@@ -518,16 +535,28 @@ ADAPT_BUSY in STATUS and SWAP_CNT.
 
 The FFT alternates between the inputs when both have a snapshot ready. The
 step of one input runs on the adaptation engine during the transform of the
-other, since they use different average macros. A step takes about 780
-clk_est cycles and a transform 1,588, so the engine is always free when a loop
-reaches its step, and the two inputs never wait for it together. The FFT
-therefore finishes a spectrum about every 1,600 clk_est cycles while both
-loops run (1,591 in run bench-06), against the limit of 2,400, and each
-input is refreshed every second spectrum. While one loop runs alone, the FFT
-stands idle through its step, swap and snapshot, and the longest interval is
-2,496 cycles (run bench-06), which misses the limit. The INTERVAL register
-records the longest interval between the completions of two consecutive
-spectra.
+other, since they use different average macros. A step keeps the engine
+busy for about 780 clk_est cycles, its third pass included, and a transform
+takes 1,588, so the engine is always free when a loop reaches its step, and
+the two inputs never wait for it together. The FFT therefore finishes a
+spectrum about every 1,600 clk_est cycles while both loops run, and each
+input is refreshed every second spectrum.
+
+While one loop runs alone, the FFT stands idle from the end of its last
+transform of a step to the next transform: about 525 cycles of decisions,
+synthesis and coefficient writes, the swap up to ``swap_done`` (12 cycles),
+the wait for a frame boundary (up to 64), the capture (64) and the grant.
+The INTERVAL register records the longest interval between the completions
+of two consecutive spectra. Against the limit of 2,400 clk_est cycles the
+bench gives:
+
+======================================== ================ ================
+Configuration                            Release 3.2      Release 3.1
+======================================== ================ ================
+Both loops adapting (workload run)       1,591 (bench-07) 1,591 (bench-06)
+Loop A alone (registers run)             2,240 (bench-07) 2,496 (bench-06)
+======================================== ================ ================
+
 
 Clip counters
 -------------

@@ -139,6 +139,8 @@ clear_busy           clk_est      level: high from the cycle after ``clear_start
                                   the last word is written
 adapt_access         clk_adapt    pulse: access word ``adapt_addr`` of input
                                   ``adapt_input``, a write when ``adapt_we`` is high
+adapt_busy           clk_adapt    level: a step of the engine on input ``adapt_input``;
+                                  bin reads of that input's macro wait while it is high
 adapt_rdata          clk_est      the word read, valid in the cycle after ``adapt_access``
 bin_request          clk_est      level: APB read of a bin, held until ``bin_done`` or
                                   ``bin_cancel``
@@ -160,7 +162,9 @@ Signal               Clock        Meaning
 adapt_start          clk_est      pulse: run a step for ``adapt_select``
 adapt_busy           clk_adapt    level: from the cycle after ``adapt_start`` until the
                                   last realized gain is written
-adapt_taps_we        clk_adapt    pulse: write a new coefficient into the shadow bank
+adapt_taps_we        clk_adapt    pulse: write a new coefficient into the shadow bank;
+                                  with ``adapt_taps_index`` at HALF-1 it is the last,
+                                  and the loop requests its swap in that cycle
 target_power,        clk_est      register values, sampled by the engine at
 band_mask,                        ``adapt_start``
 deadband_shift

@@ -190,11 +190,14 @@ Run              Drives                          Checks                         
                  limits
 ``registers``    every register and window,      reset values, field masks, byte offsets, MO-02
                  unmapped addresses, tap and     refusals, SWAP_CNT, INTERVAL across a
-                 SWAP writes while the loop owns stop of more than 65,535 cycles; after a
-                 the taps; after a reset, CTRL   reset GATE_OFF clear, bit 19 alone
-                 writes with the FFT and the     changing, REVISION 0x31 on every STATUS
-                 engine idle and busy, STATUS    read, STATUS writes refused, loop A
-                 writes                          exact after GATE_OFF writes while busy
+                 SWAP writes while the loop owns step of loop A alone (printed as
+                 the taps; after a reset, CTRL   ``FIGURE spectrum_cycles``) and across
+                 writes with the FFT and the     a stop of more than 65,535 cycles; after
+                 engine idle and busy, STATUS    a reset GATE_OFF clear, bit 19 alone
+                 writes                          changing, the design file's REVISION
+                                                 on every STATUS read, STATUS writes
+                                                 refused, loop A exact after GATE_OFF
+                                                 writes while busy
 ``loop_hold``    bypass of A during its loop,    no loop swap or spectrum while bypassed, SR-4
                  stimulus switched meanwhile     a started step completes silently, the
                                                  average restarts when bypass ends
@@ -229,9 +232,17 @@ discarded and taken again. The second part sets bypass in successive trials,
 each on an exact offset from the start of the snapshot, until one write holds
 the loop and a write one clk_est cycle later lets the step run, which puts
 that write in the last cycle before the step. Each trial ends bypass in a
-frame from which a pclk edge can reach that offset. At 0.800, 0.889 and
-1.000 ns five trials found offsets 3,320 (held) and 3,322 (step run), and the
-run fails if 16 trials do not find such a pair. With the snapshot unit changed
+frame from which a pclk edge can reach that offset. The search starts 1,574
+clk_dsp cycles ahead of the loop swap marker that the first trial measures,
+and moves 24 cycles a trial until a step runs. On release 3.1 at 0.800, 0.889
+and 1.000 ns five trials found offsets 3,320 (held) and 3,322 (step run), and
+the run fails if 16 trials do not find such a pair. On release 3.2 the loop
+swap comes 510 clk_dsp cycles earlier in the step (marker at offset 4,374
+against 4,884), so the search starts at 2,800, still held at 3,136 after the
+last trial, and the run fails with "bypass never landed in the last clk_est
+cycle before the step: held up to 3136, swapped from -1" (run bench-07). The
+failure stays in as a listed miss (``signoff/pending``). Every trial held the
+loop without a swap, as specified for a bypass set before the step starts. With the snapshot unit changed
 so that it never discards a capture (``capture_valid`` always set, in a copy
 of the RTL outside the repository), the first part failed at 0.800 and
 0.889 ns in the two attempts whose marker fell in frame cycle 2, on 13 and 15
@@ -1083,6 +1094,11 @@ stimuli and tap sets of its twelve runs.
 
 What is not verified
 --------------------
+
+- On release 3.2 the locked ``aimed_bypass`` run fails, because its search
+  for the step start rests on the step length of release 3.1 (`Runs`_). The
+  last-cycle case of a bypass set at the start of a step is therefore not
+  reached on release 3.2, and its first part, the discarded snapshots, passes.
 
 - Every bench run uses eleven taps, the size the block is built at. The case
   files for 5, 7 and 9 taps are checked only by the bench's filter reference

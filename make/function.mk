@@ -84,9 +84,10 @@ gatesim-grade:
 	signoff run signoff/feq_fast.toml --only gatesim -D build=$(BUILD) --out build/signoff-gatesim-grade -j $(THREADS)
 
 ci-checks: bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
-  reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad bench-revision-bad gates-open-bad
+  reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad bench-revision-bad gates-open-bad \
+  schedule-asserts-bad
 
-SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000 bench-revision-bad
+SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000 bench-revision-bad schedule-asserts-bad
 
 # The twelve runs under the probe top tb/feq_gate_tb.sv, whose probes hold the gated clocks and macro writes
 # Sign-off refuses a bind in the bench of design.json, so these run here, on the RTL, in the four-state simulator.
@@ -201,3 +202,22 @@ gates-open-bad:
 	@echo "the comparison failed the copy with REVISION 0x33, as it must"
 
 SIGNOFF_CHECKS += gates-open gates-open-bad
+
+# Copies whose loop leaves LOOP_STEP one coefficient write early, or whose ADAPT_BUSY also shows LOOP_WAIT, on
+# which the workload run must stop at the schedule assertions engine_taps_in_step and step_within_engine
+SCHEDULE_BAD_OUT := build/schedule-bad
+SCHEDULE_BAD_COPIES := bad_swap_before_last_tap:engine_taps_in_step bad_step_status:step_within_engine
+
+.PHONY: schedule-asserts-bad
+
+schedule-asserts-bad:
+	@rm -rf $(SCHEDULE_BAD_OUT) && mkdir -p $(SCHEDULE_BAD_OUT)
+	@for entry in $(SCHEDULE_BAD_COPIES); do \
+	  copy=$${entry%%:*}; assertion=$${entry#*:}; \
+	  FEQ_DESIGN=$(GRADE_DESIGN) tools/run_bench_four_state.sh --patch tests/cases/$$copy.patch \
+	    --out $(SCHEDULE_BAD_OUT)/$$copy workload > $(SCHEDULE_BAD_OUT)/$$copy.log 2>&1 && \
+	    { cat $(SCHEDULE_BAD_OUT)/$$copy.log; echo "the workload run passed on $$copy"; exit 1; }; \
+	  grep -q "Scope: feq_tb.dut.u_est_ctrl.$$assertion" $(SCHEDULE_BAD_OUT)/$$copy/test_workload.log || \
+	    { tail -5 $(SCHEDULE_BAD_OUT)/$$copy.log; echo "the workload run failed on $$copy, but not at $$assertion"; exit 1; }; \
+	  echo "the workload run stopped at $$assertion on $$copy, as it must"; \
+	done

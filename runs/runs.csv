@@ -62,3 +62,4 @@ gate-02,2026-12-24,04a5eab,eco,65.6,0,93.3,0,4161.5,0,4557.3,0,8.8,0,,,,"release
 power-02,2026-12-24,f34e9d0,power,,,,,,,,,,,,,,"release 3.1 layout (build g3, equal to signoff-21): 55.320 mW = 31.160 fixed macro powers + 24.160 moved (macro views 2.756, clock networks 3.438, sequential 10.714, combinational 7.252); gate groups save 13.40 (snapshot write), 2.06 (snapshot read), 2.86 (averager) mW against power-01; glitches not counted, placeholder clock-pin energy"
 signoff-21,2026-12-24,f34e9d0,signoff,67.9,0,,,,,,,8.6,0,0,6913.5,39965,"release 3.1 from a clean checkout: SIGNOFF PASS feq_fast at the release bars, 30 passed; power 55.32 mW (goal 57.5); mutants 28/30 and 18/20; faults 3 of 3; DEF sha256 45bf1898 equal to build g3"
 bench-06,2026-12-25,7585757,bench,,,,,,,,,,,,,,"locked bench with the one-loop interval: bench_max_spectrum_cycles 2496 (registers run, loop A alone) against 2,400; bench_spectrum_cycles 1591 (workload, both loops)"
+bench-07,2026-12-25,4beca5e,bench,,,,,,,,,,,,,,"loop swap with the last tap write: bench_max_spectrum_cycles 2240 at 0.800 and 0.889 ns (bench-06: 2496), workload 1591; aimed_bypass fails at both grades (search starts 1,574 clk_dsp cycles ahead of the swap marker, which now comes 510 cycles earlier)"
