@@ -171,3 +171,4 @@ include make/dropin.mk
 include make/grade.mk
 include make/proofs.mk
 include make/power.mk
+include make/interval.mk
