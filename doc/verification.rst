@@ -642,6 +642,99 @@ shows the check failing when the limit is set one sample below the delay. At ele
 37 samples (9.25 cycles) on every path and slot, in the run made at commit
 19bbb1e.
 
+Spectrum interval
+-----------------
+
+The shared FFT must complete a spectrum at least every 2,400 clk_est cycles,
+whatever the loops do. ``make interval`` checks this on the INTERVAL register
+with ``tests/interval/feq_interval_tb.sv``, a top with an APB master of its
+own, at 5, 7, 9 and 11 taps, each at a clk_dsp period of 800 and 889 ps with
+pclk at 10 ns. Each of the eight runs writes its log to ``build/interval``,
+and the target fails unless every log ends with ``INTERVAL PASS``. To run one
+yourself::
+
+   tools/run_interval.sh 11 800 build/interval/taps11_800ps.log
+
+The period is given in ps. At 889 ps the clock is high for 445 ps and low for
+444 ps, because the simulation resolves 1 ps.
+
+Both converter inputs carry three tones on whole bins of the 512-sample
+frame (bins 23, 71 and 150 on A, 40, 97 and 201 on B, peaks of at most 230),
+so every snapshot holds the same window. Each configuration starts from a
+reset of ``rst_dsp_n`` and waits for the end of the clear (STATUS.CLEARING).
+It then writes CTRL, clears INTERVAL once the first spectrum has been
+counted, and reads INTERVAL once the last swap it awaits has been followed by
+a spectrum of that input.
+
+============== ============ ===================================================
+Configuration  CTRL         Run
+============== ============ ===================================================
+a_alone        0x00030121   loop A alone, SPECTRA 1, three swaps of A
+b_alone        0x00030122   loop B alone, SPECTRA 1, three swaps of B
+a_spectra2     0x00030221   loop A alone, SPECTRA 2, two swaps
+a_spectra4     0x00030421   loop A alone, SPECTRA 4, two swaps
+both           0x00030123   both loops, SPECTRA 1, three swaps of each
+a_b_bypassed   0x0003012B   both loops until each has swapped once, then
+                            BYPASS_B set and three more swaps of A
+a_b_held       0x00030121   both loops until each has swapped once, then
+                            ADAPT_B cleared and three more swaps of A
+============== ============ ===================================================
+
+In the last two, INTERVAL is cleared just before the CTRL write that stops
+loop B, so the intervals across the stop are judged too. A run prints
+``INTERVAL <configuration> <value>`` for each configuration and fails, with a
+line that starts with ``FAIL`` and a last line ``INTERVAL FAIL``, when:
+
+- INTERVAL reads 0, 0xFFFF or more than 2,400;
+- the swaps awaited do not come within a time-out of three times the limit
+  (7,200 clk_est cycles) for each spectrum and each step that they need,
+  counted with one swap to spare, or an APB access gets no ``apb_pready`` in
+  2,000 pclk cycles;
+- a ``chan_x_swap`` marker comes on an even clk_dsp edge after R, or SWAP_CNT
+  differs from the markers of an input that was never bypassed;
+- SPECTRA_CNT, read over and over between the other accesses, does not rise
+  by one at a time, or INTERVAL lies outside the longest interval that those
+  reads allow.
+
+The last check takes the answer edge of each read from the access counts
+in ``doc/interface.rst``, so every completion lies between the answers of two
+reads, 37 clk_est cycles apart at 800 ps and 33 at 889 ps. Where loop B is
+stopped, only the upper bound applies, because the transform that the stop
+discards may end an interval without being counted in SPECTRA_CNT.
+
+For the runs with one loop adapting, the test also prints the clk_est cycles
+from each loop swap request E to the next spectrum of that input, as a lower
+and an upper bound (``SWAP_TO_SPECTRUM`` lines). E is taken from the marker,
+which comes at clk_dsp edge E+9.
+
+In run interval-01 (commit 2b82683) every configuration with one loop
+adapting, both stops of loop B included, read 2,240 clk_est cycles, and both
+loops read 1,591, at every tap count and both periods. The delay from a swap
+request of loop A alone to its next spectrum lay in the range that all
+three swaps of a run share:
+
+============ ================= =================
+Taps         800 ps            889 ps
+============ ================= =================
+5            1,714 to 1,723    1,715 to 1,722
+7            1,713 to 1,722    1,714 to 1,721
+9            1,712 to 1,721    1,713 to 1,720
+11           1,711 to 1,720    1,712 to 1,719
+============ ================= =================
+
+The eight runs took 19 s together, 2 to 3 s each. ``make interval-bad``
+copies ``rtl/``, ``tb/``, ``tests/`` and ``design.json`` to
+``build/interval/bad/sources``, applies
+``tests/cases/bad_interval_schedule.patch``, which requests the loop's swap
+and leaves LOOP_STEP at the end of the whole step as release 3.1 did, and
+runs 11 taps at 800 ps. The target passes only if that run fails, every
+``FAIL`` line is an interval over the limit and at least one INTERVAL exceeds
+2,400. In interval-01 the six configurations with one loop adapting read
+2,496 there, and both loops 1,591.
+
+The test runs on the RTL in the four-state simulator only, and neither CI nor
+``make signoff`` runs it.
+
 Routed timing and hand-off checks
 ---------------------------------
 
