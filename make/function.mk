@@ -85,9 +85,9 @@ gatesim-grade:
 
 ci-checks: bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
   reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad bench-revision-bad gates-open-bad \
-  schedule-asserts-bad
+  schedule-asserts-bad bench-listed-bad
 
-SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000 bench-revision-bad schedule-asserts-bad
+SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000 bench-revision-bad schedule-asserts-bad bench-listed-bad
 
 # The twelve runs under the probe top tb/feq_gate_tb.sv, whose probes hold the gated clocks and macro writes
 # Sign-off refuses a bind in the bench of design.json, so these run here, on the RTL, in the four-state simulator.
@@ -220,4 +220,23 @@ schedule-asserts-bad:
 	  grep -q "Scope: feq_tb.dut.u_est_ctrl.$$assertion" $(SCHEDULE_BAD_OUT)/$$copy/test_workload.log || \
 	    { tail -5 $(SCHEDULE_BAD_OUT)/$$copy.log; echo "the workload run failed on $$copy, but not at $$assertion"; exit 1; }; \
 	  echo "the workload run stopped at $$assertion on $$copy, as it must"; \
+	done
+
+# A listed miss of the bench passes the four-state runs only with its row and its quoted message: without the row,
+# or with a row that quotes another message, the run must fail
+LISTED_BAD_OUT := build/listed-bad
+
+.PHONY: bench-listed-bad
+
+bench-listed-bad:
+	@rm -rf $(LISTED_BAD_OUT) && mkdir -p $(LISTED_BAD_OUT)
+	@sed 's/held up to [0-9]*/held up to 1/' signoff/pending > $(LISTED_BAD_OUT)/pending-other-message
+	@for pending in /dev/null $(LISTED_BAD_OUT)/pending-other-message; do \
+	  name=$$(basename $$pending); \
+	  FEQ_PENDING=$$pending FEQ_DESIGN=$(GRADE_DESIGN) tools/run_bench_four_state.sh --out $(LISTED_BAD_OUT)/run-$$name \
+	    aimed_bypass > $(LISTED_BAD_OUT)/run-$$name.log 2>&1 && \
+	    { cat $(LISTED_BAD_OUT)/run-$$name.log; echo "aimed_bypass passed the four-state runs with $$pending"; exit 1; }; \
+	  grep -q "^0 passed, 1 failed, 0 failed as listed" $(LISTED_BAD_OUT)/run-$$name.log || \
+	    { tail -5 $(LISTED_BAD_OUT)/run-$$name.log; echo "aimed_bypass did not fail as unlisted with $$pending"; exit 1; }; \
+	  echo "aimed_bypass failed the four-state runs with $$pending, as it must"; \
 	done

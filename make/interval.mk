@@ -45,3 +45,7 @@ interval-bad:
 	if [ $$over -eq 0 ]; then echo "interval: the bad schedule failed, but with no interval over $(INTERVAL_LIMIT)"; \
 	  exit 1; fi; \
 	echo "interval: the bad schedule failed with $$over intervals over $(INTERVAL_LIMIT) clk_est cycles, as it must"
+
+ci-checks: interval interval-bad
+
+SIGNOFF_CHECKS += interval interval-bad
