@@ -172,3 +172,4 @@ include make/grade.mk
 include make/proofs.mk
 include make/power.mk
 include make/interval.mk
+include make/binread.mk
