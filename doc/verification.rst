@@ -735,6 +735,81 @@ runs 11 taps at 800 ps. The target passes only if that run fails, every
 The test runs on the RTL in the four-state simulator only, and neither CI nor
 ``make signoff`` runs it.
 
+Bin reads around a loop swap
+----------------------------
+
+The loop requests its swap with the engine's last coefficient write. The
+engine's realized-gain pass then rewrites every word of that input's average
+macro in bin order, average 0 and the realized gain, over about 256 clk_est
+cycles. A bin read of that macro waits for the engine's whole step, so any
+bin read answered after the loop swap returns the rewritten word: average 0
+until the power pass of the next spectrum, more than 1,000 clk_est cycles
+later, and the new gain.
+
+``make binread`` checks this with ``tests/binread/feq_binread_tb.sv``, a top
+with an APB master of its own, at the build's ``TAPS`` and clk_dsp period (11
+and 800 ps by default) with pclk at 10 ns. The log goes to
+``build/binread/binread.log``, and the target fails unless it ends with
+``BINREAD PASS``. To run it yourself::
+
+   tools/run_binread.sh 11 800 build/binread/binread.log
+
+Input A carries nine tones of 45 LSB on whole bins of the 512-sample frame
+(37, 91, 146, 203, 211, 219, 227, 241 and 253), and B is silent. After the
+clear the test writes CTRL with 0x00030101 (ADAPT_A alone, SPECTRA 1,
+AVG_SHIFT 0), so each average is the power of the last spectrum. It then
+follows six swaps of A and reads bins 203, 211, 219 and 227, in two ways by
+turns:
+
+- At swaps 1, 3 and 5 the APB is idle at ``chan_a_swap``, and the reads of
+  AVG_A and GAIN start in the next pclk cycle.
+- At swaps 2, 4 and 6 one read (AVG_A, or GAIN at swap 4) starts once
+  STATUS shows ADAPT_BUSY. It must wait for the step and be answered after
+  the marker. The reads of AVG_A and GAIN follow it.
+
+Before each swap one of the four bins is read until its average is nonzero,
+a different bin each time. The power pass keeps the macro busy on every
+cycle, so that read waits for the pass and is answered between the pass and
+the step. Once the loop is quiet (at least 400 clk_est cycles after the
+marker, with ADAPT_BUSY and SWAP_PENDING_A low), the test reads each GAIN
+again as the expected value. A run prints ``BINREAD <swap> <bin>
+avg=<value> gain=<value>`` for each bin after each swap and fails, with
+lines that start with ``FAIL`` and a last line ``BINREAD FAIL``, when:
+
+- an AVG_A read answered after a swap is not 0, or the A half of a GAIN read
+  differs from the later read, or its B half is not 16384;
+- a read started under ADAPT_BUSY is answered before the marker, or a read
+  meant to start after the marker finds the APB busy or starts more than two
+  pclk cycles after it;
+- SPECTRA_CNT or SWAP_CNT of A, read after the last read of a swap, differs
+  from the number of that swap, or the last AVG_A read is answered more than
+  1,000 clk_est cycles after the marker;
+- a read bin never shows a nonzero average before a swap, or no read bin
+  changes its gain from one swap to the next;
+- the run has not ended 57,600 clk_est cycles after the reset (three times
+  the limit of 2,400 for each swap, with two swaps to spare), or an access
+  gets no ``apb_pready`` in 2,000 pclk cycles.
+
+In run binread-01 (commit 007ef3d) every check passed. Every AVG_A read after
+a swap was 0, against averages of 517,757 to 622,969 before it, and the
+gains of the four bins rose from 16,603 to 16,755 after swap 1 to 17,542 to
+18,454 after swap 6. The reads after the marker started 10.2 to 18.2 ns
+after it, the held reads were answered 270 to 272 clk_est cycles after it,
+and the last AVG_A read 497 to 535. The run takes about 1 s.
+
+``make binread-bad`` copies ``rtl/``, ``tb/``, ``tests/`` and
+``design.json`` to ``build/binread/bad/sources`` and applies
+``tests/cases/bad_bin_read_wait.patch``, after which a bin read in
+``rtl/feq_avg.sv`` waits only for a busy macro and no longer for the
+engine's step. The target passes only if the run ends with ``BINREAD FAIL``
+on an AVG_A or GAIN comparison. The reads started after the marker cannot
+show this fault, because the realized-gain pass occupies the macro on every
+cycle from the swap request to bin 255. The held read shows it: the copy
+answers it from the free cycles of the coefficient writes with the word of
+the last spectrum, and ``apb_pready`` comes after the marker. In binread-01
+the copy failed at swaps 2, 4 and 6. Both targets are in CI and in ``make
+signoff``.
+
 Routed timing and hand-off checks
 ---------------------------------
 
