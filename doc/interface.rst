@@ -226,8 +226,9 @@ test enable.
 STATUS. FFT_BUSY is high while a transform runs. ADAPT_BUSY is high from
 the start of a step until the loop requests its swap, and SWAP_PENDING_x
 takes over from that edge, so a step that will end with a swap always shows
-one of the two. The engine's realized-gain pass runs on for about 256
-clk_est cycles after the swap request (`Loop schedule` in
+one of the two. The engine's realized-gain pass starts beside the last
+coefficient writes and runs on for about 255 clk_est cycles after the swap
+request (`Loop schedule` in
 ``doc/specification.rst``), which STATUS does not show, and bin reads of that
 input wait for it.
 
@@ -354,10 +355,13 @@ APB read of a bin while the loop updates it      Returns the word either before 
                                                  lost or delayed.
 APB read of a bin while the macro is busy        Waits until the macro is free for a cycle and
                                                  no step of the engine on that macro is
-                                                 running. The loop has priority, and the FFT
-                                                 passes leave the average macros free. A read
-                                                 answered after a loop swap therefore returns
-                                                 the gains and averages of that swap.
+                                                 running. The loop has priority. The FFT's
+                                                 memory passes leave the average macros free,
+                                                 and its power pass holds the macro of its
+                                                 input for about 512 cycles. A read that is
+                                                 still waiting at a loop swap request, or is
+                                                 taken after it, returns the gains and
+                                                 averages of that swap.
 APB read of a bin during the clear after reset   Waits until the clear ends (256 clk_est
                                                  cycles) and returns the cleared word.
 APB write of a tap while the loop owns it        Refused with ``apb_pslverr``.

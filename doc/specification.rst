@@ -505,16 +505,19 @@ engine's last coefficient write into the shadow bank. The next snapshot of
 that input is requested only after ``swap_done``, so it holds only samples
 filtered with the new taps. The average restarts after the swap.
 
-The engine's third pass, the realized gains, runs on after the swap request
-for about 256 clk_est cycles, beside the swap, the wait for a frame
-boundary, the capture and the first memory passes of the next transform.
+The engine's third pass, the realized gains, starts beside the last
+coefficient writes (its first two words at TAPS 11) and runs on for about
+255 clk_est cycles after the swap request, beside the swap, the wait for a
+frame boundary, the capture and the first memory passes of the next
+transform.
 It writes only the average macro of its input, which that transform first
 accesses in its split pass, at least 1,068 cycles after its start, so the
 pass ends more than 800 cycles ahead of it. The averager's assertions
 ``engine_apart_from_read`` and ``engine_apart_from_write`` check that the
 two never meet. An APB bin read waits for the engine's whole step on its
-macro, so a read answered after a loop swap returns the gains and averages
-of that swap, as before. STATUS.ADAPT_BUSY shows the step up to its swap
+macro, so a read that is still waiting at a loop swap request, or is taken
+after it, returns the gains and averages of that swap, as before (run
+binread-01). STATUS.ADAPT_BUSY shows the step up to its swap
 request, and SWAP_PENDING from that edge on.
 
 The loop of an input runs while its ADAPT bit is set and its BYPASS bit is

@@ -732,17 +732,18 @@ runs 11 taps at 800 ps. The target passes only if that run fails, every
 2,400. In interval-01 the six configurations with one loop adapting read
 2,496 there, and both loops 1,591.
 
-The test runs on the RTL in the four-state simulator only, and neither CI nor
-``make signoff`` runs it.
+The test runs on the RTL in the four-state simulator only. CI and ``make
+signoff`` run it with its bad copy.
 
 Bin reads around a loop swap
 ----------------------------
 
 The loop requests its swap with the engine's last coefficient write. The
 engine's realized-gain pass then rewrites every word of that input's average
-macro in bin order, average 0 and the realized gain, over about 256 clk_est
-cycles. A bin read of that macro waits for the engine's whole step, so any
-bin read answered after the loop swap returns the rewritten word: average 0
+macro in bin order, average 0 and the realized gain, from beside the last
+coefficient writes to about 255 clk_est cycles after the request. A bin read
+of that macro waits for the engine's whole step, so any bin read still
+waiting at the swap request or taken after it returns the rewritten word: average 0
 until the power pass of the next spectrum, more than 1,000 clk_est cycles
 later, and the new gain.
 
