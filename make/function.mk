@@ -240,3 +240,30 @@ bench-listed-bad:
 	    { tail -5 $(LISTED_BAD_OUT)/run-$$name.log; echo "aimed_bypass did not fail as unlisted with $$pending"; exit 1; }; \
 	  echo "aimed_bypass failed the four-state runs with $$pending, as it must"; \
 	done
+
+# Coverage and mutants of the 1.25 GHz grade with the bench runs that pass on the design
+# Both checks need every run to pass first, and the locked aimed_bypass run stands in signoff/pending as a miss, so
+# sign-off judges neither. This judges them on a copy of design_fast.json without that run, and fails as they do.
+STANDIN_OUT := build/function-standin
+STANDIN_DROP := aimed_bypass
+
+.PHONY: function-standin
+
+function-standin:
+	@rm -rf $(STANDIN_OUT) && mkdir -p $(STANDIN_OUT)
+	python3 scripts/runs_config.py $(foreach run,$(STANDIN_DROP),--drop $(run)) --out $(STANDIN_OUT)
+	signoff run $(STANDIN_OUT)/feq_fast.toml --only coverage,mutants --out $(STANDIN_OUT)/signoff -j $(THREADS)
+
+SIGNOFF_CHECKS += function-standin
+
+# The copy must leave out exactly the named runs: a name that is not a bench run must stop it
+.PHONY: function-standin-bad
+
+function-standin-bad:
+	@rm -rf $(STANDIN_OUT)-bad && mkdir -p $(STANDIN_OUT)-bad
+	@if python3 scripts/runs_config.py --drop aimed_bypas --out $(STANDIN_OUT)-bad > $(STANDIN_OUT)-bad/config.log 2>&1; then \
+	  cat $(STANDIN_OUT)-bad/config.log; echo "the stand-in copy was written without a run named aimed_bypas"; exit 1; fi
+	@grep "not all among the bench runs" $(STANDIN_OUT)-bad/config.log
+	@echo "the stand-in copy refused a run that the bench does not have, as it must"
+
+ci-checks: function-standin-bad
