@@ -6,8 +6,10 @@ block expects of its neighbours and what the top must leave to it. They
 describe release 3.0, the 1.25 GHz grade (clk_dsp 0.800 ns), which takes the
 place of release 2.1 without a change to the top's floorplan, grid or
 channelizer alignment (`Release 3.0 in place of release 2.1`_), and what
-differs in the signed-off releases. The main line holds release 3.1, which
-gates the macro clocks and changes nothing at the pins (`Release 3.1`_). Every
+differs in the signed-off releases. Release 3.1 gates the macro clocks and
+changes nothing at the pins (`Release 3.1`_). The main line holds release
+3.2, which shortens the loop of one input, changes nothing at the pins either
+and is not signed off (`Release 3.2`_). Every
 figure names the run that made it. Release 3.0 was signed off in run
 signoff-20. Figures of the runs made while it was built name those runs, and
 the others are those of the released views of release 2.0 and 2.1 at 0.889 ns.
@@ -62,6 +64,22 @@ parasitics, the timing views, the GDS, the scan chain description and the
 spare cell list. Only the frame of the abstract is held equal. The power with
 GATE_OFF held at 1 was estimated for release 2.1 alone (73.86 mW at
 0.889 ns, signoff-16), not for release 3.0.
+
+Release 3.2
+-----------
+
+Release 3.2 requests the loop's swap with the engine's last coefficient
+write, so that one loop adapting alone gets a spectrum every 2,240 clk_est
+cycles (runs bench-07 and interval-01). The outline, every signal and supply
+pin with its place and order, the feed points, the clocks, the port budgets,
+the latency of 37 samples and the macro clock gates stay those of release
+3.1, and the abstract frame equals release 2.1's (signoff-22). The views come
+from a new layout. Software sees REVISION at 0x32, ADAPT_BUSY up to the swap
+request of a step, and bin reads that wait for the engine's step on their
+macro (``doc/interface.rst``). The workload power at TT is 55.32 mW
+(signoff-22). Release 3.2 is not signed off, because the locked testbench's
+``aimed_bypass`` run rests on the step length of release 3.1
+(``doc/releases.rst``), so the top keeps release 3.1 until it is.
 
 Release 3.1
 -----------
@@ -594,10 +612,11 @@ Releases 1.0, 1.1 and 2.0       0x00     reads 0 and ignores writes
 Release 2.1                     0x21     GATE_OFF
 Release 3.0                     0x30     GATE_OFF
 Release 3.1                     0x31     GATE_OFF
+Release 3.2                     0x32     GATE_OFF
 =============================== ======== ==================================
 
 Software that must run on every release reads REVISION before it writes
-CTRL[19]. GATE_OFF behaves alike in releases 2.1, 3.0 and 3.1. The power with
+CTRL[19]. GATE_OFF behaves alike in releases 2.1, 3.0, 3.1 and 3.2. The power with
 GATE_OFF held at 1 is recorded for release 2.1 alone (see `Release 2.1`_).
 
 Release 2.1

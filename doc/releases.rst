@@ -6,9 +6,10 @@ at 1.125 GHz, release 1.1 adds the clip counters as an ECO on the routed 1.0
 database, release 2.0 is a full-mask revision with the counters in its RTL,
 release 2.1 is a metal-only change on the spare cells of release 2.0,
 release 3.0 is the 1.25 GHz grade, and release 3.1 is its power revision,
-with clock gates on ten macro clock pins. You rebuild a release from the commit at
-which it was signed off, with the command that the release table of the
-README gives for it.
+with clock gates on ten macro clock pins. The main line holds release 3.2,
+which shortens the loop of one input and is not signed off. You rebuild a
+release from the commit at which it was signed off, with the command that
+the release table of the README gives for it.
 
 Rebuilding a release
 --------------------
@@ -26,6 +27,64 @@ the 2.1 edit on its database and signs off release 2.1
 (``signoff/feq_gate.toml``). The patches, ECO scripts, configurations and make
 targets of releases 1.1 and 2.1 left the main line once their function was in
 its sources. Releases 1.0, 1.1 and 2.0 were not rebuilt for release 3.0.
+
+Release 3.2
+-----------
+
+Release 3.2 requests the loop's swap with the engine's last coefficient
+write, ahead of the realized-gain pass, so that one loop adapting alone gets
+a spectrum every 2,240 clk_est cycles instead of 2,496, against the limit of
+2,400. The pass runs on beside the swap and the next snapshot, bin reads wait
+for the engine's whole step on their macro, so every read still waiting at a
+swap request or taken after it returns that swap's words, and STATUS.ADAPT_BUSY
+shows a step up to its swap request. REVISION reads 0x32. The latency, the
+clocks, the outline, pins, pin order and supply pins, the macro clock gates
+and every limit of the grade are those of release 3.1. Release 3.2 is laid
+out anew from its RTL.
+
+Release 3.2 is not signed off. ``make signoff`` gives SIGNOFF OPEN
+(run signoff-22), because the locked bench's ``aimed_bypass`` run fails
+at both grades with "bypass never landed in the last clk_est cycle before the
+step: held up to 3136, swapped from -1". Its search for the start of a step
+begins 1,574 clk_dsp cycles ahead of the loop swap marker, the step length of
+release 3.1, and covers about 340 cycles, while the step of release 3.2
+reaches its marker about 1,053 cycles after it starts (run bench-07). Every
+trial held the loop, as the interface specifies for a bypass set before the
+step. Coverage and mutants need every run to pass on the design, so sign-off
+judges neither. ``make function-standin`` judges both with the other eleven
+runs. The run stands in ``signoff/pending`` until the locked bench aims its
+search from the step of release 3.2.
+
+Figures of release 3.2 against release 3.1:
+
+================================ ================== ==================
+Figure                           3.1 (signoff-21)   3.2 (signoff-22)
+================================ ================== ==================
+Spectrum interval, one loop      2,496 (missed)     2,240
+Spectrum interval, both loops    1,591              1,591
+Setup, worst (func SS)           +67.9 ps           +37.3 ps
+Hold FF                          +8.6 ps            +8.2 ps
+Insertion clk_dsp, clk_est (SS)  246.3, 276.9 ps    231.7, 271.2 ps
+Skew clk_dsp, clk_est (SS)       34.5, 45.3 ps      42.2, 45.2 ps
+Skew across the crossing (SS)    31.9 ps            38.5 ps
+Workload power at TT             55.32 mW           55.32 mW
+Cells in synthesis               39,965             39,991
+================================ ================== ==================
+
+The worst setup path is still a converter input (``conv_b_data[14]`` to
+``u_fir_b.sample[14]``), whose hold chain of five delay cells takes 432 ps at
+SS. The clk_dsp insertion of the new layout is 14.6 ps shorter, which the
+converter inputs lose against their fixed external delay.
+
+Open items of release 3.2:
+
+- The locked ``aimed_bypass`` run fails, and with it sign-off's bench,
+  gatesim, coverage and mutants checks (above).
+- The interval of one loop is 35 frames of 128 clk_dsp cycles, because each
+  capture starts on a frame boundary. A step one frame longer would give
+  2,304 cycles, and three frames longer 2,432, which misses the limit
+  (reasoning, run interval-01).
+- The open items of release 3.1 below stand, apart from the interval.
 
 Release 3.1
 -----------
