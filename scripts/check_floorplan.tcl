@@ -38,7 +38,8 @@ proc pending_reason {key} {
   set file [open $path]
   set reason ""
   foreach line [split [read $file] "\n"] {
-    if {[lindex $line 0] eq $key} {
+    # Take the key as plain text, since a reason may quote a message in double quotes
+    if {[regexp {^(\S+)} $line -> first] && $first eq $key} {
       set reason [string trim [string range [string trim $line] [string length $key] end]]
     }
   }
