@@ -966,6 +966,14 @@ run bench-04 the bench of this page gave 100% and 100% again, at 0.800 ns
 RTL of release 3.0 it gave 100% of lines and branches at 0.800 ns after each
 of the engine and filter changes (runs place-05 and place-06).
 
+On release 3.2 sign-off judges no coverage, because coverage needs every
+run to pass and the locked ``aimed_bypass`` run fails (`Runs`_). ``make
+function-standin`` runs the check on a copy of ``design_fast.json`` without
+that run and gives 99.7% of lines (1,193 of 1,197) and 99.6% of branches
+(524 of 526). The points missed are the snapshot taken again after a
+discarded capture and the hold of a loop in LOOP_WAIT in ``feq_est_ctrl``,
+which only ``aimed_bypass`` reaches.
+
 Five points cannot be reached by any input sequence and are excluded in
 ``signoff/feq_design.toml``, each with its reason:
 
@@ -991,6 +999,14 @@ a pair                              is busy, and the FFT clock is gated off whil
 
 Mutants
 -------
+
+On release 3.2 sign-off judges no mutants, because the unmutated design must
+pass every run first. ``make function-standin`` judges the same draw without
+``aimed_bypass``: 28 of 30 (93%) over all modules and 18 of 20 (90%) in
+control logic, with survivors 21, 25, 91 and 98 (98 is mutant 97 of release
+3.1's draw, the clk_est reset value of ``acknowledge`` in ``feq_cdc``). The
+draw's one mutant in the new bin read wait (95, its term stuck at 1) was
+caught by ``workload``, and none fell in the new swap request.
 
 In run bench-02 (``signoff run signoff/feq.toml --only
 lock,design,bench,coverage,mutants -j 4`` on the bench of this page) the
