@@ -42,8 +42,9 @@ clocks, the outline, pins, pin order and supply pins, the macro clock gates
 and every limit of the grade are those of release 3.1. Release 3.2 is laid
 out anew from its RTL.
 
-Release 3.2 is not signed off. ``make signoff`` gives SIGNOFF OPEN
-(run signoff-22), because the locked bench's ``aimed_bypass`` run fails
+Release 3.2 is not signed off. ``make signoff`` gives SIGNOFF FAIL at the
+release bars (run signoff-22, 26 checks passed), because the locked bench's
+``aimed_bypass`` run fails
 at both grades with "bypass never landed in the last clk_est cycle before the
 step: held up to 3136, swapped from -1". Its search for the start of a step
 begins 1,574 clk_dsp cycles ahead of the loop swap marker, the step length of

@@ -243,7 +243,8 @@ bench-listed-bad:
 
 # Coverage and mutants of the 1.25 GHz grade with the bench runs that pass on the design
 # Both checks need every run to pass first, and the locked aimed_bypass run stands in signoff/pending as a miss, so
-# sign-off judges neither. This judges them on a copy of design_fast.json without that run, and fails as they do.
+# sign-off judges neither. This judges them in a copy of the project whose design_fast.json leaves that run out, and
+# without the pending list, whose rows for that run would find nothing failing there.
 STANDIN_OUT := build/function-standin
 STANDIN_DROP := aimed_bypass
 
@@ -251,8 +252,8 @@ STANDIN_DROP := aimed_bypass
 
 function-standin:
 	@rm -rf $(STANDIN_OUT) && mkdir -p $(STANDIN_OUT)
-	python3 scripts/runs_config.py $(foreach run,$(STANDIN_DROP),--drop $(run)) --out $(STANDIN_OUT)
-	signoff run $(STANDIN_OUT)/feq_fast.toml --only coverage,mutants --out $(STANDIN_OUT)/signoff -j $(THREADS)
+	python3 scripts/runs_config.py $(foreach run,$(STANDIN_DROP),--drop $(run)) --out $(STANDIN_OUT)/project
+	cd $(STANDIN_OUT)/project && signoff run signoff/feq_fast.toml --only coverage,mutants --out ../signoff -j $(THREADS)
 
 SIGNOFF_CHECKS += function-standin
 
@@ -267,3 +268,19 @@ function-standin-bad:
 	@echo "the stand-in copy refused a run that the bench does not have, as it must"
 
 ci-checks: function-standin-bad
+
+# The log comparison takes a failed reference run only as a listed miss: without the row it must refuse it
+.PHONY: compare-listed-bad
+
+compare-listed-bad: bench-listed-bad
+	@python3 scripts/compare_bench_logs.py --run test=aimed_bypass $(LISTED_BAD_OUT)/run-null $(LISTED_BAD_OUT)/run-null \
+	  > $(LISTED_BAD_OUT)/compare.log || { cat $(LISTED_BAD_OUT)/compare.log; echo "the comparison refused a listed miss"; exit 1; }
+	@if python3 scripts/compare_bench_logs.py --pending /dev/null --run test=aimed_bypass $(LISTED_BAD_OUT)/run-null \
+	  $(LISTED_BAD_OUT)/run-null > $(LISTED_BAD_OUT)/compare-bad.log; then cat $(LISTED_BAD_OUT)/compare-bad.log; \
+	  echo "the comparison took a failed reference run that no row lists"; exit 1; fi
+	@grep "^MISSING test_aimed_bypass: the reference run did not pass" $(LISTED_BAD_OUT)/compare-bad.log
+	@echo "the comparison refused a failed reference run that no row lists, as it must"
+
+ci-checks: compare-listed-bad
+
+SIGNOFF_CHECKS += compare-listed-bad
