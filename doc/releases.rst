@@ -43,7 +43,8 @@ and every limit of the grade are those of release 3.1. Release 3.2 is laid
 out anew from its RTL.
 
 Release 3.2 is not signed off. ``make signoff`` gives SIGNOFF FAIL at the
-release bars (run signoff-22, 26 checks passed), because the locked bench's
+release bars (runs signoff-22 and signoff-23, 26 checks passed, every own
+check passed in signoff-23), because the locked bench's
 ``aimed_bypass`` run fails
 at both grades with "bypass never landed in the last clk_est cycle before the
 step: held up to 3136, swapped from -1". Its search for the start of a step

@@ -66,3 +66,4 @@ bench-07,2026-12-25,4beca5e,bench,,,,,,,,,,,,,,"loop swap with the last tap writ
 interval-01,2026-12-25,2b82683,function,,,,,,,,,,,,,,"spectrum interval test on the RTL of 4beca5e at TAPS 5, 7, 9, 11 and 800/889 ps: INTERVAL 2240 with one loop adapting (A or B alone, SPECTRA 1, 2 and 4, A after B bypassed or held), 1591 with both; swap request to next spectrum 1,711 to 1,723 clk_est cycles; bad copy with the 3.1 schedule fails at 2496 (TAPS 11, 800 ps)"
 binread-01,2026-12-25,007ef3d,function,,,,,,,,,,,,,,"bin read test on the RTL of 4beca5e at TAPS 11, 800 ps: six swaps of loop A, every AVG_A read after a swap 0 and every GAIN equal to its later read; reads started after the marker answered up to 535 clk_est cycles after it, held reads 270 to 272; bad copy without the wait for the step fails on the held reads of swaps 2, 4 and 6"
 signoff-22,2026-12-25,a451e86,signoff,37.3,0,,,,,,,8.2,0,0,6913.4,39991,"release 3.2 from a clean checkout: SIGNOFF FAIL at the release bars, 26 passed, bench, gatesim, coverage and mutants failing on the locked aimed_bypass run (listed); own checks gates-open and function-standin failed on the listed miss (fixed in a339e59); power 55.32 mW; DEF sha256 51b89b46"
+signoff-23,2026-12-25,a339e59,signoff,37.3,0,,,,,,,8.2,0,0,6913.4,39991,"release 3.2 from a clean checkout: SIGNOFF FAIL at the release bars, 26 passed, bench, gatesim, coverage and mutants failing on the listed aimed_bypass run; every own check passed, 74 bad cases failed as they must; stand-in coverage 99.7/99.6%, mutants 93/90%; DEF sha256 51b89b46 equal to signoff-22"
