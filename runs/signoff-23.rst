@@ -1,5 +1,5 @@
 signoff-23: release 3.2 from a clean checkout, own checks complete
-=================================================================
+==================================================================
 
 ``make signoff THREADS=8`` ran on a clean clone of commit a339e59 with an
 empty HOME and the locked limits beside the checkout, in 59 min 33 s on a
