@@ -1305,6 +1305,8 @@
     int          no_swap_latest;
     int          swap_earliest;
     int          swap_offset;
+    int          lower;
+    int          upper;
     bit          bracketed;
     string       outcome;
 
@@ -1347,20 +1349,14 @@
       arm_loop(0);
       wait_dsp(100);
 
-      // Aim between the latest offset that held the loop and the earliest that let the step run, on an
-      // offset of the parity that markers take
+      // Aim half way between the latest offset that held the loop and the earliest that let the step run, on
+      // an offset of the parity that markers take. Until a trial has found one of them, the step lies
+      // between the end of the capture, one frame into the snapshot, and the swap marker.
       target = 0;
       if (trial > 0) begin
-        if (no_swap_latest >= 0 && swap_earliest >= 0) begin
-          target = (no_swap_latest + swap_earliest) / 2;
-        end else if (swap_earliest >= 0) begin
-          target = swap_earliest - 24;
-        end else if (no_swap_latest >= 0) begin
-          target = no_swap_latest + 24;
-        end else begin
-          // A step of about 780 clk_est cycles and the swap lie between the end of the transform and the marker
-          target = swap_offset - 1574;
-        end
+        lower = no_swap_latest >= 0 ? no_swap_latest : 128;
+        upper = swap_earliest >= 0 ? swap_earliest : swap_offset;
+        target = (lower + upper) / 2;
         if ((target - swap_offset) % 2 != 0) begin
           target++;
         end
