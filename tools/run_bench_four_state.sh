@@ -56,8 +56,6 @@ echo "bench: $design, clk_dsp period $period ns"
 passed=0
 failed=0
 broken=0
-listed=0
-pending=${FEQ_PENDING:-$root/signoff/pending}
 while read -r plusargs; do
   [ -z "$plusargs" ] && continue
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
@@ -75,13 +73,6 @@ while read -r plusargs; do
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ERROR' "$log"; then
     echo "bench: $name passed in ${seconds} s"
     passed=$((passed + 1))
-    if [ "$must_fail" -eq 0 ] && grep -q "^[^ ]*:bench:run/$name " "$pending"; then
-      echo "bench: $name passed but stands in $pending as a miss; remove its row"
-      failed=$((failed + 1))
-    fi
-  elif [ "$must_fail" -eq 0 ] && python3 "$root/scripts/listed_miss.py" --pending "$pending" --run "$name" --log "$log"; then
-    echo "bench: $name FAILED in ${seconds} s as listed, see $log"
-    listed=$((listed + 1))
   else
     echo "bench: $name FAILED in ${seconds} s, see $log"
     grep -i 'BENCH FAIL\|error' "$log" | head -n 5 || true
@@ -89,10 +80,10 @@ while read -r plusargs; do
     grep -q 'BENCH FAIL' "$log" || broken=$((broken + 1))
   fi
 done < "$build/runs.txt"
-echo "$passed passed, $failed failed, $listed failed as listed in $pending"
+echo "$passed passed, $failed failed"
 
 # Judge the outcome
-if [ $((passed + failed + listed)) -eq 0 ]; then
+if [ $((passed + failed)) -eq 0 ]; then
   echo "bench: no run named ${only:-in $design}"
   exit 1
 fi

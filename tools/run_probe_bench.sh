@@ -48,8 +48,6 @@ echo "probe bench: $design, clk_dsp period $period ns"
 # Run each bench run under the probe top and judge its last line
 passed=0
 failed=0
-listed=0
-pending=${FEQ_PENDING:-$root/signoff/pending}
 while read -r plusargs; do
   [ -z "$plusargs" ] && continue
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
@@ -66,23 +64,16 @@ while read -r plusargs; do
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|ERROR' "$log"; then
     echo "probe bench: $name passed in ${seconds} s"
     passed=$((passed + 1))
-    if [ "$must_fail" -eq 0 ] && grep -q "^[^ ]*:bench:run/$name " "$pending"; then
-      echo "probe bench: $name passed but stands in $pending as a miss; remove its row"
-      failed=$((failed + 1))
-    fi
-  elif [ "$must_fail" -eq 0 ] && python3 "$root/scripts/listed_miss.py" --pending "$pending" --run "$name" --log "$log"; then
-    echo "probe bench: $name FAILED in ${seconds} s as listed, see $build/$log"
-    listed=$((listed + 1))
   else
     echo "probe bench: $name FAILED in ${seconds} s, see $build/$log"
     grep -m 3 'probe:\|BENCH FAIL\|rror' "$log" || true
     failed=$((failed + 1))
   fi
 done < runs.txt
-echo "probe bench: $passed passed, $failed failed, $listed failed as listed in $pending"
+echo "probe bench: $passed passed, $failed failed"
 
 # Judge the outcome
-if [ $((passed + failed + listed)) -eq 0 ]; then
+if [ $((passed + failed)) -eq 0 ]; then
   echo "probe bench: no run named ${only:-in design.json}"
   exit 1
 fi
