@@ -85,9 +85,9 @@ gatesim-grade:
 
 ci-checks: bench-main check-design-files check-design-files-bad bench-four-state probe-bench probe-bench-bad \
   reset-copies-bad fault-copies-bad xcheck check-cases check-cases-bad bench-revision-bad gates-open-bad \
-  schedule-asserts-bad bench-listed-bad
+  schedule-asserts-bad
 
-SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000 bench-revision-bad schedule-asserts-bad bench-listed-bad
+SIGNOFF_CHECKS += probe-bench probe-bench-bad bench-main bench-1000 bench-revision-bad schedule-asserts-bad
 
 # The twelve runs under the probe top tb/feq_gate_tb.sv, whose probes hold the gated clocks and macro writes
 # Sign-off refuses a bind in the bench of design.json, so these run here, on the RTL, in the four-state simulator.
@@ -221,66 +221,3 @@ schedule-asserts-bad:
 	    { tail -5 $(SCHEDULE_BAD_OUT)/$$copy.log; echo "the workload run failed on $$copy, but not at $$assertion"; exit 1; }; \
 	  echo "the workload run stopped at $$assertion on $$copy, as it must"; \
 	done
-
-# A listed miss of the bench passes the four-state runs only with its row and its quoted message: without the row,
-# or with a row that quotes another message, the run must fail
-LISTED_BAD_OUT := build/listed-bad
-
-.PHONY: bench-listed-bad
-
-bench-listed-bad:
-	@rm -rf $(LISTED_BAD_OUT) && mkdir -p $(LISTED_BAD_OUT)
-	@sed 's/held up to [0-9]*/held up to 1/' signoff/pending > $(LISTED_BAD_OUT)/pending-other-message
-	@for pending in /dev/null $(LISTED_BAD_OUT)/pending-other-message; do \
-	  name=$$(basename $$pending); \
-	  FEQ_PENDING=$$pending FEQ_DESIGN=$(GRADE_DESIGN) tools/run_bench_four_state.sh --out $(LISTED_BAD_OUT)/run-$$name \
-	    aimed_bypass > $(LISTED_BAD_OUT)/run-$$name.log 2>&1 && \
-	    { cat $(LISTED_BAD_OUT)/run-$$name.log; echo "aimed_bypass passed the four-state runs with $$pending"; exit 1; }; \
-	  grep -q "^0 passed, 1 failed, 0 failed as listed" $(LISTED_BAD_OUT)/run-$$name.log || \
-	    { tail -5 $(LISTED_BAD_OUT)/run-$$name.log; echo "aimed_bypass did not fail as unlisted with $$pending"; exit 1; }; \
-	  echo "aimed_bypass failed the four-state runs with $$pending, as it must"; \
-	done
-
-# Coverage and mutants of the 1.25 GHz grade with the bench runs that pass on the design
-# Both checks need every run to pass first, and the locked aimed_bypass run stands in signoff/pending as a miss, so
-# sign-off judges neither. This judges them in a copy of the project whose design_fast.json leaves that run out, and
-# without the pending list, whose rows for that run would find nothing failing there.
-STANDIN_OUT := build/function-standin
-STANDIN_DROP := aimed_bypass
-
-.PHONY: function-standin
-
-function-standin:
-	@rm -rf $(STANDIN_OUT) && mkdir -p $(STANDIN_OUT)
-	python3 scripts/runs_config.py $(foreach run,$(STANDIN_DROP),--drop $(run)) --out $(STANDIN_OUT)/project
-	cd $(STANDIN_OUT)/project && signoff run signoff/feq_fast.toml --only coverage,mutants --out ../signoff -j $(THREADS)
-
-SIGNOFF_CHECKS += function-standin
-
-# The copy must leave out exactly the named runs: a name that is not a bench run must stop it
-.PHONY: function-standin-bad
-
-function-standin-bad:
-	@rm -rf $(STANDIN_OUT)-bad && mkdir -p $(STANDIN_OUT)-bad
-	@if python3 scripts/runs_config.py --drop aimed_bypas --out $(STANDIN_OUT)-bad > $(STANDIN_OUT)-bad/config.log 2>&1; then \
-	  cat $(STANDIN_OUT)-bad/config.log; echo "the stand-in copy was written without a run named aimed_bypas"; exit 1; fi
-	@grep "not all among the bench runs" $(STANDIN_OUT)-bad/config.log
-	@echo "the stand-in copy refused a run that the bench does not have, as it must"
-
-ci-checks: function-standin-bad
-
-# The log comparison takes a failed reference run only as a listed miss: without the row it must refuse it
-.PHONY: compare-listed-bad
-
-compare-listed-bad: bench-listed-bad
-	@python3 scripts/compare_bench_logs.py --run test=aimed_bypass $(LISTED_BAD_OUT)/run-null $(LISTED_BAD_OUT)/run-null \
-	  > $(LISTED_BAD_OUT)/compare.log || { cat $(LISTED_BAD_OUT)/compare.log; echo "the comparison refused a listed miss"; exit 1; }
-	@if python3 scripts/compare_bench_logs.py --pending /dev/null --run test=aimed_bypass $(LISTED_BAD_OUT)/run-null \
-	  $(LISTED_BAD_OUT)/run-null > $(LISTED_BAD_OUT)/compare-bad.log; then cat $(LISTED_BAD_OUT)/compare-bad.log; \
-	  echo "the comparison took a failed reference run that no row lists"; exit 1; fi
-	@grep "^MISSING test_aimed_bypass: the reference run did not pass" $(LISTED_BAD_OUT)/compare-bad.log
-	@echo "the comparison refused a failed reference run that no row lists, as it must"
-
-ci-checks: compare-listed-bad
-
-SIGNOFF_CHECKS += compare-listed-bad

@@ -4,7 +4,6 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 # Run summaries of a simulator (CPU and wall time), which the bench itself never prints
@@ -14,8 +13,6 @@ parser = argparse.ArgumentParser()
 parser.add_argument("reference", help="build folder of the reference runs")
 parser.add_argument("candidate", help="build folder of the runs to compare")
 parser.add_argument("--run", help="compare this run alone, such as test=registers")
-parser.add_argument("--pending", default=os.environ.get("FEQ_PENDING", "signoff/pending"),
-                    help="list whose bench rows name the runs that may fail in both builds")
 options = parser.parse_args()
 
 
@@ -64,18 +61,10 @@ for name in names:
         print("MISSING %s: no log in %s" % (name, options.reference if reference is None else options.candidate))
         failed += 1
         continue
-    # A run that failed in the reference is compared only as a listed miss of its own message
     if not reference or reference[-1] != "BENCH PASS":
-        run = name.replace("_", "=", 1)
-        listed = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "listed_miss.py"),
-                                 "--pending", options.pending, "--run", run,
-                                 "--log", os.path.join(options.reference, name + ".log")],
-                                capture_output=True, text=True)
-        if listed.returncode != 0:
-            print("MISSING %s: the reference run did not pass (%s)" % (name, listed.stdout.strip().splitlines()[-1]))
-            failed += 1
-            continue
-        print("listed  %s: the reference run failed as listed in %s" % (name, options.pending))
+        print("MISSING %s: the reference run did not pass" % name)
+        failed += 1
+        continue
     compared += 1
     for number in range(max(len(reference), len(candidate))):
         before = reference[number] if number < len(reference) else "(end of log)"
