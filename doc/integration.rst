@@ -7,9 +7,9 @@ describe release 3.0, the 1.25 GHz grade (clk_dsp 0.800 ns), which takes the
 place of release 2.1 without a change to the top's floorplan, grid or
 channelizer alignment (`Release 3.0 in place of release 2.1`_), and what
 differs in the signed-off releases. Release 3.1 gates the macro clocks and
-changes nothing at the pins (`Release 3.1`_). The main line holds release
-3.2, which shortens the loop of one input, changes nothing at the pins either
-and is not signed off (`Release 3.2`_). Every
+changes nothing at the pins (`Release 3.1`_). Release 3.2 shortens
+the loop of one input and changes nothing at the pins either (`Release
+3.2`_). Every
 figure names the run that made it. Release 3.0 was signed off in run
 signoff-20. Figures of the runs made while it was built name those runs, and
 the others are those of the released views of release 2.0 and 2.1 at 0.889 ns.
@@ -77,9 +77,9 @@ the latency of 37 samples and the macro clock gates stay those of release
 from a new layout. Software sees REVISION at 0x32, ADAPT_BUSY up to the swap
 request of a step, and bin reads that wait for the engine's step on their
 macro (``doc/interface.rst``). The workload power at TT is 55.32 mW
-(signoff-22). Release 3.2 is not signed off, because the locked testbench's
-``aimed_bypass`` run rests on the step length of release 3.1
-(``doc/releases.rst``), so the top keeps release 3.1 until it is.
+(signoff-22). Release 3.2 was signed off in run signoff-24 at commit
+9950b2b, and you take it in place of release 3.1 without a change to the
+floorplan, the grid or the channelizer's alignment.
 
 Release 3.1
 -----------

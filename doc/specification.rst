@@ -1950,9 +1950,8 @@ Release          Commit   Change
 3.1              f34e9d0  the power revision of the 1.25 GHz grade: ten macro clock
                           gates (`Macro clock gates`_) and REVISION at 0x31
                           (signoff-21)
-3.2              main     the loop's swap with the last coefficient write (`Loop
-                 line     schedule`_) and REVISION at 0x32; not signed off, since
-                          the locked bench's aimed_bypass run fails (signoff-22)
+3.2              9950b2b  the loop's swap with the last coefficient write (`Loop
+                          schedule`_) and REVISION at 0x32 (signoff-24)
 ================ ======== ==========================================================
 
 Release 2.0 keeps the latency from the converter pins to the channelizer

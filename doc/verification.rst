@@ -232,17 +232,15 @@ discarded and taken again. The second part sets bypass in successive trials,
 each on an exact offset from the start of the snapshot, until one write holds
 the loop and a write one clk_est cycle later lets the step run, which puts
 that write in the last cycle before the step. Each trial ends bypass in a
-frame from which a pclk edge can reach that offset. The search starts 1,574
-clk_dsp cycles ahead of the loop swap marker that the first trial measures,
-and moves 24 cycles a trial until a step runs. On release 3.1 at 0.800, 0.889
-and 1.000 ns five trials found offsets 3,320 (held) and 3,322 (step run), and
-the run fails if 16 trials do not find such a pair. On release 3.2 the loop
-swap comes 510 clk_dsp cycles earlier in the step (marker at offset 4,374
-against 4,884), so the search starts at 2,800, still held at 3,136 after the
-last trial, and the run fails with "bypass never landed in the last clk_est
-cycle before the step: held up to 3136, swapped from -1" (run bench-07). The
-failure stays in as a listed miss (``signoff/pending``). Every trial held the
-loop without a swap, as specified for a bypass set before the step starts. With the snapshot unit changed
+frame from which a pclk edge can reach that offset. Each trial aims half way
+between the latest offset that held the loop and the earliest that let the
+step run, and until one of them is known, between the end of the capture
+(offset 128) and the loop swap marker that the first trial measures. The run
+fails if 16 trials do not find a pair two cycles apart. On release 3.2 the
+marker comes at offset 4,374, and the trials held the loop at 2,252 and
+3,314, let the step run at 3,844, 3,580, 3,448, 3,382, 3,348, 3,332 and
+3,324, held it at 3,320 and let it run at 3,322, at 0.800 and 0.889 ns (run
+signoff-24). With the snapshot unit changed
 so that it never discards a capture (``capture_valid`` always set, in a copy
 of the RTL outside the repository), the first part failed at 0.800 and
 0.889 ns in the two attempts whose marker fell in frame cycle 2, on 13 and 15
@@ -966,13 +964,8 @@ run bench-04 the bench of this page gave 100% and 100% again, at 0.800 ns
 RTL of release 3.0 it gave 100% of lines and branches at 0.800 ns after each
 of the engine and filter changes (runs place-05 and place-06).
 
-On release 3.2 sign-off judges no coverage, because coverage needs every
-run to pass and the locked ``aimed_bypass`` run fails (`Runs`_). ``make
-function-standin`` runs the check on a copy of ``design_fast.json`` without
-that run and gives 99.7% of lines (1,193 of 1,197) and 99.6% of branches
-(524 of 526). The points missed are the snapshot taken again after a
-discarded capture and the hold of a loop in LOOP_WAIT in ``feq_est_ctrl``,
-which only ``aimed_bypass`` reaches.
+On release 3.2 at 0.800 ns it gave 100% of lines (1,197 of 1,197) and 100%
+of branches (526 of 526) (run signoff-24).
 
 Five points cannot be reached by any input sequence and are excluded in
 ``signoff/feq_design.toml``, each with its reason:
@@ -1000,13 +993,12 @@ a pair                              is busy, and the FFT clock is gated off whil
 Mutants
 -------
 
-On release 3.2 sign-off judges no mutants, because the unmutated design must
-pass every run first. ``make function-standin`` judges the same draw without
-``aimed_bypass``: 28 of 30 (93%) over all modules and 18 of 20 (90%) in
-control logic, with survivors 21, 25, 91 and 98 (98 is mutant 97 of release
-3.1's draw, the clk_est reset value of ``acknowledge`` in ``feq_cdc``). The
-draw's one mutant in the new bin read wait (95, its term stuck at 1) was
-caught by ``workload``, and none fell in the new swap request.
+On release 3.2 the bench caught 28 of 30 (93%) over all modules and 18 of
+20 (90%) in control logic, with survivors 21, 25, 91 and 98 (98 is mutant 97
+of release 3.1's draw, the clk_est reset value of ``acknowledge`` in
+``feq_cdc``), and the command proved 13 and 90 equivalent (run signoff-24).
+The draw's one mutant in the new bin read wait (95, its term stuck at 1) was
+caught, and none fell in the new swap request.
 
 In run bench-02 (``signoff run signoff/feq.toml --only
 lock,design,bench,coverage,mutants -j 4`` on the bench of this page) the
@@ -1279,11 +1271,6 @@ stimuli and tap sets of its twelve runs.
 
 What is not verified
 --------------------
-
-- On release 3.2 the locked ``aimed_bypass`` run fails, because its search
-  for the step start rests on the step length of release 3.1 (`Runs`_). The
-  last-cycle case of a bypass set at the start of a step is therefore not
-  reached on release 3.2, and its first part, the discarded snapshots, passes.
 
 - Every bench run uses eleven taps, the size the block is built at. The case
   files for 5, 7 and 9 taps are checked only by the bench's filter reference
