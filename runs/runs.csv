@@ -67,3 +67,4 @@ interval-01,2026-12-25,2b82683,function,,,,,,,,,,,,,,"spectrum interval test on 
 binread-01,2026-12-25,007ef3d,function,,,,,,,,,,,,,,"bin read test on the RTL of 4beca5e at TAPS 11, 800 ps: six swaps of loop A, every AVG_A read after a swap 0 and every GAIN equal to its later read; reads started after the marker answered up to 535 clk_est cycles after it, held reads 270 to 272; bad copy without the wait for the step fails on the held reads of swaps 2, 4 and 6"
 signoff-22,2026-12-25,a451e86,signoff,37.3,0,,,,,,,8.2,0,0,6913.4,39991,"release 3.2 from a clean checkout: SIGNOFF FAIL at the release bars, 26 passed, bench, gatesim, coverage and mutants failing on the locked aimed_bypass run (listed); own checks gates-open and function-standin failed on the listed miss (fixed in a339e59); power 55.32 mW; DEF sha256 51b89b46"
 signoff-23,2026-12-25,a339e59,signoff,37.3,0,,,,,,,8.2,0,0,6913.4,39991,"release 3.2 from a clean checkout: SIGNOFF FAIL at the release bars, 26 passed, bench, gatesim, coverage and mutants failing on the listed aimed_bypass run; every own check passed, 74 bad cases failed as they must; stand-in coverage 99.7/99.6%, mutants 93/90%; DEF sha256 51b89b46 equal to signoff-22"
+signoff-24,2026-12-25,9950b2b,signoff,37.3,0,,,,,,,8.2,0,0,6913.4,39991,"release 3.2 from a clean checkout: SIGNOFF PASS at the release bars, 30 passed; aimed_bypass passes on the RTL and both netlists (held at 3320, step at 3322); coverage 100/100%, mutants 93/90%; every own check passed, bad cases printed 69 lines ending in as it must; DEF sha256 51b89b46 equal to signoff-22"
